@@ -1,0 +1,115 @@
+Design review
+=============
+
+The architecture was reviewed before any RTL was written, by engineers who
+had only the requirements and the plan. Each finding below came with a case
+that fails on the plan as it then stood. The plan was fixed, and each finding
+is held by a test or a run. Bench runs are named by their ``+test=`` argument,
+and model tests by their function in the model's test file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Pass 2 refit a window that pass 1 had already shifted. A user with
+       running sums 1,004, 1,308 and 2,512 picks 2. After the shift the refit
+       at a PSDU length of 1,900 saw 1,204 and 1,708 and gave 192 octets of
+       EOF padding instead of 592. A pick cut by the A-MPDU limit could also
+       grow at the refit, and the packer had no PSDU length at commit.
+     - high
+     - A commit record for each user (k, S(k), S(k+1) with the A-MPDU limit
+       folded in, N_DBPS, N_DBPS,short). Pass 2 works from the record and an
+       assertion checks S(k) <= PSDU length < S(k+1). Subframe lengths go to
+       the packer at commit, the PSDU length after pass 2, in order.
+     - bench ``back_to_back`` (users leave entries behind, one user cut by its
+       A-MPDU limit under a longer common length); the refit assertion in
+       every run; model test of the finding's numbers.
+   * - 2
+     - Single-port rings carried every byte twice, so a lane sustained 4
+       octets a cycle. Two users gave 8 octets a cycle, four users on 484,
+       484, 242 and 242 tones gave 12.
+     - high
+     - Cut-through from the fill buffer to the packer's prefetch buffer while
+       the ring holds no unread data. The ring only absorbs backlog.
+     - bench ``workload``: ``lane_bytes_per_cycle`` over two-user PPDUs and
+       users of unequal rates.
+   * - 3
+     - The LDPC extra symbol segment took a PPDU past the TXOP limit. Cut at
+       (170, 4), a 26-tone MCS 0 user needs the segment and the PPDU gets 171
+       symbols.
+     - high
+     - TXOP capacity and the cut common point at the limit with a factor of
+       3. The report carries N_SYM,init and a,init, and the PHY's encoder
+       adds the segment, which ends no later than (limit, 4).
+     - bench ``txop_cut`` (the 26-tone MCS 0 case at T = 170); model test
+       that the common point never exceeds (T, 3).
+   * - 4
+     - A discarded 33rd descriptor, or MPDU data longer than its descriptor,
+       put a ring out of step for good, and every later MPDU of the slot was
+       sent from the wrong place under a valid delimiter.
+     - high
+     - Slot error state with empty, flagged picks, sticky error bit and
+       counter until a slot flush. One end-of-MPDU marker for every 128-bit
+       ring beat, checked on every beat read.
+     - bench ``errors`` (33rd descriptor in mid-traffic, flush and normal
+       traffic after; an MPDU 16 octets longer than its descriptor).
+   * - 5
+     - An eight-user request (nine beats) and one descriptor per user (eight)
+       needed 17 beats in 16 cycles, and each descriptor used the single SRAM
+       port twice. A request that emptied every window left the next
+       request's windows short.
+     - high
+     - Requests packed two users a beat (five beats for eight users). Each
+       descriptor is written to the SRAM once and copied straight into the
+       window when there is room. Pass 1 waits for a settled window. The
+       remaining refill limit is stated in the specification.
+     - bench ``workload`` (``request_interval_cycles``); bench ``burst`` (from
+       full queues, interval printed).
+   * - 6
+     - Latency counted from the last request beat hid the request's own
+       beats. From the header the plan's own figures gave 41 cycles.
+     - medium
+     - Latency counts from the first request beat to the last report beat.
+       Pass 1 starts on each user as its field arrives.
+     - latency assertion on every PPDU of every run; ``report_latency_cycles``
+       from ``workload``.
+   * - 7
+     - The report could not be matched to its PPDU. Two two-user PPDUs cut at
+       the same limit looked like one four-user PPDU.
+     - medium
+     - Every report beat carries the PPDU tag, a last-user flag and the
+       common N_SYM,init and a,init.
+     - bench ``workload`` and ``back_to_back`` (three PPDUs in flight with equal
+       common points, beats matched by tag).
+   * - 8
+     - Port flops with a synchronous reset still showed ready or valid at the
+       first edge after reset asserted, so a beat was taken and lost.
+     - medium
+     - Port ready and valid outputs and ``reg_ack`` are gated by the
+       asynchronously asserted reset of their domain.
+     - bench ``reset_core`` and ``reset_reg`` (reset asserted between edges
+       with valid and ready high on every port).
+   * - 9
+     - A core reset alone returned the core's configuration to defaults
+       while the registers read back programmed values. A register reset alone
+       did the reverse.
+     - medium
+     - On release of either reset the register domain sends the whole
+       configuration again, and the core holds ``mac_req_ready`` low until it
+       lands.
+     - bench ``reset_core`` and ``reset_reg`` (non-default configuration, a
+       request in the first cycle after the reset ends).
+   * - 10
+     - Area and floorplan did not add up. 19,000 scan flops alone take
+       6,900 um2, the macro inputs need about 3,200 hold buffers, and four
+       macros were wider than a third of a 200 um core.
+     - medium
+     - Outline derived from scan flop area and hold buffers, ring banks in a
+       middle band. Recomputed from the first synthesis.
+     - first placement's utilization and the floorplan check script.

@@ -1,0 +1,327 @@
+A-MPDU aggregation engine
+=========================
+
+``ampdu_aggregator`` builds the downlink multi-user A-MPDUs of a Wi-Fi 7
+access point. The MAC sends it PPDU requests and MPDU descriptors, and the
+block decides how many MPDUs each user of the PPDU carries, reports every
+user's PSDU length to the PHY, and then streams each user's A-MPDU onto one of
+the PHY's eight user lanes. It is hardened once, flat, in ASAP7 at 800 MHz,
+and the SoC places it three times, once for each radio. The ports and
+registers are given in the interface description that goes with this
+document.
+
+There are exactly eight user slots. Slot u owns descriptor queue u, fit
+window u, staging ring u and packer u for the life of the block. A PPDU names
+a subset of the slots, and the lane crossbar maps packer u onto the lane that
+the PPDU assigns to that user.
+
+Data flow
+---------
+
+Requests and descriptors share the 64-bit ``mac_req`` port. Every descriptor
+is written into its slot's queue in the 256x32 descriptor SRAM (32 entries a
+slot). The slot's fit window holds a copy of the first FIT_DEPTH queued
+descriptors in flip-flops, with each entry's subframe length and the running
+sums of those lengths. A new descriptor is also copied straight into the
+window when the window has room and no older entry waits for a refill, so the
+SRAM is read only for entries that arrived while the window was full.
+
+For each PPDU the block makes two passes over its users.
+
+1. Pass 1 runs one user per cycle through the shared length pipeline, in the
+   order of the user fields, starting on each user as its field arrives and
+   its window is settled. The pipeline gives the user's N_DBPS and
+   N_DBPS,short, and the PSDU capacity at the TXOP limit with a pre-FEC
+   padding factor of 3. The fit window compares every running sum against
+   that capacity and against the A-MPDU length limit at once, and picks the
+   last entry that fits. The pick is committed at once: the picked
+   descriptors leave the queue and go to the packer's subframe list, and the
+   window shifts. The pipeline then gives N_SYM,init and a,init for the
+   picked A-MPDU.
+2. The duration equalizer takes the largest (N_SYM,init, a,init) over the
+   users, or the TXOP limit with a factor of 3 when the limit cut any user's
+   pick. Pass 2 gives every user's PSDU length at that common point, and the
+   length report sends it to the PHY with the EOF padding.
+
+The MAC's DMA writes the MPDU bytes of slot u into staging ring u (a 256x64
+SRAM, 2 KB). While ring u holds no unread data, beats pass straight from the
+fill buffer to the packer's prefetch buffer, so the ring only absorbs
+backlog. Packer u reads its MPDUs in descriptor order, puts a delimiter in
+front of each, pads each subframe to 4 octets and fills to the exact PSDU
+length with EOF padding. The crossbar routes the eight 64-bit packer streams
+to the PHY lanes.
+
+Units
+-----
+
+======================== ====================== ==========================================================
+Unit                     Module                 Content
+======================== ====================== ==========================================================
+Request intake           ``request_intake``     port buffer, beat decode, request checks, user issue, flush sequencing
+Descriptor queues        ``descriptor_queue``   SRAM wrapper, head and tail pointers for eight slots, refill
+Fit windows (8)          ``fit_window``         entries, running sums, comparators, priority pick, shift, commit record
+Length pipeline          ``length_calculator``  N_DBPS tables and multiply, capacity, divider, a,init
+Equalizer                ``duration_equalizer`` common point, TXOP cut, pass 2 PSDU lengths, refit check
+Length report            ``length_report``      report queue and output registers
+DMA intake               ``dma_intake``         port registers, routing of beats to the eight rings
+Packers (8)              ``packer``             ring, fill buffer, cut-through, markers, prefetch, delimiter, aligner, EOF padding
+Crossbar                 ``lane_crossbar``      8x8 by 64-bit mux, lane order queues, output skid buffers
+Registers                ``register_file``      register port, configuration and status transfers
+======================== ====================== ==========================================================
+
+The wrappers ``sram_256x32`` (``fakeram7_256x32``), ``sram_256x64``
+(``fakeram_256x64``, eight of them), ``clock_gate``, ``sync_cell`` and
+``reset_sync`` hold every macro, clock gate and synchronizer.
+
+Subframes and the fit
+---------------------
+
+An MPDU of L octets takes a subframe of ``4 + 4 * ceil(L / 4)`` octets: the
+4-octet delimiter, the MPDU and 0 to 3 pad octets. For the entries of a
+window, ``S(j)`` is the sum of the first j subframe lengths, with ``S(0) = 0``.
+A pick of k entries is an A-MPDU of ``S(k)`` octets.
+
+The pick k is the largest j for which all of these hold:
+
+* entry j is in the window (j is at most the window's count),
+* ``S(j) <= capacity``, the PSDU capacity at the TXOP limit (below),
+* ``S(j) <= 2^(13 + ampdu_exp) - 1``, the user's A-MPDU length limit,
+* j is at most ``max_mpdus`` (FIT_DEPTH when the register holds 0 or more).
+
+k can be 0, and the user then gets a PSDU of EOF padding alone. Because the
+sums grow with j, the entries that fit are always a run from the first.
+
+A window is settled when it holds ``min(queue count, FIT_DEPTH)`` entries.
+Pass 1 waits for a settled window, so a pick never depends on refill timing.
+
+The pick was cut by the TXOP limit when entry k+1 is in the window, meets the
+A-MPDU limit and the ``max_mpdus`` cap, and only the capacity stops it.
+
+At the commit the window records, for each user of the PPDU, k, ``S(k)``,
+``S(k+1)``, N_DBPS and N_DBPS,short. ``S(k+1)`` is taken as unbounded when
+entry k+1 is not in the window or would break the A-MPDU limit or the
+``max_mpdus`` cap. Pass 2 works from this record alone, because the window has
+moved on by then.
+
+Length equations
+----------------
+
+The block implements the transmit length equations of an EHT MU PPDU with
+LDPC coding, as given in IEEE Std 802.11be-2024, clause "Extremely high
+throughput (EHT) PHY specification", subclauses "Pre-FEC padding process" and
+"Encoding process for an EHT MU PPDU". There is no STBC (m_STBC = 1), N_tail
+is 0 for LDPC and N_service is 16.
+
+Data bits per symbol
+~~~~~~~~~~~~~~~~~~~~
+
+For a user with N_SS streams on an RU or MRU of N_SD data subcarriers, at an
+MCS of N_BPSCS coded bits per subcarrier and code rate R::
+
+    N_DBPS       = floor(N_SD       * N_BPSCS * N_SS * R)
+    N_DBPS,short = floor(N_SD,short * N_BPSCS * N_SS * R)
+
+The floor matters only where the product is not whole (N_SD of 980 at rate
+5/6 with 256-QAM, for example). There it follows the standard's rate tables,
+which give the whole number of bits.
+
+==== ========== ====== ============ ==== ========== ====== ============
+Code RU or MRU  N_SD   N_SD,short   Code RU or MRU  N_SD   N_SD,short
+==== ========== ====== ============ ==== ========== ====== ============
+0    26         24     6            8    996        980    240
+1    52         48     12           9    996+484    1448   360
+2    52+26      72     18           10   996+484+242 1682  420
+3    106        102    24           11   2x996      1960   492
+4    106+26     126    30           12   2x996+484  2428   612
+5    242        234    60           13   3x996      2940   732
+6    484        468    120          14   3x996+484  3408   852
+7    484+242    702    180          15   4x996      3920   984
+==== ========== ====== ============ ==== ========== ====== ============
+
+=== ============ ======= ====== === ============ ======= ======
+MCS Modulation   N_BPSCS R      MCS Modulation   N_BPSCS R
+=== ============ ======= ====== === ============ ======= ======
+0   BPSK         1       1/2    7   64-QAM       6       5/6
+1   QPSK         2       1/2    8   256-QAM      8       3/4
+2   QPSK         2       3/4    9   256-QAM      8       5/6
+3   16-QAM       4       1/2    10  1024-QAM     10      3/4
+4   16-QAM       4       3/4    11  1024-QAM     10      5/6
+5   64-QAM       6       2/3    12  4096-QAM     12      3/4
+6   64-QAM       6       3/4    13  4096-QAM     12      5/6
+=== ============ ======= ====== === ============ ======= ======
+
+Capacity at the TXOP limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With T the request's ``txop_symbols``, a user's capacity is the PSDU length
+at the point (T, 3)::
+
+    capacity = floor(((T - 1) * N_DBPS + 3 * N_DBPS,short - 16) / 8)
+
+The cap at a factor of 3 leaves room for the LDPC extra symbol segment that
+the PHY's encoder may add. With it the PPDU ends no later than the point
+(T, 4).
+
+Symbols that a pick needs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a pick of ``S(k)`` octets (APEP_LENGTH in the standard)::
+
+    N_excess    = (8 * S(k) + 16) mod N_DBPS
+    N_SYM,init  = ceil((8 * S(k) + 16) / N_DBPS)
+    a,init      = 4                                   if N_excess = 0
+                = min(ceil(N_excess / N_DBPS,short), 4) otherwise
+
+Common point
+~~~~~~~~~~~~
+
+The equalizer orders the points (N_SYM,init, a,init) by N_SYM,init first and
+a,init second, and takes the largest over the PPDU's users. When the TXOP
+limit cut any user's pick, the common point is (T, 3) instead. Every user's
+point is at most (T, 3), because its pick fits its capacity, so the common
+point is never beyond (T, 3).
+
+PSDU length
+~~~~~~~~~~~
+
+At the common point (N, a) each user's PSDU length is::
+
+    N_DBPS,last = a * N_DBPS,short    if a < 4
+                = N_DBPS              if a = 4
+    psdu_length = floor(((N - 1) * N_DBPS + N_DBPS,last - 16) / 8)
+    eof_pad     = psdu_length - S(k)
+
+The refit must find ``S(k) <= psdu_length < S(k+1)``. The lower bound holds
+because the common point is at least the user's own, and the upper bound
+because the common point is at most (T, 3), where ``S(k+1)`` did not fit.
+An assertion checks both in every simulation.
+
+Example: one user, RU 26 (code 0), MCS 0, one stream, T = 170, with 20
+queued MPDUs of 100 octets (subframes of 104). N_DBPS is 12 and N_DBPS,short
+is 3, so the capacity is floor((169 * 12 + 9 - 16) / 8) = 252 octets. Two
+subframes (208) fit and three (312) do not, so k = 2 and the pick was cut by
+the TXOP limit. The common point is (170, 3), and the PSDU length is 252 with
+44 octets of EOF padding. The point (170, 3) leaves room for the extra
+segment; at (170, 4) the PPDU would need a 171st symbol.
+
+Packer byte stream
+------------------
+
+The PSDU of a user with k MPDUs is, in order:
+
+1. for each MPDU: its delimiter, the MPDU's octets, and zero octets up to a
+   multiple of 4;
+2. EOF padding delimiters while 4 or more octets of the PSDU remain;
+3. 0 to 3 zero octets up to the PSDU length.
+
+A delimiter is 4 octets. Bits are numbered B0 to B31 from bit 0 of its first
+octet.
+
+======= ====================== ================================================
+Bits    Field                  Value
+======= ====================== ================================================
+B0      EOF                    1 in EOF padding delimiters, and in the one
+                               delimiter of an A-MPDU with k = 1 when
+                               ``single_eof`` is set; 0 otherwise
+B1      reserved               0
+B2-B3   MPDU length, high bits bits 13:12 of the length
+B4-B15  MPDU length            bits 11:0 of the length (0 in EOF padding)
+B16-B23 CRC                    CRC-8 of B0 to B15
+B24-B31 signature              0x4E
+======= ====================== ================================================
+
+The CRC is the one of the HT, VHT and HE delimiters: generator
+x^8 + x^2 + x + 1, register preset to all ones, B0 to B15 shifted in from B0,
+and the register's ones complement sent with its highest-order bit in B16.
+As octets, a zero-length delimiter with EOF 0 is 0x00 0x00 0x14 0x4E, the
+value known from HT aggregation, and an EOF padding delimiter is 0x01 0x00
+0x79 0x4E. A delimiter for a 100-octet MPDU is 0x40 0x06 0xA4 0x4E.
+
+Each subframe starts on a multiple of 4 octets and each MPDU starts on a fresh
+16-octet ring beat, so the packer's aligner only shifts by 0 or 4 octets.
+
+Rates and latency
+-----------------
+
+========================== ================================================= ==========
+Figure                     Definition (workload run)                         Target
+========================== ================================================= ==========
+``lane_bytes_per_cycle``   PSDU octets taken on all lanes over the cycles of at least 16
+                           the window, MAC and PHY never stalling
+``request_interval_cycles`` longest gap between accepted request headers in   at most 16
+                           steady state, one descriptor per user per PPDU
+``report_latency_cycles``  from the first beat of a request to the last      at most 40
+                           report beat of its PPDU, the largest in the run
+========================== ================================================= ==========
+
+A request of eight users takes five beats and one descriptor per user takes
+eight more, so a PPDU every 16 cycles leaves three spare beats. Pass 1 takes
+one pipeline slot per user, eight in sixteen.
+
+A single slot takes at most 8 octets a cycle, one lane's worth, so the DMA's
+16 octets a cycle need PPDUs of two or more users, with the MAC spreading its
+beats over them. Cut-through keeps a streaming lane at 8 octets a cycle
+without touching the ring.
+
+One limit stays. A pick that takes more entries from the SRAM overflow than
+can be refilled before the same slot's next pass 1 delays that pass 1 by the
+difference, because the single-port SRAM refills one descriptor a cycle and
+descriptor writes come first. In steady state this cannot occur, since the
+port itself brings at most eleven descriptors per PPDU interval.
+
+Error state and slot flush
+--------------------------
+
+A slot enters its error state when a descriptor arrives for a full queue or
+with a length of 0 (cause queue), when a non-last DMA beat does not carry 16
+bytes, or when the packer finds that an MPDU's data does not end where its
+descriptor says (cause data length). Each ring keeps one end-of-MPDU marker
+for every 128-bit beat, and the packer checks it on every beat that it reads.
+
+In the error state the intake discards every descriptor for the slot, the
+slot's picks are empty (k = 0) and reported with ``phy_len_error``, its
+DMA beats are taken and discarded, and ``ERROR`` shows the slot and its cause.
+A PSDU that is being packed when a data length fault is found is finished
+with EOF padding, so the lane still gets exactly its PSDU length. The state
+holds until software writes the slot's bit in ``FLUSH``. The flush waits
+until no PPDU in flight uses the slot, then empties its queue, window, ring
+and packer and leaves the error state. ``ERROR_COUNT`` counts every entry into
+the error state.
+
+Clocks, resets and modes
+------------------------
+
+================ ========== ================= ===============================
+Clock            Port       Period            Content
+================ ========== ================= ===============================
+core             ``clk_core`` 1.25 ns         everything but the register file
+register         ``clk_reg``  5.0 ns, asynchronous to the core   register port and register file
+================ ========== ================= ===============================
+
+Each domain has its own reset, asserted asynchronously and released through a
+``reset_sync``. The datapath uses synchronous resets, because no ASAP7 scan
+flop has an asynchronous one. Port ready and valid outputs and ``reg_ack`` are
+gated by the asynchronously asserted reset of their domain, so no transfer
+completes at the first edge after a reset asserts.
+
+The configuration crosses from the register domain to the core by a
+request and acknowledge handshake through two-stage synchronizers, and takes
+effect at a request boundary. Status and counters cross back the same way. A
+reset of either domain brings both handshakes back to idle. When either reset
+is released, the register domain sends the whole configuration again, and the
+core holds ``mac_req_ready`` low until it has landed, so readback and
+behaviour always agree. A core reset alone loses the core's queues, rings,
+counters and PPDUs in flight and leaves the register domain working. A
+register reset alone returns the registers to their reset values, which then
+reach the core at the next request boundary, while traffic goes on.
+
+======== ============== ============================================
+Mode     Name           Clocks
+======== ============== ============================================
+function ``func``       ``clk_core`` 1.25 ns, ``clk_reg`` 5.0 ns
+shift    ``shift``      both clocks at 10 ns, ``scan_en`` held at 1
+======== ============== ============================================
+
+Scan is full scan with chains of at most 400 flops, each chain in one clock
+domain, and a muxed bypass of the reset synchronizers under ``test_mode``.
+Clock gates are the kit's ICG with its SE pin on ``scan_en``.
