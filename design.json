@@ -34,7 +34,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/specification.rst",
-  "model": "model/ampdu_model.py",
+  "model": "model/engine.py",
   "macros": ["fakeram7_256x32", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

@@ -57,7 +57,7 @@ Bits      Field            Meaning
 ========= ================ =================================================
 61:54     ``tag``          PPDU tag, returned on every report beat
 53:51     ``user_count``   Number of users less one (1 to 8 users)
-50:42     ``txop_symbols`` TXOP limit as a count of data symbols (1 to 511)
+50:42     ``txop_symbols`` TXOP limit as a count of data symbols (2 to 511)
 41:24     reserved         Must be zero; ignored
 23:0      user field 0     First user of the PPDU
 ========= ================ =================================================
@@ -86,7 +86,7 @@ Bits   Field         Meaning
 23:20  reserved      Ignored
 ====== ============= ========================================================
 
-A request is malformed, dropped whole and counted when ``txop_symbols`` is 0,
+A request is malformed, dropped whole and counted when ``txop_symbols`` is 0 or 1,
 when an ``mcs`` is above 13, when ``ldpc`` is 0, or when two of its users name
 the same slot or the same lane. A dropped request gives no report and moves
 no descriptor.
@@ -160,7 +160,8 @@ Lane n transfers a beat at a rising edge where ``phy_lane_valid[n]`` and
 ``phy_lane_ready[n]`` are both 1. A lane carries whole PSDUs one after
 another, in the order of the requests that assigned them. Each beat carries
 eight PSDU bytes in order. The beat marked last carries
-((psdu_length - 1) mod 8) + 1 bytes in its low end and zeros above. A lane
+((psdu_length - 1) mod 8) + 1 bytes in its low end and zeros above. A PSDU of
+length 0 has no beat at all. A lane
 never waits for ready before raising valid, and once valid is raised the beat
 and its data hold until it is taken. ``phy_lane_valid`` is 0 while the core is
 in reset. The lanes are independent: a stalled lane never stops another.

@@ -86,7 +86,8 @@ The pick k is the largest j for which all of these hold:
 * entry j is in the window (j is at most the window's count),
 * ``S(j) <= capacity``, the PSDU capacity at the TXOP limit (below),
 * ``S(j) <= 2^(13 + ampdu_exp) - 1``, the user's A-MPDU length limit,
-* j is at most ``max_mpdus`` (FIT_DEPTH when the register holds 0 or more).
+* j is at most ``max_mpdus`` (FIT_DEPTH when the register holds 0 or a value
+  above FIT_DEPTH).
 
 k can be 0, and the user then gets a PSDU of EOF padding alone. Because the
 sums grow with j, the entries that fit are always a run from the first.
@@ -125,18 +126,18 @@ The floor matters only where the product is not whole (N_SD of 980 at rate
 5/6 with 256-QAM, for example). There it follows the standard's rate tables,
 which give the whole number of bits.
 
-==== ========== ====== ============ ==== ========== ====== ============
-Code RU or MRU  N_SD   N_SD,short   Code RU or MRU  N_SD   N_SD,short
-==== ========== ====== ============ ==== ========== ====== ============
-0    26         24     6            8    996        980    240
-1    52         48     12           9    996+484    1448   360
-2    52+26      72     18           10   996+484+242 1682  420
-3    106        102    24           11   2x996      1960   492
-4    106+26     126    30           12   2x996+484  2428   612
-5    242        234    60           13   3x996      2940   732
-6    484        468    120          14   3x996+484  3408   852
-7    484+242    702    180          15   4x996      3920   984
-==== ========== ====== ============ ==== ========== ====== ============
+==== =========== ====== ============ ==== =========== ====== ============
+Code RU or MRU   N_SD   N_SD,short   Code RU or MRU   N_SD   N_SD,short
+==== =========== ====== ============ ==== =========== ====== ============
+0    26          24     6            8    996         980    240
+1    52          48     12           9    996+484     1448   360
+2    52+26       72     18           10   996+484+242 1682   420
+3    106         102    24           11   2x996       1960   492
+4    106+26      126    30           12   2x996+484   2428   612
+5    242         234    60           13   3x996       2940   732
+6    484         468    120          14   3x996+484   3408   852
+7    484+242     702    180          15   4x996       3920   984
+==== =========== ====== ============ ==== =========== ====== ============
 
 === ============ ======= ====== === ============ ======= ======
 MCS Modulation   N_BPSCS R      MCS Modulation   N_BPSCS R
@@ -157,6 +158,10 @@ With T the request's ``txop_symbols``, a user's capacity is the PSDU length
 at the point (T, 3)::
 
     capacity = floor(((T - 1) * N_DBPS + 3 * N_DBPS,short - 16) / 8)
+
+T must be at least 2, because at T = 1 a 26-tone MCS 0 user with one stream
+has no room for the service field (its capacity would be negative), so a
+request with T below 2 is malformed.
 
 The cap at a factor of 3 leaves room for the LDPC extra symbol segment that
 the PHY's encoder may add. With it the PPDU ends no later than the point
@@ -190,6 +195,10 @@ At the common point (N, a) each user's PSDU length is::
                 = N_DBPS              if a = 4
     psdu_length = floor(((N - 1) * N_DBPS + N_DBPS,last - 16) / 8)
     eof_pad     = psdu_length - S(k)
+
+A PSDU length of 0 can occur, for a user with k = 0 at a short common point
+(RU 26, MCS 0, one stream at (2, 2), for example). Such a PSDU has no beat on
+its lane, and the lane goes straight on to its next PSDU.
 
 The refit must find ``S(k) <= psdu_length < S(k+1)``. The lower bound holds
 because the common point is at least the user's own, and the upper bound
@@ -243,16 +252,16 @@ Each subframe starts on a multiple of 4 octets and each MPDU starts on a fresh
 Rates and latency
 -----------------
 
-========================== ================================================= ==========
-Figure                     Definition (workload run)                         Target
-========================== ================================================= ==========
-``lane_bytes_per_cycle``   PSDU octets taken on all lanes over the cycles of at least 16
-                           the window, MAC and PHY never stalling
-``request_interval_cycles`` longest gap between accepted request headers in   at most 16
-                           steady state, one descriptor per user per PPDU
-``report_latency_cycles``  from the first beat of a request to the last      at most 40
-                           report beat of its PPDU, the largest in the run
-========================== ================================================= ==========
+=========================== ================================================== ===========
+Figure                      Definition (workload run)                          Target
+=========================== ================================================== ===========
+``lane_bytes_per_cycle``    PSDU octets taken on all lanes over the cycles of  at least 16
+                            the window, MAC and PHY never stalling
+``request_interval_cycles`` longest gap between accepted request headers in    at most 16
+                            steady state, one descriptor per user per PPDU
+``report_latency_cycles``   from the first beat of a request to the last       at most 40
+                            report beat of its PPDU, the largest in the run
+=========================== ================================================== ===========
 
 A request of eight users takes five beats and one descriptor per user takes
 eight more, so a PPDU every 16 cycles leaves three spare beats. Pass 1 takes
@@ -291,12 +300,12 @@ the error state.
 Clocks, resets and modes
 ------------------------
 
-================ ========== ================= ===============================
-Clock            Port       Period            Content
-================ ========== ================= ===============================
-core             ``clk_core`` 1.25 ns         everything but the register file
-register         ``clk_reg``  5.0 ns, asynchronous to the core   register port and register file
-================ ========== ================= ===============================
+========== ============ ============================================ ==================================
+Clock      Port         Period                                       Content
+========== ============ ============================================ ==================================
+core       ``clk_core`` 1.25 ns (800 MHz)                            everything but the register file
+register   ``clk_reg``  5.0 ns (200 MHz), asynchronous to the core   register port and register file
+========== ============ ============================================ ==================================
 
 Each domain has its own reset, asserted asynchronously and released through a
 ``reset_sync``. The datapath uses synchronous resets, because no ASAP7 scan

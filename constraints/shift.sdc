@@ -1,0 +1,77 @@
+# ampdu_aggregator, scan shift mode (ps, fF)
+
+# clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they carry 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Scan enable is held high for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high, so the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set reg_clock [at_mean_arrival clk_reg]
+
+# scan ports, north
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_clock -max 2000 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max 2000 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+
+# functional ports, held by the tester
+set core_inputs [get_ports {mac_req_valid mac_req_data[*] mac_dma_valid mac_dma_user[*] mac_dma_data[*] mac_dma_bytes[*] mac_dma_last phy_lane_ready[*]}]
+set core_outputs [get_ports {mac_req_ready mac_dma_ready[*] phy_lane_valid[*] phy_lane_data[*] phy_lane_last[*] phy_len_*}]
+set_input_delay {*}$core_clock -max 2000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 2000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_clock -max 2000 $reg_inputs
+set_input_delay {*}$reg_clock -min 0 $reg_inputs
+set_output_delay {*}$reg_clock -max 2000 $reg_outputs
+set_output_delay {*}$reg_clock -min 0 $reg_outputs
+
+# resets
+set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+set_input_delay {*}$reg_clock 0 [get_ports rst_reg_n]
+# The core reset is asynchronous to the shift clock, so it keeps a bound of one shift period and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n]
+# The core reset changes only while the shift clock is stopped, so it has no hold check.
+set_false_path -hold -from [get_ports rst_core_n]
+# The register reset is asynchronous to the shift clock, so it keeps a bound of one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n]
+# The register reset changes only while the shift clock is stopped, so it has no hold check.
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# clock-domain crossings
+# Scan chains never cross domains and the functional crossings are synchronized, so each crossing is bounded by one shift period instead of timed.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The register-to-core crossing is synchronized, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The core-to-register crossing is bounded by one shift period in the same way.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The core-to-register crossing is synchronized, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

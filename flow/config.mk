@@ -1,0 +1,51 @@
+export DESIGN_NAME = ampdu_aggregator
+export PLATFORM = asap7
+
+# kit restrictions, written by flow/tech_setup.py
+TECH_SETTINGS = $(WORK_HOME)/tech/tech.mk
+ifeq ($(wildcard $(TECH_SETTINGS)),)
+$(error $(TECH_SETTINGS) is missing: run make setup first)
+endif
+include $(TECH_SETTINGS)
+
+# The platform assigns its own list after this file, so ours is an override.
+override export DONT_USE_CELLS := $(TECH_DONT_USE_CELLS)
+
+# libraries and corners
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram7_256x32 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+export SCAN_ENABLE_PORT = scan_en
+export SDC_FILE = flow/flow.sdc
+
+# floorplan, written by flow/floorplan.py from the synthesized netlist
+FLOORPLAN_SETTINGS = $(WORK_HOME)/floorplan/floorplan.mk
+-include $(FLOORPLAN_SETTINGS)
+export POST_FLOORPLAN_TCL = flow/scan_flops.tcl
+export PDN_TCL = flow/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = flow/write_placed.tcl
+
+export SKIP_REPORT_METRICS = 1
