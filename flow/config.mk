@@ -27,7 +27,7 @@ export SYNTH_SCRIPT = flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
-export ABC_AREA = 0
+export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
@@ -39,13 +39,12 @@ FLOORPLAN_SETTINGS = $(WORK_HOME)/floorplan/floorplan.mk
 -include $(FLOORPLAN_SETTINGS)
 export POST_FLOORPLAN_TCL = flow/scan_flops.tcl
 export PDN_TCL = flow/pdn.tcl
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_DETAIL_PLACE_TCL = flow/write_placed.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_connect.tcl
+export POST_RESIZE_TCL = flow/global_connect.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -1,7 +1,8 @@
 DESIGN_NAME ?= ampdu_aggregator
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-NUM_CORES ?= 4
+OPENROAD ?= openroad
+NUM_CORES = 4
 BUILD ?= build/$(DESIGN_NAME)
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -10,43 +11,59 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp
 RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/base
-REPORTS = $(BUILD)/reports/asap7/$(DESIGN_NAME)/base
-LOGS = $(BUILD)/logs/asap7/$(DESIGN_NAME)/base
+TECH_SETTINGS = $(BUILD)/tech/tech.mk
+FLOORPLAN_SETTINGS = $(BUILD)/floorplan/floorplan.mk
 
-.PHONY: setup synth floorplan place ci-place check-floorplan slvt-share
+.PHONY: setup synth floorplan place ci-place check-floorplan slvt-share timing-place
 
 # kit restrictions
-setup: $(BUILD)/tech/tech.mk
+setup: $(TECH_SETTINGS)
 
-$(BUILD)/tech/tech.mk: flow/tech_setup.py
+$(TECH_SETTINGS): flow/tech_setup.py
 	$(PYTHON) flow/tech_setup.py --out $(BUILD)/tech
 
 # synthesis
-synth: setup
+# ORFS copies the SDC only when it synthesizes, so a constraint change is copied here.
+$(RESULTS)/1_2_yosys.sdc: flow/flow.sdc constraints/func.sdc
+	if [ -f $(RESULTS)/1_2_yosys.v ]; then cp flow/flow.sdc $@; fi
+
+synth: setup $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) synth
 
 # floorplan, sized from the synthesized netlist
-$(BUILD)/floorplan/floorplan.mk: $(RESULTS)/1_2_yosys.v flow/floorplan.py flow/floorplan.toml
+floorplan: synth
 	$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(BUILD)/floorplan
-
-$(RESULTS)/1_2_yosys.v: synth
-
-floorplan: synth $(BUILD)/floorplan/floorplan.mk
 	$(ORFS) floorplan
 
-# placement, every step saved as its own database
+# placement, each step saved as its own database
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py --settings $(TECH_SETTINGS) --odb
+SLVT_SHARE = $(OPENROAD) -python -exit scripts/slvt_share.py --limit-from $(TECH_SETTINGS)
+
 place: floorplan
 	$(ORFS) place
-	$(MAKE) --no-print-directory check-floorplan slvt-share
+	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb
+	$(SLVT_SHARE) $(RESULTS)/3_place.odb
 
 check-floorplan:
-	$(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -python -exit scripts/check_floorplan.py \
-		--odb $(RESULTS)/3_place.odb --settings $(BUILD)/tech/tech.mk
+	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb
+
+# placed timing in functional mode, both corners, with placement parasitics
+timing-place:
+	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl REPORT_ODB=3_place.odb REPORT_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=timing_place
 
 slvt-share:
-	$(PYTHON) scripts/slvt_share.py --limit-from $(BUILD)/tech/tech.mk $(RESULTS)/3_place.v
+	$(SLVT_SHARE) $(RESULTS)/3_place.odb
 
-# CI: through global placement, then the constraint and layout screens
+# CI: through global placement, then the constraint, macro and supply screens in each mode
+SCREEN = $(ORFS) run RUN_SCRIPT=flow/ci_screen.tcl SCREEN_ODB=3_3_place_gp.odb
+
+# OpenSTA passes no clock through a clock gate whose SE is held at 1, so in shift mode the
+# registers behind gates look unclocked: that mode is screened for names only, and signoff
+# --early judges its endpoints.
 ci-place: floorplan
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -exit -no_init -threads $(NUM_CORES) flow/ci_screen.tcl
+	$(ORFS) 3_3_place_gp
+	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_flow SCREEN_SDC=flow/flow.sdc SCREEN_ENDPOINTS=1
+	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_func SCREEN_SDC=constraints/func.sdc SCREEN_ENDPOINTS=1
+	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_shift SCREEN_SDC=constraints/shift.sdc SCREEN_ENDPOINTS=0
+	$(CHECK_FLOORPLAN) $(RESULTS)/3_3_place_gp.odb --global-placement
+	$(SLVT_SHARE) $(RESULTS)/3_3_place_gp.odb

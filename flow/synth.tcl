@@ -11,7 +11,7 @@ delete t:\$print
 renames -wire
 opt -purge
 
-# SLVT is left to timing repair, so that the mapped netlist starts without it.
+# Synthesis keeps to one Vt, and timing repair may use the others later.
 set synth_dont_use $lib_dont_use_args
 foreach cell [env_var_or_empty SYNTH_DONT_USE_CELLS] {
   lappend synth_dont_use -dont_use $cell

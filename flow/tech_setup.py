@@ -26,6 +26,8 @@ CLOCK_BUFFERS = ["BUFx12f", "BUFx8", "BUFx4f"]
 HOLD_BUFFERS = ["BUFx2"]
 PORT_DRIVER = "BUFx4"
 
+# Synthesis maps to LVT alone, so SLVT only enters through timing repair, which the cap then bounds.
+SYNTH_VT = "LVT"
 SLVT_MAX_SHARE = 0.25
 
 
@@ -86,13 +88,13 @@ def main():
     driver = checked([PORT_DRIVER], cells, primary)[0]
 
     dont_use = kit_dont_use(platform_dir) + list(EXTRA_DONT_USE)
-    slvt_pattern = f"*_ASAP7_75t_{VT_TAG['SLVT']}"
+    synth_dont_use = [f"*_ASAP7_75t_{VT_TAG[vt]}" for vt in VT_ORDER if vt != SYNTH_VT]
 
     # make settings
     lines = [
         f"export ASAP7_USE_VT = {' '.join(VT_ORDER)}",
         f"export TECH_DONT_USE_CELLS = {' '.join(dont_use)}",
-        f"export SYNTH_DONT_USE_CELLS = {slvt_pattern}",
+        f"export SYNTH_DONT_USE_CELLS = {' '.join(synth_dont_use)}",
         f"export MIN_ROUTING_LAYER = {SIGNAL_LAYERS[0]}",
         f"export MAX_ROUTING_LAYER = {SIGNAL_LAYERS[1]}",
         f"export MIN_CLK_ROUTING_LAYER = {CLOCK_LAYERS[0]}",

@@ -8,14 +8,18 @@ module sync_cell (
 
   logic meta;
 
+  // Only the first flop takes the reset, so nothing sits between the two. A synchronized
+  // reset lasts at least two edges, which clears both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta <= 1'b0;
-      q <= 1'b0;
     end else begin
       meta <= d;
-      q <= meta;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    q <= meta;
   end
 
 endmodule

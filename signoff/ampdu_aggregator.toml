@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/ampdu_aggregator/base/1_synth.v"
-odb = "build/flow/results/asap7/ampdu_aggregator/base/6_final.odb"
-gds = "build/flow/results/asap7/ampdu_aggregator/base/6_final.gds"
+synth = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/1_synth.v"
+odb = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/6_final.odb"
+gds = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/6_final.gds"
 
 [[mode]]
 name = "func"

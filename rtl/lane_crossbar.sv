@@ -1,0 +1,199 @@
+// Lane crossbar: routes the eight packer streams to the eight PHY user lanes.
+// Every lane map entry is queued twice, as the slot on its lane's queue and as the lane on its slot's
+// queue, and a packer feeds a lane only while each is at the head of the other's queue. Each lane ends
+// in an output register and a skid register, so the packers and the queues only see registered state
+// and phy_lane_ready reaches nothing but the load enables of those two registers.
+module lane_crossbar (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             lane_map_valid,
+  input  logic [2:0]       lane_map_lane,
+  input  logic [2:0]       lane_map_slot,
+
+  input  logic [7:0]       stream_valid,
+  input  logic [7:0][63:0] stream_data,
+  input  logic [7:0]       stream_last,
+  input  logic [7:0]       stream_empty,
+  output logic [7:0]       stream_ready,
+
+  output logic [7:0]       phy_lane_valid,
+  input  logic [7:0]       phy_lane_ready,
+  output logic [511:0]     phy_lane_data,
+  output logic [7:0]       phy_lane_last,
+  output logic [7:0]       lane_done
+);
+
+  localparam int ORDER_DEPTH = 4;
+
+  // order queues
+  logic [2:0] lane_slots [8][ORDER_DEPTH];
+  logic [1:0] lane_write [8];
+  logic [1:0] lane_read [8];
+  logic [2:0] lane_count [8];
+  logic [2:0] slot_lanes [8][ORDER_DEPTH];
+  logic [1:0] slot_write [8];
+  logic [1:0] slot_read [8];
+  logic [2:0] slot_count [8];
+
+  logic [2:0] head_slot [8];
+  logic [2:0] head_lane [8];
+  logic [7:0] lane_active;
+  logic [7:0] slot_active;
+  logic [7:0] match;
+  logic [7:0] take;
+  logic [7:0] take_beat;
+  logic [7:0] psdu_end;
+  logic [7:0] slot_pop;
+
+  logic [63:0] source_data [8];
+  logic [7:0]  source_valid;
+  logic [7:0]  source_last;
+  logic [7:0]  source_empty;
+
+  logic [7:0]  out_valid;
+  logic [7:0]  out_last;
+  logic [7:0]  skid_valid;
+  logic [7:0]  skid_last;
+  logic [7:0]  port_take;
+  logic [7:0]  out_load;
+  logic [7:0]  skid_load;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      head_slot[l] = lane_slots[l][lane_read[l]];
+      head_lane[l] = slot_lanes[l][slot_read[l]];
+      lane_active[l] = lane_count[l] != 3'd0;
+      slot_active[l] = slot_count[l] != 3'd0;
+    end
+  end
+
+  // pairing and transfer into the lane registers
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      match[l] = lane_active[l] && slot_active[head_slot[l]] && head_lane[head_slot[l]] == 3'(l);
+      source_data[l] = stream_data[head_slot[l]];
+      source_valid[l] = stream_valid[head_slot[l]];
+      source_last[l] = stream_last[head_slot[l]];
+      source_empty[l] = stream_empty[head_slot[l]];
+
+      // a zero-length PSDU is dropped here once the lane is drained, so its lane_done stands alone
+      take[l] = match[l] && source_valid[l] && !skid_valid[l] && (!source_empty[l] || !out_valid[l]);
+      take_beat[l] = take[l] && !source_empty[l];
+      psdu_end[l] = take[l] && source_last[l];
+    end
+    for (int s = 0; s < 8; s++) begin
+      stream_ready[s] = 1'b0;
+      slot_pop[s] = 1'b0;
+      for (int l = 0; l < 8; l++) begin
+        if (head_slot[l] == 3'(s)) begin
+          stream_ready[s] = stream_ready[s] || take[l];
+          slot_pop[s] = slot_pop[s] || psdu_end[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 8; l++) begin
+        lane_write[l] <= 2'd0;
+        lane_read[l] <= 2'd0;
+        lane_count[l] <= 3'd0;
+        slot_write[l] <= 2'd0;
+        slot_read[l] <= 2'd0;
+        slot_count[l] <= 3'd0;
+      end
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        if (lane_map_valid && lane_map_lane == 3'(l)) begin
+          lane_write[l] <= lane_write[l] + 2'd1;
+        end
+        if (psdu_end[l]) begin
+          lane_read[l] <= lane_read[l] + 2'd1;
+        end
+        lane_count[l] <= lane_count[l] + 3'(lane_map_valid && lane_map_lane == 3'(l)) - 3'(psdu_end[l]);
+        if (lane_map_valid && lane_map_slot == 3'(l)) begin
+          slot_write[l] <= slot_write[l] + 2'd1;
+        end
+        if (slot_pop[l]) begin
+          slot_read[l] <= slot_read[l] + 2'd1;
+        end
+        slot_count[l] <= slot_count[l] + 3'(lane_map_valid && lane_map_slot == 3'(l)) - 3'(slot_pop[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_map_valid) begin
+      lane_slots[lane_map_lane][lane_write[lane_map_lane]] <= lane_map_slot;
+      slot_lanes[lane_map_slot][slot_write[lane_map_slot]] <= lane_map_lane;
+    end
+  end
+
+  // output and skid registers
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      port_take[l] = out_valid[l] && phy_lane_ready[l];
+      out_load[l] = (!out_valid[l] || phy_lane_ready[l]) && (skid_valid[l] || take_beat[l]);
+      skid_load[l] = out_valid[l] && !phy_lane_ready[l] && take_beat[l];
+    end
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    logic        out_clk;
+    logic        skid_clk;
+    logic [63:0] out_bits;
+    logic [63:0] skid_bits;
+
+    clock_gate u_out_gate (
+      .clk        (clk),
+      .enable     (out_load[l]),
+      .test_enable(scan_en),
+      .gated_clk  (out_clk)
+    );
+
+    clock_gate u_skid_gate (
+      .clk        (clk),
+      .enable     (skid_load[l]),
+      .test_enable(scan_en),
+      .gated_clk  (skid_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_bits <= skid_valid[l] ? skid_bits : source_data[l];
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_bits <= source_data[l];
+    end
+
+    assign phy_lane_data[64 * l +: 64] = out_bits;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 8'd0;
+      out_last <= 8'd0;
+      skid_valid <= 8'd0;
+      lane_done <= 8'd0;
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        if (!out_valid[l] || phy_lane_ready[l]) begin
+          out_valid[l] <= skid_valid[l] || take_beat[l];
+          out_last[l] <= skid_valid[l] ? skid_last[l] : source_last[l];
+          skid_valid[l] <= 1'b0;
+        end else if (take_beat[l]) begin
+          skid_valid[l] <= 1'b1;
+          skid_last[l] <= source_last[l];
+        end
+        lane_done[l] <= (port_take[l] && out_last[l]) || (take[l] && source_empty[l]);
+      end
+    end
+  end
+
+  assign phy_lane_valid = out_valid;
+  assign phy_lane_last = out_last;
+
+endmodule

@@ -1,0 +1,486 @@
+// Request intake of the MAC request port.
+// Beats are buffered and decoded in port order. Descriptors go to the descriptor queues, and user fields go to an
+// issue queue with the slot's queue tail at that point, which bounds the entries their pick may see. A user issues to
+// pass 1 as soon as its slot and lane have credit, possibly before its request has closed, so the request verdict is
+// exported to the commit stage. Slot error state, counters and flushes are kept here too.
+module request_intake #(
+  parameter int FIT_DEPTH = 16
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic            mac_req_valid,
+  output logic            mac_req_ready,
+  input  logic [63:0]     mac_req_data,
+
+  input  logic [4:0]      cfg_max_mpdus,
+  input  logic            cfg_single_eof,
+  input  logic            cfg_landed,
+  input  logic [7:0]      flush_request,
+
+  output logic            desc_valid,
+  output logic [2:0]      desc_slot,
+  output logic [31:0]     desc_data,
+  output logic [12:0]     desc_words,
+  input  logic [7:0]      queue_fault,
+  input  logic [7:0][5:0] queue_tail,
+
+  input  logic            pass1_advance,
+  output logic            issue_valid,
+  output logic [2:0]      issue_slot,
+  output logic [2:0]      issue_lane,
+  output logic [3:0]      issue_ru,
+  output logic [3:0]      issue_mcs,
+  output logic [1:0]      issue_nss,
+  output logic [2:0]      issue_ampdu_exp,
+  output logic [5:0]      issue_tail,
+  output logic [4:0]      issue_max_mpdus,
+  output logic [4:0]      issue_request,
+  output logic            issue_last,
+  output logic [7:0]      issue_tag,
+  output logic [8:0]      issue_txop,
+  output logic            issue_single_eof,
+  output logic            issue_error,
+
+  output logic            request_open,
+  output logic [4:0]      open_request,
+  output logic [31:0]     request_bad,
+
+  input  logic            release_valid,
+  input  logic [2:0]      release_slot,
+  input  logic [2:0]      release_lane,
+  input  logic [7:0]      ppdu_done,
+  input  logic [7:0]      lane_done,
+  input  logic [7:0]      data_fault,
+
+  output logic [7:0]      flush,
+  output logic [7:0]      slot_error,
+  output logic [7:0]      error_cause_queue,
+  output logic [7:0]      error_cause_data,
+  output logic [15:0]     error_count,
+  output logic [31:0]     request_count,
+  output logic [15:0]     malformed_count,
+  output logic [7:0]      flush_pending
+);
+
+  localparam int BUFFER_DEPTH = 4;
+  localparam int ISSUE_DEPTH = 8;
+  localparam logic [1:0] KIND_DESC = 2'b00;
+  localparam logic [1:0] KIND_HEAD = 2'b01;
+  localparam logic [1:0] KIND_USERS = 2'b10;
+
+  typedef struct packed {
+    logic [2:0] slot;
+    logic [2:0] lane;
+    logic [3:0] ru;
+    logic [3:0] mcs;
+    logic [1:0] nss;
+    logic [2:0] ampdu_exp;
+    logic [5:0] tail;
+    logic [4:0] request;
+    logic       last;
+    logic [7:0] tag;
+    logic [8:0] txop;
+    logic [4:0] max_mpdus;
+    logic       single_eof;
+    logic       error;
+  } user_t;
+
+  // Port buffer
+  logic [BUFFER_DEPTH-1:0][63:0] buffer;
+  logic [1:0]                    buffer_write;
+  logic [1:0]                    buffer_read;
+  logic [2:0]                    buffer_count;
+  logic [2:0]                    buffer_count_next;
+  logic                          take_beat;
+  logic                          pop_beat;
+  logic [63:0]                   beat;
+  logic [1:0]                    kind;
+
+  assign take_beat = mac_req_valid && mac_req_ready;
+  assign beat = buffer[buffer_read];
+  assign kind = beat[63:62];
+  assign buffer_count_next = buffer_count + 3'(take_beat) - 3'(pop_beat);
+
+  always_ff @(posedge clk) begin
+    if (take_beat) begin
+      buffer[buffer_write] <= mac_req_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_write <= '0;
+      buffer_read <= '0;
+      buffer_count <= '0;
+    end else begin
+      buffer_write <= buffer_write + 2'(take_beat);
+      buffer_read <= buffer_read + 2'(pop_beat);
+      buffer_count <= buffer_count_next;
+    end
+  end
+
+  // Issue queue
+  user_t [ISSUE_DEPTH-1:0] issue_queue;
+  logic [2:0]              issue_write;
+  logic [2:0]              issue_read;
+  logic [3:0]              issue_count;
+  logic                    issue_room;
+  user_t                   user_first;
+  user_t                   user_second;
+  logic                    write_first;
+  logic                    write_second;
+  logic                    pop_user;
+
+  assign issue_room = issue_count <= 4'(ISSUE_DEPTH - 2);
+  assign pop_beat = buffer_count != 3'd0 && (kind == KIND_DESC || kind == 2'b11 || issue_room);
+
+  // Request decode
+  logic        in_request;
+  logic [2:0]  users_left;
+  logic [4:0]  request_seq;
+  logic        request_malformed;
+  logic [7:0]  slot_mask;
+  logic [7:0]  lane_mask;
+  logic [7:0]  request_tag;
+  logic [8:0]  request_txop;
+  logic [4:0]  request_max_mpdus;
+  logic        request_single_eof;
+
+  logic [19:0] field_first;
+  logic [19:0] field_second;
+  logic        second_present;
+  logic        first_bad;
+  logic        second_bad;
+  logic [4:0]  max_mpdus_resolved;
+
+  function automatic logic field_illegal(input logic [3:0] mcs, input logic ldpc);
+    return mcs > 4'd13 || !ldpc;
+  endfunction
+
+  assign field_first = beat[19:0];
+  assign field_second = beat[43:24];
+  assign second_present = kind == KIND_USERS && users_left >= 3'd2;
+  assign max_mpdus_resolved = (cfg_max_mpdus == 5'd0 || cfg_max_mpdus > 5'(FIT_DEPTH)) ? 5'(FIT_DEPTH) : cfg_max_mpdus;
+
+  always_comb begin
+    if (kind == KIND_HEAD) begin
+      first_bad = field_illegal(field_first[13:10], field_first[16]) || beat[50:42] == 9'd0;
+    end else begin
+      first_bad = field_illegal(field_first[13:10], field_first[16]) || slot_mask[field_first[2:0]] || lane_mask[field_first[5:3]];
+    end
+    second_bad = field_illegal(field_second[13:10], field_second[16]) || slot_mask[field_second[2:0]] || lane_mask[field_second[5:3]]
+                 || field_second[2:0] == field_first[2:0] || field_second[5:3] == field_first[5:3];
+  end
+
+  logic        close_old;
+  logic        close_old_bad;
+  logic        open_new;
+  logic        close_new;
+  logic        close_new_bad;
+  logic        stray_beat;
+  logic [4:0]  next_seq;
+
+  assign next_seq = request_seq + 5'd1;
+
+  always_comb begin
+    close_old = 1'b0;
+    close_old_bad = 1'b0;
+    open_new = 1'b0;
+    close_new = 1'b0;
+    close_new_bad = 1'b0;
+    stray_beat = 1'b0;
+    write_first = 1'b0;
+    write_second = 1'b0;
+    if (pop_beat) begin
+      case (kind)
+        KIND_HEAD: begin
+          close_old = in_request;
+          close_old_bad = in_request;
+          open_new = 1'b1;
+          write_first = 1'b1;
+          close_new = beat[53:51] == 3'd0;
+          close_new_bad = first_bad;
+        end
+        KIND_USERS: begin
+          if (in_request) begin
+            write_first = 1'b1;
+            write_second = second_present;
+            close_old = users_left <= 3'd2;
+            close_old_bad = request_malformed || first_bad || (second_present && second_bad);
+          end else begin
+            stray_beat = 1'b1;
+          end
+        end
+        KIND_DESC: begin
+          close_old = in_request;
+          close_old_bad = in_request;
+        end
+        default: begin
+          stray_beat = 1'b1;
+          close_old = in_request;
+          close_old_bad = in_request;
+        end
+      endcase
+    end
+  end
+
+  // User fields with the queue tail of their slot
+  always_comb begin
+    user_first.slot = field_first[2:0];
+    user_first.lane = field_first[5:3];
+    user_first.ru = field_first[9:6];
+    user_first.mcs = field_first[13:10];
+    user_first.nss = field_first[15:14];
+    user_first.ampdu_exp = field_first[19:17];
+    user_first.tail = queue_tail[field_first[2:0]];
+    user_first.request = kind == KIND_HEAD ? next_seq : request_seq;
+    user_first.last = kind == KIND_HEAD ? beat[53:51] == 3'd0 : users_left == 3'd1;
+    user_first.tag = kind == KIND_HEAD ? beat[61:54] : request_tag;
+    user_first.txop = kind == KIND_HEAD ? beat[50:42] : request_txop;
+    user_first.max_mpdus = kind == KIND_HEAD ? max_mpdus_resolved : request_max_mpdus;
+    user_first.single_eof = kind == KIND_HEAD ? cfg_single_eof : request_single_eof;
+    user_first.error = slot_error[field_first[2:0]] || queue_fault[field_first[2:0]];
+
+    user_second = user_first;
+    user_second.slot = field_second[2:0];
+    user_second.lane = field_second[5:3];
+    user_second.ru = field_second[9:6];
+    user_second.mcs = field_second[13:10];
+    user_second.nss = field_second[15:14];
+    user_second.ampdu_exp = field_second[19:17];
+    user_second.tail = queue_tail[field_second[2:0]];
+    user_second.last = users_left == 3'd2;
+    user_second.error = slot_error[field_second[2:0]] || queue_fault[field_second[2:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_request <= 1'b0;
+      users_left <= '0;
+      request_seq <= '0;
+      request_malformed <= 1'b0;
+      slot_mask <= '0;
+      lane_mask <= '0;
+      request_bad <= '0;
+    end else begin
+      if (close_old) begin
+        in_request <= 1'b0;
+        request_bad[request_seq] <= close_old_bad;
+      end
+      if (write_first && kind == KIND_USERS) begin
+        users_left <= users_left - (second_present ? 3'd2 : 3'd1);
+        request_malformed <= close_old_bad;
+        slot_mask <= slot_mask | (8'd1 << field_first[2:0]) | (second_present ? (8'd1 << field_second[2:0]) : 8'd0);
+        lane_mask <= lane_mask | (8'd1 << field_first[5:3]) | (second_present ? (8'd1 << field_second[5:3]) : 8'd0);
+      end
+      if (open_new) begin
+        in_request <= !close_new;
+        users_left <= beat[53:51];
+        request_seq <= next_seq;
+        request_malformed <= first_bad;
+        slot_mask <= 8'd1 << field_first[2:0];
+        lane_mask <= 8'd1 << field_first[5:3];
+        request_bad[next_seq] <= close_new && close_new_bad;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_new) begin
+      request_tag <= beat[61:54];
+      request_txop <= beat[50:42];
+      request_max_mpdus <= max_mpdus_resolved;
+      request_single_eof <= cfg_single_eof;
+    end
+  end
+
+  assign request_open = in_request;
+  assign open_request = request_seq;
+
+  // Descriptor output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_valid <= 1'b0;
+    end else begin
+      desc_valid <= pop_beat && kind == KIND_DESC;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_beat && kind == KIND_DESC) begin
+      desc_slot <= beat[34:32];
+      desc_data <= beat[31:0];
+      desc_words <= 13'(beat[13:2]) + 13'(beat[1:0] != 2'd0) + 13'd1;
+    end
+  end
+
+  // Issue queue writes and reads
+  always_ff @(posedge clk) begin
+    if (write_first) begin
+      issue_queue[issue_write] <= user_first;
+    end
+    if (write_second) begin
+      issue_queue[issue_write + 3'd1] <= user_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_write <= '0;
+      issue_read <= '0;
+      issue_count <= '0;
+    end else begin
+      issue_write <= issue_write + 3'(write_first) + 3'(write_second);
+      issue_read <= issue_read + 3'(pop_user);
+      issue_count <= issue_count + 4'(write_first) + 4'(write_second) - 4'(pop_user);
+    end
+  end
+
+  // Issue check
+  user_t      head_user;
+  logic       head_dropped;
+  logic [7:0][2:0] slot_credit;
+  logic [7:0][2:0] lane_credit;
+  logic       can_issue;
+
+  assign head_user = issue_queue[issue_read];
+  assign head_dropped = !(in_request && request_seq == head_user.request) && request_bad[head_user.request];
+  assign can_issue = issue_count != 4'd0 && !head_dropped && pass1_advance
+                     && slot_credit[head_user.slot] != 3'd4
+                     && lane_credit[head_user.lane] != 3'd4;
+  assign pop_user = can_issue || (issue_count != 4'd0 && head_dropped);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else if (pass1_advance) begin
+      issue_valid <= can_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (can_issue) begin
+      issue_slot <= head_user.slot;
+      issue_lane <= head_user.lane;
+      issue_ru <= head_user.ru;
+      issue_mcs <= head_user.mcs;
+      issue_nss <= head_user.nss;
+      issue_ampdu_exp <= head_user.ampdu_exp;
+      issue_tail <= head_user.tail;
+      issue_max_mpdus <= head_user.max_mpdus;
+      issue_request <= head_user.request;
+      issue_last <= head_user.last;
+      issue_tag <= head_user.tag;
+      issue_txop <= head_user.txop;
+      issue_single_eof <= head_user.single_eof;
+      issue_error <= head_user.error || error_cause_data[head_user.slot];
+    end
+  end
+
+  // Credits of slots and lanes, taken at issue
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 8; u++) begin
+      if (!rst_n) begin
+        slot_credit[u] <= '0;
+        lane_credit[u] <= '0;
+      end else begin
+        slot_credit[u] <= slot_credit[u]
+                          + 3'(can_issue && head_user.slot == 3'(u))
+                          - 3'(ppdu_done[u])
+                          - 3'(release_valid && release_slot == 3'(u));
+        lane_credit[u] <= lane_credit[u]
+                          + 3'(can_issue && head_user.lane == 3'(u))
+                          - 3'(lane_done[u])
+                          - 3'(release_valid && release_lane == 3'(u));
+      end
+    end
+  end
+
+  // Flush sequencing
+  logic       idle;
+  logic [7:0] flush_fire;
+  logic [7:0] flush_pending_next;
+
+  assign idle = buffer_count == 3'd0 && issue_count == 4'd0 && !in_request && !desc_valid && !issue_valid;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      flush_fire[u] = flush_pending[u] && idle && slot_credit[u] == 3'd0;
+    end
+  end
+
+  assign flush_pending_next = (flush_pending | flush_request) & ~flush_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending <= '0;
+      flush <= '0;
+      mac_req_ready <= 1'b0;
+    end else begin
+      flush_pending <= flush_pending_next;
+      flush <= flush_fire;
+      mac_req_ready <= buffer_count_next < 3'(BUFFER_DEPTH) && cfg_landed && flush_pending_next == 8'd0;
+    end
+  end
+
+  // Error state
+  logic [7:0] error_entry;
+  logic [4:0] error_entries;
+
+  assign error_entry = (queue_fault | data_fault) & ~slot_error & ~flush_fire;
+
+  always_comb begin
+    error_entries = '0;
+    for (int u = 0; u < 8; u++) begin
+      error_entries = error_entries + 5'(error_entry[u]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_error <= '0;
+      error_cause_queue <= '0;
+      error_cause_data <= '0;
+      error_count <= '0;
+    end else begin
+      slot_error <= (slot_error | queue_fault | data_fault) & ~flush_fire;
+      error_cause_queue <= (error_cause_queue | queue_fault) & ~flush_fire;
+      error_cause_data <= (error_cause_data | data_fault) & ~flush_fire;
+      if ({1'b0, error_count} + 17'(error_entries) > 17'hffff) begin
+        error_count <= 16'hffff;
+      end else begin
+        error_count <= error_count + 16'(error_entries);
+      end
+    end
+  end
+
+  // Request and malformed counters, a cycle after the decode
+  logic [1:0] malformed_events;
+  logic       request_good;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      malformed_events <= '0;
+      request_good <= 1'b0;
+    end else begin
+      malformed_events <= 2'(stray_beat) + 2'(close_old && close_old_bad) + 2'(close_new && close_new_bad);
+      request_good <= (close_old && !close_old_bad) || (close_new && !close_new_bad);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_count <= '0;
+      malformed_count <= '0;
+    end else begin
+      request_count <= request_count + 32'(request_good);
+      if ({1'b0, malformed_count} + 17'(malformed_events) > 17'hffff) begin
+        malformed_count <= 16'hffff;
+      end else begin
+        malformed_count <= malformed_count + 16'(malformed_events);
+      end
+    end
+  end
+
+endmodule

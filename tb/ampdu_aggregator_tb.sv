@@ -1,0 +1,2649 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of ampdu_aggregator
+module ampdu_aggregator_tb;
+  import ampdu_bench_pkg::*;
+
+  localparam int LATENCY_LIMIT = 40;
+  localparam int DEPTH_MIN = 12;
+  localparam int DEPTH_MAX = 24;
+  localparam int QUEUE_ENTRIES = 32;
+  localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CONFIG = 16'h0004;
+  localparam logic [15:0] ADDR_FLUSH = 16'h0008;
+  localparam logic [15:0] ADDR_ERROR = 16'h000c;
+  localparam logic [15:0] ADDR_ERROR_COUNT = 16'h0010;
+  localparam logic [15:0] ADDR_REQUEST_COUNT = 16'h0014;
+  localparam logic [15:0] ADDR_MALFORMED = 16'h0018;
+  localparam logic [15:0] ADDR_SCRATCH = 16'h001c;
+  localparam logic [15:0] ADDR_STATUS = 16'h0020;
+
+  // clocks, resets and test pins
+  real core_period = 1.25;
+  real reg_period = 5.0;
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+
+  // MAC ports
+  logic mac_req_valid = 1'b0;
+  logic mac_req_ready;
+  logic [63:0] mac_req_data = '0;
+  logic mac_dma_valid = 1'b0;
+  logic [7:0] mac_dma_ready;
+  logic [2:0] mac_dma_user = '0;
+  logic [127:0] mac_dma_data = '0;
+  logic [3:0] mac_dma_bytes = '0;
+  logic mac_dma_last = 1'b0;
+
+  // PHY ports
+  logic [7:0] phy_lane_valid;
+  logic [7:0] phy_lane_ready = '0;
+  logic [511:0] phy_lane_data;
+  logic [7:0] phy_lane_last;
+  logic phy_len_valid;
+  logic [7:0] phy_len_tag;
+  logic phy_len_last;
+  logic [2:0] phy_len_slot;
+  logic [2:0] phy_len_lane;
+  logic [23:0] phy_len_psdu_length;
+  logic [23:0] phy_len_eof_pad;
+  logic [4:0] phy_len_mpdu_count;
+  logic phy_len_error;
+  logic [8:0] phy_len_nsym;
+  logic [2:0] phy_len_ainit;
+
+  // register port
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  ampdu_aggregator dut (
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .clk_reg             (clk_reg),
+    .rst_reg_n           (rst_reg_n),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             ('0),
+    .scan_out            (),
+    .mac_req_valid       (mac_req_valid),
+    .mac_req_ready       (mac_req_ready),
+    .mac_req_data        (mac_req_data),
+    .mac_dma_valid       (mac_dma_valid),
+    .mac_dma_ready       (mac_dma_ready),
+    .mac_dma_user        (mac_dma_user),
+    .mac_dma_data        (mac_dma_data),
+    .mac_dma_bytes       (mac_dma_bytes),
+    .mac_dma_last        (mac_dma_last),
+    .phy_lane_valid      (phy_lane_valid),
+    .phy_lane_ready      (phy_lane_ready),
+    .phy_lane_data       (phy_lane_data),
+    .phy_lane_last       (phy_lane_last),
+    .phy_len_valid       (phy_len_valid),
+    .phy_len_tag         (phy_len_tag),
+    .phy_len_last        (phy_len_last),
+    .phy_len_slot        (phy_len_slot),
+    .phy_len_lane        (phy_len_lane),
+    .phy_len_psdu_length (phy_len_psdu_length),
+    .phy_len_eof_pad     (phy_len_eof_pad),
+    .phy_len_mpdu_count  (phy_len_mpdu_count),
+    .phy_len_error       (phy_len_error),
+    .phy_len_nsym        (phy_len_nsym),
+    .phy_len_ainit       (phy_len_ainit),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // the register clock starts off any core edge
+  initial begin
+    #0.37;
+    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+  end
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  bit failed = 1'b0;
+  int fail_count = 0;
+  longint cycle = 0;
+  bit checks_armed = 1'b0;
+  longint land_cycles = 256;
+  int watchdog_us = 30;
+  bit verbose = 1'b0;
+
+  function automatic void fail(string why);
+    fail_count++;
+    if (fail_count <= 12)
+      $display("BENCH FAIL %s [cycle %0d, %0t]", why, cycle, $realtime);
+    failed = 1'b1;
+    $error("%s", why);
+  endfunction
+
+  function automatic void bench_error(string why);
+    fail({"bench: ", why});
+  endfunction
+
+  // records
+  typedef struct {
+    int length;
+    int seq;
+    longint accepted;
+  } descriptor_t;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [3:0] bytes;
+    logic last;
+    int seq;
+  } dma_beat_t;
+
+  class request_c;
+    int tag;
+    int users;
+    int txop;
+    int slot[8];
+    int lane[8];
+    int ru[8];
+    int mcs[8];
+    int streams[8];
+    int ldpc[8];
+    int exponent[8];
+    longint header_cycle;
+    function new();
+      tag = 0;
+      users = 1;
+      txop = 1;
+      header_cycle = 0;
+      for (int i = 0; i < 8; i++) begin
+        slot[i] = i;
+        lane[i] = i;
+        ru[i] = 0;
+        mcs[i] = 0;
+        streams[i] = 1;
+        ldpc[i] = 1;
+        exponent[i] = 0;
+      end
+    endfunction
+    function automatic bit uses_slot(int s);
+      for (int i = 0; i < users; i++)
+        if (slot[i] == s)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+  endclass
+
+  class psdu_c;
+    int tag;
+    int slot;
+    int lane;
+    int length;
+    int exact_until;
+    int position;
+    bit fault;
+    logic [7:0] bytes[];
+    int mpdu_start[$];
+    int mpdu_length[$];
+  endclass
+
+  // golden figures typed in from the specification
+  typedef struct {
+    int tag;
+    int count;
+    longint psdu;
+    longint eof;
+    int nsym;
+    int ainit;
+  } golden_t;
+  golden_t golden[$];
+
+  // port queues of the MAC model
+  logic [63:0] req_beats[$];
+  int port_descriptors[8][$];
+  dma_beat_t dma_queue[8][$];
+  int next_seq[8];
+  int next_tag = 0;
+  int picked_seq_high[8];
+  bit faulty_mpdu[int];
+  int req_idle_pct = 0;
+  int header_gap = 16;
+  longint last_header = -1000;
+  int dma_idle_pct = 0;
+  int dma_force_slot = -1;
+  int dma_round = 0;
+  bit req_taken = 1'b0;
+  int lane_stall_pct[8];
+  bit lane_block[8];
+
+  // scoreboard state
+  descriptor_t queue_model[8][$];
+  request_c inflight[$];
+  request_c gen_pending[$];
+  psdu_c lane_expect[8][$];
+  logic [63:0] lane_early_data[8][$];
+  bit lane_early_last[8][$];
+  bit lane_hold[8];
+  logic [63:0] lane_hold_data[8];
+  bit lane_hold_last[8];
+  int slot_open_psdus[8];
+  longint err_possible[8];
+  longint err_certain[8];
+  int err_cause[8];
+  bit depth_ok[DEPTH_MAX + 1];
+  longint exp_request_count = 0;
+  longint exp_malformed = 0;
+  longint exp_error_count = 0;
+
+  // configuration history, oldest first
+  int cfg_max_mpdus[$];
+  bit cfg_single_eof[$];
+  longint cfg_possible[$];
+  longint cfg_certain[$];
+  int cfg_floor = 0;
+  logic [31:0] reg_config = 32'h0000_0100;
+
+  // request decoder
+  bit decode_busy = 1'b0;
+  int decode_have = 0;
+  request_c decode_req;
+
+  // report collection
+  bit report_busy = 1'b0;
+  request_c report_req;
+  longint report_first = 0;
+  int report_count = 0;
+  int rb_slot[8];
+  int rb_lane[8];
+  int rb_count[8];
+  longint rb_psdu[8];
+  longint rb_eof[8];
+  bit rb_error[8];
+  int rb_nsym[8];
+  int rb_ainit[8];
+
+  // evaluation results
+  string match_message;
+  int ev_k[8];
+  longint ev_sum[8];
+  longint ev_next[8];
+  longint ev_psdu[8];
+  bit ev_error[8];
+  int ev_depths[8];
+
+  // statistics
+  longint lane_bytes_total = 0;
+  bit window_open = 1'b0;
+  longint window_bytes = 0;
+  longint window_start = 0;
+  longint window_end = 0;
+  int max_latency = 0;
+  longint header_log[$];
+  longint report_done_log[$];
+  int report_tag_log[$];
+  longint refill_debt = 0;
+  longint refill_debt_cycle = 0;
+  longint reports_seen = 0;
+  longint dma_beats_taken = 0;
+  longint req_beats_taken = 0;
+
+  initial begin
+    for (int s = 0; s < 8; s++) begin
+      next_seq[s] = 0;
+      picked_seq_high[s] = -1;
+      lane_stall_pct[s] = 0;
+      lane_block[s] = 1'b0;
+      lane_hold[s] = 1'b0;
+      lane_hold_data[s] = '0;
+      lane_hold_last[s] = 1'b0;
+      slot_open_psdus[s] = 0;
+      err_possible[s] = NEVER;
+      err_certain[s] = NEVER;
+      err_cause[s] = 0;
+    end
+    for (int d = 0; d <= DEPTH_MAX; d++)
+      depth_ok[d] = (d >= DEPTH_MIN);
+    for (int i = 0; i < 8; i++) begin
+      ev_k[i] = 0;
+      ev_sum[i] = 0;
+      ev_next[i] = 0;
+      ev_psdu[i] = 0;
+      ev_error[i] = 1'b0;
+      ev_depths[i] = 0;
+    end
+    cfg_max_mpdus.push_back(0);
+    cfg_single_eof.push_back(1'b1);
+    cfg_possible.push_back(0);
+    cfg_certain.push_back(0);
+  end
+
+  // ---------------------------------------------------------------- error states
+
+  function automatic void enter_error(int s, int cause, longint possible, longint certain);
+    if (err_possible[s] == NEVER) begin
+      err_possible[s] = possible;
+      err_cause[s] = cause;
+      exp_error_count++;
+    end else if (possible < err_possible[s])
+      err_possible[s] = possible;
+    if (certain < err_certain[s])
+      err_certain[s] = certain;
+  endfunction
+
+  function automatic logic [31:0] expected_error_register();
+    logic [31:0] value;
+    value = '0;
+    for (int s = 0; s < 8; s++)
+      if (err_certain[s] <= cycle) begin
+        value[s] = 1'b1;
+        if (err_cause[s] == 1)
+          value[8 + s] = 1'b1;
+        else
+          value[16 + s] = 1'b1;
+      end
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------- request decoder
+
+  function automatic void unpack_user(request_c r, int i, logic [23:0] field);
+    r.slot[i] = field[2:0];
+    r.lane[i] = field[5:3];
+    r.ru[i] = field[9:6];
+    r.mcs[i] = field[13:10];
+    r.streams[i] = int'(field[15:14]) + 1;
+    r.ldpc[i] = field[16];
+    r.exponent[i] = field[19:17];
+  endfunction
+
+  function automatic void finish_request();
+    request_c r;
+    bit good;
+    r = decode_req;
+    good = (r.txop != 0);
+    for (int i = 0; i < r.users; i++) begin
+      if (r.mcs[i] > 13 || r.ldpc[i] != 1)
+        good = 1'b0;
+      for (int j = 0; j < i; j++)
+        if (r.slot[i] == r.slot[j] || r.lane[i] == r.lane[j])
+          good = 1'b0;
+    end
+    if (!good) begin
+      exp_malformed++;
+      return;
+    end
+    exp_request_count++;
+    inflight.push_back(r);
+    header_log.push_back(r.header_cycle);
+  endfunction
+
+  function automatic void take_descriptor(logic [63:0] beat);
+    int s;
+    descriptor_t entry;
+    s = beat[34:32];
+    entry.length = beat[13:0];
+    entry.seq = beat[31:14];
+    entry.accepted = cycle;
+    if (port_descriptors[s].size() > 0)
+      void'(port_descriptors[s].pop_front());
+    if (err_certain[s] <= cycle)
+      return;
+    if (err_possible[s] <= cycle) begin
+      bench_error($sformatf("descriptor for slot %0d while its error state is undecided", s));
+      return;
+    end
+    if (entry.length == 0) begin
+      enter_error(s, 1, cycle, cycle);
+      return;
+    end
+    if (queue_model[s].size() >= QUEUE_ENTRIES) begin
+      foreach (inflight[i])
+        if (inflight[i].uses_slot(s))
+          bench_error($sformatf("descriptor to slot %0d may or may not find a full queue", s));
+      enter_error(s, 1, cycle, cycle);
+      return;
+    end
+    queue_model[s].push_back(entry);
+  endfunction
+
+  function automatic void decode_beat(logic [63:0] beat);
+    case (beat[63:62])
+      2'b00: begin
+        if (decode_busy) begin
+          decode_busy = 1'b0;
+          exp_malformed++;
+        end
+        take_descriptor(beat);
+      end
+      2'b01: begin
+        if (decode_busy) begin
+          decode_busy = 1'b0;
+          exp_malformed++;
+        end
+        decode_req = new;
+        decode_req.tag = beat[61:54];
+        decode_req.users = int'(beat[53:51]) + 1;
+        decode_req.txop = beat[50:42];
+        decode_req.header_cycle = cycle;
+        unpack_user(decode_req, 0, beat[23:0]);
+        decode_have = 1;
+        if (decode_req.users == 1)
+          finish_request();
+        else
+          decode_busy = 1'b1;
+      end
+      2'b10: begin
+        if (!decode_busy)
+          exp_malformed++;
+        else begin
+          unpack_user(decode_req, decode_have, beat[23:0]);
+          decode_have++;
+          if (decode_have < decode_req.users) begin
+            unpack_user(decode_req, decode_have, beat[47:24]);
+            decode_have++;
+          end
+          if (decode_have == decode_req.users) begin
+            decode_busy = 1'b0;
+            finish_request();
+          end
+        end
+      end
+      default: begin
+        if (decode_busy)
+          bench_error("reserved beat inside a request");
+        exp_malformed++;
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------- PPDU evaluation
+
+  function automatic string point_text(longint point);
+    return $sformatf("(%0d, %0d)", point / 8, point % 8);
+  endfunction
+
+  function automatic bit match_ppdu(request_c r, int config_index);
+    int max_mpdus;
+    longint common;
+    longint common_symbols;
+    int common_a;
+    longint txop_point;
+    longint own_max;
+    bit cut_possible;
+    bit nocut_possible;
+    max_mpdus = cfg_max_mpdus[config_index];
+    common_symbols = rb_nsym[0];
+    common_a = rb_ainit[0];
+    common = common_symbols * 8 + common_a;
+    txop_point = longint'(r.txop) * 8 + 3;
+    own_max = 0;
+    cut_possible = 1'b0;
+    nocut_possible = 1'b1;
+    for (int i = 1; i < r.users; i++)
+      if (rb_nsym[i] != rb_nsym[0] || rb_ainit[i] != rb_ainit[0]) begin
+        match_message = $sformatf("beat %0d carries common point (%0d, %0d) but beat 0 carries (%0d, %0d)",
+                                  i, rb_nsym[i], rb_ainit[i], rb_nsym[0], rb_ainit[0]);
+        return 1'b0;
+      end
+
+    for (int i = 0; i < r.users; i++) begin
+      int s;
+      longint nd;
+      longint ns;
+      longint capacity;
+      longint limit;
+      bit cut_yes;
+      bit cut_no;
+      longint own;
+      s = r.slot[i];
+      nd = ndbps(r.ru[i], r.mcs[i], r.streams[i]);
+      ns = ndbps_short(r.ru[i], r.mcs[i], r.streams[i]);
+      capacity = capacity_at(r.txop, nd, ns);
+      limit = ampdu_limit(r.exponent[i]);
+      cut_yes = 1'b0;
+      cut_no = 1'b0;
+      if (capacity < 0) begin
+        bench_error($sformatf("tag %0d slot %0d has a capacity below zero at T = %0d", r.tag, s, r.txop));
+        return 1'b0;
+      end
+      if (rb_error[i]) begin
+        if (err_possible[s] >= report_first) begin
+          match_message = $sformatf("slot %0d reported with phy_len_error but it is not in its error state", s);
+          return 1'b0;
+        end
+        if (rb_count[i] != 0) begin
+          match_message = $sformatf("slot %0d reported with phy_len_error and mpdu_count %0d", s, rb_count[i]);
+          return 1'b0;
+        end
+        ev_k[i] = 0;
+        ev_sum[i] = 0;
+        ev_next[i] = UNBOUNDED;
+        ev_error[i] = 1'b1;
+        ev_depths[i] = 0;
+        cut_no = 1'b1;
+      end else begin
+        int sure;
+        int maybe;
+        longint subframes[$];
+        string seen_k;
+        bit found;
+        int hits;
+        if (err_certain[s] < r.header_cycle) begin
+          match_message = $sformatf("slot %0d is in its error state but was reported without phy_len_error (mpdu_count %0d)",
+                                    s, rb_count[i]);
+          return 1'b0;
+        end
+        sure = 0;
+        maybe = 0;
+        foreach (queue_model[s][j]) begin
+          if (queue_model[s][j].accepted < r.header_cycle)
+            sure = j + 1;
+          if (queue_model[s][j].accepted < report_first)
+            maybe = j + 1;
+          subframes.push_back(subframe_length(queue_model[s][j].length));
+        end
+        found = 1'b0;
+        hits = 0;
+        seen_k = "";
+        ev_next[i] = 0;
+        for (int n = sure; n <= maybe; n++)
+          for (int d = DEPTH_MIN; d <= DEPTH_MAX; d++) begin
+            pick_t pick;
+            if (!depth_ok[d])
+              continue;
+            pick = fit_pick(subframes, n, d, max_mpdus, capacity, limit);
+            if (pick.k == rb_count[i]) begin
+              found = 1'b1;
+              hits |= (1 << d);
+              if (pick.cut)
+                cut_yes = 1'b1;
+              else
+                cut_no = 1'b1;
+              if (pick.sum_next > ev_next[i])
+                ev_next[i] = pick.sum_next;
+            end else if (seen_k == "")
+              seen_k = $sformatf("%0d", pick.k);
+            else
+              seen_k = {seen_k, $sformatf("/%0d", pick.k)};
+          end
+        if (!found) begin
+          match_message = $sformatf("slot %0d lane %0d mpdu_count expected %s seen %0d (queue %0d entries, capacity %0d, A-MPDU limit %0d, max_mpdus %0d)",
+                                    s, r.lane[i], seen_k, rb_count[i], maybe, capacity, limit, max_mpdus);
+          return 1'b0;
+        end
+        ev_k[i] = rb_count[i];
+        ev_sum[i] = 0;
+        for (int j = 0; j < rb_count[i]; j++)
+          ev_sum[i] += subframes[j];
+        ev_error[i] = 1'b0;
+        ev_depths[i] = hits;
+      end
+      own = point_of(ev_sum[i], nd, ns);
+      if (own > txop_point) begin
+        fail($sformatf("model: tag %0d slot %0d own point %s beyond (T, 3) = %s",
+                       r.tag, s, point_text(own), point_text(txop_point)));
+        return 1'b0;
+      end
+      if (own > own_max)
+        own_max = own;
+      if (cut_yes)
+        cut_possible = 1'b1;
+      if (!cut_no)
+        nocut_possible = 1'b0;
+    end
+
+    if (!((cut_possible && common == txop_point) || (nocut_possible && common == own_max))) begin
+      if (cut_possible && nocut_possible)
+        match_message = $sformatf("common point expected %s or %s seen %s", point_text(txop_point),
+                                  point_text(own_max), point_text(common));
+      else
+        match_message = $sformatf("common point expected %s (%s) seen %s",
+                                  cut_possible ? point_text(txop_point) : point_text(own_max),
+                                  cut_possible ? "TXOP cut" : "largest own point", point_text(common));
+      return 1'b0;
+    end
+
+    for (int i = 0; i < r.users; i++) begin
+      longint nd;
+      longint ns;
+      longint psdu;
+      nd = ndbps(r.ru[i], r.mcs[i], r.streams[i]);
+      ns = ndbps_short(r.ru[i], r.mcs[i], r.streams[i]);
+      psdu = psdu_at(common_symbols, common_a, nd, ns);
+      ev_psdu[i] = psdu;
+      if (rb_psdu[i] != psdu) begin
+        match_message = $sformatf("slot %0d lane %0d psdu_length expected %0d seen %0d (N_DBPS %0d, N_DBPS,short %0d, k %0d)",
+                                  r.slot[i], r.lane[i], psdu, rb_psdu[i], nd, ns, ev_k[i]);
+        return 1'b0;
+      end
+      if (rb_eof[i] != psdu - ev_sum[i]) begin
+        match_message = $sformatf("slot %0d lane %0d eof_pad expected %0d seen %0d (A-MPDU %0d octets)",
+                                  r.slot[i], r.lane[i], psdu - ev_sum[i], rb_eof[i], ev_sum[i]);
+        return 1'b0;
+      end
+      if (psdu <= 0)
+        bench_error($sformatf("tag %0d slot %0d gets a PSDU of %0d octets", r.tag, r.slot[i], psdu));
+      if (!ev_error[i] && (psdu < ev_sum[i] || psdu >= ev_next[i]))
+        fail($sformatf("model: refit bound broken for tag %0d slot %0d (S(k) %0d, PSDU %0d, S(k+1) %0d)",
+                       r.tag, r.slot[i], ev_sum[i], psdu, ev_next[i]));
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void build_psdu(request_c r, int i, bit single_eof, bit lenient);
+    psdu_c p;
+    int s;
+    int position;
+    int k;
+    s = r.slot[i];
+    k = ev_k[i];
+    p = new;
+    p.tag = r.tag;
+    p.slot = s;
+    p.lane = r.lane[i];
+    p.length = int'(ev_psdu[i]);
+    p.exact_until = p.length;
+    p.position = 0;
+    p.fault = 1'b0;
+    p.bytes = new[p.length];
+    position = 0;
+    for (int m = 0; m < k; m++) begin
+      descriptor_t entry;
+      logic [31:0] word;
+      entry = queue_model[s].pop_front();
+      picked_seq_high[s] = entry.seq;
+      p.mpdu_start.push_back(position);
+      p.mpdu_length.push_back(entry.length);
+      if (faulty_mpdu.exists(s * 1048576 + entry.seq) && !p.fault) begin
+        p.fault = 1'b1;
+        p.exact_until = position;
+        enter_error(s, 2, r.header_cycle, NEVER);
+      end
+      word = delimiter(entry.length, single_eof && k == 1);
+      for (int b = 0; b < 4; b++)
+        p.bytes[position + b] = word[8 * b +: 8];
+      position += 4;
+      for (int b = 0; b < entry.length; b++)
+        p.bytes[position + b] = mpdu_byte(s, entry.seq, b);
+      position += entry.length;
+      while (position % 4 != 0) begin
+        p.bytes[position] = 8'h00;
+        position++;
+      end
+    end
+    while (p.length - position >= 4) begin
+      p.bytes[position] = 8'h01;
+      p.bytes[position + 1] = 8'h00;
+      p.bytes[position + 2] = 8'h79;
+      p.bytes[position + 3] = 8'h4e;
+      position += 4;
+    end
+    while (position < p.length) begin
+      p.bytes[position] = 8'h00;
+      position++;
+    end
+    if (lenient)
+      p.exact_until = 0;
+    lane_expect[p.lane].push_back(p);
+    slot_open_psdus[s]++;
+  endfunction
+
+  function automatic void evaluate_ppdu();
+    request_c r;
+    int lo;
+    int hi;
+    int chosen;
+    string messages;
+    longint reads;
+    int latency;
+    r = report_req;
+    lo = 0;
+    hi = 0;
+    for (int c = 0; c < cfg_possible.size(); c++) begin
+      if (cfg_possible[c] <= r.header_cycle)
+        hi = c;
+      if (cfg_certain[c] <= r.header_cycle)
+        lo = c;
+    end
+    if (cfg_floor > lo)
+      lo = cfg_floor;
+    if (lo > hi) begin
+      fail($sformatf("tag %0d uses an older configuration than an earlier PPDU", r.tag));
+      return;
+    end
+    chosen = -1;
+    messages = "";
+    for (int c = lo; c <= hi; c++) begin
+      if (match_ppdu(r, c)) begin
+        chosen = c;
+        break;
+      end
+      if (hi > lo)
+        messages = {messages, $sformatf(" [with max_mpdus %0d single_eof %0d] ", cfg_max_mpdus[c], cfg_single_eof[c])};
+      messages = {messages, match_message};
+    end
+    if (chosen < 0) begin
+      fail($sformatf("report of tag %0d (%0d users, T %0d, header at cycle %0d): %s",
+                     r.tag, r.users, r.txop, r.header_cycle, messages));
+      return;
+    end
+    cfg_floor = chosen;
+
+    // refill debt of the window refills, one SRAM read a cycle
+    refill_debt -= (r.header_cycle - refill_debt_cycle);
+    if (refill_debt < 0)
+      refill_debt = 0;
+    refill_debt_cycle = r.header_cycle;
+    latency = int'(cycle - r.header_cycle);
+    if (verbose || latency > LATENCY_LIMIT + refill_debt) begin
+      string text;
+      text = "";
+      for (int i = 0; i < r.users; i++)
+        text = {text, $sformatf(" s%0d:l%0d:k%0d%s:%0d", r.slot[i], r.lane[i], rb_count[i], rb_error[i] ? "E" : "",
+                                rb_psdu[i])};
+      $display("[%0d] tag %0d T %0d header %0d latency %0d point (%0d, %0d)%s", cycle, r.tag, r.txop,
+               r.header_cycle, latency, rb_nsym[0], rb_ainit[0], text);
+    end
+    if (latency > LATENCY_LIMIT + refill_debt)
+      fail($sformatf("tag %0d latency %0d cycles from its header (cycle %0d) to its last report beat, limit %0d",
+                     r.tag, latency, r.header_cycle, LATENCY_LIMIT + refill_debt));
+    if (latency > max_latency)
+      max_latency = latency;
+
+    reads = 0;
+    for (int i = 0; i < r.users; i++) begin
+      int s;
+      int hits;
+      int overflow;
+      bit lenient;
+      s = r.slot[i];
+      if (!ev_error[i]) begin
+        hits = 0;
+        for (int d = DEPTH_MIN; d <= DEPTH_MAX; d++) begin
+          depth_ok[d] = depth_ok[d] && ev_depths[i][d];
+          if (depth_ok[d])
+            hits++;
+        end
+        if (hits == 0)
+          fail($sformatf("no FIT_DEPTH from %0d to %0d explains the picks up to tag %0d", DEPTH_MIN, DEPTH_MAX, r.tag));
+        overflow = queue_model[s].size() - DEPTH_MIN;
+        if (overflow > 0)
+          reads += (ev_k[i] < overflow) ? ev_k[i] : overflow;
+      end
+      if (ev_error[i] && err_certain[s] > report_first)
+        err_certain[s] = report_first;
+      lenient = !ev_error[i] && err_possible[s] < report_first;
+      build_psdu(r, i, cfg_single_eof[chosen], lenient);
+    end
+    refill_debt += reads;
+
+    foreach (golden[g])
+      if (golden[g].tag == r.tag) begin
+        if (rb_count[0] != golden[g].count || rb_psdu[0] != golden[g].psdu || rb_eof[0] != golden[g].eof ||
+            rb_nsym[0] != golden[g].nsym || rb_ainit[0] != golden[g].ainit)
+          fail($sformatf("tag %0d expected k %0d PSDU %0d EOF %0d point (%0d, %0d) seen k %0d PSDU %0d EOF %0d point (%0d, %0d)",
+                         r.tag, golden[g].count, golden[g].psdu, golden[g].eof, golden[g].nsym, golden[g].ainit,
+                         rb_count[0], rb_psdu[0], rb_eof[0], rb_nsym[0], rb_ainit[0]));
+        golden.delete(g);
+        break;
+      end
+
+    if (gen_pending.size() > 0) begin
+      if (gen_pending[0].tag != r.tag)
+        bench_error($sformatf("decoded tag %0d but the MAC sent tag %0d next", r.tag, gen_pending[0].tag));
+      void'(gen_pending.pop_front());
+    end
+    reports_seen++;
+    report_done_log.push_back(cycle);
+    report_tag_log.push_back(r.tag);
+    for (int n = 0; n < 8; n++)
+      drain_early(n);
+  endfunction
+
+  // ---------------------------------------------------------------- lanes
+
+  function automatic string psdu_region(psdu_c p, int offset);
+    for (int m = 0; m < p.mpdu_start.size(); m++) begin
+      if (offset < p.mpdu_start[m] + 4 && offset >= p.mpdu_start[m])
+        return $sformatf("delimiter of MPDU %0d", m);
+      if (offset < p.mpdu_start[m] + 4 + p.mpdu_length[m] && offset >= p.mpdu_start[m])
+        return $sformatf("MPDU %0d octet %0d", m, offset - p.mpdu_start[m] - 4);
+      if (m + 1 == p.mpdu_start.size() || offset < p.mpdu_start[m + 1])
+        if (offset < p.mpdu_start[m] + subframe_length(p.mpdu_length[m]))
+          return $sformatf("pad of MPDU %0d", m);
+    end
+    return "EOF padding";
+  endfunction
+
+  function automatic void check_lane_beat(int n, logic [63:0] data, bit last);
+    psdu_c p;
+    int count;
+    bit final_beat;
+    p = lane_expect[n][0];
+    for (int b = 0; b < 8; b++) begin
+      int offset;
+      offset = p.position + b;
+      if (offset < p.length) begin
+        if (offset < p.exact_until && data[8 * b +: 8] !== p.bytes[offset]) begin
+          fail($sformatf("lane %0d tag %0d slot %0d PSDU octet %0d of %0d (%s) expected 0x%02x seen 0x%02x",
+                         n, p.tag, p.slot, offset, p.length, psdu_region(p, offset), p.bytes[offset], data[8 * b +: 8]));
+          break;
+        end
+      end else if (data[8 * b +: 8] !== 8'h00) begin
+        fail($sformatf("lane %0d tag %0d last beat octet %0d above the PSDU end is 0x%02x, not zero",
+                       n, p.tag, b, data[8 * b +: 8]));
+        break;
+      end
+    end
+    count = p.length - p.position;
+    if (count > 8)
+      count = 8;
+    p.position += 8;
+    lane_bytes_total += count;
+    if (window_open)
+      window_bytes += count;
+    final_beat = (p.position >= p.length);
+    if (last !== final_beat)
+      fail($sformatf("lane %0d tag %0d slot %0d phy_lane_last %0d at octet %0d of a %0d-octet PSDU",
+                     n, p.tag, p.slot, last, p.position - 8, p.length));
+    if (final_beat || last) begin
+      void'(lane_expect[n].pop_front());
+      slot_open_psdus[p.slot]--;
+      if (p.fault && err_certain[p.slot] > cycle)
+        err_certain[p.slot] = cycle;
+    end
+  endfunction
+
+  function automatic void take_lane_beat(int n, logic [63:0] data, bit last);
+    if (lane_expect[n].size() == 0) begin
+      lane_early_data[n].push_back(data);
+      lane_early_last[n].push_back(last);
+      if (lane_early_data[n].size() > 64)
+        fail($sformatf("lane %0d carries beats that no reported PSDU explains", n));
+      return;
+    end
+    check_lane_beat(n, data, last);
+  endfunction
+
+  function automatic void drain_early(int n);
+    while (lane_early_data[n].size() > 0 && lane_expect[n].size() > 0) begin
+      logic [63:0] data;
+      bit last;
+      data = lane_early_data[n].pop_front();
+      last = lane_early_last[n].pop_front();
+      check_lane_beat(n, data, last);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- port monitors
+
+  function automatic void monitor_request_port();
+    logic [63:0] beat;
+    req_taken = 1'b0;
+    if (!(mac_req_valid && mac_req_ready === 1'b1))
+      return;
+    if (req_beats.size() == 0) begin
+      bench_error("request beat taken with nothing queued");
+      return;
+    end
+    beat = req_beats.pop_front();
+    if (beat !== mac_req_data)
+      bench_error("request beat on the port differs from the queue head");
+    req_taken = 1'b1;
+    req_beats_taken++;
+    if (beat[63:62] == 2'b01)
+      last_header = cycle;
+    decode_beat(beat);
+  endfunction
+
+  function automatic void monitor_dma_port();
+    dma_beat_t beat;
+    int s;
+    if (!(mac_dma_valid && mac_dma_ready[mac_dma_user] === 1'b1))
+      return;
+    s = mac_dma_user;
+    if (dma_queue[s].size() == 0) begin
+      bench_error("DMA beat taken with nothing queued");
+      return;
+    end
+    beat = dma_queue[s].pop_front();
+    if (beat.data !== mac_dma_data)
+      bench_error("DMA beat on the port differs from the queue head");
+    dma_beats_taken++;
+    if (!beat.last && beat.bytes != 0)
+      enter_error(s, 2, cycle, cycle);
+  endfunction
+
+  function automatic void monitor_lanes();
+    for (int n = 0; n < 8; n++) begin
+      if (lane_hold[n]) begin
+        if (phy_lane_valid[n] !== 1'b1 || phy_lane_data[64 * n +: 64] !== lane_hold_data[n] ||
+            phy_lane_last[n] !== lane_hold_last[n])
+          fail($sformatf("lane %0d withdrew or changed a beat before the PHY took it", n));
+        lane_hold[n] = 1'b0;
+      end
+      if (phy_lane_valid[n] === 1'b1) begin
+        if (phy_lane_ready[n])
+          take_lane_beat(n, phy_lane_data[64 * n +: 64], phy_lane_last[n]);
+        else begin
+          lane_hold[n] = 1'b1;
+          lane_hold_data[n] = phy_lane_data[64 * n +: 64];
+          lane_hold_last[n] = phy_lane_last[n];
+        end
+      end
+    end
+  endfunction
+
+  function automatic void monitor_report();
+    int i;
+    if (phy_len_valid !== 1'b1) begin
+      if (report_busy)
+        fail($sformatf("report of tag %0d stopped after %0d of %0d beats", report_req.tag, report_count,
+                       report_req.users));
+      report_busy = 1'b0;
+      return;
+    end
+    if (!report_busy) begin
+      if (inflight.size() == 0) begin
+        fail($sformatf("report beat with tag %0d slot %0d but no request is in flight", phy_len_tag, phy_len_slot));
+        return;
+      end
+      report_req = inflight[0];
+      report_busy = 1'b1;
+      report_first = cycle;
+      report_count = 0;
+      if (phy_len_tag != report_req.tag) begin
+        string where;
+        where = "no request in flight has it";
+        foreach (inflight[j])
+          if (inflight[j].tag == phy_len_tag && j > 0)
+            where = $sformatf("it belongs to the request in flight at position %0d", j);
+        fail($sformatf("report order: expected tag %0d (oldest request), seen tag %0d; %s",
+                       report_req.tag, phy_len_tag, where));
+        return;
+      end
+    end
+    i = report_count;
+    if (phy_len_tag != report_req.tag)
+      fail($sformatf("report beat %0d of tag %0d carries tag %0d", i, report_req.tag, phy_len_tag));
+    if (phy_len_slot != report_req.slot[i] || phy_len_lane != report_req.lane[i])
+      fail($sformatf("report beat %0d of tag %0d: slot %0d lane %0d expected, seen slot %0d lane %0d",
+                     i, report_req.tag, report_req.slot[i], report_req.lane[i], phy_len_slot, phy_len_lane));
+    if (phy_len_last !== (i == report_req.users - 1))
+      fail($sformatf("report beat %0d of %0d of tag %0d has phy_len_last %0d", i, report_req.users,
+                     report_req.tag, phy_len_last));
+    rb_slot[i] = phy_len_slot;
+    rb_lane[i] = phy_len_lane;
+    rb_count[i] = phy_len_mpdu_count;
+    rb_psdu[i] = phy_len_psdu_length;
+    rb_eof[i] = phy_len_eof_pad;
+    rb_error[i] = phy_len_error;
+    rb_nsym[i] = phy_len_nsym;
+    rb_ainit[i] = phy_len_ainit;
+    report_count++;
+    if (report_count == report_req.users) begin
+      evaluate_ppdu();
+      void'(inflight.pop_front());
+      report_busy = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (checks_armed && !rst_core_n) begin
+      if (mac_req_ready !== 1'b0 || mac_dma_ready !== 8'h00 || phy_lane_valid !== 8'h00 || phy_len_valid !== 1'b0)
+        fail($sformatf("core port active while rst_core_n is low (mac_req_ready %b mac_dma_ready %b phy_lane_valid %b phy_len_valid %b)",
+                       mac_req_ready, mac_dma_ready, phy_lane_valid, phy_len_valid));
+      req_taken = 1'b0;
+      for (int n = 0; n < 8; n++)
+        lane_hold[n] = 1'b0;
+    end else if (checks_armed) begin
+      monitor_request_port();
+      monitor_dma_port();
+      monitor_lanes();
+      monitor_report();
+    end
+  end
+
+  // ---------------------------------------------------------------- drivers
+
+  always @(negedge clk_core) begin
+    if (req_beats.size() == 0)
+      mac_req_valid <= 1'b0;
+    else if (req_beats[0][63:62] == 2'b01 && cycle + 1 - last_header < header_gap)
+      mac_req_valid <= 1'b0;
+    else if ((!mac_req_valid || req_taken) && req_idle_pct > 0 && $urandom_range(0, 99) < req_idle_pct)
+      mac_req_valid <= 1'b0;
+    else begin
+      mac_req_valid <= 1'b1;
+      mac_req_data <= req_beats[0];
+    end
+  end
+
+  always @(negedge clk_core) begin
+    int chosen;
+    chosen = -1;
+    if (dma_force_slot >= 0) begin
+      if (dma_queue[dma_force_slot].size() > 0)
+        chosen = dma_force_slot;
+    end else if (!(dma_idle_pct > 0 && $urandom_range(0, 99) < dma_idle_pct)) begin
+      for (int pass = 0; pass < 2 && chosen < 0; pass++)
+        for (int j = 0; j < 8; j++) begin
+          int s;
+          s = (dma_round + j) % 8;
+          if (dma_queue[s].size() > 0 && mac_dma_ready[s] === 1'b1 &&
+              (pass == 1 || dma_queue[s][0].seq <= picked_seq_high[s])) begin
+            chosen = s;
+            break;
+          end
+        end
+    end
+    if (chosen >= 0) begin
+      mac_dma_valid <= 1'b1;
+      mac_dma_user <= 3'(chosen);
+      mac_dma_data <= dma_queue[chosen][0].data;
+      mac_dma_bytes <= dma_queue[chosen][0].bytes;
+      mac_dma_last <= dma_queue[chosen][0].last;
+      dma_round <= (chosen + 1) % 8;
+    end else
+      mac_dma_valid <= 1'b0;
+  end
+
+  always @(negedge clk_core)
+    for (int n = 0; n < 8; n++)
+      phy_lane_ready[n] <= !lane_block[n] && !(lane_stall_pct[n] > 0 && $urandom_range(0, 99) < lane_stall_pct[n]);
+
+  // ---------------------------------------------------------------- MAC model
+
+  function automatic void send_descriptor(int s, int length, int data_length = -1, int bad_beat = -1);
+    int seq;
+    int beats;
+    logic [63:0] beat;
+    seq = next_seq[s];
+    next_seq[s] = (next_seq[s] + 1) % 262144;
+    beat = '0;
+    beat[63:62] = 2'b00;
+    beat[61:35] = 27'($urandom);
+    beat[34:32] = 3'(s);
+    beat[31:14] = 18'(seq);
+    beat[13:0] = 14'(length);
+    req_beats.push_back(beat);
+    port_descriptors[s].push_back(length);
+    if (data_length < 0)
+      data_length = length;
+    if (data_length != length)
+      faulty_mpdu[s * 1048576 + seq] = 1'b1;
+    beats = (data_length + 15) / 16;
+    for (int b = 0; b < beats; b++) begin
+      dma_beat_t dma;
+      int count;
+      dma.data = '0;
+      count = data_length - 16 * b;
+      if (count > 16)
+        count = 16;
+      for (int j = 0; j < count; j++)
+        dma.data[8 * j +: 8] = mpdu_byte(s, seq, 16 * b + j);
+      dma.last = (b == beats - 1);
+      dma.bytes = 4'(count);
+      if (b == bad_beat) begin
+        dma.last = 1'b0;
+        dma.bytes = 4'd8;
+      end
+      dma.seq = seq;
+      dma_queue[s].push_back(dma);
+    end
+  endfunction
+
+  function automatic logic [23:0] user_field(request_c r, int i);
+    logic [23:0] field;
+    field[2:0] = 3'(r.slot[i]);
+    field[5:3] = 3'(r.lane[i]);
+    field[9:6] = 4'(r.ru[i]);
+    field[13:10] = 4'(r.mcs[i]);
+    field[15:14] = 2'(r.streams[i] - 1);
+    field[16] = r.ldpc[i][0];
+    field[19:17] = 3'(r.exponent[i]);
+    field[23:20] = 4'($urandom);
+    return field;
+  endfunction
+
+  function automatic request_c new_request(int users, int txop);
+    request_c r;
+    r = new;
+    r.users = users;
+    r.txop = txop;
+    r.tag = next_tag;
+    next_tag = (next_tag + 1) % 256;
+    return r;
+  endfunction
+
+  function automatic void set_user(request_c r, int i, int s, int lane, int ru, int mcs, int streams, int exponent);
+    r.slot[i] = s;
+    r.lane[i] = lane;
+    r.ru[i] = ru;
+    r.mcs[i] = mcs;
+    r.streams[i] = streams;
+    r.exponent[i] = exponent;
+  endfunction
+
+  function automatic void send_request(request_c r, bit reported = 1'b1);
+    logic [63:0] beat;
+    beat = '0;
+    beat[63:62] = 2'b01;
+    beat[61:54] = 8'(r.tag);
+    beat[53:51] = 3'(r.users - 1);
+    beat[50:42] = 9'(r.txop);
+    beat[23:0] = user_field(r, 0);
+    req_beats.push_back(beat);
+    for (int i = 1; i < r.users; i += 2) begin
+      beat = '0;
+      beat[63:62] = 2'b10;
+      beat[61:48] = 14'($urandom);
+      beat[23:0] = user_field(r, i);
+      beat[47:24] = (i + 1 < r.users) ? user_field(r, i + 1) : 24'($urandom);
+      req_beats.push_back(beat);
+    end
+    if (reported)
+      gen_pending.push_back(r);
+  endfunction
+
+  function automatic void add_golden(int tag, int count, longint psdu, longint eof, int nsym, int ainit);
+    golden_t g;
+    g.tag = tag;
+    g.count = count;
+    g.psdu = psdu;
+    g.eof = eof;
+    g.nsym = nsym;
+    g.ainit = ainit;
+    golden.push_back(g);
+  endfunction
+
+  // descriptors for the slot that the MAC has sent and no report has taken yet
+  function automatic int outstanding(int s);
+    return queue_model[s].size() + port_descriptors[s].size();
+  endfunction
+
+  // most entries that a request still in flight can take from slot s
+  function automatic int most_taken(request_c r, int i, longint sorted[$]);
+    longint nd;
+    longint ns;
+    longint room;
+    longint sum;
+    int taken;
+    nd = ndbps(r.ru[i], r.mcs[i], r.streams[i]);
+    ns = ndbps_short(r.ru[i], r.mcs[i], r.streams[i]);
+    room = capacity_at(r.txop, nd, ns);
+    if (ampdu_limit(r.exponent[i]) < room)
+      room = ampdu_limit(r.exponent[i]);
+    sum = 0;
+    taken = 0;
+    foreach (sorted[j]) begin
+      if (sum + sorted[j] > room || taken == DEPTH_MAX)
+        break;
+      sum += sorted[j];
+      taken++;
+    end
+    return taken;
+  endfunction
+
+  // entries that a request sent now on slot s will surely find
+  function automatic int slot_floor(int s);
+    longint sorted[$];
+    int total;
+    foreach (queue_model[s][j])
+      sorted.push_back(subframe_length(queue_model[s][j].length));
+    foreach (port_descriptors[s][j])
+      sorted.push_back(subframe_length(port_descriptors[s][j]));
+    sorted.sort();
+    total = sorted.size();
+    foreach (gen_pending[g])
+      for (int i = 0; i < gen_pending[g].users; i++)
+        if (gen_pending[g].slot[i] == s)
+          total -= most_taken(gen_pending[g], i, sorted);
+    return total;
+  endfunction
+
+  function automatic bit slot_busy(int s);
+    foreach (gen_pending[g])
+      if (gen_pending[g].uses_slot(s))
+        return 1'b1;
+    foreach (inflight[g])
+      if (inflight[g].uses_slot(s))
+        return 1'b1;
+    return slot_open_psdus[s] != 0;
+  endfunction
+
+  function automatic void random_rate(request_c r, int i, longint nd_low, longint nd_high);
+    for (int tries = 0; tries < 200; tries++) begin
+      int ru;
+      int mcs;
+      int streams;
+      longint nd;
+      ru = $urandom_range(0, 15);
+      mcs = $urandom_range(0, 13);
+      streams = $urandom_range(1, 4);
+      nd = ndbps(ru, mcs, streams);
+      if (nd >= nd_low && nd <= nd_high) begin
+        r.ru[i] = ru;
+        r.mcs[i] = mcs;
+        r.streams[i] = streams;
+        return;
+      end
+    end
+    r.ru[i] = 0;
+    r.mcs[i] = 1;
+    r.streams[i] = 1;
+  endfunction
+
+  // a TXOP limit that gives every user at least 8 octets and nobody more than psdu_max
+  function automatic int pick_txop(request_c r, longint psdu_max, int bias_low);
+    int low;
+    int high;
+    low = -1;
+    high = -1;
+    for (int t = 1; t <= 511; t++) begin
+      longint smallest;
+      longint largest;
+      smallest = NEVER;
+      largest = 0;
+      for (int i = 0; i < r.users; i++) begin
+        longint c;
+        c = capacity_at(t, ndbps(r.ru[i], r.mcs[i], r.streams[i]), ndbps_short(r.ru[i], r.mcs[i], r.streams[i]));
+        if (c < smallest)
+          smallest = c;
+        if (c > largest)
+          largest = c;
+      end
+      if (largest > psdu_max)
+        break;
+      if (smallest >= 8) begin
+        if (low < 0)
+          low = t;
+        high = t;
+      end
+    end
+    if (low < 0)
+      return -1;
+    if (bias_low > 0 && $urandom_range(0, 99) < bias_low)
+      return $urandom_range(low, low + (high - low) / 4);
+    return $urandom_range(low, high);
+  endfunction
+
+  typedef struct {
+    int slot_mask;
+    int users_min;
+    int users_max;
+    longint nd_low;
+    longint nd_high;
+    longint psdu_max;
+    int mpdu_min;
+    int mpdu_max;
+    int queue_target;
+    int beats_ahead;
+    int exponent_max;
+  } traffic_t;
+
+  function automatic traffic_t default_traffic();
+    traffic_t t;
+    t.slot_mask = 8'hff;
+    t.users_min = 1;
+    t.users_max = 4;
+    t.nd_low = 24;
+    t.nd_high = 2400;
+    t.psdu_max = 1200;
+    t.mpdu_min = 1;
+    t.mpdu_max = 700;
+    t.queue_target = 8;
+    t.beats_ahead = 6;
+    t.exponent_max = 7;
+    return t;
+  endfunction
+
+  // a random request over the profile, or null when no slot can take one now
+  function automatic request_c random_request(traffic_t t);
+    request_c r;
+    int slots[$];
+    int lanes[$];
+    int users;
+    int txop;
+    for (int s = 0; s < 8; s++)
+      if (t.slot_mask[s] && err_possible[s] == NEVER && slot_floor(s) >= 1)
+        slots.push_back(s);
+    if (slots.size() < t.users_min)
+      return null;
+    slots.shuffle();
+    users = $urandom_range(t.users_min, t.users_max);
+    if (users > slots.size())
+      users = slots.size();
+    for (int n = 0; n < 8; n++)
+      lanes.push_back(n);
+    lanes.shuffle();
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      r = new;
+      r.users = users;
+      for (int i = 0; i < users; i++) begin
+        r.slot[i] = slots[i];
+        r.lane[i] = lanes[i];
+        r.exponent[i] = $urandom_range(0, t.exponent_max);
+        random_rate(r, i, t.nd_low, t.nd_high);
+      end
+      txop = pick_txop(r, t.psdu_max, 30);
+      if (txop > 0) begin
+        r.txop = txop;
+        r.tag = next_tag;
+        next_tag = (next_tag + 1) % 256;
+        return r;
+      end
+    end
+    return null;
+  endfunction
+
+  bit traffic_stop = 1'b0;
+  int traffic_issued = 0;
+
+  // sustained random traffic until count requests are sent or traffic_stop is raised
+  task automatic run_traffic(traffic_t t, int count);
+    int issued;
+    issued = 0;
+    while (issued < count && !traffic_stop) begin
+      for (int s = 0; s < 8; s++)
+        if (t.slot_mask[s] && err_possible[s] == NEVER)
+          while (outstanding(s) < t.queue_target && outstanding(s) < QUEUE_ENTRIES)
+            send_descriptor(s, $urandom_range(t.mpdu_min, t.mpdu_max));
+      if (req_beats.size() < t.beats_ahead) begin
+        request_c r;
+        r = random_request(t);
+        if (r != null) begin
+          send_request(r);
+          issued++;
+          traffic_issued++;
+        end
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- waits
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic string state_text();
+    string text;
+    text = $sformatf("beats queued %0d, requests pending %0d, in flight %0d, lane PSDUs", req_beats.size(),
+                     gen_pending.size(), inflight.size());
+    for (int n = 0; n < 8; n++)
+      text = {text, $sformatf(" %0d", lane_expect[n].size())};
+    return text;
+  endfunction
+
+  function automatic bit quiet();
+    if (req_beats.size() != 0 || gen_pending.size() != 0 || inflight.size() != 0 || report_busy || decode_busy)
+      return 1'b0;
+    for (int n = 0; n < 8; n++)
+      if (lane_expect[n].size() != 0 || lane_early_data[n].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_quiet(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no progress within %0d cycles (%s)", what, limit, state_text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_slot_idle(int s, int limit);
+    int waited;
+    waited = 0;
+    while (slot_busy(s) || port_descriptors[s].size() != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("slot %0d did not go idle within %0d cycles (%s)", s, limit, state_text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_port_empty(int limit);
+    int waited;
+    waited = 0;
+    while (req_beats.size() != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("request port stalled for %0d cycles (%s)", limit, state_text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_dma_empty(int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 1'b0;
+      for (int s = 0; s < 8; s++)
+        if (dma_queue[s].size() != 0)
+          busy = 1'b1;
+      if (busy) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("DMA port stalled for %0d cycles", limit));
+          finish_run();
+        end
+      end
+    end while (busy);
+  endtask
+
+  // ---------------------------------------------------------------- register host
+
+  task automatic reg_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+    int edges;
+    @(negedge clk_reg);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= wdata;
+    edges = 0;
+    do begin
+      @(posedge clk_reg);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 12);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("reg_ack never rose for %s of 0x%04x", write ? "write" : "read", address));
+      finish_run();
+    end
+    if (edges > 3)
+      fail($sformatf("reg_ack rose %0d edges after reg_req for 0x%04x, the interface allows two", edges - 1, address));
+    rdata = reg_rdata;
+    @(negedge clk_reg);
+    reg_req <= 1'b0;
+    edges = 0;
+    do begin
+      @(posedge clk_reg);
+      edges++;
+    end while (reg_ack !== 1'b0 && edges < 12);
+    if (edges > 2)
+      fail($sformatf("reg_ack stayed high %0d edges after reg_req fell (0x%04x)", edges - 1, address));
+  endtask
+
+  task automatic reg_write32(logic [15:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    reg_access(1'b1, address, value, unused);
+  endtask
+
+  task automatic reg_read32(logic [15:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, 32'h0, value);
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read32(address, value);
+    if (value !== expected)
+      fail($sformatf("register %s (0x%04x) expected 0x%08x seen 0x%08x", name, address, expected, value));
+  endtask
+
+  // let a status transfer land, then compare every status register
+  task automatic check_status_registers();
+    repeat (48) @(posedge clk_reg);
+    reg_expect(ADDR_ERROR, expected_error_register(), "ERROR");
+    reg_expect(ADDR_ERROR_COUNT, 32'(exp_error_count > 65535 ? 65535 : exp_error_count), "ERROR_COUNT");
+    reg_expect(ADDR_REQUEST_COUNT, 32'(exp_request_count), "REQUEST_COUNT");
+    reg_expect(ADDR_MALFORMED, 32'(exp_malformed > 65535 ? 65535 : exp_malformed), "MALFORMED");
+    reg_expect(ADDR_STATUS, 32'h3, "STATUS");
+  endtask
+
+  function automatic void push_config(int max_mpdus, bit single_eof, longint possible, longint certain);
+    cfg_max_mpdus.push_back(max_mpdus);
+    cfg_single_eof.push_back(single_eof);
+    cfg_possible.push_back(possible);
+    cfg_certain.push_back(certain);
+  endfunction
+
+  task automatic write_config(int max_mpdus, bit single_eof);
+    logic [31:0] value;
+    int index;
+    value = '0;
+    value[4:0] = 5'(max_mpdus);
+    value[8] = single_eof;
+    push_config(max_mpdus, single_eof, cycle, NEVER);
+    index = cfg_possible.size() - 1;
+    reg_write32(ADDR_CONFIG, value);
+    cfg_certain[index] = cycle + land_cycles;
+    reg_config = value;
+  endtask
+
+  task automatic wait_config_landed();
+    while (cycle < cfg_certain[cfg_certain.size() - 1])
+      @(posedge clk_core);
+  endtask
+
+  task automatic flush_slot(int s);
+    logic [31:0] value;
+    int polls;
+    dma_queue[s].delete();
+    reg_write32(ADDR_FLUSH, 32'(1 << s));
+    polls = 0;
+    do begin
+      reg_read32(ADDR_FLUSH, value);
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("FLUSH bit %0d still set after %0d reads", s, polls));
+        finish_run();
+      end
+    end while (value[s]);
+    queue_model[s].delete();
+    err_possible[s] = NEVER;
+    err_certain[s] = NEVER;
+    err_cause[s] = 0;
+  endtask
+
+  // ---------------------------------------------------------------- run control
+
+  task automatic init_block();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (4) @(posedge clk_reg);
+    #1.1;
+    rst_reg_n = 1'b1;
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+    checks_armed = 1'b1;
+    for (int waited = 0; mac_req_ready !== 1'b1; waited++) begin
+      @(posedge clk_core);
+      if (waited > 4000) begin
+        logic [31:0] status;
+        reg_read32(ADDR_STATUS, status);
+        fail($sformatf("mac_req_ready did not rise after the resets were released (STATUS 0x%08x)", status));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic final_checks(string what);
+    wait_quiet(20000, what);
+    wait_cycles(20);
+    for (int n = 0; n < 8; n++)
+      if (lane_early_data[n].size() != 0)
+        fail($sformatf("lane %0d carried %0d beats that no report explains", n, lane_early_data[n].size()));
+    if (golden.size() != 0)
+      fail($sformatf("%0d PPDUs with typed-in figures were never reported", golden.size()));
+    check_status_registers();
+  endtask
+
+  // self-check of the reference model against figures of the specification
+  task automatic model_self_check();
+    longint nd;
+    longint ns;
+    longint subframes[$];
+    pick_t pick;
+    if (delimiter(0, 0) !== 32'h4e14_0000 || delimiter(0, 1) !== 32'h4e79_0001 || delimiter(100, 0) !== 32'h4ea4_0640)
+      fail("model: delimiter octets differ from the specification's examples");
+    nd = ndbps(0, 0, 1);
+    ns = ndbps_short(0, 0, 1);
+    if (nd != 12 || ns != 3 || capacity_at(170, nd, ns) != 252)
+      fail("model: RU 26 MCS 0 figures differ from the specification's example");
+    for (int i = 0; i < 20; i++)
+      subframes.push_back(subframe_length(100));
+    pick = fit_pick(subframes, 20, 16, 0, 252, ampdu_limit(0));
+    if (pick.k != 2 || !pick.cut || pick.sum_k != 208 || psdu_at(170, 3, nd, ns) != 252)
+      fail("model: the TXOP example does not give k = 2 with a cut and 252 octets");
+    if (ndbps(8, 9, 1) != 6533 || ndbps_short(8, 9, 1) != 1600 || ndbps(11, 11, 1) != 16333)
+      fail("model: N_DBPS floor cases differ");
+    if (point_of(208, 12, 3) != 140 * 8 + 4)
+      fail("model: point of 208 octets at N_DBPS 12 is not (140, 4)");
+  endtask
+
+  // ---------------------------------------------------------------- shared scenario steps
+
+  function automatic void queue_descriptors(int s, int count, int length_low, int length_high);
+    for (int i = 0; i < count; i++)
+      send_descriptor(s, $urandom_range(length_low, length_high));
+  endfunction
+
+  // a two-user request on slot s and a partner slot that surely carries data
+  int partner_mask = 8'hff;
+
+  function automatic request_c request_with_partner(int s, int lane, int ru, int mcs, int streams);
+    request_c r;
+    int partner;
+    int txop;
+    partner = -1;
+    for (int j = 1; j < 8 && partner < 0; j++) begin
+      int p;
+      p = (s + j) % 8;
+      if (partner_mask[p] && err_possible[p] == NEVER && slot_floor(p) >= 1)
+        partner = p;
+    end
+    if (partner < 0)
+      return null;
+    r = new;
+    r.users = 2;
+    set_user(r, 0, s, lane, ru, mcs, streams, 3);
+    set_user(r, 1, partner, (lane + 3) % 8, 3, 3, 1, 3);
+    txop = pick_txop(r, 900, 0);
+    if (txop < 0)
+      return null;
+    r.txop = txop;
+    r.tag = next_tag;
+    next_tag = (next_tag + 1) % 256;
+    return r;
+  endfunction
+
+  task automatic send_request_with_partner(int s, int lane);
+    request_c r;
+    int waited;
+    waited = 0;
+    r = request_with_partner(s, lane, 5, 4, 1);
+    while (r == null) begin
+      for (int p = 0; p < 8; p++)
+        if (p != s && partner_mask[p] && err_possible[p] == NEVER && outstanding(p) < 8)
+          queue_descriptors(p, 1, 40, 300);
+      @(negedge clk_core);
+      waited++;
+      if (waited > 3000) begin
+        fail("no partner slot became available");
+        finish_run();
+      end
+      r = request_with_partner(s, lane, 5, 4, 1);
+    end
+    send_request(r);
+  endtask
+
+  // empties the slot's queue with single-user requests
+  task automatic drain_slot(int s, int lane);
+    while (queue_model[s].size() != 0 || port_descriptors[s].size() != 0) begin
+      request_c r;
+      r = new_request(1, 1);
+      set_user(r, 0, s, lane, 5, 4, 1, 7);
+      r.txop = longest_txop(r, 2000);
+      send_request(r);
+      wait_slot_idle(s, 6000);
+    end
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    @(negedge clk_core);
+    @(negedge clk_core);
+  endtask
+
+  // ---------------------------------------------------------------- workload
+
+  int phase_a_rates[11][3] = '{'{0, 1, 1}, '{0, 2, 1}, '{0, 3, 1}, '{1, 0, 1}, '{1, 1, 1}, '{2, 0, 1},
+                               '{0, 0, 2}, '{0, 0, 4}, '{0, 1, 2}, '{0, 0, 3}, '{1, 0, 2}};
+  int fast_rates[5][3] = '{'{6, 7, 1}, '{5, 9, 2}, '{6, 5, 1}, '{7, 4, 1}, '{5, 7, 2}};
+  int slow_rates[5][3] = '{'{3, 4, 1}, '{5, 3, 1}, '{1, 7, 2}, '{4, 4, 1}, '{3, 5, 1}};
+
+  function automatic void table_rate(request_c r, int i, int rates[5][3]);
+    int pick;
+    pick = $urandom_range(0, 4);
+    r.ru[i] = rates[pick][0];
+    r.mcs[i] = rates[pick][1];
+    r.streams[i] = rates[pick][2];
+  endfunction
+
+  // the longest TXOP limit that keeps every PSDU within psdu_max
+  function automatic int longest_txop(request_c r, longint psdu_max);
+    int best;
+    best = -1;
+    for (int t = 1; t <= 511; t++) begin
+      bit fits;
+      fits = 1'b1;
+      for (int i = 0; i < r.users; i++) begin
+        longint c;
+        c = capacity_at(t, ndbps(r.ru[i], r.mcs[i], r.streams[i]), ndbps_short(r.ru[i], r.mcs[i], r.streams[i]));
+        if (c > psdu_max)
+          fits = 1'b0;
+        if (c < 8)
+          fits = fits && (t < 511);
+      end
+      if (!fits)
+        break;
+      best = t;
+    end
+    return best;
+  endfunction
+
+  task automatic test_workload();
+    int first_header;
+    int interval;
+    longint phase_end;
+    int mix;
+    real lane_rate;
+    init_block();
+    header_gap = 0;
+    write_config(1, 1'b1);
+    wait_config_landed();
+
+    // eight-user PPDUs, one descriptor per user per PPDU
+    for (int s = 0; s < 8; s++)
+      queue_descriptors(s, 2, 8, 24);
+    first_header = header_log.size();
+    for (int p = 0; p < 48; p++) begin
+      request_c r;
+      int slots[$];
+      int lanes[$];
+      r = new_request(8, 200);
+      for (int n = 0; n < 8; n++) begin
+        slots.push_back(n);
+        lanes.push_back(n);
+      end
+      slots.shuffle();
+      lanes.shuffle();
+      for (int i = 0; i < 8; i++) begin
+        int pick;
+        pick = $urandom_range(0, 10);
+        set_user(r, i, slots[i], lanes[i], phase_a_rates[pick][0], phase_a_rates[pick][1], phase_a_rates[pick][2],
+                 $urandom_range(0, 7));
+      end
+      send_request(r);
+      for (int s = 0; s < 8; s++)
+        queue_descriptors(s, 1, 8, 24);
+    end
+    wait_port_empty(3000);
+    interval = 0;
+    for (int h = first_header + 9; h < header_log.size(); h++)
+      if (header_log[h] - header_log[h - 1] > interval)
+        interval = int'(header_log[h] - header_log[h - 1]);
+
+    // two-user and wider PPDUs of unequal rates from deep queues
+    write_config(0, 1'b1);
+    for (int s = 0; s < 8; s++)
+      queue_descriptors(s, 14, 100, 1500);
+    wait_config_landed();
+    window_start = cycle + 300;
+    phase_end = cycle + 3300;
+    mix = 0;
+    while (cycle < phase_end) begin
+      for (int s = 0; s < 8; s++)
+        while (outstanding(s) < 16)
+          send_descriptor(s, $urandom_range(100, 1500));
+      if (req_beats.size() < 3) begin
+        request_c r;
+        int slots[$];
+        int lanes[$];
+        int users;
+        users = (mix % 5 == 3) ? 4 : (mix % 5 == 4) ? 3 : 2;
+        for (int j = 0; j < 8; j++) begin
+          int s;
+          s = (mix * 3 + j) % 8;
+          if (slot_floor(s) >= 2)
+            slots.push_back(s);
+        end
+        if (slots.size() >= users) begin
+          r = new;
+          r.users = users;
+          for (int n = 0; n < 8; n++)
+            lanes.push_back(n);
+          lanes.shuffle();
+          for (int i = 0; i < users; i++) begin
+            r.slot[i] = slots[i];
+            r.lane[i] = lanes[i];
+            r.exponent[i] = $urandom_range(1, 7);
+          end
+          if (users == 4) begin
+            for (int i = 0; i < 4; i++) begin
+              r.ru[i] = (i < 2) ? 6 : 5;
+              r.mcs[i] = $urandom_range(3, 9);
+              r.streams[i] = $urandom_range(1, 2);
+            end
+          end else begin
+            table_rate(r, 0, fast_rates);
+            table_rate(r, 1, slow_rates);
+            if (users == 3) begin
+              r.ru[2] = 5;
+              r.mcs[2] = 5;
+              r.streams[2] = 1;
+            end
+          end
+          r.txop = longest_txop(r, 2600);
+          r.tag = next_tag;
+          next_tag = (next_tag + 1) % 256;
+          send_request(r);
+          mix++;
+        end
+      end
+      if (!window_open && cycle >= window_start) begin
+        window_open = 1'b1;
+        window_bytes = 0;
+        window_start = cycle;
+      end
+      @(negedge clk_core);
+    end
+    window_open = 1'b0;
+    window_end = cycle;
+    final_checks("workload drain");
+
+    lane_rate = real'(window_bytes) / real'(window_end - window_start);
+    $display("FIGURE lane_bytes_per_cycle %0.2f", lane_rate);
+    $display("FIGURE request_interval_cycles %0d", interval);
+    $display("FIGURE report_latency_cycles %0d", max_latency);
+    if (lane_rate < 16.0)
+      fail($sformatf("lane_bytes_per_cycle %0.2f below 16", lane_rate));
+    if (interval > 16)
+      fail($sformatf("request_interval_cycles %0d above 16", interval));
+    if (max_latency > LATENCY_LIMIT)
+      fail($sformatf("report_latency_cycles %0d above %0d", max_latency, LATENCY_LIMIT));
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  function automatic void core_reset_model();
+    req_beats.delete();
+    gen_pending.delete();
+    inflight.delete();
+    golden.delete();
+    decode_busy = 1'b0;
+    report_busy = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      port_descriptors[s].delete();
+      dma_queue[s].delete();
+      queue_model[s].delete();
+      lane_expect[s].delete();
+      lane_early_data[s].delete();
+      lane_early_last[s].delete();
+      lane_hold[s] = 1'b0;
+      slot_open_psdus[s] = 0;
+      err_possible[s] = NEVER;
+      err_certain[s] = NEVER;
+      err_cause[s] = 0;
+    end
+    exp_request_count = 0;
+    exp_malformed = 0;
+    exp_error_count = 0;
+    refill_debt = 0;
+    push_config(reg_config[4:0], reg_config[8], cycle, cycle);
+    cfg_floor = cfg_possible.size() - 1;
+  endfunction
+
+  // slot 0 takes three of five entries under max_mpdus 3 and slot 1 shows single_eof
+  function automatic void config_probe(int lane_base);
+    request_c r;
+    queue_descriptors(0, 5, 30, 50);
+    queue_descriptors(1, 1, 60, 60);
+    r = new_request(2, 60);
+    set_user(r, 0, 0, lane_base, 3, 3, 1, 2);
+    set_user(r, 1, 1, (lane_base + 4) % 8, 3, 3, 1, 2);
+    send_request(r);
+  endfunction
+
+  task automatic core_ports_active(output bit found);
+    found = 1'b0;
+    for (int tries = 0; tries < 3000 && !found; tries++) begin
+      @(posedge clk_core);
+      #(core_period * 0.3);
+      if (mac_req_valid && mac_req_ready === 1'b1 && mac_dma_valid && mac_dma_ready[mac_dma_user] === 1'b1 &&
+          (phy_lane_valid & phy_lane_ready) != 8'h00 && (tries > 1500 || phy_len_valid === 1'b1))
+        found = 1'b1;
+    end
+  endtask
+
+  task automatic test_reset_core();
+    traffic_t t;
+    bit found;
+    int seen_edge;
+    longint taken_before;
+    t = default_traffic();
+    t.psdu_max = 800;
+    t.mpdu_max = 400;
+    init_block();
+    write_config(3, 1'b0);
+    reg_write32(ADDR_SCRATCH, 32'h5ca1_ab1e);
+    wait_config_landed();
+    traffic_stop = 1'b0;
+    fork
+      run_traffic(t, 100000);
+    join_none
+    wait_cycles(700);
+
+    // assert the core reset between edges while every core port has valid and ready high
+    core_ports_active(found);
+    if (!found)
+      fail("no cycle had valid and ready high on every core port at once");
+    rst_core_n = 1'b0;
+    #0.01;
+    if (mac_req_ready !== 1'b0 || mac_dma_ready !== 8'h00 || phy_lane_valid !== 8'h00 || phy_len_valid !== 1'b0)
+      fail($sformatf("core port outputs did not fall at once with rst_core_n (mac_req_ready %b mac_dma_ready %b phy_lane_valid %b phy_len_valid %b)",
+                     mac_req_ready, mac_dma_ready, phy_lane_valid, phy_len_valid));
+    traffic_stop = 1'b1;
+    core_reset_model();
+    taken_before = req_beats_taken + dma_beats_taken;
+
+    // offer on every port throughout the reset
+    config_probe(2);
+    dma_force_slot = 0;
+    repeat (6) @(posedge clk_reg);
+    reg_expect(ADDR_SCRATCH, 32'h5ca1_ab1e, "SCRATCH during core reset");
+    reg_expect(ADDR_CONFIG, reg_config, "CONFIG during core reset");
+    repeat (24) @(posedge clk_reg);
+    begin
+      logic [31:0] status;
+      reg_read32(ADDR_STATUS, status);
+      if (status[1] !== 1'b0)
+        fail($sformatf("STATUS reads 0x%08x while the core is in reset", status));
+    end
+    if (req_beats_taken + dma_beats_taken != taken_before)
+      fail("a MAC transfer completed while rst_core_n was low");
+
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+    fork
+      reg_expect(ADDR_CONFIG, reg_config, "CONFIG in the first register cycle after the core reset");
+    join_none
+    seen_edge = 0;
+    for (int e = 1; e <= 6 && seen_edge == 0; e++) begin
+      @(posedge clk_core);
+      if (mac_dma_ready[0] === 1'b1)
+        seen_edge = e;
+    end
+    if (seen_edge < 3 || seen_edge > 4)
+      fail($sformatf("mac_dma_ready seen high at edge %0d after the core reset pin rose, expected edge 3 or 4 (two edges of synchronizer, then the first edge after)",
+                     seen_edge));
+    dma_force_slot = -1;
+    wait_quiet(3000, "first requests after the core reset");
+
+    traffic_stop = 1'b0;
+    fork
+      run_traffic(t, 30);
+    join_none
+    wait_cycles(400);
+    stop_traffic();
+    final_checks("core reset drain");
+    reg_expect(ADDR_CONFIG, reg_config, "CONFIG");
+    reg_expect(ADDR_SCRATCH, 32'h5ca1_ab1e, "SCRATCH");
+  endtask
+
+  task automatic test_reset_reg();
+    traffic_t t;
+    longint progress;
+    logic [31:0] value;
+    int edges;
+    t = default_traffic();
+    t.slot_mask = 8'hfc;
+    t.psdu_max = 800;
+    t.mpdu_max = 400;
+    init_block();
+    write_config(2, 1'b0);
+    reg_write32(ADDR_SCRATCH, 32'h1234_5678);
+    wait_config_landed();
+    traffic_stop = 1'b0;
+    fork
+      run_traffic(t, 100000);
+    join_none
+    wait_cycles(600);
+    config_probe(0);
+
+    // a read that the block acknowledges, reset before the host sees the acknowledge
+    @(negedge clk_reg);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= ADDR_SCRATCH;
+    for (int waited = 0; reg_ack !== 1'b1; waited++) begin
+      #0.1;
+      if (waited > 400) begin
+        fail("reg_ack never rose for the read before the register reset");
+        finish_run();
+      end
+    end
+    #0.5;
+    rst_reg_n = 1'b0;
+    #0.01;
+    if (reg_ack !== 1'b0)
+      fail("reg_ack did not fall at once with rst_reg_n");
+    progress = req_beats_taken + dma_beats_taken + lane_bytes_total;
+    for (int e = 0; e < 10; e++) begin
+      @(posedge clk_reg);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack high while rst_reg_n is low");
+      if (e == 2)
+        reg_addr <= ADDR_CONFIG;
+    end
+    if (req_beats_taken + dma_beats_taken + lane_bytes_total == progress)
+      fail("core traffic stopped during the register reset");
+
+    // the host keeps a read of CONFIG pending across the release
+    @(posedge clk_reg);
+    #1.1;
+    rst_reg_n = 1'b1;
+    push_config(0, 1'b1, cycle, cycle + land_cycles);
+    reg_config = 32'h0000_0100;
+    edges = 0;
+    do begin
+      @(posedge clk_reg);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 40);
+    value = reg_rdata;
+    if (reg_ack !== 1'b1)
+      fail("no reg_ack for the read held across the register reset release");
+    else if (value !== 32'h0000_0100)
+      fail($sformatf("CONFIG read in the first cycle after the register reset gives 0x%08x, expected the reset value 0x00000100",
+                     value));
+    @(negedge clk_reg);
+    reg_req <= 1'b0;
+    repeat (3) @(posedge clk_reg);
+    reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after register reset");
+    reg_expect(ADDR_ID, 32'h4147_0001, "ID after register reset");
+    reg_expect(ADDR_FLUSH, 32'h0, "FLUSH after register reset");
+    wait_config_landed();
+    wait_slot_idle(0, 4000);
+    wait_slot_idle(1, 4000);
+    config_probe(4);
+    wait_cycles(300);
+    stop_traffic();
+    final_checks("register reset drain");
+    reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG");
+  endtask
+
+  // ---------------------------------------------------------------- error states
+
+  task automatic expect_error_register(logic [31:0] expected, longint count);
+    repeat (48) @(posedge clk_reg);
+    reg_expect(ADDR_ERROR, expected, "ERROR");
+    reg_expect(ADDR_ERROR_COUNT, 32'(count), "ERROR_COUNT");
+  endtask
+
+  task automatic normal_use(int s, int requests);
+    for (int q = 0; q < requests; q++) begin
+      queue_descriptors(s, 3, 20, 200);
+      send_request_with_partner(s, (s + q) % 8);
+    end
+    wait_slot_idle(s, 6000);
+  endtask
+
+  task automatic test_error_queue();
+    traffic_t t;
+    t = default_traffic();
+    t.slot_mask = 8'hfe;
+    t.psdu_max = 700;
+    t.mpdu_max = 300;
+    partner_mask = t.slot_mask;
+    init_block();
+    traffic_stop = 1'b0;
+    fork
+      run_traffic(t, 100000);
+    join_none
+    wait_cycles(300);
+    normal_use(0, 2);
+
+    // a 33rd descriptor to a full queue
+    while (outstanding(0) < QUEUE_ENTRIES)
+      send_descriptor(0, $urandom_range(20, 80));
+    send_descriptor(0, 50);
+    wait_port_empty(3000);
+    send_request_with_partner(0, 2);
+    queue_descriptors(0, 2, 20, 40);
+    send_request_with_partner(0, 5);
+    wait_slot_idle(0, 6000);
+    expect_error_register(32'h0000_0101, exp_error_count);
+    if (exp_error_count != 1)
+      bench_error("the full queue did not enter the error state in the model");
+
+    // flush, then normal traffic on the slot
+    flush_slot(0);
+    expect_error_register(32'h0, 1);
+    normal_use(0, 3);
+
+    // a descriptor of length 0
+    send_descriptor(0, 0);
+    queue_descriptors(0, 1, 20, 40);
+    wait_port_empty(3000);
+    send_request_with_partner(0, 1);
+    wait_slot_idle(0, 6000);
+    expect_error_register(32'h0000_0101, 2);
+    flush_slot(0);
+    normal_use(0, 2);
+    stop_traffic();
+    final_checks("error queue drain");
+  endtask
+
+  task automatic test_error_data();
+    traffic_t t;
+    t = default_traffic();
+    t.slot_mask = 8'hfc;
+    t.psdu_max = 700;
+    t.mpdu_max = 300;
+    partner_mask = t.slot_mask;
+    init_block();
+    traffic_stop = 1'b0;
+    fork
+      run_traffic(t, 100000);
+    join_none
+    wait_cycles(300);
+    normal_use(0, 1);
+    normal_use(1, 1);
+    drain_slot(0, 6);
+    drain_slot(1, 3);
+
+    // an MPDU whose data runs 16 octets past its descriptor
+    begin
+      request_c r;
+      send_descriptor(0, 200);
+      send_descriptor(0, 300, 316);
+      send_descriptor(0, 100);
+      queue_descriptors(1, 2, 120, 120);
+      r = new_request(2, 20);
+      set_user(r, 0, 0, 6, 5, 4, 1, 2);
+      set_user(r, 1, 1, 3, 3, 3, 1, 2);
+      send_request(r);
+    end
+    wait_slot_idle(0, 6000);
+    expect_error_register(32'h0001_0001, 1);
+    send_request_with_partner(0, 4);
+    wait_slot_idle(0, 6000);
+
+    // DMA beats for a slot in its error state are taken and discarded
+    send_descriptor(0, 60);
+    wait_port_empty(3000);
+    for (int waited = 0; dma_queue[0].size() != 0; waited++) begin
+      @(posedge clk_core);
+      if (waited > 200) begin
+        fail("DMA beats for a slot in its error state were not taken");
+        break;
+      end
+    end
+    flush_slot(0);
+    expect_error_register(32'h0, 1);
+    normal_use(0, 2);
+
+    // a non-last beat that does not carry 16 bytes
+    wait_slot_idle(1, 6000);
+    while (dma_queue[1].size() != 0)
+      @(posedge clk_core);
+    send_descriptor(1, 64, -1, 0);
+    wait_port_empty(3000);
+    while (dma_queue[1].size() != 0)
+      @(posedge clk_core);
+    send_request_with_partner(1, 2);
+    wait_slot_idle(1, 6000);
+    expect_error_register(32'h0002_0002, 2);
+    flush_slot(1);
+    normal_use(1, 2);
+    stop_traffic();
+    final_checks("error data drain");
+  endtask
+
+  // ---------------------------------------------------------------- TXOP cuts
+
+  task automatic test_txop();
+    request_c r;
+    init_block();
+
+    // the specification's example: RU 26, MCS 0, one stream, T = 170, 20 MPDUs of 100 octets
+    queue_descriptors(0, 20, 100, 100);
+    wait_port_empty(2000);
+    r = new_request(1, 170);
+    set_user(r, 0, 0, 0, 0, 0, 1, 0);
+    add_golden(r.tag, 2, 252, 44, 170, 3);
+    send_request(r);
+    r = new_request(1, 170);
+    set_user(r, 0, 0, 4, 0, 0, 1, 0);
+    add_golden(r.tag, 2, 252, 44, 170, 3);
+    send_request(r);
+
+    // nothing fits: a PSDU of EOF padding delimiters and pad octets
+    r = new_request(1, 20);
+    set_user(r, 0, 0, 1, 0, 0, 1, 0);
+    add_golden(r.tag, 0, 27, 27, 20, 3);
+    send_request(r);
+    r = new_request(1, 3);
+    set_user(r, 0, 0, 2, 0, 0, 1, 0);
+    add_golden(r.tag, 0, 2, 2, 3, 3);
+    send_request(r);
+    r = new_request(1, 511);
+    set_user(r, 0, 0, 3, 0, 0, 1, 0);
+    add_golden(r.tag, 7, 764, 36, 511, 3);
+    send_request(r);
+    wait_quiet(6000, "TXOP example");
+
+    // three two-user PPDUs in flight, all cut to the same point
+    queue_descriptors(1, 12, 60, 60);
+    queue_descriptors(2, 12, 60, 60);
+    wait_port_empty(2000);
+    for (int p = 0; p < 3; p++) begin
+      r = new_request(2, 40);
+      set_user(r, 0, 1, (2 * p) % 8, 1, 1, 1, 0);
+      set_user(r, 1, 2, (2 * p + 1) % 8, 0, 3, 1, 0);
+      send_request(r);
+    end
+    wait_quiet(6000, "three PPDUs cut alike");
+
+    // TXOP cut, A-MPDU limit cut and a short queue in one PPDU
+    queue_descriptors(3, 8, 200, 200);
+    queue_descriptors(4, 3, 3000, 3000);
+    queue_descriptors(5, 1, 100, 100);
+    wait_port_empty(2000);
+    r = new_request(3, 30);
+    set_user(r, 0, 3, 5, 3, 2, 1, 2);
+    set_user(r, 1, 4, 6, 6, 5, 1, 0);
+    set_user(r, 2, 5, 7, 5, 4, 1, 2);
+    send_request(r);
+    wait_quiet(8000, "mixed cuts");
+
+    // no cut: the largest own point sets the length
+    queue_descriptors(6, 3, 40, 500);
+    queue_descriptors(7, 2, 40, 500);
+    queue_descriptors(5, 4, 40, 500);
+    wait_port_empty(2000);
+    r = new_request(3, 511);
+    set_user(r, 0, 6, 0, 1, 2, 1, 3);
+    set_user(r, 1, 7, 1, 3, 0, 2, 3);
+    set_user(r, 2, 5, 2, 2, 5, 1, 3);
+    send_request(r);
+    wait_quiet(8000, "largest own point");
+
+    // rates where the N_DBPS product is not whole, and the shortest limits
+    for (int s = 0; s < 4; s++)
+      queue_descriptors(s + 4, 6, 600, 600);
+    wait_port_empty(2000);
+    for (int t = 1; t <= 2; t++) begin
+      r = new_request(4, t);
+      set_user(r, 0, 4, 0, 8, 9, 1, 3);
+      set_user(r, 1, 5, 1, 9, 9, 1, 3);
+      set_user(r, 2, 6, 2, 10, 10, 1, 3);
+      set_user(r, 3, 7, 3, 11, 11, 1, 3);
+      send_request(r);
+    end
+    wait_quiet(8000, "fractional rates");
+
+    // random cuts over every rate
+    for (int p = 0; p < 12; p++) begin
+      traffic_t t;
+      t = default_traffic();
+      t.users_max = 6;
+      t.nd_low = 12;
+      t.nd_high = 20000;
+      t.psdu_max = 1000;
+      for (int s = 0; s < 8; s++)
+        while (outstanding(s) < 10)
+          send_descriptor(s, $urandom_range(1, 600));
+      r = random_request(t);
+      if (r != null)
+        send_request(r);
+      wait_cycles(30);
+    end
+    final_checks("TXOP drain");
+  endtask
+
+  // ---------------------------------------------------------------- commit record and refit
+
+  task automatic test_refit();
+    request_c r;
+    init_block();
+
+    // picks 2 of sums 1004, 1308, 2512 at a capacity of 1899, with the next PPDU on the heels
+    send_descriptor(0, 1000);
+    send_descriptor(0, 300);
+    send_descriptor(0, 1200);
+    send_descriptor(0, 500);
+    send_descriptor(0, 700);
+    queue_descriptors(1, 14, 100, 100);
+    wait_port_empty(2000);
+    r = new_request(2, 50);
+    set_user(r, 0, 0, 5, 3, 4, 1, 0);
+    set_user(r, 1, 1, 2, 3, 1, 1, 0);
+    add_golden(r.tag, 2, 1899, 591, 50, 3);
+    send_request(r);
+    r = new_request(2, 50);
+    set_user(r, 0, 0, 5, 3, 4, 1, 0);
+    set_user(r, 1, 1, 3, 3, 1, 1, 0);
+    send_request(r);
+    r = new_request(2, 50);
+    set_user(r, 0, 1, 4, 3, 1, 1, 0);
+    set_user(r, 1, 0, 5, 3, 4, 1, 0);
+    send_request(r);
+    wait_quiet(8000, "refit after shift");
+
+    // A-MPDU limit cut under a longer common length: the refit must not take entry 3
+    queue_descriptors(2, 4, 3000, 3000);
+    queue_descriptors(3, 3, 1000, 1000);
+    queue_descriptors(4, 2, 500, 500);
+    wait_port_empty(2000);
+    r = new_request(2, 511);
+    set_user(r, 0, 2, 0, 6, 9, 1, 0);
+    set_user(r, 1, 3, 1, 5, 5, 1, 3);
+    add_golden(r.tag, 2, 10048, 4040, 26, 3);
+    send_request(r);
+    r = new_request(2, 511);
+    set_user(r, 0, 4, 2, 5, 5, 1, 3);
+    set_user(r, 1, 2, 3, 6, 9, 1, 0);
+    send_request(r);
+    wait_quiet(12000, "A-MPDU limit refit");
+
+    // back-to-back PPDUs sharing users that leave entries behind
+    for (int s = 4; s < 8; s++)
+      queue_descriptors(s, 16, 40, 400);
+    wait_port_empty(2000);
+    for (int p = 0; p < 10; p++) begin
+      int lanes[$];
+      for (int n = 0; n < 8; n++)
+        lanes.push_back(n);
+      lanes.shuffle();
+      r = new_request(3, 1);
+      set_user(r, 0, 4 + (p % 4), lanes[0], 3, 4, 1, $urandom_range(0, 2));
+      set_user(r, 1, 4 + ((p + 1) % 4), lanes[1], 5, 2, 1, $urandom_range(0, 2));
+      set_user(r, 2, 4 + ((p + 2) % 4), lanes[2], 1, 5, 1, $urandom_range(0, 2));
+      r.txop = pick_txop(r, 900, 0);
+      send_request(r);
+      for (int s = 4; s < 8; s++)
+        while (outstanding(s) < 14)
+          send_descriptor(s, $urandom_range(40, 400));
+      wait_cycles($urandom_range(2, 20));
+    end
+    final_checks("refit drain");
+  endtask
+
+  // ---------------------------------------------------------------- refill burst
+
+  task automatic test_burst();
+    request_c r;
+    int first_report;
+    int burst_interval;
+    init_block();
+    write_config(8, 1'b1);
+    for (int s = 0; s < 8; s++)
+      queue_descriptors(s, QUEUE_ENTRIES, 4, 16);
+    wait_config_landed();
+    wait_port_empty(3000);
+    wait_dma_empty(3000);
+    wait_cycles(40);
+
+    first_report = report_done_log.size();
+    for (int p = 0; p < 4; p++) begin
+      int lanes[$];
+      for (int n = 0; n < 8; n++)
+        lanes.push_back(n);
+      lanes.shuffle();
+      r = new_request(8, 100);
+      for (int i = 0; i < 8; i++)
+        set_user(r, i, i, lanes[i], 0, 4, 1, 0);
+      send_request(r);
+    end
+    wait_quiet(6000, "burst");
+    burst_interval = 0;
+    for (int i = first_report + 1; i < report_done_log.size(); i++)
+      if (report_done_log[i] - report_done_log[i - 1] > burst_interval)
+        burst_interval = int'(report_done_log[i] - report_done_log[i - 1]);
+    $display("FIGURE burst_interval_cycles %0d", burst_interval);
+
+    // the queues refill and traffic goes on
+    begin
+      traffic_t t;
+      t = default_traffic();
+      t.psdu_max = 600;
+      t.mpdu_max = 200;
+      traffic_stop = 1'b0;
+      run_traffic(t, 16);
+    end
+    final_checks("burst drain");
+  endtask
+
+  // ---------------------------------------------------------------- malformed beats and requests
+
+  function automatic logic [63:0] head_of(request_c r);
+    logic [63:0] beat;
+    beat = '0;
+    beat[63:62] = 2'b01;
+    beat[61:54] = 8'(r.tag);
+    beat[53:51] = 3'(r.users - 1);
+    beat[50:42] = 9'(r.txop);
+    beat[23:0] = user_field(r, 0);
+    return beat;
+  endfunction
+
+  function automatic request_c plain_request(int users, int first_slot);
+    request_c r;
+    r = new_request(users, 8);
+    for (int i = 0; i < users; i++)
+      set_user(r, i, (first_slot + i) % 8, (first_slot + 3 * i) % 8, 3, 2 + i % 3, 1, 3);
+    return r;
+  endfunction
+
+  task automatic test_malformed();
+    request_c r;
+    logic [63:0] beat;
+    init_block();
+    for (int s = 0; s < 8; s++)
+      queue_descriptors(s, 12, 60, 90);
+    send_request(plain_request(2, 0));
+
+    // reserved kind, and USERS outside a request
+    beat = {2'b11, 62'($urandom)};
+    req_beats.push_back(beat);
+    beat = {2'b10, 62'($urandom)};
+    req_beats.push_back(beat);
+
+    // a request cut short by a descriptor, then one cut short by a header
+    r = plain_request(3, 2);
+    req_beats.push_back(head_of(r));
+    send_descriptor(2, 44);
+    r = plain_request(4, 4);
+    req_beats.push_back(head_of(r));
+    send_request(plain_request(2, 6));
+
+    // field checks
+    r = plain_request(2, 1);
+    r.txop = 0;
+    send_request(r, 1'b0);
+    r = plain_request(3, 3);
+    r.mcs[2] = 14;
+    send_request(r, 1'b0);
+    r = plain_request(2, 5);
+    r.mcs[0] = 15;
+    send_request(r, 1'b0);
+    r = plain_request(4, 0);
+    r.ldpc[3] = 0;
+    send_request(r, 1'b0);
+    r = plain_request(3, 2);
+    r.slot[2] = r.slot[0];
+    send_request(r, 1'b0);
+    r = plain_request(5, 1);
+    r.lane[4] = r.lane[1];
+    send_request(r, 1'b0);
+
+    // well-formed requests with every ignored bit set at random
+    send_request(plain_request(8, 0));
+    send_request(plain_request(1, 3));
+    send_request(plain_request(7, 2));
+    wait_quiet(6000, "malformed");
+    if (exp_malformed != 10)
+      bench_error($sformatf("model counted %0d malformed beats and requests, the sequence has 10", exp_malformed));
+    final_checks("malformed drain");
+  endtask
+
+  // ---------------------------------------------------------------- registers
+
+  task automatic probe_config(int s_many, int s_single, int lane);
+    request_c r;
+    queue_descriptors(s_many, 7, 20, 60);
+    queue_descriptors(s_single, 1, 30, 90);
+    r = new_request(2, 80);
+    set_user(r, 0, s_many, lane, 3, 3, 1, 3);
+    set_user(r, 1, s_single, (lane + 1) % 8, 3, 3, 1, 3);
+    send_request(r);
+    wait_quiet(4000, "configuration probe");
+  endtask
+
+  logic [15:0] unlisted[5] = '{16'h0024, 16'h0040, 16'h0100, 16'h8000, 16'hfffc};
+
+  task automatic test_registers();
+    traffic_t t;
+    init_block();
+    reg_expect(ADDR_ID, 32'h4147_0001, "ID");
+    reg_write32(ADDR_ID, 32'hffff_ffff);
+    reg_expect(ADDR_ID, 32'h4147_0001, "ID after a write");
+    reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG reset value");
+    reg_expect(ADDR_FLUSH, 32'h0, "FLUSH");
+    reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH reset value");
+    check_status_registers();
+
+    reg_write32(ADDR_SCRATCH, 32'ha5a5_5a5a);
+    reg_expect(ADDR_SCRATCH, 32'ha5a5_5a5a, "SCRATCH");
+    reg_write32(ADDR_SCRATCH | 16'h3, 32'h5a5a_a5a5);
+    reg_expect(ADDR_SCRATCH, 32'h5a5a_a5a5, "SCRATCH written with address bits 1:0 set");
+    reg_expect(ADDR_SCRATCH | 16'h1, 32'h5a5a_a5a5, "SCRATCH read with address bit 0 set");
+    reg_expect(ADDR_ID | 16'h2, 32'h4147_0001, "ID read with address bit 1 set");
+    for (int i = 0; i < 5; i++) begin
+      logic [15:0] address;
+      address = unlisted[i];
+      reg_write32(address, 32'hffff_ffff);
+      reg_expect(address, 32'h0, $sformatf("unlisted 0x%04x", address));
+    end
+    reg_expect(ADDR_SCRATCH, 32'h5a5a_a5a5, "SCRATCH after unlisted writes");
+    reg_write32(ADDR_CONFIG, 32'hffff_ffff);
+    reg_expect(ADDR_CONFIG, 32'h0000_011f, "CONFIG after writing all ones");
+    reg_write32(ADDR_CONFIG, 32'h0000_0100);
+
+    // configuration effects on the picks and the S-MPDU delimiter
+    write_config(2, 1'b0);
+    wait_config_landed();
+    probe_config(0, 1, 0);
+    write_config(5, 1'b1);
+    wait_config_landed();
+    probe_config(2, 3, 2);
+    write_config(31, 1'b1);
+    wait_config_landed();
+    probe_config(4, 5, 4);
+    write_config(0, 1'b0);
+    wait_config_landed();
+    probe_config(6, 7, 6);
+
+    // changes in mid-traffic take effect at a request boundary
+    t = default_traffic();
+    t.psdu_max = 700;
+    t.mpdu_max = 200;
+    traffic_stop = 1'b0;
+    fork
+      run_traffic(t, 100000);
+    join_none
+    for (int c = 0; c < 4; c++) begin
+      wait_cycles(250);
+      write_config($urandom_range(1, 6), c[0]);
+    end
+    wait_config_landed();
+    wait_cycles(200);
+    stop_traffic();
+    final_checks("register drain");
+    reg_expect(ADDR_SCRATCH, 32'h5a5a_a5a5, "SCRATCH at the end");
+  endtask
+
+  // ---------------------------------------------------------------- random traffic
+
+  task automatic test_random();
+    traffic_t t;
+    t = default_traffic();
+    t.users_max = 8;
+    t.nd_low = 12;
+    t.nd_high = (seed % 2 == 0) ? 4000 : 20000;
+    t.psdu_max = (seed % 2 == 0) ? 600 : 1500;
+    t.mpdu_min = 1;
+    t.mpdu_max = (seed % 2 == 0) ? 120 : 1500;
+    t.queue_target = (seed % 2 == 0) ? 12 : 6;
+    t.beats_ahead = 8;
+    init_block();
+    req_idle_pct = 10;
+    dma_idle_pct = 10;
+    for (int n = 0; n < 8; n++)
+      lane_stall_pct[n] = $urandom_range(0, 25);
+    traffic_stop = 1'b0;
+    fork
+      run_traffic(t, 100000);
+    join_none
+    for (int c = 0; c < 3; c++) begin
+      wait_cycles(700);
+      write_config($urandom_range(0, 16), $urandom_range(0, 1));
+    end
+
+    // a stalled lane does not stop the others
+    begin
+      longint others;
+      int blocked;
+      blocked = $urandom_range(0, 7);
+      lane_block[blocked] = 1'b1;
+      others = lane_bytes_total;
+      wait_cycles(300);
+      if (lane_bytes_total == others)
+        fail($sformatf("no lane moved while lane %0d was stalled", blocked));
+      lane_block[blocked] = 1'b0;
+    end
+    wait_cycles(600);
+    stop_traffic();
+    final_checks("random drain");
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    int default_seed;
+    void'($value$plusargs("test=%s", test_name));
+    default_seed = 1;
+    foreach (test_name[i])
+      default_seed = default_seed * 31 + test_name[i];
+    seed = default_seed & 32'h7fff_ffff;
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    #0;
+    land_cycles = longint'(64.0 * reg_period / core_period);
+    model_self_check();
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "error_queue": test_error_queue();
+      "error_data": test_error_data();
+      "txop": test_txop();
+      "refit": test_refit();
+      "burst": test_burst();
+      "malformed": test_malformed();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us (%s)", test_name, watchdog_us, state_text()));
+    finish_run();
+  end
+
+endmodule
