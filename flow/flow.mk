@@ -12,7 +12,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp
 RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/base
 TECH_SETTINGS = $(BUILD)/tech/tech.mk
-FLOORPLAN_SETTINGS = $(BUILD)/floorplan/floorplan.mk
 
 .PHONY: setup synth floorplan place ci-place check-floorplan slvt-share timing-place
 
@@ -47,12 +46,12 @@ place: floorplan
 check-floorplan:
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb
 
+slvt-share:
+	$(SLVT_SHARE) $(RESULTS)/3_place.odb
+
 # placed timing in functional mode, both corners, with placement parasitics
 timing-place:
 	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl REPORT_ODB=3_place.odb REPORT_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=timing_place
-
-slvt-share:
-	$(SLVT_SHARE) $(RESULTS)/3_place.odb
 
 # CI: through global placement, then the constraint, macro and supply screens in each mode
 SCREEN = $(ORFS) run RUN_SCRIPT=flow/ci_screen.tcl SCREEN_ODB=3_3_place_gp.odb

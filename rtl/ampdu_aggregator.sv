@@ -2,8 +2,8 @@
 // Joins the control path, the eight packer slots, the lane crossbar and the register file, and
 // gates the port handshakes with the asynchronously asserted reset of their domain.
 module ampdu_aggregator #(
-  parameter int FIT_DEPTH = 16,
-  localparam int SCAN_CHAINS = 64
+  parameter int FIT_DEPTH = 12,
+  localparam int SCAN_CHAINS = 72
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core_n,

@@ -25,17 +25,17 @@ module lane_crossbar (
   output logic [7:0]       lane_done
 );
 
-  localparam int ORDER_DEPTH = 4;
+  localparam int ORDER_DEPTH = 8;
 
   // order queues
   logic [2:0] lane_slots [8][ORDER_DEPTH];
-  logic [1:0] lane_write [8];
-  logic [1:0] lane_read [8];
-  logic [2:0] lane_count [8];
+  logic [2:0] lane_write [8];
+  logic [2:0] lane_read [8];
+  logic [3:0] lane_count [8];
   logic [2:0] slot_lanes [8][ORDER_DEPTH];
-  logic [1:0] slot_write [8];
-  logic [1:0] slot_read [8];
-  logic [2:0] slot_count [8];
+  logic [2:0] slot_write [8];
+  logic [2:0] slot_read [8];
+  logic [3:0] slot_count [8];
 
   logic [2:0] head_slot [8];
   logic [2:0] head_lane [8];
@@ -64,8 +64,8 @@ module lane_crossbar (
     for (int l = 0; l < 8; l++) begin
       head_slot[l] = lane_slots[l][lane_read[l]];
       head_lane[l] = slot_lanes[l][slot_read[l]];
-      lane_active[l] = lane_count[l] != 3'd0;
-      slot_active[l] = slot_count[l] != 3'd0;
+      lane_active[l] = lane_count[l] != 4'd0;
+      slot_active[l] = slot_count[l] != 4'd0;
     end
   end
 
@@ -98,29 +98,29 @@ module lane_crossbar (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int l = 0; l < 8; l++) begin
-        lane_write[l] <= 2'd0;
-        lane_read[l] <= 2'd0;
-        lane_count[l] <= 3'd0;
-        slot_write[l] <= 2'd0;
-        slot_read[l] <= 2'd0;
-        slot_count[l] <= 3'd0;
+        lane_write[l] <= 3'd0;
+        lane_read[l] <= 3'd0;
+        lane_count[l] <= 4'd0;
+        slot_write[l] <= 3'd0;
+        slot_read[l] <= 3'd0;
+        slot_count[l] <= 4'd0;
       end
     end else begin
       for (int l = 0; l < 8; l++) begin
         if (lane_map_valid && lane_map_lane == 3'(l)) begin
-          lane_write[l] <= lane_write[l] + 2'd1;
+          lane_write[l] <= lane_write[l] + 3'd1;
         end
         if (psdu_end[l]) begin
-          lane_read[l] <= lane_read[l] + 2'd1;
+          lane_read[l] <= lane_read[l] + 3'd1;
         end
-        lane_count[l] <= lane_count[l] + 3'(lane_map_valid && lane_map_lane == 3'(l)) - 3'(psdu_end[l]);
+        lane_count[l] <= lane_count[l] + 4'(lane_map_valid && lane_map_lane == 3'(l)) - 4'(psdu_end[l]);
         if (lane_map_valid && lane_map_slot == 3'(l)) begin
-          slot_write[l] <= slot_write[l] + 2'd1;
+          slot_write[l] <= slot_write[l] + 3'd1;
         end
         if (slot_pop[l]) begin
-          slot_read[l] <= slot_read[l] + 2'd1;
+          slot_read[l] <= slot_read[l] + 3'd1;
         end
-        slot_count[l] <= slot_count[l] + 3'(lane_map_valid && lane_map_slot == 3'(l)) - 3'(slot_pop[l]);
+        slot_count[l] <= slot_count[l] + 4'(lane_map_valid && lane_map_slot == 3'(l)) - 4'(slot_pop[l]);
       end
     end
   end

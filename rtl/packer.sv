@@ -39,7 +39,7 @@ module packer (
   localparam int FILL_DEPTH = 3;
   localparam int PREFETCH_DEPTH = 4;
   localparam int LIST_DEPTH = 32;
-  localparam int PPDU_DEPTH = 4;
+  localparam int PPDU_DEPTH = 8;
   localparam int MARKER_GROUPS = 16;
 
   localparam logic [1:0] CURSOR_DELIMITER = 2'd0;
@@ -530,9 +530,9 @@ module packer (
 
   // PPDU queue
 
-  logic [1:0]  ppdu_write;
-  logic [1:0]  ppdu_read;
-  logic [2:0]  ppdu_count;
+  logic [2:0]  ppdu_write;
+  logic [2:0]  ppdu_read;
+  logic [3:0]  ppdu_count;
   logic        ppdu_pop;
   logic [22:0] push_units;
   logic [4:0]  queue_mpdus [PPDU_DEPTH];
@@ -553,7 +553,7 @@ module packer (
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (ppdu_valid && ppdu_write == 2'(i)),
+      .enable     (ppdu_valid && ppdu_write == 3'(i)),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -575,13 +575,13 @@ module packer (
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      ppdu_write <= 2'd0;
-      ppdu_read <= 2'd0;
-      ppdu_count <= 3'd0;
+      ppdu_write <= 3'd0;
+      ppdu_read <= 3'd0;
+      ppdu_count <= 4'd0;
     end else begin
-      ppdu_write <= ppdu_write + 2'(ppdu_valid);
-      ppdu_read <= ppdu_read + 2'(ppdu_pop);
-      ppdu_count <= ppdu_count + 3'(ppdu_valid) - 3'(ppdu_pop);
+      ppdu_write <= ppdu_write + 3'(ppdu_valid);
+      ppdu_read <= ppdu_read + 3'(ppdu_pop);
+      ppdu_count <= ppdu_count + 4'(ppdu_valid) - 4'(ppdu_pop);
     end
   end
 
@@ -775,7 +775,7 @@ module packer (
   end
 
   assign faulted_now = engine_faulted || hit_fault;
-  assign start = ppdu_count != 3'd0 && (!busy || (go && last_beat));
+  assign start = ppdu_count != 4'd0 && (!busy || (go && last_beat));
   assign ppdu_pop = start;
   assign skip_pop = skip_count != 7'd0 && engine_count != 2'd0;
   assign engine_pop = take_delimiter || skip_pop;

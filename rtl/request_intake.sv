@@ -88,6 +88,8 @@ module request_intake #(
 
   // Port buffer
   logic [BUFFER_DEPTH-1:0][63:0] buffer;
+  logic [BUFFER_DEPTH-1:0][4:0]  buffer_max_mpdus;
+  logic [BUFFER_DEPTH-1:0]       buffer_single_eof;
   logic [1:0]                    buffer_write;
   logic [1:0]                    buffer_read;
   logic [2:0]                    buffer_count;
@@ -102,9 +104,12 @@ module request_intake #(
   assign kind = beat[63:62];
   assign buffer_count_next = buffer_count + 3'(take_beat) - 3'(pop_beat);
 
+  // The configuration in force when a header is taken at the port is the one its PPDU uses
   always_ff @(posedge clk) begin
     if (take_beat) begin
       buffer[buffer_write] <= mac_req_data;
+      buffer_max_mpdus[buffer_write] <= cfg_max_mpdus;
+      buffer_single_eof[buffer_write] <= cfg_single_eof;
     end
   end
 
@@ -153,6 +158,8 @@ module request_intake #(
   logic        first_bad;
   logic        second_bad;
   logic [4:0]  max_mpdus_resolved;
+  logic [4:0]  beat_max_mpdus;
+  logic        beat_single_eof;
 
   function automatic logic field_illegal(input logic [3:0] mcs, input logic ldpc);
     return mcs > 4'd13 || !ldpc;
@@ -161,11 +168,13 @@ module request_intake #(
   assign field_first = beat[19:0];
   assign field_second = beat[43:24];
   assign second_present = kind == KIND_USERS && users_left >= 3'd2;
-  assign max_mpdus_resolved = (cfg_max_mpdus == 5'd0 || cfg_max_mpdus > 5'(FIT_DEPTH)) ? 5'(FIT_DEPTH) : cfg_max_mpdus;
+  assign beat_max_mpdus = buffer_max_mpdus[buffer_read];
+  assign beat_single_eof = buffer_single_eof[buffer_read];
+  assign max_mpdus_resolved = (beat_max_mpdus == 5'd0 || beat_max_mpdus > 5'(FIT_DEPTH)) ? 5'(FIT_DEPTH) : beat_max_mpdus;
 
   always_comb begin
     if (kind == KIND_HEAD) begin
-      first_bad = field_illegal(field_first[13:10], field_first[16]) || beat[50:42] == 9'd0;
+      first_bad = field_illegal(field_first[13:10], field_first[16]) || beat[50:42] < 9'd2;
     end else begin
       first_bad = field_illegal(field_first[13:10], field_first[16]) || slot_mask[field_first[2:0]] || lane_mask[field_first[5:3]];
     end
@@ -239,7 +248,7 @@ module request_intake #(
     user_first.tag = kind == KIND_HEAD ? beat[61:54] : request_tag;
     user_first.txop = kind == KIND_HEAD ? beat[50:42] : request_txop;
     user_first.max_mpdus = kind == KIND_HEAD ? max_mpdus_resolved : request_max_mpdus;
-    user_first.single_eof = kind == KIND_HEAD ? cfg_single_eof : request_single_eof;
+    user_first.single_eof = kind == KIND_HEAD ? beat_single_eof : request_single_eof;
     user_first.error = slot_error[field_first[2:0]] || queue_fault[field_first[2:0]];
 
     user_second = user_first;
@@ -291,7 +300,7 @@ module request_intake #(
       request_tag <= beat[61:54];
       request_txop <= beat[50:42];
       request_max_mpdus <= max_mpdus_resolved;
-      request_single_eof <= cfg_single_eof;
+      request_single_eof <= beat_single_eof;
     end
   end
 
@@ -340,16 +349,14 @@ module request_intake #(
   // Issue check
   user_t      head_user;
   logic       head_dropped;
-  logic [7:0][2:0] slot_credit;
-  logic [7:0][2:0] lane_credit;
   logic       can_issue;
+  logic       drop_user;
 
   assign head_user = issue_queue[issue_read];
   assign head_dropped = !(in_request && request_seq == head_user.request) && request_bad[head_user.request];
-  assign can_issue = issue_count != 4'd0 && !head_dropped && pass1_advance
-                     && slot_credit[head_user.slot] != 3'd4
-                     && lane_credit[head_user.lane] != 3'd4;
-  assign pop_user = can_issue || (issue_count != 4'd0 && head_dropped);
+  assign can_issue = issue_count != 4'd0 && !head_dropped && pass1_advance;
+  assign drop_user = issue_count != 4'd0 && head_dropped;
+  assign pop_user = can_issue || drop_user;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -378,22 +385,73 @@ module request_intake #(
     end
   end
 
-  // Credits of slots and lanes, taken at issue
-  always_ff @(posedge clk) begin
+  // Credits of slots and lanes
+  // A user takes its credit when its field is decoded and returns it when the packer or lane is done with its PSDU,
+  // or when its request is dropped. The packer's PPDU queue and the crossbar's order queues hold CREDITS entries.
+  localparam int CREDITS = 8;
+
+  logic [7:0][3:0] slot_credit;
+  logic [7:0][3:0] lane_credit;
+  logic [7:0][3:0] slot_credit_next;
+  logic [7:0][3:0] lane_credit_next;
+
+  always_comb begin
     for (int u = 0; u < 8; u++) begin
-      if (!rst_n) begin
-        slot_credit[u] <= '0;
-        lane_credit[u] <= '0;
-      end else begin
-        slot_credit[u] <= slot_credit[u]
-                          + 3'(can_issue && head_user.slot == 3'(u))
-                          - 3'(ppdu_done[u])
-                          - 3'(release_valid && release_slot == 3'(u));
-        lane_credit[u] <= lane_credit[u]
-                          + 3'(can_issue && head_user.lane == 3'(u))
-                          - 3'(lane_done[u])
-                          - 3'(release_valid && release_lane == 3'(u));
+      slot_credit_next[u] = slot_credit[u]
+                            + 4'(write_first && user_first.slot == 3'(u))
+                            + 4'(write_second && user_second.slot == 3'(u))
+                            - 4'(ppdu_done[u])
+                            - 4'(drop_user && head_user.slot == 3'(u))
+                            - 4'(release_valid && release_slot == 3'(u));
+      lane_credit_next[u] = lane_credit[u]
+                            + 4'(write_first && user_first.lane == 3'(u))
+                            + 4'(write_second && user_second.lane == 3'(u))
+                            - 4'(lane_done[u])
+                            - 4'(drop_user && head_user.lane == 3'(u))
+                            - 4'(release_valid && release_lane == 3'(u));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_credit <= '0;
+      lane_credit <= '0;
+    end else begin
+      slot_credit <= slot_credit_next;
+      lane_credit <= lane_credit_next;
+    end
+  end
+
+  // Header admission
+  // A header is taken only when every slot and lane still has a credit for it and for each request ahead of it that
+  // has not been fully decoded, so a taken request never waits for a credit and its latency stays bounded.
+  logic [2:0] headers_buffered;
+  logic [2:0] headers_buffered_next;
+  logic [3:0] requests_ahead;
+  logic       credit_room;
+
+  assign headers_buffered_next = headers_buffered
+                                 + 3'(take_beat && mac_req_data[63:62] == KIND_HEAD)
+                                 - 3'(pop_beat && kind == KIND_HEAD);
+  assign requests_ahead = 4'(headers_buffered_next) + 4'(in_request || open_new);
+
+  always_comb begin
+    credit_room = 1'b1;
+    for (int u = 0; u < 8; u++) begin
+      if (5'(slot_credit_next[u]) + 5'(requests_ahead) >= 5'(CREDITS)) begin
+        credit_room = 1'b0;
       end
+      if (5'(lane_credit_next[u]) + 5'(requests_ahead) >= 5'(CREDITS)) begin
+        credit_room = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      headers_buffered <= '0;
+    end else begin
+      headers_buffered <= headers_buffered_next;
     end
   end
 
@@ -406,7 +464,7 @@ module request_intake #(
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
-      flush_fire[u] = flush_pending[u] && idle && slot_credit[u] == 3'd0;
+      flush_fire[u] = flush_pending[u] && idle && slot_credit[u] == 4'd0;
     end
   end
 
@@ -420,7 +478,7 @@ module request_intake #(
     end else begin
       flush_pending <= flush_pending_next;
       flush <= flush_fire;
-      mac_req_ready <= buffer_count_next < 3'(BUFFER_DEPTH) && cfg_landed && flush_pending_next == 8'd0;
+      mac_req_ready <= buffer_count_next < 3'(BUFFER_DEPTH) && cfg_landed && flush_pending_next == 8'd0 && credit_room;
     end
   end
 

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/1_synth.v"
+synth = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/1_2_yosys.v"
 odb = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/6_final.odb"
 gds = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/6_final.gds"
 
@@ -14,6 +14,19 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# port drivers and loads, as the SDC sets them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# scan ports in shift mode, at a fifth of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # corrected write: the kit's model ORs each write into the old word
 [[macro]]

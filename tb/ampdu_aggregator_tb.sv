@@ -1219,6 +1219,28 @@ module ampdu_aggregator_tb;
     return total;
   endfunction
 
+  int backlog_limit = 1;
+
+  // PSDUs still owed on a lane or by a slot's packer, reported or not
+  function automatic int lane_backlog(int n);
+    int count;
+    count = lane_expect[n].size();
+    foreach (gen_pending[g])
+      for (int i = 0; i < gen_pending[g].users; i++)
+        if (gen_pending[g].lane[i] == n)
+          count++;
+    return count;
+  endfunction
+
+  function automatic int slot_backlog(int s);
+    int count;
+    count = slot_open_psdus[s];
+    foreach (gen_pending[g])
+      if (gen_pending[g].uses_slot(s))
+        count++;
+    return count;
+  endfunction
+
   function automatic bit slot_busy(int s);
     foreach (gen_pending[g])
       if (gen_pending[g].uses_slot(s))
@@ -1323,17 +1345,20 @@ module ampdu_aggregator_tb;
     int users;
     int txop;
     for (int s = 0; s < 8; s++)
-      if (t.slot_mask[s] && err_possible[s] == NEVER && slot_floor(s) >= 1)
+      if (t.slot_mask[s] && err_possible[s] == NEVER && slot_floor(s) >= 1 && slot_backlog(s) <= backlog_limit)
         slots.push_back(s);
-    if (slots.size() < t.users_min)
+    for (int n = 0; n < 8; n++)
+      if (lane_backlog(n) <= backlog_limit)
+        lanes.push_back(n);
+    if (slots.size() < t.users_min || lanes.size() < t.users_min)
       return null;
     slots.shuffle();
+    lanes.shuffle();
     users = $urandom_range(t.users_min, t.users_max);
     if (users > slots.size())
       users = slots.size();
-    for (int n = 0; n < 8; n++)
-      lanes.push_back(n);
-    lanes.shuffle();
+    if (users > lanes.size())
+      users = lanes.size();
     for (int attempt = 0; attempt < 20; attempt++) begin
       r = new;
       r.users = users;
