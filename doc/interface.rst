@@ -110,7 +110,10 @@ The port never holds a beat back because of the slot it names.
 
 ``mac_req_ready`` is 0 while the core is in reset, while the configuration
 sent after a reset release has not yet landed in the core, and while a slot
-flush is pending. It is also 0 when the request decoder's input buffer is full.
+flush is pending. It is also 0 when the request decoder's input buffer is
+full, and while some slot or lane is short of credits, that is, while it has
+eight PSDUs in flight less one for each request taken but not yet decoded (see
+the specification).
 Because ``mac_req_ready`` is registered, it can fall one edge after the buffer
 fills, and the block keeps room for that beat.
 
@@ -163,7 +166,9 @@ eight PSDU bytes in order. The beat marked last carries
 ((psdu_length - 1) mod 8) + 1 bytes in its low end and zeros above. A PSDU of
 length 0 has no beat at all. A lane
 never waits for ready before raising valid, and once valid is raised the beat
-and its data hold until it is taken. ``phy_lane_valid`` is 0 while the core is
+and its data hold until it is taken. ``phy_lane_ready`` drives only the load
+enables of each lane's output and skid registers, so no input reaches deeper
+logic in the same cycle. ``phy_lane_valid`` is 0 while the core is
 in reset. The lanes are independent: a stalled lane never stops another.
 
 Length report (``phy_len_``)

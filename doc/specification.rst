@@ -92,8 +92,19 @@ The pick k is the largest j for which all of these hold:
 k can be 0, and the user then gets a PSDU of EOF padding alone. Because the
 sums grow with j, the entries that fit are always a run from the first.
 
-A window is settled when it holds ``min(queue count, FIT_DEPTH)`` entries.
-Pass 1 waits for a settled window, so a pick never depends on refill timing.
+A pick sees exactly the descriptors of its slot that were taken at the port
+before its request's header, and none that arrive later, even if they reach
+the window first. A window is settled when it holds ``min(visible count,
+FIT_DEPTH)`` uncommitted entries. Pass 1 waits for a settled window and for
+the commit of the slot's previous pick, so a pick never depends on refill
+timing.
+
+Committed entries stay at the head of the window until they have been pushed
+to the packer's subframe list, one a cycle, and later picks skip them. The
+running sums are kept as absolute sums modulo 2^18 in 4-octet words, so an
+append adds one subframe length and a commit moves nothing but a pointer. The
+threshold of a pick is the committed sum plus the smaller of the capacity and
+the A-MPDU limit.
 
 The pick was cut by the TXOP limit when entry k+1 is in the window, meets the
 A-MPDU limit and the ``max_mpdus`` cap, and only the capacity stops it.
@@ -272,6 +283,23 @@ A single slot takes at most 8 octets a cycle, one lane's worth, so the DMA's
 beats over them. Cut-through keeps a streaming lane at 8 octets a cycle
 without touching the ring.
 
+Admission and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+Every user takes a credit of its slot and one of its lane when its user field
+is decoded, and gives them back when the packer has sent the PSDU's last beat
+and the PHY has taken it, or when its request is dropped. Each slot and each
+lane has eight credits, the depth of the packer's PPDU queue and of the
+crossbar's order queues. A header is taken at the port only while every slot
+and every lane has a free credit for it and for each request taken ahead of it
+whose user fields are not all decoded yet. A request that has been taken
+therefore never waits for a credit, and the latency bound holds for every
+PPDU, even while the lanes are backed up. When the PHY drains the lanes more
+slowly than the MAC requests PPDUs, ``mac_req_ready`` stays low instead.
+
+The configuration in force when a header is taken at the port is the one
+that its PPDU uses.
+
 One limit stays. A pick that takes more entries from the SRAM overflow than
 can be refilled before the same slot's next pass 1 delays that pass 1 by the
 difference, because the single-port SRAM refills one descriptor a cycle and
@@ -286,6 +314,12 @@ with a length of 0 (cause queue), when a non-last DMA beat does not carry 16
 bytes, or when the packer finds that an MPDU's data does not end where its
 descriptor says (cause data length). Each ring keeps one end-of-MPDU marker
 for every 128-bit beat, and the packer checks it on every beat that it reads.
+
+The error flag of a report beat is the slot's state when the user field was
+decoded, including a fault caused by the descriptor just before it. A data
+length fault found later does not change a report already made, but the
+packer then sends that PSDU, and every later PSDU of the slot until the
+flush, as EOF padding after the octets it has already sent.
 
 In the error state the intake discards every descriptor for the slot, the
 slot's picks are empty (k = 0) and reported with ``phy_len_error``, its

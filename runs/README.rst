@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for every run that decided something, newest last. Slack is in
+picoseconds at the slow corner (setup) and the fast corner (hold), with the
+functional SDC, scan flops, clock gates, OCV and uncertainty in. Before the
+clock tree, clocks are ideal. Area is the core's, with the placed cell area in
+parentheses. A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1
+     - 4e30e61
+     - detailed placement
+     - +21.7
+     - 0
+     - -12.5 (before hold repair)
+     - --
+     - --
+     - 44,204 (16,685)
+     - `place-1 <place-1.rst>`_
