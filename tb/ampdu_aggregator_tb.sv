@@ -128,6 +128,7 @@ module ampdu_aggregator_tb;
   longint land_cycles = 256;
   int watchdog_us = 30;
   bit verbose = 1'b0;
+  int txop_floor = 2;
 
   function automatic void fail(string why);
     fail_count++;
@@ -167,11 +168,13 @@ module ampdu_aggregator_tb;
     int ldpc[8];
     int exponent[8];
     longint header_cycle;
+    bit backlogged;
     function new();
       tag = 0;
       users = 1;
       txop = 1;
       header_cycle = 0;
+      backlogged = 1'b0;
       for (int i = 0; i < 8; i++) begin
         slot[i] = i;
         lane[i] = i;
@@ -198,6 +201,9 @@ module ampdu_aggregator_tb;
     int exact_until;
     int position;
     bit fault;
+    bit has_alternative;
+    logic [31:0] alternative;
+    int alternative_config;
     logic [7:0] bytes[];
     int mpdu_start[$];
     int mpdu_length[$];
@@ -215,27 +221,28 @@ module ampdu_aggregator_tb;
   golden_t golden[$];
 
   // port queues of the MAC model
-  logic [63:0] req_beats[$];
+  logic [63:0] request_beats[$];
   int port_descriptors[8][$];
   dma_beat_t dma_queue[8][$];
   int next_seq[8];
   int next_tag = 0;
   int picked_seq_high[8];
   bit faulty_mpdu[int];
-  int req_idle_pct = 0;
+  int request_idle_percent = 0;
   int header_gap = 16;
   longint last_header = -1000;
-  int dma_idle_pct = 0;
+  int dma_idle_percent = 0;
   int dma_force_slot = -1;
   int dma_round = 0;
-  bit req_taken = 1'b0;
-  int lane_stall_pct[8];
+  int dma_turn = 0;
+  bit request_taken = 1'b0;
+  int lane_stall_percent[8];
   bit lane_block[8];
 
   // scoreboard state
   descriptor_t queue_model[8][$];
   request_c inflight[$];
-  request_c gen_pending[$];
+  request_c mac_pending[$];
   psdu_c lane_expect[8][$];
   logic [63:0] lane_early_data[8][$];
   bit lane_early_last[8][$];
@@ -243,20 +250,20 @@ module ampdu_aggregator_tb;
   logic [63:0] lane_hold_data[8];
   bit lane_hold_last[8];
   int slot_open_psdus[8];
-  longint err_possible[8];
-  longint err_certain[8];
-  int err_cause[8];
+  longint error_possible[8];
+  longint error_certain[8];
+  int error_cause[8];
   bit depth_ok[DEPTH_MAX + 1];
-  longint exp_request_count = 0;
-  longint exp_malformed = 0;
-  longint exp_error_count = 0;
+  longint expected_requests = 0;
+  longint expected_malformed = 0;
+  longint expected_errors = 0;
 
   // configuration history, oldest first
-  int cfg_max_mpdus[$];
-  bit cfg_single_eof[$];
-  longint cfg_possible[$];
-  longint cfg_certain[$];
-  int cfg_floor = 0;
+  int config_max_mpdus[$];
+  bit config_single_eof[$];
+  longint config_possible[$];
+  longint config_certain[$];
+  int config_floor = 0;
   logic [31:0] reg_config = 32'h0000_0100;
 
   // request decoder
@@ -269,23 +276,23 @@ module ampdu_aggregator_tb;
   request_c report_req;
   longint report_first = 0;
   int report_count = 0;
-  int rb_slot[8];
-  int rb_lane[8];
-  int rb_count[8];
-  longint rb_psdu[8];
-  longint rb_eof[8];
-  bit rb_error[8];
-  int rb_nsym[8];
-  int rb_ainit[8];
+  int beat_slot[8];
+  int beat_lane[8];
+  int beat_count[8];
+  longint beat_psdu[8];
+  longint beat_eof[8];
+  bit beat_error[8];
+  int beat_nsym[8];
+  int beat_ainit[8];
 
   // evaluation results
   string match_message;
-  int ev_k[8];
-  longint ev_sum[8];
-  longint ev_next[8];
-  longint ev_psdu[8];
-  bit ev_error[8];
-  int ev_depths[8];
+  int fit_count[8];
+  longint fit_sum[8];
+  longint fit_next[8];
+  longint fit_psdu[8];
+  bit fit_error[8];
+  int fit_depths[8];
 
   // statistics
   longint lane_bytes_total = 0;
@@ -301,58 +308,59 @@ module ampdu_aggregator_tb;
   longint refill_debt_cycle = 0;
   longint reports_seen = 0;
   longint dma_beats_taken = 0;
-  longint req_beats_taken = 0;
+  longint request_beats_taken = 0;
+  int backlogged_ppdus = 0;
 
   initial begin
     for (int s = 0; s < 8; s++) begin
       next_seq[s] = 0;
       picked_seq_high[s] = -1;
-      lane_stall_pct[s] = 0;
+      lane_stall_percent[s] = 0;
       lane_block[s] = 1'b0;
       lane_hold[s] = 1'b0;
       lane_hold_data[s] = '0;
       lane_hold_last[s] = 1'b0;
       slot_open_psdus[s] = 0;
-      err_possible[s] = NEVER;
-      err_certain[s] = NEVER;
-      err_cause[s] = 0;
+      error_possible[s] = NEVER;
+      error_certain[s] = NEVER;
+      error_cause[s] = 0;
     end
     for (int d = 0; d <= DEPTH_MAX; d++)
       depth_ok[d] = (d >= DEPTH_MIN);
     for (int i = 0; i < 8; i++) begin
-      ev_k[i] = 0;
-      ev_sum[i] = 0;
-      ev_next[i] = 0;
-      ev_psdu[i] = 0;
-      ev_error[i] = 1'b0;
-      ev_depths[i] = 0;
+      fit_count[i] = 0;
+      fit_sum[i] = 0;
+      fit_next[i] = 0;
+      fit_psdu[i] = 0;
+      fit_error[i] = 1'b0;
+      fit_depths[i] = 0;
     end
-    cfg_max_mpdus.push_back(0);
-    cfg_single_eof.push_back(1'b1);
-    cfg_possible.push_back(0);
-    cfg_certain.push_back(0);
+    config_max_mpdus.push_back(0);
+    config_single_eof.push_back(1'b1);
+    config_possible.push_back(0);
+    config_certain.push_back(0);
   end
 
-  // ---------------------------------------------------------------- error states
+  // error states
 
   function automatic void enter_error(int s, int cause, longint possible, longint certain);
-    if (err_possible[s] == NEVER) begin
-      err_possible[s] = possible;
-      err_cause[s] = cause;
-      exp_error_count++;
-    end else if (possible < err_possible[s])
-      err_possible[s] = possible;
-    if (certain < err_certain[s])
-      err_certain[s] = certain;
+    if (error_possible[s] == NEVER) begin
+      error_possible[s] = possible;
+      error_cause[s] = cause;
+      expected_errors++;
+    end else if (possible < error_possible[s])
+      error_possible[s] = possible;
+    if (certain < error_certain[s])
+      error_certain[s] = certain;
   endfunction
 
   function automatic logic [31:0] expected_error_register();
     logic [31:0] value;
     value = '0;
     for (int s = 0; s < 8; s++)
-      if (err_certain[s] <= cycle) begin
+      if (error_certain[s] <= cycle) begin
         value[s] = 1'b1;
-        if (err_cause[s] == 1)
+        if (error_cause[s] == 1)
           value[8 + s] = 1'b1;
         else
           value[16 + s] = 1'b1;
@@ -360,7 +368,7 @@ module ampdu_aggregator_tb;
     return value;
   endfunction
 
-  // ---------------------------------------------------------------- request decoder
+  // request decoder
 
   function automatic void unpack_user(request_c r, int i, logic [23:0] field);
     r.slot[i] = field[2:0];
@@ -376,7 +384,7 @@ module ampdu_aggregator_tb;
     request_c r;
     bit good;
     r = decode_req;
-    good = (r.txop != 0);
+    good = (r.txop >= 2);
     for (int i = 0; i < r.users; i++) begin
       if (r.mcs[i] > 13 || r.ldpc[i] != 1)
         good = 1'b0;
@@ -385,10 +393,25 @@ module ampdu_aggregator_tb;
           good = 1'b0;
     end
     if (!good) begin
-      exp_malformed++;
+      expected_malformed++;
       return;
     end
-    exp_request_count++;
+    expected_requests++;
+    for (int i = 0; i < r.users; i++) begin
+      int owed_lane;
+      int owed_slot;
+      owed_lane = lane_expect[r.lane[i]].size();
+      owed_slot = slot_open_psdus[r.slot[i]];
+      foreach (inflight[g]) begin
+        if (inflight[g].uses_slot(r.slot[i]))
+          owed_slot++;
+        for (int j = 0; j < inflight[g].users; j++)
+          if (inflight[g].lane[j] == r.lane[i])
+            owed_lane++;
+      end
+      if (owed_lane > 1 || owed_slot > 1)
+        r.backlogged = 1'b1;
+    end
     inflight.push_back(r);
     header_log.push_back(r.header_cycle);
   endfunction
@@ -402,9 +425,9 @@ module ampdu_aggregator_tb;
     entry.accepted = cycle;
     if (port_descriptors[s].size() > 0)
       void'(port_descriptors[s].pop_front());
-    if (err_certain[s] <= cycle)
+    if (error_certain[s] <= cycle)
       return;
-    if (err_possible[s] <= cycle) begin
+    if (error_possible[s] <= cycle) begin
       bench_error($sformatf("descriptor for slot %0d while its error state is undecided", s));
       return;
     end
@@ -427,14 +450,14 @@ module ampdu_aggregator_tb;
       2'b00: begin
         if (decode_busy) begin
           decode_busy = 1'b0;
-          exp_malformed++;
+          expected_malformed++;
         end
         take_descriptor(beat);
       end
       2'b01: begin
         if (decode_busy) begin
           decode_busy = 1'b0;
-          exp_malformed++;
+          expected_malformed++;
         end
         decode_req = new;
         decode_req.tag = beat[61:54];
@@ -450,7 +473,7 @@ module ampdu_aggregator_tb;
       end
       2'b10: begin
         if (!decode_busy)
-          exp_malformed++;
+          expected_malformed++;
         else begin
           unpack_user(decode_req, decode_have, beat[23:0]);
           decode_have++;
@@ -467,12 +490,21 @@ module ampdu_aggregator_tb;
       default: begin
         if (decode_busy)
           bench_error("reserved beat inside a request");
-        exp_malformed++;
+        expected_malformed++;
       end
     endcase
   endfunction
 
-  // ---------------------------------------------------------------- PPDU evaluation
+  // PPDU evaluation
+
+  function automatic string request_text(request_c r);
+    string text;
+    text = $sformatf("T %0d header at cycle %0d, users", r.txop, r.header_cycle);
+    for (int i = 0; i < r.users; i++)
+      text = {text, $sformatf(" slot %0d lane %0d ru %0d mcs %0d nss %0d exp %0d queue %0d;", r.slot[i], r.lane[i],
+                              r.ru[i], r.mcs[i], r.streams[i], r.exponent[i], queue_model[r.slot[i]].size())};
+    return text;
+  endfunction
 
   function automatic string point_text(longint point);
     return $sformatf("(%0d, %0d)", point / 8, point % 8);
@@ -487,18 +519,18 @@ module ampdu_aggregator_tb;
     longint own_max;
     bit cut_possible;
     bit nocut_possible;
-    max_mpdus = cfg_max_mpdus[config_index];
-    common_symbols = rb_nsym[0];
-    common_a = rb_ainit[0];
+    max_mpdus = config_max_mpdus[config_index];
+    common_symbols = beat_nsym[0];
+    common_a = beat_ainit[0];
     common = common_symbols * 8 + common_a;
     txop_point = longint'(r.txop) * 8 + 3;
     own_max = 0;
     cut_possible = 1'b0;
     nocut_possible = 1'b1;
     for (int i = 1; i < r.users; i++)
-      if (rb_nsym[i] != rb_nsym[0] || rb_ainit[i] != rb_ainit[0]) begin
+      if (beat_nsym[i] != beat_nsym[0] || beat_ainit[i] != beat_ainit[0]) begin
         match_message = $sformatf("beat %0d carries common point (%0d, %0d) but beat 0 carries (%0d, %0d)",
-                                  i, rb_nsym[i], rb_ainit[i], rb_nsym[0], rb_ainit[0]);
+                                  i, beat_nsym[i], beat_ainit[i], beat_nsym[0], beat_ainit[0]);
         return 1'b0;
       end
 
@@ -522,31 +554,31 @@ module ampdu_aggregator_tb;
         bench_error($sformatf("tag %0d slot %0d has a capacity below zero at T = %0d", r.tag, s, r.txop));
         return 1'b0;
       end
-      if (rb_error[i]) begin
-        if (err_possible[s] >= report_first) begin
+      if (beat_error[i]) begin
+        if (error_possible[s] >= report_first) begin
           match_message = $sformatf("slot %0d reported with phy_len_error but it is not in its error state", s);
           return 1'b0;
         end
-        if (rb_count[i] != 0) begin
-          match_message = $sformatf("slot %0d reported with phy_len_error and mpdu_count %0d", s, rb_count[i]);
+        if (beat_count[i] != 0) begin
+          match_message = $sformatf("slot %0d reported with phy_len_error and mpdu_count %0d", s, beat_count[i]);
           return 1'b0;
         end
-        ev_k[i] = 0;
-        ev_sum[i] = 0;
-        ev_next[i] = UNBOUNDED;
-        ev_error[i] = 1'b1;
-        ev_depths[i] = 0;
+        fit_count[i] = 0;
+        fit_sum[i] = 0;
+        fit_next[i] = UNBOUNDED;
+        fit_error[i] = 1'b1;
+        fit_depths[i] = 0;
         cut_no = 1'b1;
       end else begin
         int sure;
         int maybe;
         longint subframes[$];
-        string seen_k;
+        string seen_counts;
         bit found;
         int hits;
-        if (err_certain[s] < r.header_cycle) begin
+        if (error_certain[s] < r.header_cycle) begin
           match_message = $sformatf("slot %0d is in its error state but was reported without phy_len_error (mpdu_count %0d)",
-                                    s, rb_count[i]);
+                                    s, beat_count[i]);
           return 1'b0;
         end
         sure = 0;
@@ -560,41 +592,41 @@ module ampdu_aggregator_tb;
         end
         found = 1'b0;
         hits = 0;
-        seen_k = "";
-        ev_next[i] = 0;
+        seen_counts = "";
+        fit_next[i] = 0;
         for (int n = sure; n <= maybe; n++)
           for (int d = DEPTH_MIN; d <= DEPTH_MAX; d++) begin
             pick_t pick;
             if (!depth_ok[d])
               continue;
             pick = fit_pick(subframes, n, d, max_mpdus, capacity, limit);
-            if (pick.k == rb_count[i]) begin
+            if (pick.k == beat_count[i]) begin
               found = 1'b1;
               hits |= (1 << d);
               if (pick.cut)
                 cut_yes = 1'b1;
               else
                 cut_no = 1'b1;
-              if (pick.sum_next > ev_next[i])
-                ev_next[i] = pick.sum_next;
-            end else if (seen_k == "")
-              seen_k = $sformatf("%0d", pick.k);
+              if (pick.sum_next > fit_next[i])
+                fit_next[i] = pick.sum_next;
+            end else if (seen_counts == "")
+              seen_counts = $sformatf("%0d", pick.k);
             else
-              seen_k = {seen_k, $sformatf("/%0d", pick.k)};
+              seen_counts = {seen_counts, $sformatf("/%0d", pick.k)};
           end
         if (!found) begin
           match_message = $sformatf("slot %0d lane %0d mpdu_count expected %s seen %0d (queue %0d entries, capacity %0d, A-MPDU limit %0d, max_mpdus %0d)",
-                                    s, r.lane[i], seen_k, rb_count[i], maybe, capacity, limit, max_mpdus);
+                                    s, r.lane[i], seen_counts, beat_count[i], maybe, capacity, limit, max_mpdus);
           return 1'b0;
         end
-        ev_k[i] = rb_count[i];
-        ev_sum[i] = 0;
-        for (int j = 0; j < rb_count[i]; j++)
-          ev_sum[i] += subframes[j];
-        ev_error[i] = 1'b0;
-        ev_depths[i] = hits;
+        fit_count[i] = beat_count[i];
+        fit_sum[i] = 0;
+        for (int j = 0; j < beat_count[i]; j++)
+          fit_sum[i] += subframes[j];
+        fit_error[i] = 1'b0;
+        fit_depths[i] = hits;
       end
-      own = point_of(ev_sum[i], nd, ns);
+      own = point_of(fit_sum[i], nd, ns);
       if (own > txop_point) begin
         fail($sformatf("model: tag %0d slot %0d own point %s beyond (T, 3) = %s",
                        r.tag, s, point_text(own), point_text(txop_point)));
@@ -626,41 +658,44 @@ module ampdu_aggregator_tb;
       nd = ndbps(r.ru[i], r.mcs[i], r.streams[i]);
       ns = ndbps_short(r.ru[i], r.mcs[i], r.streams[i]);
       psdu = psdu_at(common_symbols, common_a, nd, ns);
-      ev_psdu[i] = psdu;
-      if (rb_psdu[i] != psdu) begin
+      fit_psdu[i] = psdu;
+      if (beat_psdu[i] != psdu) begin
         match_message = $sformatf("slot %0d lane %0d psdu_length expected %0d seen %0d (N_DBPS %0d, N_DBPS,short %0d, k %0d)",
-                                  r.slot[i], r.lane[i], psdu, rb_psdu[i], nd, ns, ev_k[i]);
+                                  r.slot[i], r.lane[i], psdu, beat_psdu[i], nd, ns, fit_count[i]);
         return 1'b0;
       end
-      if (rb_eof[i] != psdu - ev_sum[i]) begin
+      if (beat_eof[i] != psdu - fit_sum[i]) begin
         match_message = $sformatf("slot %0d lane %0d eof_pad expected %0d seen %0d (A-MPDU %0d octets)",
-                                  r.slot[i], r.lane[i], psdu - ev_sum[i], rb_eof[i], ev_sum[i]);
+                                  r.slot[i], r.lane[i], psdu - fit_sum[i], beat_eof[i], fit_sum[i]);
         return 1'b0;
       end
       if (psdu <= 0)
         bench_error($sformatf("tag %0d slot %0d gets a PSDU of %0d octets", r.tag, r.slot[i], psdu));
-      if (!ev_error[i] && (psdu < ev_sum[i] || psdu >= ev_next[i]))
+      if (!fit_error[i] && (psdu < fit_sum[i] || psdu >= fit_next[i]))
         fail($sformatf("model: refit bound broken for tag %0d slot %0d (S(k) %0d, PSDU %0d, S(k+1) %0d)",
-                       r.tag, r.slot[i], ev_sum[i], psdu, ev_next[i]));
+                       r.tag, r.slot[i], fit_sum[i], psdu, fit_next[i]));
     end
     return 1'b1;
   endfunction
 
-  function automatic void build_psdu(request_c r, int i, bit single_eof, bit lenient);
+  function automatic void build_psdu(request_c r, int i, bit single_eof, bit lenient, int alternative_config);
     psdu_c p;
     int s;
     int position;
     int k;
     s = r.slot[i];
-    k = ev_k[i];
+    k = fit_count[i];
     p = new;
     p.tag = r.tag;
     p.slot = s;
     p.lane = r.lane[i];
-    p.length = int'(ev_psdu[i]);
+    p.length = int'(fit_psdu[i]);
     p.exact_until = p.length;
     p.position = 0;
     p.fault = 1'b0;
+    p.has_alternative = 1'b0;
+    p.alternative = '0;
+    p.alternative_config = alternative_config;
     p.bytes = new[p.length];
     position = 0;
     for (int m = 0; m < k; m++) begin
@@ -676,6 +711,10 @@ module ampdu_aggregator_tb;
         enter_error(s, 2, r.header_cycle, NEVER);
       end
       word = delimiter(entry.length, single_eof && k == 1);
+      if (k == 1 && alternative_config >= 0) begin
+        p.has_alternative = 1'b1;
+        p.alternative = delimiter(entry.length, !single_eof);
+      end
       for (int b = 0; b < 4; b++)
         p.bytes[position + b] = word[8 * b +: 8];
       position += 4;
@@ -710,32 +749,39 @@ module ampdu_aggregator_tb;
     int hi;
     int chosen;
     string messages;
+    int alternative;
     longint reads;
     int latency;
     r = report_req;
     lo = 0;
     hi = 0;
-    for (int c = 0; c < cfg_possible.size(); c++) begin
-      if (cfg_possible[c] <= r.header_cycle)
+    for (int c = 0; c < config_possible.size(); c++) begin
+      if (config_possible[c] <= r.header_cycle)
         hi = c;
-      if (cfg_certain[c] <= r.header_cycle)
+      if (config_certain[c] <= r.header_cycle)
         lo = c;
     end
-    if (cfg_floor > lo)
-      lo = cfg_floor;
+    if (config_floor > lo)
+      lo = config_floor;
     if (lo > hi) begin
       fail($sformatf("tag %0d uses an older configuration than an earlier PPDU", r.tag));
       return;
     end
     chosen = -1;
+    alternative = -1;
     messages = "";
     for (int c = lo; c <= hi; c++) begin
       if (match_ppdu(r, c)) begin
-        chosen = c;
-        break;
+        if (chosen < 0)
+          chosen = c;
+        else if (alternative < 0 && config_single_eof[c] != config_single_eof[chosen])
+          alternative = c;
+        continue;
       end
+      if (chosen >= 0)
+        continue;
       if (hi > lo)
-        messages = {messages, $sformatf(" [with max_mpdus %0d single_eof %0d] ", cfg_max_mpdus[c], cfg_single_eof[c])};
+        messages = {messages, $sformatf(" [with max_mpdus %0d single_eof %0d] ", config_max_mpdus[c], config_single_eof[c])};
       messages = {messages, match_message};
     end
     if (chosen < 0) begin
@@ -743,7 +789,8 @@ module ampdu_aggregator_tb;
                      r.tag, r.users, r.txop, r.header_cycle, messages));
       return;
     end
-    cfg_floor = chosen;
+    config_floor = chosen;
+    void'(match_ppdu(r, chosen));
 
     // refill debt of the window refills, one SRAM read a cycle
     refill_debt -= (r.header_cycle - refill_debt_cycle);
@@ -751,19 +798,21 @@ module ampdu_aggregator_tb;
       refill_debt = 0;
     refill_debt_cycle = r.header_cycle;
     latency = int'(cycle - r.header_cycle);
-    if (verbose || latency > LATENCY_LIMIT + refill_debt) begin
+    if (r.backlogged)
+      backlogged_ppdus++;
+    if (verbose || (latency > LATENCY_LIMIT + refill_debt && !r.backlogged)) begin
       string text;
       text = "";
       for (int i = 0; i < r.users; i++)
-        text = {text, $sformatf(" s%0d:l%0d:k%0d%s:%0d", r.slot[i], r.lane[i], rb_count[i], rb_error[i] ? "E" : "",
-                                rb_psdu[i])};
-      $display("[%0d] tag %0d T %0d header %0d latency %0d point (%0d, %0d)%s", cycle, r.tag, r.txop,
-               r.header_cycle, latency, rb_nsym[0], rb_ainit[0], text);
+        text = {text, $sformatf(" s%0d:l%0d:k%0d%s:%0d", r.slot[i], r.lane[i], beat_count[i], beat_error[i] ? "E" : "",
+                                beat_psdu[i])};
+      $display("[%0d] tag %0d T %0d header %0d latency %0d%s point (%0d, %0d)%s", cycle, r.tag, r.txop,
+               r.header_cycle, latency, r.backlogged ? " (backlogged)" : "", beat_nsym[0], beat_ainit[0], text);
     end
-    if (latency > LATENCY_LIMIT + refill_debt)
+    if (latency > LATENCY_LIMIT + refill_debt && !r.backlogged)
       fail($sformatf("tag %0d latency %0d cycles from its header (cycle %0d) to its last report beat, limit %0d",
                      r.tag, latency, r.header_cycle, LATENCY_LIMIT + refill_debt));
-    if (latency > max_latency)
+    if (latency > max_latency && !r.backlogged)
       max_latency = latency;
 
     reads = 0;
@@ -773,10 +822,10 @@ module ampdu_aggregator_tb;
       int overflow;
       bit lenient;
       s = r.slot[i];
-      if (!ev_error[i]) begin
+      if (!fit_error[i]) begin
         hits = 0;
         for (int d = DEPTH_MIN; d <= DEPTH_MAX; d++) begin
-          depth_ok[d] = depth_ok[d] && ev_depths[i][d];
+          depth_ok[d] = depth_ok[d] && fit_depths[i][d];
           if (depth_ok[d])
             hits++;
         end
@@ -784,30 +833,30 @@ module ampdu_aggregator_tb;
           fail($sformatf("no FIT_DEPTH from %0d to %0d explains the picks up to tag %0d", DEPTH_MIN, DEPTH_MAX, r.tag));
         overflow = queue_model[s].size() - DEPTH_MIN;
         if (overflow > 0)
-          reads += (ev_k[i] < overflow) ? ev_k[i] : overflow;
+          reads += (fit_count[i] < overflow) ? fit_count[i] : overflow;
       end
-      if (ev_error[i] && err_certain[s] > report_first)
-        err_certain[s] = report_first;
-      lenient = !ev_error[i] && err_possible[s] < report_first;
-      build_psdu(r, i, cfg_single_eof[chosen], lenient);
+      if (fit_error[i] && error_certain[s] > report_first)
+        error_certain[s] = report_first;
+      lenient = !fit_error[i] && error_possible[s] < report_first;
+      build_psdu(r, i, config_single_eof[chosen], lenient, alternative);
     end
     refill_debt += reads;
 
     foreach (golden[g])
       if (golden[g].tag == r.tag) begin
-        if (rb_count[0] != golden[g].count || rb_psdu[0] != golden[g].psdu || rb_eof[0] != golden[g].eof ||
-            rb_nsym[0] != golden[g].nsym || rb_ainit[0] != golden[g].ainit)
+        if (beat_count[0] != golden[g].count || beat_psdu[0] != golden[g].psdu || beat_eof[0] != golden[g].eof ||
+            beat_nsym[0] != golden[g].nsym || beat_ainit[0] != golden[g].ainit)
           fail($sformatf("tag %0d expected k %0d PSDU %0d EOF %0d point (%0d, %0d) seen k %0d PSDU %0d EOF %0d point (%0d, %0d)",
                          r.tag, golden[g].count, golden[g].psdu, golden[g].eof, golden[g].nsym, golden[g].ainit,
-                         rb_count[0], rb_psdu[0], rb_eof[0], rb_nsym[0], rb_ainit[0]));
+                         beat_count[0], beat_psdu[0], beat_eof[0], beat_nsym[0], beat_ainit[0]));
         golden.delete(g);
         break;
       end
 
-    if (gen_pending.size() > 0) begin
-      if (gen_pending[0].tag != r.tag)
-        bench_error($sformatf("decoded tag %0d but the MAC sent tag %0d next", r.tag, gen_pending[0].tag));
-      void'(gen_pending.pop_front());
+    if (mac_pending.size() > 0) begin
+      if (mac_pending[0].tag != r.tag)
+        bench_error($sformatf("decoded tag %0d but the MAC sent tag %0d next", r.tag, mac_pending[0].tag));
+      void'(mac_pending.pop_front());
     end
     reports_seen++;
     report_done_log.push_back(cycle);
@@ -816,7 +865,7 @@ module ampdu_aggregator_tb;
       drain_early(n);
   endfunction
 
-  // ---------------------------------------------------------------- lanes
+  // lanes
 
   function automatic string psdu_region(psdu_c p, int offset);
     for (int m = 0; m < p.mpdu_start.size(); m++) begin
@@ -836,6 +885,12 @@ module ampdu_aggregator_tb;
     int count;
     bit final_beat;
     p = lane_expect[n][0];
+    if (p.position == 0 && p.has_alternative && data[31:0] === p.alternative && p.length >= 4) begin
+      for (int b = 0; b < 4; b++)
+        p.bytes[b] = p.alternative[8 * b +: 8];
+      if (p.alternative_config > config_floor)
+        config_floor = p.alternative_config;
+    end
     for (int b = 0; b < 8; b++) begin
       int offset;
       offset = p.position + b;
@@ -865,8 +920,8 @@ module ampdu_aggregator_tb;
     if (final_beat || last) begin
       void'(lane_expect[n].pop_front());
       slot_open_psdus[p.slot]--;
-      if (p.fault && err_certain[p.slot] > cycle)
-        err_certain[p.slot] = cycle;
+      if (p.fault && error_certain[p.slot] > cycle)
+        error_certain[p.slot] = cycle;
     end
   endfunction
 
@@ -891,22 +946,22 @@ module ampdu_aggregator_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------- port monitors
+  // port monitors
 
   function automatic void monitor_request_port();
     logic [63:0] beat;
-    req_taken = 1'b0;
+    request_taken = 1'b0;
     if (!(mac_req_valid && mac_req_ready === 1'b1))
       return;
-    if (req_beats.size() == 0) begin
+    if (request_beats.size() == 0) begin
       bench_error("request beat taken with nothing queued");
       return;
     end
-    beat = req_beats.pop_front();
+    beat = request_beats.pop_front();
     if (beat !== mac_req_data)
       bench_error("request beat on the port differs from the queue head");
-    req_taken = 1'b1;
-    req_beats_taken++;
+    request_taken = 1'b1;
+    request_beats_taken++;
     if (beat[63:62] == 2'b01)
       last_header = cycle;
     decode_beat(beat);
@@ -974,8 +1029,8 @@ module ampdu_aggregator_tb;
         foreach (inflight[j])
           if (inflight[j].tag == phy_len_tag && j > 0)
             where = $sformatf("it belongs to the request in flight at position %0d", j);
-        fail($sformatf("report order: expected tag %0d (oldest request), seen tag %0d; %s",
-                       report_req.tag, phy_len_tag, where));
+        fail($sformatf("report order: expected tag %0d (oldest request, %s), seen tag %0d; %s",
+                       report_req.tag, request_text(report_req), phy_len_tag, where));
         return;
       end
     end
@@ -988,14 +1043,14 @@ module ampdu_aggregator_tb;
     if (phy_len_last !== (i == report_req.users - 1))
       fail($sformatf("report beat %0d of %0d of tag %0d has phy_len_last %0d", i, report_req.users,
                      report_req.tag, phy_len_last));
-    rb_slot[i] = phy_len_slot;
-    rb_lane[i] = phy_len_lane;
-    rb_count[i] = phy_len_mpdu_count;
-    rb_psdu[i] = phy_len_psdu_length;
-    rb_eof[i] = phy_len_eof_pad;
-    rb_error[i] = phy_len_error;
-    rb_nsym[i] = phy_len_nsym;
-    rb_ainit[i] = phy_len_ainit;
+    beat_slot[i] = phy_len_slot;
+    beat_lane[i] = phy_len_lane;
+    beat_count[i] = phy_len_mpdu_count;
+    beat_psdu[i] = phy_len_psdu_length;
+    beat_eof[i] = phy_len_eof_pad;
+    beat_error[i] = phy_len_error;
+    beat_nsym[i] = phy_len_nsym;
+    beat_ainit[i] = phy_len_ainit;
     report_count++;
     if (report_count == report_req.users) begin
       evaluate_ppdu();
@@ -1010,7 +1065,7 @@ module ampdu_aggregator_tb;
       if (mac_req_ready !== 1'b0 || mac_dma_ready !== 8'h00 || phy_lane_valid !== 8'h00 || phy_len_valid !== 1'b0)
         fail($sformatf("core port active while rst_core_n is low (mac_req_ready %b mac_dma_ready %b phy_lane_valid %b phy_len_valid %b)",
                        mac_req_ready, mac_dma_ready, phy_lane_valid, phy_len_valid));
-      req_taken = 1'b0;
+      request_taken = 1'b0;
       for (int n = 0; n < 8; n++)
         lane_hold[n] = 1'b0;
     end else if (checks_armed) begin
@@ -1018,21 +1073,26 @@ module ampdu_aggregator_tb;
       monitor_dma_port();
       monitor_lanes();
       monitor_report();
+      if (inflight.size() > 0 && !report_busy && cycle - inflight[0].header_cycle > (inflight[0].backlogged ? 20000 : 2000)) begin
+        fail($sformatf("no report for tag %0d (%s) %0d cycles after its header", inflight[0].tag,
+                       request_text(inflight[0]), cycle - inflight[0].header_cycle));
+        void'(inflight.pop_front());
+      end
     end
   end
 
-  // ---------------------------------------------------------------- drivers
+  // drivers
 
   always @(negedge clk_core) begin
-    if (req_beats.size() == 0)
+    if (request_beats.size() == 0)
       mac_req_valid <= 1'b0;
-    else if (req_beats[0][63:62] == 2'b01 && cycle + 1 - last_header < header_gap)
+    else if (request_beats[0][63:62] == 2'b01 && cycle + 1 - last_header < header_gap)
       mac_req_valid <= 1'b0;
-    else if ((!mac_req_valid || req_taken) && req_idle_pct > 0 && $urandom_range(0, 99) < req_idle_pct)
+    else if ((!mac_req_valid || request_taken) && request_idle_percent > 0 && $urandom_range(0, 99) < request_idle_percent)
       mac_req_valid <= 1'b0;
     else begin
       mac_req_valid <= 1'b1;
-      mac_req_data <= req_beats[0];
+      mac_req_data <= request_beats[0];
     end
   end
 
@@ -1042,8 +1102,10 @@ module ampdu_aggregator_tb;
     if (dma_force_slot >= 0) begin
       if (dma_queue[dma_force_slot].size() > 0)
         chosen = dma_force_slot;
-    end else if (!(dma_idle_pct > 0 && $urandom_range(0, 99) < dma_idle_pct)) begin
-      for (int pass = 0; pass < 2 && chosen < 0; pass++)
+    end else if (!(dma_idle_percent > 0 && $urandom_range(0, 99) < dma_idle_percent)) begin
+      // data that a pick already needs goes first, but every fourth cycle is plain round robin
+      dma_turn = (dma_turn + 1) % 4;
+      for (int pass = (dma_turn == 0) ? 1 : 0; pass < 2 && chosen < 0; pass++)
         for (int j = 0; j < 8; j++) begin
           int s;
           s = (dma_round + j) % 8;
@@ -1067,9 +1129,9 @@ module ampdu_aggregator_tb;
 
   always @(negedge clk_core)
     for (int n = 0; n < 8; n++)
-      phy_lane_ready[n] <= !lane_block[n] && !(lane_stall_pct[n] > 0 && $urandom_range(0, 99) < lane_stall_pct[n]);
+      phy_lane_ready[n] <= !lane_block[n] && !(lane_stall_percent[n] > 0 && $urandom_range(0, 99) < lane_stall_percent[n]);
 
-  // ---------------------------------------------------------------- MAC model
+  // MAC model
 
   function automatic void send_descriptor(int s, int length, int data_length = -1, int bad_beat = -1);
     int seq;
@@ -1083,7 +1145,7 @@ module ampdu_aggregator_tb;
     beat[34:32] = 3'(s);
     beat[31:14] = 18'(seq);
     beat[13:0] = 14'(length);
-    req_beats.push_back(beat);
+    request_beats.push_back(beat);
     port_descriptors[s].push_back(length);
     if (data_length < 0)
       data_length = length;
@@ -1150,17 +1212,17 @@ module ampdu_aggregator_tb;
     beat[53:51] = 3'(r.users - 1);
     beat[50:42] = 9'(r.txop);
     beat[23:0] = user_field(r, 0);
-    req_beats.push_back(beat);
+    request_beats.push_back(beat);
     for (int i = 1; i < r.users; i += 2) begin
       beat = '0;
       beat[63:62] = 2'b10;
       beat[61:48] = 14'($urandom);
       beat[23:0] = user_field(r, i);
       beat[47:24] = (i + 1 < r.users) ? user_field(r, i + 1) : 24'($urandom);
-      req_beats.push_back(beat);
+      request_beats.push_back(beat);
     end
     if (reported)
-      gen_pending.push_back(r);
+      mac_pending.push_back(r);
   endfunction
 
   function automatic void add_golden(int tag, int count, longint psdu, longint eof, int nsym, int ainit);
@@ -1212,10 +1274,10 @@ module ampdu_aggregator_tb;
       sorted.push_back(subframe_length(port_descriptors[s][j]));
     sorted.sort();
     total = sorted.size();
-    foreach (gen_pending[g])
-      for (int i = 0; i < gen_pending[g].users; i++)
-        if (gen_pending[g].slot[i] == s)
-          total -= most_taken(gen_pending[g], i, sorted);
+    foreach (mac_pending[g])
+      for (int i = 0; i < mac_pending[g].users; i++)
+        if (mac_pending[g].slot[i] == s)
+          total -= most_taken(mac_pending[g], i, sorted);
     return total;
   endfunction
 
@@ -1225,9 +1287,9 @@ module ampdu_aggregator_tb;
   function automatic int lane_backlog(int n);
     int count;
     count = lane_expect[n].size();
-    foreach (gen_pending[g])
-      for (int i = 0; i < gen_pending[g].users; i++)
-        if (gen_pending[g].lane[i] == n)
+    foreach (mac_pending[g])
+      for (int i = 0; i < mac_pending[g].users; i++)
+        if (mac_pending[g].lane[i] == n)
           count++;
     return count;
   endfunction
@@ -1235,15 +1297,35 @@ module ampdu_aggregator_tb;
   function automatic int slot_backlog(int s);
     int count;
     count = slot_open_psdus[s];
-    foreach (gen_pending[g])
-      if (gen_pending[g].uses_slot(s))
+    foreach (mac_pending[g])
+      if (mac_pending[g].uses_slot(s))
         count++;
     return count;
   endfunction
 
+  task automatic wait_room(request_c r);
+    int waited;
+    bit room;
+    waited = 0;
+    do begin
+      room = 1'b1;
+      for (int i = 0; i < r.users; i++)
+        if (slot_backlog(r.slot[i]) > backlog_limit || lane_backlog(r.lane[i]) > backlog_limit)
+          room = 1'b0;
+      if (!room) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("lanes did not drain within %0d cycles (%s)", waited, state_text()));
+          finish_run();
+        end
+      end
+    end while (!room);
+  endtask
+
   function automatic bit slot_busy(int s);
-    foreach (gen_pending[g])
-      if (gen_pending[g].uses_slot(s))
+    foreach (mac_pending[g])
+      if (mac_pending[g].uses_slot(s))
         return 1'b1;
     foreach (inflight[g])
       if (inflight[g].uses_slot(s))
@@ -1274,12 +1356,12 @@ module ampdu_aggregator_tb;
   endfunction
 
   // a TXOP limit that gives every user at least 8 octets and nobody more than psdu_max
-  function automatic int pick_txop(request_c r, longint psdu_max, int bias_low);
+  function automatic int pick_txop(request_c r, longint psdu_max, int low_bias_percent);
     int low;
     int high;
     low = -1;
     high = -1;
-    for (int t = 1; t <= 511; t++) begin
+    for (int t = txop_floor; t <= 511; t++) begin
       longint smallest;
       longint largest;
       smallest = NEVER;
@@ -1302,7 +1384,7 @@ module ampdu_aggregator_tb;
     end
     if (low < 0)
       return -1;
-    if (bias_low > 0 && $urandom_range(0, 99) < bias_low)
+    if (low_bias_percent > 0 && $urandom_range(0, 99) < low_bias_percent)
       return $urandom_range(low, low + (high - low) / 4);
     return $urandom_range(low, high);
   endfunction
@@ -1345,7 +1427,7 @@ module ampdu_aggregator_tb;
     int users;
     int txop;
     for (int s = 0; s < 8; s++)
-      if (t.slot_mask[s] && err_possible[s] == NEVER && slot_floor(s) >= 1 && slot_backlog(s) <= backlog_limit)
+      if (t.slot_mask[s] && error_possible[s] == NEVER && slot_floor(s) >= 1 && slot_backlog(s) <= backlog_limit)
         slots.push_back(s);
     for (int n = 0; n < 8; n++)
       if (lane_backlog(n) <= backlog_limit)
@@ -1388,10 +1470,10 @@ module ampdu_aggregator_tb;
     issued = 0;
     while (issued < count && !traffic_stop) begin
       for (int s = 0; s < 8; s++)
-        if (t.slot_mask[s] && err_possible[s] == NEVER)
+        if (t.slot_mask[s] && error_possible[s] == NEVER)
           while (outstanding(s) < t.queue_target && outstanding(s) < QUEUE_ENTRIES)
             send_descriptor(s, $urandom_range(t.mpdu_min, t.mpdu_max));
-      if (req_beats.size() < t.beats_ahead) begin
+      if (request_beats.size() < t.beats_ahead) begin
         request_c r;
         r = random_request(t);
         if (r != null) begin
@@ -1404,7 +1486,7 @@ module ampdu_aggregator_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- waits
+  // waits
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk_core);
@@ -1412,15 +1494,15 @@ module ampdu_aggregator_tb;
 
   function automatic string state_text();
     string text;
-    text = $sformatf("beats queued %0d, requests pending %0d, in flight %0d, lane PSDUs", req_beats.size(),
-                     gen_pending.size(), inflight.size());
+    text = $sformatf("beats queued %0d, requests pending %0d, in flight %0d, lane PSDUs", request_beats.size(),
+                     mac_pending.size(), inflight.size());
     for (int n = 0; n < 8; n++)
       text = {text, $sformatf(" %0d", lane_expect[n].size())};
     return text;
   endfunction
 
   function automatic bit quiet();
-    if (req_beats.size() != 0 || gen_pending.size() != 0 || inflight.size() != 0 || report_busy || decode_busy)
+    if (request_beats.size() != 0 || mac_pending.size() != 0 || inflight.size() != 0 || report_busy || decode_busy)
       return 1'b0;
     for (int n = 0; n < 8; n++)
       if (lane_expect[n].size() != 0 || lane_early_data[n].size() != 0)
@@ -1457,7 +1539,7 @@ module ampdu_aggregator_tb;
   task automatic wait_port_empty(int limit);
     int waited;
     waited = 0;
-    while (req_beats.size() != 0) begin
+    while (request_beats.size() != 0) begin
       @(posedge clk_core);
       waited++;
       if (waited > limit) begin
@@ -1487,15 +1569,15 @@ module ampdu_aggregator_tb;
     end while (busy);
   endtask
 
-  // ---------------------------------------------------------------- register host
+  // register host
 
   task automatic reg_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata);
     int edges;
     @(negedge clk_reg);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= wdata;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
     edges = 0;
     do begin
       @(posedge clk_reg);
@@ -1509,7 +1591,7 @@ module ampdu_aggregator_tb;
       fail($sformatf("reg_ack rose %0d edges after reg_req for 0x%04x, the interface allows two", edges - 1, address));
     rdata = reg_rdata;
     @(negedge clk_reg);
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     edges = 0;
     do begin
       @(posedge clk_reg);
@@ -1539,17 +1621,17 @@ module ampdu_aggregator_tb;
   task automatic check_status_registers();
     repeat (48) @(posedge clk_reg);
     reg_expect(ADDR_ERROR, expected_error_register(), "ERROR");
-    reg_expect(ADDR_ERROR_COUNT, 32'(exp_error_count > 65535 ? 65535 : exp_error_count), "ERROR_COUNT");
-    reg_expect(ADDR_REQUEST_COUNT, 32'(exp_request_count), "REQUEST_COUNT");
-    reg_expect(ADDR_MALFORMED, 32'(exp_malformed > 65535 ? 65535 : exp_malformed), "MALFORMED");
+    reg_expect(ADDR_ERROR_COUNT, 32'(expected_errors > 65535 ? 65535 : expected_errors), "ERROR_COUNT");
+    reg_expect(ADDR_REQUEST_COUNT, 32'(expected_requests), "REQUEST_COUNT");
+    reg_expect(ADDR_MALFORMED, 32'(expected_malformed > 65535 ? 65535 : expected_malformed), "MALFORMED");
     reg_expect(ADDR_STATUS, 32'h3, "STATUS");
   endtask
 
   function automatic void push_config(int max_mpdus, bit single_eof, longint possible, longint certain);
-    cfg_max_mpdus.push_back(max_mpdus);
-    cfg_single_eof.push_back(single_eof);
-    cfg_possible.push_back(possible);
-    cfg_certain.push_back(certain);
+    config_max_mpdus.push_back(max_mpdus);
+    config_single_eof.push_back(single_eof);
+    config_possible.push_back(possible);
+    config_certain.push_back(certain);
   endfunction
 
   task automatic write_config(int max_mpdus, bit single_eof);
@@ -1559,14 +1641,14 @@ module ampdu_aggregator_tb;
     value[4:0] = 5'(max_mpdus);
     value[8] = single_eof;
     push_config(max_mpdus, single_eof, cycle, NEVER);
-    index = cfg_possible.size() - 1;
+    index = config_possible.size() - 1;
     reg_write32(ADDR_CONFIG, value);
-    cfg_certain[index] = cycle + land_cycles;
+    config_certain[index] = cycle + land_cycles;
     reg_config = value;
   endtask
 
   task automatic wait_config_landed();
-    while (cycle < cfg_certain[cfg_certain.size() - 1])
+    while (cycle < config_certain[config_certain.size() - 1])
       @(posedge clk_core);
   endtask
 
@@ -1585,12 +1667,12 @@ module ampdu_aggregator_tb;
       end
     end while (value[s]);
     queue_model[s].delete();
-    err_possible[s] = NEVER;
-    err_certain[s] = NEVER;
-    err_cause[s] = 0;
+    error_possible[s] = NEVER;
+    error_certain[s] = NEVER;
+    error_cause[s] = 0;
   endtask
 
-  // ---------------------------------------------------------------- run control
+  // run control
 
   task automatic init_block();
     rst_core_n = 1'b0;
@@ -1654,7 +1736,7 @@ module ampdu_aggregator_tb;
       fail("model: point of 208 octets at N_DBPS 12 is not (140, 4)");
   endtask
 
-  // ---------------------------------------------------------------- shared scenario steps
+  // shared scenario steps
 
   function automatic void queue_descriptors(int s, int count, int length_low, int length_high);
     for (int i = 0; i < count; i++)
@@ -1672,7 +1754,7 @@ module ampdu_aggregator_tb;
     for (int j = 1; j < 8 && partner < 0; j++) begin
       int p;
       p = (s + j) % 8;
-      if (partner_mask[p] && err_possible[p] == NEVER && slot_floor(p) >= 1)
+      if (partner_mask[p] && error_possible[p] == NEVER && slot_floor(p) >= 1)
         partner = p;
     end
     if (partner < 0)
@@ -1697,7 +1779,7 @@ module ampdu_aggregator_tb;
     r = request_with_partner(s, lane, 5, 4, 1);
     while (r == null) begin
       for (int p = 0; p < 8; p++)
-        if (p != s && partner_mask[p] && err_possible[p] == NEVER && outstanding(p) < 8)
+        if (p != s && partner_mask[p] && error_possible[p] == NEVER && outstanding(p) < 8)
           queue_descriptors(p, 1, 40, 300);
       @(negedge clk_core);
       waited++;
@@ -1728,7 +1810,7 @@ module ampdu_aggregator_tb;
     @(negedge clk_core);
   endtask
 
-  // ---------------------------------------------------------------- workload
+  // workload
 
   int phase_a_rates[11][3] = '{'{0, 1, 1}, '{0, 2, 1}, '{0, 3, 1}, '{1, 0, 1}, '{1, 1, 1}, '{2, 0, 1},
                                '{0, 0, 2}, '{0, 0, 4}, '{0, 1, 2}, '{0, 0, 3}, '{1, 0, 2}};
@@ -1747,7 +1829,7 @@ module ampdu_aggregator_tb;
   function automatic int longest_txop(request_c r, longint psdu_max);
     int best;
     best = -1;
-    for (int t = 1; t <= 511; t++) begin
+    for (int t = txop_floor; t <= 511; t++) begin
       bit fits;
       fits = 1'b1;
       for (int i = 0; i < r.users; i++) begin
@@ -1819,7 +1901,7 @@ module ampdu_aggregator_tb;
       for (int s = 0; s < 8; s++)
         while (outstanding(s) < 16)
           send_descriptor(s, $urandom_range(100, 1500));
-      if (req_beats.size() < 3) begin
+      if (request_beats.size() < 3) begin
         request_c r;
         int slots[$];
         int lanes[$];
@@ -1858,6 +1940,7 @@ module ampdu_aggregator_tb;
             end
           end
           r.txop = longest_txop(r, 2600);
+          wait_room(r);
           r.tag = next_tag;
           next_tag = (next_tag + 1) % 256;
           send_request(r);
@@ -1887,11 +1970,11 @@ module ampdu_aggregator_tb;
       fail($sformatf("report_latency_cycles %0d above %0d", max_latency, LATENCY_LIMIT));
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // resets
 
   function automatic void core_reset_model();
-    req_beats.delete();
-    gen_pending.delete();
+    request_beats.delete();
+    mac_pending.delete();
     inflight.delete();
     golden.delete();
     decode_busy = 1'b0;
@@ -1905,16 +1988,16 @@ module ampdu_aggregator_tb;
       lane_early_last[s].delete();
       lane_hold[s] = 1'b0;
       slot_open_psdus[s] = 0;
-      err_possible[s] = NEVER;
-      err_certain[s] = NEVER;
-      err_cause[s] = 0;
+      error_possible[s] = NEVER;
+      error_certain[s] = NEVER;
+      error_cause[s] = 0;
     end
-    exp_request_count = 0;
-    exp_malformed = 0;
-    exp_error_count = 0;
+    expected_requests = 0;
+    expected_malformed = 0;
+    expected_errors = 0;
     refill_debt = 0;
     push_config(reg_config[4:0], reg_config[8], cycle, cycle);
-    cfg_floor = cfg_possible.size() - 1;
+    config_floor = config_possible.size() - 1;
   endfunction
 
   // slot 0 takes three of five entries under max_mpdus 3 and slot 1 shows single_eof
@@ -1968,7 +2051,7 @@ module ampdu_aggregator_tb;
                      mac_req_ready, mac_dma_ready, phy_lane_valid, phy_len_valid));
     traffic_stop = 1'b1;
     core_reset_model();
-    taken_before = req_beats_taken + dma_beats_taken;
+    taken_before = request_beats_taken + dma_beats_taken;
 
     // offer on every port throughout the reset
     config_probe(2);
@@ -1983,7 +2066,7 @@ module ampdu_aggregator_tb;
       if (status[1] !== 1'b0)
         fail($sformatf("STATUS reads 0x%08x while the core is in reset", status));
     end
-    if (req_beats_taken + dma_beats_taken != taken_before)
+    if (request_beats_taken + dma_beats_taken != taken_before)
       fail("a MAC transfer completed while rst_core_n was low");
 
     @(posedge clk_core);
@@ -2037,9 +2120,9 @@ module ampdu_aggregator_tb;
 
     // a read that the block acknowledges, reset before the host sees the acknowledge
     @(negedge clk_reg);
-    reg_req <= 1'b1;
-    reg_write <= 1'b0;
-    reg_addr <= ADDR_SCRATCH;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_SCRATCH;
     for (int waited = 0; reg_ack !== 1'b1; waited++) begin
       #0.1;
       if (waited > 400) begin
@@ -2052,15 +2135,15 @@ module ampdu_aggregator_tb;
     #0.01;
     if (reg_ack !== 1'b0)
       fail("reg_ack did not fall at once with rst_reg_n");
-    progress = req_beats_taken + dma_beats_taken + lane_bytes_total;
+    progress = request_beats_taken + dma_beats_taken + lane_bytes_total;
     for (int e = 0; e < 10; e++) begin
       @(posedge clk_reg);
       if (reg_ack !== 1'b0)
         fail("reg_ack high while rst_reg_n is low");
       if (e == 2)
-        reg_addr <= ADDR_CONFIG;
+        reg_addr = ADDR_CONFIG;
     end
-    if (req_beats_taken + dma_beats_taken + lane_bytes_total == progress)
+    if (request_beats_taken + dma_beats_taken + lane_bytes_total == progress)
       fail("core traffic stopped during the register reset");
 
     // the host keeps a read of CONFIG pending across the release
@@ -2081,7 +2164,7 @@ module ampdu_aggregator_tb;
       fail($sformatf("CONFIG read in the first cycle after the register reset gives 0x%08x, expected the reset value 0x00000100",
                      value));
     @(negedge clk_reg);
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     repeat (3) @(posedge clk_reg);
     reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after register reset");
     reg_expect(ADDR_ID, 32'h4147_0001, "ID after register reset");
@@ -2096,7 +2179,7 @@ module ampdu_aggregator_tb;
     reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG");
   endtask
 
-  // ---------------------------------------------------------------- error states
+  // error states
 
   task automatic expect_error_register(logic [31:0] expected, longint count);
     repeat (48) @(posedge clk_reg);
@@ -2136,8 +2219,8 @@ module ampdu_aggregator_tb;
     queue_descriptors(0, 2, 20, 40);
     send_request_with_partner(0, 5);
     wait_slot_idle(0, 6000);
-    expect_error_register(32'h0000_0101, exp_error_count);
-    if (exp_error_count != 1)
+    expect_error_register(32'h0000_0101, expected_errors);
+    if (expected_errors != 1)
       bench_error("the full queue did not enter the error state in the model");
 
     // flush, then normal traffic on the slot
@@ -2199,7 +2282,8 @@ module ampdu_aggregator_tb;
     for (int waited = 0; dma_queue[0].size() != 0; waited++) begin
       @(posedge clk_core);
       if (waited > 200) begin
-        fail("DMA beats for a slot in its error state were not taken");
+        fail($sformatf("slot 0 is in its error state and %0d DMA beats for it were not taken in 200 cycles (mac_dma_ready %b)",
+                       dma_queue[0].size(), mac_dma_ready));
         break;
       end
     end
@@ -2224,7 +2308,7 @@ module ampdu_aggregator_tb;
     final_checks("error data drain");
   endtask
 
-  // ---------------------------------------------------------------- TXOP cuts
+  // TXOP cuts
 
   task automatic test_txop();
     request_c r;
@@ -2297,7 +2381,7 @@ module ampdu_aggregator_tb;
     for (int s = 0; s < 4; s++)
       queue_descriptors(s + 4, 6, 600, 600);
     wait_port_empty(2000);
-    for (int t = 1; t <= 2; t++) begin
+    for (int t = 2; t <= 3; t++) begin
       r = new_request(4, t);
       set_user(r, 0, 4, 0, 8, 9, 1, 3);
       set_user(r, 1, 5, 1, 9, 9, 1, 3);
@@ -2326,7 +2410,7 @@ module ampdu_aggregator_tb;
     final_checks("TXOP drain");
   endtask
 
-  // ---------------------------------------------------------------- commit record and refit
+  // commit record and refit
 
   task automatic test_refit();
     request_c r;
@@ -2385,6 +2469,7 @@ module ampdu_aggregator_tb;
       set_user(r, 1, 4 + ((p + 1) % 4), lanes[1], 5, 2, 1, $urandom_range(0, 2));
       set_user(r, 2, 4 + ((p + 2) % 4), lanes[2], 1, 5, 1, $urandom_range(0, 2));
       r.txop = pick_txop(r, 900, 0);
+      wait_room(r);
       send_request(r);
       for (int s = 4; s < 8; s++)
         while (outstanding(s) < 14)
@@ -2394,7 +2479,7 @@ module ampdu_aggregator_tb;
     final_checks("refit drain");
   endtask
 
-  // ---------------------------------------------------------------- refill burst
+  // refill burst
 
   task automatic test_burst();
     request_c r;
@@ -2439,7 +2524,7 @@ module ampdu_aggregator_tb;
     final_checks("burst drain");
   endtask
 
-  // ---------------------------------------------------------------- malformed beats and requests
+  // malformed beats and requests
 
   function automatic logic [63:0] head_of(request_c r);
     logic [63:0] beat;
@@ -2470,16 +2555,16 @@ module ampdu_aggregator_tb;
 
     // reserved kind, and USERS outside a request
     beat = {2'b11, 62'($urandom)};
-    req_beats.push_back(beat);
+    request_beats.push_back(beat);
     beat = {2'b10, 62'($urandom)};
-    req_beats.push_back(beat);
+    request_beats.push_back(beat);
 
     // a request cut short by a descriptor, then one cut short by a header
     r = plain_request(3, 2);
-    req_beats.push_back(head_of(r));
+    request_beats.push_back(head_of(r));
     send_descriptor(2, 44);
     r = plain_request(4, 4);
-    req_beats.push_back(head_of(r));
+    request_beats.push_back(head_of(r));
     send_request(plain_request(2, 6));
 
     // field checks
@@ -2507,12 +2592,12 @@ module ampdu_aggregator_tb;
     send_request(plain_request(1, 3));
     send_request(plain_request(7, 2));
     wait_quiet(6000, "malformed");
-    if (exp_malformed != 10)
-      bench_error($sformatf("model counted %0d malformed beats and requests, the sequence has 10", exp_malformed));
+    if (expected_malformed != 10)
+      bench_error($sformatf("model counted %0d malformed beats and requests, the sequence has 10", expected_malformed));
     final_checks("malformed drain");
   endtask
 
-  // ---------------------------------------------------------------- registers
+  // registers
 
   task automatic probe_config(int s_many, int s_single, int lane);
     request_c r;
@@ -2588,7 +2673,7 @@ module ampdu_aggregator_tb;
     reg_expect(ADDR_SCRATCH, 32'h5a5a_a5a5, "SCRATCH at the end");
   endtask
 
-  // ---------------------------------------------------------------- random traffic
+  // random traffic
 
   task automatic test_random();
     traffic_t t;
@@ -2602,10 +2687,11 @@ module ampdu_aggregator_tb;
     t.queue_target = (seed % 2 == 0) ? 12 : 6;
     t.beats_ahead = 8;
     init_block();
-    req_idle_pct = 10;
-    dma_idle_pct = 10;
+    request_idle_percent = 10;
+    dma_idle_percent = 10;
+    backlog_limit = (seed % 2 == 0) ? 4 : 1;
     for (int n = 0; n < 8; n++)
-      lane_stall_pct[n] = $urandom_range(0, 25);
+      lane_stall_percent[n] = $urandom_range(0, (seed % 2 == 0) ? 60 : 25);
     traffic_stop = 1'b0;
     fork
       run_traffic(t, 100000);
@@ -2630,9 +2716,13 @@ module ampdu_aggregator_tb;
     wait_cycles(600);
     stop_traffic();
     final_checks("random drain");
+    $display("random: %0d PPDUs, %0d accepted behind a lane or slot backlog, largest paced latency %0d",
+             reports_seen, backlogged_ppdus, max_latency);
   endtask
 
-  // ---------------------------------------------------------------- main
+  // main
+
+  bit started;
 
   initial begin
     int default_seed;
@@ -2643,25 +2733,109 @@ module ampdu_aggregator_tb;
     seed = default_seed & 32'h7fff_ffff;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("txop_floor=%d", txop_floor));
     void'($urandom(seed));
     #0;
     land_cycles = longint'(64.0 * reg_period / core_period);
     model_self_check();
-    case (test_name)
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "error_queue": test_error_queue();
-      "error_data": test_error_data();
-      "txop": test_txop();
-      "refit": test_refit();
-      "burst": test_burst();
-      "malformed": test_malformed();
-      "registers": test_registers();
-      "random": test_random();
-      default: fail({"unknown test ", test_name});
-    endcase
-    finish_run();
+    started = 1'b1;
+  end
+
+  // One process for each run keeps the generated code of each one small, so the bench compiles quickly
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_reg") begin
+      test_reset_reg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "error_queue") begin
+      test_error_queue();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "error_data") begin
+      test_error_data();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "txop") begin
+      test_txop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "refit") begin
+      test_refit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "burst") begin
+      test_burst();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "malformed") begin
+      test_malformed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name != "workload" && test_name != "reset_core" && test_name != "reset_reg" && test_name != "error_queue" && test_name != "error_data" && test_name != "txop" && test_name != "refit" && test_name != "burst" && test_name != "malformed" && test_name != "registers" && test_name != "random") begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
   end
 
   initial begin

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 // Reference equations, delimiter and fit model of the A-MPDU aggregation testbench
 
 package ampdu_bench_pkg;
