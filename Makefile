@@ -6,7 +6,7 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 
 include flow/flow.mk
 
-.PHONY: test model-test bench early signoff
+.PHONY: test model-test bench early signoff placement-image
 
 # the test command of CI
 test: model-test bench ci-place early
@@ -22,3 +22,13 @@ early:
 
 signoff: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# README picture of the placed block
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef,$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_LEF)/fakeram_256x64.lef,$(KIT_LEF)/fakeram7_256x32.lef
+
+placement-image:
+	mkdir -p $(BUILD)/picture
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(BUILD)/picture/3_place.def" > $(BUILD)/picture/write_def.tcl
+	$(OPENROAD) -no_splash -exit $(BUILD)/picture/write_def.tcl
+	klayout -zz -rd def_file=$(BUILD)/picture/3_place.def -rd lefs=$(PICTURE_LEFS) -rd out=doc/images/placement.png -r scripts/placement_image.py

@@ -33,12 +33,23 @@ set core_clock [at_mean_arrival clk_core]
 set reg_clock [at_mean_arrival clk_reg]
 
 # scan ports, north
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Chain 71 holds the register clock's flops and the other chains the core clock's.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set index 0} {$index < 71} {incr index} {
+  lappend core_scan_inputs "scan_in\[$index\]"
+  lappend core_scan_outputs "scan_out\[$index\]"
+}
+set scan_inputs [get_ports $core_scan_inputs]
+set scan_outputs [get_ports $core_scan_outputs]
 set_input_delay {*}$core_clock -max 2000 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max 2000 $scan_outputs
 set_output_delay {*}$core_clock -min 0 $scan_outputs
+set_input_delay {*}$reg_clock -max 2000 [get_ports {scan_in[71]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[71]}]
+set_output_delay {*}$reg_clock -max 2000 [get_ports {scan_out[71]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[71]}]
 
 # functional ports, held by the tester
 set core_inputs [get_ports {mac_req_valid mac_req_data[*] mac_dma_valid mac_dma_user[*] mac_dma_data[*] mac_dma_bytes[*] mac_dma_last phy_lane_ready[*]}]

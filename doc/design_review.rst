@@ -27,9 +27,9 @@ and model tests by their function in the model's test file.
        folded in, N_DBPS, N_DBPS,short). Pass 2 works from the record and an
        assertion checks S(k) <= PSDU length < S(k+1). Subframe lengths go to
        the packer at commit, the PSDU length after pass 2, in order.
-     - bench ``back_to_back`` (users leave entries behind, one user cut by its
-       A-MPDU limit under a longer common length); the refit assertion in
-       every run; model test of the finding's numbers.
+     - bench ``refit`` (back-to-back PPDUs where users leave entries behind, one
+       user cut by its A-MPDU limit under a longer common length); the refit
+       assertion in every run; model test of the finding's numbers.
    * - 2
      - Single-port rings carried every byte twice, so a lane sustained 4
        octets a cycle. Two users gave 8 octets a cycle, four users on 484,
@@ -47,7 +47,7 @@ and model tests by their function in the model's test file.
      - TXOP capacity and the cut common point at the limit with a factor of
        3. The report carries N_SYM,init and a,init, and the PHY's encoder
        adds the segment, which ends no later than (limit, 4).
-     - bench ``txop_cut`` (the 26-tone MCS 0 case at T = 170); model test
+     - bench ``txop`` (the 26-tone MCS 0 case at T = 170); model test
        that the common point never exceeds (T, 3).
    * - 4
      - A discarded 33rd descriptor, or MPDU data longer than its descriptor,
@@ -57,8 +57,9 @@ and model tests by their function in the model's test file.
      - Slot error state with empty, flagged picks, sticky error bit and
        counter until a slot flush. One end-of-MPDU marker for every 128-bit
        ring beat, checked on every beat read.
-     - bench ``errors`` (33rd descriptor in mid-traffic, flush and normal
-       traffic after; an MPDU 16 octets longer than its descriptor).
+     - bench ``error_queue`` (33rd descriptor in mid-traffic, flush and normal
+       traffic after) and ``error_data`` (an MPDU 16 octets longer than its
+       descriptor, a short non-last beat).
    * - 5
      - An eight-user request (nine beats) and one descriptor per user (eight)
        needed 17 beats in 16 cycles, and each descriptor used the single SRAM
@@ -85,8 +86,8 @@ and model tests by their function in the model's test file.
      - medium
      - Every report beat carries the PPDU tag, a last-user flag and the
        common N_SYM,init and a,init.
-     - bench ``workload`` and ``back_to_back`` (three PPDUs in flight with equal
-       common points, beats matched by tag).
+     - bench ``workload`` and ``refit`` (three PPDUs in flight, beats matched by
+       tag).
    * - 8
      - Port flops with a synchronous reset still showed ready or valid at the
        first edge after reset asserted, so a beat was taken and lost.

@@ -44,7 +44,34 @@ export PDN_TCL = flow/pdn.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_chains.tcl
 export POST_RESIZE_TCL = flow/global_connect.tcl
+
+# scan chains, stitched by location after global placement
+# The register clock's chains take the top port indices, which both SDC files name.
+export SCAN_MAX_CHAIN_FLOPS = 400
+export SCAN_CLOCK_PORTS = clk_reg:71 clk_core:0-70
+
+# clock tree
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC_FILE = flow/flow.sdc
+export HOLD_SLACK_MARGIN = 10
+# Hold is repaired once, with global-route parasitics.
+export CTS_HOLD_BUFFER_PERCENT = 0
+# Last-gasp repair ran for hundreds of passes without gain on this block.
+export SKIP_LAST_GASP = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/scan_reorder.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_HOLD_BUFFER_PERCENT = 3
+export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+# Detailed routing is bounded so that a run ends with its markers reported rather than running on.
+export DETAILED_ROUTE_END_ITERATION = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
 
 export SKIP_REPORT_METRICS = 1

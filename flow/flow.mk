@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/base
 TECH_SETTINGS = $(BUILD)/tech/tech.mk
 
-.PHONY: setup synth floorplan place ci-place check-floorplan slvt-share timing-place
+.PHONY: setup synth floorplan place cts global-route route finish supply-bumps layout-image ci-place check-floorplan slvt-share timing-place
 
 # kit restrictions
 setup: $(TECH_SETTINGS)
@@ -42,6 +42,27 @@ place: floorplan
 	$(ORFS) place
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb
 	$(SLVT_SHARE) $(RESULTS)/3_place.odb
+
+# clock tree, routing and the GDS, each stage saved as its own database
+cts: place
+	$(ORFS) cts
+
+global-route: cts
+	$(ORFS) grt
+
+route: global-route
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# supply bumps, printed as signoff's [power] sources
+supply-bumps:
+	BUMP_ODB=$(RESULTS)/6_final.odb $(OPENROAD) -no_splash -exit flow/supply_bumps.tcl
+
+layout-image:
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd out=$(BUILD)/$(DESIGN_NAME).png -r flow/layout_image.py
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb

@@ -30,3 +30,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - 44,204 (16,685)
      - `place-1 <place-1.rst>`_
+   * - place-2
+     - 76d0505
+     - detailed placement
+     - -28.9
+     - -1,010.7
+     - -8.6 (before hold repair)
+     - --
+     - --
+     - 44,454 (16,772)
+     - `place-2 <place-2.rst>`_

@@ -1,0 +1,16 @@
+# Clock wires are estimated on M5, where the tree is routed, instead of the platform's mean layer.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins are taken off the nets before the tree is built, because the tree builder
+# would put them on a macro tree of their own, clocked well ahead of the registers.
+# cts_post.tcl hangs them on the register tree again.
+set ::sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  lappend ::sram_clocks [list [$inst getName] [$net getName]]
+  $pin disconnect
+}
+puts "cts_pre: [llength $::sram_clocks] SRAM clock pins taken off the clock nets"
