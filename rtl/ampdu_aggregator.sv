@@ -215,6 +215,9 @@ module ampdu_aggregator #(
   logic [12:0]     refill_words;
   logic [1:0]      refill_length;
 
+  // Slot that the window stage of pass 1 waits on
+  logic [2:0]             window_slot;
+
   descriptor_queue #(
     .FIT_DEPTH (FIT_DEPTH)
   ) u_descriptor_queue (
@@ -230,6 +233,7 @@ module ampdu_aggregator #(
     .queue_tail      (queue_tail),
     .queue_committed (queue_committed),
     .window_pop      (window_pop),
+    .waiting_slot    (window_slot),
     .copy_valid      (copy_valid),
     .copy_words      (copy_words),
     .copy_length     (copy_length),
@@ -297,6 +301,7 @@ module ampdu_aggregator #(
     .flush            (flush),
     .window_count     (window_count),
     .pass1_advance    (pass1_advance),
+    .window_slot      (window_slot),
     .pick_advance     (pick_advance),
     .pick_valid       (pick_valid),
     .pick_capacity    (pick_capacity),

@@ -19,6 +19,7 @@ module descriptor_queue #(
   output logic [7:0][5:0] queue_tail,
 
   input  logic [7:0]      window_pop,
+  input  logic [2:0]      waiting_slot,
   output logic [7:0]      copy_valid,
   output logic [12:0]     copy_words,
   output logic [1:0]      copy_length,
@@ -56,10 +57,13 @@ module descriptor_queue #(
   assign copy_words = desc_words;
   assign copy_length = length[1:0];
 
-  // Refill choice, lowest slot first
+  // Refill choice
+  // The slot whose user waits at the window stage of pass 1 is refilled first, so a burst of refills settles the windows in
+  // the order in which pass 1 needs them. Otherwise the lowest slot goes first.
   logic [7:0] refill_need;
   logic       read;
   logic [2:0] read_slot;
+  logic [2:0] lowest_slot;
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
@@ -70,13 +74,15 @@ module descriptor_queue #(
   end
 
   always_comb begin
-    read_slot = '0;
+    lowest_slot = '0;
     for (int u = 7; u >= 0; u--) begin
       if (refill_need[u]) begin
-        read_slot = 3'(u);
+        lowest_slot = 3'(u);
       end
     end
   end
+
+  assign read_slot = refill_need[waiting_slot] ? waiting_slot : lowest_slot;
 
   assign read = !accept && refill_need != 8'd0;
 

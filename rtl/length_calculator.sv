@@ -33,6 +33,7 @@ module length_calculator #(
   input  logic [7:0]       flush,
   input  logic [7:0][4:0]  window_count,
   output logic             pass1_advance,
+  output logic [2:0]       window_slot,
   output logic             pick_advance,
 
   output logic [7:0]       pick_valid,
@@ -343,6 +344,7 @@ module length_calculator #(
   assign visible = next_tail - committed[next_slot];
   assign needed = visible > 6'(FIT_DEPTH) ? 5'(FIT_DEPTH) : visible[4:0];
   assign settled = next_error || window_count[next_slot] >= needed;
+  assign window_slot = stage4.slot;
   assign busy = in_window[next_slot] || (entering && stage4.slot == next_slot);
 
   always_comb begin
