@@ -6,10 +6,10 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 
 include flow/flow.mk
 
-.PHONY: test model-test bench early signoff placement-image
+.PHONY: test model-test bench early signoff placement-image floorplan-check-bad
 
 # the test command of CI
-test: model-test bench ci-place early
+test: model-test bench ci-place floorplan-check-bad early
 
 model-test:
 	$(PYTEST) model/tests
@@ -19,6 +19,11 @@ bench:
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# the floorplan check must reject a ring whose pins face away from its packer
+floorplan-check-bad: setup
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --def tests/cases/ring_facing_west.def --settings $(TECH_SETTINGS) > $(BUILD)/floorplan_check_bad.log 2>&1; test $$? -ne 0
+	grep -q "signal pins on its west edge, expected all on the east edge" $(BUILD)/floorplan_check_bad.log
 
 signoff: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
