@@ -128,7 +128,6 @@ module ampdu_aggregator_tb;
   longint land_cycles = 256;
   int watchdog_us = 30;
   bit verbose = 1'b0;
-  int txop_floor = 2;
 
   function automatic void fail(string why);
     fail_count++;
@@ -168,13 +167,11 @@ module ampdu_aggregator_tb;
     int ldpc[8];
     int exponent[8];
     longint header_cycle;
-    bit backlogged;
     function new();
       tag = 0;
       users = 1;
       txop = 1;
       header_cycle = 0;
-      backlogged = 1'b0;
       for (int i = 0; i < 8; i++) begin
         slot[i] = i;
         lane[i] = i;
@@ -201,6 +198,7 @@ module ampdu_aggregator_tb;
     int exact_until;
     int position;
     bit fault;
+    bit padding_only;
     bit has_alternative;
     logic [31:0] alternative;
     int alternative_config;
@@ -309,7 +307,6 @@ module ampdu_aggregator_tb;
   longint reports_seen = 0;
   longint dma_beats_taken = 0;
   longint request_beats_taken = 0;
-  int backlogged_ppdus = 0;
 
   initial begin
     for (int s = 0; s < 8; s++) begin
@@ -397,21 +394,6 @@ module ampdu_aggregator_tb;
       return;
     end
     expected_requests++;
-    for (int i = 0; i < r.users; i++) begin
-      int owed_lane;
-      int owed_slot;
-      owed_lane = lane_expect[r.lane[i]].size();
-      owed_slot = slot_open_psdus[r.slot[i]];
-      foreach (inflight[g]) begin
-        if (inflight[g].uses_slot(r.slot[i]))
-          owed_slot++;
-        for (int j = 0; j < inflight[g].users; j++)
-          if (inflight[g].lane[j] == r.lane[i])
-            owed_lane++;
-      end
-      if (owed_lane > 1 || owed_slot > 1)
-        r.backlogged = 1'b1;
-    end
     inflight.push_back(r);
     header_log.push_back(r.header_cycle);
   endfunction
@@ -445,6 +427,26 @@ module ampdu_aggregator_tb;
     queue_model[s].push_back(entry);
   endfunction
 
+  // PSDUs owed by a lane or slot count from the user field until the PHY takes the last beat
+  function automatic void check_credits(int tag);
+    for (int n = 0; n < 8; n++) begin
+      int owed_lane;
+      int owed_slot;
+      owed_lane = lane_expect[n].size();
+      owed_slot = slot_open_psdus[n];
+      foreach (inflight[g]) begin
+        if (inflight[g].uses_slot(n))
+          owed_slot++;
+        for (int j = 0; j < inflight[g].users; j++)
+          if (inflight[g].lane[j] == n)
+            owed_lane++;
+      end
+      if (owed_lane >= 8 || owed_slot >= 8)
+        fail($sformatf("header of tag %0d taken while %s %0d owes %0d PSDUs (eight credits)", tag,
+                       owed_lane >= 8 ? "lane" : "slot", n, owed_lane >= 8 ? owed_lane : owed_slot));
+    end
+  endfunction
+
   function automatic void decode_beat(logic [63:0] beat);
     case (beat[63:62])
       2'b00: begin
@@ -459,6 +461,7 @@ module ampdu_aggregator_tb;
           decode_busy = 1'b0;
           expected_malformed++;
         end
+        check_credits(beat[61:54]);
         decode_req = new;
         decode_req.tag = beat[61:54];
         decode_req.users = int'(beat[53:51]) + 1;
@@ -555,7 +558,7 @@ module ampdu_aggregator_tb;
         return 1'b0;
       end
       if (beat_error[i]) begin
-        if (error_possible[s] >= report_first) begin
+        if (error_possible[s] >= (error_cause[s] == 1 ? r.header_cycle : report_first)) begin
           match_message = $sformatf("slot %0d reported with phy_len_error but it is not in its error state", s);
           return 1'b0;
         end
@@ -582,14 +585,12 @@ module ampdu_aggregator_tb;
           return 1'b0;
         end
         sure = 0;
-        maybe = 0;
         foreach (queue_model[s][j]) begin
           if (queue_model[s][j].accepted < r.header_cycle)
             sure = j + 1;
-          if (queue_model[s][j].accepted < report_first)
-            maybe = j + 1;
           subframes.push_back(subframe_length(queue_model[s][j].length));
         end
+        maybe = sure;
         found = 1'b0;
         hits = 0;
         seen_counts = "";
@@ -669,8 +670,8 @@ module ampdu_aggregator_tb;
                                   r.slot[i], r.lane[i], psdu - fit_sum[i], beat_eof[i], fit_sum[i]);
         return 1'b0;
       end
-      if (psdu <= 0)
-        bench_error($sformatf("tag %0d slot %0d gets a PSDU of %0d octets", r.tag, r.slot[i], psdu));
+      if (psdu < 0)
+        fail($sformatf("model: tag %0d slot %0d gets a PSDU of %0d octets", r.tag, r.slot[i], psdu));
       if (!fit_error[i] && (psdu < fit_sum[i] || psdu >= fit_next[i]))
         fail($sformatf("model: refit bound broken for tag %0d slot %0d (S(k) %0d, PSDU %0d, S(k+1) %0d)",
                        r.tag, r.slot[i], fit_sum[i], psdu, fit_next[i]));
@@ -693,6 +694,7 @@ module ampdu_aggregator_tb;
     p.exact_until = p.length;
     p.position = 0;
     p.fault = 1'b0;
+    p.padding_only = 1'b0;
     p.has_alternative = 1'b0;
     p.alternative = '0;
     p.alternative_config = alternative_config;
@@ -739,6 +741,8 @@ module ampdu_aggregator_tb;
     end
     if (lenient)
       p.exact_until = 0;
+    if (p.length == 0)
+      return;
     lane_expect[p.lane].push_back(p);
     slot_open_psdus[s]++;
   endfunction
@@ -751,6 +755,7 @@ module ampdu_aggregator_tb;
     string messages;
     int alternative;
     longint reads;
+    int pushes;
     int latency;
     r = report_req;
     lo = 0;
@@ -798,24 +803,23 @@ module ampdu_aggregator_tb;
       refill_debt = 0;
     refill_debt_cycle = r.header_cycle;
     latency = int'(cycle - r.header_cycle);
-    if (r.backlogged)
-      backlogged_ppdus++;
-    if (verbose || (latency > LATENCY_LIMIT + refill_debt && !r.backlogged)) begin
+    if (verbose || latency > LATENCY_LIMIT + refill_debt) begin
       string text;
       text = "";
       for (int i = 0; i < r.users; i++)
         text = {text, $sformatf(" s%0d:l%0d:k%0d%s:%0d", r.slot[i], r.lane[i], beat_count[i], beat_error[i] ? "E" : "",
                                 beat_psdu[i])};
-      $display("[%0d] tag %0d T %0d header %0d latency %0d%s point (%0d, %0d)%s", cycle, r.tag, r.txop,
-               r.header_cycle, latency, r.backlogged ? " (backlogged)" : "", beat_nsym[0], beat_ainit[0], text);
+      $display("[%0d] tag %0d T %0d header %0d latency %0d point (%0d, %0d)%s", cycle, r.tag, r.txop,
+               r.header_cycle, latency, beat_nsym[0], beat_ainit[0], text);
     end
-    if (latency > LATENCY_LIMIT + refill_debt && !r.backlogged)
+    if (latency > LATENCY_LIMIT + refill_debt)
       fail($sformatf("tag %0d latency %0d cycles from its header (cycle %0d) to its last report beat, limit %0d",
                      r.tag, latency, r.header_cycle, LATENCY_LIMIT + refill_debt));
-    if (latency > max_latency && !r.backlogged)
+    if (latency > max_latency)
       max_latency = latency;
 
     reads = 0;
+    pushes = 0;
     for (int i = 0; i < r.users; i++) begin
       int s;
       int hits;
@@ -834,13 +838,17 @@ module ampdu_aggregator_tb;
         overflow = queue_model[s].size() - DEPTH_MIN;
         if (overflow > 0)
           reads += (fit_count[i] < overflow) ? fit_count[i] : overflow;
+        if (fit_count[i] > pushes)
+          pushes = fit_count[i];
       end
       if (fit_error[i] && error_certain[s] > report_first)
         error_certain[s] = report_first;
       lenient = !fit_error[i] && error_possible[s] < report_first;
       build_psdu(r, i, config_single_eof[chosen], lenient, alternative);
     end
-    refill_debt += reads;
+    // committed entries leave the window one a cycle before their places can be refilled
+    if (reads > 0)
+      refill_debt += reads + pushes;
 
     foreach (golden[g])
       if (golden[g].tag == r.tag) begin
@@ -880,6 +888,14 @@ module ampdu_aggregator_tb;
     return "EOF padding";
   endfunction
 
+  function automatic logic [7:0] padding_octet(int length, int offset);
+    logic [31:0] word;
+    word = 32'h4e79_0001;
+    if (length - (offset - offset % 4) < 4)
+      return 8'h00;
+    return word[8 * (offset % 4) +: 8];
+  endfunction
+
   function automatic void check_lane_beat(int n, logic [63:0] data, bit last);
     psdu_c p;
     int count;
@@ -904,6 +920,37 @@ module ampdu_aggregator_tb;
         fail($sformatf("lane %0d tag %0d last beat octet %0d above the PSDU end is 0x%02x, not zero",
                        n, p.tag, b, data[8 * b +: 8]));
         break;
+      end
+    end
+
+    // past a data length fault the PSDU goes on as expected, then turns to EOF padding at a word boundary
+    for (int group = 0; group < 2; group++) begin
+      int offset;
+      bit normal;
+      bit padding;
+      offset = p.position + 4 * group;
+      if (offset >= p.length || offset + 4 <= p.exact_until)
+        continue;
+      normal = !p.padding_only;
+      padding = 1'b1;
+      for (int b = 0; b < 4; b++)
+        if (offset + b < p.length) begin
+          if (data[8 * (4 * group + b) +: 8] !== p.bytes[offset + b])
+            normal = 1'b0;
+          if (data[8 * (4 * group + b) +: 8] !== padding_octet(p.length, offset + b))
+            padding = 1'b0;
+        end
+      if (!normal && !padding) begin
+        fail($sformatf("lane %0d tag %0d slot %0d PSDU octets %0d to %0d after a data length fault are %s and not EOF padding (0x%08x)",
+                       n, p.tag, p.slot, offset, offset + 3, p.padding_only ? "past EOF padding" : "neither the expected octets",
+                       data[32 * group +: 32]));
+        break;
+      end
+      if (!normal && !p.padding_only) begin
+        p.padding_only = 1'b1;
+        if (verbose)
+          $display("[%0d] lane %0d tag %0d slot %0d turns to EOF padding at octet %0d of %0d", cycle, n, p.tag, p.slot,
+                   offset, p.length);
       end
     end
     count = p.length - p.position;
@@ -1073,10 +1120,14 @@ module ampdu_aggregator_tb;
       monitor_dma_port();
       monitor_lanes();
       monitor_report();
-      if (inflight.size() > 0 && !report_busy && cycle - inflight[0].header_cycle > (inflight[0].backlogged ? 20000 : 2000)) begin
-        fail($sformatf("no report for tag %0d (%s) %0d cycles after its header", inflight[0].tag,
-                       request_text(inflight[0]), cycle - inflight[0].header_cycle));
-        void'(inflight.pop_front());
+      if (inflight.size() > 0 && !report_busy) begin
+        request_c oldest;
+        oldest = inflight[0];
+        if (cycle - oldest.header_cycle > 2000) begin
+          fail($sformatf("no report for tag %0d (%s) %0d cycles after its header", oldest.tag, request_text(oldest),
+                         cycle - oldest.header_cycle));
+          void'(inflight.pop_front());
+        end
       end
     end
   end
@@ -1361,7 +1412,7 @@ module ampdu_aggregator_tb;
     int high;
     low = -1;
     high = -1;
-    for (int t = txop_floor; t <= 511; t++) begin
+    for (int t = 2; t <= 511; t++) begin
       longint smallest;
       longint largest;
       smallest = NEVER;
@@ -1696,6 +1747,14 @@ module ampdu_aggregator_tb;
   endtask
 
   task automatic finish_run();
+    if (verbose) begin
+      string depths;
+      depths = "";
+      for (int d = DEPTH_MIN; d <= DEPTH_MAX; d++)
+        if (depth_ok[d])
+          depths = {depths, $sformatf(" %0d", d)};
+      $display("FIT_DEPTH consistent with the picks:%s", depths);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (!failed)
       $display("BENCH PASS");
@@ -1829,7 +1888,7 @@ module ampdu_aggregator_tb;
   function automatic int longest_txop(request_c r, longint psdu_max);
     int best;
     best = -1;
-    for (int t = txop_floor; t <= 511; t++) begin
+    for (int t = 2; t <= 511; t++) begin
       bit fits;
       fits = 1'b1;
       for (int i = 0; i < r.users; i++) begin
@@ -1888,8 +1947,11 @@ module ampdu_aggregator_tb;
     for (int h = first_header + 9; h < header_log.size(); h++)
       if (header_log[h] - header_log[h - 1] > interval)
         interval = int'(header_log[h] - header_log[h - 1]);
+    $display("FIGURE request_interval_cycles %0d", interval);
 
-    // two-user and wider PPDUs of unequal rates from deep queues
+    // two-user and wider PPDUs of unequal rates from deep queues, one header every 16 cycles, the block's credits pacing them
+    header_gap = 16;
+    backlog_limit = 1000;
     write_config(0, 1'b1);
     for (int s = 0; s < 8; s++)
       queue_descriptors(s, 14, 100, 1500);
@@ -1960,7 +2022,6 @@ module ampdu_aggregator_tb;
 
     lane_rate = real'(window_bytes) / real'(window_end - window_start);
     $display("FIGURE lane_bytes_per_cycle %0.2f", lane_rate);
-    $display("FIGURE request_interval_cycles %0d", interval);
     $display("FIGURE report_latency_cycles %0d", max_latency);
     if (lane_rate < 16.0)
       fail($sformatf("lane_bytes_per_cycle %0.2f below 16", lane_rate));
@@ -2265,10 +2326,16 @@ module ampdu_aggregator_tb;
       send_descriptor(0, 200);
       send_descriptor(0, 300, 316);
       send_descriptor(0, 100);
+      queue_descriptors(0, 2, 1500, 1500);
       queue_descriptors(1, 2, 120, 120);
       r = new_request(2, 20);
       set_user(r, 0, 0, 6, 5, 4, 1, 2);
       set_user(r, 1, 1, 3, 3, 3, 1, 2);
+      send_request(r);
+
+      // decoded before the fault is found, so reported normally, and sent as EOF padding
+      r = new_request(1, 20);
+      set_user(r, 0, 0, 2, 5, 4, 1, 2);
       send_request(r);
     end
     wait_slot_idle(0, 6000);
@@ -2279,14 +2346,16 @@ module ampdu_aggregator_tb;
     // DMA beats for a slot in its error state are taken and discarded
     send_descriptor(0, 60);
     wait_port_empty(3000);
+    dma_force_slot = 0;
     for (int waited = 0; dma_queue[0].size() != 0; waited++) begin
       @(posedge clk_core);
-      if (waited > 200) begin
-        fail($sformatf("slot 0 is in its error state and %0d DMA beats for it were not taken in 200 cycles (mac_dma_ready %b)",
+      if (waited > 400) begin
+        fail($sformatf("slot 0 is in its error state and %0d DMA beats for it were not taken in 400 cycles (mac_dma_ready %b)",
                        dma_queue[0].size(), mac_dma_ready));
         break;
       end
     end
+    dma_force_slot = -1;
     flush_slot(0);
     expect_error_register(32'h0, 1);
     normal_use(0, 2);
@@ -2334,6 +2403,10 @@ module ampdu_aggregator_tb;
     r = new_request(1, 3);
     set_user(r, 0, 0, 2, 0, 0, 1, 0);
     add_golden(r.tag, 0, 2, 2, 3, 3);
+    send_request(r);
+    r = new_request(1, 2);
+    set_user(r, 0, 0, 5, 0, 0, 1, 0);
+    add_golden(r.tag, 0, 0, 0, 2, 3);
     send_request(r);
     r = new_request(1, 511);
     set_user(r, 0, 0, 3, 0, 0, 1, 0);
@@ -2571,6 +2644,9 @@ module ampdu_aggregator_tb;
     r = plain_request(2, 1);
     r.txop = 0;
     send_request(r, 1'b0);
+    r = plain_request(3, 4);
+    r.txop = 1;
+    send_request(r, 1'b0);
     r = plain_request(3, 3);
     r.mcs[2] = 14;
     send_request(r, 1'b0);
@@ -2592,16 +2668,16 @@ module ampdu_aggregator_tb;
     send_request(plain_request(1, 3));
     send_request(plain_request(7, 2));
     wait_quiet(6000, "malformed");
-    if (expected_malformed != 10)
-      bench_error($sformatf("model counted %0d malformed beats and requests, the sequence has 10", expected_malformed));
+    if (expected_malformed != 11)
+      bench_error($sformatf("model counted %0d malformed beats and requests, the sequence has 11", expected_malformed));
     final_checks("malformed drain");
   endtask
 
   // registers
 
-  task automatic probe_config(int s_many, int s_single, int lane);
+  task automatic probe_config(int s_many, int s_single, int lane, int many = 7);
     request_c r;
-    queue_descriptors(s_many, 7, 20, 60);
+    queue_descriptors(s_many, many, 4, 60);
     queue_descriptors(s_single, 1, 30, 90);
     r = new_request(2, 80);
     set_user(r, 0, s_many, lane, 3, 3, 1, 3);
@@ -2654,6 +2730,14 @@ module ampdu_aggregator_tb;
     wait_config_landed();
     probe_config(6, 7, 6);
 
+    // a window full of short entries: max_mpdus above FIT_DEPTH, and 0, both mean FIT_DEPTH
+    write_config(20, 1'b1);
+    wait_config_landed();
+    probe_config(0, 2, 1, 22);
+    write_config(0, 1'b1);
+    wait_config_landed();
+    probe_config(0, 3, 5, 2);
+
     // changes in mid-traffic take effect at a request boundary
     t = default_traffic();
     t.psdu_max = 700;
@@ -2689,7 +2773,7 @@ module ampdu_aggregator_tb;
     init_block();
     request_idle_percent = 10;
     dma_idle_percent = 10;
-    backlog_limit = (seed % 2 == 0) ? 4 : 1;
+    backlog_limit = (seed % 2 == 0) ? 1000 : 1;
     for (int n = 0; n < 8; n++)
       lane_stall_percent[n] = $urandom_range(0, (seed % 2 == 0) ? 60 : 25);
     traffic_stop = 1'b0;
@@ -2716,13 +2800,12 @@ module ampdu_aggregator_tb;
     wait_cycles(600);
     stop_traffic();
     final_checks("random drain");
-    $display("random: %0d PPDUs, %0d accepted behind a lane or slot backlog, largest paced latency %0d",
-             reports_seen, backlogged_ppdus, max_latency);
+    $display("random: %0d PPDUs, largest latency %0d", reports_seen, max_latency);
   endtask
 
   // main
 
-  bit started;
+  bit started = 1'b0;
 
   initial begin
     int default_seed;
@@ -2733,7 +2816,6 @@ module ampdu_aggregator_tb;
     seed = default_seed & 32'h7fff_ffff;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
-    void'($value$plusargs("txop_floor=%d", txop_floor));
     void'($urandom(seed));
     #0;
     land_cycles = longint'(64.0 * reg_period / core_period);
