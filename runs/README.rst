@@ -40,3 +40,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - 44,454 (16,772)
      - `place-2 <place-2.rst>`_
+   * - bench-1
+     - c71dbb8
+     - RTL simulation
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-1 <bench-1.rst>`_

@@ -16,21 +16,26 @@ made by `make placement-image`.
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through detailed placement are in place. Clock tree, routing, GDS and
-a complete sign-off run are the next work. Figures below come from the runs
-named in the last column, on the commit given there.
+the flow through detailed placement are in place, and the clock tree and
+routing stages are written but have not finished a run. Figures below come
+from the runs named in the last column, on the commit given there.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Lane throughput | at least 16 bytes per cycle | 19.47 | bench `workload` (7dfb095) |
-| Request interval | at most 16 cycles | 13 | bench `workload` (7dfb095) |
-| Request-to-report latency | at most 40 cycles | 36 | bench `workload` (7dfb095) |
+| Lane throughput | at least 16 bytes per cycle | 19.47 with the MAC pacing its requests; not printed by the current bench, whose workload fails first | bench-1 (bench 7dfb095, RTL c71dbb8) |
+| Request interval | at most 16 cycles | 13 | bench-1 (c71dbb8) |
+| Request-to-report latency | at most 40 cycles | 36 with the MAC pacing; 707 while the lanes back up (fail) | bench-1 (c71dbb8) |
+| Bench runs | all pass | 9 of 12 pass | bench-1 (c71dbb8) |
 | Setup at the slow corner, placed, ideal clocks | within 5% of 1.25 ns (-62 ps) | -28.9 ps WNS | place-2 (76d0505) |
-| Size | about 50,000 cells | 125,900 synthesized, 118,493 by unit at FIT_DEPTH 12 | place-2, `scripts/cells_by_unit.py` (76d0505) |
+| Size | about 50,000 cells | 125,900 synthesized; 118,493 by unit at FIT_DEPTH 12 | place-2, `scripts/cells_by_unit.py` (76d0505) |
 | Outline | 1.5:1 at 56% starting utilization | 258.1 x 172.3 um, 55.4% placed | place-2 (76d0505) |
 | SLVT share | at most 25% of cells | 0% | place-2 (76d0505) |
-| Bench runs | all pass | 11 of 12 (burst misses its latency allowance) | `make bench` (7dfb095) |
+| Constraints and taps (`signoff run --early`) | pass | lock, placement, exceptions, constrained and sdc pass | CI flow on 01094ec |
 | Hold at the fast corner, IR drop, DRC, LVS, RC correlation, stage margins | see the specification | not measured yet | -- |
+
+Placement figures come from RTL commit 76d0505. The two RTL changes since
+(refill order and the window-stage slot) touch the descriptor queue only and
+have not been placed yet.
 
 The design is about 2.4 times the planned 50,000 cells even at FIT_DEPTH 12,
 the smallest legal depth. The packers alone take about 60,000 cells, mostly
@@ -39,15 +44,18 @@ the breakdown.
 
 ## Open items
 
-- `tb/pending`: the `burst` run reports 136 cycles after the header against
-  an allowance of 88 after a pick of eight from every full window.
-- Clock tree, scan stitching, routing, hold repair, GDS and the full
-  `signoff run` (both modes, slow and fast corners) have not been run on this
-  commit.
+- `tb/pending`: `workload` and `random +seed=2` exceed 40 cycles of report
+  latency while the lanes back up, because the packers' subframe lists fill
+  and stall pass 2 (`runs/bench-1.rst`); `burst` exceeds its refill
+  allowance. Mutants cannot run until every bench run passes.
+- Clock tree, scan stitching in a full run, routing, hold repair, GDS and the
+  full `signoff run` (both modes, slow and fast corners) have not completed.
 - Coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and
   LVS have no figure yet.
 - The four-state reset simulation, scan flush, clock skew, RC correlation and
   stage-margin scripts are not written yet.
+- The worst placed path (descriptor slot decode into every fit window's
+  append adder) is to be cut by registering per-slot strobes.
 
 ## Layout of the repository
 
@@ -75,12 +83,13 @@ pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model tests, the bench with mutants, the flow through global placement with its screens, and `signoff run --early` |
+| `make test` | the CI test: model tests, the bench with mutants, the flow through global placement with its screens, the floorplan check's negative case, and `signoff run --early` |
 | `make model-test` | the reference model's tests |
 | `make bench` | `signoff run --only lock,design,bench,mutants` |
 | `make place` | synthesis, floorplan and placement, with the floorplan check and the SLVT share |
 | `make timing-place` | worst paths of the placed database |
-| `make signoff` | the flow and a complete `signoff run` |
+| `make route`, `make finish` | clock tree, global and detailed routing, and the GDS (written, not yet run to the end) |
+| `make signoff` | placement and a complete `signoff run`, which fails until the routed database exists |
 
 The build folder is `build/`. CI runs `.ci/run`, which installs pytest and
 calls `make test`.
