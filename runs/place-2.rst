@@ -34,3 +34,29 @@ strobes per slot in the descriptor queue, so that the decode leaves this path.
 
 Timing-driven global placement took 11.4 minutes and synthesis 4.3 minutes.
 Not checked: clock tree, routing and hold repair.
+
+Cells by unit
+-------------
+
+``scripts/cells_by_unit.py`` synthesizes the RTL of this commit with the
+hierarchy kept (LVT cells at the slow corner, clock gates counted as cells)
+at three depths. FIT_DEPTH 12 is the nearest to 50,000 cells, so the top sets
+it.
+
+====================== ======= ======= ======= ============
+Unit                   12      16      24      flops at 12
+====================== ======= ======= ======= ============
+packer (8)             60,240  60,240  60,552  15,536
+fit_window (8)         24,040  28,168  36,544  4,064
+length_calculator      9,479   9,281   9,441   1,591
+lane_crossbar          8,551   8,582   8,654   1,608
+duration_equalizer     7,056   7,031   7,110   1,362
+request_intake         5,544   5,767   5,748   1,097
+descriptor_queue       1,483   1,405   1,417   204
+register_file          1,356   1,356   1,356   391
+dma_intake             366     366     366     185
+length_report          349     349     349     91
+reset synchronizers    10      10      10      4
+top                    19      19      19      0
+total                  118,493 122,574 131,566 26,133
+====================== ======= ======= ======= ============
