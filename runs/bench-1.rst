@@ -25,16 +25,18 @@ The bench's own line for the first failure::
 
 Tag 56 is a four-user PPDU at T = 5 whose users follow PSDUs of 1.1 to
 2.6 KB on the same lanes. No slot or lane owed eight PSDUs when its header
-was taken, so the admission check let it in. The report then waited because
-pass 2 of a PPDU starts only after every slot has pushed that PPDU's MPDU
-lengths into its packer's subframe list, and those lists (32 entries) were
-full of lengths for PSDUs still queued behind the stalled lanes. The credits
-bound PSDUs, not MPDU lengths.
+was taken, so the admission check let it in. Its picks then waited: committed
+MPDU lengths stay at the head of the fit window until the packer's subframe
+list (32 entries) has room for them, and a pick waits while they take up the
+window. The lists were full of lengths for PSDUs still queued behind the
+stalled lanes. The credits bound PSDUs, not MPDU lengths.
 
-Two fixes are possible and neither is in yet: count free subframe-list
-entries in the admission check (a header needs room for FIT_DEPTH lengths on
-each slot for itself and each request ahead), or let the PPDU entry reach the
-packer before its lengths so that the report never waits for the list.
+A trial that let pass 2 start without waiting for the pushes (not kept) left
+the figure at 707 cycles, which confirmed that the stall is in pass 1. The fix
+is to count free subframe-list entries in the admission check, so that a
+header is taken only while each slot's list has room for the picks of every
+request ahead of it, or to keep the lengths of committed picks out of the
+window.
 
 The ``burst`` run measures the refill limit. After eight picks of 8 from full
 windows, the 64 refills start only when those picks commit, and the next

@@ -46,8 +46,8 @@ the breakdown.
 
 - `tb/pending`: `workload` and `random +seed=2` exceed 40 cycles of report
   latency while the lanes back up, because the packers' subframe lists fill
-  and stall pass 2 (`runs/bench-1.rst`); `burst` exceeds its refill
-  allowance. Mutants cannot run until every bench run passes.
+  and committed lengths then hold up pass 1 (`runs/bench-1.rst`); `burst`
+  exceeds its refill allowance. Mutants cannot run until every bench run passes.
 - Clock tree, scan stitching in a full run, routing, hold repair, GDS and the
   full `signoff run` (both modes, slow and fast corners) have not completed.
 - Coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and
