@@ -69,7 +69,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_HOLD_BUFFER_PERCENT = 3
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # Detailed routing is bounded so that a run ends with its markers reported rather than running on.
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -71,6 +71,7 @@ source flow/hold_repair.tcl
 
 detailed_placement
 check_placement -verbose
+source flow/global_connect.tcl
 estimate_parasitics -placement
 
 report_tns -digits 1

@@ -14,6 +14,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
+source flow/global_connect.tcl
 
 # timing with global-route parasitics
 estimate_parasitics -global_routing

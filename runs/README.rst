@@ -50,3 +50,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `bench-1 <bench-1.rst>`_
+   * - route-1
+     - 76d0505
+     - global route (detailed route stopped)
+     - -0.2
+     - -0.2
+     - -73.6
+     - 0
+     - --
+     - 44,454 (26,200)
+     - `route-1 <route-1.rst>`_

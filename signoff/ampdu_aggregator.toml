@@ -60,6 +60,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
+# configuration and status handshakes between the register and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.cfg_ack", "u_register_file.cfg_landed", "u_register_file.cfg_req", "u_register_file.status_ack", "u_register_file.status_req"]
+reason = "request, acknowledge and landed flags, each into a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.send_flush", "u_register_file.send_single_eof", "u_register_file.send_max_mpdus"]
+reason = "configuration words held in the register clock while the request passes its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.status_snapshot"]
+reason = "status words held in the core clock while the status request passes its synchronizer"
+
+# resets: asynchronous assertion, release through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n", "u_reset_core.released", "u_reset_reg.released"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own reset_sync"
+
 # Supply bumps of the SoC over the block: a 43.2 um grid for each net, VSS offset by half a
 # pitch both ways. Each bump is a 16 um pad on one M9 strap, fed at three points along it.
 # Written by flow/supply_bumps.tcl (make supply-bumps).

@@ -48,8 +48,10 @@ the breakdown.
   latency while the lanes back up, because the packers' subframe lists fill
   and committed lengths then hold up pass 1 (`runs/bench-1.rst`); `burst`
   exceeds its refill allowance. Mutants cannot run until every bench run passes.
-- Clock tree, scan stitching in a full run, routing, hold repair, GDS and the
-  full `signoff run` (both modes, slow and fast corners) have not completed.
+- Clock tree and global route ran once (`runs/route-1.rst`): 0 overflow,
+  setup -0.2 ps, hold -73.6 ps after 4,034 hold buffers. Detailed routing
+  was stopped at 25 GB of memory at 20% of its first pass, so there is no GDS
+  and no full `signoff run` yet.
 - Coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and
   LVS have no figure yet.
 - The four-state reset simulation, scan flush, clock skew, RC correlation and
