@@ -108,14 +108,16 @@ discarded and puts the slot into its error state (see the specification).
 While a slot is in its error state, every descriptor sent to it is discarded.
 The port never holds a beat back because of the slot it names.
 
-``mac_req_ready`` is 0 while the core is in reset, while the configuration
-sent after a reset release has not yet landed in the core, and while a slot
-flush is pending. It is also 0 when the request decoder's input buffer is
-full, and while some slot or lane is short of credits, that is, while it has
-eight PSDUs in flight less one for each request taken but not yet decoded (see
-the specification).
-Because ``mac_req_ready`` is registered, it can fall one edge after the buffer
-fills, and the block keeps room for that beat.
+``mac_req_ready`` is 0 while the core is in reset and while the request
+decoder's input buffer is full. Because it is registered, it can fall one edge
+after the buffer fills, and the block keeps room for that beat. Once a header
+has been taken, nothing else holds the port until the USERS beats that the
+header announces have been taken. At a request boundary, where no USERS beat
+is due, ``mac_req_ready`` is also 0 while the configuration sent after a reset
+release has not yet landed in the core, while a slot flush is pending, while
+some slot or lane is short of credits, and while some slot's subframe list is
+short of room. The specification gives the credit and list rules under
+"Admission and credits".
 
 MAC DMA port (``mac_dma_``)
 ---------------------------
@@ -264,10 +266,11 @@ Cut-through against ring data                    Beats pass straight to the pack
 Register write against the configuration         A write during a transfer is sent by the next transfer. The
 transfer                                         core applies whole transfers only, never half of one.
 Two users of one request on one slot or lane     The request is malformed and dropped.
-A slot flush against traffic on that slot        ``mac_req_ready`` is 0 while a flush is pending. The flush
-                                                 waits until no PPDU uses the slot, then empties its queue,
-                                                 window, ring and packer in one cycle and clears its error
-                                                 state. Descriptors and DMA beats are then taken again.
+A slot flush against traffic on that slot        At request boundaries ``mac_req_ready`` is 0 while a flush
+                                                 is pending. The flush waits until no PPDU uses the slot,
+                                                 then empties its queue, window, ring and packer in one cycle
+                                                 and clears its error state. Descriptors and DMA beats are
+                                                 then taken again.
 Core reset against traffic                       See `Resets`_.
 ================================================ ============================================================
 

@@ -286,19 +286,76 @@ without touching the ring.
 Admission and credits
 ~~~~~~~~~~~~~~~~~~~~~
 
+The port admits whole requests. When a header is taken, the port counts the
+USERS beats that it announces (ceil((U - 1) / 2) of them, U from bits 53:51
+of the header) and takes them with nothing but buffer room, so a request never
+stalls halfway. The admission conditions apply only at a request boundary,
+where no USERS beat is due. There a header is taken only while the
+configuration has landed in the core, no slot flush is pending, and the
+credits and the subframe lists have room for it, as described below. The port
+does not know the kind of a beat before it takes it, so a descriptor waits at
+a boundary just as a header does.
+
 Every user takes a credit of its slot and one of its lane when its user field
-is decoded, and gives them back when the packer has sent the PSDU's last beat
-and the PHY has taken it, or when its request is dropped. Each slot and each
-lane has eight credits, the depth of the packer's PPDU queue and of the
-crossbar's order queues. A header is taken at the port only while every slot
-and every lane has a free credit for it and for each request taken ahead of it
-whose user fields are not all decoded yet. A request that has been taken
-therefore never waits for a credit, and the latency bound holds for every
-PPDU, even while the lanes are backed up. When the PHY drains the lanes more
-slowly than the MAC requests PPDUs, ``mac_req_ready`` stays low instead.
+is decoded. It gives both back when the PHY has taken the PSDU's last beat
+(for a PSDU of length 0, when the crossbar passes over it), or when its
+request is dropped. Each slot and each lane has eight credits, the depth of
+the packer's PPDU queue and of the crossbar's order queues. A header is taken
+only while every slot and every lane has a free credit for it and for each
+request taken ahead of it whose user fields are not all decoded yet.
+
+Credits bound PSDUs but not MPDU lengths, and each packer's subframe list
+holds only LIST_DEPTH = 32 of them. When the list is full, committed lengths
+wait in the fit window for their push, the window is not settled, and pass 1
+of the slot's next pick stalls. A header is therefore taken only when every
+slot u satisfies::
+
+    in_use(u) + unpushed(u) + min(queued(u), FIT_DEPTH * (pending(u) + 1)) <= LIST_DEPTH
+
+=============== ==============================================================
+Term            Meaning
+=============== ==============================================================
+``in_use``      Entries that the subframe list still holds, until both the
+                tracker and the engine of the packer have read them
+``unpushed``    Committed lengths that still wait in the fit window
+``queued``      Descriptors of the slot that no pick has committed, including
+                those still in the port buffer
+``pending``     Users on the slot of requests that were decoded whole and found
+                good, whose pick has not committed, plus one for every request
+                taken at the port but not yet decoded whole
+=============== ==============================================================
+
+A request that is not decoded whole counts for every slot, because its slots
+are not known yet. The picks of taken requests can commit only descriptors
+that were taken before their headers, so ``queued`` bounds them, and each pick
+commits at most FIT_DEPTH entries. Once a header has been taken, nothing but
+a later beat taken at the port can raise the left side, since a commit moves
+at most FIT_DEPTH entries from ``queued`` to ``unpushed`` and removes one
+pick. The list therefore has room for every length that a taken request commits, pushes go
+on at one a cycle, and pass 1 never waits on the list. For example, with
+FIT_DEPTH 12, 16 queued descriptors on a slot and no pick pending there, a
+header is taken only while that slot's list and window hold at most 20
+lengths.
+
+Both checks are made from the counts of the cycle before, with the headers
+and descriptors taken since added, so a header can wait one cycle longer than
+the rules need. With these rules a request that has been taken never waits
+for a credit or for the list, and the latency limit holds for every PPDU, even
+while the lanes are backed up. When the PHY drains the lanes more slowly than
+the MAC requests PPDUs, ``mac_req_ready`` stays low at the boundary instead.
 
 The configuration in force when a header is taken at the port is the one
-that its PPDU uses.
+that its PPDU uses. A configuration that lands while the USERS beats of a
+request are still arriving does not change that request.
+
+A HEAD or DESC beat that arrives while USERS beats are due ends the request
+in progress as malformed. Such a beat is taken without the admission check.
+A header taken this way gets no latency guarantee and uses whatever
+configuration is in force in the core at that point, landed or not. It cannot
+overflow a credit or a subframe list, because the request that it ends
+reserved the same room, sees the same descriptors and never reports. The
+users of the ended request keep their credits until they are dropped, so the
+credit counts can briefly exceed eight, and later headers wait for that.
 
 One limit stays. A pick that takes more entries from the SRAM overflow than
 can be refilled before the same slot's next pass 1 delays that pass 1 by the
@@ -352,8 +409,10 @@ request and acknowledge handshake through two-stage synchronizers, and takes
 effect at a request boundary. Status and counters cross back the same way. A
 reset of either domain brings both handshakes back to idle. When either reset
 is released, the register domain sends the whole configuration again, and the
-core holds ``mac_req_ready`` low until it has landed, so readback and
-behaviour always agree. A core reset alone loses the core's queues, rings,
+core holds ``mac_req_ready`` low at the next request boundary until it has
+landed, so readback and behaviour always agree. A request whose header was
+taken before the release is received in full and keeps the configuration that
+it was taken with. A core reset alone loses the core's queues, rings,
 counters and PPDUs in flight and leaves the register domain working. A
 register reset alone returns the registers to their reset values, which then
 reach the core at the next request boundary, while traffic goes on.

@@ -53,18 +53,21 @@ export SCAN_MAX_CHAIN_FLOPS = 400
 export SCAN_CLOCK_PORTS = clk_reg:71 clk_core:0-70
 
 # clock tree
+# Levels are balanced across the clock gates; without it gated registers got their clock 50 to
+# 110 ps before ungated ones at the fast corner. CTS_ARGS replaces the flow's own arguments.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC_FILE = flow/flow.sdc
 export HOLD_SLACK_MARGIN = 10
-# Hold is repaired once, with global-route parasitics.
-export CTS_HOLD_BUFFER_PERCENT = 0
+# Hold is repaired after the tree with placement parasitics, once the chains follow the clock
+# leaves, and what is left after global route. Both steps are capped (percent of instances).
+export CTS_HOLD_BUFFER_PERCENT = 4
 # Last-gasp repair ran for hundreds of passes without gain on this block.
 export SKIP_LAST_GASP = 1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = flow/scan_reorder.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_HOLD_BUFFER_PERCENT = 3
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl

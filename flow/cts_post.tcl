@@ -59,6 +59,9 @@ foreach entry $::sram_clocks {
   puts "cts_post: $name clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
+# chains in clock-leaf order before any repair; this changes nets, so parasitics follow it
+source flow/scan_reorder.tcl
+
 # The constraints again, now that the port budgets can count from the built tree
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)

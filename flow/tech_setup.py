@@ -23,7 +23,9 @@ EXTRA_DONT_USE = {
 }
 
 CLOCK_BUFFERS = ["BUFx12f", "BUFx8", "BUFx4f"]
-HOLD_BUFFERS = ["BUFx2"]
+# The kit bars its delay cells (*xp*), but each gives the hold delay of three or four BUFx2, and
+# the SRAM inputs alone need some 50 ps each. They are freed for hold repair only.
+HOLD_BUFFERS = ["BUFx2", "HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67"]
 PORT_DRIVER = "BUFx4"
 
 # Synthesis maps to LVT alone, so SLVT only enters through timing repair, which the cap then bounds.

@@ -116,12 +116,18 @@ module ampdu_aggregator #(
   );
 
   // Request intake
+  // Must equal the LIST_DEPTH of the packer, whose subframe list the header admission reserves
+  localparam int LIST_DEPTH = 32;
+
   logic            desc_valid;
   logic [2:0]      desc_slot;
   logic [31:0]     desc_data;
   logic [12:0]     desc_words;
   logic [7:0]      queue_fault;
   logic [7:0][5:0] queue_tail;
+  logic [7:0][5:0] queue_committed;
+  logic [7:0][4:0] push_pending;
+  logic [7:0][5:0] list_count;
   logic [7:0][4:0] window_count;
   logic [7:0]      commit_fire;
   logic            commit_keep;
@@ -147,13 +153,16 @@ module ampdu_aggregator #(
   logic            release_valid;
   logic [2:0]      release_slot;
   logic [2:0]      release_lane;
-  logic [7:0]      ppdu_done;
+  logic            lane_map_valid;
+  logic [2:0]      lane_map_lane;
+  logic [2:0]      lane_map_slot;
   logic [7:0]      lane_done;
   logic [7:0]      data_fault;
   logic [7:0]      flush;
 
   request_intake #(
-    .FIT_DEPTH (FIT_DEPTH)
+    .FIT_DEPTH  (FIT_DEPTH),
+    .LIST_DEPTH (LIST_DEPTH)
   ) u_request_intake (
     .clk               (clk_core),
     .rst_n             (rst_n),
@@ -170,6 +179,11 @@ module ampdu_aggregator #(
     .desc_words        (desc_words),
     .queue_fault       (queue_fault),
     .queue_tail        (queue_tail),
+    .queue_committed   (queue_committed),
+    .push_pending      (push_pending),
+    .list_count        (list_count),
+    .commit_fire       (commit_fire),
+    .commit_keep       (commit_keep),
     .pass1_advance     (pass1_advance),
     .issue_valid       (issue_valid),
     .issue_slot        (issue_slot),
@@ -192,7 +206,9 @@ module ampdu_aggregator #(
     .release_valid     (release_valid),
     .release_slot      (release_slot),
     .release_lane      (release_lane),
-    .ppdu_done         (ppdu_done),
+    .lane_map_valid    (lane_map_valid),
+    .lane_map_lane     (lane_map_lane),
+    .lane_map_slot     (lane_map_slot),
     .lane_done         (lane_done),
     .data_fault        (data_fault),
     .flush             (flush),
@@ -206,7 +222,6 @@ module ampdu_aggregator #(
   );
 
   // Descriptor queues
-  logic [7:0][5:0] queue_committed;
   logic [7:0]      window_pop;
   logic [7:0]      copy_valid;
   logic [12:0]     copy_words;
@@ -398,9 +413,6 @@ module ampdu_aggregator #(
   logic [7:0][23:0] ppdu_psdu_length;
   logic [7:0]       ppdu_eof_single;
   logic [7:0]       ppdu_error;
-  logic             lane_map_valid;
-  logic [2:0]       lane_map_lane;
-  logic [2:0]       lane_map_slot;
 
   length_report u_length_report (
     .clk                 (clk_core),
@@ -494,6 +506,7 @@ module ampdu_aggregator #(
       .refill_length    (refill_length),
       .window_count     (window_count[u]),
       .pushed_count     (pushed_count[u]),
+      .push_pending     (push_pending[u]),
       .pick_advance     (pick_advance),
       .pick_valid       (pick_valid[u]),
       .pick_capacity    (pick_capacity),
@@ -527,13 +540,14 @@ module ampdu_aggregator #(
       .subframe_valid   (subframe_valid[u]),
       .subframe_length  (subframe_length[u]),
       .subframe_ready   (subframe_ready[u]),
+      .list_count       (list_count[u]),
       .ppdu_valid       (ppdu_valid[u]),
       .ppdu_mpdu_count  (ppdu_mpdu_count[u]),
       .ppdu_psdu_length (ppdu_psdu_length[u]),
       .ppdu_eof_single  (ppdu_eof_single[u]),
       .ppdu_error       (ppdu_error[u]),
       .data_fault       (data_fault[u]),
-      .ppdu_done        (ppdu_done[u]),
+      .ppdu_done        (),
       .stream_valid     (stream_valid[u]),
       .stream_data      (stream_data[u]),
       .stream_last      (stream_last[u]),

@@ -19,6 +19,7 @@ module fit_window #(
   input  logic [1:0]  refill_length,
   output logic [4:0]  window_count,
   output logic [5:0]  pushed_count,
+  output logic [4:0]  push_pending,
 
   input  logic        pick_advance,
   input  logic        pick_valid,
@@ -337,6 +338,7 @@ module fit_window #(
   assign head_quads = head_words - (entry_length[0] == 2'd0 ? 12'd1 : 12'd2);
 
   assign window_pop = shift;
+  assign push_pending = push_left;
   assign subframe_valid = push_left != 5'd0;
   assign subframe_length = {head_quads, entry_length[0]};
 

@@ -21,6 +21,7 @@ module packer (
   input  logic         subframe_valid,
   input  logic [13:0]  subframe_length,
   output logic         subframe_ready,
+  output logic [5:0]   list_count,
   input  logic         ppdu_valid,
   input  logic [4:0]   ppdu_mpdu_count,
   input  logic [23:0]  ppdu_psdu_length,
@@ -192,6 +193,7 @@ module packer (
   assign track_used = list_write - track_fetch;
   assign engine_used = list_write - engine_fetch;
   assign list_used = (track_used > engine_used) ? track_used : engine_used;
+  assign list_count = list_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin

@@ -2,9 +2,12 @@
 // Beats are buffered and decoded in port order. Descriptors go to the descriptor queues, and user fields go to an
 // issue queue with the slot's queue tail at that point, which bounds the entries their pick may see. A user issues to
 // pass 1 as soon as its slot and lane have credit, possibly before its request has closed, so the request verdict is
-// exported to the commit stage. Slot error state, counters and flushes are kept here too.
+// exported to the commit stage. The port admits a header only when credits and subframe-list room are reserved for it,
+// and takes the USERS beats that a header announces with nothing but buffer room. Slot error state, counters and flushes
+// are kept here too.
 module request_intake #(
-  parameter int FIT_DEPTH = 16
+  parameter int FIT_DEPTH = 16,
+  parameter int LIST_DEPTH = 32
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -24,6 +27,11 @@ module request_intake #(
   output logic [12:0]     desc_words,
   input  logic [7:0]      queue_fault,
   input  logic [7:0][5:0] queue_tail,
+  input  logic [7:0][5:0] queue_committed,
+  input  logic [7:0][4:0] push_pending,
+  input  logic [7:0][5:0] list_count,
+  input  logic [7:0]      commit_fire,
+  input  logic            commit_keep,
 
   input  logic            pass1_advance,
   output logic            issue_valid,
@@ -49,7 +57,9 @@ module request_intake #(
   input  logic            release_valid,
   input  logic [2:0]      release_slot,
   input  logic [2:0]      release_lane,
-  input  logic [7:0]      ppdu_done,
+  input  logic            lane_map_valid,
+  input  logic [2:0]      lane_map_lane,
+  input  logic [2:0]      lane_map_slot,
   input  logic [7:0]      lane_done,
   input  logic [7:0]      data_fault,
 
@@ -386,29 +396,65 @@ module request_intake #(
   end
 
   // Credits of slots and lanes
-  // A user takes its credit when its field is decoded and returns it when the packer or lane is done with its PSDU,
-  // or when its request is dropped. The packer's PPDU queue and the crossbar's order queues hold CREDITS entries.
+  // A user takes both credits when its field is decoded and returns them when the PHY has taken the last beat of its
+  // PSDU, or when its request is dropped. The packer's PPDU queue and the crossbar's order queues hold CREDITS entries.
+  // Users of a request that a header ends as malformed hold their credit until they are dropped, so a count can pass
+  // CREDITS for a while. The counters have a spare bit for that.
   localparam int CREDITS = 8;
 
-  logic [7:0][3:0] slot_credit;
-  logic [7:0][3:0] lane_credit;
-  logic [7:0][3:0] slot_credit_next;
-  logic [7:0][3:0] lane_credit_next;
+  // The crossbar reports a taken PSDU by lane, so the slot of each PSDU is kept here in lane order. The slot credits
+  // come back a cycle after the lane credit.
+  logic [7:0][7:0][2:0] lane_order;
+  logic [7:0][2:0]      order_write;
+  logic [7:0][2:0]      order_read;
+  logic [7:0][3:0]      slot_return;
+
+  always_ff @(posedge clk) begin
+    if (lane_map_valid) begin
+      lane_order[lane_map_lane][order_write[lane_map_lane]] <= lane_map_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read <= '0;
+      slot_return <= '0;
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        order_write[l] <= order_write[l] + 3'(lane_map_valid && lane_map_lane == 3'(l));
+        order_read[l] <= order_read[l] + 3'(lane_done[l]);
+      end
+      for (int u = 0; u < 8; u++) begin
+        logic [3:0] returned;
+        returned = '0;
+        for (int l = 0; l < 8; l++) begin
+          returned = returned + 4'(lane_done[l] && lane_order[l][order_read[l]] == 3'(u));
+        end
+        slot_return[u] <= returned;
+      end
+    end
+  end
+
+  logic [7:0][4:0] slot_credit;
+  logic [7:0][4:0] lane_credit;
+  logic [7:0][4:0] slot_credit_next;
+  logic [7:0][4:0] lane_credit_next;
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
       slot_credit_next[u] = slot_credit[u]
-                            + 4'(write_first && user_first.slot == 3'(u))
-                            + 4'(write_second && user_second.slot == 3'(u))
-                            - 4'(ppdu_done[u])
-                            - 4'(drop_user && head_user.slot == 3'(u))
-                            - 4'(release_valid && release_slot == 3'(u));
+                            + 5'(write_first && user_first.slot == 3'(u))
+                            + 5'(write_second && user_second.slot == 3'(u))
+                            - 5'(slot_return[u])
+                            - 5'(drop_user && head_user.slot == 3'(u))
+                            - 5'(release_valid && release_slot == 3'(u));
       lane_credit_next[u] = lane_credit[u]
-                            + 4'(write_first && user_first.lane == 3'(u))
-                            + 4'(write_second && user_second.lane == 3'(u))
-                            - 4'(lane_done[u])
-                            - 4'(drop_user && head_user.lane == 3'(u))
-                            - 4'(release_valid && release_lane == 3'(u));
+                            + 5'(write_first && user_first.lane == 3'(u))
+                            + 5'(write_second && user_second.lane == 3'(u))
+                            - 5'(lane_done[u])
+                            - 5'(drop_user && head_user.lane == 3'(u))
+                            - 5'(release_valid && release_lane == 3'(u));
     end
   end
 
@@ -422,36 +468,175 @@ module request_intake #(
     end
   end
 
-  // Header admission
-  // A header is taken only when every slot and lane still has a credit for it and for each request ahead of it that
-  // has not been fully decoded, so a taken request never waits for a credit and its latency stays bounded.
-  logic [2:0] headers_buffered;
-  logic [2:0] headers_buffered_next;
-  logic [3:0] requests_ahead;
-  logic       credit_room;
+  // Beats taken at the port
+  // Both admission checks are precomputed a cycle ahead from registered counts, which keeps their adders away from
+  // mac_req_ready. The counts never understate the demand, and between a count and the next header only a beat taken
+  // at the port can raise it (a decoded user takes over its request's claim, and a commit moves at most FIT_DEPTH
+  // entries and one pick). The header or descriptor taken in the cycle of the count and the one taken now are
+  // therefore added at the end.
+  logic       head_taken;
+  logic [7:0] desc_taken;
+  logic       head_before;
+  logic [7:0] desc_before;
+  logic [1:0] heads_seen;
 
-  assign headers_buffered_next = headers_buffered
-                                 + 3'(take_beat && mac_req_data[63:62] == KIND_HEAD)
-                                 - 3'(pop_beat && kind == KIND_HEAD);
-  assign requests_ahead = 4'(headers_buffered_next) + 4'(in_request || open_new);
+  assign head_taken = take_beat && mac_req_data[63:62] == KIND_HEAD;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      desc_taken[u] = take_beat && mac_req_data[63:62] == KIND_DESC && mac_req_data[34:32] == 3'(u);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_before <= 1'b0;
+      desc_before <= '0;
+    end else begin
+      head_before <= head_taken;
+      desc_before <= desc_taken;
+    end
+  end
+
+  assign heads_seen = 2'(head_before) + 2'(head_taken);
+
+  // Requests not yet decoded whole
+  logic [2:0] headers_buffered;
+  logic [3:0] requests_undecoded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      headers_buffered <= '0;
+    end else begin
+      headers_buffered <= headers_buffered + 3'(head_taken) - 3'(pop_beat && kind == KIND_HEAD);
+    end
+  end
+
+  assign requests_undecoded = 4'(headers_buffered) + 4'(in_request);
+
+  // Credit check
+  // A header is taken only when every slot and lane still has a credit for it and for each request ahead of it that
+  // has not been decoded whole, so a taken request never waits for a credit.
+  logic [7:0][2:0] slot_fits;
+  logic [7:0][2:0] lane_fits;
+  logic            credit_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_fits <= '0;
+      lane_fits <= '0;
+    end else begin
+      for (int u = 0; u < 8; u++) begin
+        for (int j = 0; j < 3; j++) begin
+          slot_fits[u][j] <= (6'(slot_credit[u]) + 6'(requests_undecoded) + 6'(j) < 6'(CREDITS));
+          lane_fits[u][j] <= (6'(lane_credit[u]) + 6'(requests_undecoded) + 6'(j) < 6'(CREDITS));
+        end
+      end
+    end
+  end
 
   always_comb begin
     credit_room = 1'b1;
     for (int u = 0; u < 8; u++) begin
-      if (5'(slot_credit_next[u]) + 5'(requests_ahead) >= 5'(CREDITS)) begin
-        credit_room = 1'b0;
-      end
-      if (5'(lane_credit_next[u]) + 5'(requests_ahead) >= 5'(CREDITS)) begin
-        credit_room = 1'b0;
+      credit_room = credit_room && slot_fits[u][heads_seen] && lane_fits[u][heads_seen];
+    end
+  end
+
+  // Subframe-list check
+  // A slot's demand is bounded by its uncommitted descriptors, counting those still in the port buffer, and by
+  // FIT_DEPTH for each pick still to commit there. Those picks are the users of good requests on the slot, one for
+  // every request not yet decoded whole, and one for the header being admitted.
+  localparam int PICKS_MAX = LIST_DEPTH / FIT_DEPTH;
+
+  logic [7:0][2:0] desc_buffered;
+  logic [7:0][3:0] picks_pending;
+  logic [7:0]      closing_slots;
+  logic [7:0][2:0] queue_fits;
+  logic [7:0][2:0] picks_fit;
+  logic [7:0]      slot_room;
+  logic            list_room;
+
+  always_comb begin
+    closing_slots = '0;
+    if (close_new && !close_new_bad) begin
+      closing_slots = 8'd1 << field_first[2:0];
+    end
+    if (kind == KIND_USERS && close_old && !close_old_bad) begin
+      closing_slots = slot_mask | (8'd1 << field_first[2:0]) | (second_present ? (8'd1 << field_second[2:0]) : 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 8; u++) begin
+      if (!rst_n) begin
+        desc_buffered[u] <= '0;
+        picks_pending[u] <= '0;
+      end else begin
+        desc_buffered[u] <= desc_buffered[u] + 3'(desc_taken[u]) - 3'(pop_beat && kind == KIND_DESC && beat[34:32] == 3'(u));
+        picks_pending[u] <= picks_pending[u] + 4'(closing_slots[u]) - 4'(commit_fire[u] && commit_keep);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      headers_buffered <= '0;
+      queue_fits <= '0;
+      picks_fit <= '0;
     end else begin
-      headers_buffered <= headers_buffered_next;
+      for (int u = 0; u < 8; u++) begin
+        logic [6:0] in_use;
+        logic [6:0] load;
+        logic [5:0] picks;
+        logic [5:0] cap;
+        in_use = 7'(list_count[u]) + 7'(push_pending[u]);
+        load = in_use + 7'(6'(queue_tail[u] - queue_committed[u])) + 7'(desc_buffered[u]);
+        picks = 6'(picks_pending[u]) + 6'(requests_undecoded) + 6'd1;
+
+        // whole picks that fit above the entries in use
+        cap = '0;
+        for (int n = 1; n <= PICKS_MAX; n++) begin
+          cap = cap + 6'(in_use <= 7'(LIST_DEPTH - FIT_DEPTH * n));
+        end
+
+        for (int j = 0; j < 3; j++) begin
+          queue_fits[u][j] <= (load <= 7'(LIST_DEPTH - j));
+          picks_fit[u][j] <= (picks + 6'(j) <= cap);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      logic [1:0] descs_seen;
+      descs_seen = 2'(desc_before[u]) + 2'(desc_taken[u]);
+      slot_room[u] = queue_fits[u][descs_seen] || picks_fit[u][heads_seen];
+    end
+  end
+
+  assign list_room = &slot_room;
+
+  // Beats due at the port
+  // The USERS beats that a taken header announces pass with buffer room alone, so a request never stalls halfway.
+  logic [2:0] beats_due;
+  logic [2:0] beats_due_next;
+
+  always_comb begin
+    beats_due_next = beats_due;
+    if (take_beat) begin
+      case (mac_req_data[63:62])
+        KIND_HEAD: beats_due_next = 3'((4'(mac_req_data[53:51]) + 4'd1) >> 1);
+        KIND_USERS: beats_due_next = beats_due - 3'(beats_due != 3'd0);
+        default: beats_due_next = 3'd0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_due <= '0;
+    end else begin
+      beats_due <= beats_due_next;
     end
   end
 
@@ -464,7 +649,7 @@ module request_intake #(
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
-      flush_fire[u] = flush_pending[u] && idle && slot_credit[u] == 4'd0;
+      flush_fire[u] = flush_pending[u] && idle && slot_credit[u] == 5'd0;
     end
   end
 
@@ -478,7 +663,8 @@ module request_intake #(
     end else begin
       flush_pending <= flush_pending_next;
       flush <= flush_fire;
-      mac_req_ready <= buffer_count_next < 3'(BUFFER_DEPTH) && cfg_landed && flush_pending_next == 8'd0 && credit_room;
+      mac_req_ready <= buffer_count_next < 3'(BUFFER_DEPTH)
+                       && (beats_due_next != 3'd0 || (cfg_landed && flush_pending_next == 8'd0 && credit_room && list_room));
     end
   end
 

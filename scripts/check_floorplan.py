@@ -202,6 +202,24 @@ def source_port(net, depth=0):
     return None
 
 
+# Repair and hold buffers can sit anywhere on a chain, so a hop follows buffers to the next SI.
+def next_scan_flop(net, depth=0):
+    if net is None or depth > 8:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        pin = iterm.getMTerm().getName()
+        master = iterm.getInst().getMaster().getName()
+        if pin == "SI":
+            return iterm.getInst()
+        if re.match(r"(BUF|HB)", master):
+            found = next_scan_flop(iterm.getInst().findITerm("Y").getNet(), depth + 1)
+            if found is not None:
+                return found
+    return None
+
+
 def check_scan(block, scan, report):
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFFH?Q", inst.getMaster().getName())]
@@ -219,24 +237,21 @@ def check_scan(block, scan, report):
         chain = []
         net = bterm.getNet()
         while True:
-            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
-            if not loads:
-                break
-            inst = loads[0].getInst()
-            if inst in chain:
+            inst = next_scan_flop(net)
+            if inst is None or inst in chain:
                 break
             chain.append(inst)
             net = inst.findITerm("QN").getNet()
         if chain:
             chains.append((int(match.group(1)), chain))
-    if not chains:
-        report.note(f"scan chains not stitched yet: {len(scan_flops)} scan flops with SI on their own QN")
+    if not report.check(chains, f"no scan chain starts at a scan_in port; {len(scan_flops)} scan flops"):
         return
     for index, chain in sorted(chains):
         report.check(len(chain) <= scan["max_chain_flops"], f"chain {index} has {len(chain)} flops, over {scan['max_chain_flops']}")
         domains = {source_port(inst.findITerm("CLK").getNet()) for inst in chain}
         report.check(len(domains) == 1, f"chain {index} mixes clock domains {sorted(map(str, domains))}")
     stitched = sum(len(chain) for _, chain in chains)
+    report.note(f"{len(chains)} scan chains, {stitched} flops, longest {max(len(chain) for _, chain in chains)}")
     report.check(stitched == len(scan_flops), f"{stitched} of {len(scan_flops)} scan flops are on a chain")
 
 
