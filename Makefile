@@ -5,11 +5,18 @@ SIGNOFF_JOBS ?= 8
 PYTEST = python3 -m pytest -q -p no:cacheprovider
 
 include flow/flow.mk
+include flow/checks.mk
 
-.PHONY: test model-test bench early signoff placement-image floorplan-check-bad
+.PHONY: test ci-flow model-test bench early signoff placement-image floorplan-check-bad
 
-# the test command of CI
-test: model-test bench ci-place floorplan-check-bad early
+# the test command of CI; the bench and the flow can run side by side (make -j3 test)
+test: model-test bench ci-flow checks-bad
+
+# flow through global placement, its screens and the checks that read its results
+ci-flow: setup
+	$(MAKE) ci-place
+	$(MAKE) floorplan-check-bad early reset-sim
+	$(MAKE) scan-sim SCAN_ODB=$(RESULTS)/3_3_place_gp.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt
 
 model-test:
 	$(PYTEST) model/tests

@@ -197,7 +197,9 @@ Port                    Dir   Description
 A PPDU of U users gives U beats, in the order of the user fields in the
 request, on consecutive cycles. PPDUs are reported in the order in which their
 headers were accepted. ``phy_len_valid`` is 0 while the core is in reset.
-Every field other than ``phy_len_valid`` is undefined between beats.
+Every field other than ``phy_len_valid`` is undefined between beats, except
+that ``phy_len_last`` and ``phy_len_error`` are 0 from a reset until the first
+beat.
 
 Register port (``reg_``)
 ------------------------

@@ -153,10 +153,8 @@ module ampdu_aggregator #(
   logic            release_valid;
   logic [2:0]      release_slot;
   logic [2:0]      release_lane;
-  logic            lane_map_valid;
-  logic [2:0]      lane_map_lane;
-  logic [2:0]      lane_map_slot;
   logic [7:0]      lane_done;
+  logic [7:0][3:0] slot_done;
   logic [7:0]      data_fault;
   logic [7:0]      flush;
 
@@ -206,10 +204,8 @@ module ampdu_aggregator #(
     .release_valid     (release_valid),
     .release_slot      (release_slot),
     .release_lane      (release_lane),
-    .lane_map_valid    (lane_map_valid),
-    .lane_map_lane     (lane_map_lane),
-    .lane_map_slot     (lane_map_slot),
     .lane_done         (lane_done),
+    .slot_done         (slot_done),
     .data_fault        (data_fault),
     .flush             (flush),
     .slot_error        (slot_error),
@@ -413,6 +409,9 @@ module ampdu_aggregator #(
   logic [7:0][23:0] ppdu_psdu_length;
   logic [7:0]       ppdu_eof_single;
   logic [7:0]       ppdu_error;
+  logic             lane_map_valid;
+  logic [2:0]       lane_map_lane;
+  logic [2:0]       lane_map_slot;
 
   length_report u_length_report (
     .clk                 (clk_core),
@@ -573,7 +572,8 @@ module ampdu_aggregator #(
     .phy_lane_ready (phy_lane_ready),
     .phy_lane_data  (phy_lane_data),
     .phy_lane_last  (phy_lane_last),
-    .lane_done      (lane_done)
+    .lane_done      (lane_done),
+    .slot_done      (slot_done)
   );
 
   // Port handshakes, gated so that no transfer completes at the first edge after a reset asserts

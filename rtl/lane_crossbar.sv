@@ -22,7 +22,8 @@ module lane_crossbar (
   input  logic [7:0]       phy_lane_ready,
   output logic [511:0]     phy_lane_data,
   output logic [7:0]       phy_lane_last,
-  output logic [7:0]       lane_done
+  output logic [7:0]       lane_done,
+  output logic [7:0][3:0]  slot_done
 );
 
   localparam int ORDER_DEPTH = 8;
@@ -54,8 +55,10 @@ module lane_crossbar (
 
   logic [7:0]  out_valid;
   logic [7:0]  out_last;
+  logic [2:0]  out_slot [8];
   logic [7:0]  skid_valid;
   logic [7:0]  skid_last;
+  logic [2:0]  skid_slot [8];
   logic [7:0]  port_take;
   logic [7:0]  out_load;
   logic [7:0]  skid_load;
@@ -182,13 +185,33 @@ module lane_crossbar (
       for (int l = 0; l < 8; l++) begin
         if (!out_valid[l] || phy_lane_ready[l]) begin
           out_valid[l] <= skid_valid[l] || take_beat[l];
-          out_last[l] <= skid_valid[l] ? skid_last[l] : source_last[l];
+          out_last[l] <= skid_valid[l] ? skid_last[l] : take_beat[l] && source_last[l];
+          out_slot[l] <= skid_valid[l] ? skid_slot[l] : head_slot[l];
           skid_valid[l] <= 1'b0;
         end else if (take_beat[l]) begin
           skid_valid[l] <= 1'b1;
           skid_last[l] <= source_last[l];
+          skid_slot[l] <= head_slot[l];
         end
         lane_done[l] <= (port_take[l] && out_last[l]) || (take[l] && source_empty[l]);
+      end
+    end
+  end
+
+  // PSDUs taken by the PHY, counted by slot
+  // Short PSDUs of one slot can wait in several lanes' registers and be taken in one cycle, so this is a count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_done <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        logic [3:0] count;
+        count = 4'd0;
+        for (int l = 0; l < 8; l++) begin
+          count = count + 4'(port_take[l] && out_last[l] && out_slot[l] == 3'(s));
+          count = count + 4'(take[l] && source_empty[l] && head_slot[l] == 3'(s));
+        end
+        slot_done[s] <= count;
       end
     end
   end

@@ -41,26 +41,31 @@ module length_report (
 
   logic eof_single;
 
+  // The two flags of a beat are reset too, so that no control output of the port is unknown after a reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phy_len_valid <= 1'b0;
+      phy_len_last <= 1'b0;
+      phy_len_error <= 1'b0;
       ppdu_valid <= '0;
     end else begin
       phy_len_valid <= report_valid;
       ppdu_valid <= report_valid ? (8'd1 << report_slot) : 8'd0;
+      if (report_valid) begin
+        phy_len_last <= report_last;
+        phy_len_error <= report_error;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (report_valid) begin
       phy_len_tag <= report_tag;
-      phy_len_last <= report_last;
       phy_len_slot <= report_slot;
       phy_len_lane <= report_lane;
       phy_len_psdu_length <= report_psdu_length;
       phy_len_eof_pad <= report_eof_pad;
       phy_len_mpdu_count <= report_mpdu_count;
-      phy_len_error <= report_error;
       phy_len_nsym <= report_nsym;
       phy_len_ainit <= report_ainit;
       eof_single <= report_eof_single;

@@ -57,10 +57,8 @@ module request_intake #(
   input  logic            release_valid,
   input  logic [2:0]      release_slot,
   input  logic [2:0]      release_lane,
-  input  logic            lane_map_valid,
-  input  logic [2:0]      lane_map_lane,
-  input  logic [2:0]      lane_map_slot,
   input  logic [7:0]      lane_done,
+  input  logic [7:0][3:0] slot_done,
   input  logic [7:0]      data_fault,
 
   output logic [7:0]      flush,
@@ -402,40 +400,6 @@ module request_intake #(
   // CREDITS for a while. The counters have a spare bit for that.
   localparam int CREDITS = 8;
 
-  // The crossbar reports a taken PSDU by lane, so the slot of each PSDU is kept here in lane order. The slot credits
-  // come back a cycle after the lane credit.
-  logic [7:0][7:0][2:0] lane_order;
-  logic [7:0][2:0]      order_write;
-  logic [7:0][2:0]      order_read;
-  logic [7:0][3:0]      slot_return;
-
-  always_ff @(posedge clk) begin
-    if (lane_map_valid) begin
-      lane_order[lane_map_lane][order_write[lane_map_lane]] <= lane_map_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      order_write <= '0;
-      order_read <= '0;
-      slot_return <= '0;
-    end else begin
-      for (int l = 0; l < 8; l++) begin
-        order_write[l] <= order_write[l] + 3'(lane_map_valid && lane_map_lane == 3'(l));
-        order_read[l] <= order_read[l] + 3'(lane_done[l]);
-      end
-      for (int u = 0; u < 8; u++) begin
-        logic [3:0] returned;
-        returned = '0;
-        for (int l = 0; l < 8; l++) begin
-          returned = returned + 4'(lane_done[l] && lane_order[l][order_read[l]] == 3'(u));
-        end
-        slot_return[u] <= returned;
-      end
-    end
-  end
-
   logic [7:0][4:0] slot_credit;
   logic [7:0][4:0] lane_credit;
   logic [7:0][4:0] slot_credit_next;
@@ -446,7 +410,7 @@ module request_intake #(
       slot_credit_next[u] = slot_credit[u]
                             + 5'(write_first && user_first.slot == 3'(u))
                             + 5'(write_second && user_second.slot == 3'(u))
-                            - 5'(slot_return[u])
+                            - 5'(slot_done[u])
                             - 5'(drop_user && head_user.slot == 3'(u))
                             - 5'(release_valid && release_slot == 3'(u));
       lane_credit_next[u] = lane_credit[u]

@@ -40,7 +40,11 @@ def main():
     limit = args.limit
     if args.limit_from:
         match = re.search(r"^export SLVT_MAX_SHARE = (\S+)", Path(args.limit_from).read_text(), re.M)
+        if not match:
+            sys.exit(f"slvt_share: FAIL, no SLVT_MAX_SHARE in {args.limit_from}")
         limit = float(match.group(1))
+    if limit is None:
+        sys.exit("slvt_share: FAIL, no limit given")
 
     path = Path(args.design)
     masters = masters_from_odb(path) if path.suffix == ".odb" else masters_from_text(path)
@@ -56,7 +60,7 @@ def main():
     share = flavours["SL"] / total
     print(f"slvt_share: {flavours['SL']} SLVT of {total} cells ({100 * share:.1f}%), "
           f"LVT {flavours['L']}, RVT {flavours['R']}")
-    if limit is not None and share > limit:
+    if share > limit:
         sys.exit(f"slvt_share: FAIL, SLVT share {100 * share:.1f}% is over the {100 * limit:.0f}% cap")
 
 
