@@ -264,7 +264,6 @@ module ampdu_aggregator #(
   logic [7:0][16:0]       result_sum;
   logic [7:0][16:0]       result_next_sum;
   logic [7:0]             result_next_fits;
-  logic [7:0][5:0]        result_mark;
   logic                   reserve_valid;
   logic                   reserve_last;
   logic                   user_valid;
@@ -275,7 +274,6 @@ module ampdu_aggregator #(
   logic                   user_error;
   logic                   user_single_eof;
   logic [8:0]             user_txop;
-  logic [5:0]             user_mark;
   logic [4:0]             user_count;
   logic [16:0]            user_sum;
   logic [16:0]            user_next_sum;
@@ -322,7 +320,6 @@ module ampdu_aggregator #(
     .result_sum       (result_sum),
     .result_next_sum  (result_next_sum),
     .result_next_fits (result_next_fits),
-    .result_mark      (result_mark),
     .commit_fire      (commit_fire),
     .commit_keep      (commit_keep),
     .queue_committed  (queue_committed),
@@ -339,7 +336,6 @@ module ampdu_aggregator #(
     .user_error       (user_error),
     .user_single_eof  (user_single_eof),
     .user_txop        (user_txop),
-    .user_mark        (user_mark),
     .user_count       (user_count),
     .user_sum         (user_sum),
     .user_next_sum    (user_next_sum),
@@ -351,7 +347,6 @@ module ampdu_aggregator #(
   );
 
   // Equalizer and pass 2
-  logic [7:0][5:0] pushed_count;
   logic            report_valid;
   logic [7:0]      report_tag;
   logic            report_last;
@@ -379,7 +374,6 @@ module ampdu_aggregator #(
     .user_error         (user_error),
     .user_single_eof    (user_single_eof),
     .user_txop          (user_txop),
-    .user_mark          (user_mark),
     .user_count         (user_count),
     .user_sum           (user_sum),
     .user_next_sum      (user_next_sum),
@@ -388,7 +382,6 @@ module ampdu_aggregator #(
     .user_ndbps_short   (user_ndbps_short),
     .user_nsym          (user_nsym),
     .user_ainit         (user_ainit),
-    .pushed_count       (pushed_count),
     .report_valid       (report_valid),
     .report_tag         (report_tag),
     .report_last        (report_last),
@@ -504,7 +497,6 @@ module ampdu_aggregator #(
       .refill_words     (refill_words),
       .refill_length    (refill_length),
       .window_count     (window_count[u]),
-      .pushed_count     (pushed_count[u]),
       .push_pending     (push_pending[u]),
       .pick_advance     (pick_advance),
       .pick_valid       (pick_valid[u]),
@@ -517,7 +509,6 @@ module ampdu_aggregator #(
       .result_next_fits (result_next_fits[u]),
       .commit_fire      (commit_fire[u]),
       .commit_keep      (commit_keep),
-      .commit_mark      (result_mark[u]),
       .window_pop       (window_pop[u]),
       .subframe_valid   (subframe_valid[u]),
       .subframe_length  (subframe_length[u]),

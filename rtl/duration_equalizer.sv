@@ -1,8 +1,8 @@
 // Duration equalizer and pass 2.
 // Users leave pass 1 in request order with their commit record and (N_SYM,init, a,init). A PPDU's common point is the
-// largest of those points, or (T, 3) when the TXOP limit cut any user's pick. Once a PPDU is complete and every one of
-// its slots has pushed its committed lengths to the packer, pass 2 gives one user a cycle its PSDU length at the
-// common point, so the report beats of a PPDU are consecutive.
+// largest of those points, or (T, 3) when the TXOP limit cut any user's pick. Once a PPDU is complete, pass 2 gives
+// one user a cycle its PSDU length at the common point, so the report beats of a PPDU are consecutive. The packer may
+// get its PSDU length before the last committed lengths of the pick, and waits for them.
 module duration_equalizer (
   input  logic            clk,
   input  logic            rst_n,
@@ -19,7 +19,6 @@ module duration_equalizer (
   input  logic            user_error,
   input  logic            user_single_eof,
   input  logic [8:0]      user_txop,
-  input  logic [5:0]      user_mark,
   input  logic [4:0]      user_count,
   input  logic [16:0]     user_sum,
   input  logic [16:0]     user_next_sum,
@@ -28,8 +27,6 @@ module duration_equalizer (
   input  logic [15:0]     user_ndbps_short,
   input  logic [8:0]      user_nsym,
   input  logic [2:0]      user_ainit,
-
-  input  logic [7:0][5:0] pushed_count,
 
   output logic            report_valid,
   output logic [7:0]      report_tag,
@@ -64,8 +61,6 @@ module duration_equalizer (
   typedef struct packed {
     logic [8:0] nsym;
     logic [2:0] ainit;
-    logic [7:0] slots;
-    logic [7:0][5:0] marks;
     logic [7:0] tag;
     logic       single_eof;
   } ppdu_t;
@@ -98,12 +93,8 @@ module duration_equalizer (
   logic       collecting;
   logic [11:0] largest;
   logic       any_cut;
-  logic [7:0] slots;
   logic [11:0] largest_next;
   logic       any_cut_next;
-  logic [7:0] slots_next;
-  logic [7:0][5:0] marks;
-  logic [7:0][5:0] marks_next;
   ppdu_t      ppdu_in;
 
   assign record_in.slot = user_slot;
@@ -119,17 +110,9 @@ module duration_equalizer (
 
   assign largest_next = (!collecting || {user_nsym, user_ainit} > largest) ? {user_nsym, user_ainit} : largest;
   assign any_cut_next = (collecting && any_cut) || user_next_fits;
-  assign slots_next = (collecting ? slots : 8'd0) | (8'd1 << user_slot);
-
-  always_comb begin
-    marks_next = marks;
-    marks_next[user_slot] = user_mark;
-  end
 
   assign ppdu_in.nsym = any_cut_next ? user_txop : largest_next[11:3];
   assign ppdu_in.ainit = any_cut_next ? 3'd3 : largest_next[2:0];
-  assign ppdu_in.slots = slots_next;
-  assign ppdu_in.marks = marks_next;
   assign ppdu_in.tag = user_tag;
   assign ppdu_in.single_eof = user_single_eof;
 
@@ -145,8 +128,6 @@ module duration_equalizer (
     if (user_valid) begin
       largest <= largest_next;
       any_cut <= any_cut_next;
-      slots <= slots_next;
-      marks <= marks_next;
     end
   end
 
@@ -193,28 +174,15 @@ module duration_equalizer (
   assign record_head = user_queue[user_read];
   assign ppdu_head = ppdu_queue[ppdu_read];
 
-  // Start of a PPDU once its slots have pushed their committed lengths
+  // Start of a PPDU
   logic       draining;
-  logic       pushes_done;
   logic [8:0] current_nsym;
   logic [2:0] current_ainit;
   logic [7:0] current_tag;
   logic       current_single_eof;
   logic [8:0] symbols_before;
 
-  // A slot is done when its pushed count has reached the mark of this PPDU's pick, modulo 64
-  always_comb begin
-    pushes_done = 1'b1;
-    for (int u = 0; u < 8; u++) begin
-      logic signed [5:0] behind;
-      behind = pushed_count[u] - ppdu_head.marks[u];
-      if (ppdu_head.slots[u] && behind < 0) begin
-        pushes_done = 1'b0;
-      end
-    end
-  end
-
-  assign pop_ppdu = !draining && ppdu_count != 3'd0 && pushes_done;
+  assign pop_ppdu = !draining && ppdu_count != 3'd0;
   assign pop_user = draining;
 
   always_ff @(posedge clk) begin

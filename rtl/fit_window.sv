@@ -18,7 +18,6 @@ module fit_window #(
   input  logic [12:0] refill_words,
   input  logic [1:0]  refill_length,
   output logic [4:0]  window_count,
-  output logic [5:0]  pushed_count,
   output logic [4:0]  push_pending,
 
   input  logic        pick_advance,
@@ -33,7 +32,6 @@ module fit_window #(
 
   input  logic        commit_fire,
   input  logic        commit_keep,
-  output logic [5:0]  commit_mark,
   output logic        window_pop,
 
   output logic        subframe_valid,
@@ -307,19 +305,14 @@ module fit_window #(
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       push_left <= '0;
-      pushed_count <= '0;
       committed_sum <= '0;
     end else begin
       push_left <= push_left + (commit_taken ? result_count : 5'd0) - 5'(shift);
-      pushed_count <= pushed_count + 6'(shift);
       if (commit_taken) begin
         committed_sum <= stage3_sum;
       end
     end
   end
-
-  // Value of pushed_count once the entries of this pick have gone to the packer
-  assign commit_mark = stage3_valid ? pushed_count + 6'(push_left) + 6'(result_count) : 6'd0;
 
   // Length of the head entry, from its words and the sum before it
   logic [17:0] pushed_sum;

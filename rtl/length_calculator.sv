@@ -44,7 +44,6 @@ module length_calculator #(
   input  logic [7:0][16:0] result_sum,
   input  logic [7:0][16:0] result_next_sum,
   input  logic [7:0]       result_next_fits,
-  input  logic [7:0][5:0]  result_mark,
 
   output logic [7:0][5:0]  queue_committed,
   output logic [7:0]       commit_fire,
@@ -63,7 +62,6 @@ module length_calculator #(
   output logic             user_error,
   output logic             user_single_eof,
   output logic [8:0]       user_txop,
-  output logic [5:0]       user_mark,
   output logic [4:0]       user_count,
   output logic [16:0]      user_sum,
   output logic [16:0]      user_next_sum,
@@ -446,18 +444,15 @@ module length_calculator #(
   logic [16:0] picked_sum;
   logic [16:0] picked_next_sum;
   logic        picked_next_fits;
-  logic [5:0]  picked_mark;
 
   always_comb begin
     picked_count = '0;
     picked_sum = '0;
     picked_next_sum = '0;
-    picked_mark = '0;
     for (int u = 0; u < 8; u++) begin
       picked_count = picked_count | result_count[u];
       picked_sum = picked_sum | result_sum[u];
       picked_next_sum = picked_next_sum | result_next_sum[u];
-      picked_mark = picked_mark | result_mark[u];
     end
   end
 
@@ -496,7 +491,6 @@ module length_calculator #(
     logic [16:0] sum;
     logic [16:0] next_sum;
     logic        next_fits;
-    logic [5:0]  mark;
   } divide_t;
 
   logic [DIVIDER_STAGES:0]        divide_valid;
@@ -515,7 +509,6 @@ module length_calculator #(
   assign divide[0].sum = picked_sum;
   assign divide[0].next_sum = picked_next_sum;
   assign divide[0].next_fits = picked_next_fits;
-  assign divide[0].mark = picked_mark;
 
   for (genvar s = 0; s < DIVIDER_STAGES; s++) begin : g_divide
     localparam int SHIFT = 8 - 2 * s;
@@ -628,7 +621,6 @@ module length_calculator #(
       user_error <= result.user.error;
       user_single_eof <= result.user.single_eof;
       user_txop <= result.user.txop;
-      user_mark <= result.mark;
       user_count <= result.count;
       user_sum <= result.sum;
       user_next_sum <= result.next_sum;

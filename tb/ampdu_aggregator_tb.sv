@@ -308,6 +308,26 @@ module ampdu_aggregator_tb;
   longint dma_beats_taken = 0;
   longint request_beats_taken = 0;
 
+  // directed phases
+  string latency_label[int];
+  int label_latency[string];
+  int label_latency_tag[string];
+  string label_latency_list[string];
+  int mac_idle[int];
+  bit request_pause = 1'b0;
+  bit port_log_on = 1'b0;
+  longint port_log_cycle[$];
+  logic [63:0] port_log_beat[$];
+  int dma_script[$];
+  bit dma_hold[8];
+  int dma_wait = 0;
+  int dma_wait_max[8];
+  int dma_wait_after_turn = 0;
+  longint padding_turn[8];
+  int overlap_lanes[2];
+  int overlap_tags[2];
+  int overlap_cycles = 0;
+
   initial begin
     for (int s = 0; s < 8; s++) begin
       next_seq[s] = 0;
@@ -321,7 +341,12 @@ module ampdu_aggregator_tb;
       error_possible[s] = NEVER;
       error_certain[s] = NEVER;
       error_cause[s] = 0;
+      dma_hold[s] = 1'b0;
+      dma_wait_max[s] = 0;
+      padding_turn[s] = NEVER;
     end
+    overlap_tags[0] = -1;
+    overlap_tags[1] = -1;
     for (int d = 0; d <= DEPTH_MAX; d++)
       depth_ok[d] = (d >= DEPTH_MIN);
     for (int i = 0; i < 8; i++) begin
@@ -812,7 +837,26 @@ module ampdu_aggregator_tb;
       $display("[%0d] tag %0d T %0d header %0d latency %0d point (%0d, %0d)%s", cycle, r.tag, r.txop,
                r.header_cycle, latency, beat_nsym[0], beat_ainit[0], text);
     end
-    if (latency > LATENCY_LIMIT + refill_debt)
+    // A directed PPDU is held to the bare limit when its phase ends, with no refill allowance. Cycles in which the
+    // MAC itself held back a beat of the request are not the block's and are taken off.
+    if (latency_label.exists(r.tag)) begin
+      string label;
+      int directed;
+      label = latency_label[r.tag];
+      latency_label.delete(r.tag);
+      directed = latency;
+      if (mac_idle.exists(r.tag)) begin
+        directed -= mac_idle[r.tag];
+        mac_idle.delete(r.tag);
+      end
+      if (!label_latency_list.exists(label))
+        label_latency_list[label] = "";
+      label_latency_list[label] = {label_latency_list[label], $sformatf(" %0d:%0d", r.tag, directed)};
+      if (!label_latency.exists(label) || directed > label_latency[label]) begin
+        label_latency[label] = directed;
+        label_latency_tag[label] = r.tag;
+      end
+    end else if (latency > LATENCY_LIMIT + refill_debt)
       fail($sformatf("tag %0d latency %0d cycles from its header (cycle %0d) to its last report beat, limit %0d",
                      r.tag, latency, r.header_cycle, LATENCY_LIMIT + refill_debt));
     if (latency > max_latency)
@@ -948,6 +992,7 @@ module ampdu_aggregator_tb;
       end
       if (!normal && !p.padding_only) begin
         p.padding_only = 1'b1;
+        padding_turn[p.slot] = cycle;
         if (verbose)
           $display("[%0d] lane %0d tag %0d slot %0d turns to EOF padding at octet %0d of %0d", cycle, n, p.tag, p.slot,
                    offset, p.length);
@@ -1009,6 +1054,10 @@ module ampdu_aggregator_tb;
       bench_error("request beat on the port differs from the queue head");
     request_taken = 1'b1;
     request_beats_taken++;
+    if (port_log_on) begin
+      port_log_cycle.push_back(cycle);
+      port_log_beat.push_back(beat);
+    end
     if (beat[63:62] == 2'b01)
       last_header = cycle;
     decode_beat(beat);
@@ -1017,6 +1066,21 @@ module ampdu_aggregator_tb;
   function automatic void monitor_dma_port();
     dma_beat_t beat;
     int s;
+
+    // scripted beats, with the edges each one waited; one edge is allowed for the registered ready
+    if (dma_script.size() > 0 && mac_dma_valid) begin
+      s = mac_dma_user;
+      if (mac_dma_ready[s] === 1'b1) begin
+        if (dma_wait > dma_wait_max[s])
+          dma_wait_max[s] = dma_wait;
+        if (cycle - dma_wait > padding_turn[s] + 1 && dma_wait > dma_wait_after_turn)
+          dma_wait_after_turn = dma_wait;
+        dma_wait = 0;
+        void'(dma_script.pop_front());
+      end else
+        dma_wait++;
+    end
+
     if (!(mac_dma_valid && mac_dma_ready[mac_dma_user] === 1'b1))
       return;
     s = mac_dma_user;
@@ -1030,6 +1094,24 @@ module ampdu_aggregator_tb;
     dma_beats_taken++;
     if (!beat.last && beat.bytes != 0)
       enter_error(s, 2, cycle, cycle);
+  endfunction
+
+  // cycles in which the second lane carries the later PPDU while the first lane still owes the earlier one
+  function automatic void watch_overlap();
+    int first;
+    int second;
+    bit earlier_open;
+    if (overlap_tags[1] < 0)
+      return;
+    first = overlap_lanes[0];
+    second = overlap_lanes[1];
+    earlier_open = 1'b0;
+    foreach (lane_expect[first][j])
+      if (lane_expect[first][j].tag == overlap_tags[0])
+        earlier_open = 1'b1;
+    if (earlier_open && phy_lane_valid[second] === 1'b1 && phy_lane_ready[second] && lane_expect[second].size() > 0 &&
+        lane_expect[second][0].tag == overlap_tags[1])
+      overlap_cycles++;
   endfunction
 
   function automatic void monitor_lanes();
@@ -1118,6 +1200,7 @@ module ampdu_aggregator_tb;
     end else if (checks_armed) begin
       monitor_request_port();
       monitor_dma_port();
+      watch_overlap();
       monitor_lanes();
       monitor_report();
       if (inflight.size() > 0 && !report_busy) begin
@@ -1135,7 +1218,7 @@ module ampdu_aggregator_tb;
   // drivers
 
   always @(negedge clk_core) begin
-    if (request_beats.size() == 0)
+    if (request_beats.size() == 0 || request_pause)
       mac_req_valid <= 1'b0;
     else if (request_beats[0][63:62] == 2'b01 && cycle + 1 - last_header < header_gap)
       mac_req_valid <= 1'b0;
@@ -1150,7 +1233,10 @@ module ampdu_aggregator_tb;
   always @(negedge clk_core) begin
     int chosen;
     chosen = -1;
-    if (dma_force_slot >= 0) begin
+    if (dma_script.size() > 0) begin
+      if (dma_queue[dma_script[0]].size() > 0)
+        chosen = dma_script[0];
+    end else if (dma_force_slot >= 0) begin
       if (dma_queue[dma_force_slot].size() > 0)
         chosen = dma_force_slot;
     end else if (!(dma_idle_percent > 0 && $urandom_range(0, 99) < dma_idle_percent)) begin
@@ -1160,7 +1246,7 @@ module ampdu_aggregator_tb;
         for (int j = 0; j < 8; j++) begin
           int s;
           s = (dma_round + j) % 8;
-          if (dma_queue[s].size() > 0 && mac_dma_ready[s] === 1'b1 &&
+          if (dma_queue[s].size() > 0 && mac_dma_ready[s] === 1'b1 && !dma_hold[s] &&
               (pass == 1 || dma_queue[s][0].seq <= picked_seq_high[s])) begin
             chosen = s;
             break;
@@ -1869,6 +1955,60 @@ module ampdu_aggregator_tb;
     @(negedge clk_core);
   endtask
 
+  // directed latency figures
+
+  function automatic void watch_latency(int tag, string label);
+    latency_label[tag] = label;
+  endfunction
+
+  function automatic int label_worst(string label);
+    if (!label_latency.exists(label))
+      return -1;
+    return label_latency[label];
+  endfunction
+
+  function automatic void check_label_latency(string label);
+    int worst;
+    worst = label_worst(label);
+    if (label_latency_list.exists(label))
+      $display("%s by tag:%s", label, label_latency_list[label]);
+    $display("FIGURE %s %0d", label, worst);
+    if (worst < 0)
+      fail($sformatf("%s: no PPDU of the phase was reported", label));
+    else if (worst > LATENCY_LIMIT)
+      fail($sformatf("%s %0d: tag %0d reported %0d cycles after its first request beat, limit %0d with no refill allowance",
+                     label, worst, label_latency_tag[label], worst, LATENCY_LIMIT));
+  endfunction
+
+  task automatic wait_reported(int limit, string what);
+    int waited;
+    waited = 0;
+    while (request_beats.size() != 0 || mac_pending.size() != 0 || inflight.size() != 0 || report_busy || decode_busy) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not reported within %0d cycles (%s)", what, limit, state_text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // single-user PPDUs at a high rate and T = 511 until no queue holds a descriptor
+  task automatic empty_queues();
+    for (int s = 0; s < 8; s++)
+      for (int rounds = 0; outstanding(s) != 0 && error_possible[s] == NEVER; rounds++) begin
+        request_c r;
+        if (rounds == 8) begin
+          fail($sformatf("slot %0d still holds %0d descriptors after eight emptying PPDUs", s, outstanding(s)));
+          finish_run();
+        end
+        r = new_request(1, 511);
+        set_user(r, 0, s, s, 8, 9, 1, 7);
+        send_request(r);
+        wait_quiet(20000, "emptying the queues");
+      end
+  endtask
+
   // workload
 
   int phase_a_rates[11][3] = '{'{0, 1, 1}, '{0, 2, 1}, '{0, 3, 1}, '{1, 0, 1}, '{1, 1, 1}, '{2, 0, 1},
@@ -2029,6 +2169,74 @@ module ampdu_aggregator_tb;
       fail($sformatf("request_interval_cycles %0d above 16", interval));
     if (max_latency > LATENCY_LIMIT)
       fail($sformatf("report_latency_cycles %0d above %0d", max_latency, LATENCY_LIMIT));
+    credit_edge_phase();
+  endtask
+
+  // With the lanes stalled, eight-user requests are sent one at a time until every slot and lane owes seven PSDUs,
+  // so the credits admit exactly one more request, and the last one must still be reported within the limit.
+  // The interface lets mac_req_ready fall while a slot is short of credits, which could be read to cover the USERS
+  // beats of a request already taken. We check the reading that users expect from the specification, where a taken
+  // request never waits for a credit: its beats cross the port back to back.
+  task automatic credit_edge_phase();
+    request_c r;
+    int hold;
+    int worst;
+    worst = 0;
+    header_gap = 16;
+    for (int n = 0; n < 8; n++)
+      lane_block[n] = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      for (int n = 0; n < 8; n++)
+        if (lane_backlog(n) != p || slot_backlog(n) != p)
+          bench_error($sformatf("credit edge: lane %0d owes %0d PSDUs and slot %0d owes %0d, not %0d", n, lane_backlog(n),
+                                n, slot_backlog(n), p));
+
+      // every PSDU must have a length above 0, so that it holds its credits until the lanes move
+      for (int s = 0; s < 8; s++)
+        send_descriptor(s, 40);
+      wait_port_empty(400);
+      port_log_cycle.delete();
+      port_log_beat.delete();
+      port_log_on = 1'b1;
+      r = new_request(8, 40);
+      for (int i = 0; i < 8; i++)
+        set_user(r, i, i, (i + p) % 8, 0, 0, 1, 0);
+      if (p == 7)
+        watch_latency(r.tag, "credit_edge_latency_cycles");
+      send_request(r);
+      for (int waited = 0; port_log_cycle.size() < 5; waited++) begin
+        @(posedge clk_core);
+        if (waited > 400) begin
+          if (port_log_cycle.size() == 0)
+            fail($sformatf("credit edge: header of tag %0d not taken in 400 cycles while every slot and lane owes %0d PSDUs of eight credits",
+                           r.tag, p));
+          else
+            fail($sformatf("credit edge: %0d of the 5 beats of tag %0d taken in 400 cycles, with the lanes stalled and %0d PSDUs owed on every slot and lane before its header",
+                           port_log_cycle.size(), r.tag, p));
+          finish_run();
+        end
+      end
+      port_log_on = 1'b0;
+      hold = int'(port_log_cycle[4] - port_log_cycle[0]) - 4;
+      if (hold > worst)
+        worst = hold;
+      if (hold != 0)
+        fail($sformatf("credit edge: the USERS beats of tag %0d were held %0d cycles after its header, with %0d PSDUs owed before it (credit_edge_beat_hold_cycles %0d)",
+                       r.tag, hold, p, hold));
+      wait_reported(400, "request with the lanes stalled");
+    end
+    $display("FIGURE credit_edge_beat_hold_cycles %0d", worst);
+    check_label_latency("credit_edge_latency_cycles");
+
+    // one more header must wait for a lane to drain; the credit check at every header catches a take
+    r = new_request(8, 40);
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, i, i, 0, 0, 1, 0);
+    send_request(r);
+    wait_cycles(200);
+    for (int n = 0; n < 8; n++)
+      lane_block[n] = 1'b0;
+    final_checks("credit edge drain");
   endtask
 
   // resets
@@ -2238,6 +2446,133 @@ module ampdu_aggregator_tb;
     stop_traffic();
     final_checks("register reset drain");
     reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG");
+    reset_release_phase();
+  endtask
+
+  // Register reset released after two of the five beats of an eight-user request, with the MAC offering the third
+  // beat delay cycles after the release. The core learns of the release only after the register domain leaves
+  // reset and a synchronizer, up to about twelve cycles later, so the sweep of delays is what makes the
+  // configuration resend meet the open request. The latency counts from the first beat, and the specification does
+  // not say how a pause of the MAC inside a request counts, so we take the MAC's own pause off.
+  task automatic reset_release_once(traffic_t t, bit programmed, int delay, output int hold);
+    request_c r;
+    request_c probe;
+    int lanes[$];
+    longint second;
+
+    if (programmed) begin
+      write_config(3, 1'b0);
+      wait_config_landed();
+    end
+    traffic_stop = 1'b0;
+    fork
+      run_traffic(t, 100000);
+    join_none
+    wait_cycles(150);
+    rst_reg_n = 1'b0;
+    wait_cycles(24);
+    stop_traffic();
+    wait_port_empty(3000);
+
+    // slot 0 shows max_mpdus and slot 1 single_eof, in the open request and in the probe after it
+    queue_descriptors(0, 10, 30, 50);
+    queue_descriptors(1, 1, 60, 60);
+    wait_port_empty(3000);
+    r = new_request(8, 30);
+    for (int n = 0; n < 8; n++)
+      lanes.push_back(n);
+    lanes.shuffle();
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, i, lanes[i], 3, 3, 1, 2);
+    watch_latency(r.tag, "reg_release_latency_cycles");
+    mac_idle[r.tag] = delay;
+    port_log_cycle.delete();
+    port_log_beat.delete();
+    port_log_on = 1'b1;
+    send_request(r);
+    send_descriptor(1, 60);
+    probe = new_request(2, 60);
+    set_user(probe, 0, 0, lanes[0], 3, 3, 1, 2);
+    set_user(probe, 1, 1, lanes[1], 3, 3, 1, 2);
+    send_request(probe);
+    for (int waited = 0; port_log_cycle.size() < 2; waited++) begin
+      @(posedge clk_core);
+      #0.1;
+      if (waited > 400) begin
+        fail($sformatf("register release: the first two beats of tag %0d were not taken in 400 cycles", r.tag));
+        finish_run();
+      end
+    end
+
+    // release between edges, right after the second beat was taken
+    second = port_log_cycle[1];
+    if (delay > 0)
+      request_pause = 1'b1;
+    rst_reg_n = 1'b1;
+    reg_config = 32'h0000_0100;
+    push_config(0, 1'b1, cycle, NEVER);
+
+    // The specification does not say how soon after the pin the core must react. We take the reading that a header
+    // taken before the register domain leaves reset (two clk_reg edges after the pin) may still use the old
+    // configuration, and that every later one must use the reset values.
+    fork
+      begin
+        repeat (2) @(posedge clk_reg);
+        config_certain[config_certain.size() - 1] = cycle;
+      end
+    join_none
+    repeat (delay) @(negedge clk_core);
+    #0.1;
+    request_pause = 1'b0;
+    for (int waited = 0; port_log_cycle.size() < 5; waited++) begin
+      @(posedge clk_core);
+      if (waited > 600) begin
+        fail($sformatf("register release: only %0d of the 5 beats of tag %0d taken in 600 cycles after the release",
+                       port_log_cycle.size(), r.tag));
+        finish_run();
+      end
+    end
+    port_log_on = 1'b0;
+    hold = int'(port_log_cycle[4] - (second + 3 + delay));
+    if (verbose)
+      $display("[%0d] register release, programmed %0d, third beat %0d cycles after: beats at %0d %0d %0d %0d %0d", cycle,
+               programmed, delay, port_log_cycle[0], port_log_cycle[1], port_log_cycle[2], port_log_cycle[3],
+               port_log_cycle[4]);
+    wait_reported(3000, "request open across the register release");
+
+    // the probe above showed the behaviour, and the readback must agree once the resend has landed
+    repeat (16) @(posedge clk_reg);
+    reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG after a register reset released in mid-request");
+    reg_expect(ADDR_STATUS, 32'h3, "STATUS after a register reset released in mid-request");
+  endtask
+
+  task automatic reset_release_phase();
+    traffic_t t;
+    int hold;
+    int worst;
+    string where;
+    t = default_traffic();
+    t.slot_mask = 8'hfc;
+    t.psdu_max = 800;
+    t.mpdu_max = 400;
+    t.queue_target = 2;
+    worst = 0;
+    where = "";
+    for (int programmed = 0; programmed < 2; programmed++)
+      for (int delay = 0; delay <= 12; delay += 2) begin
+        reset_release_once(t, programmed == 1, delay, hold);
+        if (hold > worst || where == "") begin
+          worst = hold;
+          where = $sformatf("programmed configuration %0d, third beat offered %0d cycles after the release", programmed,
+                            delay);
+        end
+      end
+    $display("FIGURE reg_release_beat_hold_cycles %0d", worst);
+    check_label_latency("reg_release_latency_cycles");
+    if (worst > 0)
+      fail($sformatf("register release: the rest of an open request was held %0d cycles (%s); the resend may hold the port only at a request boundary",
+                     worst, where));
+    final_checks("register release drain");
   endtask
 
   // error states
@@ -2374,7 +2709,99 @@ module ampdu_aggregator_tb;
     flush_slot(1);
     normal_use(1, 2);
     stop_traffic();
+    short_data_phase();
     final_checks("error data drain");
+  endtask
+
+  // Slot 3 is reported with three MPDUs of 1500 octets, and the data of the first ends at 1000 octets. The MAC then
+  // alternates slots 3 and 4 on the DMA port and never skips a beat that waits, so a slot 3 beat that is not taken
+  // holds slot 4 back too.
+  task automatic short_data_phase();
+    request_c r;
+    int pairs;
+    int extra;
+    wait_quiet(20000, "traffic before the short MPDU");
+    empty_queues();
+    dma_hold[3] = 1'b1;
+    dma_hold[4] = 1'b1;
+    padding_turn[3] = NEVER;
+    send_descriptor(3, 1500, 1000);
+    send_descriptor(3, 1500);
+    send_descriptor(3, 1500);
+    queue_descriptors(4, 3, 1500, 1500);
+    wait_port_empty(2000);
+    r = new_request(2, 511);
+    set_user(r, 0, 3, 3, 6, 5, 1, 0);
+    set_user(r, 1, 4, 4, 6, 5, 1, 0);
+    add_golden(r.tag, 3, 4564, 52, 20, 2);
+    send_request(r);
+    wait_reported(3000, "PPDU with the short MPDU");
+
+    pairs = (dma_queue[3].size() < dma_queue[4].size()) ? dma_queue[3].size() : dma_queue[4].size();
+    for (int b = 0; b < pairs; b++) begin
+      dma_script.push_back(3);
+      dma_script.push_back(4);
+    end
+    extra = dma_queue[3].size() - pairs;
+    for (int b = 0; b < extra; b++)
+      dma_script.push_back(3);
+    extra = dma_queue[4].size() - pairs;
+    for (int b = 0; b < extra; b++)
+      dma_script.push_back(4);
+    dma_wait = 0;
+    dma_wait_max[3] = 0;
+    dma_wait_max[4] = 0;
+    dma_wait_after_turn = 0;
+    dma_hold[3] = 1'b0;
+    dma_hold[4] = 1'b0;
+    for (int waited = 0; dma_script.size() != 0; waited++) begin
+      @(posedge clk_core);
+      if (waited > 4000) begin
+        fail($sformatf("short MPDU: %0d scripted DMA beats of slots 3 and 4 still waiting after 4000 cycles, the one for slot %0d for %0d edges (mac_dma_ready %b)",
+                       dma_script.size(), dma_script[0], dma_wait, mac_dma_ready));
+        finish_run();
+      end
+    end
+    wait_slot_idle(3, 6000);
+    wait_slot_idle(4, 6000);
+    $display("FIGURE short_data_error_dma_wait_cycles %0d", dma_wait_after_turn);
+    $display("FIGURE short_data_partner_dma_wait_cycles %0d", dma_wait_max[4]);
+    if (padding_turn[3] == NEVER)
+      fail("short MPDU: lane 3 never turned to EOF padding after the data of MPDU 0 ended early");
+    if (dma_wait_after_turn > 0)
+      fail($sformatf("short MPDU: a slot 3 DMA beat offered after lane 3 turned to EOF padding waited %0d edges; beats of a slot in its error state are taken and discarded",
+                     dma_wait_after_turn));
+
+    // Slot 4's lane drains it as fast as the MAC offers it and its ring holds 128 beats, so a longer wait means that
+    // the port is blocked. The specification gives no figure, and the bound of 16 edges is ours.
+    if (dma_wait_max[4] > 16)
+      fail($sformatf("short MPDU: a slot 4 DMA beat between slot 3 beats waited %0d edges (limit 16)", dma_wait_max[4]));
+    expect_error_register(32'h0008_0008, expected_errors);
+
+    // in the error state the next pick is empty and flagged, and a descriptor and its data are discarded
+    send_descriptor(3, 300);
+    queue_descriptors(4, 1, 200, 200);
+    r = new_request(2, 100);
+    set_user(r, 0, 3, 5, 3, 3, 1, 0);
+    set_user(r, 1, 4, 6, 3, 3, 1, 0);
+    send_request(r);
+    wait_reported(3000, "PPDU on slot 3 in its error state");
+    wait_dma_empty(400);
+    wait_slot_idle(3, 6000);
+    flush_slot(3);
+    expect_error_register(32'h0, expected_errors);
+
+    // new lengths after the flush; a length left in the packer's subframe list would show in the first delimiter
+    send_descriptor(3, 200);
+    send_descriptor(3, 52);
+    send_descriptor(3, 1000);
+    wait_port_empty(2000);
+    r = new_request(1, 511);
+    set_user(r, 0, 3, 3, 6, 5, 1, 0);
+    add_golden(r.tag, 3, 1288, 24, 6, 2);
+    send_request(r);
+    wait_slot_idle(3, 6000);
+    normal_use(3, 2);
   endtask
 
   // TXOP cuts
@@ -2549,16 +2976,124 @@ module ampdu_aggregator_tb;
           send_descriptor(s, $urandom_range(40, 400));
       wait_cycles($urandom_range(2, 20));
     end
+    wait_quiet(12000, "back-to-back refits");
+    lane_map_phase();
     final_checks("refit drain");
   endtask
 
+  // PPDU 1 puts 12088 octets on lane 0 and 3625 on lane 1, PPDU 2 maps other slots onto the same two lanes. The
+  // lanes are independent, but nothing says in so many words whether a new lane map waits for every packer of the
+  // earlier PPDU. We take the reading that it does not, so lane 1 goes on to PPDU 2 as soon as its own PSDU ends.
+  task automatic lane_map_phase();
+    request_c first;
+    request_c second;
+    empty_queues();
+    queue_descriptors(0, 8, 1500, 1500);
+    queue_descriptors(1, 2, 1500, 1500);
+    queue_descriptors(2, 2, 800, 800);
+    queue_descriptors(3, 3, 700, 700);
+    wait_port_empty(2000);
+    first = new_request(2, 511);
+    set_user(first, 0, 0, 0, 6, 9, 1, 1);
+    set_user(first, 1, 1, 1, 6, 3, 1, 0);
+    add_golden(first.tag, 8, 12088, 56, 31, 4);
+    second = new_request(2, 511);
+    set_user(second, 0, 2, 0, 5, 5, 1, 0);
+    set_user(second, 1, 3, 1, 5, 5, 1, 0);
+    add_golden(second.tag, 2, 2134, 526, 19, 1);
+    overlap_lanes[0] = 0;
+    overlap_lanes[1] = 1;
+    overlap_tags[0] = first.tag;
+    overlap_tags[1] = second.tag;
+    overlap_cycles = 0;
+    send_request(first);
+    send_request(second);
+    wait_quiet(12000, "lane map change");
+    overlap_tags[1] = -1;
+    $display("FIGURE lane_map_overlap_cycles %0d", overlap_cycles);
+    if (overlap_cycles == 0)
+      fail($sformatf("lane map: lane 1 sent nothing of tag %0d while lane 0 still sent tag %0d (lane_map_overlap_cycles 0)",
+                     second.tag, first.tag));
+  endtask
+
   // refill burst
+
+  // Every queue holds 32 descriptors of 16 octets. At T = 162 and RU 26, MCS 0, twelve subframes of 20 octets fill
+  // the capacity of 240 exactly, so each pick takes FIT_DEPTH entries and empties its window. The specification
+  // states a refill limit here but also that the latency bound holds for every PPDU. We hold both requests to the
+  // bare limit, the reading that users of the block expect.
+  task automatic deep_burst_phase();
+    request_c r;
+    for (int s = 0; s < 8; s++)
+      queue_descriptors(s, QUEUE_ENTRIES, 16, 16);
+    wait_port_empty(3000);
+    wait_dma_empty(3000);
+    wait_cycles(40);
+    header_gap = 16;
+    for (int p = 0; p < 2; p++) begin
+      r = new_request(8, 162);
+      for (int i = 0; i < 8; i++)
+        set_user(r, i, i, (i + 3 * p) % 8, 0, 0, 1, 0);
+      add_golden(r.tag, DEPTH_MIN, 240, 0, 162, 2);
+      watch_latency(r.tag, "deep_burst_latency_cycles");
+      send_request(r);
+    end
+    wait_quiet(6000, "deep burst");
+    check_label_latency("deep_burst_latency_cycles");
+    empty_queues();
+  endtask
+
+  // Queues stay 14 deep while each 16-cycle interval takes eleven descriptors and brings eleven. At T = 24 the
+  // capacity is 33 octets, so slots 0 to 2 (subframes of 16) pick two and slots 3 to 7 (subframes of 20) pick one.
+  task automatic deep_sustained_phase();
+    request_c r;
+    int first;
+    int interval;
+    header_gap = 16;
+    for (int s = 0; s < 8; s++)
+      queue_descriptors(s, 14, (s < 3) ? 12 : 16, (s < 3) ? 12 : 16);
+    wait_port_empty(3000);
+    wait_dma_empty(3000);
+    wait_cycles(40);
+    first = header_log.size();
+    for (int p = 0; p < 28; p++) begin
+      r = new_request(8, 24);
+      for (int i = 0; i < 8; i++)
+        set_user(r, i, i, i, 0, 0, 1, 0);
+      add_golden(r.tag, 2, 33, 1, 24, 3);
+      watch_latency(r.tag, "deep_sustained_latency_cycles");
+      send_request(r);
+      for (int s = 0; s < 8; s++)
+        queue_descriptors(s, (s < 3) ? 2 : 1, (s < 3) ? 12 : 16, (s < 3) ? 12 : 16);
+    end
+    wait_quiet(20000, "deep sustained");
+
+    // gaps from the fifth header on, 23 intervals
+    interval = 0;
+    for (int h = first + 5; h < header_log.size(); h++)
+      if (header_log[h] - header_log[h - 1] > interval)
+        interval = int'(header_log[h] - header_log[h - 1]);
+    $display("FIGURE deep_interval_cycles %0d", interval);
+    check_label_latency("deep_sustained_latency_cycles");
+    if (interval > 16)
+      fail($sformatf("deep sustained: headers %0d cycles apart with queues deeper than FIT_DEPTH, limit 16 (deep_interval_cycles %0d)",
+                     interval, interval));
+    empty_queues();
+  endtask
+
+  // Kept out of the signed-off runs: it fails on the design as it stands, and a failing phase would hide the phases
+  // after it (see tb/pending).
+  task automatic test_deep_burst();
+    init_block();
+    deep_burst_phase();
+  endtask
 
   task automatic test_burst();
     request_c r;
     int first_report;
     int burst_interval;
     init_block();
+    deep_sustained_phase();
     write_config(8, 1'b1);
     for (int s = 0; s < 8; s++)
       queue_descriptors(s, QUEUE_ENTRIES, 4, 16);
@@ -2670,7 +3205,60 @@ module ampdu_aggregator_tb;
     wait_quiet(6000, "malformed");
     if (expected_malformed != 11)
       bench_error($sformatf("model counted %0d malformed beats and requests, the sequence has 11", expected_malformed));
+    empty_queues();
+    late_descriptor_case(7, 1'b0);
+    late_descriptor_case(0, 1'b0);
+    late_descriptor_case(7, 1'b1);
     final_checks("malformed drain");
+  endtask
+
+  // An eight-user request crosses the port in five cycles and a descriptor for late_slot follows in the sixth, while
+  // late_slot holds three MPDUs and sets the common point. The pick must not see the new descriptor, which reaches a
+  // window with room before the pick. When stalled is set, two earlier picks of twelve on slot 5 hold pass 1 on
+  // the window refill.
+  task automatic late_descriptor_case(int late_slot, bit stalled);
+    request_c r;
+    int start;
+    for (int s = 0; s < 8; s++)
+      if (stalled && s == 5)
+        queue_descriptors(s, 30, 16, 16);
+      else if (s == late_slot)
+        queue_descriptors(s, 3, 600, 600);
+      else
+        queue_descriptors(s, 1, 100, 100);
+    wait_port_empty(2000);
+    wait_cycles(40);
+    header_gap = stalled ? 0 : 16;
+    if (stalled)
+      for (int p = 0; p < 2; p++) begin
+        r = new_request(1, 162);
+        set_user(r, 0, 5, 5, 0, 0, 1, 0);
+        send_request(r);
+      end
+    port_log_cycle.delete();
+    port_log_beat.delete();
+    port_log_on = 1'b1;
+    r = new_request(8, 511);
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, i, i, 3, 0, 1, 3);
+    send_request(r);
+    send_descriptor(late_slot, 600);
+    wait_reported(6000, "request followed by a descriptor");
+    port_log_on = 1'b0;
+
+    // the request and the descriptor must have crossed the port on six consecutive cycles
+    start = port_log_cycle.size() - 6;
+    if (start < 0 || port_log_beat[start][63:62] != 2'b01 || port_log_beat[start][61:54] != 8'(r.tag) ||
+        port_log_beat[start + 5][63:62] != 2'b00)
+      bench_error("late descriptor: the port log does not end with the request and the descriptor");
+    else
+      for (int b = 1; b < 6; b++)
+        if (port_log_cycle[start + b] != port_log_cycle[start] + b)
+          bench_error($sformatf("late descriptor: beat %0d after the header of tag %0d crossed the port at cycle %0d, not %0d",
+                                b, r.tag, port_log_cycle[start + b], port_log_cycle[start] + b));
+    wait_quiet(6000, "late descriptor");
+    header_gap = 16;
+    empty_queues();
   endtask
 
   // registers
@@ -2890,6 +3478,14 @@ module ampdu_aggregator_tb;
 
   initial begin
     wait (started);
+    if (test_name == "deep_burst") begin
+      test_deep_burst();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "malformed") begin
       test_malformed();
       finish_run();
@@ -2914,7 +3510,7 @@ module ampdu_aggregator_tb;
 
   initial begin
     wait (started);
-    if (test_name != "workload" && test_name != "reset_core" && test_name != "reset_reg" && test_name != "error_queue" && test_name != "error_data" && test_name != "txop" && test_name != "refit" && test_name != "burst" && test_name != "malformed" && test_name != "registers" && test_name != "random") begin
+    if (test_name != "workload" && test_name != "reset_core" && test_name != "reset_reg" && test_name != "error_queue" && test_name != "error_data" && test_name != "txop" && test_name != "refit" && test_name != "burst" && test_name != "deep_burst" && test_name != "malformed" && test_name != "registers" && test_name != "random") begin
       fail({"unknown test ", test_name});
       finish_run();
     end
