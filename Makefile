@@ -7,7 +7,7 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: test ci-flow model-test bench early signoff placement-image floorplan-check-bad
+.PHONY: test ci-flow model-test bench early signoff own-checks handoff placement-image floorplan-check-bad
 
 # the test command of CI; the bench and the flow can run side by side (make -j3 test)
 test: model-test bench ci-flow checks-bad
@@ -22,7 +22,7 @@ model-test:
 	$(PYTEST) model/tests
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -32,8 +32,28 @@ floorplan-check-bad: setup
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --def tests/cases/ring_facing_west.def --settings $(TECH_SETTINGS) > $(BUILD)/floorplan_check_bad.log 2>&1; test $$? -ne 0
 	grep -q "signal pins on its west edge, expected all on the east edge" $(BUILD)/floorplan_check_bad.log
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# the whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks
+# Every step runs even when an earlier one fails; the listed misses are in signoff/pending.
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks SLVT_ODB=$(RESULTS)/6_final.odb SCAN_ODB=$(RESULTS)/6_final.odb SKEW_ODB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+own-checks: check-floorplan slvt-share reset-sim scan-sim clock-skew rc-correlation stage-margins deep-burst checks-bad
+
+# hand-off views: GDS, abstract LEF, Liberty for each corner in a session of its own, netlist, SPEF, SDC
+# With several corners loaded, the fast view takes the slow clock-to-output, which would hide hold at the top.
+HANDOFF = $(BUILD)/handoff
+
+handoff: finish
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+		cp $(RESULTS)/$(DESIGN_NAME)_$$corner.lib $(HANDOFF)/; \
+	done
+	cp $(RESULTS)/$(DESIGN_NAME).lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 
 # README picture of the placed block
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef

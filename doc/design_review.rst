@@ -114,3 +114,84 @@ and model tests by their function in the model's test file.
      - Outline derived from scan flop area and hold buffers, ring banks in a
        middle band. Recomputed from the first synthesis.
      - first placement's utilization and the floorplan check script.
+
+Second review
+-------------
+
+A second review read the plan and the requirements again and worked five
+more cases through them. Each case below held for the plan. The bench phase
+named in the last column shows it, and was run on the design before and
+after the fix. Figures are cycles from the first request beat to the last
+report beat unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - Deep queues. While a queue is longer than its window, every
+       descriptor costs one SRAM write and later one refill read, so eleven
+       descriptors in a 16-cycle interval need 22 accesses. With queues kept
+       14 deep the headers fell to one every 27 cycles and a report took 77.
+       After picks of 12 from eight full queues, the next request also waits
+       for 96 refills and reported after 142. Separately, a request whose
+       last users picked 12 reported after 42, because pass 2 waited until
+       every committed length had been pushed to the packer.
+     - high
+     - Pass 2 no longer waits for the pushes; the packer waits for its lengths
+       instead (42 became 36). The SRAM keeps two lengths a word, written
+       together, and each slot fetches its next word ahead of its window, so
+       a descriptor costs about one access and the windows take up to two
+       entries a cycle (sustained: 16-cycle headers, 36 cycles). The burst
+       fell from 142 to 93 cycles and is still open: meeting 40 there needs
+       the queue's lengths in flip-flops behind each window, about 2,300
+       flops, with the SRAM then off the refill path.
+     - bench ``burst`` (sustained phase); ``make deep-burst`` for the burst,
+       which is listed in ``signoff/pending``.
+   * - 12
+     - A request stalled halfway. Beats after the header waited while the
+       configuration resent after a register reset had not landed, while a
+       flush was pending, and while credits were short, although the request
+       already held its credits. After a register reset the USERS beats were
+       held 16 cycles and the report took 53. With the lanes stalled and room
+       for one more request, its USERS beats waited until a lane drained
+       (over 400 cycles).
+     - high
+     - The port admits whole requests: once a header is taken, its USERS
+       beats need only buffer room, and the admission conditions apply at
+       request boundaries (37 and 36 after the fix).
+     - bench ``reset_reg`` (release after two of five beats, with and without
+       a programmed configuration); bench ``workload`` (credit edge).
+   * - 13
+     - A new lane map could put two packers on one lane, or, read the other
+       way, hold every lane until the whole previous PPDU had finished.
+     - medium
+     - None needed. The crossbar keeps an order queue for each lane and for
+       each slot, and a packer feeds a lane only while each is at the head of
+       the other's queue, so a lane takes whole PSDUs in request order and a
+       free lane starts at once (267 cycles of overlap in the case).
+     - bench ``refit`` (lane map change).
+   * - 14
+     - An MPDU whose data ends early after its PSDU was reported could leave
+       the lane short, block the shared DMA port, or leave old lengths in the
+       packer after the flush.
+     - high
+     - None needed. The packer finishes the PSDU with EOF padding, the slot's
+       DMA beats are taken and dropped, and the flush empties the subframe
+       list with the queue, window and ring.
+     - bench ``error_data`` (three MPDUs of 1,500 octets, the first ending at
+       1,000; partner slot on the DMA port; flush and new lengths).
+   * - 15
+     - A descriptor sent right after a request could join that PPDU or not,
+       depending on pass 1 timing.
+     - medium
+     - None needed. Each user carries its slot's queue tail from the decode
+       of its field, which follows the port order, so a pick sees only
+       descriptors taken before its header.
+     - bench ``malformed`` (descriptor right after the request for the last
+       user's slot, the first user's slot, and while pass 1 is held).

@@ -98,7 +98,7 @@ Bits    Field           Meaning
 ======= =============== ======================================================
 61:35   reserved        Ignored
 34:32   ``slot``        User slot whose queue takes the descriptor
-31:14   flags           Stored with the descriptor and not interpreted
+31:14   flags           Ignored; the block keeps only the MPDU length
 13:0    ``mpdu_length`` MPDU length in octets, 1 to 16,383
 ======= =============== ======================================================
 
@@ -272,7 +272,13 @@ A slot flush against traffic on that slot        At request boundaries ``mac_req
                                                  is pending. The flush waits until no PPDU uses the slot,
                                                  then empties its queue, window, ring and packer in one cycle
                                                  and clears its error state. Descriptors and DMA beats are
-                                                 then taken again.
+                                                 then taken again. The MAC stops sending the slot's
+                                                 descriptors and DMA beats before it writes ``FLUSH`` and
+                                                 starts again only once the bit reads 0, with new
+                                                 descriptors and each MPDU from its first beat. A beat that
+                                                 arrives after the flush is taken as new data, so an MPDU
+                                                 whose DMA straddles the flush puts the slot back into its
+                                                 error state.
 Core reset against traffic                       See `Resets`_.
 ================================================ ============================================================
 

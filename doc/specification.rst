@@ -19,12 +19,18 @@ Data flow
 ---------
 
 Requests and descriptors share the 64-bit ``mac_req`` port. Every descriptor
-is written into its slot's queue in the 256x32 descriptor SRAM (32 entries a
-slot). The slot's fit window holds a copy of the first FIT_DEPTH queued
-descriptors in flip-flops, with each entry's subframe length and the running
-sums of those lengths. A new descriptor is also copied straight into the
-window when the window has room and no older entry waits for a refill, so the
-SRAM is read only for entries that arrived while the window was full.
+enters its slot's queue in the 256x32 descriptor SRAM (32 entries a slot). The
+SRAM keeps only the MPDU length, two entries to a word: the even entry in bits
+15:0 and the odd entry in bits 31:16, each half with the length in bits 13:0
+and zeros in bits 15:14. A word is written when its odd entry arrives, and
+until then the even entry waits in a register of its slot. The slot's fit
+window holds a copy of the first FIT_DEPTH queued descriptors in flip-flops,
+with each entry's subframe length and the running sums of those lengths. A
+new descriptor is also copied straight into the window when the window has
+room and no older entry waits for a refill, so the SRAM is read only for
+entries that arrived while the window was full. Each slot also keeps the next
+word of its queue in registers ahead of its window, fetched whenever they are
+empty, so a refill after a pick seldom waits for the SRAM.
 
 For each PPDU the block makes two passes over its users.
 
@@ -49,7 +55,11 @@ fill buffer to the packer's prefetch buffer, so the ring only absorbs
 backlog. Packer u reads its MPDUs in descriptor order, puts a delimiter in
 front of each, pads each subframe to 4 octets and fills to the exact PSDU
 length with EOF padding. The crossbar routes the eight 64-bit packer streams
-to the PHY lanes.
+to the PHY lanes. It queues each report's slot on its lane and its lane on its
+slot, in report order, and a packer feeds a lane only while each is at the
+head of the other's queue. A lane therefore carries whole PSDUs in request
+order, and a lane that a new PPDU maps to a free packer starts at once, while
+other lanes still carry the previous PPDU.
 
 Units
 -----
@@ -58,7 +68,7 @@ Units
 Unit                     Module                 Content
 ======================== ====================== ==========================================================
 Request intake           ``request_intake``     port buffer, beat decode, request checks, user issue, flush sequencing
-Descriptor queues        ``descriptor_queue``   SRAM wrapper, head and tail pointers for eight slots, refill
+Descriptor queues        ``descriptor_queue``   SRAM wrapper, pointers, write combining, fetch-ahead words, refill
 Fit windows (8)          ``fit_window``         entries, running sums, comparators, priority pick, shift, commit record
 Length pipeline          ``length_calculator``  N_DBPS tables and multiply, capacity, divider, a,init
 Equalizer                ``duration_equalizer`` common point, TXOP cut, pass 2 PSDU lengths, refit check
@@ -357,11 +367,18 @@ reserved the same room, sees the same descriptors and never reports. The
 users of the ended request keep their credits until they are dropped, so the
 credit counts can briefly exceed eight, and later headers wait for that.
 
-One limit stays. A pick that takes more entries from the SRAM overflow than
-can be refilled before the same slot's next pass 1 delays that pass 1 by the
-difference, because the single-port SRAM refills one descriptor a cycle and
-descriptor writes come first. In steady state this cannot occur, since the
-port itself brings at most eleven descriptors per PPDU interval.
+A descriptor costs half an SRAM write and, in steady state, half a read, so
+the eleven descriptors that the port brings per PPDU interval need at most
+eleven of the sixteen SRAM cycles, however deep the queues are. (Writing and
+reading every descriptor on its own would need 22.)
+
+One limit stays. A window takes at most one entry a cycle, and all windows
+together take at most two: one over the refill path and one over the copy
+path in a cycle without a descriptor. A pick that takes more entries than its
+slot can get back before the slot's next pass 1 therefore delays that pass 1.
+After picks of 12 from eight full queues, the next request's report comes 93
+cycles after its first beat. This breaks the 40-cycle latency and is listed
+as open.
 
 Error state and slot flush
 --------------------------
@@ -385,8 +402,10 @@ A PSDU that is being packed when a data length fault is found is finished
 with EOF padding, so the lane still gets exactly its PSDU length. The state
 holds until software writes the slot's bit in ``FLUSH``. The flush waits
 until no PPDU in flight uses the slot, then empties its queue, window, ring
-and packer and leaves the error state. ``ERROR_COUNT`` counts every entry into
-the error state.
+and packer, including the packer's subframe list, and leaves the error state.
+The MAC then starts the slot afresh, with new descriptors and the data of
+their MPDUs from each MPDU's first beat. ``ERROR_COUNT`` counts every entry
+into the error state.
 
 Clocks, resets and modes
 ------------------------

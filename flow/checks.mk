@@ -99,7 +99,7 @@ stage-margins-bad: | $(CHECKS)
 	MARGIN_TABLE=tests/cases/stage_margins_offset.txt MARGIN_ENDPOINTS=20 $(OPENROAD) -no_splash -exit scripts/stage_margins.tcl > $(CHECKS)/stage_margins_bad.log 2>&1; test $$? -ne 0
 	grep -q "FAIL, too few endpoints within 30 ps of their extracted slack" $(CHECKS)/stage_margins_bad.log
 
-# The deep-queue burst of the bench, kept out of the signed-off runs while it fails on the design (tb/pending)
+# The deep-queue burst of the bench, kept out of the signed-off runs while it fails on the design (signoff/pending)
 DEEP_BURST = $(BUILD)/deep_burst
 KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES = $(MACRO_MODELS) $(RTL_FILES) tb/ampdu_bench_pkg.sv tb/ampdu_aggregator_tb.sv

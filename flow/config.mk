@@ -71,8 +71,8 @@ export SKIP_LAST_GASP = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_HOLD_BUFFER_PERCENT = 3
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
-# Detailed routing is bounded so that a run ends with its markers reported rather than running on.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Detailed routing is bounded so that a run that does not converge ends with its markers reported.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -67,8 +67,10 @@ layout-image:
 check-floorplan:
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb
 
+SLVT_ODB ?= $(RESULTS)/3_place.odb
+
 slvt-share:
-	$(SLVT_SHARE) $(RESULTS)/3_place.odb
+	$(SLVT_SHARE) $(SLVT_ODB)
 
 # placed timing in functional mode, both corners, with placement parasitics
 timing-place:

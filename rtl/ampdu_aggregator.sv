@@ -121,7 +121,7 @@ module ampdu_aggregator #(
 
   logic            desc_valid;
   logic [2:0]      desc_slot;
-  logic [31:0]     desc_data;
+  logic [13:0]     desc_length;
   logic [12:0]     desc_words;
   logic [7:0]      queue_fault;
   logic [7:0][5:0] queue_tail;
@@ -173,7 +173,7 @@ module ampdu_aggregator #(
     .flush_request     (flush_request),
     .desc_valid        (desc_valid),
     .desc_slot         (desc_slot),
-    .desc_data         (desc_data),
+    .desc_length       (desc_length),
     .desc_words        (desc_words),
     .queue_fault       (queue_fault),
     .queue_tail        (queue_tail),
@@ -236,7 +236,7 @@ module ampdu_aggregator #(
     .rst_n           (rst_n),
     .desc_valid      (desc_valid),
     .desc_slot       (desc_slot),
-    .desc_data       (desc_data),
+    .desc_length     (desc_length),
     .desc_words      (desc_words),
     .slot_error      (slot_error),
     .flush           (flush),

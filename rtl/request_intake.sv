@@ -23,7 +23,7 @@ module request_intake #(
 
   output logic            desc_valid,
   output logic [2:0]      desc_slot,
-  output logic [31:0]     desc_data,
+  output logic [13:0]     desc_length,
   output logic [12:0]     desc_words,
   input  logic [7:0]      queue_fault,
   input  logic [7:0][5:0] queue_tail,
@@ -327,7 +327,7 @@ module request_intake #(
   always_ff @(posedge clk) begin
     if (pop_beat && kind == KIND_DESC) begin
       desc_slot <= beat[34:32];
-      desc_data <= beat[31:0];
+      desc_length <= beat[13:0];
       desc_words <= 13'(beat[13:2]) + 13'(beat[1:0] != 2'd0) + 13'd1;
     end
   end

@@ -3082,7 +3082,7 @@ module ampdu_aggregator_tb;
   endtask
 
   // Kept out of the signed-off runs: it fails on the design as it stands, and a failing phase would hide the phases
-  // after it (see tb/pending).
+  // after it (see signoff/pending).
   task automatic test_deep_burst();
     init_block();
     deep_burst_phase();
