@@ -60,3 +60,23 @@ parentheses. A dash means that the stage was not reached.
      - --
      - 44,454 (26,200)
      - `route-1 <route-1.rst>`_
+   * - bench-2
+     - 90113bc
+     - RTL simulation, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-2 <bench-2.rst>`_
+   * - route-2
+     - ab0299d
+     - detailed route (running)
+     - +1.9 (global route)
+     - 0
+     - -5.0 (global route)
+     - 0
+     - 50,259 (first pass)
+     - 44,492 (26,971)
+     - `route-2 <route-2.rst>`_

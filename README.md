@@ -15,49 +15,59 @@ made by `make placement-image`.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through detailed placement are in place, and the clock tree and
-routing stages are written but have not finished a run. Figures below come
-from the runs named in the last column, on the commit given there.
+The block is **not signed off**. Figures below come from the runs named in the
+last column, on the RTL commit given there. RTL commit ab0299d is the one that
+run route-2 took to routing; the bench figures are from the current RTL.
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Lane throughput | at least 16 bytes per cycle | 19.47 with the MAC pacing its requests; not printed by the current bench, whose workload fails first | bench-1 (bench 7dfb095, RTL c71dbb8) |
-| Request interval | at most 16 cycles | 13 | bench-1 (c71dbb8) |
-| Request-to-report latency | at most 40 cycles | 36 with the MAC pacing; 707 while the lanes back up (fail) | bench-1 (c71dbb8) |
-| Bench runs | all pass | 9 of 12 pass | bench-1 (c71dbb8) |
-| Setup at the slow corner, placed, ideal clocks | within 5% of 1.25 ns (-62 ps) | -28.9 ps WNS | place-2 (76d0505) |
-| Size | about 50,000 cells | 125,900 synthesized; 118,493 by unit at FIT_DEPTH 12 | place-2, `scripts/cells_by_unit.py` (76d0505) |
-| Outline | 1.5:1 at 56% starting utilization | 258.1 x 172.3 um, 55.4% placed | place-2 (76d0505) |
-| SLVT share | at most 25% of cells | 0% | place-2 (76d0505) |
-| Constraints and taps (`signoff run --early`) | pass | lock, placement, exceptions, constrained and sdc pass | CI flow on 01094ec |
-| Hold at the fast corner, IR drop, DRC, LVS, RC correlation, stage margins | see the specification | not measured yet | -- |
+| Bench runs | all pass | 12 of 12 | bench-2 (90113bc) |
+| Coverage | 90% of lines and branches | passes; 19 lines or branches not reached | bench-2 (90113bc) |
+| Mutants | 26 of 30 and 14 of 20 caught | 20 of 30 (fail) and the control draw passes | bench-2 (90113bc) |
+| Lane throughput | at least 16 bytes per cycle | 22.54 | bench-2 (90113bc) |
+| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-2 (90113bc) |
+| Request-to-report latency | at most 40 cycles | 36; **93 after picks of 12 from eight full queues (open)** | bench-2, `make deep-burst` (90113bc) |
+| Size | about 50,000 cells | 129,529 synthesized (2.6 times the plan) | synthesis of 90113bc |
+| Outline | 1.5:1 at 56% starting utilization | 258.3 x 172.3 um, 55.4% placed | route-2 (ab0299d) |
+| Setup, slow corner | 0 ps | +1.9 ps at global route (estimated parasitics) | route-2 (ab0299d) |
+| Hold | 0 ps | -5.0 ps at global route, one scan input (estimated parasitics) | route-2 (ab0299d) |
+| Clock skew (own script, 125 ps) | | clk_core 124.5 ps slow, 102.6 fast; clk_reg 11.9 and 8.6 | route-2 after the tree (ab0299d) |
+| SLVT share | at most 25% of cells | 0.5% after the tree | route-2 (ab0299d) |
+| Routing | no overflow, no DRC | 0 overflow at global route; detailed routing not finished at this commit | route-2 (ab0299d) |
+| IR drop, DRC, LVS, RC correlation, stage margins, full `signoff run` | see the specification | not measured yet: they need the routed database | -- |
 
-Placement figures come from RTL commit 76d0505. The two RTL changes since
-(refill order and the window-stage slot) touch the descriptor queue only and
-have not been placed yet.
+## RTL freeze
 
-The design is about 2.4 times the planned 50,000 cells even at FIT_DEPTH 12,
-the smallest legal depth. The packers alone take about 60,000 cells, mostly
-storage that the rates and the error handling need. `runs/place-1.rst` has
-the breakdown.
+The RTL is frozen at commit 90113bc. Its synthesis gives 129,529 cells and
+17,081 um2 of standard cells (23,050 um2 with the nine macros, 5,969 um2).
+At 56% starting utilization and 1.5:1, with scan-flop growth and the hold
+buffers of the macro inputs counted as `flow/floorplan.py` does, the core is
+260.4 x 173.6 um (45,206 um2) and the die 264.7 x 177.9 um. Later RTL
+changes need a reason from a report, a review or a failing test; the open
+deep-queue burst is such a test. Run route-2 was started before the freeze,
+on the RTL of ab0299d, whose outline is 258.3 x 172.3 um.
 
 ## Open items
 
-- `tb/pending`: `workload` and `random +seed=2` exceed 40 cycles of report
-  latency while the lanes back up, because the packers' subframe lists fill
-  and committed lengths then hold up pass 1 (`runs/bench-1.rst`); `burst`
-  exceeds its refill allowance. Mutants cannot run until every bench run passes.
-- Clock tree and global route ran once (`runs/route-1.rst`): 0 overflow,
-  setup -0.2 ps, hold -73.6 ps after 4,034 hold buffers. Detailed routing
-  was stopped at 25 GB of memory at 20% of its first pass, so there is no GDS
-  and no full `signoff run` yet.
-- Coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and
-  LVS have no figure yet.
-- The four-state reset simulation, scan flush, clock skew, RC correlation and
-  stage-margin scripts are not written yet.
-- The worst placed path (descriptor slot decode into every fit window's
-  append adder) is to be cut by registering per-slot strobes.
+Listed misses are in `signoff/pending`.
+
+- `deep_burst`: after picks of 12 from eight full queues, the next request
+  reports 93 cycles after its first beat, against 40. The windows take back
+  at most two entries a cycle. Meeting 40 there needs the queues' lengths in
+  flip-flops behind each window (about 2,300 flops), which takes the
+  descriptor SRAM off the refill path; this is an architecture change that
+  has not been made.
+- The design is 2.6 times the planned cell count; the packers alone are about
+  60,000 cells.
+- Mutants: 20 of 30 caught in the draw over all modules, 26 needed; the
+  survivors need better bench tests.
+- Routing: route-2 reached detailed routing (50,259 markers after its first
+  pass, on eight threads in 42 GB); there is no GDS and no complete
+  `signoff run` yet.
+- The four-state reset simulation and the scan shift pass on the CI netlists;
+  the layer RC fit, RC correlation and stage-margin scripts have only been
+  seen to fail on their bad cases, since they need a routed database.
+- `make handoff` is written but has not been run.
 
 ## Layout of the repository
 
@@ -68,9 +78,10 @@ the breakdown.
 | `model/` | Python reference model of the length equations, fit, equalizer and packer |
 | `doc/` | specification, ports and registers, design review |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS configuration, Tcl hooks, technology set-up and floorplan generator |
-| `scripts/` | the project's own checks (floorplan, SLVT share, cells by unit) |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | ORFS configuration, Tcl hooks, technology set-up, floorplan generator, own-check targets |
+| `scripts/` | the project's own checks: floorplan, SLVT share, reset and scan simulations, clock skew, layer RC fit and correlation, stage margins |
+| `tests/cases/` | inputs that each own check must reject |
+| `signoff/` | sign-off configuration, the specification's limits, and the open items |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -78,20 +89,21 @@ the breakdown.
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it signs the block off. It also uses
 OpenROAD-flow-scripts with the ASAP7 platform as installed, Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, KLayout and Python 3.11 with
-pytest.
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and
+Python 3.11 with pytest.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model tests, the bench with mutants, the flow through global placement with its screens, the floorplan check's negative case, and `signoff run --early` |
+| `make -j3 test` | the CI test: model tests, the bench with coverage and mutants, the flow through global placement with its screens, the reset and scan simulations on the CI netlists, every own check's bad case, and `signoff run --early` |
 | `make model-test` | the reference model's tests |
-| `make bench` | `signoff run --only lock,design,bench,mutants` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan and placement, with the floorplan check and the SLVT share |
-| `make timing-place` | worst paths of the placed database |
-| `make route`, `make finish` | clock tree, global and detailed routing, and the GDS (written, not yet run to the end) |
-| `make signoff` | placement and a complete `signoff run`, which fails until the routed database exists |
+| `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, and the GDS |
+| `make signoff` | the flow to GDS from a clean checkout, a complete `signoff run`, and every own check |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session each), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` (first version, not yet run) |
+| `make deep-burst` | the deep-queue burst case, which fails (see above) |
 
 The build folder is `build/`. CI runs `.ci/run`, which installs pytest and
-calls `make test`.
+calls `make -j3 test`.
