@@ -7,7 +7,8 @@ BUILD ?= build/$(DESIGN_NAME)
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own Makefile is not safe under parallel make, so it always runs serially.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp
 RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/base
