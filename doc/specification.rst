@@ -341,8 +341,9 @@ that were taken before their headers, so ``queued`` bounds them, and each pick
 commits at most FIT_DEPTH entries. Once a header has been taken, nothing but
 a later beat taken at the port can raise the left side, since a commit moves
 at most FIT_DEPTH entries from ``queued`` to ``unpushed`` and removes one
-pick. The list therefore has room for every length that a taken request commits, pushes go
-on at one a cycle, and pass 1 never waits on the list. For example, with
+pick. The list therefore has room for every length that a taken request
+commits, pushes go on at one a cycle, and pass 1 never waits on the list.
+For example, with
 FIT_DEPTH 12, 16 queued descriptors on a slot and no pick pending there, a
 header is taken only while that slot's list and window hold at most 20
 lengths.
