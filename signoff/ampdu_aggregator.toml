@@ -2,9 +2,13 @@ include = "signoff/ampdu_aggregator.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database is the final one; -D stage=5_1_grt judges the global-route database with --only.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/1_2_yosys.v"
-odb = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/6_final.odb"
+odb = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/$stage.odb"
 gds = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/6_final.gds"
 
 [[mode]]
