@@ -77,6 +77,6 @@ parentheses. A dash means that the stage was not reached.
      - 0
      - -5.0 (global route)
      - 0
-     - 50,259 (first pass)
+     - 7,084 (second pass)
      - 44,492 (26,971)
      - `route-2 <route-2.rst>`_

@@ -25,9 +25,11 @@ global route        25 min     0 overflow (M2 44.7%, M3 37.8%, M4 28.8%, M7
                                endpoints; hold -5.0 ps after 440 more buffers;
                                two pins at 356 ps of slew against 320; 26,971
                                um2 of cells, 61% utilization
-detailed route      running    pin access 12 min; first pass 71 min, 50,259
+detailed route      running    pin access 12 min; pass 0 71 min, 50,259
                                markers, 839 mm of wire (M2 202, M3 322, M4 214
-                               mm); second pass at 10 minutes for each tenth
+                               mm); pass 1 96 min, 7,084 markers; pass 2
+                               started, again at about 10 minutes for each
+                               tenth of the die
 =================== ========== ==================================================
 
 Hold was the problem of route-1, and it is fixed at the tree now. At the
@@ -53,5 +55,28 @@ buffer put in at the tree sits on the same path.
 Detailed routing ran in 42 GB at its peak on this 47 GB machine, with a 40 GB
 swap file added as a guard; route-1 had been stopped at 25 GB on four threads.
 
+The markers of pass 1 are mostly end-of-line keep-out and spacing on M2 and
+M3 (2,499 and 1,115), the usual mix of the passes before the router
+converges.
+
+A partial ``signoff run -D stage=5_1_grt --only
+size,structure,crossings,placement,macros,grid`` judged the global-route
+database (``excerpts/route-2-signoff-grt.txt``). All six checks pass: the
+supply pins of tree and repair buffers are now connected, and the unread
+``reg_addr[1:0]`` are listed with their reason.
+
+=================== ============================ ============================
+Check               route-1                      route-2
+=================== ============================ ============================
+hold after repair   -73.6 ps, 4,034 buffers       -5.0 ps, 4,665 buffers
+                    (cap reached)                 (4,225 after the tree)
+grid                20,572 supply pins unconnected pass
+structure           2 unread inputs               pass
+crossings           6 of 6                        6 of 6
+detailed route      stopped at 25 GB, 20% of      pass 2 running, 42 GB
+                    pass 0
+=================== ============================ ============================
+
 Not reached at this commit: the end of detailed routing, fill, the GDS, the
-final report and the complete ``signoff run``.
+final report and the complete ``signoff run``. At the pace of passes 0 to 2,
+detailed routing of this block takes four hours or more on eight threads.

@@ -33,7 +33,7 @@ run route-2 took to routing; the bench figures are from the current RTL.
 | Hold | 0 ps | -5.0 ps at global route, one scan input (estimated parasitics) | route-2 (ab0299d) |
 | Clock skew (own script, 125 ps) | | clk_core 124.5 ps slow, 102.6 fast; clk_reg 11.9 and 8.6 | route-2 after the tree (ab0299d) |
 | SLVT share | at most 25% of cells | 0.5% after the tree | route-2 (ab0299d) |
-| Routing | no overflow, no DRC | 0 overflow at global route; detailed routing not finished at this commit | route-2 (ab0299d) |
+| Routing | no overflow, no DRC | 0 overflow at global route; detailed routing at 7,084 markers after its second pass, not finished | route-2 (ab0299d) |
 | IR drop, DRC, LVS, RC correlation, stage margins, full `signoff run` | see the specification | not measured yet: they need the routed database | -- |
 
 ## RTL freeze
@@ -61,9 +61,10 @@ Listed misses are in `signoff/pending`.
   60,000 cells.
 - Mutants: 20 of 30 caught in the draw over all modules, 26 needed; the
   survivors need better bench tests.
-- Routing: route-2 reached detailed routing (50,259 markers after its first
+- Routing: route-2 reached detailed routing (7,084 markers after its second
   pass, on eight threads in 42 GB); there is no GDS and no complete
-  `signoff run` yet.
+  `signoff run` yet. On the global-route database, `signoff run --only`
+  passes placement, size, structure, grid, macros and crossings.
 - The four-state reset simulation and the scan shift pass on the CI netlists;
   the layer RC fit, RC correlation and stage-margin scripts have only been
   seen to fail on their bad cases, since they need a routed database.
@@ -106,4 +107,6 @@ Python 3.11 with pytest.
 | `make deep-burst` | the deep-queue burst case, which fails (see above) |
 
 The build folder is `build/`. CI runs `.ci/run`, which installs pytest and
-calls `make -j3 test`.
+calls `make -j3 test`. A run of the same targets from a fresh clone of
+commit 023ad30, at `-j2` with four flow threads on a machine busy
+with detailed routing, took 27 minutes and passed.
