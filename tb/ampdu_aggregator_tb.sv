@@ -766,7 +766,10 @@ module ampdu_aggregator_tb;
     end
     if (lenient)
       p.exact_until = 0;
-    if (p.length == 0)
+
+    // A PSDU of length 0 keeps its credits until the crossbar passes over it, which is no sooner than the PHY takes
+    // the last beat of the PSDU ahead of it on the lane.
+    if (p.length == 0 && lane_expect[p.lane].size() == 0)
       return;
     lane_expect[p.lane].push_back(p);
     slot_open_psdus[s]++;
@@ -1014,6 +1017,10 @@ module ampdu_aggregator_tb;
       slot_open_psdus[p.slot]--;
       if (p.fault && error_certain[p.slot] > cycle)
         error_certain[p.slot] = cycle;
+      while (lane_expect[n].size() > 0 && lane_expect[n][0].length == 0) begin
+        slot_open_psdus[lane_expect[n][0].slot]--;
+        void'(lane_expect[n].pop_front());
+      end
     end
   endfunction
 
@@ -1789,27 +1796,60 @@ module ampdu_aggregator_tb;
       @(posedge clk_core);
   endtask
 
-  task automatic flush_slot(int s);
+  // The MAC stops the slots' DMA two cycles ahead, so no beat is on the port when their data is dropped
+  task automatic flush_slots(logic [7:0] mask);
     logic [31:0] value;
+    bit held[8];
     int polls;
-    dma_queue[s].delete();
-    reg_write32(ADDR_FLUSH, 32'(1 << s));
+    for (int s = 0; s < 8; s++) begin
+      held[s] = dma_hold[s];
+      if (mask[s])
+        dma_hold[s] = 1'b1;
+    end
+    repeat (2) @(negedge clk_core);
+    for (int s = 0; s < 8; s++)
+      if (mask[s])
+        dma_queue[s].delete();
+    reg_write32(ADDR_FLUSH, 32'(mask));
     polls = 0;
     do begin
       reg_read32(ADDR_FLUSH, value);
       polls++;
       if (polls > 200) begin
-        fail($sformatf("FLUSH bit %0d still set after %0d reads", s, polls));
+        fail($sformatf("FLUSH bits 0x%02x still set after %0d reads", value[7:0] & mask, polls));
         finish_run();
       end
-    end while (value[s]);
-    queue_model[s].delete();
-    error_possible[s] = NEVER;
-    error_certain[s] = NEVER;
-    error_cause[s] = 0;
+    end while ((value[7:0] & mask) != 8'h00);
+    for (int s = 0; s < 8; s++)
+      if (mask[s]) begin
+        queue_model[s].delete();
+        error_possible[s] = NEVER;
+        error_certain[s] = NEVER;
+        error_cause[s] = 0;
+        dma_hold[s] = held[s];
+      end
+  endtask
+
+  task automatic flush_slot(int s);
+    flush_slots(8'(1 << s));
   endtask
 
   // run control
+
+  // Called just after rst_core_n rises between two edges. The core leaves reset at the second edge and
+  // mac_dma_ready rises at the third, with every ring empty. Outputs are sampled a fifth of a period after each edge.
+  task automatic check_core_release(string what);
+    for (int e = 1; e <= 3; e++) begin
+      @(posedge clk_core);
+      #(core_period * 0.2);
+      if (e < 3 && (mac_dma_ready !== 8'h00 || mac_req_ready !== 1'b0))
+        fail($sformatf("%s: mac_dma_ready %b and mac_req_ready %b after edge %0d of the release; the core leaves reset at edge 2",
+                       what, mac_dma_ready, mac_req_ready, e));
+      if (e == 3 && mac_dma_ready !== 8'hff)
+        fail($sformatf("%s: mac_dma_ready %b after edge 3 of the release, the first edge after the core leaves reset",
+                       what, mac_dma_ready));
+    end
+  endtask
 
   task automatic init_block();
     rst_core_n = 1'b0;
@@ -1821,6 +1861,7 @@ module ampdu_aggregator_tb;
     #(core_period * 0.3);
     rst_core_n = 1'b1;
     checks_armed = 1'b1;
+    check_core_release("power-up");
     for (int waited = 0; mac_req_ready !== 1'b1; waited++) begin
       @(posedge clk_core);
       if (waited > 4000) begin
@@ -2294,7 +2335,6 @@ module ampdu_aggregator_tb;
   task automatic test_reset_core();
     traffic_t t;
     bit found;
-    int seen_edge;
     longint taken_before;
     t = default_traffic();
     t.psdu_max = 800;
@@ -2344,15 +2384,7 @@ module ampdu_aggregator_tb;
     fork
       reg_expect(ADDR_CONFIG, reg_config, "CONFIG in the first register cycle after the core reset");
     join_none
-    seen_edge = 0;
-    for (int e = 1; e <= 6 && seen_edge == 0; e++) begin
-      @(posedge clk_core);
-      if (mac_dma_ready[0] === 1'b1)
-        seen_edge = e;
-    end
-    if (seen_edge < 3 || seen_edge > 4)
-      fail($sformatf("mac_dma_ready seen high at edge %0d after the core reset pin rose, expected edge 3 or 4 (two edges of synchronizer, then the first edge after)",
-                     seen_edge));
+    check_core_release("core reset in traffic");
     dma_force_slot = -1;
     wait_quiet(3000, "first requests after the core reset");
 
@@ -2365,6 +2397,35 @@ module ampdu_aggregator_tb;
     final_checks("core reset drain");
     reg_expect(ADDR_CONFIG, reg_config, "CONFIG");
     reg_expect(ADDR_SCRATCH, 32'h5ca1_ab1e, "SCRATCH");
+    reset_pulse_phase(t);
+  endtask
+
+  // A core reset pulse that ends before the next clk_core edge must still hold the core in reset for two edges
+  task automatic reset_pulse_phase(traffic_t t);
+    @(posedge clk_core);
+    #(core_period * 0.2);
+    rst_core_n = 1'b0;
+    #0.01;
+    if (mac_req_ready !== 1'b0 || mac_dma_ready !== 8'h00 || phy_lane_valid !== 8'h00 || phy_len_valid !== 1'b0)
+      fail("core port outputs did not fall at once with a short rst_core_n pulse");
+    core_reset_model();
+    #(core_period * 0.4);
+    rst_core_n = 1'b1;
+    check_core_release("reset pulse between two edges");
+    for (int waited = 0; mac_req_ready !== 1'b1; waited++) begin
+      @(posedge clk_core);
+      if (waited > 4000) begin
+        fail("mac_req_ready did not rise after a short core reset pulse");
+        finish_run();
+      end
+    end
+    traffic_stop = 1'b0;
+    fork
+      run_traffic(t, 20);
+    join_none
+    wait_cycles(300);
+    stop_traffic();
+    final_checks("reset pulse drain");
   endtask
 
   task automatic test_reset_reg();
@@ -2710,7 +2771,34 @@ module ampdu_aggregator_tb;
     normal_use(1, 2);
     stop_traffic();
     short_data_phase();
+    for (int s = 4; s < 8; s++)
+      long_data_case(s, (s == 7) ? 4 : s + 1);
     final_checks("error data drain");
+  endtask
+
+  // The data length fault of slot 0 on another slot, with the faulty MPDU starting 204 octets into its PSDU, in the
+  // middle of a lane beat
+  task automatic long_data_case(int s, int partner);
+    request_c r;
+    wait_quiet(20000, "before the long MPDU");
+    drain_slot(s, s);
+    send_descriptor(s, 200);
+    send_descriptor(s, 300, 316);
+    send_descriptor(s, 100);
+    queue_descriptors(s, 2, 1500, 1500);
+    queue_descriptors(partner, 2, 120, 120);
+    r = new_request(2, 20);
+    set_user(r, 0, s, (s + 6) % 8, 5, 4, 1, 2);
+    set_user(r, 1, partner, (s + 3) % 8, 3, 3, 1, 2);
+    send_request(r);
+    r = new_request(1, 20);
+    set_user(r, 0, s, (s + 2) % 8, 5, 4, 1, 2);
+    send_request(r);
+    wait_slot_idle(s, 6000);
+    expect_error_register(32'(1 << s) | 32'(1 << (16 + s)), expected_errors);
+    flush_slot(s);
+    expect_error_register(32'h0, expected_errors);
+    normal_use(s, 1);
   endtask
 
   // Slot 3 is reported with three MPDUs of 1500 octets, and the data of the first ends at 1000 octets. The MAC then
@@ -2907,7 +2995,93 @@ module ampdu_aggregator_tb;
         send_request(r);
       wait_cycles(30);
     end
+    for (int n = 0; n < 8; n++)
+      zero_length_phase(n);
+    pipeline_hold_phase();
+    short_symbol_phase();
     final_checks("TXOP drain");
+  endtask
+
+  // Lane n is stalled with a one-beat PSDU ahead of a PSDU of length 0 and six more behind, so it owes eight PSDUs.
+  // The PSDU of length 0 holds its credits until the PHY has taken the beat ahead of it, so a ninth header for the
+  // lane must wait at the port for as long as the stall lasts. The credit check at every header catches a take.
+  task automatic zero_length_phase(int n);
+    request_c r;
+    wait_quiet(8000, "before the PSDU of length 0");
+    for (int s = 0; s < 8; s++)
+      if (outstanding(s) == 0)
+        queue_descriptors(s, 1, 100, 100);
+    wait_port_empty(2000);
+    lane_block[n] = 1'b1;
+    header_gap = 0;
+    for (int p = 0; p < 8; p++) begin
+      r = new_request(1, (p == 1) ? 2 : 3);
+      set_user(r, 0, (n + 1 + p) % 8, n, 0, 0, 1, 0);
+      if (p == 1)
+        add_golden(r.tag, 0, 0, 0, 2, 3);
+      else
+        add_golden(r.tag, 0, 2, 2, 3, 3);
+      send_request(r);
+    end
+    wait_reported(400, "eight PSDUs on a stalled lane");
+    r = new_request(1, 3);
+    set_user(r, 0, (n + 1) % 8, n, 0, 0, 1, 0);
+    send_request(r);
+    wait_cycles(100);
+    lane_block[n] = 1'b0;
+    wait_quiet(4000, "stalled lane with a PSDU of length 0");
+    header_gap = 16;
+  endtask
+
+  // Slot 0 is picked by two requests in a row, so the first user of the second request waits in the length pipeline
+  // for the first commit while the users behind it sit in the front stages. Those users have the largest RU and MRU
+  // sizes, at low rates and at the highest (RU 4x996, MCS 13, four streams gives N_DBPS 156800). Five users keep the
+  // held request within the latency limit.
+  int wide_rates[3][4][3] = '{'{'{12, 0, 1}, '{13, 1, 2}, '{15, 0, 3}, '{14, 2, 1}},
+                              '{'{15, 13, 4}, '{14, 13, 1}, '{13, 12, 2}, '{15, 12, 1}},
+                              '{'{12, 13, 1}, '{15, 11, 1}, '{14, 10, 2}, '{12, 4, 2}}};
+
+  task automatic pipeline_hold_phase();
+    request_c r;
+    for (int round = 0; round < 3; round++) begin
+      wait_quiet(8000, "before the held pipeline");
+      for (int s = 0; s < 5; s++)
+        if (outstanding(s) < 3)
+          queue_descriptors(s, 3, 200, 900);
+      wait_port_empty(2000);
+      header_gap = 0;
+      r = new_request(1, 20);
+      set_user(r, 0, 0, 0, 3, 3, 1, 3);
+      send_request(r);
+      r = new_request(5, 2);
+      set_user(r, 0, 0, 1, 3, 3, 1, 3);
+      for (int i = 1; i < 5; i++)
+        set_user(r, i, i, (i + 1 + round) % 8, wide_rates[round][i - 1][0], wide_rates[round][i - 1][1],
+                 wide_rates[round][i - 1][2], 3);
+      if (round == 0)
+        r.txop = longest_txop(r, 3000);
+      send_request(r);
+      wait_quiet(12000, "largest RU sizes in a held pipeline");
+    end
+    header_gap = 16;
+  endtask
+
+  // One MPDU of 4996 octets on each of two slots, at RU 4x996, MCS 12, two streams (N_DBPS 70560, N_DBPS,short 17712)
+  // and at RU 3x996+484, MCS 13, two streams (68160 and 17040). The 40016 bits of each A-MPDU fill one symbol
+  // beyond twice N_DBPS,short, so the common point is (1, 3).
+  task automatic short_symbol_phase();
+    request_c r;
+    wait_quiet(8000, "before the large N_DBPS,short");
+    empty_queues();
+    send_descriptor(2, 4996);
+    send_descriptor(5, 4996);
+    wait_port_empty(2000);
+    r = new_request(2, 2);
+    set_user(r, 0, 2, 6, 15, 12, 2, 1);
+    set_user(r, 1, 5, 3, 14, 13, 2, 1);
+    add_golden(r.tag, 1, 6640, 1640, 1, 3);
+    send_request(r);
+    wait_quiet(8000, "large N_DBPS,short");
   endtask
 
   // commit record and refit
@@ -2978,7 +3152,51 @@ module ampdu_aggregator_tb;
     end
     wait_quiet(12000, "back-to-back refits");
     lane_map_phase();
+    next_sum_phase();
     final_checks("refit drain");
+  endtask
+
+  // Every slot is flushed, so its running sums start again from 0, and a pick takes one MPDU of 252 octets (64 words).
+  // The next request finds one MPDU of 8188 octets, whose subframe of 8192 octets is 1 over the A-MPDU limit, so
+  // k is 0 and the pick was not cut by the TXOP limit. Its absolute sum of 2112 words has bit 6 set and is one word
+  // above the threshold of 64 + 2047 words. That MPDU is flushed away unsent, and a last round shows that every slot
+  // starts afresh after a flush.
+  task automatic next_sum_phase();
+    request_c r;
+    wait_quiet(12000, "before the S(k+1) records");
+    flush_slots(8'hff);
+    for (int s = 0; s < 8; s++)
+      send_descriptor(s, 252);
+    wait_port_empty(2000);
+    wait_dma_empty(3000);
+    r = new_request(8, 200);
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, i, i, 3, 3, 1, 0);
+    add_golden(r.tag, 1, 259, 3, 11, 1);
+    send_request(r);
+    wait_port_empty(2000);
+
+    for (int s = 0; s < 8; s++)
+      dma_hold[s] = 1'b1;
+    for (int s = 0; s < 8; s++)
+      send_descriptor(s, 8188);
+    r = new_request(8, 200);
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, i, (i + 1) % 8, 3, 3, 1, 0);
+    add_golden(r.tag, 0, 4, 4, 1, 1);
+    send_request(r);
+    wait_quiet(6000, "picks stopped by the A-MPDU limit");
+    flush_slots(8'hff);
+    for (int s = 0; s < 8; s++)
+      dma_hold[s] = 1'b0;
+
+    for (int s = 0; s < 8; s++)
+      send_descriptor(s, 100 + 4 * s);
+    r = new_request(8, 200);
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, i, (i + 2) % 8, 3, 3, 1, 0);
+    send_request(r);
+    wait_quiet(6000, "first PPDU after a flush of every slot");
   endtask
 
   // PPDU 1 puts 12088 octets on lane 0 and 3625 on lane 1, PPDU 2 maps other slots onto the same two lanes. The
@@ -3129,7 +3347,86 @@ module ampdu_aggregator_tb;
       traffic_stop = 1'b0;
       run_traffic(t, 16);
     end
+    list_edge_phase();
     final_checks("burst drain");
+  endtask
+
+  // Descriptors of one slot at a time wait undecoded in the port buffer behind a run of requests, and then every slot
+  // is brought to the edge of the subframe-list rule. The MAC offers the descriptors right after the requests in the
+  // first round and one cycle later in the second.
+  task automatic list_edge_phase();
+    wait_quiet(4000, "before the list edge phase");
+    write_config(0, 1'b1);
+    wait_config_landed();
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 8; s++)
+        buffered_descriptors(s, round);
+      list_edge_check(round);
+    end
+    header_gap = 16;
+  endtask
+
+  // A USERS beat brings two user fields and pass 1 takes one a cycle, so eight three-user requests in a row outrun
+  // pass 1 and the descriptors behind them wait undecoded in the port buffer. The requests are malformed by their
+  // third user, so they are dropped whole and no report is held beyond the latency limit.
+  task automatic buffered_descriptors(int s, int idle);
+    request_c r;
+    wait_quiet(4000, "before the buffered descriptors");
+    header_gap = 0;
+    for (int p = 0; p < 8; p++) begin
+      r = new_request(3, 2);
+      for (int i = 0; i < 3; i++)
+        set_user(r, i, (p + i) % 8, (p + i + s) % 8, 0, 0, 1, 0);
+      r.mcs[2] = 14;
+      send_request(r, 1'b0);
+    end
+    if (idle > 0) begin
+      wait_port_empty(400);
+      repeat (idle) @(negedge clk_core);
+      #0.1;
+    end
+    queue_descriptors(s, 3, 1, 1);
+    wait_port_empty(400);
+  endtask
+
+  // With the DMA held, two picks of twelve leave at most 24 entries in every subframe list and 8 descriptors queued,
+  // none of them in the port buffer. With no pick pending, 24 + min(8, FIT_DEPTH) is exactly LIST_DEPTH, credits and
+  // configuration are in order, so mac_req_ready must stay 1 at this request boundary.
+  task automatic list_edge_check(int round);
+    request_c r;
+    wait_quiet(4000, "before the list edge");
+    empty_queues();
+    for (int s = 0; s < 8; s++)
+      dma_hold[s] = 1'b1;
+    for (int s = 0; s < 8; s++)
+      while (outstanding(s) < QUEUE_ENTRIES)
+        send_descriptor(s, 1);
+    wait_port_empty(2000);
+    for (int p = 0; p < 2; p++) begin
+      r = new_request(8, 70);
+      for (int i = 0; i < 8; i++)
+        set_user(r, i, i, (i + 3 * p) % 8, 0, 0, 1, 0);
+      send_request(r);
+    end
+    wait_reported(400, "picks of twelve with the DMA held");
+    wait_cycles(60);
+    for (int c = 0; c < 16; c++) begin
+      @(posedge clk_core);
+      #(core_period * 0.2);
+      if (mac_req_ready !== 1'b1) begin
+        fail($sformatf("list edge, round %0d: mac_req_ready is 0 at a request boundary with 24 subframe-list entries and 8 queued descriptors a slot",
+                       round));
+        break;
+      end
+    end
+    r = new_request(1, 2);
+    set_user(r, 0, 0, 0, 0, 0, 1, 0);
+    send_request(r);
+    wait_reported(400, "header at the list edge");
+    for (int s = 0; s < 8; s++)
+      dma_hold[s] = 1'b0;
+    wait_quiet(6000, "list edge drain");
+    empty_queues();
   endtask
 
   // malformed beats and requests
@@ -3209,7 +3506,51 @@ module ampdu_aggregator_tb;
     late_descriptor_case(7, 1'b0);
     late_descriptor_case(0, 1'b0);
     late_descriptor_case(7, 1'b1);
+    long_delimiter_phase();
+    ring_backlog_phase();
     final_checks("malformed drain");
+  endtask
+
+  // Slot 7's staging ring is filled four times with its lane stalled, and then slot 7 alone streams fifteen more rounds
+  // of MPDUs of one to four beats, about nine turns of the 128-beat ring in all. The packer checks the end-of-MPDU
+  // marker of every beat that it reads back, so a wrong marker ends a PSDU in EOF padding.
+  task automatic ring_backlog_phase();
+    request_c r;
+    for (int round = 0; round < 19; round++) begin
+      if (round < 4)
+        wait_quiet(20000, "before the ring backlog");
+      while (outstanding(7) > 8)
+        @(negedge clk_core);
+      lane_block[7] = (round < 4);
+      queue_descriptors(7, 24, (round < 3) ? 17 : 1, (round < 3) ? 48 : 64);
+      for (int p = 0; p < 2; p++) begin
+        r = new_request(1, 511);
+        set_user(r, 0, 7, 7, 8, 9, 1, 2);
+        send_request(r);
+      end
+      wait_port_empty(4000);
+      if (round < 4)
+        wait_dma_empty(4000);
+      lane_block[7] = 1'b0;
+    end
+    wait_quiet(20000, "ring backlog drain");
+  endtask
+
+  // One PSDU on slot 7 with three long MPDUs behind a short one. Bits 11, 12 and 13 of their lengths are set in turn,
+  // and between them they set every other length bit, so each delimiter CRC bit depends on them.
+  task automatic long_delimiter_phase();
+    request_c r;
+    wait_quiet(6000, "before the long MPDUs");
+    send_descriptor(7, 100);
+    send_descriptor(7, 3841);
+    send_descriptor(7, 4338);
+    send_descriptor(7, 8204);
+    wait_port_empty(2000);
+    r = new_request(1, 511);
+    set_user(r, 0, 7, 7, 8, 9, 1, 2);
+    add_golden(r.tag, 4, 16530, 26, 21, 1);
+    send_request(r);
+    wait_quiet(12000, "long MPDUs on slot 7");
   endtask
 
   // An eight-user request crosses the port in five cycles and a descriptor for late_slot follows in the sixth, while
