@@ -61,3 +61,13 @@ later carried EOF padding where MPDU data was due. The MAC model there kept
 sending an MPDU across the flush, which the interface now forbids; the case
 was not analysed further and no bench run covers a flush under traffic on
 the same slot.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on commit 90113bc
+passed lock, design, bench (16 of 16) and coverage, and failed mutants: 20 of
+30 caught over all modules, against 26, and the control draw passed. New
+bench phases at the ports then caught seven of the ten survivors, and the run
+on the bench of commit c91a05c gave 27 of 30 and 20 of 20. The three
+survivors left are a refill-source condition in the descriptor queue, the
+take of a zero-length PSDU behind a held beat in the crossbar, and a lost
+reset in the first stage of a synchronizer. The twelve runs take about 6
+seconds of simulation together.

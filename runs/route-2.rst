@@ -28,8 +28,7 @@ global route        25 min     0 overflow (M2 44.7%, M3 37.8%, M4 28.8%, M7
 detailed route      running    pin access 12 min; pass 0 71 min, 50,259
                                markers, 839 mm of wire (M2 202, M3 322, M4 214
                                mm); pass 1 96 min, 7,084 markers; pass 2
-                               started, again at about 10 minutes for each
-                               tenth of the die
+                               at 80% with 4,958 markers at the stop
 =================== ========== ==================================================
 
 Hold was the problem of route-1, and it is fixed at the tree now. At the
@@ -79,4 +78,5 @@ detailed route      stopped at 25 GB, 20% of      pass 2 running, 42 GB
 
 Not reached at this commit: the end of detailed routing, fill, the GDS, the
 final report and the complete ``signoff run``. At the pace of passes 0 to 2,
-detailed routing of this block takes four hours or more on eight threads.
+detailed routing of this block takes four hours or more on eight threads, so
+the next run starts it first and runs nothing memory-heavy beside it.

@@ -23,7 +23,7 @@ run route-2 took to routing; the bench figures are from the current RTL.
 |---|---|---|---|
 | Bench runs | all pass | 12 of 12 | bench-2 (90113bc) |
 | Coverage | 90% of lines and branches | passes; 19 lines or branches not reached | bench-2 (90113bc) |
-| Mutants | 26 of 30 and 14 of 20 caught | 20 of 30 (fail) and the control draw passes | bench-2 (90113bc) |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | bench-2 (bench c91a05c, RTL 90113bc) |
 | Lane throughput | at least 16 bytes per cycle | 22.54 | bench-2 (90113bc) |
 | Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-2 (90113bc) |
 | Request-to-report latency | at most 40 cycles | 36; **93 after picks of 12 from eight full queues (open)** | bench-2, `make deep-burst` (90113bc) |
@@ -33,7 +33,7 @@ run route-2 took to routing; the bench figures are from the current RTL.
 | Hold | 0 ps | -5.0 ps at global route, one scan input (estimated parasitics) | route-2 (ab0299d) |
 | Clock skew (own script, 125 ps) | | clk_core 124.5 ps slow, 102.6 fast; clk_reg 11.9 and 8.6 | route-2 after the tree (ab0299d) |
 | SLVT share | at most 25% of cells | 0.5% after the tree | route-2 (ab0299d) |
-| Routing | no overflow, no DRC | 0 overflow at global route; detailed routing at 7,084 markers after its second pass, not finished | route-2 (ab0299d) |
+| Routing | no overflow, no DRC | 0 overflow at global route; detailed routing at 7,084 markers after its second pass and 4,958 during its third, not finished | route-2 (ab0299d) |
 | IR drop, DRC, LVS, RC correlation, stage margins, full `signoff run` | see the specification | not measured yet: they need the routed database | -- |
 
 ## RTL freeze
@@ -59,10 +59,11 @@ Listed misses are in `signoff/pending`.
   has not been made.
 - The design is 2.6 times the planned cell count; the packers alone are about
   60,000 cells.
-- Mutants: 20 of 30 caught in the draw over all modules, 26 needed; the
-  survivors need better bench tests.
+- Mutants pass, but three survivors remain: `descriptor_queue.sv:82`
+  (a refill source choice), `lane_crossbar.sv:85` (a zero-length PSDU behind
+  a held beat) and a lost reset in a synchronizer stage.
 - Routing: route-2 reached detailed routing (7,084 markers after its second
-  pass, on eight threads in 42 GB); there is no GDS and no complete
+  pass and 4,958 during its third, on eight threads in 44 GB); there is no GDS and no complete
   `signoff run` yet. On the global-route database, `signoff run --only`
   passes placement, size, structure, grid, macros and crossings.
 - The four-state reset simulation and the scan shift pass on the CI netlists;
