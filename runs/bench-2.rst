@@ -69,5 +69,5 @@ bench phases at the ports then caught seven of the ten survivors, and the run
 on the bench of commit c91a05c gave 27 of 30 and 20 of 20. The three
 survivors left are a refill-source condition in the descriptor queue, the
 take of a zero-length PSDU behind a held beat in the crossbar, and a lost
-reset in the first stage of a synchronizer. The twelve runs take about 6
-seconds of simulation together.
+reset in the first stage of a synchronizer. The twelve runs take 3.4 seconds
+of simulation together.

@@ -63,9 +63,10 @@ Listed misses are in `signoff/pending`.
   (a refill source choice), `lane_crossbar.sv:85` (a zero-length PSDU behind
   a held beat) and a lost reset in a synchronizer stage.
 - Routing: route-2 reached detailed routing (7,084 markers after its second
-  pass and 4,958 during its third, on eight threads in 44 GB); there is no GDS and no complete
-  `signoff run` yet. On the global-route database, `signoff run --only`
-  passes placement, size, structure, grid, macros and crossings.
+  pass and 4,958 during its third, on eight threads in 44 GB); there is no
+  GDS and no complete `signoff run` yet. On the global-route database,
+  `signoff run --only` passes placement, size, structure, grid, macros and
+  crossings.
 - The four-state reset simulation and the scan shift pass on the CI netlists;
   the layer RC fit, RC correlation and stage-margin scripts have only been
   seen to fail on their bad cases, since they need a routed database.
