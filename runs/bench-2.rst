@@ -65,9 +65,12 @@ the same slot.
 ``signoff run --only lock,design,bench,coverage,mutants`` on commit 90113bc
 passed lock, design, bench (16 of 16) and coverage, and failed mutants: 20 of
 30 caught over all modules, against 26, and the control draw passed. New
-bench phases at the ports then caught seven of the ten survivors, and the run
-on the bench of commit c91a05c gave 27 of 30 and 20 of 20. The three
-survivors left are a refill-source condition in the descriptor queue, the
-take of a zero-length PSDU behind a held beat in the crossbar, and a lost
-reset in the first stage of a synchronizer. The twelve runs take 3.4 seconds
+bench phases at the ports then caught eight of the ten survivors, and the run
+on the bench of commit c91a05c gave 28 of 30 and 20 of 20. One survivor left,
+a refill-source condition in the descriptor queue, needs a state that cannot
+occur; the other, a lost reset in the core-up synchronizer, only starts the
+configuration resend earlier, which the specification leaves open. The same
+work found report latencies of 41 to 43 cycles when user fields arrive faster
+than pass 1 takes them, and a first ``STATUS`` read after a register-only
+reset that shows the core as down; neither is fixed or covered by a check. The twelve runs take 3.4 seconds
 of simulation together.

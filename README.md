@@ -23,7 +23,7 @@ run route-2 took to routing; the bench figures are from the current RTL.
 |---|---|---|---|
 | Bench runs | all pass | 12 of 12 | bench-2 (90113bc) |
 | Coverage | 90% of lines and branches | passes; 19 lines or branches not reached | bench-2 (90113bc) |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | bench-2 (bench c91a05c, RTL 90113bc) |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | bench-2 (bench c91a05c, RTL 90113bc) |
 | Lane throughput | at least 16 bytes per cycle | 22.54 | bench-2 (90113bc) |
 | Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-2 (90113bc) |
 | Request-to-report latency | at most 40 cycles | 36; **93 after picks of 12 from eight full queues (open)** | bench-2, `make deep-burst` (90113bc) |
@@ -59,9 +59,14 @@ Listed misses are in `signoff/pending`.
   has not been made.
 - The design is 2.6 times the planned cell count; the packers alone are about
   60,000 cells.
-- Mutants pass, but three survivors remain: `descriptor_queue.sv:82`
-  (a refill source choice), `lane_crossbar.sv:85` (a zero-length PSDU behind
-  a held beat) and a lost reset in a synchronizer stage.
+- Mutants pass with two survivors: `descriptor_queue.sv:82`, which no
+  reachable state can show, and a lost reset in the core-up synchronizer,
+  which only moves the configuration resend earlier.
+- Found by the mutant work, not fixed: the first `STATUS` read after a
+  register-only reset shows the core as down; and the report latency reaches
+  41 to 43 cycles when user fields arrive faster than pass 1 takes them (an
+  eight-user header one cycle after a request on one of its slots, or two
+  eight-user headers 5 cycles apart). No bench check covers the second yet.
 - Routing: route-2 reached detailed routing (7,084 markers after its second
   pass and 4,958 during its third, on eight threads in 44 GB); there is no
   GDS and no complete `signoff run` yet. On the global-route database,
