@@ -70,6 +70,7 @@ export SKIP_LAST_GASP = 1
 # routing
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_HOLD_BUFFER_PERCENT = 3
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # Detailed routing is bounded so that a run that does not converge ends with its markers reported.
 export DETAILED_ROUTE_END_ITERATION = 20

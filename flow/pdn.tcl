@@ -17,8 +17,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen packs V6 and V7 cuts closer than the deck allows, so their pitch is set.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# pdngen packs V6 and V7 cuts closer than the deck allows, so their pitch is set. V6 cuts are
+# 32 nm and the deck's V6 spacing is 45 nm, while the kit's LEF gives 34 nm; a pitch of 0.34 um
+# along M6 and 0.08 um along M7 keeps the array within the deck's spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 
 # Default V8 arrays break the wire check in the GDS, so their pitch is set too.
