@@ -64,6 +64,12 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "byte offset within a 32-bit register; the register port ignores it"
 
+# bits 23:20 of a request beat are reserved in the first user field and fall in the descriptor's ignored flags
+[[allow]]
+what = "unread_input"
+names = ["mac_req_data[20]", "mac_req_data[21]", "mac_req_data[22]", "mac_req_data[23]"]
+reason = "reserved in the first user field of HEAD and USERS beats and within the ignored descriptor flags, so no beat type reads them"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
