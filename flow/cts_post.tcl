@@ -1,62 +1,168 @@
 # SRAM clocks onto the register tree
 set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
 
-# The clock net at the root of a leaf net, through tree buffers only; empty behind a gate.
-proc cts_leaf_root {net} {
-  global cts_root_cache
-  set path {}
-  set root ""
-  while {$net ne "NULL"} {
-    if {[info exists cts_root_cache($net)]} {
-      set root $cts_root_cache($net)
-      break
-    }
-    lappend path $net
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        break
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
-      set root [$net getName]
-      break
-    }
-    set net [[$driver findITerm A] getNet]
+# Latest arrival of the rising clock edge at a pin, in ps at one corner
+proc clock_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 1 $pin
+  set report [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $report -> arrival]} {
+    error "cts_post: no clock arrival at [get_full_name $pin]"
   }
-  foreach visited $path {
-    set cts_root_cache($visited) $root
-  }
-  return $root
+  return $arrival
 }
 
-# Each SRAM goes on the leaf net of the nearest register on the same root net, so its clock
-# arrives with the registers that it talks to.
+proc clock_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Each SRAM gets a clock buffer of its own next to its clock pin. The buffer hangs on the tree net,
+# ungated and near the pin, whose arrival plus the buffer delay comes closest to the mean arrival
+# at the registers that write and read the SRAM. On the leaf net of the nearest register the clock
+# came 20 to 85 ps after those registers at the fast corner, which cost hold buffers on every data bit.
+set buffer_cell ""
+foreach cell $::env(CTS_BUF_LIST) {
+  set width [[[ord::get_db] findMaster $cell] getWidth]
+  if {$buffer_cell eq "" || $width < $buffer_width} {
+    set buffer_cell $cell
+    set buffer_width $width
+  }
+}
+set search_radius [expr {55 * $microns}]
+estimate_parasitics -placement
+
+set sram_buffers {}
 foreach entry $::sram_clocks {
   lassign $entry name root
-  set macro [$block findInst $name]
-  set pin_box [[$macro findITerm clk] getBBox]
+  set macro [get_cells $name]
+  set data_pins [get_pins -of_objects $macro -filter "direction == input && name != clk"]
+  set registers [concat \
+    [clock_pins [get_fanin -to $data_pins -startpoints_only -only_cells -flat]] \
+    [clock_pins [get_fanout -from [get_pins $name/rd_out*] -endpoints_only -only_cells -flat]]]
+  set sum 0
+  foreach pin $registers {
+    set sum [expr {$sum + [clock_arrival $pin fast]}]
+  }
+  set target [expr {$sum / [llength $registers]}]
+
+  # tree nets from the root through buffers only, each with its pin nearest to the clock pin
+  set pin_box [[[$block findInst $name] findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set candidates {}
+  set queue [list [$block findNet $root]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+      set box [$iterm getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne "" && $nearest_distance <= $search_radius} {
+      set pin [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]
+      lappend candidates [list $net [clock_arrival $pin fast] $pin]
+    }
+  }
+  lappend sram_buffers [list $name $target $candidates $pin_x $pin_y]
+}
+
+# A late SRAM clock costs hold buffers on every data bit, while the setup slack at the SRAM pins
+# and at its read registers is some 300 ps, so a miss late counts three times a miss early.
+proc clock_error {arrival target} {
+  expr {$arrival > $target ? 3 * ($arrival - $target) : $target - $arrival}
+}
+
+proc pick_tree_net {candidates target buffer_delay} {
   set best ""
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best ne "" && $distance >= $best_distance} continue
-    if {[cts_leaf_root [$clock getNet]] ne $root} continue
-    set best [$clock getNet]
-    set best_distance $distance
+  foreach candidate $candidates {
+    lassign $candidate net arrival
+    set error [clock_error [expr {$arrival + $buffer_delay}] $target]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
   }
-  if {$best eq ""} {
-    error "cts_post: no register leaf under $root for $name"
+  return $best
+}
+
+# The buffer goes just outside the macro edge that carries the clock pin.
+set master [[ord::get_db] findMaster $buffer_cell]
+set index 0
+foreach entry $sram_buffers {
+  lassign $entry name target candidates pin_x pin_y
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set gap [expr {2 * $microns}]
+  set edges [list \
+    [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $gap - [$master getWidth]}] $pin_y] \
+    [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $gap}] $pin_y] \
+    [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $gap - [$master getHeight]}]] \
+    [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $gap}]]]
+  set location [lindex [lsort -integer -index 0 -stride 2 $edges] 1]
+
+  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block sram_clknet_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm Y] connect $clock_net
+  [$macro findITerm clk] connect $clock_net
+  [$buffer findITerm A] connect [pick_tree_net $candidates $target 30.0]
+  incr index
+}
+
+# The buffer delay depends on the wire from the tree net, so each pick is timed and the next one
+# takes the delay just measured. The best net timed so far is kept once a pick repeats.
+array unset timed
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  set index 0
+  foreach entry $sram_buffers {
+    lassign $entry name target candidates
+    set input [[$block findInst sram_clkbuf_$index] findITerm A]
+    set net [$input getNet]
+    set arrival [clock_arrival [get_pins $name/clk] fast]
+    lappend timed($index) [list $net $arrival]
+    set delay [expr {$arrival - [lindex [lsearch -inline -index 0 $candidates $net] 1]}]
+    set next [pick_tree_net $candidates $target $delay]
+    if {[lsearch -index 0 $timed($index) $next] >= 0} {
+      set next [pick_tree_net $timed($index) $target 0]
+    }
+    if {$next ne $net} {
+      $input disconnect
+      $input connect $next
+      incr moved
+    }
+    incr index
   }
-  [$macro findITerm clk] connect $best
-  puts "cts_post: $name clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  if {!$moved} break
+}
+estimate_parasitics -placement
+
+set index 0
+foreach entry $sram_buffers {
+  lassign $entry name target
+  set net [[[$block findInst sram_clkbuf_$index] findITerm A] getNet]
+  puts [format "cts_post: %s clock from sram_clkbuf_%d on %s, %.1f ps at the fast corner for %.1f ps at its registers" \
+    $name $index [$net getName] [clock_arrival [get_pins $name/clk] fast] $target]
+  incr index
 }
 
 # chains in clock-leaf order before any repair; this changes nets, so parasitics follow it

@@ -80,3 +80,13 @@ parentheses. A dash means that the stage was not reached.
      - 7,084 (second pass)
      - 44,492 (26,971)
      - `route-2 <route-2.rst>`_
+   * - cts-1
+     - 90113bc
+     - clock tree (stage alone)
+     - +1.5
+     - 0
+     - +9.7 (after the tree's repair)
+     - --
+     - --
+     - --
+     - `cts-1 <cts-1.rst>`_
