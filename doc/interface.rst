@@ -196,7 +196,8 @@ Port                    Dir   Description
 
 A PPDU of U users gives U beats, in the order of the user fields in the
 request, on consecutive cycles. PPDUs are reported in the order in which their
-headers were accepted. ``phy_len_valid`` is 0 while the core is in reset.
+headers were accepted, and the first beat of a PPDU can follow the last beat of
+the one before it in the next cycle. ``phy_len_valid`` is 0 while the core is in reset.
 Every field other than ``phy_len_valid`` is undefined between beats, except
 that ``phy_len_last`` and ``phy_len_error`` are 0 from a reset until the first
 beat.
@@ -251,6 +252,27 @@ The RO counters and ``ERROR`` are copies of core state, refreshed by a status
 transfer about every 16 ``clk_reg`` cycles, so a read can lag the core by that
 much. After a core reset they read 0 once the first transfer lands.
 
+``STATUS`` bit 1 is the core's reset state seen through a two-flop
+synchronizer that the register reset does not clear. It lags the core by two
+``clk_reg`` edges and is right from the first access after a register reset.
+Bit 0 reads 0 from a reset of either domain until the configuration sent after
+the release has landed in the core.
+
+A read after a register reset alone, with the core running, returns:
+
+======================== =======================================================
+Register                 Value read
+======================== =======================================================
+``ID``                   0x4147_0001
+``CONFIG``               0x0000_0100, the reset value
+``FLUSH``                0
+``SCRATCH``              0
+``STATUS``               0x0000_0002 until the resent configuration has landed,
+                         then 0x0000_0003
+``ERROR`` and counters   0 until the first status transfer after the release has
+                         landed, then the core's values
+======================== =======================================================
+
 Where requests meet
 -------------------
 
@@ -300,5 +322,7 @@ Event                             Outcome
                                   keeps its configuration and keeps working.
 ``rst_reg_n`` rises               The register domain sends the reset configuration to the core, and
                                   ``mac_req_ready`` is 0 from the next request boundary until it has landed.
-                                  The core's traffic in flight is not disturbed.
+                                  The core's traffic in flight is not disturbed. An access may start in the
+                                  first ``clk_reg`` cycle after the release, and `Registers`_ gives what it
+                                  reads.
 ================================= ==========================================================================

@@ -107,7 +107,11 @@ before its request's header, and none that arrive later, even if they reach
 the window first. A window is settled when it holds ``min(visible count,
 FIT_DEPTH)`` uncommitted entries. Pass 1 waits for a settled window and for
 the commit of the slot's previous pick, so a pick never depends on refill
-timing.
+timing. When the window already holds every entry that the request may see,
+no refill can change the pick, and it does not wait for the commit. It enters
+two cycles behind the slot's previous pick, starts from the sum that pick has
+found and skips its entries. A pick of a request that is dropped cannot hand
+over its sum, so the next pick of its slot waits for the commit.
 
 Committed entries stay at the head of the window until they have been pushed
 to the packer's subframe list, one a cycle, and later picks skip them. The
@@ -288,6 +292,21 @@ A request of eight users takes five beats and one descriptor per user takes
 eight more, so a PPDU every 16 cycles leaves three spare beats. Pass 1 takes
 one pipeline slot per user, eight in sixteen.
 
+The port can bring two user fields a cycle, while pass 1 and the report take
+one, so a request that follows closely on another waits behind it. The limit
+still holds for such a request as long as no slot holds more descriptors than
+its window (see the end of "Admission and credits" for the case where one
+does). A pick starts two cycles after the
+previous pick of its slot (see "Subframes and the fit"). The equalizer keeps
+the records of 16 users and 8 PPDUs, enough for two PPDUs of eight users or a
+run of single-user PPDUs in the divider. Pass 2 starts on the next complete
+PPDU in the cycle of the last user of the one before, so the report gives one
+user a cycle even for PPDUs of one user. For example, an eight-user request
+whose header comes right after the last beat of another eight-user request is
+reported at most 40 cycles after its first beat in any order of its slots,
+where a request on its own takes 36. Single-user requests that come one a
+cycle over the eight slots are each reported 22 cycles after their header.
+
 A single slot takes at most 8 octets a cycle, one lane's worth, so the DMA's
 16 octets a cycle need PPDUs of two or more users, with the MAC spreading its
 beats over them. Cut-through keeps a streaming lane at 8 octets a cycle
@@ -379,7 +398,11 @@ path in a cycle without a descriptor. A pick that takes more entries than its
 slot can get back before the slot's next pass 1 therefore delays that pass 1.
 After picks of 12 from eight full queues, the next request's report comes 93
 cycles after its first beat. This breaks the 40-cycle latency and is listed
-as open.
+as open. The same cause stops the early start of a pick whose window cannot
+hold every entry that its request may see, so two eight-user requests with no
+gap between them, on queues of 14 short descriptors and in reversed slot
+order, report the second 44 cycles after its first beat. This is listed as
+open too.
 
 Error state and slot flush
 --------------------------

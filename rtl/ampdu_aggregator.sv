@@ -259,6 +259,7 @@ module ampdu_aggregator #(
   logic [7:0]             pick_valid;
   logic [16:0]            pick_capacity;
   logic [2:0]             pick_ampdu_exp;
+  logic [5:0]             pick_tail;
   logic [4:0]             pick_limit;
   logic [7:0][4:0]        result_count;
   logic [7:0][16:0]       result_sum;
@@ -315,6 +316,7 @@ module ampdu_aggregator #(
     .pick_valid       (pick_valid),
     .pick_capacity    (pick_capacity),
     .pick_ampdu_exp   (pick_ampdu_exp),
+    .pick_tail        (pick_tail),
     .pick_limit       (pick_limit),
     .result_count     (result_count),
     .result_sum       (result_sum),
@@ -502,7 +504,9 @@ module ampdu_aggregator #(
       .pick_valid       (pick_valid[u]),
       .pick_capacity    (pick_capacity),
       .pick_ampdu_exp   (pick_ampdu_exp),
+      .pick_tail        (pick_tail),
       .pick_limit       (pick_limit),
+      .committed_count  (queue_committed[u]),
       .result_count     (result_count[u]),
       .result_sum       (result_sum[u]),
       .result_next_sum  (result_next_sum[u]),

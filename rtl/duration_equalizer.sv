@@ -1,8 +1,9 @@
 // Duration equalizer and pass 2.
 // Users leave pass 1 in request order with their commit record and (N_SYM,init, a,init). A PPDU's common point is the
 // largest of those points, or (T, 3) when the TXOP limit cut any user's pick. Once a PPDU is complete, pass 2 gives
-// one user a cycle its PSDU length at the common point, so the report beats of a PPDU are consecutive. The packer may
-// get its PSDU length before the last committed lengths of the pick, and waits for them.
+// one user a cycle its PSDU length at the common point, so the report beats of a PPDU are consecutive, and the next
+// complete PPDU follows without a gap. The packer may get its PSDU length before the last committed lengths of the
+// pick, and waits for them.
 module duration_equalizer (
   input  logic            clk,
   input  logic            rst_n,
@@ -42,8 +43,8 @@ module duration_equalizer (
   output logic [2:0]      report_ainit
 );
 
-  localparam int USER_DEPTH = 12;
-  localparam int PPDU_DEPTH = 4;
+  localparam int USER_DEPTH = 16;
+  localparam int PPDU_DEPTH = 8;
 
   typedef struct packed {
     logic [2:0]  slot;
@@ -67,14 +68,14 @@ module duration_equalizer (
 
   // Room, reserved at the commit so that pass 1 never overruns the queues
   logic [4:0] user_reserved;
-  logic [2:0] ppdu_reserved;
+  logic [3:0] ppdu_reserved;
   logic [4:0] user_reserved_next;
-  logic [2:0] ppdu_reserved_next;
+  logic [3:0] ppdu_reserved_next;
   logic       pop_user;
   logic       pop_ppdu;
 
   assign user_reserved_next = user_reserved + 5'(reserve_valid) - 5'(pop_user);
-  assign ppdu_reserved_next = ppdu_reserved + 3'(reserve_valid && reserve_last) - 3'(pop_ppdu);
+  assign ppdu_reserved_next = ppdu_reserved + 4'(reserve_valid && reserve_last) - 4'(pop_ppdu);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,7 +85,7 @@ module duration_equalizer (
     end else begin
       user_reserved <= user_reserved_next;
       ppdu_reserved <= ppdu_reserved_next;
-      equalizer_ready <= user_reserved_next < 5'(USER_DEPTH) && ppdu_reserved_next < 3'(PPDU_DEPTH);
+      equalizer_ready <= user_reserved_next < 5'(USER_DEPTH) && ppdu_reserved_next < 4'(PPDU_DEPTH);
     end
   end
 
@@ -136,9 +137,9 @@ module duration_equalizer (
   logic [3:0]               user_write;
   logic [3:0]               user_read;
   ppdu_t [PPDU_DEPTH-1:0]   ppdu_queue;
-  logic [1:0]               ppdu_write;
-  logic [1:0]               ppdu_read;
-  logic [2:0]               ppdu_count;
+  logic [2:0]               ppdu_write;
+  logic [2:0]               ppdu_read;
+  logic [3:0]               ppdu_count;
   record_t                  record_head;
   ppdu_t                    ppdu_head;
 
@@ -165,9 +166,9 @@ module duration_equalizer (
       if (pop_user) begin
         user_read <= (user_read == 4'(USER_DEPTH - 1)) ? 4'd0 : user_read + 4'd1;
       end
-      ppdu_write <= ppdu_write + 2'(user_valid && user_last);
-      ppdu_read <= ppdu_read + 2'(pop_ppdu);
-      ppdu_count <= ppdu_count + 3'(user_valid && user_last) - 3'(pop_ppdu);
+      ppdu_write <= ppdu_write + 3'(user_valid && user_last);
+      ppdu_read <= ppdu_read + 3'(pop_ppdu);
+      ppdu_count <= ppdu_count + 4'(user_valid && user_last) - 4'(pop_ppdu);
     end
   end
 
@@ -182,7 +183,7 @@ module duration_equalizer (
   logic       current_single_eof;
   logic [8:0] symbols_before;
 
-  assign pop_ppdu = !draining && ppdu_count != 3'd0;
+  assign pop_ppdu = ppdu_count != 4'd0 && (!draining || record_head.last);
   assign pop_user = draining;
 
   always_ff @(posedge clk) begin
@@ -205,8 +206,13 @@ module duration_equalizer (
     end
   end
 
-  // Pass 2 stage 1, products of (N - 1) * N_DBPS in two halves and N_DBPS,last
+  // Pass 2 stage 1, products of (N - 1) * N_DBPS in two halves and N_DBPS,last. The PPDU fields travel with the user,
+  // because the next PPDU can be popped in the cycle of this PPDU's last user.
   logic        pass1_valid;
+  logic [7:0]  pass1_tag;
+  logic        pass1_single_eof;
+  logic [8:0]  pass1_nsym;
+  logic [2:0]  pass1_ainit;
   logic [2:0]  pass1_slot;
   logic [2:0]  pass1_lane;
   logic        pass1_last;
@@ -250,6 +256,10 @@ module duration_equalizer (
       pass1_low <= 18'(symbols_before) * 18'(record_head.ndbps[8:0]);
       pass1_high <= 18'(symbols_before) * 18'(record_head.ndbps[17:9]);
       pass1_last_bits <= last_bits;
+      pass1_tag <= current_tag;
+      pass1_single_eof <= current_single_eof;
+      pass1_nsym <= current_nsym;
+      pass1_ainit <= current_ainit;
     end
   end
 
@@ -293,10 +303,10 @@ module duration_equalizer (
       pass2_sum <= pass1_sum;
       pass2_next_sum <= pass1_next_sum;
       pass2_next_fits <= pass1_next_fits;
-      pass2_tag <= current_tag;
-      pass2_single_eof <= current_single_eof;
-      pass2_nsym <= current_nsym;
-      pass2_ainit <= current_ainit;
+      pass2_tag <= pass1_tag;
+      pass2_single_eof <= pass1_single_eof;
+      pass2_nsym <= pass1_nsym;
+      pass2_ainit <= pass1_ainit;
     end
   end
 

@@ -3,6 +3,8 @@
 // words and the low bits of its MPDU length. Sums are absolute modulo 2^18, so an append adds one length and a shift
 // moves nothing but the entries. A pick compares every sum against the user's limit at once and takes the last entry that fits.
 // Committed entries stay at the head until they are pushed to the packer, one a cycle, and later picks skip them.
+// A pick may enter two cycles behind the previous pick of the slot. It then starts from that pick's sum and skips its
+// entries before they are committed.
 module fit_window #(
   parameter int FIT_DEPTH = 16
 ) (
@@ -24,7 +26,9 @@ module fit_window #(
   input  logic        pick_valid,
   input  logic [16:0] pick_capacity,
   input  logic [2:0]  pick_ampdu_exp,
+  input  logic [5:0]  pick_tail,
   input  logic [4:0]  pick_limit,
+  input  logic [5:0]  committed_count,
   output logic [4:0]  result_count,
   output logic [16:0] result_sum,
   output logic [16:0] result_next_sum,
@@ -115,8 +119,9 @@ module fit_window #(
   // Entries free for a new pick
   assign window_count = count - push_left;
 
-  // Limit thresholds, from the sum after the last committed entry
+  // Limit thresholds, from the sum after the last entry taken by a pick still in flight, else the last committed one
   logic [17:0] committed_sum;
+  logic [17:0] base_sum;
   logic [16:0] limit_words;
   logic [17:0] capacity_threshold;
   logic [17:0] limit_threshold;
@@ -129,13 +134,35 @@ module fit_window #(
     end
   end
 
-  assign capacity_threshold = committed_sum + 18'(pick_capacity) + 18'd1;
-  assign limit_threshold = committed_sum + 18'(limit_words) + 18'd1;
+  assign capacity_threshold = base_sum + 18'(pick_capacity) + 18'd1;
+  assign limit_threshold = base_sum + 18'(limit_words) + 18'd1;
+
+  // Later pick stages, which the next pick of the slot reads
+  logic        stage1_valid;
+  logic [17:0] take_sum;
+  logic        stage2_valid;
+  logic [4:0]  stage2_count;
+  logic [17:0] stage2_sum;
+  logic        stage3_valid;
+  logic [17:0] stage3_sum;
+
+  always_comb begin
+    if (stage1_valid) begin
+      base_sum = take_sum;
+    end else if (stage2_valid) begin
+      base_sum = stage2_sum;
+    end else if (stage3_valid) begin
+      base_sum = stage3_sum;
+    end else begin
+      base_sum = committed_sum;
+    end
+  end
 
   // Pick stage 0
   logic        stage0_valid;
   logic [17:0] stage0_threshold;
   logic [17:0] stage0_limit_threshold;
+  logic [5:0]  stage0_tail;
   logic [4:0]  stage0_limit;
 
   always_ff @(posedge clk) begin
@@ -150,13 +177,13 @@ module fit_window #(
     if (pick_advance && pick_valid) begin
       stage0_threshold <= (pick_capacity < limit_words) ? capacity_threshold : limit_threshold;
       stage0_limit_threshold <= limit_threshold;
+      stage0_tail <= pick_tail;
       stage0_limit <= pick_limit;
     end
   end
 
   // Pick stage 1, all comparisons at once. Entries still to be pushed count as fitting, so the fitting run starts at
   // the head. This stage is evaluated again in every cycle of a hold, because pushes keep moving the entries.
-  logic             stage1_valid;
   logic [DEPTH-1:0] stage1_fit;
   logic [4:0]       stage1_pending;
   logic             stage1_shifted;
@@ -165,13 +192,28 @@ module fit_window #(
   logic [DEPTH-1:0] fit;
   logic [4:0]       fit_end;
 
-  assign fit_end = push_left + stage0_limit;
+  // Entries of picks still in flight are skipped like committed ones. The entries that the request may see are
+  // counted from the commits made so far, because the previous pick can commit after this one entered.
+  logic [4:0] in_flight;
+  logic [4:0] skipped;
+  logic [5:0] reach;
+  logic [5:0] allowed;
+  logic [5:0] seen;
+  logic [4:0] limit;
+
+  assign in_flight = (stage2_valid ? stage2_count : 5'd0) + result_count;
+  assign skipped = push_left + in_flight;
+  assign reach = stage0_tail - committed_count;
+  assign allowed = 6'(in_flight) + 6'(stage0_limit);
+  assign seen = (reach < allowed) ? reach : allowed;
+  assign limit = 5'(seen - 6'(in_flight));
+  assign fit_end = push_left + 5'(seen);
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       logic signed [17:0] difference;
       difference = entry_sum[j] - stage0_threshold;
-      fit[j] = 5'(j) < push_left || (difference < 0 && 5'(j) < fit_end);
+      fit[j] = 5'(j) < skipped || (difference < 0 && 5'(j) < fit_end);
     end
   end
 
@@ -185,10 +227,10 @@ module fit_window #(
 
   always_ff @(posedge clk) begin
     stage1_fit <= fit;
-    stage1_pending <= push_left;
+    stage1_pending <= skipped;
     stage1_shifted <= shift;
     stage1_limit_threshold <= stage0_limit_threshold;
-    stage1_limit <= stage0_limit;
+    stage1_limit <= limit;
   end
 
   // Pick stage 2, last fitting entry and its sums. A push in the cycle of stage 1 has moved the entries down by one.
@@ -196,7 +238,6 @@ module fit_window #(
   logic [DEPTH:0] take_now;
   logic [4:0]     take_end;
   logic [4:0]     take_count;
-  logic [17:0]    take_sum;
   logic [17:0]    take_next_sum;
 
   always_comb begin
@@ -227,14 +268,11 @@ module fit_window #(
     for (int j = 0; j < DEPTH; j++) begin
       take_next_sum = take_next_sum | (take_now[j] ? entry_sum[j] : 18'd0);
     end
-    if (take_count == 5'd0) begin
+    if (take_now[DEPTH:1] == '0) begin
       take_sum = committed_sum;
     end
   end
 
-  logic        stage2_valid;
-  logic [4:0]  stage2_count;
-  logic [17:0] stage2_sum;
   logic [17:0] stage2_next_sum;
   logic        stage2_next_in;
   logic [17:0] stage2_limit_threshold;
@@ -258,8 +296,6 @@ module fit_window #(
   end
 
   // Pick stage 3, results relative to the committed point
-  logic        stage3_valid;
-  logic [17:0] stage3_sum;
   logic [16:0]        relative_sum;
   logic [16:0]        relative_next_sum;
   logic signed [17:0] next_over_limit;

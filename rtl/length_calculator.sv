@@ -1,9 +1,10 @@
 // Shared length pipeline of pass 1, one user a cycle.
 // It gives N_DBPS and N_DBPS,short from the RU, MCS and stream tables, the capacity at the TXOP limit with a padding
 // factor of 3, and after the fit window's pick N_SYM,init and a,init by a radix-4 divider. A user enters the window
-// stages once its window is settled and no earlier pick of its slot is uncommitted, else the front stages hold. The
-// commit stage holds all stages while its user's request is still arriving or the equalizer is full, and drops the
-// users of a malformed request.
+// stages once its window is settled and no earlier pick of its slot is uncommitted, or two cycles behind that pick when
+// the window already holds every entry the user may see, else the front stages hold. The commit stage holds all
+// stages while its user's request is still arriving or the equalizer is full, and drops the users of a malformed
+// request.
 module length_calculator #(
   parameter int FIT_DEPTH = 16
 ) (
@@ -39,6 +40,7 @@ module length_calculator #(
   output logic [7:0]       pick_valid,
   output logic [16:0]      pick_capacity,
   output logic [2:0]       pick_ampdu_exp,
+  output logic [5:0]       pick_tail,
   output logic [4:0]       pick_limit,
   input  logic [7:0][4:0]  result_count,
   input  logic [7:0][16:0] result_sum,
@@ -317,43 +319,34 @@ module length_calculator #(
 
   // Entry to the window stages, checked a cycle ahead for the user that will sit in stage 4. The window must hold
   // every entry that the request may see, and the slot's previous pick must have committed, so the check waits for
-  // the commit itself rather than use the state of the cycle in which it happens.
+  // the commit itself rather than use the state of the cycle in which it happens. When the window already holds all
+  // the entries that the user may see, no refill can hold the pick, and the user may enter two cycles behind the
+  // previous pick of its slot, which then hands over its sum and count. A pick that will be dropped cannot hand over.
   logic [7:0]      in_window;
   logic [7:0][5:0] committed;
   logic            entry_ready;
-  logic [4:0]      entry_limit;
   logic            entering;
   logic [2:0]      next_slot;
   logic [5:0]      next_tail;
-  logic [4:0]      next_max_mpdus;
   logic            next_error;
   logic [5:0]      visible;
   logic [4:0]      needed;
   logic            settled;
+  logic            complete;
+  logic            dropped_ahead;
   logic            busy;
-  logic [4:0]      limit;
 
   assign entering = front_advance && stage4_valid;
   assign front_advance = advance && (!stage4_valid || entry_ready);
   assign next_slot = front_advance ? stage3.slot : stage4.slot;
   assign next_tail = front_advance ? stage3.tail : stage4.tail;
-  assign next_max_mpdus = front_advance ? stage3.max_mpdus : stage4.max_mpdus;
   assign next_error = front_advance ? stage3.error : stage4.error;
   assign visible = next_tail - committed[next_slot];
   assign needed = visible > 6'(FIT_DEPTH) ? 5'(FIT_DEPTH) : visible[4:0];
   assign settled = next_error || window_count[next_slot] >= needed;
+  assign complete = next_error || 6'(window_count[next_slot]) >= visible;
   assign window_slot = stage4.slot;
-  assign busy = in_window[next_slot] || (entering && stage4.slot == next_slot);
-
-  always_comb begin
-    if (next_error) begin
-      limit = 5'd0;
-    end else if (visible < 6'(next_max_mpdus)) begin
-      limit = visible[4:0];
-    end else begin
-      limit = next_max_mpdus;
-    end
-  end
+  assign busy = (in_window[next_slot] && !(complete && !dropped_ahead)) || (entering && stage4.slot == next_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -363,17 +356,14 @@ module length_calculator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry_limit <= limit;
-  end
-
   assign queue_committed = committed;
 
-  // Pick request to the windows
+  // Pick request to the windows, which bound it by the entries visible to the request
   assign pick_valid = entering ? (8'd1 << stage4.slot) : 8'd0;
   assign pick_capacity = stage4_capacity;
   assign pick_ampdu_exp = stage4_ampdu_exp;
-  assign pick_limit = entry_limit;
+  assign pick_tail = stage4.tail;
+  assign pick_limit = stage4.error ? 5'd0 : stage4.max_mpdus;
 
   // User context beside the window stages 0 to 2
   logic [2:0]            window_valid;
@@ -430,6 +420,15 @@ module length_calculator #(
   assign advance = !commit_waits && equalizer_ready;
   assign commit_go = commit_valid && advance;
   assign keep = !request_bad[commit.request];
+
+  // Picks in flight on the slot of the next user that belong to a dropped request
+  always_comb begin
+    dropped_ahead = commit_valid && commit.slot == next_slot && request_bad[commit.request];
+    for (int i = 0; i < 3; i++) begin
+      dropped_ahead = dropped_ahead
+                      || (window_valid[i] && window_stage[i].slot == next_slot && request_bad[window_stage[i].request]);
+    end
+  end
 
   assign commit_fire = commit_go ? (8'd1 << commit.slot) : 8'd0;
   assign commit_keep = keep;

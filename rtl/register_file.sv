@@ -136,9 +136,11 @@ module register_file (
     .q     (landed_sync)
   );
 
+  // Kept out of the register reset, so that STATUS shows the core as it is from the first access after a register
+  // reset alone. It still starts known, because it samples the core reset during every power-on reset.
   sync_cell u_sync_core_up (
     .clk   (clk_reg),
-    .rst_n (rst_reg_n),
+    .rst_n (1'b1),
     .d     (rst_n),
     .q     (core_up)
   );

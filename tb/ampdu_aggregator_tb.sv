@@ -2507,7 +2507,42 @@ module ampdu_aggregator_tb;
     stop_traffic();
     final_checks("register reset drain");
     reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG");
+    status_release_check();
     reset_release_phase();
+  endtask
+
+  // A read of STATUS held across the release of a register reset alone is the first access after it. The core is up
+  // throughout, so bit 1 must read 1. Bit 0 must read 0, because the reset configuration is sent again at the release
+  // and cannot have landed by then.
+  task automatic status_release_check();
+    logic [31:0] value;
+    int edges;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_STATUS;
+    repeat (4) @(posedge clk_reg);
+    #1.1;
+    rst_reg_n = 1'b1;
+    push_config(0, 1'b1, cycle, cycle + land_cycles);
+    reg_config = 32'h0000_0100;
+    edges = 0;
+    do begin
+      @(posedge clk_reg);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 40);
+    value = reg_rdata;
+    if (reg_ack !== 1'b1)
+      fail("no reg_ack for the STATUS read held across the register reset release");
+    else if (value !== 32'h0000_0002)
+      fail($sformatf("STATUS read in the first cycle after a register reset gives 0x%08x, expected 0x00000002 (core up, reset configuration not landed yet)",
+                     value));
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    wait_config_landed();
+    reg_expect(ADDR_STATUS, 32'h0000_0003, "STATUS once the configuration sent after the register reset has landed");
   endtask
 
   // Register reset released after two of the five beats of an eight-user request, with the MAC offering the third
@@ -3306,6 +3341,38 @@ module ampdu_aggregator_tb;
     deep_burst_phase();
   endtask
 
+  // The back-to-back pairs of the field bursts with 14 descriptors of 40 octets on every slot, more than a window
+  // holds. Kept out of the signed-off runs for the same reason as the deep burst.
+  task automatic test_deep_pair();
+    request_c first;
+    request_c second;
+    init_block();
+    header_gap = 0;
+    for (int c = 0; c < 3; c++) begin
+      for (int s = 0; s < 8; s++)
+        queue_descriptors(s, 14 - outstanding(s), 40, 40);
+      wait_port_empty(2000);
+      wait_dma_empty(3000);
+      wait_cycles(60);
+      first = new_request(8, 2);
+      second = new_request(8, 2);
+      for (int i = 0; i < 8; i++) begin
+        int s;
+        s = (c == 0) ? i : (c == 1) ? 7 - i : (i + 1) % 8;
+        set_user(first, i, i, i, 3, 4, 1, 2);
+        set_user(second, i, s, (s + 4) % 8, 3, 4, 1, 2);
+      end
+      watch_latency(first.tag, "deep_pair_latency_cycles");
+      watch_latency(second.tag, "deep_pair_latency_cycles");
+      send_request(first);
+      send_request(second);
+      wait_quiet(6000, "deep pair");
+    end
+    header_gap = 16;
+    check_label_latency("deep_pair_latency_cycles");
+    empty_queues();
+  endtask
+
   task automatic test_burst();
     request_c r;
     int first_report;
@@ -3348,7 +3415,80 @@ module ampdu_aggregator_tb;
       run_traffic(t, 16);
     end
     list_edge_phase();
+    field_burst_phase();
     final_checks("burst drain");
+  endtask
+
+  // User fields that come faster than pass 1 takes them. In the first six cases a request of one or three users ends
+  // on slot 5 and an eight-user request with slot 5 at position 0, 4 or 7 follows on the next cycle. In the next three,
+  // two eight-user requests follow each other with no gap, the second in the same, reversed or rotated slot order.
+  // Last, 24 single-user requests come one a cycle over the eight slots. Every PPDU of the phase is held to the bare
+  // limit from the cycle in which its header was taken.
+  task automatic field_burst_phase();
+    request_c first;
+    request_c second;
+    int hold;
+    int worst;
+    wait_quiet(6000, "before the field bursts");
+    header_gap = 0;
+    worst = 0;
+    for (int c = 0; c < 9; c++) begin
+      int beats;
+      int heads;
+      for (int s = 0; s < 8; s++)
+        queue_descriptors(s, 2, 40, 200);
+      wait_port_empty(2000);
+      wait_dma_empty(3000);
+      wait_cycles(40);
+      if (c < 6) begin
+        int users;
+        int shared;
+        users = (c < 3) ? 1 : 3;
+        shared = (c % 3 == 0) ? 0 : (c % 3 == 1) ? 4 : 7;
+        first = new_request(users, 60);
+        second = new_request(8, 60);
+        for (int i = 0; i < users; i++)
+          set_user(first, i, (5 - users + 1 + i + 8) % 8, (5 - users + 1 + i + 8) % 8, 3, 4, 1, 2);
+        for (int i = 0; i < 8; i++)
+          set_user(second, i, (5 - shared + i + 8) % 8, (5 - shared + i + 12) % 8, 3, 4, 1, 2);
+        beats = 1 + users / 2;
+      end else begin
+        first = new_request(8, 60);
+        second = new_request(8, 60);
+        for (int i = 0; i < 8; i++) begin
+          int s;
+          s = (c == 6) ? i : (c == 7) ? 7 - i : (i + 1) % 8;
+          set_user(first, i, i, i, 3, 4, 1, 2);
+          set_user(second, i, s, (s + 4) % 8, 3, 4, 1, 2);
+        end
+        beats = 5;
+      end
+      watch_latency(first.tag, "field_burst_latency_cycles");
+      watch_latency(second.tag, "field_burst_latency_cycles");
+      heads = header_log.size();
+      send_request(first);
+      send_request(second);
+      wait_quiet(6000, "field burst");
+      hold = int'(header_log[heads + 1] - header_log[heads]) - beats;
+      if (hold > worst)
+        worst = hold;
+    end
+
+    for (int s = 0; s < 8; s++)
+      queue_descriptors(s, 3, 40, 200);
+    wait_port_empty(2000);
+    wait_dma_empty(3000);
+    wait_cycles(40);
+    for (int p = 0; p < 24; p++) begin
+      first = new_request(1, 60);
+      set_user(first, 0, p % 8, p % 8, 3, 4, 1, 2);
+      watch_latency(first.tag, "field_burst_latency_cycles");
+      send_request(first);
+    end
+    wait_quiet(6000, "single-user run");
+    header_gap = 16;
+    $display("FIGURE field_burst_header_hold_cycles %0d", worst);
+    check_label_latency("field_burst_latency_cycles");
   endtask
 
   // Descriptors of one slot at a time wait undecoded in the port buffer behind a run of requests, and then every slot
@@ -3827,6 +3967,14 @@ module ampdu_aggregator_tb;
 
   initial begin
     wait (started);
+    if (test_name == "deep_pair") begin
+      test_deep_pair();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "malformed") begin
       test_malformed();
       finish_run();
@@ -3851,7 +3999,7 @@ module ampdu_aggregator_tb;
 
   initial begin
     wait (started);
-    if (test_name != "workload" && test_name != "reset_core" && test_name != "reset_reg" && test_name != "error_queue" && test_name != "error_data" && test_name != "txop" && test_name != "refit" && test_name != "burst" && test_name != "deep_burst" && test_name != "malformed" && test_name != "registers" && test_name != "random") begin
+    if (test_name != "workload" && test_name != "reset_core" && test_name != "reset_reg" && test_name != "error_queue" && test_name != "error_data" && test_name != "txop" && test_name != "refit" && test_name != "burst" && test_name != "deep_burst" && test_name != "deep_pair" && test_name != "malformed" && test_name != "registers" && test_name != "random") begin
       fail({"unknown test ", test_name});
       finish_run();
     end
