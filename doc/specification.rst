@@ -399,10 +399,10 @@ slot can get back before the slot's next pass 1 therefore delays that pass 1.
 After picks of 12 from eight full queues, the next request's report comes 93
 cycles after its first beat. This breaks the 40-cycle latency and is listed
 as open. The same cause stops the early start of a pick whose window cannot
-hold every entry that its request may see, so two eight-user requests with no
-gap between them, on queues of 14 short descriptors and in reversed slot
-order, report the second 44 cycles after its first beat. This is listed as
-open too.
+hold every entry that its request may see. Two eight-user requests with no
+gap between them, on queues of 14 descriptors of 40 octets, report the second
+up to 47 cycles after its first beat (41 in rotated and 47 in reversed slot
+order). This is listed as open too.
 
 Error state and slot flush
 --------------------------
