@@ -195,3 +195,45 @@ report beat unless stated.
        descriptors taken before its header.
      - bench ``malformed`` (descriptor right after the request for the last
        user's slot, the first user's slot, and while pass 1 is held).
+
+Found in verification
+---------------------
+
+Two more faults came up while the bench was extended for surviving mutants.
+Each has a bench check that failed on the frozen RTL and passes on the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - User fields that come faster than pass 1 takes them. An eight-user
+       header right after a request that used one of its slots reported after
+       41 cycles, two eight-user requests with no gap after 43 or 44, and a
+       run of single-user requests one a cycle after up to 45. A pick waited
+       six cycles for the commit of its slot's previous pick, the equalizer's
+       queues of 12 users and 4 PPDUs filled, and pass 2 left a cycle between
+       PPDUs.
+     - high
+     - A pick whose window already holds every entry its request may see
+       enters two cycles behind the previous pick of its slot and starts from
+       that pick's sum. The equalizer keeps 16 users and 8 PPDUs, and pass 2
+       starts the next PPDU without a gap (40 at most, single-user runs 22).
+       With queues deeper than a window the early start cannot apply, and two
+       back-to-back eight-user requests still report after up to 47; this is
+       listed as open with the deep burst.
+     - bench ``burst`` (field-burst phase); ``make deep-pair`` for the deep
+       case, listed in ``signoff/pending``.
+   * - 17
+     - The first ``STATUS`` read after a register reset alone showed the core
+       as down, because the core-up synchronizer was cleared by the register
+       reset.
+     - low
+     - The synchronizer is kept out of the register reset. It samples the
+       core reset during every power-on reset, so it still starts known.
+     - bench ``reset_reg`` (a ``STATUS`` read held across the release).

@@ -14,7 +14,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/base
 TECH_SETTINGS = $(BUILD)/tech/tech.mk
 
-.PHONY: setup synth floorplan place cts global-route route finish supply-bumps layout-image ci-place check-floorplan slvt-share timing-place
+.PHONY: setup synth floorplan place cts global-route route finish eco supply-bumps layout-image ci-place check-floorplan slvt-share timing-place
 
 # kit restrictions
 setup: $(TECH_SETTINGS)
@@ -56,6 +56,19 @@ route: global-route
 
 finish: route
 	$(ORFS) finish
+
+# timing ECO on the routed block, as a flow variant of its own, from sign-off's parasitics
+ECO_RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/eco
+ECO_SPEF_DIR ?= build/signoff/$(DESIGN_NAME)/parasitics
+ECO_HOLD_BUFFER_PERCENT ?= 1
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # supply bumps, printed as signoff's [power] sources
 supply-bumps:

@@ -90,3 +90,23 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `cts-1 <cts-1.rst>`_
+   * - route-3
+     - 90113bc
+     - detailed route (running)
+     - +0.5 (global route)
+     - 0
+     - -5.7 (global route)
+     - 0
+     - 4,284 (third pass)
+     - 45,206 (27,427)
+     - `route-3 <route-3.rst>`_
+   * - bench-3
+     - 733cf14
+     - RTL simulation, coverage
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-3 <bench-3.rst>`_

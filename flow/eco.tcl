@@ -1,0 +1,78 @@
+# Timing ECO on the routed block, with sign-off's extracted parasitics
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco.odb 6_0_eco.sdc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC_FILE)
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report "before"
+
+# placement before the repairs, to find what moved
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+array set nets_before {}
+foreach net [$block getNets] {
+  set nets_before([$net getName]) [llength [$net getITerms]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# slew and capacitance, then setup and hold
+repair_design
+repair_timing -setup -skip_last_gasp
+set hold_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+source flow/hold_repair.tcl
+detailed_placement
+
+# A net is routed again when a pin on it is new, moved or resized.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] 1
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![info exists nets_before($name)] || $nets_before($name) != [llength [$net getITerms]]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+source flow/global_connect.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

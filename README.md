@@ -16,36 +16,48 @@ made by `make placement-image`.
 ## Status
 
 The block is **not signed off**. Figures below come from the runs named in the
-last column, on the RTL commit given there. RTL commit ab0299d is the one that
-run route-2 took to routing; the bench figures are from the current RTL.
+last column, on the RTL commit given there. Run route-3 took the frozen RTL of
+90113bc to detailed routing. The RTL has changed once since the freeze, at
+733cf14, to fix two faults that failing bench checks showed (see "RTL
+freeze"); the bench figures are from that RTL, which has not been through
+layout yet.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 | bench-2 (90113bc) |
-| Coverage | 90% of lines and branches | passes; 19 lines or branches not reached | bench-2 (90113bc) |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | bench-2 (bench c91a05c, RTL 90113bc) |
-| Lane throughput | at least 16 bytes per cycle | 22.54 | bench-2 (90113bc) |
-| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-2 (90113bc) |
-| Request-to-report latency | at most 40 cycles | 36; **93 after picks of 12 from eight full queues (open)** | bench-2, `make deep-burst` (90113bc) |
-| Size | about 50,000 cells | 129,529 synthesized (2.6 times the plan) | synthesis of 90113bc |
-| Outline | 1.5:1 at 56% starting utilization | 258.3 x 172.3 um, 55.4% placed | route-2 (ab0299d) |
-| Setup, slow corner | 0 ps | +1.9 ps at global route (estimated parasitics) | route-2 (ab0299d) |
-| Hold | 0 ps | -5.0 ps at global route, one scan input (estimated parasitics) | route-2 (ab0299d) |
-| Clock skew (own script, 125 ps) | | clk_core 124.5 ps slow, 102.6 fast; clk_reg 11.9 and 8.6 | route-2 after the tree (ab0299d) |
-| SLVT share | at most 25% of cells | 0.5% after the tree | route-2 (ab0299d) |
-| Routing | no overflow, no DRC | 0 overflow at global route; detailed routing at 7,084 markers after its second pass and 4,958 during its third, not finished | route-2 (ab0299d) |
+| Bench runs | all pass | 12 of 12 | bench-3 (733cf14) |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.2% of branches | bench-3 (733cf14) |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 on the frozen RTL; running on 733cf14 | bench-2 (bench c91a05c, RTL 90113bc) |
+| Lane throughput | at least 16 bytes per cycle | 22.54 | bench-3 (733cf14) |
+| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-3 (733cf14) |
+| Request-to-report latency | at most 40 cycles | 36; 40 for requests that follow with no gap; **93 after picks of 12 from eight full queues and 47 for back-to-back requests on queues deeper than a window (open)** | bench-3, `make deep-burst`, `make deep-pair` (733cf14) |
+| Size | about 50,000 cells; sign-off's size check allows 150,000 | 129,529 synthesized at the freeze (size check passes), 132,849 at 733cf14 | route-3 (90113bc); bench-3 (733cf14) |
+| Outline | 1.5:1 at 56% starting utilization | 260.4 x 173.6 um core, 55.5% placed | route-3 (90113bc) |
+| Setup, slow corner | 0 ps | +0.5 ps at global route (estimated parasitics) | route-3 (90113bc) |
+| Hold | 0 ps | -5.7 ps at global route, scan inputs (estimated parasitics) | route-3 (90113bc) |
+| Clock skew (own script, 125 ps) | | clk_core 135.8 ps slow (**fails**), 106.1 fast; 124.2 and 103.6 with an own buffer for each SRAM | cts-1 (90113bc) |
+| SLVT share | at most 25% of cells | 0% placed | route-3 (90113bc) |
+| Routing | no overflow, no DRC | 0 overflow at global route; detailed routing at 4,284 markers after its third pass, still running | route-3 (90113bc) |
 | IR drop, DRC, LVS, RC correlation, stage margins, full `signoff run` | see the specification | not measured yet: they need the routed database | -- |
 
 ## RTL freeze
 
-The RTL is frozen at commit 90113bc. Its synthesis gives 129,529 cells and
+The RTL was frozen at commit 90113bc. Its synthesis gives 129,529 cells and
 17,081 um2 of standard cells (23,050 um2 with the nine macros, 5,969 um2).
 At 56% starting utilization and 1.5:1, with scan-flop growth and the hold
 buffers of the macro inputs counted as `flow/floorplan.py` does, the core is
 260.4 x 173.6 um (45,206 um2) and the die 264.7 x 177.9 um. Later RTL
-changes need a reason from a report, a review or a failing test; the open
-deep-queue burst is such a test. Run route-2 was started before the freeze,
-on the RTL of ab0299d, whose outline is 258.3 x 172.3 um.
+changes need a reason from a report, a review or a failing test.
+
+One change has been made since, at 733cf14, for two bench checks that failed
+on the frozen RTL (design review findings 16 and 17). Requests whose user
+fields came faster than pass 1 took them reported after up to 45 cycles; a
+pick now starts two cycles behind its slot's previous pick when its window
+holds every entry that it may see, and the equalizer's queues are deeper. The
+first `STATUS` read after a register reset alone showed the core as down; the
+core-up synchronizer is now kept out of the register reset. The change adds
+3,320 cells (132,849 in all). Its timing has only been estimated on the
+unplaced netlist, where the new paths in the fit window take up to 843 ps of
+the 1,250.
 
 ## Open items
 
@@ -57,25 +69,32 @@ Listed misses are in `signoff/pending`.
   flip-flops behind each window (about 2,300 flops), which takes the
   descriptor SRAM off the refill path; this is an architecture change that
   has not been made.
-- The design is 2.6 times the planned cell count; the packers alone are about
-  60,000 cells.
-- Mutants pass with two survivors: `descriptor_queue.sv:82`, which no
-  reachable state can show, and a lost reset in the core-up synchronizer,
-  which only moves the configuration resend earlier.
-- Found by the mutant work, not fixed: the first `STATUS` read after a
-  register-only reset shows the core as down; and the report latency reaches
-  41 to 43 cycles when user fields arrive faster than pass 1 takes them (an
-  eight-user header one cycle after a request on one of its slots, or two
-  eight-user headers 5 cycles apart). No bench check covers the second yet.
-- Routing: route-2 reached detailed routing (7,084 markers after its second
-  pass and 4,958 during its third, on eight threads in 44 GB); there is no
-  GDS and no complete `signoff run` yet. On the global-route database,
-  `signoff run --only` passes placement, size, structure, grid, macros and
-  crossings.
-- The four-state reset simulation and the scan shift pass on the CI netlists;
-  the layer RC fit, RC correlation and stage-margin scripts have only been
+- `deep_pair`: two eight-user requests with no gap, on queues of 14
+  descriptors, report the second after up to 47 cycles. A pick can start
+  before its slot's previous pick commits only when its window holds every
+  entry it may see, so this has the same cause as `deep_burst`.
+- The design is 2.6 times the planned 50,000 cells; the packers alone are
+  about 60,000 cells.
+- Mutants were last judged on the frozen RTL (28 of 30, 20 of 20). One of the
+  two survivors there was the lost reset of the core-up synchronizer, which
+  the fix at 733cf14 removed on purpose; the run on the new RTL has not
+  finished.
+- Routing: route-3 is in detailed routing (4,284 markers after its third
+  pass). There is no GDS and no complete `signoff run` yet. On its
+  global-route database `signoff run --only` passes placement, size, grid,
+  macros and crossings; structure passes once `mac_req_data[23:20]` is listed
+  as unread.
+- The RTL of 733cf14 and the SRAM clock buffers of run cts-1 have not been
+  through a full flow run.
+- The own clock-skew check fails on route-3's tree (135.8 ps against 125);
+  the SRAM clock buffers of cts-1 bring it to 124.2 ps.
+- The timing ECO stage (`make eco`, `flow/eco.tcl`) is written and has not
+  been run; it needs sign-off's parasitics of a routed block.
+- The layer RC fit, RC correlation and stage-margin scripts have only been
   seen to fail on their bad cases, since they need a routed database.
 - `make handoff` is written but has not been run.
+- CI's time at full parallelism has not been measured; the last dry run took
+  27 minutes at `-j2` on a busy machine.
 
 ## Layout of the repository
 
@@ -111,7 +130,8 @@ Python 3.11 with pytest.
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, and the GDS |
 | `make signoff` | the flow to GDS from a clean checkout, a complete `signoff run`, and every own check |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner (one session each), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` (first version, not yet run) |
-| `make deep-burst` | the deep-queue burst case, which fails (see above) |
+| `make eco` | timing ECO on the routed block from sign-off's parasitics, as the flow variant `eco` (not run yet) |
+| `make deep-burst`, `make deep-pair` | the deep-queue burst and back-to-back cases, which fail (see above) |
 
 The build folder is `build/`. CI runs `.ci/run`, which installs pytest and
 calls `make -j3 test`. A run of the same targets from a fresh clone of
