@@ -1,12 +1,11 @@
 # Timing ECO on the routed block, with sign-off's extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+foreach {corner extracted} {slow SS fast FF} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extracted.spef
 }
 
 proc eco_report {label} {

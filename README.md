@@ -7,11 +7,13 @@ the PHY, and streams each user's A-MPDU onto one of eight 64-bit PHY lanes.
 The block is hardened flat in ASAP7 with a core clock of 800 MHz and nine SRAM
 macros (one 256x32 descriptor SRAM and eight 256x64 staging rings).
 
-![Placed block, run place-2](doc/images/placement.png)
+![Routed block, run route-3](doc/images/layout.png)
 
-The picture is the placed database of run place-2 (rings in two banks of four
-against the north and south edges, descriptor SRAM in the north-west corner),
-made by `make placement-image`.
+The picture is the GDS of run route-3 (RTL 90113bc) with only the signal
+layers M2 (blue), M3 (red) and M4 (green) shown, made by `make layout-image`.
+The rings stand in two banks of four against the north and south edges and
+the descriptor SRAM in the north-west corner. `doc/images/placement.png` is
+the placed database of the earlier run place-2 (`make placement-image`).
 
 ## Status
 
