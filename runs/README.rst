@@ -92,13 +92,13 @@ parentheses. A dash means that the stage was not reached.
      - `cts-1 <cts-1.rst>`_
    * - route-3
      - 90113bc
-     - detailed route (running)
-     - +0.5 (global route)
+     - GDS and sign-off; the final netlist is not equivalent
+     - setup passes (sign-off)
      - 0
-     - -5.7 (global route)
+     - -10.1 (sign-off, 2 endpoints)
      - 0
-     - 4,284 (third pass)
-     - 45,206 (27,427)
+     - 0 router markers
+     - 45,206 (27,427 at global route)
      - `route-3 <route-3.rst>`_
    * - bench-3
      - 733cf14

@@ -3,7 +3,7 @@ route-3: the frozen RTL to detailed routing on twelve threads
 
 This run took the frozen RTL (commit 90113bc) from an empty build folder
 through synthesis, placement, the clock tree, global routing and detailed
-routing, on twelve threads, with the flow of commit a3252ac. Against route-2
+routing to the GDS, on twelve threads, with the flow of commit a3252ac. Against route-2
 it has two flow changes. Global routing now gives M2 and M3 less capacity
 (adjustments of 0.50 and 0.40, against 0.20 on M4 to M7, set before global
 routing only, so placement still sees the kit's 0.25). The V6 power vias
@@ -22,8 +22,11 @@ clock tree          18 min     setup -120.9 ps before repair, +1.1 after; hold
 global route        22 min     0 overflow; setup +0.5 ps; hold -5.7 ps on scan
                                inputs at the slow corner; 27,427 um2 of cells,
                                61% utilization
-detailed route      running    pin access 7 min; pass 0 52 min, 44,363 markers;
-                               pass 1 85 min, 6,415; pass 2 54 min, 4,284
+detailed route      3 h 30 min pin access 8 min; passes 0 to 4: 44,363, 6,415,
+                               4,284, 120 and 0 markers (52, 78, 51, 27 and 2
+                               min); 855,062 um of wire, 1,490,477 vias
+fill, final report  11 min     fill cells, extraction and the GDS
+and GDS
 =================== ========== ==================================================
 
 Less capacity on M2 and M3 moved wire up, as intended
@@ -38,13 +41,17 @@ Item                route-2 (eight threads)      route-3 (twelve threads)
 demand M2 / M3 / M4 428,024 / 527,046 / 307,353  337,650 / 478,534 / 395,540
 global-route wire   1,080,649 um                 1,114,800 um
 pass 0              71 min, 50,259 markers       52 min, 44,363 markers
-pass 1              96 min, 7,084                85 min, 6,415
-pass 2              stopped at 80%, 4,958        54 min, 4,284
+pass 1              96 min, 7,084                78 min, 6,415
+pass 2              stopped at 80%, 4,958        51 min, 4,284
+passes 3 and 4      --                           27 and 2 min, 120 and 0
 peak memory         44 GB                        46 GB and 3 GB of swap
 =================== ============================ ============================
 
-The markers after pass 2 are mostly M2 end-of-line keep-out (1,482) and M3
-spacing (633). The hold misses left after global route are scan inputs in
+The markers after pass 2 were mostly M2 end-of-line keep-out (1,482) and M3
+spacing (633); pass 3 cleared all but 120. The congestion map of the final
+report (``excerpts/route-3-congestion-map.jpg``, the flow's own picture,
+scaled down) shows the densest routing in the band between the ring banks
+and east of them, where the packers meet the crossbar. The hold misses left after global route are scan inputs in
 functional mode (``excerpts/route-3-grt-worst-hold.txt``): the port's
 minimum input delay of 0 counts from the mean clock arrival, 418 ps, and the
 first flop of the chain gets its clock at 486 ps. The worst setup path is
@@ -61,3 +68,47 @@ The tree of this run fails the own clock-skew limit: 135.8 ps for
 ``clk_core`` at the slow corner against 125 (run cts-1, which repeated this
 tree stage). Run cts-1 also gave each SRAM a clock buffer of its own; that
 hook is committed but this run was built before it.
+
+Sign-off
+--------
+
+A ``signoff run`` of the routed block (``--only`` the layout and timing
+checks, ``-D stage=5_route``) and a complete ``signoff run`` of the final
+database, from a checkout of a6a42d5 whose RTL equals the frozen RTL, were
+started once the GDS existed. The complete run was still going at the time of
+this record; what it had judged is below.
+
+==================== ====================================================
+Check                result
+==================== ====================================================
+lock, design, size,  pass
+placement, structure
+grid                 pass on the final database; on 5_route.odb 320,970
+                     supply pins of fill cells are on no net, since only
+                     the final report's ``global_connect`` joins them
+bench, coverage      pass (frozen RTL and its bench)
+crossings, lvs,      pass
+macros, parasitics,
+corners
+slack                setup passes in both modes at all three corners; hold
+                     misses at 2 of 53,796 endpoints, -10.1 ps at the slow
+                     corner, from ``scan_in[14]`` into the first flop of its
+                     chain (``excerpts/route-3-signoff-hold.txt``)
+electrical           one pin over the slew limit, ``scan_out_45_buffer/A``
+                     at 341 ps against 320
+equiv                **fails**: 73 of 26,205 registers and one ring address
+                     input differ from the synthesized netlist
+power, ir            **error**: the workload run fails on the final netlist
+                     (slot 2 data wrong on lane 1)
+==================== ====================================================
+
+The equivalence failure is a real change of function, and the power run
+shows it in simulation. The netlist is right in ``3_place.odb`` and wrong in
+``4_cts.odb``. In one traced case the input of buffer ``load_slew16112``,
+which repeats ``ring_write_beat[4]`` of packer 2 to its ring address logic,
+was moved in the clock-tree stage to the output net of
+``g_prefetch[1].data[62]``. That stage runs only the tree builder and the
+project's hooks: the SRAM clock hookup, the scan reorder (which rewires scan
+inputs and deletes buffers that fed only a moved scan input), setup repair,
+hold repair and detailed placement. Which of them did it is not yet known.
+This GDS is not usable until the cause is fixed and the stage is run again.

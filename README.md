@@ -19,7 +19,8 @@ the placed database of the earlier run place-2 (`make placement-image`).
 
 The block is **not signed off**. Figures below come from the runs named in the
 last column, on the RTL commit given there. Run route-3 took the frozen RTL of
-90113bc to detailed routing. The RTL has changed once since the freeze, at
+90113bc to a routed GDS, and its netlist there is **not equivalent** to the
+synthesized one (see "Open items"). The RTL has changed once since the freeze, at
 733cf14, to fix two faults that failing bench checks showed (see "RTL
 freeze"); the bench figures are from that RTL, which has not been through
 layout yet.
@@ -34,12 +35,16 @@ layout yet.
 | Request-to-report latency | at most 40 cycles | 36; 40 for requests that follow with no gap; **93 after picks of 12 from eight full queues and 47 for back-to-back requests on queues deeper than a window (open)** | bench-3, `make deep-burst`, `make deep-pair` (733cf14) |
 | Size | about 50,000 cells; sign-off's size check allows 150,000 | 129,529 synthesized at the freeze (size check passes), 132,849 at 733cf14 | route-3 (90113bc); bench-3 (733cf14) |
 | Outline | 1.5:1 at 56% starting utilization | 260.4 x 173.6 um core, 55.5% placed | route-3 (90113bc) |
-| Setup, slow corner | 0 ps | +0.5 ps at global route (estimated parasitics) | route-3 (90113bc) |
-| Hold | 0 ps | -5.7 ps at global route, scan inputs (estimated parasitics) | route-3 (90113bc) |
+| Setup | 0 ps | passes in both modes at the slow, typical and fast corners (sign-off, extracted parasitics) | route-3 (90113bc) |
+| Hold | 0 ps | -10.1 ps at 2 of 53,796 endpoints, from `scan_in[14]` (sign-off, slow corner) | route-3 (90113bc) |
 | Clock skew (own script, 125 ps) | | clk_core 135.8 ps slow (**fails**), 106.1 fast; 124.2 and 103.6 with an own buffer for each SRAM | cts-1 (90113bc) |
 | SLVT share | at most 25% of cells | 0% placed | route-3 (90113bc) |
-| Routing | no overflow, no DRC | 0 overflow at global route; detailed routing at 4,284 markers after its third pass, still running | route-3 (90113bc) |
-| IR drop, DRC, LVS, RC correlation, stage margins, full `signoff run` | see the specification | not measured yet: they need the routed database | -- |
+| Routing | no overflow, no DRC | 0 overflow at global route; 0 router markers after five passes of detailed routing (3 h 30 min on twelve threads); the deck's DRC not judged yet | route-3 (90113bc) |
+| Equivalence of the final netlist | proved | **fails**: 73 of 26,205 registers and one ring address input differ, changed in the clock-tree stage | route-3 (90113bc) |
+| Slew | Liberty and SDC limits | one pin at 341 ps against 320 (`scan_out_45_buffer/A`) | route-3 (90113bc) |
+| LVS, crossings, structure, grid | pass | pass | route-3 (90113bc) |
+| IR drop, power | 3% drop | not measured: the workload run fails on the final netlist, as the equivalence failure predicts | route-3 (90113bc) |
+| DRC, RC correlation, stage margins, complete `signoff run` | see the specification | not finished yet | -- |
 
 ## RTL freeze
 
@@ -81,11 +86,18 @@ Listed misses are in `signoff/pending`.
   two survivors there was the lost reset of the core-up synchronizer, which
   the fix at 733cf14 removed on purpose; the run on the new RTL has not
   finished.
-- Routing: route-3 is in detailed routing (4,284 markers after its third
-  pass). There is no GDS and no complete `signoff run` yet. On its
-  global-route database `signoff run --only` passes placement, size, grid,
-  macros and crossings; structure passes once `mac_req_data[23:20]` is listed
-  as unread.
+- **The routed netlist of route-3 is not equivalent to the synthesized one.**
+  Sign-off's equivalence check finds 73 registers and one ring address input
+  that differ, and the workload run fails on the final netlist. The netlist
+  is right after placement and wrong after the clock-tree stage, where the
+  input of a repeater buffer (`load_slew16112`) moved from packer 2's
+  `ring_write_beat[4]` to another register's output. The step of that stage
+  that does it (tree builder, SRAM clock hookup, scan reorder, setup or hold
+  repair) is being found; the GDS is not usable until it is fixed and the
+  stage is run again.
+- Route-3's other misses: hold at 2 endpoints behind `scan_in[14]` (-10.1
+  ps) and one slew pin (341 ps against 320). The ECO stage is meant for
+  these.
 - The RTL of 733cf14 and the SRAM clock buffers of run cts-1 have not been
   through a full flow run.
 - The own clock-skew check fails on route-3's tree (135.8 ps against 125);
