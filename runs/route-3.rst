@@ -72,38 +72,48 @@ hook is committed but this run was built before it.
 Sign-off
 --------
 
-A ``signoff run`` of the routed block (``--only`` the layout and timing
-checks, ``-D stage=5_route``) and a complete ``signoff run`` of the final
-database, from a checkout of a6a42d5 whose RTL equals the frozen RTL, were
-started once the GDS existed. The complete run was still going at the time of
-this record; what it had judged is below.
+A ``signoff run`` of the routed block with ``-D stage=5_route`` and the layout
+and timing checks gave the first figures. The complete ``signoff run`` of the
+final database then ran from a checkout of a6a42d5, whose RTL equals the
+frozen RTL, with ``--record`` (``runs/signoff.csv``), in 52 minutes on ten
+jobs. Its verdict is SIGNOFF FAIL: 20 checks pass, 6 are not applicable and 8
+fail (``excerpts/route-3-signoff-full.txt``).
 
 ==================== ====================================================
 Check                result
 ==================== ====================================================
-lock, design, size,  pass
-placement, structure
-grid                 pass on the final database; on 5_route.odb 320,970
-                     supply pins of fill cells are on no net, since only
-                     the final report's ``global_connect`` joins them
-bench, coverage      pass (frozen RTL and its bench)
-crossings, lvs,      pass
-macros, parasitics,
-corners
-slack                setup passes in both modes at all three corners; hold
-                     misses at 2 of 53,796 endpoints, -10.1 ps at the slow
-                     corner, from ``scan_in[14]`` into the first flop of its
-                     chain (``excerpts/route-3-signoff-hold.txt``)
+lock, design, bench, pass; 29 of 30 and 20 of 20 mutants (frozen RTL and
+coverage, mutants,   its bench)
+goals
+size, structure,     pass
+crossings, sdc,
+constrained,
+exceptions
+placement, grid,     pass; on 5_route.odb 320,970 supply pins of fill cells
+macros               were on no net, since only the final report's
+                     ``global_connect`` joins them
+routing, drc, lvs    pass; the kit's deck finds nothing in the GDS
+parasitics, corners  pass
+slack                setup passes in both modes at all three corners
+                     (+4.2 ps); hold misses at 2 of 53,796 endpoints,
+                     -10.1 ps at the slow corner, from ``scan_in[14]`` into
+                     the first flop of its chain
+                     (``excerpts/route-3-signoff-hold.txt``)
 electrical           one pin over the slew limit, ``scan_out_45_buffer/A``
                      at 341 ps against 320
+clocks               clock slew of 140 ps against 60 at the typical corner
+                     at 2 of 26,205 clock pins, on the leaf net that also
+                     carries ring 6's SRAM clock pin
 equiv                **fails**: 73 of 26,205 registers and one ring address
                      input differ from the synthesized netlist
-power, ir            **error**: the workload run fails on the final netlist
-                     (slot 2 data wrong on lane 1)
+rtl, gatesim         **fail**: every bench run passes on the synthesized
+                     netlist and fails on the final one
+power, ir            **fail**: the workload run fails on the final netlist,
+                     so there is no activity and no drop figure
 ==================== ====================================================
 
-The equivalence failure is a real change of function, and the power run
-shows it in simulation. The netlist is right in ``3_place.odb`` and wrong in
+The equivalence failure is a real change of function, and gate-level
+simulation shows it. The netlist is right in ``3_place.odb`` and wrong in
 ``4_cts.odb``. In one traced case the input of buffer ``load_slew16112``,
 which repeats ``ring_write_beat[4]`` of packer 2 to its ring address logic,
 was moved in the clock-tree stage to the output net of
@@ -112,3 +122,5 @@ project's hooks: the SRAM clock hookup, the scan reorder (which rewires scan
 inputs and deletes buffers that fed only a moved scan input), setup repair,
 hold repair and detailed placement. Which of them did it is not yet known.
 This GDS is not usable until the cause is fixed and the stage is run again.
+The clock slew miss comes from the same hook that hangs each SRAM on a
+register leaf; run cts-1's buffer for each SRAM replaces it.

@@ -35,16 +35,18 @@ layout yet.
 | Request-to-report latency | at most 40 cycles | 36; 40 for requests that follow with no gap; **93 after picks of 12 from eight full queues and 47 for back-to-back requests on queues deeper than a window (open)** | bench-3, `make deep-burst`, `make deep-pair` (733cf14) |
 | Size | about 50,000 cells; sign-off's size check allows 150,000 | 129,529 synthesized at the freeze (size check passes), 132,849 at 733cf14 | route-3 (90113bc); bench-3 (733cf14) |
 | Outline | 1.5:1 at 56% starting utilization | 260.4 x 173.6 um core, 55.5% placed | route-3 (90113bc) |
-| Setup | 0 ps | passes in both modes at the slow, typical and fast corners (sign-off, extracted parasitics) | route-3 (90113bc) |
+| Setup | 0 ps | +4.2 ps; passes in both modes at the slow, typical and fast corners (sign-off, extracted parasitics) | route-3 (90113bc) |
 | Hold | 0 ps | -10.1 ps at 2 of 53,796 endpoints, from `scan_in[14]` (sign-off, slow corner) | route-3 (90113bc) |
 | Clock skew (own script, 125 ps) | | clk_core 135.8 ps slow (**fails**), 106.1 fast; 124.2 and 103.6 with an own buffer for each SRAM | cts-1 (90113bc) |
 | SLVT share | at most 25% of cells | 0% placed | route-3 (90113bc) |
-| Routing | no overflow, no DRC | 0 overflow at global route; 0 router markers after five passes of detailed routing (3 h 30 min on twelve threads); the deck's DRC not judged yet | route-3 (90113bc) |
+| Routing and DRC | no overflow, no DRC | 0 overflow at global route; 0 router markers after five passes of detailed routing (3 h 30 min on twelve threads); routing and the kit's DRC deck pass | route-3 (90113bc) |
 | Equivalence of the final netlist | proved | **fails**: 73 of 26,205 registers and one ring address input differ, changed in the clock-tree stage | route-3 (90113bc) |
-| Slew | Liberty and SDC limits | one pin at 341 ps against 320 (`scan_out_45_buffer/A`) | route-3 (90113bc) |
+| Slew | Liberty and SDC limits | one pin at 341 ps against 320 (`scan_out_45_buffer/A`); clock slew 140 ps against 60 at 2 clock pins (typical corner) | route-3 (90113bc) |
 | LVS, crossings, structure, grid | pass | pass | route-3 (90113bc) |
 | IR drop, power | 3% drop | not measured: the workload run fails on the final netlist, as the equivalence failure predicts | route-3 (90113bc) |
-| DRC, RC correlation, stage margins, complete `signoff run` | see the specification | not finished yet | -- |
+| Gate-level simulation | every run on both netlists | passes on the synthesized netlist, fails on the final one | route-3 (90113bc) |
+| Complete `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; gatesim, equiv, rtl, power, ir, slack, clocks and electrical fail (all listed in `signoff/pending`) | route-3 (90113bc), `runs/signoff.csv` |
+| RC correlation, stage margins | see the specification | not run yet | -- |
 
 ## RTL freeze
 
@@ -96,8 +98,9 @@ Listed misses are in `signoff/pending`.
   repair) is being found; the GDS is not usable until it is fixed and the
   stage is run again.
 - Route-3's other misses: hold at 2 endpoints behind `scan_in[14]` (-10.1
-  ps) and one slew pin (341 ps against 320). The ECO stage is meant for
-  these.
+  ps) and one slew pin (341 ps against 320), which the ECO stage is meant
+  for, and a clock slew of 140 ps at two pins on the leaf net that carries
+  ring 6's SRAM clock, which the SRAM clock buffers of run cts-1 replace.
 - The RTL of 733cf14 and the SRAM clock buffers of run cts-1 have not been
   through a full flow run.
 - The own clock-skew check fails on route-3's tree (135.8 ps against 125);
