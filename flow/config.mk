@@ -67,6 +67,10 @@ export CTS_HOLD_BUFFER_PERCENT = 4
 # Last-gasp repair ran for hundreds of passes without gain on this block.
 export SKIP_LAST_GASP = 1
 
+# Layer RC fitted to the extraction of route-3 (make rc-fit); the platform's table gave M2
+# twice the capacitance that extraction finds.
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+
 # routing
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_HOLD_BUFFER_PERCENT = 3

@@ -55,9 +55,13 @@ foreach chain $chains {
   }
 
   # chain ends: the entry net on the first scan input, the exit pin on the last output net
+  # The exit pin is the input of the last buffer that feeds the port alone. Placement can put
+  # a buffer with functional loads of the last flop on the port path, and moving its input
+  # would hand those loads to another register.
   set entry [[[lindex $flops 0] findITerm SI] getNet]
   set exit_net [[[lindex $flops end] findITerm QN] getNet]
   set exit_pin ""
+  set port_only 1
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
   while {$port_net ne $exit_net} {
     set driver ""
@@ -69,8 +73,13 @@ foreach chain $chains {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       error "scan_reorder: no buffer path from scan_out\[$index\] to its last flop"
     }
-    set exit_pin [$driver findITerm A]
-    set port_net [$exit_pin getNet]
+    if {$port_only} {
+      set exit_pin [$driver findITerm A]
+    }
+    set port_net [[$driver findITerm A] getNet]
+    if {[llength [$port_net getITerms]] > 2 || [llength [$port_net getBTerms]] > 0} {
+      set port_only 0
+    }
   }
   if {$exit_pin eq ""} {
     error "scan_reorder: scan_out\[$index\] has no output buffer"

@@ -110,3 +110,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `bench-3 <bench-3.rst>`_
+   * - cts-2
+     - 90113bc
+     - clock tree (stage alone, with a check after each step)
+     - +1.1
+     - 0
+     - +7.0 (after the tree's repair)
+     - --
+     - --
+     - --
+     - `cts-2 <cts-2.rst>`_

@@ -118,9 +118,34 @@ simulation shows it. The netlist is right in ``3_place.odb`` and wrong in
 which repeats ``ring_write_beat[4]`` of packer 2 to its ring address logic,
 was moved in the clock-tree stage to the output net of
 ``g_prefetch[1].data[62]``. That stage runs only the tree builder and the
-project's hooks: the SRAM clock hookup, the scan reorder (which rewires scan
-inputs and deletes buffers that fed only a moved scan input), setup repair,
-hold repair and detailed placement. Which of them did it is not yet known.
-This GDS is not usable until the cause is fixed and the stage is run again.
+project's hooks: the SRAM clock hookup, the scan reorder, setup repair, hold
+repair and detailed placement. Run cts-2 found the cause in the scan reorder,
+which moved the input of a buffer that carried both the chain's exit and
+functional loads; it is fixed in the flow. This GDS keeps the fault, and the
+stage and everything after it must run again.
+
+The project's own checks on the final database:
+
+=========================== =================================================
+Check                       result
+=========================== =================================================
+scan shift                  passes: 72 chains of 271 to 367 flops
+clock skew (limit 125 ps)   **fails**: ``clk_core`` 126.3 ps at the slow
+                            corner (insertion 391 to 518 ps), 87.2 at the
+                            fast; ``clk_reg`` 15.3 and 10.0
+layer RC fit                10,624 routed nets over 20 um; M2 has half the
+                            platform's capacitance (0.096 against 0.185
+                            fF/um), M5 0.130 against 0.172
+RC correlation (5% median,  **fails**: with the fitted table, 11.3% median
+15% at the 95th percentile) and 34.6% at the 95th percentile
+stage margins (90% of 1,000 **fails**: 43 within 30 ps; global-route slack is
+within 30 ps)               45 ps below the extracted slack at the median
+                            (12 to 70 ps), with the platform's layer RC
+=========================== =================================================
+
+Global route was pessimistic by about 45 ps, mostly because the platform's
+layer table overstates M2 capacitance. The fitted table
+(``flow/layer_rc.tcl``, written by ``make rc-fit``) is now the flow's layer
+RC, so the next run starts from it.
 The clock slew miss comes from the same hook that hangs each SRAM on a
 register leaf; run cts-1's buffer for each SRAM replaces it.

@@ -37,7 +37,7 @@ layout yet.
 | Outline | 1.5:1 at 56% starting utilization | 260.4 x 173.6 um core, 55.5% placed | route-3 (90113bc) |
 | Setup | 0 ps | +4.2 ps; passes in both modes at the slow, typical and fast corners (sign-off, extracted parasitics) | route-3 (90113bc) |
 | Hold | 0 ps | -10.1 ps at 2 of 53,796 endpoints, from `scan_in[14]` (sign-off, slow corner) | route-3 (90113bc) |
-| Clock skew (own script, 125 ps) | | clk_core 135.8 ps slow (**fails**), 106.1 fast; 124.2 and 103.6 with an own buffer for each SRAM | cts-1 (90113bc) |
+| Clock skew (own script, 125 ps) | | clk_core 126.3 ps slow (**fails**), 87.2 fast on the final database; after the tree 135.8 and 106.1, and 124.2 and 103.6 with a buffer for each SRAM | route-3, cts-1 (90113bc) |
 | SLVT share | at most 25% of cells | 0% placed | route-3 (90113bc) |
 | Routing and DRC | no overflow, no DRC | 0 overflow at global route; 0 router markers after five passes of detailed routing (3 h 30 min on twelve threads); routing and the kit's DRC deck pass | route-3 (90113bc) |
 | Equivalence of the final netlist | proved | **fails**: 73 of 26,205 registers and one ring address input differ, changed in the clock-tree stage | route-3 (90113bc) |
@@ -46,7 +46,9 @@ layout yet.
 | IR drop, power | 3% drop | not measured: the workload run fails on the final netlist, as the equivalence failure predicts | route-3 (90113bc) |
 | Gate-level simulation | every run on both netlists | passes on the synthesized netlist, fails on the final one | route-3 (90113bc) |
 | Complete `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; gatesim, equiv, rtl, power, ir, slack, clocks and electrical fail (all listed in `signoff/pending`) | route-3 (90113bc), `runs/signoff.csv` |
-| RC correlation, stage margins | see the specification | not run yet | -- |
+| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 11.3% and 34.6% | route-3 (90113bc) |
+| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | **fails**: 4.3%; global route 45 ps pessimistic at the median | route-3 (90113bc) |
+| Scan shift (own script) | every chain | passes, 72 chains on the final database | route-3 (90113bc) |
 
 ## RTL freeze
 
@@ -90,25 +92,25 @@ Listed misses are in `signoff/pending`.
   finished.
 - **The routed netlist of route-3 is not equivalent to the synthesized one.**
   Sign-off's equivalence check finds 73 registers and one ring address input
-  that differ, and the workload run fails on the final netlist. The netlist
-  is right after placement and wrong after the clock-tree stage, where the
-  input of a repeater buffer (`load_slew16112`) moved from packer 2's
-  `ring_write_beat[4]` to another register's output. The step of that stage
-  that does it (tree builder, SRAM clock hookup, scan reorder, setup or hold
-  repair) is being found; the GDS is not usable until it is fixed and the
-  stage is run again.
+  that differ, and every bench run fails on the final netlist. Run cts-2
+  found the cause: the scan reorder after the tree moved the input of a
+  buffer that carried both a chain's exit and functional loads (three
+  chains). The flow is fixed, and the fixed stage changes no functional pin,
+  but the flow has not been run again, so route-3's GDS is not usable.
 - Route-3's other misses: hold at 2 endpoints behind `scan_in[14]` (-10.1
   ps) and one slew pin (341 ps against 320), which the ECO stage is meant
   for, and a clock slew of 140 ps at two pins on the leaf net that carries
   ring 6's SRAM clock, which the SRAM clock buffers of run cts-1 replace.
-- The RTL of 733cf14 and the SRAM clock buffers of run cts-1 have not been
-  through a full flow run.
+- The RTL of 733cf14, the SRAM clock buffers of run cts-1, the scan
+  reorder fix of run cts-2 and the fitted layer RC have not been through a
+  full flow run.
 - The own clock-skew check fails on route-3's tree (135.8 ps against 125);
   the SRAM clock buffers of cts-1 bring it to 124.2 ps.
 - The timing ECO stage (`make eco`, `flow/eco.tcl`) is written and has not
   been run; it needs sign-off's parasitics of a routed block.
-- The layer RC fit, RC correlation and stage-margin scripts have only been
-  seen to fail on their bad cases, since they need a routed database.
+- The RC correlation and stage margins fail on route-3 (11.3% median error;
+  global route 45 ps pessimistic). The layer RC fitted to its extraction is
+  now the flow's table and has not been through a run yet.
 - `make handoff` is written but has not been run.
 - CI's time at full parallelism has not been measured; the last dry run took
   27 minutes at `-j2` on a busy machine.
