@@ -112,8 +112,9 @@ Listed misses are in `signoff/pending`.
   global route 45 ps pessimistic). The layer RC fitted to its extraction is
   now the flow's table and has not been through a run yet.
 - `make handoff` is written but has not been run.
-- CI's time at full parallelism has not been measured; the last dry run took
-  27 minutes at `-j2` on a busy machine.
+- CI took 1,482 s (24.7 minutes) on the landing of commit 43e4dce, over the
+  20-minute aim. How the time splits between the bench with mutants and the
+  flow has not been measured.
 
 ## Layout of the repository
 
