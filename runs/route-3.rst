@@ -149,3 +149,18 @@ layer table overstates M2 capacitance. The fitted table
 RC, so the next run starts from it.
 The clock slew miss comes from the same hook that hangs each SRAM on a
 register leaf; run cts-1's buffer for each SRAM replaces it.
+
+ECO stage
+---------
+
+``make eco`` ran once on route-3's final database with the parasitics of the
+``-D stage=5_route`` sign-off run, on four threads, while the scan-reorder
+fault was still in the netlist. With those parasitics OpenROAD read setup
++7.6 ps and hold -13.0 ps. The stage inserted 1 buffer for the slew miss and
+201 hold buffers (214 endpoints under the flow's 10 ps hold margin, against 2
+under 0 in sign-off), and 1,384 nets had to be routed again after detailed
+placement moved cells. Detailed routing then went through every region in
+its first pass, at 13 minutes for each tenth of the die on four threads, and
+used 36 GB, so the run was stopped at 20% of that pass. Next time the stage
+needs a hold margin near sign-off's, placement that moves only the new
+buffers, and the full thread count.

@@ -106,8 +106,9 @@ Listed misses are in `signoff/pending`.
   full flow run.
 - The own clock-skew check fails on route-3's tree (135.8 ps against 125);
   the SRAM clock buffers of cts-1 bring it to 124.2 ps.
-- The timing ECO stage (`make eco`, `flow/eco.tcl`) is written and has not
-  been run; it needs sign-off's parasitics of a routed block.
+- The timing ECO stage (`make eco`, `flow/eco.tcl`) ran once on route-3 and
+  was stopped in its detailed routing, which went through the whole die on
+  four threads (see the route-3 record). It has not produced a database.
 - The RC correlation and stage margins fail on route-3 (11.3% median error;
   global route 45 ps pessimistic). The layer RC fitted to its extraction is
   now the flow's table and has not been through a run yet.
@@ -150,7 +151,7 @@ Python 3.11 with pytest.
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, and the GDS |
 | `make signoff` | the flow to GDS from a clean checkout, a complete `signoff run`, and every own check |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner (one session each), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` (first version, not yet run) |
-| `make eco` | timing ECO on the routed block from sign-off's parasitics, as the flow variant `eco` (not run yet) |
+| `make eco` | timing ECO on the routed block from sign-off's parasitics, as the flow variant `eco` (stopped in detailed routing on its one run) |
 | `make deep-burst`, `make deep-pair` | the deep-queue burst and back-to-back cases, which fail (see above) |
 
 The build folder is `build/`. CI runs `.ci/run`, which installs pytest and
