@@ -120,3 +120,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `cts-2 <cts-2.rst>`_
+   * - route-4
+     - 90113bc
+     - clock tree; global route stopped during its hold repair
+     - +0.6 (after the tree)
+     - 0
+     - -19.2 (after the tree)
+     - --
+     - --
+     - --
+     - `route-4 <route-4.rst>`_

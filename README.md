@@ -37,7 +37,7 @@ layout yet.
 | Outline | 1.5:1 at 56% starting utilization | 260.4 x 173.6 um core, 55.5% placed | route-3 (90113bc) |
 | Setup | 0 ps | +4.2 ps; passes in both modes at the slow, typical and fast corners (sign-off, extracted parasitics) | route-3 (90113bc) |
 | Hold | 0 ps | -10.1 ps at 2 of 53,796 endpoints, from `scan_in[14]` (sign-off, slow corner) | route-3 (90113bc) |
-| Clock skew (own script, 125 ps) | | clk_core 126.3 ps slow (**fails**), 87.2 fast on the final database; after the tree 135.8 and 106.1, and 124.2 and 103.6 with a buffer for each SRAM | route-3, cts-1 (90113bc) |
+| Clock skew (own script, 125 ps) | | clk_core 126.3 ps slow (**fails**), 87.2 fast on route-3's final database; 103.7 and 73.5 after route-4's tree, with a buffer for each SRAM | route-3, route-4 (90113bc) |
 | SLVT share | at most 25% of cells | 0% placed | route-3 (90113bc) |
 | Routing and DRC | no overflow, no DRC | 0 overflow at global route; 0 router markers after five passes of detailed routing (3 h 30 min on twelve threads); routing and the kit's DRC deck pass | route-3 (90113bc) |
 | Equivalence of the final netlist | proved | **fails**: 73 of 26,205 registers and one ring address input differ, changed in the clock-tree stage | route-3 (90113bc) |
@@ -95,15 +95,17 @@ Listed misses are in `signoff/pending`.
   that differ, and every bench run fails on the final netlist. Run cts-2
   found the cause: the scan reorder after the tree moved the input of a
   buffer that carried both a chain's exit and functional loads (three
-  chains). The flow is fixed, and the fixed stage changes no functional pin,
-  but the flow has not been run again, so route-3's GDS is not usable.
+  chains). The flow is fixed: on route-4's tree database, built with the fix,
+  sign-off's equivalence check passes. Route-4 has not been routed, so there
+  is no usable GDS yet.
 - Route-3's other misses: hold at 2 endpoints behind `scan_in[14]` (-10.1
   ps) and one slew pin (341 ps against 320), which the ECO stage is meant
   for, and a clock slew of 140 ps at two pins on the leaf net that carries
   ring 6's SRAM clock, which the SRAM clock buffers of run cts-1 replace.
-- The RTL of 733cf14, the SRAM clock buffers of run cts-1, the scan
-  reorder fix of run cts-2 and the fitted layer RC have not been through a
-  full flow run.
+- The RTL of 733cf14 has not been through the flow. The SRAM clock buffers,
+  the scan reorder fix and the fitted layer RC have been through the tree
+  stage only (route-4), where hold repair after the tree now reaches its cap
+  at -19.2 ps.
 - The own clock-skew check fails on route-3's tree (135.8 ps against 125);
   the SRAM clock buffers of cts-1 bring it to 124.2 ps.
 - The timing ECO stage (`make eco`, `flow/eco.tcl`) ran once on route-3 and
