@@ -122,11 +122,11 @@ parentheses. A dash means that the stage was not reached.
      - `cts-2 <cts-2.rst>`_
    * - route-4
      - 90113bc
-     - clock tree; global route stopped during its hold repair
-     - +0.6 (after the tree)
+     - global route (not routed)
+     - +0.2 (global route)
      - 0
-     - -19.2 (after the tree)
+     - -0.5 (global route)
+     - 0
      - --
-     - --
-     - --
+     - 45,206 (27,272)
      - `route-4 <route-4.rst>`_

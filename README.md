@@ -103,9 +103,10 @@ Listed misses are in `signoff/pending`.
   for, and a clock slew of 140 ps at two pins on the leaf net that carries
   ring 6's SRAM clock, which the SRAM clock buffers of run cts-1 replace.
 - The RTL of 733cf14 has not been through the flow. The SRAM clock buffers,
-  the scan reorder fix and the fitted layer RC have been through the tree
-  stage only (route-4), where hold repair after the tree now reaches its cap
-  at -19.2 ps.
+  the scan reorder fix and the fitted layer RC have been through global
+  route only (route-4: 0 overflow, setup +0.2 ps, hold -0.5 ps), where hold
+  repair after the tree now reaches its cap at -19.2 ps and global route adds
+  2,750 more buffers.
 - The own clock-skew check fails on route-3's tree (135.8 ps against 125);
   the SRAM clock buffers of cts-1 bring it to 124.2 ps.
 - The timing ECO stage (`make eco`, `flow/eco.tcl`) ran once on route-3 and
