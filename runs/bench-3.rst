@@ -63,5 +63,11 @@ workload figures                  22.54 bytes per cycle, interval 13,
 The change adds 3,320 cells (132,849 synthesized, +2.6%), a third of them in
 the deeper equalizer queues. Its timing was estimated only with OpenSTA on the
 unplaced netlist at the slow corner: the worst core-clock slack went from 259
-to 254 ps, and the new fit-window paths take up to 843 ps. Mutants, the flow
-and sign-off of the layout have not been run on this RTL.
+to 254 ps, and the new fit-window paths take up to 843 ps. The flow and
+sign-off of the layout have not been run on this RTL.
+
+``signoff run --only lock,design,bench,mutants`` on 733cf14 caught 29 of 30
+mutants over all modules and 20 of 20 in control logic. The survivor of the
+core-up synchronizer's lost reset is gone, since that reset was removed on
+purpose. The one survivor left is ``descriptor_queue.sv:82``
+(``spare_count[u] == 2'd0`` stuck at 1), as on the frozen RTL.

@@ -29,7 +29,7 @@ layout yet.
 |---|---|---|---|
 | Bench runs | all pass | 12 of 12 | bench-3 (733cf14) |
 | Coverage | 90% of lines and branches | 98.9% of lines, 97.2% of branches | bench-3 (733cf14) |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 on the frozen RTL; running on 733cf14 | bench-2 (bench c91a05c, RTL 90113bc) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | bench-3 (733cf14) |
 | Lane throughput | at least 16 bytes per cycle | 22.54 | bench-3 (733cf14) |
 | Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-3 (733cf14) |
 | Request-to-report latency | at most 40 cycles | 36; 40 for requests that follow with no gap; **93 after picks of 12 from eight full queues and 47 for back-to-back requests on queues deeper than a window (open)** | bench-3, `make deep-burst`, `make deep-pair` (733cf14) |
@@ -86,10 +86,10 @@ Listed misses are in `signoff/pending`.
   entry it may see, so this has the same cause as `deep_burst`.
 - The design is 2.6 times the planned 50,000 cells; the packers alone are
   about 60,000 cells.
-- Mutants were last judged on the frozen RTL (28 of 30, 20 of 20). One of the
-  two survivors there was the lost reset of the core-up synchronizer, which
-  the fix at 733cf14 removed on purpose; the run on the new RTL has not
-  finished.
+- Mutants: 29 of 30 and 20 of 20 on 733cf14. The one survivor,
+  `descriptor_queue.sv:82` stuck at 1, differs only when a slot's spare pair
+  holds entries while its one queued entry is the unpaired newest, which we
+  take to be unreachable; that has not been proved, and no test kills it.
 - **The routed netlist of route-3 is not equivalent to the synthesized one.**
   Sign-off's equivalence check finds 73 registers and one ring address input
   that differ, and every bench run fails on the final netlist. Run cts-2
