@@ -40,7 +40,7 @@ layout yet.
 | Clock skew (own script, 125 ps) | | clk_core 126.3 ps slow (**fails**), 87.2 fast on route-3's final database; 103.7 and 73.5 after route-4's tree, with a buffer for each SRAM | route-3, route-4 (90113bc) |
 | SLVT share | at most 25% of cells | 0% placed | route-3 (90113bc) |
 | Routing and DRC | no overflow, no DRC | 0 overflow at global route; 0 router markers after five passes of detailed routing (3 h 30 min on twelve threads); routing and the kit's DRC deck pass | route-3 (90113bc) |
-| Equivalence of the final netlist | proved | **fails**: 73 of 26,205 registers and one ring address input differ, changed in the clock-tree stage | route-3 (90113bc) |
+| Equivalence of the final netlist | proved | **fails** on route-3: 73 of 26,205 registers and one ring address input differ, changed by the scan reorder in the clock-tree stage; with the fix, passes on route-4's tree database | route-3, route-4 (90113bc) |
 | Slew | Liberty and SDC limits | one pin at 341 ps against 320 (`scan_out_45_buffer/A`); clock slew 140 ps against 60 at 2 clock pins (typical corner) | route-3 (90113bc) |
 | LVS, crossings, structure, grid | pass | pass | route-3 (90113bc) |
 | IR drop, power | 3% drop | not measured: the workload run fails on the final netlist, as the equivalence failure predicts | route-3 (90113bc) |
