@@ -44,12 +44,15 @@ own-checks: check-floorplan slvt-share reset-sim scan-sim clock-skew rc-correlat
 
 # hand-off views: GDS, abstract LEF, Liberty for each corner in a session of its own, netlist, SPEF, SDC
 # With several corners loaded, the fast view takes the slow clock-to-output, which would hide hold at the top.
+# write_timing_model adds the input driving cell's delay to every arc, so the views are written from
+# the final SDC without it.
 HANDOFF = $(BUILD)/handoff
 
-handoff: finish
+handoff:
 	mkdir -p $(HANDOFF)
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_view.sdc
 	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+		$(ORFS) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner || exit 1; \
 		cp $(RESULTS)/$(DESIGN_NAME)_$$corner.lib $(HANDOFF)/; \
 	done
 	cp $(RESULTS)/$(DESIGN_NAME).lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/

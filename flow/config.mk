@@ -63,7 +63,7 @@ export BLOCK_SDC_FILE = flow/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 # Hold is repaired after the tree with placement parasitics, once the chains follow the clock
 # leaves, and what is left after global route. Both steps are capped (percent of instances).
-export CTS_HOLD_BUFFER_PERCENT = 4
+export CTS_HOLD_BUFFER_PERCENT = 6
 # Last-gasp repair ran for hundreds of passes without gain on this block.
 export SKIP_LAST_GASP = 1
 

@@ -34,9 +34,25 @@ global_route -start_incremental
 # slew and capacitance, then setup and hold
 repair_design
 repair_timing -setup -skip_last_gasp
+# Sign-off's own parasitics leave little to allow for, so the hold margin is smaller than the flow's.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set hold_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 source flow/hold_repair.tcl
+
+# Only new and resized cells move. A moved neighbour lost its pins' access points in the router
+# (DRT-1231) on nets that were not routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists before($name)]} continue
+  if {[lindex $before($name) 2] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # A net is routed again when a pin on it is new, moved or resized.
 set touched {}

@@ -61,13 +61,14 @@ finish: route
 ECO_RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/eco
 ECO_SPEF_DIR ?= build/signoff/$(DESIGN_NAME)/parasitics
 ECO_HOLD_BUFFER_PERCENT ?= 1
+ECO_HOLD_SLACK_MARGIN ?= 3
 
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT)
+		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # supply bumps, printed as signoff's [power] sources
