@@ -7,10 +7,10 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: test ci-flow model-test bench early signoff own-checks handoff placement-image floorplan-check-bad
+.PHONY: test ci-flow model-test bench early signoff own-checks handoff placement-image floorplan-check-bad spare-proof spare-proof-bad
 
 # the test command of CI; the bench and the flow can run side by side (make -j3 test)
-test: model-test bench ci-flow checks-bad
+test: model-test bench ci-flow checks-bad spare-proof spare-proof-bad
 
 # flow through global placement, its screens and the checks that read its results
 ci-flow: setup
@@ -31,6 +31,18 @@ early:
 floorplan-check-bad: setup
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --def tests/cases/ring_facing_west.def --settings $(TECH_SETTINGS) > $(BUILD)/floorplan_check_bad.log 2>&1; test $$? -ne 0
 	grep -q "signal pins on its west edge, expected all on the east edge" $(BUILD)/floorplan_check_bad.log
+
+# The descriptor queue never loads a slot's spare pair while its newest even entry waits unpaired,
+# proved by induction. This makes the mutant of the spare count's zero test in that state equivalent.
+spare-proof:
+	formal/run_spare_proof.sh rtl $(BUILD)/formal
+
+# the proof must fail on a queue that fetches the word of an unpaired even entry
+spare-proof-bad:
+	mkdir -p $(BUILD)/formal/bad_rtl
+	sed 's/ \&\& !unpaired//' rtl/descriptor_queue.sv > $(BUILD)/formal/bad_rtl/descriptor_queue.sv
+	formal/run_spare_proof.sh $(BUILD)/formal/bad_rtl $(BUILD)/formal/bad; test $$? -ne 0
+	grep -q "model found for base case: FAIL" $(BUILD)/formal/bad/spare_proof.log
 
 # the whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks
 # Every step runs even when an earlier one fails; the listed misses are in signoff/pending.

@@ -4013,3 +4013,62 @@ module ampdu_aggregator_tb;
   end
 
 endmodule
+
+// Descriptor queue pointer checks, bound into the queue
+// The spare pair of a slot must never hold a word while the slot's newest even entry waits unpaired in its register.
+// The rest are the pointer bounds that make this hold, and the bound on commits that the queue relies on.
+module descriptor_queue_checks (
+  input logic            clk,
+  input logic            rst_n,
+  input logic [7:0]      flush,
+  input logic [7:0][5:0] queue_committed,
+  input logic [7:0][5:0] tail,
+  input logic [7:0][5:0] fill,
+  input logic [7:0][5:0] queued,
+  input logic [7:0][1:0] spare_count
+);
+
+  logic            armed = 1'b0;
+  logic [7:0]      cleared;
+  logic [7:0][5:0] last_committed;
+  logic [7:0][5:0] last_sent;
+
+  always @(posedge clk) begin
+    for (int u = 0; u < 8; u++) begin
+      logic [5:0] uncommitted;
+      logic [5:0] sent;
+
+      uncommitted = tail[u] - queue_committed[u];
+      sent = fill[u] - queue_committed[u];
+
+      if (armed && rst_n) begin
+        if (cleared[u]) begin
+          assert (queue_committed[u] == 6'd0)
+            else $error("slot %0d: committed count %0d after a flush", u, queue_committed[u]);
+        end else begin
+          assert (6'(queue_committed[u] - last_committed[u]) <= last_sent[u])
+            else $error("slot %0d: commit of %0d entries with %0d sent", u,
+                        6'(queue_committed[u] - last_committed[u]), last_sent[u]);
+        end
+        assert (uncommitted <= 6'd32 && sent <= uncommitted)
+          else $error("slot %0d: %0d uncommitted and %0d sent entries", u, uncommitted, sent);
+        assert (queued[u] == 6'(tail[u] - fill[u]))
+          else $error("slot %0d: queued %0d, tail %0d, fill %0d", u, queued[u], tail[u], fill[u]);
+        assert (spare_count[u] == 2'd0 || spare_count[u] == 2'd2 - 2'(fill[u][0]))
+          else $error("slot %0d: spare count %0d at fill %0d", u, spare_count[u], fill[u]);
+        assert (6'(spare_count[u]) <= queued[u])
+          else $error("slot %0d: spare count %0d with %0d queued", u, spare_count[u], queued[u]);
+        assert (!(tail[u][0] && queued[u] == 6'd1 && spare_count[u] != 2'd0))
+          else $error("slot %0d: spare pair loaded while entry %0d is unpaired", u, tail[u] - 6'd1);
+      end
+
+      cleared[u] <= !rst_n || flush[u];
+      last_committed[u] <= queue_committed[u];
+      last_sent[u] <= sent;
+    end
+    armed <= armed || !rst_n;
+  end
+
+endmodule
+
+bind descriptor_queue descriptor_queue_checks u_queue_checks (.*);

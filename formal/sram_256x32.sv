@@ -1,0 +1,10 @@
+// Read data left undriven, so the proof takes it as a free input in every cycle
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+endmodule
