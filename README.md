@@ -88,8 +88,13 @@ Listed misses are in `signoff/pending`.
   about 60,000 cells.
 - Mutants: 29 of 30 and 20 of 20 on 733cf14. The one survivor,
   `descriptor_queue.sv:82` stuck at 1, differs only when a slot's spare pair
-  holds entries while its one queued entry is the unpaired newest, which we
-  take to be unreachable; that has not been proved, and no test kills it.
+  holds entries while its one queued entry is the unpaired newest. An
+  induction proof (`make spare-proof`, in CI) shows that this state is never
+  reached, so the mutant is equivalent. The proof assumes that the length
+  calculator commits only entries already sent to the window and clears its
+  count with the queue. That assumption is neither proved nor checked: the
+  bench may not reach inside the design (sign-off's design check refused a
+  bound checker), and no top-level proof has been written.
 - **The routed netlist of route-3 is not equivalent to the synthesized one.**
   Sign-off's equivalence check finds 73 registers and one ring address input
   that differ, and every bench run fails on the final netlist. Run cts-2
