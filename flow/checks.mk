@@ -74,8 +74,9 @@ FIT_LAYER_RC = $(OPENROAD) -python -exit scripts/fit_layer_rc.py --odb $(ROUTED_
 rc-fit:
 	$(FIT_LAYER_RC)
 
+# The extraction for the checks writes its fit beside the SPEF, so the flow's table stays as committed.
 $(EXTRACTED_SPEF): $(ROUTED_ODB)
-	$(FIT_LAYER_RC)
+	$(OPENROAD) -python -exit scripts/fit_layer_rc.py --odb $(ROUTED_ODB) --spef $(EXTRACTED_SPEF) --out $(CHECKS)/extracted/layer_rc.tcl
 
 rc-fit-bad: | $(CHECKS)
 	$(OPENROAD) -python -exit scripts/fit_layer_rc.py --odb tests/cases/skewed_tree.def --spef $(CHECKS)/rc_fit_bad/extracted.spef \

@@ -130,3 +130,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - 45,206 (27,272)
      - `route-4 <route-4.rst>`_
+   * - route-5
+     - 733cf14
+     - GDS and sign-off
+     - -20.5 (sign-off, 66 endpoints)
+     - -398.3 (sign-off)
+     - -12.6 (sign-off, 1 endpoint)
+     - 0
+     - 0 router markers
+     - 46,035 (27,669 at global route)
+     - `route-5 <route-5.rst>`_

@@ -7,9 +7,9 @@ the PHY, and streams each user's A-MPDU onto one of eight 64-bit PHY lanes.
 The block is hardened flat in ASAP7 with a core clock of 800 MHz and nine SRAM
 macros (one 256x32 descriptor SRAM and eight 256x64 staging rings).
 
-![Routed block, run route-3](doc/images/layout.png)
+![Routed block, run route-5](doc/images/layout.png)
 
-The picture is the GDS of run route-3 (RTL 90113bc) with only the signal
+The picture is the GDS of run route-5 (RTL 733cf14) with only the signal
 layers M2 (blue), M3 (red) and M4 (green) shown, made by `make layout-image`.
 The rings stand in two banks of four against the north and south edges and
 the descriptor SRAM in the north-west corner. `doc/images/placement.png` is
@@ -17,38 +17,38 @@ the placed database of the earlier run place-2 (`make placement-image`).
 
 ## Status
 
-The block is **not signed off**. Figures below come from the runs named in the
-last column, on the RTL commit given there. Run route-3 took the frozen RTL of
-90113bc to a routed GDS, and its netlist there is **not equivalent** to the
-synthesized one (see "Open items"). The RTL has changed once since the freeze, at
-733cf14, to fix two faults that failing bench checks showed (see "RTL
-freeze"); the bench figures are from that RTL, which has not been through
-layout yet.
+The block is **not signed off**. Run route-5 took the RTL of 733cf14 from
+synthesis to a routed GDS with the flow of 9bd982f, and the complete
+`signoff run` on it (from commit 6dd808b, recorded in `runs/signoff.csv`)
+ends in SIGNOFF FAIL with 23 checks passing. Figures below come from the runs
+named in the last column.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 | bench-3 (733cf14) |
-| Coverage | 90% of lines and branches | 98.9% of lines, 97.2% of branches | bench-3 (733cf14) |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | bench-3 (733cf14) |
-| Lane throughput | at least 16 bytes per cycle | 22.54 | bench-3 (733cf14) |
-| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-3 (733cf14) |
-| Request-to-report latency | at most 40 cycles | 36; 40 for requests that follow with no gap; **93 after picks of 12 from eight full queues and 47 for back-to-back requests on queues deeper than a window (open)** | bench-3, `make deep-burst`, `make deep-pair` (733cf14) |
-| Size | about 50,000 cells; sign-off's size check allows 150,000 | 129,529 synthesized at the freeze (size check passes), 132,849 at 733cf14 | route-3 (90113bc); bench-3 (733cf14) |
-| Outline | 1.5:1 at 56% starting utilization | 260.4 x 173.6 um core, 55.5% placed | route-3 (90113bc) |
-| Setup | 0 ps | +4.2 ps; passes in both modes at the slow, typical and fast corners (sign-off, extracted parasitics) | route-3 (90113bc) |
-| Hold | 0 ps | -10.1 ps at 2 of 53,796 endpoints, from `scan_in[14]` (sign-off, slow corner) | route-3 (90113bc) |
-| Clock skew (own script, 125 ps) | | clk_core 126.3 ps slow (**fails**), 87.2 fast on route-3's final database; 103.7 and 73.5 after route-4's tree, with a buffer for each SRAM | route-3, route-4 (90113bc) |
-| SLVT share | at most 25% of cells | 0% placed | route-3 (90113bc) |
-| Routing and DRC | no overflow, no DRC | 0 overflow at global route; 0 router markers after five passes of detailed routing (3 h 30 min on twelve threads); routing and the kit's DRC deck pass | route-3 (90113bc) |
-| Equivalence of the final netlist | proved | **fails** on route-3: 73 of 26,205 registers and one ring address input differ, changed by the scan reorder in the clock-tree stage; with the fix, passes on route-4's tree database | route-3, route-4 (90113bc) |
-| Slew | Liberty and SDC limits | one pin at 341 ps against 320 (`scan_out_45_buffer/A`); clock slew 140 ps against 60 at 2 clock pins (typical corner) | route-3 (90113bc) |
-| LVS, crossings, structure, grid | pass | pass | route-3 (90113bc) |
-| IR drop, power | 3% drop | not measured: the workload run fails on the final netlist, as the equivalence failure predicts | route-3 (90113bc) |
-| Gate-level simulation | every run on both netlists | passes on the synthesized netlist, fails on the final one | route-3 (90113bc) |
-| Complete `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; gatesim, equiv, rtl, power, ir, slack, clocks and electrical fail (all listed in `signoff/pending`) | route-3 (90113bc), `runs/signoff.csv` |
-| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 11.3% and 34.6% | route-3 (90113bc) |
-| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | **fails**: 4.3%; global route 45 ps pessimistic at the median | route-3 (90113bc) |
-| Scan shift (own script) | every chain | passes, 72 chains on the final database | route-3 (90113bc) |
+| Bench runs | all pass | 12 of 12 on the RTL; every run passes on the synthesized and the final netlist | route-5 sign-off (733cf14) |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.2% of branches | bench-3 (733cf14); sign-off's coverage passes on route-5 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is equivalent by an induction proof | route-5 sign-off (733cf14), `make spare-proof` |
+| Lane throughput | at least 16 bytes per cycle | 22.54 | route-5 sign-off (733cf14) |
+| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | route-5 sign-off (733cf14) |
+| Request-to-report latency | at most 40 cycles | 36; 40 for requests that follow with no gap; **93 after picks of 12 from eight full queues and 47 for back-to-back requests on queues deeper than a window (open)** | route-5 sign-off, `make deep-burst`, `make deep-pair` (733cf14) |
+| Size | about 50,000 cells; sign-off's size check allows 150,000 | 132,840 synthesized (size check passes) | route-5 (733cf14) |
+| Outline | 1.5:1 at 56% starting utilization | 262.7 x 175.2 um core, 267.0 x 179.6 um die; 56% placed, 60% at global route | route-5 (733cf14) |
+| Placed setup (slow, ideal clocks) | within about 5% of the period (-62 ps) | -53.4 ps, TNS -3,919.8 ps | route-5, `make timing-place` (733cf14) |
+| Setup | 0 ps | **-20.5 ps** at 66 of 54,638 endpoints (slow corner, a lane crossbar path); 0.0 ps at global route | route-5 sign-off (733cf14) |
+| Hold | 0 ps | **-12.6 ps** at 1 endpoint from `scan_in[8]` (slow corner); +7.5 ps at global route | route-5 sign-off (733cf14) |
+| Slew | Liberty and SDC limits | **114 pins over 320 ps** at the slow corner, worst 481 ps, on scan inputs in packers 0 and 1; clock slew passes | route-5 sign-off (733cf14) |
+| Clock skew (own script, 125 ps) | | clk_core 94.5 ps slow, 62.5 fast; clk_reg 14.2 and 9.6 | route-5 (733cf14) |
+| SLVT share | at most 25% of cells | 0.5% on the final database | route-5 (733cf14) |
+| Routing and DRC | no overflow, no DRC | 0 overflow; 0 router markers after six passes (3 h 19 min on twelve threads); routing and the kit's DRC deck pass | route-5 (733cf14) |
+| Equivalence of the final netlist | proved | passes | route-5 sign-off (733cf14) |
+| Final netlist against the RTL | proved | **fails**: 2 outputs and 3,238 registers differ, 190 registers unpaired on each side; cause not found | route-5 sign-off (733cf14) |
+| LVS, crossings, structure, grid, power | pass | pass; 74.1 mW in the workload | route-5 sign-off (733cf14) |
+| IR drop | 3% | **VSS 4.36%** (fails), VDD 2.44% | route-5 sign-off (733cf14) |
+| Complete `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 23 pass; rtl and ir fail, slack and electrical are open, clocks failed only on a stale pending row | route-5 (733cf14), `runs/signoff.csv` |
+| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 11.2% and 35.2% | route-5 (733cf14) |
+| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | passes: 93.3%; global route 9.6 ps pessimistic at the median | route-5 (733cf14) |
+| Scan shift (own script) | every chain | passes, 72 chains on the final database | route-5 (733cf14) |
+| Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | written by `make handoff`; phy_lane_valid[0] clock-to-output 816 ps slow and 502 ps fast | route-5 (733cf14) |
 
 ## RTL freeze
 
@@ -66,9 +66,9 @@ pick now starts two cycles behind its slot's previous pick when its window
 holds every entry that it may see, and the equalizer's queues are deeper. The
 first `STATUS` read after a register reset alone showed the core as down; the
 core-up synchronizer is now kept out of the register reset. The change adds
-3,320 cells (132,849 in all). Its timing has only been estimated on the
-unplaced netlist, where the new paths in the fit window take up to 843 ps of
-the 1,250.
+3,320 cells (132,849 in all). Placed at the slow corner with ideal clocks,
+its worst path misses by 53.4 ps (route-5), within the 62 ps that the
+placement target allows.
 
 ## Open items
 
@@ -84,7 +84,7 @@ Listed misses are in `signoff/pending`.
   descriptors, report the second after up to 47 cycles. A pick can start
   before its slot's previous pick commits only when its window holds every
   entry it may see, so this has the same cause as `deep_burst`.
-- The design is 2.6 times the planned 50,000 cells; the packers alone are
+- The design is 2.7 times the planned 50,000 cells; the packers alone are
   about 60,000 cells.
 - Mutants: 29 of 30 and 20 of 20 on 733cf14. The one survivor,
   `descriptor_queue.sv:82` stuck at 1, differs only when a slot's spare pair
@@ -95,35 +95,33 @@ Listed misses are in `signoff/pending`.
   count with the queue. That assumption is neither proved nor checked: the
   bench may not reach inside the design (sign-off's design check refused a
   bound checker), and no top-level proof has been written.
-- **The routed netlist of route-3 is not equivalent to the synthesized one.**
-  Sign-off's equivalence check finds 73 registers and one ring address input
-  that differ, and every bench run fails on the final netlist. Run cts-2
-  found the cause: the scan reorder after the tree moved the input of a
-  buffer that carried both a chain's exit and functional loads (three
-  chains). The flow is fixed: on route-4's tree database, built with the fix,
-  sign-off's equivalence check passes. Route-4 has not been routed, so there
-  is no usable GDS yet.
-- Route-3's other misses: hold at 2 endpoints behind `scan_in[14]` (-10.1
-  ps) and one slew pin (341 ps against 320), which the ECO stage is meant
-  for, and a clock slew of 140 ps at two pins on the leaf net that carries
-  ring 6's SRAM clock, which the SRAM clock buffers of run cts-1 replace.
-- The RTL of 733cf14 has not been through the flow. The SRAM clock buffers,
-  the scan reorder fix and the fitted layer RC have been through global
-  route only (route-4: 0 overflow, setup +0.2 ps, hold -0.5 ps), where hold
-  repair after the tree now reaches its cap at -19.2 ps and global route adds
-  2,750 more buffers.
-- The own clock-skew check fails on route-3's tree (135.8 ps against 125);
-  the SRAM clock buffers of cts-1 bring it to 124.2 ps.
-- The timing ECO stage (`make eco`, `flow/eco.tcl`) ran once on route-3 and
-  was stopped in its detailed routing, which went through the whole die on
-  four threads (see the route-3 record). It has not produced a database.
-- The RC correlation and stage margins fail on route-3 (11.3% median error;
-  global route 45 ps pessimistic). The layer RC fitted to its extraction is
-  now the flow's table and has not been through a run yet.
-- `make handoff` is written but has not been run.
-- CI took 1,482 s (24.7 minutes) on the landing of commit 43e4dce, over the
-  20-minute aim. How the time splits between the bench with mutants and the
-  flow has not been measured.
+- Route-5's timing misses: setup -20.5 ps at 66 endpoints, on lane crossbar
+  paths of about 33 cells, and hold -12.6 ps at one scan input. Global route
+  read setup 0.0 ps and hold +7.5 ps, so detailed routing took about 20 ps of
+  setup. The ECO stage (`make eco`) is meant for these and has not been run
+  on route-5; its one earlier run, on route-3, was stopped in detailed
+  routing, which went through the whole die. It now locks every cell that
+  it does not add or resize, which has not been tried.
+- Route-5's slew misses: 114 pins over 320 ps at the slow corner, mostly
+  scan inputs of the packers' length registers, whose nets the flow's repair
+  at global route did not see as over the limit.
+- The final netlist against the RTL fails in sign-off's `rtl` check (2
+  outputs, 3,238 registers, 190 registers unpaired on each side), as it did
+  on route-3. Equivalence of the final netlist to the synthesized one passes,
+  and every bench run passes on both netlists, so the difference lies
+  between the RTL and synthesis, or in how registers are paired. The cause
+  has not been found.
+- IR drop on VSS is 4.36% against 3%, under the south ring bank, while VDD
+  drops 2.44%. The average drop on VSS is three times that on VDD; why the
+  nets differ has not been found.
+- The RC correlation fails on route-5 (11.2% median error, 35.2% at the
+  95th percentile). The fitted layer RC brought the stage margins within
+  their limit (93.3% of endpoints within 30 ps), so the per-net error is
+  spread around a centred estimate.
+- The own clock-skew check reads the global-route estimate, also on the
+  final database, so it has no figure from extracted clock wires.
+- CI took 1,274 s on the last landing, over the 20-minute aim. How the time
+  splits between the bench with mutants and the flow has not been measured.
 
 ## Layout of the repository
 
@@ -158,8 +156,9 @@ Python 3.11 with pytest.
 | `make place` | synthesis, floorplan and placement, with the floorplan check and the SLVT share |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, and the GDS |
 | `make signoff` | the flow to GDS from a clean checkout, a complete `signoff run`, and every own check |
-| `make handoff` | GDS, abstract LEF, Liberty for each corner (one session each), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` (first version, not yet run) |
-| `make eco` | timing ECO on the routed block from sign-off's parasitics, as the flow variant `eco` (stopped in detailed routing on its one run) |
+| `make handoff` | after `make finish`: GDS, abstract LEF, Liberty for each corner (one session each, from the final SDC without the input driving cell), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` |
+| `make eco` | timing ECO on the routed block from sign-off's parasitics, as the flow variant `eco` (not yet run to completion) |
+| `make spare-proof` | induction proof of the descriptor queue's spare-pair invariant; `make spare-proof-bad` shows it failing on a broken queue |
 | `make deep-burst`, `make deep-pair` | the deep-queue burst and back-to-back cases, which fail (see above) |
 
 The build folder is `build/`. CI runs `.ci/run`, which installs pytest and
