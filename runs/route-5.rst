@@ -56,6 +56,10 @@ demand M4       395,540      391,356      393,856
 cell area       27,427 um2   27,272 um2   27,669 um2
 =============== ============ ============ ============
 
+The flow's congestion picture after detailed routing is
+``runs/excerpts/route-5-congestion-map.jpg``; the densest areas lie in the
+channel between the two ring banks, with no overflow there at global route.
+
 Detailed routing converged in six passes, as route-3 did in five, and took
 3 h 19 min on twelve threads. Memory peaked at 47.7 GB with about 2 GB in
 swap, so twelve threads is the most that this machine carries at this size.
