@@ -58,7 +58,8 @@ cell area       27,427 um2   27,272 um2   27,669 um2
 
 The flow's congestion picture after detailed routing is
 ``runs/excerpts/route-5-congestion-map.jpg``; the densest areas lie in the
-channel between the two ring banks, with no overflow there at global route.
+band between the two ring banks and in a few spots of the west part, with no
+overflow at global route.
 
 Detailed routing converged in six passes, as route-3 did in five, and took
 3 h 19 min on twelve threads. Memory peaked at 47.7 GB with about 2 GB in
