@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is a ceiling at twice that
-cells = 100000
+# planned size, corrected at trial synthesis with the fit-window depth at its
+# minimum of 12 (about 133,000 cells); the size check allows half as much again
+cells = 135000
 
 [limits]
 ir_drop_pct = 3.0
@@ -71,3 +72,14 @@ max = 16.0
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 40.0
+
+# every request-to-report latency of the bench, the deep-queue cases included
+[[goal]]
+figure = "bench_worst_report_latency_cycles"
+max = 40.0
+
+# outline fixed at RTL freeze: die 267.0 x 179.6 um, core 262.7 x 175.2 um at
+# 56% starting utilization and 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 47950.0
