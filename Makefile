@@ -7,7 +7,7 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: test ci-flow model-test bench early signoff own-checks handoff placement-image floorplan-check-bad spare-proof spare-proof-bad
+.PHONY: test ci-flow model-test bench early signoff own-checks handoff handoff-figures placement-image floorplan-check-bad spare-proof spare-proof-bad
 
 # the test command of CI; the bench and the flow can run side by side (make -j3 test)
 test: model-test bench ci-flow checks-bad spare-proof spare-proof-bad
@@ -54,21 +54,58 @@ signoff: finish
 
 own-checks: check-floorplan slvt-share reset-sim scan-sim clock-skew rc-correlation stage-margins deep-burst deep-pair checks-bad
 
-# hand-off views: GDS, abstract LEF, Liberty for each corner in a session of its own, netlist, SPEF, SDC
+# hand-off views from the files of the final stage, with a manifest
 # With several corners loaded, the fast view takes the slow clock-to-output, which would hide hold at the top.
 # write_timing_model adds the input driving cell's delay to every arc, so the views are written from
-# the final SDC without it.
+# the final SDC without it. Run it as make -j2 handoff to write both corners side by side.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+FINAL_FILES = $(addprefix $(RESULTS)/6_final.,odb gds v sdc spef)
+HANDOFF_SESSION = $(ORFS) run HANDOFF_DIR=$(abspath $(HANDOFF)) VIEW_SPEF=$(abspath $(RESULTS)/6_final.spef)
+HANDOFF_PORTS = phy_lane_valid[0] phy_len_valid mac_req_ready reg_ack scan_out[0]
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc) \
+	$(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 
-handoff:
+handoff: $(HANDOFF)/manifest.txt
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py
+	$(PYTHON) flow/handoff_manifest.py --handoff $(HANDOFF) --results $(RESULTS) --design $(DESIGN_NAME) \
+		--run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)"
+
+$(HANDOFF)/.started: $(FINAL_FILES)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_view.sdc
-	for corner in slow fast; do \
-		$(ORFS) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner || exit 1; \
-		cp $(RESULTS)/$(DESIGN_NAME)_$$corner.lib $(HANDOFF)/; \
-	done
-	cp $(RESULTS)/$(DESIGN_NAME).lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	touch $@
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(HANDOFF)/.started
+	cp $(RESULTS)/6_final.gds $@
+
+$(HANDOFF)/$(DESIGN_NAME).v: $(HANDOFF)/.started
+	cp $(RESULTS)/6_final.v $@
+
+# The kit has one extraction rule set, so the slow and the fast corner share the final extraction.
+$(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF)/.started
+	cp $(RESULTS)/6_final.spef $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF)/.started
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN_NAME)_view.sdc: $(HANDOFF)/.started
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $@
+
+# one session for each corner; the slow one also writes the abstract
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME)_view.sdc flow/abstract.tcl
+	$(HANDOFF_SESSION) RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=handoff_$* CORNERS=$* \
+		VIEW_SDC=$(abspath $<) VIEW_LEF=$(if $(filter slow,$*),1,0) VIEW_PORTS="$(HANDOFF_PORTS)"
+
+# each mode's constraints with the port budgets resolved on the routed tree; shift also lists the chains
+$(HANDOFF)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(HANDOFF)/.started flow/mode_sdc.tcl flow/scan_chain_list.tcl
+	$(HANDOFF_SESSION) RUN_SCRIPT=flow/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_$* MODE=$* MODE_SDC=$(abspath $<)
+
+# outline and pin edges of the abstract, clock-to-output at both corners, netlist cells and SPEF nets
+handoff-figures:
+	$(PYTHON) flow/handoff_figures.py --handoff $(HANDOFF) --design $(DESIGN_NAME) --ports $(HANDOFF_PORTS)
 
 # README picture of the placed block
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
