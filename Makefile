@@ -7,7 +7,7 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: test ci-flow model-test bench early signoff own-checks handoff handoff-figures placement-image floorplan-check-bad spare-proof spare-proof-bad
+.PHONY: test ci-flow model-test bench early signoff own-checks handoff handoff-figures rc-refit placement-image floorplan-check-bad spare-proof spare-proof-bad
 
 # the test command of CI; the bench and the flow can run side by side (make -j3 test)
 test: model-test bench ci-flow checks-bad spare-proof spare-proof-bad
@@ -53,6 +53,12 @@ signoff: finish
 	exit $$status
 
 own-checks: check-floorplan slvt-share reset-sim scan-sim clock-skew rc-correlation stage-margins deep-burst deep-pair checks-bad
+
+# layer RC for a new block: route it with the table in force, fit a new table to its extraction
+# into flow/layer_rc.tcl, and judge the new table against the same extraction
+rc-refit: finish
+	$(MAKE) rc-fit
+	$(MAKE) -k rc-correlation stage-margins
 
 # hand-off views from the files of the final stage, with a manifest
 # With several corners loaded, the fast view takes the slow clock-to-output, which would hide hold at the top.
