@@ -19,13 +19,22 @@ Port           Dir   Description
 ``rst_reg_n``  in    Register reset, active low, asserted asynchronously
 ``scan_en``    in    Scan shift enable; 0 in functional operation
 ``test_mode``  in    Bypasses the reset synchronizers for scan; 0 in use
-``scan_in``    in    ``[SCAN_CHAINS-1:0]`` scan chain inputs
-``scan_out``   out   ``[SCAN_CHAINS-1:0]`` scan chain outputs
+``scan_in``    in    ``[71:0]`` scan chain inputs
+``scan_out``   out   ``[71:0]`` scan chain outputs
 ============== ===== ======================================================
 
 Both resets are released synchronously inside the block, two ``clk_core``
 (or ``clk_reg``) edges after the pin rises. The first transfer that the block
 accepts after a release is described under `Resets`_.
+
+There are 72 scan chains. Chains 0 to 70 hold the ``clk_core`` flops and
+chain 71 the ``clk_reg`` flops, and ``scan_in[n]`` and ``scan_out[n]`` are
+the ends of chain n. The chains are stitched by the flow, so the RTL ties
+``scan_out`` to 0 and only the netlist shifts. The flow lists each chain's
+flops in shift order with its length and whether it inverts.
+
+The fit window depth FIT_DEPTH, a parameter of the RTL, is 12 in the
+hardened block.
 
 MAC request port (``mac_req_``)
 -------------------------------
@@ -69,7 +78,8 @@ ignored. When the last USERS beat carries one user, bits 47:24 are ignored.
 The beats of one request must follow each other without any other beat
 between them. A HEAD or DESC beat that arrives while USERS beats are still
 due ends the request in progress as malformed and is then taken as itself. A
-USERS beat outside a request is dropped as malformed.
+reserved beat in that place also ends the request as malformed and is then
+dropped. A USERS beat outside a request is dropped as malformed.
 
 User field (24 bits):
 
@@ -102,9 +112,12 @@ Bits    Field           Meaning
 13:0    ``mpdu_length`` MPDU length in octets, 1 to 16,383
 ======= =============== ======================================================
 
-Each slot queues up to 32 descriptors that no request has taken yet. A
+Each slot queues up to 32 descriptors whose pick has not committed yet. A
 descriptor sent to a full queue, or one with ``mpdu_length`` of 0, is
 discarded and puts the slot into its error state (see the specification).
+A pick commits in pass 1, before the first report beat of its PPDU, so a MAC
+that counts a descriptor's place as free only once that report beat has
+been seen never overflows a queue.
 While a slot is in its error state, every descriptor sent to it is discarded.
 The port never holds a beat back because of the slot it names.
 
@@ -146,8 +159,12 @@ error state at once.
 
 ``mac_dma_ready[u]`` is 0 while the core is in reset, while the ring and its
 fill buffer are full, and while a flush of slot u is in progress. It is
-registered, so a beat sent in the cycle after it falls is still taken. Beats
-for a slot in its error state are taken and discarded.
+registered, so it can fall one edge after the fill buffer fills, and the
+block keeps room for the beat taken at that edge. Beats for a slot in its
+error state are taken and discarded. The MAC need not hold a beat that is
+not taken. At every edge the beat on the port is taken when the ready bit of
+its slot is 1, so the MAC may offer another slot's beat in the next cycle.
+The beats of one slot must still arrive in order.
 
 PHY user lanes (``phy_lane_``)
 ------------------------------
@@ -218,11 +235,15 @@ Port               Dir   Description
 
 The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The
 host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-stable. The block raises ``reg_ack`` one or two edges later and holds it
-while ``reg_req`` stays 1. The host then lowers ``reg_req``, and the block
-lowers ``reg_ack`` at the next edge. A new request may start once ``reg_ack``
-is seen low. ``reg_ack`` is 0 while the register domain is in reset. Every
+stable. The block raises ``reg_ack`` at the second rising edge at which it
+samples ``reg_req`` as 1, and holds it while ``reg_req`` stays 1. A write
+takes effect at that same edge, and read data is taken from the register at
+that edge. The host then lowers ``reg_req``, and the block lowers
+``reg_ack`` at the next edge. A new request may start once ``reg_ack`` is
+seen low. ``reg_ack`` is 0 while the register domain is in reset. Every
 address is acknowledged. Unlisted addresses read as 0 and ignore writes.
+``reg_rdata`` keeps the data of the last read during a write, and is 0 after
+a register reset until the first read.
 
 Registers
 ---------
@@ -236,21 +257,43 @@ Address Name              Kind Reset        Content
 0x000C  ``ERROR``         RO   0            [7:0] slot in error state, [15:8] cause queue,
                                             [23:16] cause data length
 0x0010  ``ERROR_COUNT``   RO   0            [15:0] slot errors entered (saturating)
-0x0014  ``REQUEST_COUNT`` RO   0            [31:0] requests accepted (wrapping)
-0x0018  ``MALFORMED``     RO   0            [15:0] malformed beats and requests (saturating)
+0x0014  ``REQUEST_COUNT`` RO   0            [31:0] requests decoded whole and found good (wrapping)
+0x0018  ``MALFORMED``     RO   0            [15:0] dropped beats and malformed requests (saturating)
 0x001C  ``SCRATCH``       RW   0            [31:0] no effect on the block
 0x0020  ``STATUS``        RO   --           [0] configuration landed in the core,
                                             [1] core out of reset
 ======= ================= ==== ============ =====================================================
+
+Bits that the table does not list read 0 and ignore writes, and writes to
+RO registers are ignored.
 
 ``max_mpdus`` caps the MPDUs of each pick; 0, or a value above FIT_DEPTH,
 means FIT_DEPTH. ``single_eof`` sets the EOF bit in the delimiter of an
 A-MPDU that carries exactly one MPDU (an S-MPDU). ``CONFIG`` takes effect in
 the core at the next request header, never inside a PPDU.
 
-The RO counters and ``ERROR`` are copies of core state, refreshed by a status
-transfer about every 16 ``clk_reg`` cycles, so a read can lag the core by that
-much. After a core reset they read 0 once the first transfer lands.
+Writing 0 to a ``FLUSH`` bit has no effect. Writing 1 to a bit that already
+reads 1 either joins the flush that is waiting to be sent or, once that flush
+has been sent, flushes the slot a second time after it. The bit reads 1 until
+the last of them is done, so the procedure under `Where requests meet`_ does
+not change.
+
+A cause bit of ``ERROR`` is set by a fault of its kind and cleared only by
+the slot's flush, like the error bit, and both cause bits of a slot can read
+1. ``ERROR_COUNT`` counts entries into the error state, not faults.
+
+``REQUEST_COUNT`` counts the requests that will be reported, once all their
+user fields have been decoded. ``MALFORMED`` adds 1 for every reserved beat,
+1 for every USERS beat outside a request, and 1 for every request dropped as
+malformed, so a reserved beat that ends a request adds 2.
+
+The RO counters, ``ERROR`` and the pending part of ``FLUSH`` are copies of
+core state, refreshed by a status transfer about every 16 ``clk_reg``
+cycles, so a read can lag the core by that much. Every register of one read
+comes from one transfer, but two reads can come from different transfers.
+After a core reset they read 0 once the first transfer lands. A flush that
+is pending when the core is reset is either dropped or carried out after the
+release, and either way the slot comes back empty.
 
 ``STATUS`` bit 1 is the core's reset state seen through a two-flop
 synchronizer that the register reset does not clear. It lags the core by two
@@ -265,7 +308,9 @@ Register                 Value read
 ======================== =======================================================
 ``ID``                   0x4147_0001
 ``CONFIG``               0x0000_0100, the reset value
-``FLUSH``                0
+``FLUSH``                0 until the first status transfer after the release has
+                         landed, then 1 for every slot whose flush is still
+                         pending in the core
 ``SCRATCH``              0
 ``STATUS``               0x0000_0002 until the resent configuration has landed,
                          then 0x0000_0003
