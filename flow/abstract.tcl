@@ -7,8 +7,8 @@ read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
-# Latest and earliest arrival at a few outputs, to set beside the view's arcs. They are reported
-# ahead of write_timing_model, which leaves the session's timing changed (12 ps earlier on one port).
+# Latest and earliest arrival at a few outputs, to set beside the view's arcs. They come first:
+# without a timing update ahead of it, write_timing_model gave arcs 12 ps earlier on one port.
 foreach port $::env(VIEW_PORTS) {
   report_checks -path_delay max -to [get_ports $port] -fields {slew cap} -digits 1
   report_checks -path_delay min -to [get_ports $port] -fields {slew cap} -digits 1
