@@ -120,7 +120,10 @@ net, VSS offset by half a pitch in both directions, each bump a 16 um pad on
 one M9 strap of its net. Sign-off takes three points along the strap under
 each bump as the IR-drop sources, 72 points for each net, and the SoC's bump
 map must feed the same straps. A bump map that feeds fewer straps or fewer
-points raises the drop.
+points raises the drop. Note that with this grid the nearest strap of its net
+lies 6.8 um from a VDD bump's centre but 8.8 um from a VSS bump's centre, just
+outside a 16 um pad, so the SoC's bump map should be placed against the
+straps and not only against the grid.
 
 The specification's limit of 3% static drop (21 mV of 0.7 V) is the block's
 own share, measured from the bumps inward. The drop of the SoC's grid from
