@@ -193,7 +193,7 @@ View                             Corner       SDC                            Con
 ``ampdu_aggregator_func.sdc``,   both         ``func.sdc``, ``shift.sdc``    each mode with its port budgets
 ``ampdu_aggregator_shift.sdc``                                               resolved on the routed tree
 ``func.sdc``, ``shift.sdc``                                                  as committed; they need the
-                                                                             sign-off helper to resolve
+                                                                             sign-off SDC procedures
 ``scan_chains.txt``                                                          chains traced in the database
 ================================ ============ ============================== ================================
 
