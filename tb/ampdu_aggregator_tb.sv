@@ -2809,6 +2809,7 @@ module ampdu_aggregator_tb;
     for (int s = 4; s < 8; s++)
       long_data_case(s, (s == 7) ? 4 : s + 1);
     final_checks("error data drain");
+    flush_push_phase();
   endtask
 
   // The data length fault of slot 0 on another slot, with the faulty MPDU starting 204 octets into its PSDU, in the
@@ -3189,6 +3190,7 @@ module ampdu_aggregator_tb;
     lane_map_phase();
     next_sum_phase();
     final_checks("refit drain");
+    held_pair_phase();
   endtask
 
   // Every slot is flushed, so its running sums start again from 0, and a pick takes one MPDU of 252 octets (64 words).
@@ -3649,6 +3651,7 @@ module ampdu_aggregator_tb;
     long_delimiter_phase();
     ring_backlog_phase();
     final_checks("malformed drain");
+    short_mpdu_phase();
   endtask
 
   // Slot 7's staging ring is filled four times with its lane stalled, and then slot 7 alone streams fifteen more rounds
@@ -3870,6 +3873,281 @@ module ampdu_aggregator_tb;
     stop_traffic();
     final_checks("random drain");
     $display("random: %0d PPDUs, largest latency %0d", reports_seen, max_latency);
+  endtask
+
+  // lane watch
+
+  bit lane_watch_on = 1'b0;
+  string lane_watch_label;
+  bit lane_watch_inside[8];
+  int lane_watch_lengths[8][$];
+  logic [7:0] lane_watch_valid;
+  logic [7:0] lane_watch_was_inside;
+  longint lane_watch_bytes = 0;
+  int lane_watch_pauses = 0;
+  int lane_watch_allowed = 0;
+  int lane_watch_forbidden = 0;
+
+  // PSDU octets and lane state are taken at the edge, as the scoreboard takes them
+  always @(posedge clk_core)
+    if (lane_watch_on && rst_core_n) begin
+      if (phy_len_valid === 1'b1 && phy_len_psdu_length != 0)
+        lane_watch_lengths[phy_len_lane].push_back(int'(phy_len_psdu_length));
+      lane_watch_valid = phy_lane_valid;
+      for (int n = 0; n < 8; n++) begin
+        lane_watch_was_inside[n] = lane_watch_inside[n];
+        if (phy_lane_valid[n] === 1'b1 && phy_lane_ready[n]) begin
+          if (phy_lane_last[n] === 1'b1) begin
+            int length;
+            length = (lane_watch_lengths[n].size() > 0) ? lane_watch_lengths[n].pop_front() : 8;
+            lane_watch_bytes += (length - 1) % 8 + 1;
+          end else
+            lane_watch_bytes += 8;
+          lane_watch_inside[n] = (phy_lane_last[n] !== 1'b1);
+        end
+      end
+    end
+
+  // the subframe that lane n sends next, 0 in EOF padding or with no PSDU reported
+  function automatic int next_subframe(int n);
+    psdu_c p;
+    if (lane_expect[n].size() == 0)
+      return 0;
+    p = lane_expect[n][0];
+    foreach (p.mpdu_start[m])
+      if (p.position >= p.mpdu_start[m] && p.position < p.mpdu_start[m] + subframe_length(p.mpdu_length[m]))
+        return int'(subframe_length(p.mpdu_length[m]));
+    return 0;
+  endfunction
+
+  // A lane may pause inside a PSDU only while all eight lanes are inside PSDUs on subframes shorter than 32 octets.
+  // A lane in EOF padding or waiting for its report does not count as one of them.
+  always @(negedge clk_core)
+    if (lane_watch_on && rst_core_n)
+      for (int n = 0; n < 8; n++)
+        if (lane_watch_was_inside[n] && lane_watch_valid[n] !== 1'b1) begin
+          int short_lanes;
+          short_lanes = 0;
+          for (int m = 0; m < 8; m++)
+            if ((lane_watch_was_inside[m] || lane_watch_valid[m] === 1'b1) && next_subframe(m) > 0 && next_subframe(m) < 32)
+              short_lanes++;
+          lane_watch_pauses++;
+          if (short_lanes == 8)
+            lane_watch_allowed++;
+          else begin
+            lane_watch_forbidden++;
+            if (lane_watch_forbidden == 1)
+              fail($sformatf("%s: lane %0d paused inside the PSDU of tag %0d, next subframe %0d octets, with %0d of 8 lanes bursting on subframes shorter than 32 octets",
+                             lane_watch_label, n, lane_expect[n].size() > 0 ? lane_expect[n][0].tag : -1, next_subframe(n),
+                             short_lanes));
+          end
+        end
+
+  // start with the lanes idle, so that every PSDU is seen from its report on
+  task automatic lane_watch_start(string label);
+    lane_watch_label = label;
+    lane_watch_bytes = 0;
+    lane_watch_pauses = 0;
+    lane_watch_allowed = 0;
+    lane_watch_forbidden = 0;
+    lane_watch_valid = '0;
+    lane_watch_was_inside = '0;
+    for (int n = 0; n < 8; n++) begin
+      lane_watch_inside[n] = 1'b0;
+      lane_watch_lengths[n].delete();
+    end
+    @(negedge clk_core);
+    lane_watch_on = 1'b1;
+  endtask
+
+  task automatic lane_watch_stop();
+    @(negedge clk_core);
+    lane_watch_on = 1'b0;
+    $display("%s: %0d lane pauses inside PSDUs, %0d of them with all lanes on short subframes", lane_watch_label,
+             lane_watch_pauses, lane_watch_allowed);
+    if (lane_watch_forbidden > 1)
+      fail($sformatf("%s: %0d lane pauses inside PSDUs in all", lane_watch_label, lane_watch_forbidden));
+  endtask
+
+  // held pair
+
+  // Queues of 32 descriptors of 28 octets, so each subframe is 32 octets and twelve of them fill the capacity of 384
+  // octets at T = 258 exactly. Two eight-user requests follow with no gap, and the second takes the next twelve
+  // entries of every slot in the same, reversed, rotated-by-two and rotated-by-three slot order.
+  task automatic held_pair_phase();
+    request_c first;
+    request_c second;
+    int gap;
+    wait_quiet(6000, "before the held pairs");
+    empty_queues();
+    gap = header_gap;
+    lane_watch_start("held_pair");
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 8; s++)
+        queue_descriptors(s, QUEUE_ENTRIES - outstanding(s), 28, 28);
+      wait_port_empty(2000);
+      wait_dma_empty(3000);
+      wait_cycles(60);
+      header_gap = 0;
+      first = new_request(8, 258);
+      second = new_request(8, 258);
+      for (int i = 0; i < 8; i++) begin
+        int s;
+        s = (c == 0) ? i : (c == 1) ? 7 - i : (i + c) % 8;
+        set_user(first, i, i, i, 0, 0, 1, 0);
+        set_user(second, i, s, (s + 4) % 8, 0, 0, 1, 0);
+      end
+      watch_latency(first.tag, "held_pair_latency_cycles");
+      watch_latency(second.tag, "held_pair_latency_cycles");
+      send_request(first);
+      send_request(second);
+      wait_quiet(6000, "held pair");
+      header_gap = gap;
+    end
+    lane_watch_stop();
+    check_label_latency("held_pair_latency_cycles");
+    empty_queues();
+    final_checks("held pair drain");
+  endtask
+
+  // flush against pushes
+
+  // Every slot picks twelve MPDUs of 1 to 4 octets at T = 66 (capacity 96). The data of slot 7's first MPDU runs 16
+  // octets past its descriptor, so its packer turns to EOF padding at once while the lengths of the eight picks are
+  // still being pushed. FLUSH is written with lane 7 stalled, and the lane is let go offset cycles after the report,
+  // which moves the flush against the slot's pushes one cycle at a time. New MPDUs on slot 7 must then carry their
+  // own delimiters, and the slot must stay out of its error state.
+  task automatic flush_push_case(int offset);
+    request_c r;
+    longint reported;
+    wait_quiet(6000, "before the flush against pushes");
+    send_descriptor(7, 4, 20);
+    queue_descriptors(7, 11, 1, 4);
+    for (int s = 0; s < 7; s++)
+      queue_descriptors(s, 12, 1, 4);
+    wait_port_empty(2000);
+    wait_dma_empty(3000);
+    wait_cycles(40);
+    lane_block[7] = 1'b1;
+    r = new_request(8, 66);
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, i, i, 0, 0, 1, 0);
+    reported = reports_seen;
+    send_request(r);
+    wait_port_empty(400);
+    fork
+      flush_slot(7);
+      begin
+        while (reports_seen == reported)
+          @(negedge clk_core);
+        repeat (offset) @(negedge clk_core);
+        lane_block[7] = 1'b0;
+      end
+    join
+    expect_error_register(32'h0, expected_errors);
+
+    // the restarted slot
+    send_descriptor(7, 100);
+    send_descriptor(7, 37);
+    send_descriptor(7, 250);
+    send_descriptor(7, 3);
+    wait_port_empty(2000);
+    r = new_request(1, 511);
+    set_user(r, 0, 7, 7, 5, 4, 1, 0);
+    add_golden(r.tag, 4, 416, 4, 5, 3);
+    send_request(r);
+    wait_slot_idle(7, 6000);
+    queue_descriptors(7, 3, 20, 600);
+    wait_port_empty(2000);
+    r = new_request(1, 511);
+    set_user(r, 0, 7, 7, 5, 4, 1, 0);
+    send_request(r);
+    wait_slot_idle(7, 6000);
+    expect_error_register(32'h0, expected_errors);
+  endtask
+
+  task automatic flush_push_phase();
+    wait_quiet(20000, "before the flush against pushes");
+    empty_queues();
+    for (int offset = 0; offset < 3; offset++)
+      flush_push_case(offset);
+    final_checks("flush against pushes drain");
+  endtask
+
+  // short MPDUs
+
+  // The bench keeps a descriptor in its queue model until the report, so the MAC sends the descriptors of a request
+  // only once the request two ahead of it has been reported. A descriptor then never meets a queue that may or may
+  // not be full.
+  task automatic short_mpdu_feed(int requests);
+    for (int p = 0; p < requests; p++) begin
+      request_c r;
+      for (int waited = 0; outstanding(0) > QUEUE_ENTRIES - 10 || outstanding(1) > QUEUE_ENTRIES - 10; waited++) begin
+        @(negedge clk_core);
+        if (waited > 2000) begin
+          fail($sformatf("short MPDUs: request %0d of %0d not sent within 2000 cycles (%s)", p, requests, state_text()));
+          finish_run();
+        end
+      end
+      for (int m = 0; m < 10; m++) begin
+        send_descriptor(0, 12);
+        send_descriptor(1, 12);
+      end
+      r = new_request(2, 511);
+      set_user(r, 0, 0, 0, 4, 3, 4, 0);
+      set_user(r, 1, 1, 1, 4, 3, 4, 0);
+      add_golden(r.tag, 10, 184, 24, 2, 2);
+      send_request(r);
+    end
+  endtask
+
+  // Slots 0 and 1 stream MPDUs of 12 octets, each one DMA beat and a 16-octet subframe. Every request finds the
+  // ten descriptors sent since the one before, and at RU 106+26, MCS 3 and four streams the common point (2, 2)
+  // gives PSDUs of 184 octets. That is 23 cycles on each lane against 22 beats at the port, so lanes that keep up
+  // carry 16 octets in every cycle.
+  task automatic short_mpdu_phase();
+    int gap;
+    longint bytes;
+    longint start;
+    int window;
+    real rate;
+    wait_quiet(20000, "before the short MPDUs");
+    empty_queues();
+    if (reg_config[4:0] != 0 && reg_config[4:0] < 11) begin
+      write_config(0, reg_config[8]);
+      wait_config_landed();
+    end
+    gap = header_gap;
+    header_gap = 0;
+    lane_watch_start("short_mpdu");
+    fork
+      short_mpdu_feed(48);
+
+      // window of 700 cycles from 150 cycles after the first lane beat
+      begin
+        for (int waited = 0; lane_watch_bytes == 0; waited++) begin
+          @(negedge clk_core);
+          if (waited > 2000) begin
+            fail("short MPDUs: no lane beat within 2000 cycles");
+            finish_run();
+          end
+        end
+        repeat (150) @(negedge clk_core);
+        bytes = lane_watch_bytes;
+        start = cycle;
+        repeat (700) @(negedge clk_core);
+        window = int'(cycle - start);
+        rate = real'(lane_watch_bytes - bytes) / real'(window);
+      end
+    join
+    wait_quiet(20000, "short MPDUs");
+    lane_watch_stop();
+    header_gap = gap;
+    $display("FIGURE short_mpdu_lane_bytes_per_cycle %0.2f", rate);
+    if (rate < 16.0)
+      fail($sformatf("short MPDUs: lanes 0 and 1 carried %0.3f PSDU octets a cycle over %0d cycles, target at least 16",
+                     rate, window));
+    final_checks("short MPDU drain");
   endtask
 
   // main
