@@ -3943,7 +3943,8 @@ module ampdu_aggregator_tb;
           end
         end
 
-  // start with the lanes idle, so that every PSDU is seen from its report on
+  // Start it with the lanes idle, so that every PSDU is seen from its report on. A pause for DMA data that has not
+  // arrived counts too, so it suits only phases in which the MAC keeps every ring ahead of its lane.
   task automatic lane_watch_start(string label);
     lane_watch_label = label;
     lane_watch_bytes = 0;
