@@ -24,7 +24,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = flow/synth.tcl
-export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 export ABC_AREA = 1

@@ -2,14 +2,42 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Arrays are mapped to registers word by word before the generic steps. Left to them, an array of
+# eight words became two words of four (u_lane_crossbar.out_slot[1][0] is lane 4, not lane 1), and a
+# table's address register was folded into its read port and came out as registers behind the table
+# (u_length_calculator.tones). Sign-off's rtl check could pair neither with the RTL.
+memory -nowiden -nordff
+
 # generic synthesis
-set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -flatten -run :fine {*}$synth_args
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# These are the steps of synth -noabc, with -keepdc. A register without reset starts from any value,
+# and sign-off's rtl check holds the netlist to that: two equal registers must not be merged into one
+# (u_length_report.phy_len_psdu_length[1:0] and phy_len_eof_pad[1:0]), nor a register that always
+# loads a constant be replaced by it (the divider's remainder bits).
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 # Synthesis keeps to one Vt, and timing repair may use the others later.
 set synth_dont_use $lib_dont_use_args
