@@ -237,3 +237,75 @@ Each has a bench check that failed on the frozen RTL and passes on the fix.
      - The synchronizer is kept out of the register reset. It samples the
        core reset during every power-on reset, so it still starts known.
      - bench ``reset_reg`` (a ``STATUS`` read held across the release).
+
+Review of the deep-queue change
+-------------------------------
+
+The change that moves every queued descriptor into flip-flops, to meet the
+latency limit on deep queues (findings 11 and 16), was reviewed the same way,
+from the requirements, the specification and the changed plan alone. Cycle
+figures are counted as in the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A pick that enters two cycles behind its slot's previous pick waited
+       for that pick's refill. Two eight-user requests with no gap on full
+       queues, picks of 12 in reversed slot order, reported the second after
+       45 cycles (46 at FIT_DEPTH 16, 44 at 24), and rotations by two and
+       three slots after 41.
+     - high
+     - An admission rule at the request boundary. While some slot holds more
+       descriptors than its window, a header waits until every user of the
+       requests already taken has entered the window stages. A taken request
+       then finds its windows settled, because a refill takes at most four
+       cycles and a new request's first pick is eight cycles behind its
+       header. The early start stays as it was.
+     - bench ``held_pair`` (same, reversed and rotated by two and three on
+       full queues, latency at most 40), run at FIT_DEPTH 12, 16 and 24;
+       ``make deep-pair``.
+   * - 19
+     - A commit moved the window head while the slot's next pick was in
+       stage 1. A pick searched from the live head with a skip count taken
+       against the old one, and got k = 0 instead of 1.
+     - high
+     - Each pick carries the head that its fit vector was taken against into
+       stage 2, and the skip count is taken afresh in every cycle of stage 1.
+       An assertion at each commit checks that S(k) is the sum of the k-th
+       entry from the head.
+     - the commit assertion in every run; ``make deep-pair`` (reversed and
+       rotated); bench ``held_pair``.
+   * - 20
+     - Pushes from the shared SRAM port gave one slot 0.4 lengths a cycle, so
+       two users of 12-octet MPDUs reached 12.8 octets a cycle, and eight
+       bursting lanes of 16-octet MPDUs ran dry inside their second PSDU.
+     - medium
+     - A two-word push buffer for each slot with two reads in flight, and
+       reads go to the slot with the fewest listed lengths. The interface
+       description states when a lane can pause inside a PSDU.
+     - bench ``short_mpdu`` (``lane_bytes_per_cycle`` at least 16); the lane
+       gap check in ``make deep-burst``.
+   * - 21
+     - Placed utilization rises from 56% to about 58.5% in the fixed core.
+     - medium
+     - None. The outline was fixed at RTL freeze and stays. The new figure
+       is recorded from placement.
+     - floorplan check (utilization window 52% to 66%); the placement run of
+       the change.
+   * - 22
+     - A flush could meet a push read at the same edge. A word read before
+       the flush reached the cleared push buffer afterwards, and two old
+       lengths went to the restarted slot.
+     - medium
+     - The flush wins. In its cycle the slot's push choice and buffer load
+       are blocked, and every read carries the slot's flush epoch, so a word
+       from before the flush is dropped.
+     - bench ``flush_push`` (read chosen two cycles, one cycle and no cycle
+       before the flush, then new descriptors and a PPDU on the slot).

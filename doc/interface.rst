@@ -115,9 +115,11 @@ has been taken, nothing else holds the port until the USERS beats that the
 header announces have been taken. At a request boundary, where no USERS beat
 is due, ``mac_req_ready`` is also 0 while the configuration sent after a reset
 release has not yet landed in the core, while a slot flush is pending, while
-some slot or lane is short of credits, and while some slot's subframe list is
-short of room. The specification gives the credit and list rules under
-"Admission and credits".
+some slot or lane is short of credits, while some slot's subframe list is
+short of room, and while some slot holds more than FIT_DEPTH descriptors that
+no pick has committed (counting those in the port buffer) and a user of a
+request already taken has not yet entered the window stages of pass 1. The
+specification gives these rules under "Admission and credits".
 
 MAC DMA port (``mac_dma_``)
 ---------------------------
@@ -170,7 +172,18 @@ length 0 has no beat at all. A lane
 never waits for ready before raising valid, and once valid is raised the beat
 and its data hold until it is taken. ``phy_lane_ready`` drives only the load
 enables of each lane's output and skid registers, so no input reaches deeper
-logic in the same cycle. ``phy_lane_valid`` is 0 while the core is
+logic in the same cycle.
+
+A lane can pause inside a PSDU (``phy_lane_valid`` low before its last beat)
+only when the MPDU lengths of its subframes arrive too slowly. The descriptor
+SRAM returns two lengths a cycle for all slots together, and at least one a
+cycle while descriptors arrive on every cycle. A lane that bursts at 8 octets
+a cycle needs 8 / S lengths a cycle for subframes of S octets, so n lanes
+bursting at once can pause only for subframes shorter than 4n octets (8n
+while descriptors arrive on every cycle), for example shorter than 32 octets
+on all eight lanes. One slot gets at least four lengths in five cycles, so a
+lane on its own pauses only for subframes of 8 octets (MPDUs of 1 to 4
+octets). ``phy_lane_valid`` is 0 while the core is
 in reset. The lanes are independent: a stalled lane never stops another.
 
 Length report (``phy_len_``)
@@ -279,8 +292,8 @@ Where requests meet
 ================================================ ============================================================
 Case                                             Outcome
 ================================================ ============================================================
-Descriptor write against window refill (SRAM)    The write wins. The refill waits one cycle. A pass 1 that
-                                                 waits for a settled window waits for it.
+Descriptor write against push read (SRAM)        The write wins, and the read waits one cycle. Pass 1 never
+                                                 waits for the SRAM, only the subframe lists do.
 DMA write against packer read on a ring          The packer's read wins while its prefetch buffer has room.
                                                  The write waits in the fill buffer, and ``mac_dma_ready[u]``
                                                  falls when the fill buffer is full.

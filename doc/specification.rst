@@ -18,19 +18,22 @@ the PPDU assigns to that user.
 Data flow
 ---------
 
-Requests and descriptors share the 64-bit ``mac_req`` port. Every descriptor
-enters its slot's queue in the 256x32 descriptor SRAM (32 entries a slot). The
-SRAM keeps only the MPDU length, two entries to a word: the even entry in bits
-15:0 and the odd entry in bits 31:16, each half with the length in bits 13:0
-and zeros in bits 15:14. A word is written when its odd entry arrives, and
-until then the even entry waits in a register of its slot. The slot's fit
-window holds a copy of the first FIT_DEPTH queued descriptors in flip-flops,
-with each entry's subframe length and the running sums of those lengths. A
-new descriptor is also copied straight into the window when the window has
-room and no older entry waits for a refill, so the SRAM is read only for
-entries that arrived while the window was full. Each slot also keeps the next
-word of its queue in registers ahead of its window, fetched whenever they are
-empty, so a refill after a pick seldom waits for the SRAM.
+Requests and descriptors share the 64-bit ``mac_req`` port. A slot queues up
+to 32 descriptors that no pick has committed, and every one of them is held in
+flip-flops as its running subframe sum, so a pick never waits for the SRAM.
+The first FIT_DEPTH of them sit in the slot's fit window, which has a
+comparator on each entry. The rest wait in the slot's backlog, which holds up
+to 32 - FIT_DEPTH entries. A new descriptor always goes to the backlog, and
+each slot moves up to four entries a cycle from its backlog into its window
+while the window has room, all slots at once.
+
+The exact MPDU length goes to the 256x32 descriptor SRAM, which now only
+feeds the packers' subframe lists. Slot u owns words 32u to 32u+31, a ring of
+64 entries, and a word holds two lengths: the even entry in bits 15:0 and the
+odd entry in bits 31:16, each with the length in bits 13:0 and zeros above.
+A word is written when its odd entry arrives, and until then the even entry
+waits in a register of its slot. Committed lengths are read back into a
+two-word push buffer of the slot, which hands them to the packer.
 
 For each PPDU the block makes two passes over its users.
 
@@ -41,8 +44,8 @@ For each PPDU the block makes two passes over its users.
    padding factor of 3. The fit window compares every running sum against
    that capacity and against the A-MPDU length limit at once, and picks the
    last entry that fits. The pick is committed at once: the picked
-   descriptors leave the queue and go to the packer's subframe list, and the
-   window shifts. The pipeline then gives N_SYM,init and a,init for the
+   descriptors leave the window, their lengths are read from the SRAM into
+   the packer's subframe list, and the backlog refills the window. The pipeline then gives N_SYM,init and a,init for the
    picked A-MPDU.
 2. The duration equalizer takes the largest (N_SYM,init, a,init) over the
    users, or the TXOP limit with a factor of 3 when the limit cut any user's
@@ -68,8 +71,8 @@ Units
 Unit                     Module                 Content
 ======================== ====================== ==========================================================
 Request intake           ``request_intake``     port buffer, beat decode, request checks, user issue, flush sequencing
-Descriptor queues        ``descriptor_queue``   SRAM wrapper, pointers, write combining, fetch-ahead words, refill
-Fit windows (8)          ``fit_window``         entries, running sums, comparators, priority pick, shift, commit record
+Descriptor queues        ``descriptor_queue``   accept, queue tails, SRAM wrapper, write combining, push engine and buffers
+Fit windows (8)          ``fit_window``         backlog, window entries, refill, comparators, priority pick, commit record
 Length pipeline          ``length_calculator``  N_DBPS tables and multiply, capacity, divider, a,init
 Equalizer                ``duration_equalizer`` common point, TXOP cut, pass 2 PSDU lengths, refit check
 Length report            ``length_report``      report queue and output registers
@@ -113,12 +116,15 @@ two cycles behind the slot's previous pick, starts from the sum that pick has
 found and skips its entries. A pick of a request that is dropped cannot hand
 over its sum, so the next pick of its slot waits for the commit.
 
-Committed entries stay at the head of the window until they have been pushed
-to the packer's subframe list, one a cycle, and later picks skip them. The
-running sums are kept as absolute sums modulo 2^18 in 4-octet words, so an
-append adds one subframe length and a commit moves nothing but a pointer. The
-threshold of a pick is the committed sum plus the smaller of the capacity and
-the A-MPDU limit.
+The window is a ring. Committed entries leave it at the commit, when its head
+pointer moves past them, and the backlog refills the free places from the
+next cycle on. The running sums are kept as absolute sums modulo 2^18 in
+4-octet words, written once when the descriptor arrives, so neither a refill
+nor a commit changes a stored sum. The threshold of a pick is the committed
+sum plus the smaller of the capacity and the A-MPDU limit. Because a commit
+can move the head while the slot's next pick is in its stages, each pick
+takes its skip count afresh in every cycle of stage 1 and carries the head of
+that cycle into stage 2.
 
 The pick was cut by the TXOP limit when entry k+1 is in the window, meets the
 A-MPDU limit and the ``max_mpdus`` cap, and only the capacity stops it.
@@ -293,11 +299,10 @@ eight more, so a PPDU every 16 cycles leaves three spare beats. Pass 1 takes
 one pipeline slot per user, eight in sixteen.
 
 The port can bring two user fields a cycle, while pass 1 and the report take
-one, so a request that follows closely on another waits behind it. The limit
-still holds for such a request as long as no slot holds more descriptors than
-its window (see the end of "Admission and credits" for the case where one
-does). A pick starts two cycles after the
-previous pick of its slot (see "Subframes and the fit"). The equalizer keeps
+one, so a request that follows closely on another waits behind it. A pick
+starts two cycles after the previous pick of its slot (see "Subframes and the
+fit"), and when some slot holds more descriptors than its window the header
+itself waits (see "Deep queues" below). The equalizer keeps
 the records of 16 users and 8 PPDUs, enough for two PPDUs of eight users or a
 run of single-user PPDUs in the divider. Pass 2 starts on the next complete
 PPDU in the cycle of the last user of the one before, so the report gives one
@@ -335,9 +340,9 @@ request taken ahead of it whose user fields are not all decoded yet.
 
 Credits bound PSDUs but not MPDU lengths, and each packer's subframe list
 holds only LIST_DEPTH = 32 of them. When the list is full, committed lengths
-wait in the fit window for their push, the window is not settled, and pass 1
-of the slot's next pick stalls. A header is therefore taken only when every
-slot u satisfies::
+wait in the SRAM and the push buffer, and the slot's ring of 64 entries has
+room for them only while the list check below holds. A header is therefore
+taken only when every slot u satisfies::
 
     in_use(u) + unpushed(u) + min(queued(u), FIT_DEPTH * (pending(u) + 1)) <= LIST_DEPTH
 
@@ -346,7 +351,8 @@ Term            Meaning
 =============== ==============================================================
 ``in_use``      Entries that the subframe list still holds, until both the
                 tracker and the engine of the packer have read them
-``unpushed``    Committed lengths that still wait in the fit window
+``unpushed``    Committed lengths not yet in the list, in the SRAM or the
+                push buffer
 ``queued``      Descriptors of the slot that no pick has committed, including
                 those still in the port buffer
 ``pending``     Users on the slot of requests that were decoded whole and found
@@ -361,7 +367,7 @@ commits at most FIT_DEPTH entries. Once a header has been taken, nothing but
 a later beat taken at the port can raise the left side, since a commit moves
 at most FIT_DEPTH entries from ``queued`` to ``unpushed`` and removes one
 pick. The list therefore has room for every length that a taken request
-commits, pushes go on at one a cycle, and pass 1 never waits on the list.
+commits, and the SRAM ring never holds more than 64 entries of a slot.
 For example, with
 FIT_DEPTH 12, 16 queued descriptors on a slot and no pick pending there, a
 header is taken only while that slot's list and window hold at most 20
@@ -387,22 +393,39 @@ reserved the same room, sees the same descriptors and never reports. The
 users of the ended request keep their credits until they are dropped, so the
 credit counts can briefly exceed eight, and later headers wait for that.
 
-A descriptor costs half an SRAM write and, in steady state, half a read, so
-the eleven descriptors that the port brings per PPDU interval need at most
-eleven of the sixteen SRAM cycles, however deep the queues are. (Writing and
-reading every descriptor on its own would need 22.)
+A descriptor costs half an SRAM write and half a push read, so the eleven
+descriptors that the port brings per PPDU interval need at most eleven of the
+sixteen SRAM cycles, however deep the queues are. Writes go first, and reads
+go to the slot whose list holds the fewest lengths.
 
-One limit stays. A window takes at most one entry a cycle, and all windows
-together take at most two: one over the refill path and one over the copy
-path in a cycle without a descriptor. A pick that takes more entries than its
-slot can get back before the slot's next pass 1 therefore delays that pass 1.
-After picks of 12 from eight full queues, the next request's report comes 93
-cycles after its first beat. This breaks the 40-cycle latency and is listed
-as open. The same cause stops the early start of a pick whose window cannot
-hold every entry that its request may see. Two eight-user requests with no
-gap between them, on queues of 14 descriptors of 40 octets, report the second
-up to 47 cycles after its first beat (41 in rotated and 47 in reversed slot
-order). This is listed as open too.
+Deep queues
+~~~~~~~~~~~
+
+A refill after a commit of k entries takes ``ceil(min(k, 32 - FIT_DEPTH) /
+4)`` cycles, at most three at FIT_DEPTH 12, four at 16 and two at 24, and the
+slot's next pick can enter in the second cycle after the refill ends. A pick
+that comes close behind a deep slot's previous pick could still wait for that
+refill, because the early start needs a window that holds every entry the
+request may see. The port therefore adds one condition at the request
+boundary. While some slot holds more than FIT_DEPTH uncommitted descriptors,
+counting those in the port buffer, a header is taken only once every user of
+the requests taken before it has entered the window stages. A request's first
+user reaches the window stages at the earliest eight cycles after its header,
+so the previous pick of each slot entered at least ten cycles before it, and
+has committed and been refilled by then. A taken request therefore never
+waits for a refill, and its latency is that of a request on its own (36
+cycles for eight users).
+
+The condition costs request rate only when requests come faster than pass 1
+takes their users. In the steady state that defines
+``request_interval_cycles`` (one descriptor per user per PPDU) no queue is
+deeper than its window, and the condition never applies. With queues kept 14
+deep and a header every 16 cycles, the last user of a request has entered the
+window stages before the next header is due, so the headers stay 16 cycles
+apart. The worst cost is a no-gap pair of eight-user requests on deep queues,
+where the second header waits until the first request's last user has
+entered the window stages, about 15 cycles after the first header instead of
+five.
 
 Error state and slot flush
 --------------------------

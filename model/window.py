@@ -4,6 +4,7 @@ from dataclasses import dataclass
 
 SLOTS = 8
 QUEUE_DEPTH = 32
+REFILL_LANES = 4
 
 
 @dataclass(frozen=True)
@@ -13,11 +14,12 @@ class Descriptor:
 
 
 class DescriptorStore:
-    """Eight queues behind one single-port SRAM, each with a window of its first entries.
+    """Eight queues, each with a window of its first entries and a backlog behind it.
 
-    A queue holds every descriptor that no pick has taken. The window holds
-    copies of its first window_count entries. The SRAM port does one access a
-    cycle, and a descriptor write takes it ahead of any refill.
+    A queue holds every descriptor that no pick has taken. A new descriptor
+    goes to the slot's backlog, and each slot moves up to REFILL_LANES entries
+    a cycle from its backlog into its window while the window has room. The
+    slots refill side by side, so a write never holds a refill.
     """
 
     def __init__(self, fit_depth=16):
@@ -26,7 +28,6 @@ class DescriptorStore:
         self.window_count = [0] * SLOTS
         self.error = [False] * SLOTS
         self.sequence = 0
-        self.refill_next = 0
 
     def write(self, slot, mpdu_length):
         queue = self.queues[slot]
@@ -35,26 +36,18 @@ class DescriptorStore:
         if len(queue) == QUEUE_DEPTH or mpdu_length == 0:
             self.error[slot] = True
             return
-        direct = self.window_count[slot] == len(queue) and len(queue) < self.fit_depth
         queue.append(Descriptor(mpdu_length, self.sequence))
         self.sequence += 1
-        if direct:
-            self.window_count[slot] += 1
 
     def cycle(self, write=None):
-        """Advance one cycle with an optional (slot, mpdu_length) write. Return the slot refilled, if any."""
+        """Advance one cycle with an optional (slot, mpdu_length) write. Return the slots refilled."""
+        # room and backlog as they stood at the start of the cycle
+        moves = [min(REFILL_LANES, self.settled_count(slot) - self.window_count[slot]) for slot in range(SLOTS)]
         if write is not None:
             self.write(*write)
-            return None
-
-        # refill, round robin over waiting slots
-        for offset in range(SLOTS):
-            slot = (self.refill_next + offset) % SLOTS
-            if self.window_count[slot] < self.settled_count(slot):
-                self.window_count[slot] += 1
-                self.refill_next = (slot + 1) % SLOTS
-                return slot
-        return None
+        for slot in range(SLOTS):
+            self.window_count[slot] += moves[slot]
+        return [slot for slot in range(SLOTS) if moves[slot]]
 
     def settled_count(self, slot):
         return min(len(self.queues[slot]), self.fit_depth)

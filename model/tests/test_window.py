@@ -4,16 +4,17 @@ from model import engine, fit
 from model.window import DescriptorStore
 
 
-def test_direct_copy_and_overflow():
+def test_backlog_and_refill_lanes():
     store = DescriptorStore(fit_depth=16)
     for _ in range(20):
         store.cycle((0, 100))
+    store.cycle()
     assert store.window_count[0] == 16 and store.settled(0)
     store.commit(0, 10)
     assert store.window_count[0] == 6 and not store.settled(0)
     store.cycle((0, 100))
-    assert store.window_count[0] == 6
-    assert store.settle(0) == 5
+    assert store.window_count[0] == 10
+    assert store.settle(0) == 1
     assert [entry.sequence for entry in store.window(0)] == list(range(10, 21))
 
 
@@ -22,6 +23,8 @@ def test_steady_state_never_waits():
     for _ in range(40):
         for slot in range(8):
             store.cycle((slot, 300))
+        # the last descriptor reaches its window one cycle after its write
+        store.cycle()
         for slot in range(8):
             assert store.settled(slot)
             store.commit(slot, 1)
@@ -29,17 +32,30 @@ def test_steady_state_never_waits():
             store.cycle()
 
 
-def test_burst_waits_for_refill():
+def test_burst_refills_in_four_cycles():
     store = DescriptorStore(fit_depth=16)
     for _ in range(32):
         store.cycle((0, 100))
+    store.settle(0)
     store.commit(0, 16)
 
-    # eleven descriptor writes for other slots in the sixteen cycles before the next pass 1
-    for cycle in range(16):
-        store.cycle((1 + cycle % 7, 100) if cycle < 11 else None)
-    assert store.window_count[0] == 5
-    assert store.settle(0) == 11
+    # descriptor writes for other slots do not hold the refill
+    for cycle in range(4):
+        store.cycle((1 + cycle, 100))
+    assert store.settled(0) and store.window_count[0] == 16
+
+
+def test_every_slot_refills_at_once():
+    store = DescriptorStore(fit_depth=12)
+    for slot in range(8):
+        for _ in range(32):
+            store.cycle((slot, 16))
+    for slot in range(8):
+        store.settle(slot)
+        store.commit(slot, 12)
+    for _ in range(3):
+        store.cycle()
+    assert all(store.settled(slot) for slot in range(8))
 
 
 def test_window_is_queue_head():
@@ -100,4 +116,4 @@ def test_error_slot_picks_nothing():
     assert reports[1].count == 1
     model.store.flush(4)
     model.store.write(4, 200)
-    assert model.store.window_count[4] == 1 and not model.store.error[4]
+    assert model.store.settle(4) == 1 and not model.store.error[4]
