@@ -120,18 +120,20 @@ module ampdu_aggregator #(
   localparam int LIST_DEPTH = 32;
 
   logic            desc_valid;
-  logic [2:0]      desc_slot;
+  logic [7:0]      desc_slots;
   logic [13:0]     desc_length;
   logic [12:0]     desc_words;
+  logic            desc_zero;
   logic [7:0]      queue_fault;
   logic [7:0][5:0] queue_tail;
   logic [7:0][5:0] queue_committed;
-  logic [7:0][4:0] push_pending;
+  logic [7:0][5:0] push_pending;
   logic [7:0][5:0] list_count;
   logic [7:0][4:0] window_count;
   logic [7:0]      commit_fire;
   logic            commit_keep;
   logic            pass1_advance;
+  logic            pass1_busy;
   logic            issue_valid;
   logic [2:0]      issue_slot;
   logic [2:0]      issue_lane;
@@ -172,9 +174,10 @@ module ampdu_aggregator #(
     .cfg_landed        (cfg_landed),
     .flush_request     (flush_request),
     .desc_valid        (desc_valid),
-    .desc_slot         (desc_slot),
+    .desc_slots        (desc_slots),
     .desc_length       (desc_length),
     .desc_words        (desc_words),
+    .desc_zero         (desc_zero),
     .queue_fault       (queue_fault),
     .queue_tail        (queue_tail),
     .queue_committed   (queue_committed),
@@ -183,6 +186,7 @@ module ampdu_aggregator #(
     .commit_fire       (commit_fire),
     .commit_keep       (commit_keep),
     .pass1_advance     (pass1_advance),
+    .pass1_busy        (pass1_busy),
     .issue_valid       (issue_valid),
     .issue_slot        (issue_slot),
     .issue_lane        (issue_lane),
@@ -218,39 +222,31 @@ module ampdu_aggregator #(
   );
 
   // Descriptor queues
-  logic [7:0]      window_pop;
-  logic [7:0]      copy_valid;
-  logic [12:0]     copy_words;
-  logic [1:0]      copy_length;
-  logic [7:0]      refill_valid;
-  logic [12:0]     refill_words;
-  logic [1:0]      refill_length;
+  logic [7:0]       append;
+  logic [7:0]       queue_full;
+  logic [7:0]       subframe_valid;
+  logic [7:0][13:0] subframe_length;
+  logic [7:0]       subframe_ready;
 
-  // Slot that the window stage of pass 1 waits on
-  logic [2:0]             window_slot;
-
-  descriptor_queue #(
-    .FIT_DEPTH (FIT_DEPTH)
-  ) u_descriptor_queue (
+  descriptor_queue u_descriptor_queue (
     .clk             (clk_core),
     .rst_n           (rst_n),
     .desc_valid      (desc_valid),
-    .desc_slot       (desc_slot),
+    .desc_slots      (desc_slots),
     .desc_length     (desc_length),
-    .desc_words      (desc_words),
+    .desc_zero       (desc_zero),
     .slot_error      (slot_error),
     .flush           (flush),
+    .queue_full      (queue_full),
+    .queue_committed (queue_committed),
     .queue_fault     (queue_fault),
     .queue_tail      (queue_tail),
-    .queue_committed (queue_committed),
-    .window_pop      (window_pop),
-    .waiting_slot    (window_slot),
-    .copy_valid      (copy_valid),
-    .copy_words      (copy_words),
-    .copy_length     (copy_length),
-    .refill_valid    (refill_valid),
-    .refill_words    (refill_words),
-    .refill_length   (refill_length)
+    .append          (append),
+    .list_count      (list_count),
+    .push_pending    (push_pending),
+    .subframe_valid  (subframe_valid),
+    .subframe_length (subframe_length),
+    .subframe_ready  (subframe_ready)
   );
 
   // Length pipeline
@@ -311,7 +307,7 @@ module ampdu_aggregator #(
     .flush            (flush),
     .window_count     (window_count),
     .pass1_advance    (pass1_advance),
-    .window_slot      (window_slot),
+    .pass1_busy       (pass1_busy),
     .pick_advance     (pick_advance),
     .pick_valid       (pick_valid),
     .pick_capacity    (pick_capacity),
@@ -475,9 +471,6 @@ module ampdu_aggregator #(
   );
 
   // User slots
-  logic [7:0]       subframe_valid;
-  logic [7:0][13:0] subframe_length;
-  logic [7:0]       subframe_ready;
   logic [7:0]       stream_valid;
   logic [7:0][63:0] stream_data;
   logic [7:0]       stream_last;
@@ -492,14 +485,10 @@ module ampdu_aggregator #(
       .rst_n            (rst_n),
       .scan_en          (scan_en),
       .flush            (flush[u]),
-      .copy_valid       (copy_valid[u]),
-      .copy_words       (copy_words),
-      .copy_length      (copy_length),
-      .refill_valid     (refill_valid[u]),
-      .refill_words     (refill_words),
-      .refill_length    (refill_length),
+      .append           (append[u]),
+      .append_words     (desc_words),
       .window_count     (window_count[u]),
-      .push_pending     (push_pending[u]),
+      .queue_full       (queue_full[u]),
       .pick_advance     (pick_advance),
       .pick_valid       (pick_valid[u]),
       .pick_capacity    (pick_capacity),
@@ -512,11 +501,7 @@ module ampdu_aggregator #(
       .result_next_sum  (result_next_sum[u]),
       .result_next_fits (result_next_fits[u]),
       .commit_fire      (commit_fire[u]),
-      .commit_keep      (commit_keep),
-      .window_pop       (window_pop[u]),
-      .subframe_valid   (subframe_valid[u]),
-      .subframe_length  (subframe_length[u]),
-      .subframe_ready   (subframe_ready[u])
+      .commit_keep      (commit_keep)
     );
 
     packer u_packer (

@@ -1,8 +1,8 @@
-// Fit window of one user slot.
-// The window holds the first FIT_DEPTH queued descriptors of its slot, each as its running subframe sum in 4-octet
-// words and the low bits of its MPDU length. Sums are absolute modulo 2^18, so an append adds one length and a shift
-// moves nothing but the entries. A pick compares every sum against the user's limit at once and takes the last entry that fits.
-// Committed entries stay at the head until they are pushed to the packer, one a cycle, and later picks skip them.
+// Fit window and backlog of one user slot.
+// Every uncommitted descriptor of the slot is held here as its running subframe sum in 4-octet words, absolute modulo
+// 2^18. A new sum goes to the backlog, and the backlog moves up to four entries a cycle into the window, a ring of
+// FIT_DEPTH entries with a comparator on each. A pick compares every window entry against the user's limit at once,
+// takes the last entry that fits, and its commit moves the window head past the entries it took.
 // A pick may enter two cycles behind the previous pick of the slot. It then starts from that pick's sum and skips its
 // entries before they are committed.
 module fit_window #(
@@ -13,14 +13,10 @@ module fit_window #(
   input  logic        scan_en,
   input  logic        flush,
 
-  input  logic        copy_valid,
-  input  logic [12:0] copy_words,
-  input  logic [1:0]  copy_length,
-  input  logic        refill_valid,
-  input  logic [12:0] refill_words,
-  input  logic [1:0]  refill_length,
+  input  logic        append,
+  input  logic [12:0] append_words,
   output logic [4:0]  window_count,
-  output logic [4:0]  push_pending,
+  output logic        queue_full,
 
   input  logic        pick_advance,
   input  logic        pick_valid,
@@ -35,89 +31,198 @@ module fit_window #(
   output logic        result_next_fits,
 
   input  logic        commit_fire,
-  input  logic        commit_keep,
-  output logic        window_pop,
-
-  output logic        subframe_valid,
-  output logic [13:0] subframe_length,
-  input  logic        subframe_ready
+  input  logic        commit_keep
 );
 
-  localparam int DEPTH = FIT_DEPTH;
+  // Both stores are banked by four. Entry m of the slot sits in backlog place m mod BACKLOG and later in window place
+  // m mod WINDOW, so it keeps its bank (m mod 4) on the way and the refill needs no rotate.
+  localparam int WINDOW = 4 * ((FIT_DEPTH + 3) / 4);
+  localparam int BACKLOG = 4 * ((32 - FIT_DEPTH + 3) / 4);
+  localparam int ROWS = BACKLOG / 4;
+  localparam int QUEUE_DEPTH = 32;
 
-  // Entries
-  logic [DEPTH-1:0][1:0]  entry_length;
-  logic [DEPTH-1:0][17:0] entry_sum;
-  logic [DEPTH-1:0]       entry_enable;
-  logic [DEPTH-1:0]       entry_clk;
-  logic [4:0]             count;
-  logic [17:0]            total;
-  logic [4:0]             push_left;
+  function automatic logic [WINDOW-1:0] to_relative(logic [WINDOW-1:0] bits, logic [4:0] start);
+    logic [2*WINDOW-1:0] doubled;
+    doubled = {bits, bits} >> start;
+    return doubled[WINDOW-1:0];
+  endfunction
 
-  logic                   append;
-  logic [12:0]            append_words;
-  logic [1:0]             append_length;
-  logic [17:0]            append_sum;
-  logic                   shift;
-  logic [4:0]             write_index;
+  function automatic logic [WINDOW-1:0] to_physical(logic [WINDOW-1:0] bits, logic [4:0] start);
+    logic [2*WINDOW-1:0] doubled;
+    doubled = {bits, bits} << start;
+    return doubled[2*WINDOW-1:WINDOW];
+  endfunction
 
-  assign append = copy_valid || refill_valid;
-  assign append_words = copy_valid ? copy_words : refill_words;
-  assign append_length = copy_valid ? copy_length : refill_length;
-  assign append_sum = total + 18'(append_words);
-  assign shift = push_left != 5'd0 && subframe_ready;
-  assign write_index = shift ? count - 5'd1 : count;
+  // Commit
+  logic       commit_taken;
+  logic [4:0] commit_count;
 
-  // Each entry has its own clock gate, so an append clocks one entry and a shift clocks all
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [1:0]  length_q;
-    logic [17:0] sum_q;
-    logic [1:0]  length_d;
-    logic [17:0] sum_d;
+  assign commit_taken = commit_fire && commit_keep;
+  assign commit_count = commit_taken ? result_count : 5'd0;
 
-    assign entry_enable[i] = shift || (append && write_index == 5'(i));
+  // Arrival
+  logic [17:0] total;
+  logic [17:0] arrival_sum;
 
-    if (i == DEPTH - 1) begin : g_last
-      assign length_d = append_length;
-      assign sum_d = append_sum;
-    end else begin : g_inner
-      logic from_next;
-
-      assign from_next = shift && !(append && write_index == 5'(i));
-      assign length_d = from_next ? entry_length[i+1] : append_length;
-      assign sum_d = from_next ? entry_sum[i+1] : append_sum;
-    end
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_enable[i]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[i])
-    );
-
-    always_ff @(posedge entry_clk[i]) begin
-      length_q <= length_d;
-      sum_q <= sum_d;
-    end
-
-    assign entry_length[i] = length_q;
-    assign entry_sum[i] = sum_q;
-  end
+  assign arrival_sum = total + 18'(append_words);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      count <= '0;
       total <= '0;
+    end else if (append) begin
+      total <= arrival_sum;
+    end
+  end
+
+  // Uncommitted count and the registered full flag
+  logic [5:0] held;
+  logic [5:0] held_next;
+
+  assign held_next = held + 6'(append) - 6'(commit_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      held <= '0;
+      queue_full <= 1'b0;
     end else begin
-      count <= count + 5'(append) - 5'(shift);
-      if (append) begin
-        total <= append_sum;
+      held <= held_next;
+      queue_full <= held_next == 6'(QUEUE_DEPTH);
+    end
+  end
+
+  // Backlog
+  logic [BACKLOG-1:0][17:0] backlog_sum;
+  logic [BACKLOG-1:0]       backlog_tail;
+  logic [5:0]               backlog_count;
+  logic [1:0]               bank_head;
+  logic [3:0][ROWS-1:0]     bank_row;
+
+  for (genvar e = 0; e < BACKLOG; e++) begin : g_backlog
+    logic        entry_clk;
+    logic [17:0] sum_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (append && backlog_tail[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      sum_q <= arrival_sum;
+    end
+
+    assign backlog_sum[e] = sum_q;
+  end
+
+  // Refill lanes
+  // Lane b carries the next backlog entry of bank b, which is the (b - bank_head) mod 4-th entry from the head.
+  logic [4:0]       count;
+  logic [4:0]       room;
+  logic [2:0]       moves;
+  logic [3:0]       lane_used;
+  logic [3:0][17:0] lane_sum;
+
+  assign room = 5'(FIT_DEPTH) - count;
+
+  always_comb begin
+    moves = 3'd4;
+    if (6'(room) < 6'(moves)) begin
+      moves = 3'(room);
+    end
+    if (backlog_count < 6'(moves)) begin
+      moves = 3'(backlog_count);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] offset;
+      offset = 2'(b) - bank_head;
+      lane_used[b] = {1'b0, offset} < moves;
+      lane_sum[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        lane_sum[b] = lane_sum[b] | (bank_row[b][r] ? backlog_sum[4 * r + b] : 18'd0);
       end
     end
   end
 
-  // Entries free for a new pick
-  assign window_count = count - push_left;
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      backlog_tail <= BACKLOG'(1);
+      backlog_count <= '0;
+      bank_head <= '0;
+      for (int b = 0; b < 4; b++) begin
+        bank_row[b] <= ROWS'(1);
+      end
+    end else begin
+      if (append) begin
+        backlog_tail <= {backlog_tail[BACKLOG-2:0], backlog_tail[BACKLOG-1]};
+      end
+      backlog_count <= backlog_count + 6'(append) - 6'(moves);
+      bank_head <= bank_head + 2'(moves);
+      for (int b = 0; b < 4; b++) begin
+        if (lane_used[b]) begin
+          bank_row[b] <= {bank_row[b][ROWS-2:0], bank_row[b][ROWS-1]};
+        end
+      end
+    end
+  end
+
+  // Window ring
+  logic [WINDOW-1:0][17:0] entry_sum;
+  logic [WINDOW-1:0]       entry_write;
+  logic [WINDOW-1:0]       window_tail;
+  logic [WINDOW-1:0]       window_tail_next;
+  logic [4:0]              window_head;
+  logic [5:0]              head_sum;
+
+  always_comb begin
+    for (int p = 0; p < WINDOW; p++) begin
+      entry_write[p] = 1'b0;
+      window_tail_next[p] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        entry_write[p] = entry_write[p] || (window_tail[(p + WINDOW - i) % WINDOW] && 3'(i) < moves);
+      end
+      for (int i = 0; i <= 4; i++) begin
+        window_tail_next[p] = window_tail_next[p] || (window_tail[(p + WINDOW - i) % WINDOW] && moves == 3'(i));
+      end
+    end
+  end
+
+  for (genvar p = 0; p < WINDOW; p++) begin : g_entry
+    logic        entry_clk;
+    logic [17:0] sum_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[p]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      sum_q <= lane_sum[p % 4];
+    end
+
+    assign entry_sum[p] = sum_q;
+  end
+
+  assign head_sum = 6'(window_head) + 6'(commit_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      window_tail <= WINDOW'(1);
+      window_head <= '0;
+      count <= '0;
+    end else begin
+      window_tail <= window_tail_next;
+      window_head <= (head_sum >= 6'(WINDOW)) ? 5'(head_sum - 6'(WINDOW)) : 5'(head_sum);
+      count <= count + 5'(moves) - commit_count;
+    end
+  end
+
+  assign window_count = count;
 
   // Limit thresholds, from the sum after the last entry taken by a pick still in flight, else the last committed one
   logic [17:0] committed_sum;
@@ -182,38 +287,46 @@ module fit_window #(
     end
   end
 
-  // Pick stage 1, all comparisons at once. Entries still to be pushed count as fitting, so the fitting run starts at
-  // the head. This stage is evaluated again in every cycle of a hold, because pushes keep moving the entries.
-  logic [DEPTH-1:0] stage1_fit;
-  logic [4:0]       stage1_pending;
-  logic             stage1_shifted;
-  logic [17:0]      stage1_limit_threshold;
-  logic [4:0]       stage1_limit;
-  logic [DEPTH-1:0] fit;
-  logic [4:0]       fit_end;
+  // Pick stage 1, all comparisons at once, in window order from the head. A commit can move the head under a pick in
+  // this stage, so the stage is taken again in every cycle, and the head it used goes with it to stage 2.
+  logic [WINDOW-1:0] below;
+  logic [WINDOW-1:0] below_relative;
+  logic [WINDOW-1:0] fit;
+  logic [WINDOW-1:0] stage1_fit;
+  logic [4:0]        stage1_pending;
+  logic [4:0]        stage1_head;
+  logic [17:0]       stage1_limit_threshold;
+  logic [4:0]        stage1_limit;
 
-  // Entries of picks still in flight are skipped like committed ones. The entries that the request may see are
-  // counted from the commits made so far, because the previous pick can commit after this one entered.
-  logic [4:0] in_flight;
+  // Entries of picks still in flight are skipped. The entries that the request may see are counted from the commits
+  // made so far, because the previous pick can commit after this one entered.
   logic [4:0] skipped;
   logic [5:0] reach;
   logic [5:0] allowed;
   logic [5:0] seen;
   logic [4:0] limit;
+  logic [4:0] fit_end;
 
-  assign in_flight = (stage2_valid ? stage2_count : 5'd0) + result_count;
-  assign skipped = push_left + in_flight;
+  assign skipped = (stage2_valid ? stage2_count : 5'd0) + result_count;
   assign reach = stage0_tail - committed_count;
-  assign allowed = 6'(in_flight) + 6'(stage0_limit);
+  assign allowed = 6'(skipped) + 6'(stage0_limit);
   assign seen = (reach < allowed) ? reach : allowed;
-  assign limit = 5'(seen - 6'(in_flight));
-  assign fit_end = push_left + 5'(seen);
+  assign limit = 5'(seen - 6'(skipped));
+  assign fit_end = 5'(seen);
 
   always_comb begin
-    for (int j = 0; j < DEPTH; j++) begin
+    for (int p = 0; p < WINDOW; p++) begin
       logic signed [17:0] difference;
-      difference = entry_sum[j] - stage0_threshold;
-      fit[j] = 5'(j) < skipped || (difference < 0 && 5'(j) < fit_end);
+      difference = entry_sum[p] - stage0_threshold;
+      below[p] = difference < 0;
+    end
+  end
+
+  assign below_relative = to_relative(below, window_head);
+
+  always_comb begin
+    for (int j = 0; j < WINDOW; j++) begin
+      fit[j] = 5'(j) < skipped || (below_relative[j] && 5'(j) < fit_end);
     end
   end
 
@@ -228,47 +341,48 @@ module fit_window #(
   always_ff @(posedge clk) begin
     stage1_fit <= fit;
     stage1_pending <= skipped;
-    stage1_shifted <= shift;
+    stage1_head <= window_head;
     stage1_limit_threshold <= stage0_limit_threshold;
     stage1_limit <= limit;
   end
 
-  // Pick stage 2, last fitting entry and its sums. A push in the cycle of stage 1 has moved the entries down by one.
-  logic [DEPTH:0] take;
-  logic [DEPTH:0] take_now;
-  logic [4:0]     take_end;
-  logic [4:0]     take_count;
-  logic [17:0]    take_next_sum;
+  // Pick stage 2, last fitting entry and its sums
+  logic [WINDOW:0]   take;
+  logic [WINDOW-1:0] last_relative;
+  logic [WINDOW-1:0] last_place;
+  logic [WINDOW-1:0] next_place;
+  logic [4:0]        take_end;
+  logic [4:0]        take_count;
+  logic [17:0]       take_next_sum;
 
   always_comb begin
     take[0] = !stage1_fit[0];
-    for (int j = 1; j < DEPTH; j++) begin
+    for (int j = 1; j < WINDOW; j++) begin
       take[j] = stage1_fit[j-1] && !stage1_fit[j];
     end
-    take[DEPTH] = stage1_fit[DEPTH-1];
+    take[WINDOW] = stage1_fit[WINDOW-1];
   end
-
-  assign take_now = stage1_shifted ? (take >> 1) : take;
 
   always_comb begin
     take_end = '0;
-    for (int j = 1; j <= DEPTH; j++) begin
+    for (int j = 1; j <= WINDOW; j++) begin
       take_end = take_end | (take[j] ? 5'(j) : 5'd0);
     end
   end
 
   assign take_count = take_end - stage1_pending;
+  assign last_relative = take[WINDOW:1];
+  assign last_place = to_physical(last_relative, stage1_head);
+  assign next_place = to_physical(take[WINDOW-1:0], stage1_head);
 
   always_comb begin
     take_sum = '0;
     take_next_sum = '0;
-    for (int j = 1; j <= DEPTH; j++) begin
-      take_sum = take_sum | (take_now[j] ? entry_sum[j-1] : 18'd0);
+    for (int p = 0; p < WINDOW; p++) begin
+      take_sum = take_sum | (last_place[p] ? entry_sum[p] : 18'd0);
+      take_next_sum = take_next_sum | (next_place[p] ? entry_sum[p] : 18'd0);
     end
-    for (int j = 0; j < DEPTH; j++) begin
-      take_next_sum = take_next_sum | (take_now[j] ? entry_sum[j] : 18'd0);
-    end
-    if (take_now[DEPTH:1] == '0) begin
+    if (last_relative == '0) begin
       take_sum = committed_sum;
     end
   end
@@ -333,42 +447,25 @@ module fit_window #(
     end
   end
 
-  // Commit, and the serial push of committed lengths
-  logic commit_taken;
-
-  assign commit_taken = commit_fire && commit_keep;
-
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      push_left <= '0;
       committed_sum <= '0;
-    end else begin
-      push_left <= push_left + (commit_taken ? result_count : 5'd0) - 5'(shift);
-      if (commit_taken) begin
-        committed_sum <= stage3_sum;
-      end
+    end else if (commit_taken) begin
+      committed_sum <= stage3_sum;
     end
   end
 
-  // Length of the head entry, from its words and the sum before it
-  logic [17:0] pushed_sum;
-  logic [11:0] head_words;
-  logic [11:0] head_quads;
+  // A commit takes exactly the entries from the head up to the one whose sum the pick found. A k that was counted
+  // against another head than the one its entries were found from breaks this.
+  logic [6:0] last_taken;
+
+  assign last_taken = 7'(window_head) + 7'(result_count) + 7'(WINDOW - 1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      pushed_sum <= '0;
-    end else if (shift) begin
-      pushed_sum <= entry_sum[0];
+    if (rst_n && !flush && commit_taken && result_count != 5'd0) begin
+      commit_check : assert (result_count <= count && stage3_sum == entry_sum[last_taken % 7'(WINDOW)])
+        else $error("commit of %0d entries from a window of %0d does not end at the picked sum", result_count, count);
     end
   end
-
-  assign head_words = 12'(entry_sum[0] - pushed_sum);
-  assign head_quads = head_words - (entry_length[0] == 2'd0 ? 12'd1 : 12'd2);
-
-  assign window_pop = shift;
-  assign push_pending = push_left;
-  assign subframe_valid = push_left != 5'd0;
-  assign subframe_length = {head_quads, entry_length[0]};
 
 endmodule

@@ -34,7 +34,7 @@ module length_calculator #(
   input  logic [7:0]       flush,
   input  logic [7:0][4:0]  window_count,
   output logic             pass1_advance,
-  output logic [2:0]       window_slot,
+  output logic             pass1_busy,
   output logic             pick_advance,
 
   output logic [7:0]       pick_valid,
@@ -345,7 +345,6 @@ module length_calculator #(
   assign needed = visible > 6'(FIT_DEPTH) ? 5'(FIT_DEPTH) : visible[4:0];
   assign settled = next_error || window_count[next_slot] >= needed;
   assign complete = next_error || 6'(window_count[next_slot]) >= visible;
-  assign window_slot = stage4.slot;
   assign busy = (in_window[next_slot] && !(complete && !dropped_ahead)) || (entering && stage4.slot == next_slot);
 
   always_ff @(posedge clk) begin
@@ -357,6 +356,9 @@ module length_calculator #(
   end
 
   assign queue_committed = committed;
+
+  // Users ahead of the window stages, for the deep-queue check at the port
+  assign pass1_busy = stage1_valid || stage2_valid || stage3_valid || stage4_valid;
 
   // Pick request to the windows, which bound it by the entries visible to the request
   assign pick_valid = entering ? (8'd1 << stage4.slot) : 8'd0;

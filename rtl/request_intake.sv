@@ -22,18 +22,20 @@ module request_intake #(
   input  logic [7:0]      flush_request,
 
   output logic            desc_valid,
-  output logic [2:0]      desc_slot,
+  output logic [7:0]      desc_slots,
   output logic [13:0]     desc_length,
   output logic [12:0]     desc_words,
+  output logic            desc_zero,
   input  logic [7:0]      queue_fault,
   input  logic [7:0][5:0] queue_tail,
   input  logic [7:0][5:0] queue_committed,
-  input  logic [7:0][4:0] push_pending,
+  input  logic [7:0][5:0] push_pending,
   input  logic [7:0][5:0] list_count,
   input  logic [7:0]      commit_fire,
   input  logic            commit_keep,
 
   input  logic            pass1_advance,
+  input  logic            pass1_busy,
   output logic            issue_valid,
   output logic [2:0]      issue_slot,
   output logic [2:0]      issue_lane,
@@ -316,6 +318,7 @@ module request_intake #(
   assign open_request = request_seq;
 
   // Descriptor output
+  // The slot is decoded before the register, so that the queues accept from registered bits alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
@@ -326,9 +329,10 @@ module request_intake #(
 
   always_ff @(posedge clk) begin
     if (pop_beat && kind == KIND_DESC) begin
-      desc_slot <= beat[34:32];
+      desc_slots <= 8'd1 << beat[34:32];
       desc_length <= beat[13:0];
       desc_words <= 13'(beat[13:2]) + 13'(beat[1:0] != 2'd0) + 13'd1;
+      desc_zero <= beat[13:0] == 14'd0;
     end
   end
 
@@ -517,6 +521,7 @@ module request_intake #(
   logic [7:0]      closing_slots;
   logic [7:0][2:0] queue_fits;
   logic [7:0][2:0] picks_fit;
+  logic [7:0][2:0] deep_at;
   logic [7:0]      slot_room;
   logic            list_room;
 
@@ -546,6 +551,7 @@ module request_intake #(
     if (!rst_n) begin
       queue_fits <= '0;
       picks_fit <= '0;
+      deep_at <= '0;
     end else begin
       for (int u = 0; u < 8; u++) begin
         logic [6:0] in_use;
@@ -565,6 +571,7 @@ module request_intake #(
         for (int j = 0; j < 3; j++) begin
           queue_fits[u][j] <= (load <= 7'(LIST_DEPTH - j));
           picks_fit[u][j] <= (picks + 6'(j) <= cap);
+          deep_at[u][j] <= (load - in_use + 7'(j) > 7'(FIT_DEPTH));
         end
       end
     end
@@ -579,6 +586,26 @@ module request_intake #(
   end
 
   assign list_room = &slot_room;
+
+  // Deep-queue check
+  // While a slot holds more descriptors than its window, a header waits until every user taken before it has reached
+  // the window stages. Their picks then commit and refill before any pick of the new request is due.
+  logic [7:0] slot_deep;
+  logic       deep;
+  logic       users_ahead;
+  logic       deep_room;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      logic [1:0] descs_seen;
+      descs_seen = 2'(desc_before[u]) + 2'(desc_taken[u]);
+      slot_deep[u] = deep_at[u][descs_seen];
+    end
+  end
+
+  assign deep = slot_deep != 8'd0;
+  assign users_ahead = requests_undecoded != 4'd0 || head_taken || issue_count != 4'd0 || issue_valid || pass1_busy;
+  assign deep_room = !(deep && users_ahead);
 
   // Beats due at the port
   // The USERS beats that a taken header announces pass with buffer room alone, so a request never stalls halfway.
@@ -628,7 +655,8 @@ module request_intake #(
       flush_pending <= flush_pending_next;
       flush <= flush_fire;
       mac_req_ready <= buffer_count_next < 3'(BUFFER_DEPTH)
-                       && (beats_due_next != 3'd0 || (cfg_landed && flush_pending_next == 8'd0 && credit_room && list_room));
+                       && (beats_due_next != 3'd0
+                           || (cfg_landed && flush_pending_next == 8'd0 && credit_room && list_room && deep_room));
     end
   end
 
