@@ -7,10 +7,10 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: test ci-flow model-test bench early signoff own-checks handoff placement-image floorplan-check-bad spare-proof spare-proof-bad
+.PHONY: test ci-flow model-test bench early signoff own-checks handoff placement-image floorplan-check-bad store-proof store-proof-bad
 
 # the test command of CI; the bench and the flow can run side by side (make -j3 test)
-test: model-test bench ci-flow checks-bad spare-proof spare-proof-bad
+test: model-test bench ci-flow checks-bad store-proof store-proof-bad
 
 # flow through global placement, its screens and the checks that read its results
 ci-flow: setup
@@ -32,17 +32,17 @@ floorplan-check-bad: setup
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --def tests/cases/ring_facing_west.def --settings $(TECH_SETTINGS) > $(BUILD)/floorplan_check_bad.log 2>&1; test $$? -ne 0
 	grep -q "signal pins on its west edge, expected all on the east edge" $(BUILD)/floorplan_check_bad.log
 
-# The descriptor queue never loads a slot's spare pair while its newest even entry waits unpaired,
-# proved by induction. This makes the mutant of the spare count's zero test in that state equivalent.
-spare-proof:
-	formal/run_spare_proof.sh rtl $(BUILD)/formal
+# Store bounds of a fit window, proved by induction: the window never holds more than FIT_DEPTH entries, window and
+# backlog together hold every uncommitted entry, and the backlog holds at most 32 - FIT_DEPTH while the window is full.
+store-proof:
+	formal/run_store_proof.sh rtl $(BUILD)/formal
 
-# the proof must fail on a queue that fetches the word of an unpaired even entry
-spare-proof-bad:
+# the proof must fail on a window whose refill ignores its room
+store-proof-bad:
 	mkdir -p $(BUILD)/formal/bad_rtl
-	sed 's/ \&\& !unpaired//' rtl/descriptor_queue.sv > $(BUILD)/formal/bad_rtl/descriptor_queue.sv
-	formal/run_spare_proof.sh $(BUILD)/formal/bad_rtl $(BUILD)/formal/bad; test $$? -ne 0
-	grep -q "model found for base case: FAIL" $(BUILD)/formal/bad/spare_proof.log
+	sed "s/      moves = 3'(room);/      moves = moves;/" rtl/fit_window.sv > $(BUILD)/formal/bad_rtl/fit_window.sv
+	formal/run_store_proof.sh $(BUILD)/formal/bad_rtl $(BUILD)/formal/bad; test $$? -ne 0
+	grep -q "proof did fail" $(BUILD)/formal/bad/store_proof.log
 
 # the whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks
 # Every step runs even when an earlier one fails; the listed misses are in signoff/pending.

@@ -455,6 +455,17 @@ module fit_window #(
     end
   end
 
+  // Store bounds. The backlog never holds more than 32 - FIT_DEPTH entries while the window is full, so it has room
+  // for every descriptor that the queue accepts.
+  always_ff @(posedge clk) begin
+    if (rst_n && !flush) begin
+      store_check : assert (count <= 5'(FIT_DEPTH) && 6'(count) + backlog_count == held
+                            && (count != 5'(FIT_DEPTH) || backlog_count <= 6'(QUEUE_DEPTH - FIT_DEPTH))
+                            && backlog_count <= 6'(BACKLOG) && held <= 6'(QUEUE_DEPTH))
+        else $error("window %0d, backlog %0d, uncommitted %0d out of bounds", count, backlog_count, held);
+    end
+  end
+
   // A commit takes exactly the entries from the head up to the one whose sum the pick found. A k that was counted
   // against another head than the one its entries were found from breaks this.
   logic [6:0] last_taken;
