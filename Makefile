@@ -40,7 +40,7 @@ store-proof:
 # the proof must fail on a window whose refill ignores its room
 store-proof-bad:
 	mkdir -p $(BUILD)/formal/bad_rtl
-	sed "s/      moves = 3'(room);/      moves = moves;/" rtl/fit_window.sv > $(BUILD)/formal/bad_rtl/fit_window.sv
+	sed "s/        moves = 3'(room);/        moves = moves;/" rtl/fit_window.sv > $(BUILD)/formal/bad_rtl/fit_window.sv
 	formal/run_store_proof.sh $(BUILD)/formal/bad_rtl $(BUILD)/formal/bad; test $$? -ne 0
 	grep -q "proof did fail" $(BUILD)/formal/bad/store_proof.log
 

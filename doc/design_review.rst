@@ -262,12 +262,13 @@ figures are counted as in the second review.
        45 cycles (46 at FIT_DEPTH 16, 44 at 24), and rotations by two and
        three slots after 41.
      - high
-     - An admission rule at the request boundary. While some slot holds more
-       descriptors than its window, a header waits until every user of the
-       requests already taken has entered the window stages. A taken request
-       then finds its windows settled, because a refill takes at most four
-       cycles and a new request's first pick is eight cycles behind its
-       header. The early start stays as it was.
+     - Each window compares 2 x FIT_DEPTH entries (all 32 from FIT_DEPTH 16
+       on), so a pick two cycles behind its slot's previous pick finds its
+       own entries beside that pick's, and the early start needs only a
+       window that holds both. A hold of the next header at the request
+       boundary was tried first. It also holds the descriptors at the port,
+       because the port cannot tell a beat's kind before it takes it, and
+       queues kept 14 deep then took headers 27 cycles apart instead of 16.
      - bench ``held_pair`` (same, reversed and rotated by two and three on
        full queues, latency at most 40), run at FIT_DEPTH 12, 16 and 24;
        ``make deep-pair``.

@@ -115,11 +115,9 @@ has been taken, nothing else holds the port until the USERS beats that the
 header announces have been taken. At a request boundary, where no USERS beat
 is due, ``mac_req_ready`` is also 0 while the configuration sent after a reset
 release has not yet landed in the core, while a slot flush is pending, while
-some slot or lane is short of credits, while some slot's subframe list is
-short of room, and while some slot holds more than FIT_DEPTH descriptors that
-no pick has committed (counting those in the port buffer) and a user of a
-request already taken has not yet entered the window stages of pass 1. The
-specification gives these rules under "Admission and credits".
+some slot or lane is short of credits, and while some slot's subframe list is
+short of room. The specification gives the credit and list rules under
+"Admission and credits".
 
 MAC DMA port (``mac_dma_``)
 ---------------------------

@@ -21,11 +21,13 @@ Data flow
 Requests and descriptors share the 64-bit ``mac_req`` port. A slot queues up
 to 32 descriptors that no pick has committed, and every one of them is held in
 flip-flops as its running subframe sum, so a pick never waits for the SRAM.
-The first FIT_DEPTH of them sit in the slot's fit window, which has a
-comparator on each entry. The rest wait in the slot's backlog, which holds up
-to 32 - FIT_DEPTH entries. A new descriptor always goes to the backlog, and
-each slot moves up to four entries a cycle from its backlog into its window
-while the window has room, all slots at once.
+The first 2 x FIT_DEPTH of them (all 32 from FIT_DEPTH 16 on) sit in the
+slot's fit window, which has a comparator on each entry, so the window holds
+the entries of two picks in a row. The rest wait in the slot's backlog (eight
+entries at FIT_DEPTH 12). A new descriptor goes to the backlog, and each slot
+moves up to four entries a cycle from its backlog into its window while the
+window has room, all slots at once. Where the window holds the whole queue
+there is no backlog, and a new descriptor goes straight to the window.
 
 The exact MPDU length goes to the 256x32 descriptor SRAM, which now only
 feeds the packers' subframe lists. Slot u owns words 32u to 32u+31, a ring of
@@ -110,8 +112,9 @@ before its request's header, and none that arrive later, even if they reach
 the window first. A window is settled when it holds ``min(visible count,
 FIT_DEPTH)`` uncommitted entries. Pass 1 waits for a settled window and for
 the commit of the slot's previous pick, so a pick never depends on refill
-timing. When the window already holds every entry that the request may see,
-no refill can change the pick, and it does not wait for the commit. It enters
+timing. When the window already holds every entry that the previous pick and this
+one may take together (``min(visible count, 2 x FIT_DEPTH)`` entries), no
+refill can change the pick, and it does not wait for the commit. It enters
 two cycles behind the slot's previous pick, starts from the sum that pick has
 found and skips its entries. A pick of a request that is dropped cannot hand
 over its sum, so the next pick of its slot waits for the commit.
@@ -401,31 +404,16 @@ go to the slot whose list holds the fewest lengths.
 Deep queues
 ~~~~~~~~~~~
 
-A refill after a commit of k entries takes ``ceil(min(k, 32 - FIT_DEPTH) /
-4)`` cycles, at most three at FIT_DEPTH 12, four at 16 and two at 24, and the
-slot's next pick can enter in the second cycle after the refill ends. A pick
-that comes close behind a deep slot's previous pick could still wait for that
-refill, because the early start needs a window that holds every entry the
-request may see. The port therefore adds one condition at the request
-boundary. While some slot holds more than FIT_DEPTH uncommitted descriptors,
-counting those in the port buffer, a header is taken only once every user of
-the requests taken before it has entered the window stages. A request's first
-user reaches the window stages at the earliest eight cycles after its header,
-so the previous pick of each slot entered at least ten cycles before it, and
-has committed and been refilled by then. A taken request therefore never
-waits for a refill, and its latency is that of a request on its own (36
-cycles for eight users).
-
-The condition costs request rate only when requests come faster than pass 1
-takes their users. In the steady state that defines
-``request_interval_cycles`` (one descriptor per user per PPDU) no queue is
-deeper than its window, and the condition never applies. With queues kept 14
-deep and a header every 16 cycles, the last user of a request has entered the
-window stages before the next header is due, so the headers stay 16 cycles
-apart. The worst cost is a no-gap pair of eight-user requests on deep queues,
-where the second header waits until the first request's last user has
-entered the window stages, about 15 cycles after the first header instead of
-five.
+Because a window holds two picks' worth of entries, the early start works on
+queues of any depth. A pick that comes two cycles behind its slot's previous
+pick skips that pick's entries (at most FIT_DEPTH) and still finds its own
+FIT_DEPTH entries in the window. After a commit of k entries the window still
+holds at least FIT_DEPTH, so the slot's next pick is settled at once, and the
+backlog takes back the ``min(k, backlog)`` places in up to two cycles at
+FIT_DEPTH 12. No pick of a taken request waits for a refill, and a request
+whose header comes right after another's last beat is reported within the 40
+cycles of the shallow case, on full queues too. Requests are never held at
+the port for queue depth, so ``request_interval_cycles`` is not affected.
 
 Error state and slot flush
 --------------------------

@@ -16,7 +16,7 @@ module fit_window_store (
   input logic        commit_keep
 );
 
-  logic [4:0]  window_count;
+  logic [5:0]  window_count;
   logic        queue_full;
   logic [4:0]  result_count;
   logic [16:0] result_sum;

@@ -129,11 +129,10 @@ module ampdu_aggregator #(
   logic [7:0][5:0] queue_committed;
   logic [7:0][5:0] push_pending;
   logic [7:0][5:0] list_count;
-  logic [7:0][4:0] window_count;
+  logic [7:0][5:0] window_count;
   logic [7:0]      commit_fire;
   logic            commit_keep;
   logic            pass1_advance;
-  logic            pass1_busy;
   logic            issue_valid;
   logic [2:0]      issue_slot;
   logic [2:0]      issue_lane;
@@ -186,7 +185,6 @@ module ampdu_aggregator #(
     .commit_fire       (commit_fire),
     .commit_keep       (commit_keep),
     .pass1_advance     (pass1_advance),
-    .pass1_busy        (pass1_busy),
     .issue_valid       (issue_valid),
     .issue_slot        (issue_slot),
     .issue_lane        (issue_lane),
@@ -307,7 +305,6 @@ module ampdu_aggregator #(
     .flush            (flush),
     .window_count     (window_count),
     .pass1_advance    (pass1_advance),
-    .pass1_busy       (pass1_busy),
     .pick_advance     (pick_advance),
     .pick_valid       (pick_valid),
     .pick_capacity    (pick_capacity),

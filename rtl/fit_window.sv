@@ -1,10 +1,10 @@
 // Fit window and backlog of one user slot.
 // Every uncommitted descriptor of the slot is held here as its running subframe sum in 4-octet words, absolute modulo
-// 2^18. A new sum goes to the backlog, and the backlog moves up to four entries a cycle into the window, a ring of
-// FIT_DEPTH entries with a comparator on each. A pick compares every window entry against the user's limit at once,
-// takes the last entry that fits, and its commit moves the window head past the entries it took.
-// A pick may enter two cycles behind the previous pick of the slot. It then starts from that pick's sum and skips its
-// entries before they are committed.
+// 2^18. The window is a ring of 2 * FIT_DEPTH entries (all 32 from FIT_DEPTH 16 on) with a comparator on each, and the
+// rest wait in a backlog that moves up to four entries a cycle into the window. A pick compares every window entry
+// against the user's limit at once, takes the last entry that fits, and its commit moves the window head past the
+// entries it took. A pick may enter two cycles behind the previous pick of the slot. It then starts from that pick's
+// sum and skips its entries before they are committed, and the window is deep enough to hold both picks.
 module fit_window #(
   parameter int FIT_DEPTH = 16
 ) (
@@ -15,7 +15,7 @@ module fit_window #(
 
   input  logic        append,
   input  logic [12:0] append_words,
-  output logic [4:0]  window_count,
+  output logic [5:0]  window_count,
   output logic        queue_full,
 
   input  logic        pick_advance,
@@ -36,10 +36,11 @@ module fit_window #(
 
   // Both stores are banked by four. Entry m of the slot sits in backlog place m mod BACKLOG and later in window place
   // m mod WINDOW, so it keeps its bank (m mod 4) on the way and the refill needs no rotate.
-  localparam int WINDOW = 4 * ((FIT_DEPTH + 3) / 4);
-  localparam int BACKLOG = 4 * ((32 - FIT_DEPTH + 3) / 4);
-  localparam int ROWS = BACKLOG / 4;
   localparam int QUEUE_DEPTH = 32;
+  localparam int REACH = (2 * FIT_DEPTH < QUEUE_DEPTH) ? 2 * FIT_DEPTH : QUEUE_DEPTH;
+  localparam int WINDOW = 4 * ((REACH + 3) / 4);
+  localparam int BACKLOG = QUEUE_DEPTH - WINDOW;
+  localparam int ROWS = (BACKLOG > 0) ? BACKLOG / 4 : 1;
 
   function automatic logic [WINDOW-1:0] to_relative(logic [WINDOW-1:0] bits, logic [4:0] start);
     logic [2*WINDOW-1:0] doubled;
@@ -90,83 +91,89 @@ module fit_window #(
     end
   end
 
-  // Backlog
-  logic [BACKLOG-1:0][17:0] backlog_sum;
-  logic [BACKLOG-1:0]       backlog_tail;
-  logic [5:0]               backlog_count;
-  logic [1:0]               bank_head;
-  logic [3:0][ROWS-1:0]     bank_row;
-
-  for (genvar e = 0; e < BACKLOG; e++) begin : g_backlog
-    logic        entry_clk;
-    logic [17:0] sum_q;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (append && backlog_tail[e]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      sum_q <= arrival_sum;
-    end
-
-    assign backlog_sum[e] = sum_q;
-  end
-
-  // Refill lanes
-  // Lane b carries the next backlog entry of bank b, which is the (b - bank_head) mod 4-th entry from the head.
-  logic [4:0]       count;
-  logic [4:0]       room;
+  // Backlog and refill lanes
+  logic [5:0]       count;
+  logic [5:0]       backlog_count;
   logic [2:0]       moves;
-  logic [3:0]       lane_used;
   logic [3:0][17:0] lane_sum;
 
-  assign room = 5'(FIT_DEPTH) - count;
+  if (BACKLOG > 0) begin : g_backlog
+    logic [BACKLOG-1:0][17:0] backlog_sum;
+    logic [BACKLOG-1:0]       backlog_tail;
+    logic [1:0]               bank_head;
+    logic [3:0][ROWS-1:0]     bank_row;
+    logic [5:0]               room;
+    logic [3:0]               lane_used;
 
-  always_comb begin
-    moves = 3'd4;
-    if (6'(room) < 6'(moves)) begin
-      moves = 3'(room);
-    end
-    if (backlog_count < 6'(moves)) begin
-      moves = 3'(backlog_count);
-    end
-  end
+    for (genvar e = 0; e < BACKLOG; e++) begin : g_entry
+      logic        entry_clk;
+      logic [17:0] sum_q;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      logic [1:0] offset;
-      offset = 2'(b) - bank_head;
-      lane_used[b] = {1'b0, offset} < moves;
-      lane_sum[b] = '0;
-      for (int r = 0; r < ROWS; r++) begin
-        lane_sum[b] = lane_sum[b] | (bank_row[b][r] ? backlog_sum[4 * r + b] : 18'd0);
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (append && backlog_tail[e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        sum_q <= arrival_sum;
+      end
+
+      assign backlog_sum[e] = sum_q;
+    end
+
+    // Lane b carries the next entry of bank b, which is the (b - bank_head) mod 4-th entry from the head
+    assign room = 6'(WINDOW) - count;
+
+    always_comb begin
+      moves = 3'd4;
+      if (room < 6'(moves)) begin
+        moves = 3'(room);
+      end
+      if (backlog_count < 6'(moves)) begin
+        moves = 3'(backlog_count);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      backlog_tail <= BACKLOG'(1);
-      backlog_count <= '0;
-      bank_head <= '0;
+    always_comb begin
       for (int b = 0; b < 4; b++) begin
-        bank_row[b] <= ROWS'(1);
-      end
-    end else begin
-      if (append) begin
-        backlog_tail <= {backlog_tail[BACKLOG-2:0], backlog_tail[BACKLOG-1]};
-      end
-      backlog_count <= backlog_count + 6'(append) - 6'(moves);
-      bank_head <= bank_head + 2'(moves);
-      for (int b = 0; b < 4; b++) begin
-        if (lane_used[b]) begin
-          bank_row[b] <= {bank_row[b][ROWS-2:0], bank_row[b][ROWS-1]};
+        logic [1:0] offset;
+        offset = 2'(b) - bank_head;
+        lane_used[b] = {1'b0, offset} < moves;
+        lane_sum[b] = '0;
+        for (int r = 0; r < ROWS; r++) begin
+          lane_sum[b] = lane_sum[b] | (bank_row[b][r] ? backlog_sum[4 * r + b] : 18'd0);
         end
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        backlog_tail <= BACKLOG'(1);
+        backlog_count <= '0;
+        bank_head <= '0;
+        for (int b = 0; b < 4; b++) begin
+          bank_row[b] <= ROWS'(1);
+        end
+      end else begin
+        if (append) begin
+          backlog_tail <= {backlog_tail[BACKLOG-2:0], backlog_tail[BACKLOG-1]};
+        end
+        backlog_count <= backlog_count + 6'(append) - 6'(moves);
+        bank_head <= bank_head + 2'(moves);
+        for (int b = 0; b < 4; b++) begin
+          if (lane_used[b]) begin
+            bank_row[b] <= {bank_row[b][ROWS-2:0], bank_row[b][ROWS-1]};
+          end
+        end
+      end
+    end
+  end else begin : g_direct
+    // The window holds the whole queue, so a new sum goes straight to its tail
+    assign moves = 3'(append);
+    assign lane_sum = {4{arrival_sum}};
+    assign backlog_count = '0;
   end
 
   // Window ring
@@ -218,7 +225,7 @@ module fit_window #(
     end else begin
       window_tail <= window_tail_next;
       window_head <= (head_sum >= 6'(WINDOW)) ? 5'(head_sum - 6'(WINDOW)) : 5'(head_sum);
-      count <= count + 5'(moves) - commit_count;
+      count <= count + 6'(moves) - 6'(commit_count);
     end
   end
 
@@ -293,26 +300,24 @@ module fit_window #(
   logic [WINDOW-1:0] below_relative;
   logic [WINDOW-1:0] fit;
   logic [WINDOW-1:0] stage1_fit;
-  logic [4:0]        stage1_pending;
+  logic [5:0]        stage1_pending;
   logic [4:0]        stage1_head;
   logic [17:0]       stage1_limit_threshold;
   logic [4:0]        stage1_limit;
 
   // Entries of picks still in flight are skipped. The entries that the request may see are counted from the commits
   // made so far, because the previous pick can commit after this one entered.
-  logic [4:0] skipped;
+  logic [5:0] skipped;
   logic [5:0] reach;
   logic [5:0] allowed;
   logic [5:0] seen;
   logic [4:0] limit;
-  logic [4:0] fit_end;
 
-  assign skipped = (stage2_valid ? stage2_count : 5'd0) + result_count;
+  assign skipped = 6'(stage2_valid ? stage2_count : 5'd0) + 6'(result_count);
   assign reach = stage0_tail - committed_count;
-  assign allowed = 6'(skipped) + 6'(stage0_limit);
+  assign allowed = skipped + 6'(stage0_limit);
   assign seen = (reach < allowed) ? reach : allowed;
-  assign limit = 5'(seen - 6'(skipped));
-  assign fit_end = 5'(seen);
+  assign limit = 5'(seen - skipped);
 
   always_comb begin
     for (int p = 0; p < WINDOW; p++) begin
@@ -326,7 +331,7 @@ module fit_window #(
 
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
-      fit[j] = 5'(j) < skipped || (below_relative[j] && 5'(j) < fit_end);
+      fit[j] = 6'(j) < skipped || (below_relative[j] && 6'(j) < seen);
     end
   end
 
@@ -351,7 +356,7 @@ module fit_window #(
   logic [WINDOW-1:0] last_relative;
   logic [WINDOW-1:0] last_place;
   logic [WINDOW-1:0] next_place;
-  logic [4:0]        take_end;
+  logic [5:0]        take_end;
   logic [4:0]        take_count;
   logic [17:0]       take_next_sum;
 
@@ -366,11 +371,11 @@ module fit_window #(
   always_comb begin
     take_end = '0;
     for (int j = 1; j <= WINDOW; j++) begin
-      take_end = take_end | (take[j] ? 5'(j) : 5'd0);
+      take_end = take_end | (take[j] ? 6'(j) : 6'd0);
     end
   end
 
-  assign take_count = take_end - stage1_pending;
+  assign take_count = 5'(take_end - stage1_pending);
   assign last_relative = take[WINDOW:1];
   assign last_place = to_physical(last_relative, stage1_head);
   assign next_place = to_physical(take[WINDOW-1:0], stage1_head);
@@ -455,13 +460,11 @@ module fit_window #(
     end
   end
 
-  // Store bounds. The backlog never holds more than 32 - FIT_DEPTH entries while the window is full, so it has room
-  // for every descriptor that the queue accepts.
+  // Store bounds. Window and backlog together hold exactly the uncommitted entries, and neither overflows.
   always_ff @(posedge clk) begin
     if (rst_n && !flush) begin
-      store_check : assert (count <= 5'(FIT_DEPTH) && 6'(count) + backlog_count == held
-                            && (count != 5'(FIT_DEPTH) || backlog_count <= 6'(QUEUE_DEPTH - FIT_DEPTH))
-                            && backlog_count <= 6'(BACKLOG) && held <= 6'(QUEUE_DEPTH))
+      store_check : assert (count <= 6'(WINDOW) && count + backlog_count == held && backlog_count <= 6'(BACKLOG)
+                            && held <= 6'(QUEUE_DEPTH))
         else $error("window %0d, backlog %0d, uncommitted %0d out of bounds", count, backlog_count, held);
     end
   end
@@ -474,7 +477,7 @@ module fit_window #(
 
   always_ff @(posedge clk) begin
     if (rst_n && !flush && commit_taken && result_count != 5'd0) begin
-      commit_check : assert (result_count <= count && stage3_sum == entry_sum[last_taken % 7'(WINDOW)])
+      commit_check : assert (6'(result_count) <= count && stage3_sum == entry_sum[last_taken % 7'(WINDOW)])
         else $error("commit of %0d entries from a window of %0d does not end at the picked sum", result_count, count);
     end
   end

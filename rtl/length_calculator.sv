@@ -2,7 +2,7 @@
 // It gives N_DBPS and N_DBPS,short from the RU, MCS and stream tables, the capacity at the TXOP limit with a padding
 // factor of 3, and after the fit window's pick N_SYM,init and a,init by a radix-4 divider. A user enters the window
 // stages once its window is settled and no earlier pick of its slot is uncommitted, or two cycles behind that pick when
-// the window already holds every entry the user may see, else the front stages hold. The commit stage holds all
+// the window already holds every entry that both picks may take, else the front stages hold. The commit stage holds all
 // stages while its user's request is still arriving or the equalizer is full, and drops the users of a malformed
 // request.
 module length_calculator #(
@@ -32,9 +32,8 @@ module length_calculator #(
   input  logic [31:0]      request_bad,
   input  logic             equalizer_ready,
   input  logic [7:0]       flush,
-  input  logic [7:0][4:0]  window_count,
+  input  logic [7:0][5:0]  window_count,
   output logic             pass1_advance,
-  output logic             pass1_busy,
   output logic             pick_advance,
 
   output logic [7:0]       pick_valid,
@@ -318,10 +317,13 @@ module length_calculator #(
   end
 
   // Entry to the window stages, checked a cycle ahead for the user that will sit in stage 4. The window must hold
-  // every entry that the request may see, and the slot's previous pick must have committed, so the check waits for
-  // the commit itself rather than use the state of the cycle in which it happens. When the window already holds all
-  // the entries that the user may see, no refill can hold the pick, and the user may enter two cycles behind the
-  // previous pick of its slot, which then hands over its sum and count. A pick that will be dropped cannot hand over.
+  // the first FIT_DEPTH entries that the request may see, and the slot's previous pick must have committed, so the
+  // check waits for the commit itself rather than use the state of the cycle in which it happens. When the window
+  // already holds every entry that the previous pick and this one may take together (2 * FIT_DEPTH, or all that the
+  // request may see), no refill can hold the pick, and the user may enter two cycles behind the previous pick of its
+  // slot, which then hands over its sum and count. A pick that will be dropped cannot hand over.
+  localparam int REACH = (2 * FIT_DEPTH < 32) ? 2 * FIT_DEPTH : 32;
+
   logic [7:0]      in_window;
   logic [7:0][5:0] committed;
   logic            entry_ready;
@@ -330,7 +332,8 @@ module length_calculator #(
   logic [5:0]      next_tail;
   logic            next_error;
   logic [5:0]      visible;
-  logic [4:0]      needed;
+  logic [5:0]      needed;
+  logic [5:0]      reach;
   logic            settled;
   logic            complete;
   logic            dropped_ahead;
@@ -342,9 +345,10 @@ module length_calculator #(
   assign next_tail = front_advance ? stage3.tail : stage4.tail;
   assign next_error = front_advance ? stage3.error : stage4.error;
   assign visible = next_tail - committed[next_slot];
-  assign needed = visible > 6'(FIT_DEPTH) ? 5'(FIT_DEPTH) : visible[4:0];
+  assign needed = visible > 6'(FIT_DEPTH) ? 6'(FIT_DEPTH) : visible;
+  assign reach = visible > 6'(REACH) ? 6'(REACH) : visible;
   assign settled = next_error || window_count[next_slot] >= needed;
-  assign complete = next_error || 6'(window_count[next_slot]) >= visible;
+  assign complete = next_error || window_count[next_slot] >= reach;
   assign busy = (in_window[next_slot] && !(complete && !dropped_ahead)) || (entering && stage4.slot == next_slot);
 
   always_ff @(posedge clk) begin
@@ -356,9 +360,6 @@ module length_calculator #(
   end
 
   assign queue_committed = committed;
-
-  // Users ahead of the window stages, for the deep-queue check at the port
-  assign pass1_busy = stage1_valid || stage2_valid || stage3_valid || stage4_valid;
 
   // Pick request to the windows, which bound it by the entries visible to the request
   assign pick_valid = entering ? (8'd1 << stage4.slot) : 8'd0;

@@ -35,7 +35,6 @@ module request_intake #(
   input  logic            commit_keep,
 
   input  logic            pass1_advance,
-  input  logic            pass1_busy,
   output logic            issue_valid,
   output logic [2:0]      issue_slot,
   output logic [2:0]      issue_lane,
@@ -521,7 +520,6 @@ module request_intake #(
   logic [7:0]      closing_slots;
   logic [7:0][2:0] queue_fits;
   logic [7:0][2:0] picks_fit;
-  logic [7:0][2:0] deep_at;
   logic [7:0]      slot_room;
   logic            list_room;
 
@@ -551,7 +549,6 @@ module request_intake #(
     if (!rst_n) begin
       queue_fits <= '0;
       picks_fit <= '0;
-      deep_at <= '0;
     end else begin
       for (int u = 0; u < 8; u++) begin
         logic [6:0] in_use;
@@ -571,7 +568,6 @@ module request_intake #(
         for (int j = 0; j < 3; j++) begin
           queue_fits[u][j] <= (load <= 7'(LIST_DEPTH - j));
           picks_fit[u][j] <= (picks + 6'(j) <= cap);
-          deep_at[u][j] <= (load - in_use + 7'(j) > 7'(FIT_DEPTH));
         end
       end
     end
@@ -586,26 +582,6 @@ module request_intake #(
   end
 
   assign list_room = &slot_room;
-
-  // Deep-queue check
-  // While a slot holds more descriptors than its window, a header waits until every user taken before it has reached
-  // the window stages. Their picks then commit and refill before any pick of the new request is due.
-  logic [7:0] slot_deep;
-  logic       deep;
-  logic       users_ahead;
-  logic       deep_room;
-
-  always_comb begin
-    for (int u = 0; u < 8; u++) begin
-      logic [1:0] descs_seen;
-      descs_seen = 2'(desc_before[u]) + 2'(desc_taken[u]);
-      slot_deep[u] = deep_at[u][descs_seen];
-    end
-  end
-
-  assign deep = slot_deep != 8'd0;
-  assign users_ahead = requests_undecoded != 4'd0 || head_taken || issue_count != 4'd0 || issue_valid || pass1_busy;
-  assign deep_room = !(deep && users_ahead);
 
   // Beats due at the port
   // The USERS beats that a taken header announces pass with buffer room alone, so a request never stalls halfway.
@@ -655,8 +631,7 @@ module request_intake #(
       flush_pending <= flush_pending_next;
       flush <= flush_fire;
       mac_req_ready <= buffer_count_next < 3'(BUFFER_DEPTH)
-                       && (beats_due_next != 3'd0
-                           || (cfg_landed && flush_pending_next == 8'd0 && credit_room && list_room && deep_room));
+                       && (beats_due_next != 3'd0 || (cfg_landed && flush_pending_next == 8'd0 && credit_room && list_room));
     end
   end
 
