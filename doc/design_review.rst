@@ -289,8 +289,9 @@ figures are counted as in the second review.
        bursting lanes of 16-octet MPDUs ran dry inside their second PSDU.
      - medium
      - A two-word push buffer for each slot with two reads in flight, and
-       reads go to the slot with the fewest listed lengths. The interface
-       description states when a lane can pause inside a PSDU.
+       reads go first to the slots whose list and buffer hold fewer than four
+       lengths, round robin within each class. The interface description
+       states when a lane can pause inside a PSDU.
      - bench ``short_mpdu`` (``lane_bytes_per_cycle`` at least 16); the lane
        gap check in ``make deep-burst``.
    * - 21

@@ -397,8 +397,9 @@ credit counts can briefly exceed eight, and later headers wait for that.
 
 A descriptor costs half an SRAM write and half a push read, so the eleven
 descriptors that the port brings per PPDU interval need at most eleven of the
-sixteen SRAM cycles, however deep the queues are. Writes go first, and reads
-go to the slot whose list holds the fewest lengths.
+sixteen SRAM cycles, however deep the queues are. Writes go first. Reads go
+first to the slots whose subframe list and push buffer hold fewer than four
+lengths between them, round robin within each class.
 
 Deep queues
 ~~~~~~~~~~~
