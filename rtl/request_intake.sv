@@ -22,13 +22,14 @@ module request_intake #(
   input  logic [7:0]      flush_request,
 
   output logic            desc_valid,
-  output logic [2:0]      desc_slot,
+  output logic [7:0]      desc_slots,
   output logic [13:0]     desc_length,
   output logic [12:0]     desc_words,
+  output logic            desc_zero,
   input  logic [7:0]      queue_fault,
   input  logic [7:0][5:0] queue_tail,
   input  logic [7:0][5:0] queue_committed,
-  input  logic [7:0][4:0] push_pending,
+  input  logic [7:0][5:0] push_pending,
   input  logic [7:0][5:0] list_count,
   input  logic [7:0]      commit_fire,
   input  logic            commit_keep,
@@ -316,6 +317,7 @@ module request_intake #(
   assign open_request = request_seq;
 
   // Descriptor output
+  // The slot is decoded before the register, so that the queues accept from registered bits alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
@@ -326,9 +328,10 @@ module request_intake #(
 
   always_ff @(posedge clk) begin
     if (pop_beat && kind == KIND_DESC) begin
-      desc_slot <= beat[34:32];
+      desc_slots <= 8'd1 << beat[34:32];
       desc_length <= beat[13:0];
       desc_words <= 13'(beat[13:2]) + 13'(beat[1:0] != 2'd0) + 13'd1;
+      desc_zero <= beat[13:0] == 14'd0;
     end
   end
 
