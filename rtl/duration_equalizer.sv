@@ -152,6 +152,24 @@ module duration_equalizer (
     end
   end
 
+  logic [3:0]  user_read_next;
+  logic [3:0]  head_read_next;
+  logic [17:0] head_ndbps;
+
+  assign head_read_next = (user_read == 4'(USER_DEPTH - 1)) ? 4'd0 : user_read + 4'd1;
+  assign user_read_next = !rst_n ? 4'd0 : pop_user ? head_read_next : user_read;
+
+  // The head's N_DBPS is kept in a register so that the products of pass 2 start from a flop, not
+  // from the 16-way read of the user queue. It follows user_queue[user_read] exactly, including a
+  // record written to the new head in the same cycle.
+  always_ff @(posedge clk) begin
+    if (user_valid && user_write == user_read_next) begin
+      head_ndbps <= user_ndbps;
+    end else begin
+      head_ndbps <= user_queue[user_read_next].ndbps;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       user_write <= '0;
@@ -163,9 +181,7 @@ module duration_equalizer (
       if (user_valid) begin
         user_write <= (user_write == 4'(USER_DEPTH - 1)) ? 4'd0 : user_write + 4'd1;
       end
-      if (pop_user) begin
-        user_read <= (user_read == 4'(USER_DEPTH - 1)) ? 4'd0 : user_read + 4'd1;
-      end
+      user_read <= user_read_next;
       ppdu_write <= ppdu_write + 3'(user_valid && user_last);
       ppdu_read <= ppdu_read + 3'(pop_ppdu);
       ppdu_count <= ppdu_count + 4'(user_valid && user_last) - 4'(pop_ppdu);
@@ -231,7 +247,7 @@ module duration_equalizer (
       3'd1: last_bits = 18'(record_head.ndbps_short);
       3'd2: last_bits = {1'b0, record_head.ndbps_short, 1'b0};
       3'd3: last_bits = 18'(record_head.ndbps_short) + {1'b0, record_head.ndbps_short, 1'b0};
-      default: last_bits = record_head.ndbps;
+      default: last_bits = head_ndbps;
     endcase
   end
 
@@ -253,8 +269,8 @@ module duration_equalizer (
       pass1_sum <= record_head.sum;
       pass1_next_sum <= record_head.next_sum;
       pass1_next_fits <= record_head.next_fits;
-      pass1_low <= 18'(symbols_before) * 18'(record_head.ndbps[8:0]);
-      pass1_high <= 18'(symbols_before) * 18'(record_head.ndbps[17:9]);
+      pass1_low <= 18'(symbols_before) * 18'(head_ndbps[8:0]);
+      pass1_high <= 18'(symbols_before) * 18'(head_ndbps[17:9]);
       pass1_last_bits <= last_bits;
       pass1_tag <= current_tag;
       pass1_single_eof <= current_single_eof;
