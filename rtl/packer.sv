@@ -783,6 +783,22 @@ module packer (
   assign engine_pop = take_delimiter || skip_pop;
   assign prefetch_pop = take_word;
 
+  // skip count
+  // Both sums are formed before the start decision, which settles late, and it only picks one.
+  logic       skip_start;
+  logic [6:0] skip_base;
+  logic [6:0] skip_fault;
+  logic [6:0] skip_waiting;
+  logic [6:0] skip_kept;
+  logic [6:0] skip_queued;
+
+  assign skip_start = start && !(queue_plain[ppdu_read] && !faulted_now);
+  assign skip_base = skip_count - 7'(skip_pop);
+  assign skip_fault = hit_fault ? 7'(mpdus_left - 5'(take_delimiter)) : 7'd0;
+  assign skip_waiting = skip_base + 7'(queue_mpdus[ppdu_read]);
+  assign skip_kept = skip_base + skip_fault;
+  assign skip_queued = skip_waiting + skip_fault;
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       busy <= 1'b0;
@@ -823,10 +839,7 @@ module packer (
       if (hit_fault) begin
         engine_faulted <= 1'b1;
       end
-      skip_count <= skip_count
-                    + (hit_fault ? 7'(mpdus_left - 5'(take_delimiter)) : 7'd0)
-                    + ((start && !(queue_plain[ppdu_read] && !faulted_now)) ? 7'(queue_mpdus[ppdu_read]) : 7'd0)
-                    - 7'(skip_pop);
+      skip_count <= skip_start ? skip_queued : skip_kept;
     end
   end
 
