@@ -103,6 +103,8 @@ reason = "each reset asserts asynchronously and is released through its own rese
 # pitch both ways. Each bump is a 16 um pad on one M9 strap, fed at three points along it.
 # Written by flow/supply_bumps.tcl (make supply-bumps).
 [power]
+# the workload run goes on with the deep-queue phases, which its power leaves out
+to_ns = "deep_start_ns"
 sources.VDD = [
   ["M9", 6.160, 5.960],
   ["M9", 6.160, 12.960],

@@ -302,8 +302,9 @@ module ampdu_aggregator_tb;
   longint header_log[$];
   longint report_done_log[$];
   int report_tag_log[$];
-  longint refill_debt = 0;
-  longint refill_debt_cycle = 0;
+  int worst_latency = -1;
+  int worst_latency_tag = -1;
+  string latency_misses[$];
   longint reports_seen = 0;
   longint dma_beats_taken = 0;
   longint request_beats_taken = 0;
@@ -775,6 +776,13 @@ module ampdu_aggregator_tb;
     slot_open_psdus[s]++;
   endfunction
 
+  function automatic void note_latency(int tag, int latency);
+    if (latency > worst_latency) begin
+      worst_latency = latency;
+      worst_latency_tag = tag;
+    end
+  endfunction
+
   function automatic void evaluate_ppdu();
     request_c r;
     int lo;
@@ -782,8 +790,6 @@ module ampdu_aggregator_tb;
     int chosen;
     string messages;
     int alternative;
-    longint reads;
-    int pushes;
     int latency;
     r = report_req;
     lo = 0;
@@ -825,13 +831,8 @@ module ampdu_aggregator_tb;
     config_floor = chosen;
     void'(match_ppdu(r, chosen));
 
-    // refill debt of the window refills, one SRAM read a cycle
-    refill_debt -= (r.header_cycle - refill_debt_cycle);
-    if (refill_debt < 0)
-      refill_debt = 0;
-    refill_debt_cycle = r.header_cycle;
     latency = int'(cycle - r.header_cycle);
-    if (verbose || latency > LATENCY_LIMIT + refill_debt) begin
+    if (verbose || latency > LATENCY_LIMIT) begin
       string text;
       text = "";
       for (int i = 0; i < r.users; i++)
@@ -840,8 +841,8 @@ module ampdu_aggregator_tb;
       $display("[%0d] tag %0d T %0d header %0d latency %0d point (%0d, %0d)%s", cycle, r.tag, r.txop,
                r.header_cycle, latency, beat_nsym[0], beat_ainit[0], text);
     end
-    // A directed PPDU is held to the bare limit when its phase ends, with no refill allowance. Cycles in which the
-    // MAC itself held back a beat of the request are not the block's and are taken off.
+    // Every PPDU is held to the limit. A miss is reported when the run ends, so that it hides no later phase.
+    // Cycles in which the MAC itself held back a beat of a directed request are not the block's and are taken off.
     if (latency_label.exists(r.tag)) begin
       string label;
       int directed;
@@ -859,18 +860,19 @@ module ampdu_aggregator_tb;
         label_latency[label] = directed;
         label_latency_tag[label] = r.tag;
       end
-    end else if (latency > LATENCY_LIMIT + refill_debt)
-      fail($sformatf("tag %0d latency %0d cycles from its header (cycle %0d) to its last report beat, limit %0d",
-                     r.tag, latency, r.header_cycle, LATENCY_LIMIT + refill_debt));
+      note_latency(r.tag, directed);
+    end else begin
+      note_latency(r.tag, latency);
+      if (latency > LATENCY_LIMIT)
+        latency_misses.push_back($sformatf("tag %0d latency %0d cycles from its header (cycle %0d) to its last report beat, limit %0d",
+                                           r.tag, latency, r.header_cycle, LATENCY_LIMIT));
+    end
     if (latency > max_latency)
       max_latency = latency;
 
-    reads = 0;
-    pushes = 0;
     for (int i = 0; i < r.users; i++) begin
       int s;
       int hits;
-      int overflow;
       bit lenient;
       s = r.slot[i];
       if (!fit_error[i]) begin
@@ -882,20 +884,12 @@ module ampdu_aggregator_tb;
         end
         if (hits == 0)
           fail($sformatf("no FIT_DEPTH from %0d to %0d explains the picks up to tag %0d", DEPTH_MIN, DEPTH_MAX, r.tag));
-        overflow = queue_model[s].size() - DEPTH_MIN;
-        if (overflow > 0)
-          reads += (fit_count[i] < overflow) ? fit_count[i] : overflow;
-        if (fit_count[i] > pushes)
-          pushes = fit_count[i];
       end
       if (fit_error[i] && error_certain[s] > report_first)
         error_certain[s] = report_first;
       lenient = !fit_error[i] && error_possible[s] < report_first;
       build_psdu(r, i, config_single_eof[chosen], lenient, alternative);
     end
-    // committed entries leave the window one a cycle before their places can be refilled
-    if (reads > 0)
-      refill_debt += reads + pushes;
 
     foreach (golden[g])
       if (golden[g].tag == r.tag) begin
@@ -1882,7 +1876,14 @@ module ampdu_aggregator_tb;
           depths = {depths, $sformatf(" %0d", d)};
       $display("FIT_DEPTH consistent with the picks:%s", depths);
     end
+    $display("FIGURE worst_report_latency_cycles %0d", worst_latency);
     $display("FIGURE cycles %0d", cycle);
+    foreach (latency_misses[i])
+      if (i < 12)
+        $display("BENCH FAIL %s", latency_misses[i]);
+    if (latency_misses.size() > 0)
+      fail($sformatf("%0d latency misses, the worst tag %0d at %0d cycles against %0d", latency_misses.size(),
+                     worst_latency_tag, worst_latency, LATENCY_LIMIT));
     if (!failed)
       $display("BENCH PASS");
     $finish;
@@ -2017,8 +2018,8 @@ module ampdu_aggregator_tb;
     if (worst < 0)
       fail($sformatf("%s: no PPDU of the phase was reported", label));
     else if (worst > LATENCY_LIMIT)
-      fail($sformatf("%s %0d: tag %0d reported %0d cycles after its first request beat, limit %0d with no refill allowance",
-                     label, worst, label_latency_tag[label], worst, LATENCY_LIMIT));
+      latency_misses.push_back($sformatf("%s %0d: tag %0d reported %0d cycles after its first request beat, limit %0d",
+                                         label, worst, label_latency_tag[label], worst, LATENCY_LIMIT));
   endfunction
 
   task automatic wait_reported(int limit, string what);
@@ -2034,20 +2035,27 @@ module ampdu_aggregator_tb;
     end
   endtask
 
-  // single-user PPDUs at a high rate and T = 511 until no queue holds a descriptor
+  // single-user PPDUs at a high rate and T = 511, one for each slot in a round, until no queue holds a descriptor
   task automatic empty_queues();
-    for (int s = 0; s < 8; s++)
-      for (int rounds = 0; outstanding(s) != 0 && error_possible[s] == NEVER; rounds++) begin
-        request_c r;
-        if (rounds == 8) begin
-          fail($sformatf("slot %0d still holds %0d descriptors after eight emptying PPDUs", s, outstanding(s)));
-          finish_run();
+    for (int rounds = 0; ; rounds++) begin
+      bit sent;
+      sent = 1'b0;
+      for (int s = 0; s < 8; s++)
+        if (outstanding(s) != 0 && error_possible[s] == NEVER) begin
+          request_c r;
+          if (rounds == 8) begin
+            fail($sformatf("slot %0d still holds %0d descriptors after eight emptying PPDUs", s, outstanding(s)));
+            finish_run();
+          end
+          r = new_request(1, 511);
+          set_user(r, 0, s, s, 8, 9, 1, 7);
+          send_request(r);
+          sent = 1'b1;
         end
-        r = new_request(1, 511);
-        set_user(r, 0, s, s, 8, 9, 1, 7);
-        send_request(r);
-        wait_quiet(20000, "emptying the queues");
-      end
+      if (!sent)
+        break;
+      wait_quiet(20000, "emptying the queues");
+    end
   endtask
 
   // workload
@@ -2211,6 +2219,12 @@ module ampdu_aggregator_tb;
     if (max_latency > LATENCY_LIMIT)
       fail($sformatf("report_latency_cycles %0d above %0d", max_latency, LATENCY_LIMIT));
     credit_edge_phase();
+
+    // deep queues, after the measurement window and outside the power window
+    $display("FIGURE deep_start_ns %0d", longint'($realtime));
+    empty_queues();
+    deep_burst_phase();
+    deep_pair_phase();
   endtask
 
   // With the lanes stalled, eight-user requests are sent one at a time until every slot and lane owes seven PSDUs,
@@ -2305,7 +2319,6 @@ module ampdu_aggregator_tb;
     expected_requests = 0;
     expected_malformed = 0;
     expected_errors = 0;
-    refill_debt = 0;
     push_config(reg_config[4:0], reg_config[8], cycle, cycle);
     config_floor = config_possible.size() - 1;
   endfunction
@@ -3272,9 +3285,7 @@ module ampdu_aggregator_tb;
   // refill burst
 
   // Every queue holds 32 descriptors of 16 octets. At T = 162 and RU 26, MCS 0, twelve subframes of 20 octets fill
-  // the capacity of 240 exactly, so each pick takes FIT_DEPTH entries and empties its window. The specification
-  // states a refill limit here but also that the latency bound holds for every PPDU. We hold both requests to the
-  // bare limit, the reading that users of the block expect.
+  // the capacity of 240 exactly, so each pick takes twelve entries and at FIT_DEPTH 12 empties its window.
   task automatic deep_burst_phase();
     request_c r;
     for (int s = 0; s < 8; s++)
@@ -3334,19 +3345,11 @@ module ampdu_aggregator_tb;
     empty_queues();
   endtask
 
-  // Kept out of the signed-off runs: it fails on the design as it stands, and a failing phase would hide the phases
-  // after it (see signoff/pending).
-  task automatic test_deep_burst();
-    init_block();
-    deep_burst_phase();
-  endtask
-
   // The back-to-back pairs of the field bursts with 14 descriptors of 40 octets on every slot, more than a window
-  // holds. Kept out of the signed-off runs for the same reason as the deep burst.
-  task automatic test_deep_pair();
+  // of 12 holds
+  task automatic deep_pair_phase();
     request_c first;
     request_c second;
-    init_block();
     header_gap = 0;
     for (int c = 0; c < 3; c++) begin
       for (int s = 0; s < 8; s++)
@@ -3959,22 +3962,6 @@ module ampdu_aggregator_tb;
 
   initial begin
     wait (started);
-    if (test_name == "deep_burst") begin
-      test_deep_burst();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "deep_pair") begin
-      test_deep_pair();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
     if (test_name == "malformed") begin
       test_malformed();
       finish_run();
@@ -3999,7 +3986,7 @@ module ampdu_aggregator_tb;
 
   initial begin
     wait (started);
-    if (test_name != "workload" && test_name != "reset_core" && test_name != "reset_reg" && test_name != "error_queue" && test_name != "error_data" && test_name != "txop" && test_name != "refit" && test_name != "burst" && test_name != "deep_burst" && test_name != "deep_pair" && test_name != "malformed" && test_name != "registers" && test_name != "random") begin
+    if (test_name != "workload" && test_name != "reset_core" && test_name != "reset_reg" && test_name != "error_queue" && test_name != "error_data" && test_name != "txop" && test_name != "refit" && test_name != "burst" && test_name != "malformed" && test_name != "registers" && test_name != "random") begin
       fail({"unknown test ", test_name});
       finish_run();
     end
