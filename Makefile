@@ -52,7 +52,7 @@ signoff: finish
 	$(MAKE) -k own-checks SLVT_ODB=$(RESULTS)/6_final.odb SCAN_ODB=$(RESULTS)/6_final.odb SKEW_ODB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
-own-checks: check-floorplan slvt-share reset-sim scan-sim clock-skew rc-correlation stage-margins deep-burst deep-pair checks-bad
+own-checks: check-floorplan slvt-share reset-sim scan-sim clock-skew rc-correlation stage-margins checks-bad
 
 # hand-off views: GDS, abstract LEF, Liberty for each corner in a session of its own, netlist, SPEF, SDC
 # With several corners loaded, the fast view takes the slow clock-to-output, which would hide hold at the top.

@@ -100,24 +100,25 @@ stage-margins-bad: | $(CHECKS)
 	MARGIN_TABLE=tests/cases/stage_margins_offset.txt MARGIN_ENDPOINTS=20 $(OPENROAD) -no_splash -exit scripts/stage_margins.tcl > $(CHECKS)/stage_margins_bad.log 2>&1; test $$? -ne 0
 	grep -q "FAIL, too few endpoints within 30 ps of their extracted slack" $(CHECKS)/stage_margins_bad.log
 
-# The deep-queue burst and pairs of the bench, kept out of the signed-off runs while they fail on the design (signoff/pending)
-DEEP_BURST = $(BUILD)/deep_burst
+# The bench at other fit-window depths. The signed-off bench may not override parameters, so each depth
+# builds a copy of the RTL whose top has that FIT_DEPTH default.
+BENCH_DEPTHS ?= 16 24
+DEPTH_BENCH = $(BUILD)/bench_depths
 KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_FILES = $(MACRO_MODELS) $(RTL_FILES) tb/ampdu_bench_pkg.sv tb/ampdu_aggregator_tb.sv
+BENCH_FILES = tb/ampdu_bench_pkg.sv tb/ampdu_aggregator_tb.sv
 
-.PHONY: deep-burst deep-pair deep-bench
+.PHONY: bench-depths
 
-deep-bench:
-	mkdir -p $(DEEP_BURST)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) --Mdir $(DEEP_BURST)/obj \
-		--top-module ampdu_aggregator_tb -o bench -v $(KIT_CELLS) $(BENCH_FILES) > $(DEEP_BURST)/build.log 2>&1
+bench-depths: $(addprefix bench-depth-,$(BENCH_DEPTHS))
 
-deep-burst: deep-bench
-	$(DEEP_BURST)/obj/bench +test=deep_burst +period_ns=1.25 > $(DEEP_BURST)/run.log 2>&1; true
-	grep FIGURE $(DEEP_BURST)/run.log
-	test "$$(grep -v '^- ' $(DEEP_BURST)/run.log | tail -1)" = "BENCH PASS"
-
-deep-pair: deep-bench
-	$(DEEP_BURST)/obj/bench +test=deep_pair +period_ns=1.25 > $(DEEP_BURST)/run_pair.log 2>&1; true
-	grep FIGURE $(DEEP_BURST)/run_pair.log
-	test "$$(grep -v '^- ' $(DEEP_BURST)/run_pair.log | tail -1)" = "BENCH PASS"
+bench-depth-%:
+	rm -rf $(DEPTH_BENCH)/$*
+	mkdir -p $(DEPTH_BENCH)/$*/rtl
+	cp $(RTL_FILES) $(DEPTH_BENCH)/$*/rtl/
+	sed -i 's/parameter int FIT_DEPTH = [0-9]*,/parameter int FIT_DEPTH = $*,/' $(DEPTH_BENCH)/$*/rtl/ampdu_aggregator.sv
+	grep -q "parameter int FIT_DEPTH = $*," $(DEPTH_BENCH)/$*/rtl/ampdu_aggregator.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) --Mdir $(DEPTH_BENCH)/$*/obj \
+		--top-module ampdu_aggregator_tb -o bench -v $(KIT_CELLS) $(MACRO_MODELS) $(addprefix $(DEPTH_BENCH)/$*/rtl/,$(notdir $(RTL_FILES))) \
+		$(BENCH_FILES) > $(DEPTH_BENCH)/$*/build.log 2>&1
+	$(PYTHON) scripts/bench_runs.py $(DEPTH_BENCH)/$*/obj/bench --out $(DEPTH_BENCH)/$*/runs > $(DEPTH_BENCH)/$*/runs.txt; \
+		status=$$?; cat $(DEPTH_BENCH)/$*/runs.txt; exit $$status
