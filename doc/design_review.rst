@@ -151,8 +151,8 @@ report beat unless stated.
        fell from 142 to 93 cycles and is still open: meeting 40 there needs
        the queue's lengths in flip-flops behind each window, about 2,300
        flops, with the SRAM then off the refill path.
-     - bench ``burst`` (sustained phase); ``make deep-burst`` for the burst,
-       which is listed in ``signoff/pending``.
+     - bench ``burst`` (sustained phase); bench ``workload`` (deep burst
+       phase), which is listed in ``signoff/pending``.
    * - 12
      - A request stalled halfway. Beats after the header waited while the
        configuration resent after a register reset had not landed, while a
@@ -227,8 +227,8 @@ Each has a bench check that failed on the frozen RTL and passes on the fix.
        With queues deeper than a window the early start cannot apply, and two
        back-to-back eight-user requests still report after up to 47; this is
        listed as open with the deep burst.
-     - bench ``burst`` (field-burst phase); ``make deep-pair`` for the deep
-       case, listed in ``signoff/pending``.
+     - bench ``burst`` (field-burst phase); bench ``workload`` (deep pair
+       phase), listed in ``signoff/pending``.
    * - 17
      - The first ``STATUS`` read after a register reset alone showed the core
        as down, because the core-up synchronizer was cleared by the register

@@ -474,3 +474,44 @@ skew and insertion delay of both trees after the tree is built.
 Scan is full scan with chains of at most 400 flops, each chain in one clock
 domain, and a muxed bypass of the reset synchronizers under ``test_mode``.
 Clock gates are the kit's ICG with its SE pin on ``scan_en``.
+
+Verification
+------------
+
+The self-checking testbench drives the block at its ports and checks every
+report beat and every lane octet against a reference model of this
+specification. It has twelve runs, named by their ``+test=`` argument. Every
+PPDU of every run is held to the 40-cycle limit, from its first request beat
+to its last report beat. In directed phases the cycles in which the MAC
+itself held back a beat of the request are taken off. A run reports its
+latency misses when it ends, so that a slow PPDU hides no later phase, and
+every run prints its largest latency as ``worst_report_latency_cycles``.
+
+The deep-queue cases are phases of the workload run, after its measurement
+window and its credit-edge phase. They are the burst after picks of 12 from
+eight full queues and the back-to-back eight-user pairs on queues of 14
+descriptors. We put them there because sign-off takes a figure from the
+workload run, so the goal on ``worst_report_latency_cycles`` covers both deep
+cases along with the workload itself. Every other run fails on a PPDU over
+40 cycles, and sign-off's ``bench_max_worst_report_latency_cycles`` gives the
+largest over all runs. The workload's throughput, interval and
+``report_latency_cycles`` are measured before the deep phases start, and so
+is its power (the window ends at ``deep_start_ns``).
+
+==================================== ========= ===============================================
+Figure                               Run       Definition
+==================================== ========= ===============================================
+``worst_report_latency_cycles``      every     the largest latency over the run's PPDUs
+``deep_burst_latency_cycles``        workload  the largest latency of the two requests after
+                                               picks of 12 from eight full queues
+``deep_pair_latency_cycles``         workload  the largest latency of three back-to-back pairs
+                                               (same, reversed and rotated slot order)
+``deep_start_ns``                    workload  the time at which the deep-queue phases start
+==================================== ========= ===============================================
+
+Throughput and latency must hold for every FIT_DEPTH from 12 to 24. The
+bench accepts any depth in that range that explains the picks it sees, but
+sign-off simulates only the default of 12, because a bench may not override
+parameters. ``make bench-depths`` therefore builds the bench on copies of the
+RTL whose top has a FIT_DEPTH default of 16 and of 24, and runs all twelve
+runs on each.
