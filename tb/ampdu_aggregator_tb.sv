@@ -4,6 +4,8 @@
 module ampdu_aggregator_tb;
   import ampdu_bench_pkg::*;
 
+  // Loops that call a task or function carry unroll_disable. Verilator would otherwise unroll them with every call
+  // copied in, which more than doubles the C++ of the bench and its compile time.
   localparam int LATENCY_LIMIT = 40;
   localparam int DEPTH_MIN = 12;
   localparam int DEPTH_MAX = 24;
@@ -129,13 +131,34 @@ module ampdu_aggregator_tb;
   int watchdog_us = 30;
   bit verbose = 1'b0;
 
+  // fail() only queues its message, and one process reports it and stops the run in the same time step. A function
+  // body is copied into every caller, and fail() has over a thousand.
+  string failures[$];
+  bit failure_queued = 1'b0;
+
   function automatic void fail(string why);
-    fail_count++;
-    if (fail_count <= 12)
-      $display("BENCH FAIL %s [cycle %0d, %0t]", why, cycle, $realtime);
+    failures.push_back(why);
     failed = 1'b1;
-    $error("%s", why);
+    failure_queued = 1'b1;
   endfunction
+
+  function automatic void report_failures();
+    while (failures.size() > 0) begin
+      string why;
+      why = failures.pop_front();
+      fail_count++;
+      if (fail_count <= 12)
+        $display("BENCH FAIL %s [cycle %0d, %0t]", why, cycle, $realtime);
+      $error("%s", why);
+    end
+    failure_queued = 1'b0;
+  endfunction
+
+  initial
+    forever begin
+      wait (failure_queued);
+      report_failures();
+    end
 
   function automatic void bench_error(string why);
     fail({"bench: ", why});
@@ -215,6 +238,7 @@ module ampdu_aggregator_tb;
     longint eof;
     int nsym;
     int ainit;
+    int ainit_deep;
   } golden_t;
   golden_t golden[$];
 
@@ -444,6 +468,7 @@ module ampdu_aggregator_tb;
       return;
     end
     if (queue_model[s].size() >= QUEUE_ENTRIES) begin
+      /*verilator unroll_disable*/
       foreach (inflight[i])
         if (inflight[i].uses_slot(s))
           bench_error($sformatf("descriptor to slot %0d may or may not find a full queue", s));
@@ -455,11 +480,13 @@ module ampdu_aggregator_tb;
 
   // PSDUs owed by a lane or slot count from the user field until the PHY takes the last beat
   function automatic void check_credits(int tag);
+    /*verilator unroll_disable*/
     for (int n = 0; n < 8; n++) begin
       int owed_lane;
       int owed_slot;
       owed_lane = lane_expect[n].size();
       owed_slot = slot_open_psdus[n];
+      /*verilator unroll_disable*/
       foreach (inflight[g]) begin
         if (inflight[g].uses_slot(n))
           owed_slot++;
@@ -563,6 +590,7 @@ module ampdu_aggregator_tb;
         return 1'b0;
       end
 
+    /*verilator unroll_disable*/
     for (int i = 0; i < r.users; i++) begin
       int s;
       longint nd;
@@ -678,6 +706,7 @@ module ampdu_aggregator_tb;
       return 1'b0;
     end
 
+    /*verilator unroll_disable*/
     for (int i = 0; i < r.users; i++) begin
       longint nd;
       longint ns;
@@ -726,6 +755,7 @@ module ampdu_aggregator_tb;
     p.alternative_config = alternative_config;
     p.bytes = new[p.length];
     position = 0;
+    /*verilator unroll_disable*/
     for (int m = 0; m < k; m++) begin
       descriptor_t entry;
       logic [31:0] word;
@@ -809,6 +839,7 @@ module ampdu_aggregator_tb;
     chosen = -1;
     alternative = -1;
     messages = "";
+    /*verilator unroll_disable*/
     for (int c = lo; c <= hi; c++) begin
       if (match_ppdu(r, c)) begin
         if (chosen < 0)
@@ -870,6 +901,7 @@ module ampdu_aggregator_tb;
     if (latency > max_latency)
       max_latency = latency;
 
+    /*verilator unroll_disable*/
     for (int i = 0; i < r.users; i++) begin
       int s;
       int hits;
@@ -891,12 +923,15 @@ module ampdu_aggregator_tb;
       build_psdu(r, i, config_single_eof[chosen], lenient, alternative);
     end
 
+    /*verilator unroll_disable*/
     foreach (golden[g])
       if (golden[g].tag == r.tag) begin
+        int ainit;
+        ainit = depth_ok[DEPTH_MIN] ? golden[g].ainit : golden[g].ainit_deep;
         if (beat_count[0] != golden[g].count || beat_psdu[0] != golden[g].psdu || beat_eof[0] != golden[g].eof ||
-            beat_nsym[0] != golden[g].nsym || beat_ainit[0] != golden[g].ainit)
+            beat_nsym[0] != golden[g].nsym || beat_ainit[0] != ainit)
           fail($sformatf("tag %0d expected k %0d PSDU %0d EOF %0d point (%0d, %0d) seen k %0d PSDU %0d EOF %0d point (%0d, %0d)",
-                         r.tag, golden[g].count, golden[g].psdu, golden[g].eof, golden[g].nsym, golden[g].ainit,
+                         r.tag, golden[g].count, golden[g].psdu, golden[g].eof, golden[g].nsym, ainit,
                          beat_count[0], beat_psdu[0], beat_eof[0], beat_nsym[0], beat_ainit[0]));
         golden.delete(g);
         break;
@@ -910,6 +945,7 @@ module ampdu_aggregator_tb;
     reports_seen++;
     report_done_log.push_back(cycle);
     report_tag_log.push_back(r.tag);
+    /*verilator unroll_disable*/
     for (int n = 0; n < 8; n++)
       drain_early(n);
   endfunction
@@ -948,6 +984,7 @@ module ampdu_aggregator_tb;
       if (p.alternative_config > config_floor)
         config_floor = p.alternative_config;
     end
+    /*verilator unroll_disable*/
     for (int b = 0; b < 8; b++) begin
       int offset;
       offset = p.position + b;
@@ -965,6 +1002,7 @@ module ampdu_aggregator_tb;
     end
 
     // past a data length fault the PSDU goes on as expected, then turns to EOF padding at a word boundary
+    /*verilator unroll_disable*/
     for (int group = 0; group < 2; group++) begin
       int offset;
       bit normal;
@@ -974,6 +1012,7 @@ module ampdu_aggregator_tb;
         continue;
       normal = !p.padding_only;
       padding = 1'b1;
+      /*verilator unroll_disable*/
       for (int b = 0; b < 4; b++)
         if (offset + b < p.length) begin
           if (data[8 * (4 * group + b) +: 8] !== p.bytes[offset + b])
@@ -1030,6 +1069,7 @@ module ampdu_aggregator_tb;
   endfunction
 
   function automatic void drain_early(int n);
+    /*verilator unroll_disable*/
     while (lane_early_data[n].size() > 0 && lane_expect[n].size() > 0) begin
       logic [63:0] data;
       bit last;
@@ -1116,6 +1156,7 @@ module ampdu_aggregator_tb;
   endfunction
 
   function automatic void monitor_lanes();
+    /*verilator unroll_disable*/
     for (int n = 0; n < 8; n++) begin
       if (lane_hold[n]) begin
         if (phy_lane_valid[n] !== 1'b1 || phy_lane_data[64 * n +: 64] !== lane_hold_data[n] ||
@@ -1351,6 +1392,7 @@ module ampdu_aggregator_tb;
     beat[50:42] = 9'(r.txop);
     beat[23:0] = user_field(r, 0);
     request_beats.push_back(beat);
+    /*verilator unroll_disable*/
     for (int i = 1; i < r.users; i += 2) begin
       beat = '0;
       beat[63:62] = 2'b10;
@@ -1363,7 +1405,8 @@ module ampdu_aggregator_tb;
       mac_pending.push_back(r);
   endfunction
 
-  function automatic void add_golden(int tag, int count, longint psdu, longint eof, int nsym, int ainit);
+  // ainit_deep is the a,init expected when the window holds more than DEPTH_MIN entries, if that differs
+  function automatic void add_golden(int tag, int count, longint psdu, longint eof, int nsym, int ainit, int ainit_deep = -1);
     golden_t g;
     g.tag = tag;
     g.count = count;
@@ -1371,6 +1414,7 @@ module ampdu_aggregator_tb;
     g.eof = eof;
     g.nsym = nsym;
     g.ainit = ainit;
+    g.ainit_deep = (ainit_deep < 0) ? ainit : ainit_deep;
     golden.push_back(g);
   endfunction
 
@@ -1412,6 +1456,7 @@ module ampdu_aggregator_tb;
       sorted.push_back(subframe_length(port_descriptors[s][j]));
     sorted.sort();
     total = sorted.size();
+    /*verilator unroll_disable*/
     foreach (mac_pending[g])
       for (int i = 0; i < mac_pending[g].users; i++)
         if (mac_pending[g].slot[i] == s)
@@ -1435,6 +1480,7 @@ module ampdu_aggregator_tb;
   function automatic int slot_backlog(int s);
     int count;
     count = slot_open_psdus[s];
+    /*verilator unroll_disable*/
     foreach (mac_pending[g])
       if (mac_pending[g].uses_slot(s))
         count++;
@@ -1447,6 +1493,7 @@ module ampdu_aggregator_tb;
     waited = 0;
     do begin
       room = 1'b1;
+      /*verilator unroll_disable*/
       for (int i = 0; i < r.users; i++)
         if (slot_backlog(r.slot[i]) > backlog_limit || lane_backlog(r.lane[i]) > backlog_limit)
           room = 1'b0;
@@ -1462,9 +1509,11 @@ module ampdu_aggregator_tb;
   endtask
 
   function automatic bit slot_busy(int s);
+    /*verilator unroll_disable*/
     foreach (mac_pending[g])
       if (mac_pending[g].uses_slot(s))
         return 1'b1;
+    /*verilator unroll_disable*/
     foreach (inflight[g])
       if (inflight[g].uses_slot(s))
         return 1'b1;
@@ -1564,9 +1613,11 @@ module ampdu_aggregator_tb;
     int lanes[$];
     int users;
     int txop;
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       if (t.slot_mask[s] && error_possible[s] == NEVER && slot_floor(s) >= 1 && slot_backlog(s) <= backlog_limit)
         slots.push_back(s);
+    /*verilator unroll_disable*/
     for (int n = 0; n < 8; n++)
       if (lane_backlog(n) <= backlog_limit)
         lanes.push_back(n);
@@ -1579,9 +1630,11 @@ module ampdu_aggregator_tb;
       users = slots.size();
     if (users > lanes.size())
       users = lanes.size();
+    /*verilator unroll_disable*/
     for (int attempt = 0; attempt < 20; attempt++) begin
       r = new;
       r.users = users;
+      /*verilator unroll_disable*/
       for (int i = 0; i < users; i++) begin
         r.slot[i] = slots[i];
         r.lane[i] = lanes[i];
@@ -1606,7 +1659,9 @@ module ampdu_aggregator_tb;
   task automatic run_traffic(traffic_t t, int count);
     int issued;
     issued = 0;
+    /*verilator unroll_disable*/
     while (issued < count && !traffic_stop) begin
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         if (t.slot_mask[s] && error_possible[s] == NEVER)
           while (outstanding(s) < t.queue_target && outstanding(s) < QUEUE_ENTRIES)
@@ -1627,6 +1682,7 @@ module ampdu_aggregator_tb;
   // waits
 
   task automatic wait_cycles(int count);
+    /*verilator unroll_disable*/
     repeat (count) @(posedge clk_core);
   endtask
 
@@ -1651,6 +1707,7 @@ module ampdu_aggregator_tb;
   task automatic wait_quiet(int limit, string what);
     int waited;
     waited = 0;
+    /*verilator unroll_disable*/
     while (!quiet()) begin
       @(posedge clk_core);
       waited++;
@@ -1664,6 +1721,7 @@ module ampdu_aggregator_tb;
   task automatic wait_slot_idle(int s, int limit);
     int waited;
     waited = 0;
+    /*verilator unroll_disable*/
     while (slot_busy(s) || port_descriptors[s].size() != 0) begin
       @(posedge clk_core);
       waited++;
@@ -1677,6 +1735,7 @@ module ampdu_aggregator_tb;
   task automatic wait_port_empty(int limit);
     int waited;
     waited = 0;
+    /*verilator unroll_disable*/
     while (request_beats.size() != 0) begin
       @(posedge clk_core);
       waited++;
@@ -1709,35 +1768,60 @@ module ampdu_aggregator_tb;
 
   // register host
 
+  // register transfers, made by one process for the same reason
+  bit reg_op_start = 1'b0;
+  bit reg_op_done = 1'b0;
+  bit reg_op_write;
+  logic [15:0] reg_op_address;
+  logic [31:0] reg_op_wdata;
+  logic [31:0] reg_op_rdata;
+
   task automatic reg_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata);
-    int edges;
-    @(negedge clk_reg);
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = wdata;
-    edges = 0;
-    do begin
-      @(posedge clk_reg);
-      edges++;
-    end while (reg_ack !== 1'b1 && edges < 12);
-    if (reg_ack !== 1'b1) begin
-      fail($sformatf("reg_ack never rose for %s of 0x%04x", write ? "write" : "read", address));
-      finish_run();
-    end
-    if (edges > 3)
-      fail($sformatf("reg_ack rose %0d edges after reg_req for 0x%04x, the interface allows two", edges - 1, address));
-    rdata = reg_rdata;
-    @(negedge clk_reg);
-    reg_req = 1'b0;
-    edges = 0;
-    do begin
-      @(posedge clk_reg);
-      edges++;
-    end while (reg_ack !== 1'b0 && edges < 12);
-    if (edges > 2)
-      fail($sformatf("reg_ack stayed high %0d edges after reg_req fell (0x%04x)", edges - 1, address));
+    wait (!reg_op_start && !reg_op_done);
+    reg_op_write = write;
+    reg_op_address = address;
+    reg_op_wdata = wdata;
+    reg_op_start = 1'b1;
+    wait (reg_op_done);
+    rdata = reg_op_rdata;
+    reg_op_start = 1'b0;
+    wait (!reg_op_done);
   endtask
+
+  initial
+    forever begin
+      int edges;
+      wait (reg_op_start);
+      @(negedge clk_reg);
+      reg_req = 1'b1;
+      reg_write = reg_op_write;
+      reg_addr = reg_op_address;
+      reg_wdata = reg_op_wdata;
+      edges = 0;
+      do begin
+        @(posedge clk_reg);
+        edges++;
+      end while (reg_ack !== 1'b1 && edges < 12);
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("reg_ack never rose for %s of 0x%04x", reg_op_write ? "write" : "read", reg_op_address));
+        finish_run();
+      end
+      if (edges > 3)
+        fail($sformatf("reg_ack rose %0d edges after reg_req for 0x%04x, the interface allows two", edges - 1, reg_op_address));
+      reg_op_rdata = reg_rdata;
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      edges = 0;
+      do begin
+        @(posedge clk_reg);
+        edges++;
+      end while (reg_ack !== 1'b0 && edges < 12);
+      if (edges > 2)
+        fail($sformatf("reg_ack stayed high %0d edges after reg_req fell (0x%04x)", edges - 1, reg_op_address));
+      reg_op_done = 1'b1;
+      wait (!reg_op_start);
+      reg_op_done = 1'b0;
+    end
 
   task automatic reg_write32(logic [15:0] address, logic [31:0] value);
     logic [31:0] unused;
@@ -1757,6 +1841,7 @@ module ampdu_aggregator_tb;
 
   // let a status transfer land, then compare every status register
   task automatic check_status_registers();
+    /*verilator unroll_disable*/
     repeat (48) @(posedge clk_reg);
     reg_expect(ADDR_ERROR, expected_error_register(), "ERROR");
     reg_expect(ADDR_ERROR_COUNT, 32'(expected_errors > 65535 ? 65535 : expected_errors), "ERROR_COUNT");
@@ -1833,6 +1918,7 @@ module ampdu_aggregator_tb;
   // Called just after rst_core_n rises between two edges. The core leaves reset at the second edge and
   // mac_dma_ready rises at the third, with every ring empty. Outputs are sampled a fifth of a period after each edge.
   task automatic check_core_release(string what);
+    /*verilator unroll_disable*/
     for (int e = 1; e <= 3; e++) begin
       @(posedge clk_core);
       #(core_period * 0.2);
@@ -1856,6 +1942,7 @@ module ampdu_aggregator_tb;
     rst_core_n = 1'b1;
     checks_armed = 1'b1;
     check_core_release("power-up");
+    /*verilator unroll_disable*/
     for (int waited = 0; mac_req_ready !== 1'b1; waited++) begin
       @(posedge clk_core);
       if (waited > 4000) begin
@@ -1867,7 +1954,16 @@ module ampdu_aggregator_tb;
     end
   endtask
 
+  // Every test ends here. One process makes the report, because a task body is copied into each caller.
+  bit run_ending = 1'b0;
+
   task automatic finish_run();
+    run_ending = 1'b1;
+    wait (1'b0);
+  endtask
+
+  initial begin
+    wait (run_ending);
     if (verbose) begin
       string depths;
       depths = "";
@@ -1886,12 +1982,14 @@ module ampdu_aggregator_tb;
                      worst_latency_tag, worst_latency, LATENCY_LIMIT));
     if (!failed)
       $display("BENCH PASS");
+    report_failures();
     $finish;
-  endtask
+  end
 
   task automatic final_checks(string what);
     wait_quiet(20000, what);
     wait_cycles(20);
+    /*verilator unroll_disable*/
     for (int n = 0; n < 8; n++)
       if (lane_early_data[n].size() != 0)
         fail($sformatf("lane %0d carried %0d beats that no report explains", n, lane_early_data[n].size()));
@@ -1926,6 +2024,7 @@ module ampdu_aggregator_tb;
   // shared scenario steps
 
   function automatic void queue_descriptors(int s, int count, int length_low, int length_high);
+    /*verilator unroll_disable*/
     for (int i = 0; i < count; i++)
       send_descriptor(s, $urandom_range(length_low, length_high));
   endfunction
@@ -1938,6 +2037,7 @@ module ampdu_aggregator_tb;
     int partner;
     int txop;
     partner = -1;
+    /*verilator unroll_disable*/
     for (int j = 1; j < 8 && partner < 0; j++) begin
       int p;
       p = (s + j) % 8;
@@ -1964,7 +2064,9 @@ module ampdu_aggregator_tb;
     int waited;
     waited = 0;
     r = request_with_partner(s, lane, 5, 4, 1);
+    /*verilator unroll_disable*/
     while (r == null) begin
+      /*verilator unroll_disable*/
       for (int p = 0; p < 8; p++)
         if (p != s && partner_mask[p] && error_possible[p] == NEVER && outstanding(p) < 8)
           queue_descriptors(p, 1, 40, 300);
@@ -1981,6 +2083,7 @@ module ampdu_aggregator_tb;
 
   // empties the slot's queue with single-user requests
   task automatic drain_slot(int s, int lane);
+    /*verilator unroll_disable*/
     while (queue_model[s].size() != 0 || port_descriptors[s].size() != 0) begin
       request_c r;
       r = new_request(1, 1);
@@ -2025,6 +2128,7 @@ module ampdu_aggregator_tb;
   task automatic wait_reported(int limit, string what);
     int waited;
     waited = 0;
+    /*verilator unroll_disable*/
     while (request_beats.size() != 0 || mac_pending.size() != 0 || inflight.size() != 0 || report_busy || decode_busy) begin
       @(posedge clk_core);
       waited++;
@@ -2037,9 +2141,11 @@ module ampdu_aggregator_tb;
 
   // single-user PPDUs at a high rate and T = 511, one for each slot in a round, until no queue holds a descriptor
   task automatic empty_queues();
+    /*verilator unroll_disable*/
     for (int rounds = 0; ; rounds++) begin
       bit sent;
       sent = 1'b0;
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         if (outstanding(s) != 0 && error_possible[s] == NEVER) begin
           request_c r;
@@ -2107,9 +2213,11 @@ module ampdu_aggregator_tb;
     wait_config_landed();
 
     // eight-user PPDUs, one descriptor per user per PPDU
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       queue_descriptors(s, 2, 8, 24);
     first_header = header_log.size();
+    /*verilator unroll_disable*/
     for (int p = 0; p < 48; p++) begin
       request_c r;
       int slots[$];
@@ -2121,6 +2229,7 @@ module ampdu_aggregator_tb;
       end
       slots.shuffle();
       lanes.shuffle();
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++) begin
         int pick;
         pick = $urandom_range(0, 10);
@@ -2128,6 +2237,7 @@ module ampdu_aggregator_tb;
                  $urandom_range(0, 7));
       end
       send_request(r);
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         queue_descriptors(s, 1, 8, 24);
     end
@@ -2142,13 +2252,16 @@ module ampdu_aggregator_tb;
     header_gap = 16;
     backlog_limit = 1000;
     write_config(0, 1'b1);
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       queue_descriptors(s, 14, 100, 1500);
     wait_config_landed();
     window_start = cycle + 300;
     phase_end = cycle + 3300;
     mix = 0;
+    /*verilator unroll_disable*/
     while (cycle < phase_end) begin
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         while (outstanding(s) < 16)
           send_descriptor(s, $urandom_range(100, 1500));
@@ -2158,6 +2271,7 @@ module ampdu_aggregator_tb;
         int lanes[$];
         int users;
         users = (mix % 5 == 3) ? 4 : (mix % 5 == 4) ? 3 : 2;
+        /*verilator unroll_disable*/
         for (int j = 0; j < 8; j++) begin
           int s;
           s = (mix * 3 + j) % 8;
@@ -2240,13 +2354,16 @@ module ampdu_aggregator_tb;
     header_gap = 16;
     for (int n = 0; n < 8; n++)
       lane_block[n] = 1'b1;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 8; p++) begin
+      /*verilator unroll_disable*/
       for (int n = 0; n < 8; n++)
         if (lane_backlog(n) != p || slot_backlog(n) != p)
           bench_error($sformatf("credit edge: lane %0d owes %0d PSDUs and slot %0d owes %0d, not %0d", n, lane_backlog(n),
                                 n, slot_backlog(n), p));
 
       // every PSDU must have a length above 0, so that it holds its credits until the lanes move
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         send_descriptor(s, 40);
       wait_port_empty(400);
@@ -2254,11 +2371,13 @@ module ampdu_aggregator_tb;
       port_log_beat.delete();
       port_log_on = 1'b1;
       r = new_request(8, 40);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++)
         set_user(r, i, i, (i + p) % 8, 0, 0, 1, 0);
       if (p == 7)
         watch_latency(r.tag, "credit_edge_latency_cycles");
       send_request(r);
+      /*verilator unroll_disable*/
       for (int waited = 0; port_log_cycle.size() < 5; waited++) begin
         @(posedge clk_core);
         if (waited > 400) begin
@@ -2285,6 +2404,7 @@ module ampdu_aggregator_tb;
 
     // one more header must wait for a lane to drain; the credit check at every header catches a take
     r = new_request(8, 40);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++)
       set_user(r, i, i, i, 0, 0, 1, 0);
     send_request(r);
@@ -2378,9 +2498,11 @@ module ampdu_aggregator_tb;
     // offer on every port throughout the reset
     config_probe(2);
     dma_force_slot = 0;
+    /*verilator unroll_disable*/
     repeat (6) @(posedge clk_reg);
     reg_expect(ADDR_SCRATCH, 32'h5ca1_ab1e, "SCRATCH during core reset");
     reg_expect(ADDR_CONFIG, reg_config, "CONFIG during core reset");
+    /*verilator unroll_disable*/
     repeat (24) @(posedge clk_reg);
     begin
       logic [31:0] status;
@@ -2425,6 +2547,7 @@ module ampdu_aggregator_tb;
     #(core_period * 0.4);
     rst_core_n = 1'b1;
     check_core_release("reset pulse between two edges");
+    /*verilator unroll_disable*/
     for (int waited = 0; mac_req_ready !== 1'b1; waited++) begin
       @(posedge clk_core);
       if (waited > 4000) begin
@@ -2466,6 +2589,7 @@ module ampdu_aggregator_tb;
     reg_req = 1'b1;
     reg_write = 1'b0;
     reg_addr = ADDR_SCRATCH;
+    /*verilator unroll_disable*/
     for (int waited = 0; reg_ack !== 1'b1; waited++) begin
       #0.1;
       if (waited > 400) begin
@@ -2479,6 +2603,7 @@ module ampdu_aggregator_tb;
     if (reg_ack !== 1'b0)
       fail("reg_ack did not fall at once with rst_reg_n");
     progress = request_beats_taken + dma_beats_taken + lane_bytes_total;
+    /*verilator unroll_disable*/
     for (int e = 0; e < 10; e++) begin
       @(posedge clk_reg);
       if (reg_ack !== 1'b0)
@@ -2508,6 +2633,7 @@ module ampdu_aggregator_tb;
                      value));
     @(negedge clk_reg);
     reg_req = 1'b0;
+    /*verilator unroll_disable*/
     repeat (3) @(posedge clk_reg);
     reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after register reset");
     reg_expect(ADDR_ID, 32'h4147_0001, "ID after register reset");
@@ -2553,6 +2679,7 @@ module ampdu_aggregator_tb;
                      value));
     @(negedge clk_reg);
     reg_req = 1'b0;
+    /*verilator unroll_disable*/
     repeat (3) @(posedge clk_reg);
     wait_config_landed();
     reg_expect(ADDR_STATUS, 32'h0000_0003, "STATUS once the configuration sent after the register reset has landed");
@@ -2591,6 +2718,7 @@ module ampdu_aggregator_tb;
     for (int n = 0; n < 8; n++)
       lanes.push_back(n);
     lanes.shuffle();
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++)
       set_user(r, i, i, lanes[i], 3, 3, 1, 2);
     watch_latency(r.tag, "reg_release_latency_cycles");
@@ -2604,6 +2732,7 @@ module ampdu_aggregator_tb;
     set_user(probe, 0, 0, lanes[0], 3, 3, 1, 2);
     set_user(probe, 1, 1, lanes[1], 3, 3, 1, 2);
     send_request(probe);
+    /*verilator unroll_disable*/
     for (int waited = 0; port_log_cycle.size() < 2; waited++) begin
       @(posedge clk_core);
       #0.1;
@@ -2633,6 +2762,7 @@ module ampdu_aggregator_tb;
     repeat (delay) @(negedge clk_core);
     #0.1;
     request_pause = 1'b0;
+    /*verilator unroll_disable*/
     for (int waited = 0; port_log_cycle.size() < 5; waited++) begin
       @(posedge clk_core);
       if (waited > 600) begin
@@ -2650,6 +2780,7 @@ module ampdu_aggregator_tb;
     wait_reported(3000, "request open across the register release");
 
     // the probe above showed the behaviour, and the readback must agree once the resend has landed
+    /*verilator unroll_disable*/
     repeat (16) @(posedge clk_reg);
     reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG after a register reset released in mid-request");
     reg_expect(ADDR_STATUS, 32'h3, "STATUS after a register reset released in mid-request");
@@ -2667,6 +2798,7 @@ module ampdu_aggregator_tb;
     t.queue_target = 2;
     worst = 0;
     where = "";
+    /*verilator unroll_disable*/
     for (int programmed = 0; programmed < 2; programmed++)
       for (int delay = 0; delay <= 12; delay += 2) begin
         reset_release_once(t, programmed == 1, delay, hold);
@@ -2687,12 +2819,14 @@ module ampdu_aggregator_tb;
   // error states
 
   task automatic expect_error_register(logic [31:0] expected, longint count);
+    /*verilator unroll_disable*/
     repeat (48) @(posedge clk_reg);
     reg_expect(ADDR_ERROR, expected, "ERROR");
     reg_expect(ADDR_ERROR_COUNT, 32'(count), "ERROR_COUNT");
   endtask
 
   task automatic normal_use(int s, int requests);
+    /*verilator unroll_disable*/
     for (int q = 0; q < requests; q++) begin
       queue_descriptors(s, 3, 20, 200);
       send_request_with_partner(s, (s + q) % 8);
@@ -2716,6 +2850,7 @@ module ampdu_aggregator_tb;
     normal_use(0, 2);
 
     // a 33rd descriptor to a full queue
+    /*verilator unroll_disable*/
     while (outstanding(0) < QUEUE_ENTRIES)
       send_descriptor(0, $urandom_range(20, 80));
     send_descriptor(0, 50);
@@ -2791,6 +2926,7 @@ module ampdu_aggregator_tb;
     send_descriptor(0, 60);
     wait_port_empty(3000);
     dma_force_slot = 0;
+    /*verilator unroll_disable*/
     for (int waited = 0; dma_queue[0].size() != 0; waited++) begin
       @(posedge clk_core);
       if (waited > 400) begin
@@ -2819,6 +2955,7 @@ module ampdu_aggregator_tb;
     normal_use(1, 2);
     stop_traffic();
     short_data_phase();
+    /*verilator unroll_disable*/
     for (int s = 4; s < 8; s++)
       long_data_case(s, (s == 7) ? 4 : s + 1);
     final_checks("error data drain");
@@ -2890,6 +3027,7 @@ module ampdu_aggregator_tb;
     dma_wait_after_turn = 0;
     dma_hold[3] = 1'b0;
     dma_hold[4] = 1'b0;
+    /*verilator unroll_disable*/
     for (int waited = 0; dma_script.size() != 0; waited++) begin
       @(posedge clk_core);
       if (waited > 4000) begin
@@ -2981,6 +3119,7 @@ module ampdu_aggregator_tb;
     queue_descriptors(1, 12, 60, 60);
     queue_descriptors(2, 12, 60, 60);
     wait_port_empty(2000);
+    /*verilator unroll_disable*/
     for (int p = 0; p < 3; p++) begin
       r = new_request(2, 40);
       set_user(r, 0, 1, (2 * p) % 8, 1, 1, 1, 0);
@@ -3014,9 +3153,11 @@ module ampdu_aggregator_tb;
     wait_quiet(8000, "largest own point");
 
     // rates where the N_DBPS product is not whole, and the shortest limits
+    /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++)
       queue_descriptors(s + 4, 6, 600, 600);
     wait_port_empty(2000);
+    /*verilator unroll_disable*/
     for (int t = 2; t <= 3; t++) begin
       r = new_request(4, t);
       set_user(r, 0, 4, 0, 8, 9, 1, 3);
@@ -3028,6 +3169,7 @@ module ampdu_aggregator_tb;
     wait_quiet(8000, "fractional rates");
 
     // random cuts over every rate
+    /*verilator unroll_disable*/
     for (int p = 0; p < 12; p++) begin
       traffic_t t;
       t = default_traffic();
@@ -3035,6 +3177,7 @@ module ampdu_aggregator_tb;
       t.nd_low = 12;
       t.nd_high = 20000;
       t.psdu_max = 1000;
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         while (outstanding(s) < 10)
           send_descriptor(s, $urandom_range(1, 600));
@@ -3043,6 +3186,7 @@ module ampdu_aggregator_tb;
         send_request(r);
       wait_cycles(30);
     end
+    /*verilator unroll_disable*/
     for (int n = 0; n < 8; n++)
       zero_length_phase(n);
     pipeline_hold_phase();
@@ -3056,12 +3200,14 @@ module ampdu_aggregator_tb;
   task automatic zero_length_phase(int n);
     request_c r;
     wait_quiet(8000, "before the PSDU of length 0");
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       if (outstanding(s) == 0)
         queue_descriptors(s, 1, 100, 100);
     wait_port_empty(2000);
     lane_block[n] = 1'b1;
     header_gap = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 8; p++) begin
       r = new_request(1, (p == 1) ? 2 : 3);
       set_user(r, 0, (n + 1 + p) % 8, n, 0, 0, 1, 0);
@@ -3091,8 +3237,10 @@ module ampdu_aggregator_tb;
 
   task automatic pipeline_hold_phase();
     request_c r;
+    /*verilator unroll_disable*/
     for (int round = 0; round < 3; round++) begin
       wait_quiet(8000, "before the held pipeline");
+      /*verilator unroll_disable*/
       for (int s = 0; s < 5; s++)
         if (outstanding(s) < 3)
           queue_descriptors(s, 3, 200, 900);
@@ -3103,6 +3251,7 @@ module ampdu_aggregator_tb;
       send_request(r);
       r = new_request(5, 2);
       set_user(r, 0, 0, 1, 3, 3, 1, 3);
+      /*verilator unroll_disable*/
       for (int i = 1; i < 5; i++)
         set_user(r, i, i, (i + 1 + round) % 8, wide_rates[round][i - 1][0], wide_rates[round][i - 1][1],
                  wide_rates[round][i - 1][2], 3);
@@ -3178,9 +3327,11 @@ module ampdu_aggregator_tb;
     wait_quiet(12000, "A-MPDU limit refit");
 
     // back-to-back PPDUs sharing users that leave entries behind
+    /*verilator unroll_disable*/
     for (int s = 4; s < 8; s++)
       queue_descriptors(s, 16, 40, 400);
     wait_port_empty(2000);
+    /*verilator unroll_disable*/
     for (int p = 0; p < 10; p++) begin
       int lanes[$];
       for (int n = 0; n < 8; n++)
@@ -3193,6 +3344,7 @@ module ampdu_aggregator_tb;
       r.txop = pick_txop(r, 900, 0);
       wait_room(r);
       send_request(r);
+      /*verilator unroll_disable*/
       for (int s = 4; s < 8; s++)
         while (outstanding(s) < 14)
           send_descriptor(s, $urandom_range(40, 400));
@@ -3213,11 +3365,13 @@ module ampdu_aggregator_tb;
     request_c r;
     wait_quiet(12000, "before the S(k+1) records");
     flush_slots(8'hff);
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       send_descriptor(s, 252);
     wait_port_empty(2000);
     wait_dma_empty(3000);
     r = new_request(8, 200);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++)
       set_user(r, i, i, i, 3, 3, 1, 0);
     add_golden(r.tag, 1, 259, 3, 11, 1);
@@ -3226,9 +3380,11 @@ module ampdu_aggregator_tb;
 
     for (int s = 0; s < 8; s++)
       dma_hold[s] = 1'b1;
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       send_descriptor(s, 8188);
     r = new_request(8, 200);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++)
       set_user(r, i, i, (i + 1) % 8, 3, 3, 1, 0);
     add_golden(r.tag, 0, 4, 4, 1, 1);
@@ -3238,9 +3394,11 @@ module ampdu_aggregator_tb;
     for (int s = 0; s < 8; s++)
       dma_hold[s] = 1'b0;
 
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       send_descriptor(s, 100 + 4 * s);
     r = new_request(8, 200);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++)
       set_user(r, i, i, (i + 2) % 8, 3, 3, 1, 0);
     send_request(r);
@@ -3285,20 +3443,24 @@ module ampdu_aggregator_tb;
   // refill burst
 
   // Every queue holds 32 descriptors of 16 octets. At T = 162 and RU 26, MCS 0, twelve subframes of 20 octets fill
-  // the capacity of 240 exactly, so each pick takes twelve entries and at FIT_DEPTH 12 empties its window.
+  // the capacity of 240 exactly, so each pick takes twelve entries and at FIT_DEPTH 12 empties its window. A deeper
+  // window holds the 13th entry, so the TXOP limit cuts the pick and the common point moves from (162, 2) to (162, 3).
   task automatic deep_burst_phase();
     request_c r;
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       queue_descriptors(s, QUEUE_ENTRIES, 16, 16);
     wait_port_empty(3000);
     wait_dma_empty(3000);
     wait_cycles(40);
     header_gap = 16;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 2; p++) begin
       r = new_request(8, 162);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++)
         set_user(r, i, i, (i + 3 * p) % 8, 0, 0, 1, 0);
-      add_golden(r.tag, DEPTH_MIN, 240, 0, 162, 2);
+      add_golden(r.tag, DEPTH_MIN, 240, 0, 162, 2, 3);
       watch_latency(r.tag, "deep_burst_latency_cycles");
       send_request(r);
     end
@@ -3314,19 +3476,23 @@ module ampdu_aggregator_tb;
     int first;
     int interval;
     header_gap = 16;
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       queue_descriptors(s, 14, (s < 3) ? 12 : 16, (s < 3) ? 12 : 16);
     wait_port_empty(3000);
     wait_dma_empty(3000);
     wait_cycles(40);
     first = header_log.size();
+    /*verilator unroll_disable*/
     for (int p = 0; p < 28; p++) begin
       r = new_request(8, 24);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++)
         set_user(r, i, i, i, 0, 0, 1, 0);
       add_golden(r.tag, 2, 33, 1, 24, 3);
       watch_latency(r.tag, "deep_sustained_latency_cycles");
       send_request(r);
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         queue_descriptors(s, (s < 3) ? 2 : 1, (s < 3) ? 12 : 16, (s < 3) ? 12 : 16);
     end
@@ -3351,7 +3517,9 @@ module ampdu_aggregator_tb;
     request_c first;
     request_c second;
     header_gap = 0;
+    /*verilator unroll_disable*/
     for (int c = 0; c < 3; c++) begin
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         queue_descriptors(s, 14 - outstanding(s), 40, 40);
       wait_port_empty(2000);
@@ -3359,6 +3527,7 @@ module ampdu_aggregator_tb;
       wait_cycles(60);
       first = new_request(8, 2);
       second = new_request(8, 2);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++) begin
         int s;
         s = (c == 0) ? i : (c == 1) ? 7 - i : (i + 1) % 8;
@@ -3383,6 +3552,7 @@ module ampdu_aggregator_tb;
     init_block();
     deep_sustained_phase();
     write_config(8, 1'b1);
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       queue_descriptors(s, QUEUE_ENTRIES, 4, 16);
     wait_config_landed();
@@ -3391,12 +3561,14 @@ module ampdu_aggregator_tb;
     wait_cycles(40);
 
     first_report = report_done_log.size();
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++) begin
       int lanes[$];
       for (int n = 0; n < 8; n++)
         lanes.push_back(n);
       lanes.shuffle();
       r = new_request(8, 100);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++)
         set_user(r, i, i, lanes[i], 0, 4, 1, 0);
       send_request(r);
@@ -3435,9 +3607,11 @@ module ampdu_aggregator_tb;
     wait_quiet(6000, "before the field bursts");
     header_gap = 0;
     worst = 0;
+    /*verilator unroll_disable*/
     for (int c = 0; c < 9; c++) begin
       int beats;
       int heads;
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         queue_descriptors(s, 2, 40, 200);
       wait_port_empty(2000);
@@ -3450,14 +3624,17 @@ module ampdu_aggregator_tb;
         shared = (c % 3 == 0) ? 0 : (c % 3 == 1) ? 4 : 7;
         first = new_request(users, 60);
         second = new_request(8, 60);
+        /*verilator unroll_disable*/
         for (int i = 0; i < users; i++)
           set_user(first, i, (5 - users + 1 + i + 8) % 8, (5 - users + 1 + i + 8) % 8, 3, 4, 1, 2);
+        /*verilator unroll_disable*/
         for (int i = 0; i < 8; i++)
           set_user(second, i, (5 - shared + i + 8) % 8, (5 - shared + i + 12) % 8, 3, 4, 1, 2);
         beats = 1 + users / 2;
       end else begin
         first = new_request(8, 60);
         second = new_request(8, 60);
+        /*verilator unroll_disable*/
         for (int i = 0; i < 8; i++) begin
           int s;
           s = (c == 6) ? i : (c == 7) ? 7 - i : (i + 1) % 8;
@@ -3477,11 +3654,13 @@ module ampdu_aggregator_tb;
         worst = hold;
     end
 
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       queue_descriptors(s, 3, 40, 200);
     wait_port_empty(2000);
     wait_dma_empty(3000);
     wait_cycles(40);
+    /*verilator unroll_disable*/
     for (int p = 0; p < 24; p++) begin
       first = new_request(1, 60);
       set_user(first, 0, p % 8, p % 8, 3, 4, 1, 2);
@@ -3501,7 +3680,9 @@ module ampdu_aggregator_tb;
     wait_quiet(4000, "before the list edge phase");
     write_config(0, 1'b1);
     wait_config_landed();
+    /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++)
         buffered_descriptors(s, round);
       list_edge_check(round);
@@ -3516,8 +3697,10 @@ module ampdu_aggregator_tb;
     request_c r;
     wait_quiet(4000, "before the buffered descriptors");
     header_gap = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 8; p++) begin
       r = new_request(3, 2);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++)
         set_user(r, i, (p + i) % 8, (p + i + s) % 8, 0, 0, 1, 0);
       r.mcs[2] = 14;
@@ -3541,18 +3724,22 @@ module ampdu_aggregator_tb;
     empty_queues();
     for (int s = 0; s < 8; s++)
       dma_hold[s] = 1'b1;
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       while (outstanding(s) < QUEUE_ENTRIES)
         send_descriptor(s, 1);
     wait_port_empty(2000);
+    /*verilator unroll_disable*/
     for (int p = 0; p < 2; p++) begin
       r = new_request(8, 70);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 8; i++)
         set_user(r, i, i, (i + 3 * p) % 8, 0, 0, 1, 0);
       send_request(r);
     end
     wait_reported(400, "picks of twelve with the DMA held");
     wait_cycles(60);
+    /*verilator unroll_disable*/
     for (int c = 0; c < 16; c++) begin
       @(posedge clk_core);
       #(core_period * 0.2);
@@ -3588,6 +3775,7 @@ module ampdu_aggregator_tb;
   function automatic request_c plain_request(int users, int first_slot);
     request_c r;
     r = new_request(users, 8);
+    /*verilator unroll_disable*/
     for (int i = 0; i < users; i++)
       set_user(r, i, (first_slot + i) % 8, (first_slot + 3 * i) % 8, 3, 2 + i % 3, 1, 3);
     return r;
@@ -3597,6 +3785,7 @@ module ampdu_aggregator_tb;
     request_c r;
     logic [63:0] beat;
     init_block();
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       queue_descriptors(s, 12, 60, 90);
     send_request(plain_request(2, 0));
@@ -3659,13 +3848,16 @@ module ampdu_aggregator_tb;
   // marker of every beat that it reads back, so a wrong marker ends a PSDU in EOF padding.
   task automatic ring_backlog_phase();
     request_c r;
+    /*verilator unroll_disable*/
     for (int round = 0; round < 19; round++) begin
       if (round < 4)
         wait_quiet(20000, "before the ring backlog");
+      /*verilator unroll_disable*/
       while (outstanding(7) > 8)
         @(negedge clk_core);
       lane_block[7] = (round < 4);
       queue_descriptors(7, 24, (round < 3) ? 17 : 1, (round < 3) ? 48 : 64);
+      /*verilator unroll_disable*/
       for (int p = 0; p < 2; p++) begin
         r = new_request(1, 511);
         set_user(r, 0, 7, 7, 8, 9, 1, 2);
@@ -3703,6 +3895,7 @@ module ampdu_aggregator_tb;
   task automatic late_descriptor_case(int late_slot, bit stalled);
     request_c r;
     int start;
+    /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
       if (stalled && s == 5)
         queue_descriptors(s, 30, 16, 16);
@@ -3723,6 +3916,7 @@ module ampdu_aggregator_tb;
     port_log_beat.delete();
     port_log_on = 1'b1;
     r = new_request(8, 511);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++)
       set_user(r, i, i, i, 3, 0, 1, 3);
     send_request(r);
@@ -3777,6 +3971,7 @@ module ampdu_aggregator_tb;
     reg_expect(ADDR_SCRATCH, 32'h5a5a_a5a5, "SCRATCH written with address bits 1:0 set");
     reg_expect(ADDR_SCRATCH | 16'h1, 32'h5a5a_a5a5, "SCRATCH read with address bit 0 set");
     reg_expect(ADDR_ID | 16'h2, 32'h4147_0001, "ID read with address bit 1 set");
+    /*verilator unroll_disable*/
     for (int i = 0; i < 5; i++) begin
       logic [15:0] address;
       address = unlisted[i];
