@@ -109,7 +109,11 @@ BENCH_FILES = tb/ampdu_bench_pkg.sv tb/ampdu_aggregator_tb.sv
 
 .PHONY: bench-depths
 
+# every depth runs before the verdict, which needs all runs of each depth to pass
 bench-depths: $(addprefix bench-depth-,$(BENCH_DEPTHS))
+	status=0; for depth in $(BENCH_DEPTHS); do \
+		grep -q "^\([0-9]*\) of \1 runs pass" $(DEPTH_BENCH)/$$depth/runs.txt || { echo "FIT_DEPTH $$depth: runs fail"; status=1; }; \
+	done; exit $$status
 
 bench-depth-%:
 	rm -rf $(DEPTH_BENCH)/$*
@@ -120,5 +124,5 @@ bench-depth-%:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) --Mdir $(DEPTH_BENCH)/$*/obj \
 		--top-module ampdu_aggregator_tb -o bench -v $(KIT_CELLS) $(MACRO_MODELS) $(addprefix $(DEPTH_BENCH)/$*/rtl/,$(notdir $(RTL_FILES))) \
 		$(BENCH_FILES) > $(DEPTH_BENCH)/$*/build.log 2>&1
-	$(PYTHON) scripts/bench_runs.py $(DEPTH_BENCH)/$*/obj/bench --out $(DEPTH_BENCH)/$*/runs > $(DEPTH_BENCH)/$*/runs.txt; \
-		status=$$?; cat $(DEPTH_BENCH)/$*/runs.txt; exit $$status
+	$(PYTHON) scripts/bench_runs.py $(DEPTH_BENCH)/$*/obj/bench --out $(DEPTH_BENCH)/$*/runs > $(DEPTH_BENCH)/$*/runs.txt || true
+	cat $(DEPTH_BENCH)/$*/runs.txt
