@@ -7,16 +7,24 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: test ci-flow model-test bench early signoff own-checks handoff placement-image floorplan-check-bad spare-proof spare-proof-bad
+.PHONY: test ci-flow ci-early ci-scan-sim ci-reset-sim model-test bench early signoff own-checks handoff placement-image floorplan-check-bad spare-proof spare-proof-bad
 
-# the test command of CI; the bench and the flow can run side by side (make -j3 test)
-test: model-test bench ci-flow checks-bad spare-proof spare-proof-bad
+# the test command of CI (make -j3 test)
+# The flow is the longest chain, so it starts first, and the bench and the short checks take the other jobs.
+test: ci-flow bench model-test checks-bad spare-proof spare-proof-bad
 
 # flow through global placement, its screens and the checks that read its results
-ci-flow: setup
-	$(MAKE) ci-place
-	$(MAKE) floorplan-check-bad early reset-sim
+# Everything after synthesis or placement that only reads their results runs side by side.
+ci-flow: ci-screen-flow ci-screen-func ci-screen-shift ci-place-checks ci-early ci-scan-sim ci-reset-sim floorplan-check-bad
+
+ci-early: ci-place
+	$(MAKE) early
+
+ci-scan-sim: ci-place
 	$(MAKE) scan-sim SCAN_ODB=$(RESULTS)/3_3_place_gp.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt
+
+ci-reset-sim: synth
+	$(MAKE) reset-sim
 
 model-test:
 	$(PYTEST) model/tests

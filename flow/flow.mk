@@ -92,15 +92,26 @@ timing-place:
 	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl REPORT_ODB=3_place.odb REPORT_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=timing_place
 
 # CI: through global placement, then the constraint, macro and supply screens in each mode
+# The screens only read the placed database, so they run side by side.
 SCREEN = $(ORFS) run RUN_SCRIPT=flow/ci_screen.tcl SCREEN_ODB=3_3_place_gp.odb
+
+.PHONY: ci-screen-flow ci-screen-func ci-screen-shift ci-place-checks
+
+ci-place: floorplan
+	$(ORFS) 3_3_place_gp
+
+ci-screen-flow: ci-place
+	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_flow SCREEN_SDC=flow/flow.sdc SCREEN_ENDPOINTS=1
+
+ci-screen-func: ci-place
+	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_func SCREEN_SDC=constraints/func.sdc SCREEN_ENDPOINTS=1
 
 # OpenSTA passes no clock through a clock gate whose SE is held at 1, so in shift mode the
 # registers behind gates look unclocked: that mode is screened for names only, and signoff
 # --early judges its endpoints.
-ci-place: floorplan
-	$(ORFS) 3_3_place_gp
-	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_flow SCREEN_SDC=flow/flow.sdc SCREEN_ENDPOINTS=1
-	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_func SCREEN_SDC=constraints/func.sdc SCREEN_ENDPOINTS=1
+ci-screen-shift: ci-place
 	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_shift SCREEN_SDC=constraints/shift.sdc SCREEN_ENDPOINTS=0
+
+ci-place-checks: ci-place
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_3_place_gp.odb --global-placement
 	$(SLVT_SHARE) $(RESULTS)/3_3_place_gp.odb
