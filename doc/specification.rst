@@ -484,24 +484,25 @@ specification. It has twelve runs, named by their ``+test=`` argument. Every
 PPDU of every run is held to the 40-cycle limit, from its first request beat
 to its last report beat. In directed phases the cycles in which the MAC
 itself held back a beat of the request are taken off. A run reports its
-latency misses when it ends, so that a slow PPDU hides no later phase, and
-every run prints its largest latency as ``worst_report_latency_cycles``.
+latency misses when it ends, so that a slow PPDU hides no later phase.
 
 The deep-queue cases are phases of the workload run, after its measurement
 window and its credit-edge phase. They are the burst after picks of 12 from
 eight full queues and the back-to-back eight-user pairs on queues of 14
-descriptors. We put them there because sign-off takes a figure from the
-workload run, so the goal on ``worst_report_latency_cycles`` covers both deep
-cases along with the workload itself. Every other run fails on a PPDU over
-40 cycles, and sign-off's ``bench_max_worst_report_latency_cycles`` gives the
-largest over all runs. The workload's throughput, interval and
-``report_latency_cycles`` are measured before the deep phases start, and so
-is its power (the window ends at ``deep_start_ns``).
+descriptors. We put them there because sign-off takes its figures from the
+workload run, and only that run prints ``worst_report_latency_cycles``, the
+largest latency over all its PPDUs. The goal on that figure therefore covers
+both deep cases along with the workload itself, and every other run fails on
+any PPDU over 40 cycles. Note that sign-off reads no figure from a run that
+fails, so while a deep phase misses the limit the workload's figures are
+missing and its goals fail with the bench. The workload's throughput,
+interval and ``report_latency_cycles`` are measured before the deep phases
+start, and so is its power (the window ends at ``deep_start_ns``).
 
 ==================================== ========= ===============================================
 Figure                               Run       Definition
 ==================================== ========= ===============================================
-``worst_report_latency_cycles``      every     the largest latency over the run's PPDUs
+``worst_report_latency_cycles``      workload  the largest latency over the run's PPDUs
 ``deep_burst_latency_cycles``        workload  the largest latency of the two requests after
                                                picks of 12 from eight full queues
 ``deep_pair_latency_cycles``         workload  the largest latency of three back-to-back pairs

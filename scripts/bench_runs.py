@@ -43,8 +43,8 @@ def main():
         # a crash leaves no verdict line, so the exit code counts too
         passed = judge(log) and run.returncode == 0
         failed += not passed
-        worst = [line.split()[-1] for line in log.splitlines() if line.startswith("FIGURE worst_report_latency_cycles ")]
-        print(f"{'PASS' if passed else 'FAIL'} {name:<24} {seconds:6.2f} s  worst latency {worst[-1] if worst else '-'}")
+        reasons = [line for line in log.splitlines() if line.startswith("BENCH FAIL")]
+        print(f"{'PASS' if passed else 'FAIL'} {name:<24} {seconds:6.2f} s  {reasons[0][:100] if reasons else ''}".rstrip())
 
     runs = len(design["bench"]["plusargs"])
     print(f"{runs - failed} of {runs} runs pass, {total:.1f} s in all")

@@ -1972,7 +1972,6 @@ module ampdu_aggregator_tb;
           depths = {depths, $sformatf(" %0d", d)};
       $display("FIT_DEPTH consistent with the picks:%s", depths);
     end
-    $display("FIGURE worst_report_latency_cycles %0d", worst_latency);
     $display("FIGURE cycles %0d", cycle);
     foreach (latency_misses[i])
       if (i < 12)
@@ -2339,6 +2338,10 @@ module ampdu_aggregator_tb;
     empty_queues();
     deep_burst_phase();
     deep_pair_phase();
+
+    // Only this run prints the figure. Sign-off takes figures from passing runs alone and would otherwise fall back to
+    // another run's while this one fails.
+    $display("FIGURE worst_report_latency_cycles %0d", worst_latency);
   endtask
 
   // With the lanes stalled, eight-user requests are sent one at a time until every slot and lane owes seven PSDUs,
