@@ -41,11 +41,16 @@ export POST_FLOORPLAN_TCL = flow/scan_flops.tcl
 export PDN_TCL = flow/pdn.tcl
 
 # placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The addon sets the target density just over the average (0.57 against 0.54). At 0.20 the
+# target was 0.64, and the placer left the south-west and east corners empty.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_chains.tcl
-export POST_RESIZE_TCL = flow/global_connect.tcl
+export POST_RESIZE_TCL = flow/place_repair.tcl
+# Slew is repaired to 80% of the limit, because the flow read some long scan nets 40% under
+# extraction in route-5 (270 ps against 481 ps).
+export SLEW_MARGIN = 20
 
 # scan chains, stitched by location after global placement
 # The register clock's chains take the top port indices, which both SDC files name.

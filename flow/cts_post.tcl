@@ -165,16 +165,21 @@ foreach entry $sram_buffers {
   incr index
 }
 
-# chains in clock-leaf order before any repair; this changes nets, so parasitics follow it
+# chains in clock-leaf order before any repair, then the scan nets' slew with the fitted layer RC
 source flow/scan_reorder.tcl
+estimate_parasitics -placement
+repair_design_helper
 
 # The constraints again, now that the port budgets can count from the built tree
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
-# setup, then hold
+# setup to the tree's margin, then hold
+source flow/stage_margins.tcl
+set ::env(SETUP_SLACK_MARGIN) [dict get $stage_margins cts]
 repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) 0
 set hold_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 source flow/hold_repair.tcl
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Size the outline from the synthesized netlist and write the floorplan scripts for ORFS."""
+"""Write the floorplan scripts for ORFS on the fixed outline, with an area estimate from the synthesized netlist."""
 
 import argparse
 import math
@@ -104,14 +104,15 @@ def main():
     hold_inputs = sum(macro_inputs[name] * count for name, count in macros.items())
     hold_area = hold_inputs * estimate["hold_buffers_per_macro_input"] * area(estimate["hold_buffer"])
     placed_area = cell_area + scan_growth + hold_area + macro_area
-    core_area = placed_area / outline["utilization"]
 
     # outline
-    core_width = snap(math.sqrt(core_area * outline["aspect_ratio"]), SITE_WIDTH)
-    core_height = snap(core_width / outline["aspect_ratio"], ROW_HEIGHT)
+    core_width, core_height = outline["core_um"]
+    if abs(core_width / SITE_WIDTH - round(core_width / SITE_WIDTH)) > 1e-6 or abs(core_height / ROW_HEIGHT - round(core_height / ROW_HEIGHT)) > 1e-6:
+        sys.exit(f"floorplan: core {core_width} x {core_height} um is not on the site grid")
     margin = outline["core_margin_um"]
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * margin
+    utilization = placed_area / (core_width * core_height)
 
     # bands from west to east
     descriptor_width, descriptor_height = sizes[plan["descriptor_macro"]]
@@ -132,7 +133,7 @@ def main():
     halo = plan["macro_halo_um"]
 
     macro_lines = [
-        "# Macro placement, written by flow/floorplan.py from the synthesized area",
+        "# Macro placement, written by flow/floorplan.py",
         "",
         "proc find_macro {master {slot {}}} {",
         "  set found {}",
@@ -170,6 +171,27 @@ def main():
         "    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]",
         "}",
     ]
+
+    # Soft blockages hold the density of global placement only; detailed placement ignores them.
+    macro_lines += ["", "# packer columns and their mouths at a lower density, for the fan-out of the ring pins"]
+    depth = plan["channel_depth_um"]
+    column = plan["packer_column_um"]
+    for bank in ("north", "south"):
+        for column_index in range(plan["rings_per_bank"]):
+            east = left + west_width + column_index * ring_pitch + ring_width
+            if bank == "north":
+                face = top - ring_height
+                boxes = [(east, face, east + column, top), (east - ring_width / 2, face - depth, east + column + ring_width / 2, face)]
+            else:
+                face = bottom + ring_height
+                boxes = [(east, bottom, east + column, face), (east - ring_width / 2, face, east + column + ring_width / 2, face + depth)]
+            for x0, y0, x1, y1 in boxes:
+                macro_lines += [
+                    f"set blockage [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu {x0:.3f}] [ord::microns_to_dbu {y0:.3f}] "
+                    f"[ord::microns_to_dbu {x1:.3f}] [ord::microns_to_dbu {y1:.3f}]]",
+                    f"$blockage setMaxDensity {100 * plan['channel_density']:.0f}",
+                    "$blockage setSoft",
+                ]
     write_if_changed(out / "macros.tcl", macro_lines)
 
     west_pin_top = core_height - descriptor_height - halo
@@ -184,7 +206,7 @@ def main():
     write_if_changed(out / "pins.tcl", pin_lines)
 
     settings_lines = [
-        "# Outline from the synthesized area, written by flow/floorplan.py",
+        "# Fixed outline, written by flow/floorplan.py",
         f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}",
         f"export CORE_AREA = {left:.3f} {bottom:.3f} {left + core_width:.3f} {top:.3f}",
         f"export MACRO_PLACEMENT_TCL = {out / 'macros.tcl'}",
@@ -203,7 +225,7 @@ def main():
         f"hold buffers          {hold_area:10.1f} um2 ({hold_inputs} macro inputs)",
         f"macros                {macro_area:10.1f} um2",
         f"core                  {core_width:.3f} x {core_height:.3f} um ({core_width * core_height:.1f} um2)",
-        f"utilization           {placed_area / (core_width * core_height):.3f}",
+        f"utilization           {utilization:.3f} (estimate)",
         f"west part             {west_width:.3f} um",
         f"ring band             {band_width:.3f} um, channel {channel:.3f} um",
         f"east strip            {plan['east_strip_um']:.3f} um",

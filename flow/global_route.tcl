@@ -7,7 +7,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
+source flow/stage_margins.tcl
+set ::env(SETUP_SLACK_MARGIN) [dict get $stage_margins global_route]
 repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) 0
 set hold_buffer_percent $::env(GLOBAL_ROUTE_HOLD_BUFFER_PERCENT)
 source flow/hold_repair.tcl
 global_route -start_incremental

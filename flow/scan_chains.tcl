@@ -84,16 +84,51 @@ foreach {sync inst} $first_stages {
 }
 
 # port buffers, placed at the pin and legalized later
-proc scan_port_buffer {block port} {
+proc scan_buffer_to_pin {block buffer port} {
   set box [[$block findBTerm $port] getBBox]
   set core [$block getCoreArea]
-  set name "[string map {[ _ ] {}} $port]_buffer"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_DRIVER_CELL)] $name]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+proc scan_port_buffer {block port} {
+  set name "[string map {[ _ ] {}} $port]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_DRIVER_CELL)] $name]
+  scan_buffer_to_pin $block $buffer $port
   return $buffer
+}
+
+# A scan port goes on the north edge right above its chain end, at least four M5 tracks from
+# any other pin. The pin placer saw no loads on these ports and put them all in the two
+# northern corners, which left entry and exit wires of up to 260 um.
+set ::scan_pin_spacing [expr {4 * [[[$block getTech] findLayer M5] getPitch]}]
+set ::scan_pin_top [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
+set ::scan_used_pins {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  lappend ::scan_used_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc scan_place_pin {block port x} {
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  for {set step 0} {1} {incr step} {
+    set candidate [expr {$x + (($step + 1) / 2) * ($step % 2 ? 1 : -1) * $::scan_pin_spacing}]
+    set free 1
+    foreach used $::scan_used_pins {
+      if {abs($used - $candidate) < $::scan_pin_spacing} {
+        set free 0
+        break
+      }
+    }
+    if {$free} break
+  }
+  lappend ::scan_used_pins $candidate
+  set microns [$block getDbUnitsPerMicron]
+  place_pin -pin_name $port -layer M5 -location [list [expr {double($candidate) / $microns}] $::scan_pin_top] -force_to_die_boundary
 }
 
 # The chain's entry net, behind the port's input buffer.
@@ -108,6 +143,7 @@ proc scan_entry_net {block port} {
   if {[llength $loads] == 1} {
     set buffer [[lindex $loads 0] getInst]
     if {[string match BUF* [[$buffer getMaster] getName]]} {
+      scan_buffer_to_pin $block $buffer $port
       return [[$buffer findITerm Y] getNet]
     }
   }
@@ -133,6 +169,7 @@ proc scan_exit_connect {block port net} {
     set driver [$iterm getInst]
     set master [[$driver getMaster] getName]
     if {[string match BUF* $master] && [llength [$port_net getITerms]] == 1} {
+      scan_buffer_to_pin $block $driver $port
       set input [$driver findITerm A]
       $input disconnect
       $input connect $net
@@ -177,17 +214,7 @@ foreach clock [lsort [array names scan_ports]] {
     set start $end
   }
 
-  # ports in order along the north edge
-  set placed_ports {}
-  foreach index $ports {
-    set in_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
-    set out_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
-    lappend placed_ports [list $index [expr {[$in_box xMin] + [$out_box xMin]}]]
-  }
-  set placed_ports [lsort -integer -index 1 $placed_ports]
-
-  foreach strip $strips placed $placed_ports {
-    set index [lindex $placed 0]
+  foreach strip $strips index $ports {
     set half [expr {[llength $strip] / 2}]
     set west [lsort -real -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set east [lsort -real -index 2 [lrange $strip $half end]]
@@ -200,6 +227,8 @@ foreach clock [lsort [array names scan_ports]] {
       }
     }
 
+    scan_place_pin $block "scan_in\[$index\]" [lindex [[lindex $order 0] getLocation] 0]
+    scan_place_pin $block "scan_out\[$index\]" [lindex [[lindex $order end] getLocation] 0]
     set net [scan_entry_net $block "scan_in\[$index\]"]
     foreach inst $order {
       set scan_input [$inst findITerm SI]

@@ -76,9 +76,9 @@ def check_outline(block, outline, report):
     low, high = outline["utilization_band"]
     report.check(low <= utilization <= high,
                  f"utilization {100 * utilization:.1f}% is outside {100 * low:.0f}-{100 * high:.0f}%")
-    aspect = core.dx() / core.dy()
-    report.check(abs(aspect - outline["aspect_ratio"]) < 0.02,
-                 f"core aspect ratio {aspect:.3f}, planned {outline['aspect_ratio']}")
+    width, height = outline["core_um"]
+    report.check(abs(microns(block, core.dx()) - width) < 1e-3 and abs(microns(block, core.dy()) - height) < 1e-3,
+                 f"core {microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um, fixed at {width} x {height} um")
     report.note(f"core {microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um, utilization {100 * utilization:.1f}%")
 
 
