@@ -24,10 +24,7 @@ proc clock_pins {cells} {
   return $pins
 }
 
-# Each SRAM gets a clock buffer of its own next to its clock pin. The buffer hangs on the tree net,
-# ungated and near the pin, whose arrival plus the buffer delay comes closest to the mean arrival
-# at the registers that write and read the SRAM. On the leaf net of the nearest register the clock
-# came 20 to 85 ps after those registers at the fast corner, which cost hold buffers on every data bit.
+# smallest clock buffer
 set buffer_cell ""
 foreach cell $::env(CTS_BUF_LIST) {
   set width [[[ord::get_db] findMaster $cell] getWidth]
@@ -36,6 +33,135 @@ foreach cell $::env(CTS_BUF_LIST) {
     set buffer_width $width
   }
 }
+set master [[ord::get_db] findMaster $buffer_cell]
+
+# The tree builder treats clock gates as macros and balances their subtrees against the ungated
+# register tree with delay buffers, which left route-5's core clock 78 ps apart at its registers
+# (the register file's gated status registers first, the fit windows' entries last). So every
+# clock gate, and every ungated leaf buffer, whose registers see the clock early at the fast
+# corner is delayed by clock buffers ahead of its clock input, one a pass, until it lies within
+# half a buffer of the arrival that 80% of the core clock's registers reach.
+proc clock_lift_pin {net} {
+  set lift ""
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_core" ? $lift : ""}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      set input [$driver findITerm CLK]
+      set lift $input
+    } elseif {[string match BUF* $name]} {
+      set input [$driver findITerm A]
+      if {$lift eq ""} {
+        set lift $input
+      }
+    } else {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+array unset lift_of_net
+array unset group_pin
+array unset group_size
+set skew_skipped {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [set net [$clock getNet]] eq "NULL"} continue
+  if {![info exists lift_of_net($net)]} {
+    set lift_of_net($net) [clock_lift_pin $net]
+  }
+  set lift $lift_of_net($net)
+  if {$lift eq ""} {
+    lappend skew_skipped [$inst getName]
+    continue
+  }
+  if {![info exists group_size($lift)]} {
+    set group_pin($lift) [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
+    set group_size($lift) 0
+  }
+  incr group_size($lift)
+}
+
+set skew_step 12.0
+set skew_target ""
+set skew_buffers 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach lift [array names group_size] {
+    lappend arrivals [list $lift [clock_arrival $group_pin($lift) fast] $group_size($lift)]
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  set total 0
+  foreach row $arrivals {
+    incr total [lindex $row 2]
+  }
+  if {$skew_target eq ""} {
+    set count 0
+    foreach row $arrivals {
+      incr count [lindex $row 2]
+      if {$count >= 0.8 * $total} {
+        set skew_target [lindex $row 1]
+        break
+      }
+    }
+  } elseif {[llength $raised]} {
+    set rise 0.0
+    foreach row $arrivals {
+      if {[info exists before([lindex $row 0])]} {
+        set rise [expr {$rise + [lindex $row 1] - $before([lindex $row 0])}]
+      }
+    }
+    set skew_step [expr {$rise / [llength $raised]}]
+  }
+  puts [format "cts_post: pass %d, core clock at the fast corner from %.1f to %.1f ps over %d clock inputs, target %.1f ps, buffer %.1f ps" \
+    $pass [lindex $arrivals 0 1] [lindex $arrivals end 1] [llength $arrivals] $skew_target $skew_step]
+
+  array unset before
+  set raised {}
+  foreach row $arrivals {
+    lassign $row lift arrival
+    if {$arrival >= $skew_target - $skew_step / 2} break
+    set before($lift) $arrival
+    lappend raised $lift
+    set parent [$lift getNet]
+    set box [[$lift getInst] getBBox]
+    set buffer [odb::dbInst_create $block $master skewbuf_$skew_buffers]
+    set net [odb::dbNet_create $block skewnet_$skew_buffers]
+    $net setSigType CLOCK
+    $lift disconnect
+    $lift connect $net
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr skew_buffers
+  }
+  if {![llength $raised]} break
+}
+puts "cts_post: $skew_buffers clock buffers ahead of early clock gates and leaves, [llength $skew_skipped] registers off the core clock or behind other cells, first [lrange $skew_skipped 0 4]"
+
+# Each SRAM gets a clock buffer of its own next to its clock pin. The buffer hangs on the tree net,
+# ungated and near the pin, whose arrival plus the buffer delay comes closest to the mean arrival
+# at the registers that write and read the SRAM, less sram_lead. On the leaf net of the nearest
+# register the clock came 20 to 85 ps after those registers at the fast corner, which cost hold
+# buffers on every data bit. The SRAM inputs need 50 ps of hold and have some 300 ps of setup
+# slack, so the SRAM clock leads its registers by 25 ps, which the read paths gain as well. A
+# longer lead would count in the skew check, which takes the SRAMs as sinks.
+set sram_lead 25.0
 set search_radius [expr {55 * $microns}]
 estimate_parasitics -placement
 
@@ -51,7 +177,7 @@ foreach entry $::sram_clocks {
   foreach pin $registers {
     set sum [expr {$sum + [clock_arrival $pin fast]}]
   }
-  set target [expr {$sum / [llength $registers]}]
+  set target [expr {$sum / [llength $registers] - $sram_lead}]
 
   # tree nets from the root through buffers only, each with its pin nearest to the clock pin
   set pin_box [[[$block findInst $name] findITerm clk] getBBox]
@@ -102,7 +228,6 @@ proc pick_tree_net {candidates target buffer_delay} {
 }
 
 # The buffer goes just outside the macro edge that carries the clock pin.
-set master [[ord::get_db] findMaster $buffer_cell]
 set index 0
 foreach entry $sram_buffers {
   lassign $entry name target candidates pin_x pin_y
@@ -160,7 +285,7 @@ set index 0
 foreach entry $sram_buffers {
   lassign $entry name target
   set net [[[$block findInst sram_clkbuf_$index] findITerm A] getNet]
-  puts [format "cts_post: %s clock from sram_clkbuf_%d on %s, %.1f ps at the fast corner for %.1f ps at its registers" \
+  puts [format "cts_post: %s clock from sram_clkbuf_%d on %s, %.1f ps at the fast corner, target %.1f ps" \
     $name $index [$net getName] [clock_arrival [get_pins $name/clk] fast] $target]
   incr index
 }
