@@ -10,9 +10,9 @@ estimate_parasitics -global_routing
 source flow/stage_margins.tcl
 set ::env(SETUP_SLACK_MARGIN) [dict get $stage_margins global_route]
 repair_timing_helper -setup
-set ::env(SETUP_SLACK_MARGIN) 0
 set hold_buffer_percent $::env(GLOBAL_ROUTE_HOLD_BUFFER_PERCENT)
 source flow/hold_repair.tcl
+set ::env(SETUP_SLACK_MARGIN) 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
