@@ -156,12 +156,10 @@ puts "cts_post: $skew_buffers clock buffers ahead of early clock gates and leave
 
 # Each SRAM gets a clock buffer of its own next to its clock pin. The buffer hangs on the tree net,
 # ungated and near the pin, whose arrival plus the buffer delay comes closest to the mean arrival
-# at the registers that write and read the SRAM, less sram_lead. On the leaf net of the nearest
-# register the clock came 20 to 85 ps after those registers at the fast corner, which cost hold
-# buffers on every data bit. The SRAM inputs need 50 ps of hold and have some 300 ps of setup
-# slack, so the SRAM clock leads its registers by 25 ps, which the read paths gain as well. A
-# longer lead would count in the skew check, which takes the SRAMs as sinks.
-set sram_lead 25.0
+# at the registers that write and read the SRAM. On the leaf net of the nearest register the
+# clock came 20 to 85 ps after those registers at the fast corner, which cost hold buffers on
+# every data bit. A clock ahead of the registers would save more of them, but the skew check
+# takes the SRAMs as sinks: in place-3 a lead of 25 ps made them the earliest sinks.
 set search_radius [expr {55 * $microns}]
 estimate_parasitics -placement
 
@@ -177,7 +175,7 @@ foreach entry $::sram_clocks {
   foreach pin $registers {
     set sum [expr {$sum + [clock_arrival $pin fast]}]
   }
-  set target [expr {$sum / [llength $registers] - $sram_lead}]
+  set target [expr {$sum / [llength $registers]}]
 
   # tree nets from the root through buffers only, each with its pin nearest to the clock pin
   set pin_box [[[$block findInst $name] findITerm clk] getBBox]
@@ -290,7 +288,7 @@ foreach entry $sram_buffers {
   incr index
 }
 
-# chains in clock-leaf order before any repair, then the scan nets' slew with the fitted layer RC
+# chains in clock-tree order before any repair, then the scan nets' slew with the fitted layer RC
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
 repair_design_helper
@@ -300,13 +298,14 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
-# setup to the tree's margin, then hold
+# Setup to the tree's margin, then hold. Hold repair keeps that margin too: in place-3 it
+# took the tree's setup slack from +30.5 to +3.2 ps.
 source flow/stage_margins.tcl
 set ::env(SETUP_SLACK_MARGIN) [dict get $stage_margins cts]
 repair_timing_helper -setup
-set ::env(SETUP_SLACK_MARGIN) 0
 set hold_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 source flow/hold_repair.tcl
+set ::env(SETUP_SLACK_MARGIN) 0
 
 detailed_placement
 check_placement -verbose

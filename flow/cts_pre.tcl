@@ -1,6 +1,6 @@
-# Clock wires are estimated on M5, where the tree is routed, instead of the platform's mean layer.
-set_wire_rc -clock -layer M5
-
+# Clock wires keep the fitted layer RC's clock values (flow/layer_rc.tcl). Estimated on M5, as
+# before the fit, the tree came 35 ps earlier than at global route, where it lies on M4 to M7,
+# and was balanced for wires faster than it got.
 # SRAM clock pins are taken off the nets before the tree is built, because the tree builder
 # would put them on a macro tree of their own, clocked well ahead of the registers.
 # cts_post.tcl hangs them on the register tree again.
