@@ -83,18 +83,8 @@ foreach {sync inst} $first_stages {
   set after($inst) $follower($sync)
 }
 
-# port buffers, placed at the pin and legalized later
-proc scan_port_buffer {block port} {
-  set box [[$block findBTerm $port] getBBox]
-  set core [$block getCoreArea]
-  set name "[string map {[ _ ] {}} $port]_buffer"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_DRIVER_CELL)] $name]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
+source flow/scan_ports.tcl
+scan_pins_reset $block
 
 # The chain's entry net, behind the port's input buffer.
 proc scan_entry_net {block port} {
@@ -108,6 +98,7 @@ proc scan_entry_net {block port} {
   if {[llength $loads] == 1} {
     set buffer [[lindex $loads 0] getInst]
     if {[string match BUF* [[$buffer getMaster] getName]]} {
+      scan_buffer_to_pin $block $buffer $port
       return [[$buffer findITerm Y] getNet]
     }
   }
@@ -133,6 +124,7 @@ proc scan_exit_connect {block port net} {
     set driver [$iterm getInst]
     set master [[$driver getMaster] getName]
     if {[string match BUF* $master] && [llength [$port_net getITerms]] == 1} {
+      scan_buffer_to_pin $block $driver $port
       set input [$driver findITerm A]
       $input disconnect
       $input connect $net
@@ -177,17 +169,7 @@ foreach clock [lsort [array names scan_ports]] {
     set start $end
   }
 
-  # ports in order along the north edge
-  set placed_ports {}
-  foreach index $ports {
-    set in_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
-    set out_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
-    lappend placed_ports [list $index [expr {[$in_box xMin] + [$out_box xMin]}]]
-  }
-  set placed_ports [lsort -integer -index 1 $placed_ports]
-
-  foreach strip $strips placed $placed_ports {
-    set index [lindex $placed 0]
+  foreach strip $strips index $ports {
     set half [expr {[llength $strip] / 2}]
     set west [lsort -real -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set east [lsort -real -index 2 [lrange $strip $half end]]
@@ -200,6 +182,8 @@ foreach clock [lsort [array names scan_ports]] {
       }
     }
 
+    scan_place_pin $block "scan_in\[$index\]" [lindex [[lindex $order 0] getLocation] 0]
+    scan_place_pin $block "scan_out\[$index\]" [lindex [[lindex $order end] getLocation] 0]
     set net [scan_entry_net $block "scan_in\[$index\]"]
     foreach inst $order {
       set scan_input [$inst findITerm SI]
