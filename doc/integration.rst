@@ -76,11 +76,20 @@ Power
 The grid has rails on M1 and M2, straps on M5 to M7 with signal tracks
 between them, and straps of 1.6 um on M8 and M9 at a 21.6 um pitch, over the
 macros too. The block expects the SoC's supply bumps over it on a 43.2 um
-grid for each net, VSS offset by half a pitch in both directions, each bump a
-16 um pad on one M9 strap of its net. ``signoff/ampdu_aggregator.toml`` gives
-those points as the sources of the IR-drop analysis. The specification's
-limit of 3% static drop is the block's own share; the drop of the SoC grid
-from the bumps outward comes on top and is the top's.
+grid for each net, with the first VDD bump at (12.96, 12.96) um from the
+die's lower-left corner and VSS offset by half a pitch in both directions.
+Each bump is a 16 um pad. The M8 and M9 straps come in VDD and VSS pairs
+centred on the bump rows and columns, so every bump sits on a crossing of its
+own net's straps, 1 um off its centre each way. If the SoC moves its bump
+grid, the strap offsets must move with it. ``signoff/ampdu_aggregator.toml``
+gives the bump points as the sources of the IR-drop analysis.
+
+The specification's limit of 3% static drop is the block's own share,
+measured from ideal bumps. The SoC grid's drop from its supply to the bumps
+carries the same current and adds to it: with 2.2% in the block (run ir-1),
+a top grid that drops 2% at the bumps leaves the cells 4.2% from the supply.
+The top therefore budgets its own grid as its total static budget less the
+block's 3%.
 
 Test
 ----

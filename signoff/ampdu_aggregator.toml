@@ -99,155 +99,156 @@ from = ["rst_core_n", "rst_reg_n", "u_reset_core.released", "u_reset_reg.release
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through its own reset_sync"
 
-# Supply bumps of the SoC over the block: a 43.2 um grid for each net, VSS offset by half a
-# pitch both ways. Each bump is a 16 um pad on one M9 strap, fed at three points along it.
+# Supply bumps of the SoC over the block: a 43.2 um grid for each net, the first VDD bump 10.8 um
+# into the core, VSS offset by half a pitch both ways. Each bump is a 16 um pad on the M9 strap of
+# its net under it, fed at three points along it.
 # Written by flow/supply_bumps.tcl (make supply-bumps).
 [power]
 sources.VDD = [
-  ["M9", 6.160, 5.960],
-  ["M9", 6.160, 12.960],
-  ["M9", 6.160, 19.960],
-  ["M9", 6.160, 49.160],
-  ["M9", 6.160, 56.160],
-  ["M9", 6.160, 63.160],
-  ["M9", 6.160, 92.360],
-  ["M9", 6.160, 99.360],
-  ["M9", 6.160, 106.360],
-  ["M9", 6.160, 135.560],
-  ["M9", 6.160, 142.560],
-  ["M9", 6.160, 149.560],
-  ["M9", 49.360, 5.960],
-  ["M9", 49.360, 12.960],
-  ["M9", 49.360, 19.960],
-  ["M9", 49.360, 49.160],
-  ["M9", 49.360, 56.160],
-  ["M9", 49.360, 63.160],
-  ["M9", 49.360, 92.360],
-  ["M9", 49.360, 99.360],
-  ["M9", 49.360, 106.360],
-  ["M9", 49.360, 135.560],
-  ["M9", 49.360, 142.560],
-  ["M9", 49.360, 149.560],
-  ["M9", 92.560, 5.960],
-  ["M9", 92.560, 12.960],
-  ["M9", 92.560, 19.960],
-  ["M9", 92.560, 49.160],
-  ["M9", 92.560, 56.160],
-  ["M9", 92.560, 63.160],
-  ["M9", 92.560, 92.360],
-  ["M9", 92.560, 99.360],
-  ["M9", 92.560, 106.360],
-  ["M9", 92.560, 135.560],
-  ["M9", 92.560, 142.560],
-  ["M9", 92.560, 149.560],
-  ["M9", 135.760, 5.960],
-  ["M9", 135.760, 12.960],
-  ["M9", 135.760, 19.960],
-  ["M9", 135.760, 49.160],
-  ["M9", 135.760, 56.160],
-  ["M9", 135.760, 63.160],
-  ["M9", 135.760, 92.360],
-  ["M9", 135.760, 99.360],
-  ["M9", 135.760, 106.360],
-  ["M9", 135.760, 135.560],
-  ["M9", 135.760, 142.560],
-  ["M9", 135.760, 149.560],
-  ["M9", 178.960, 5.960],
-  ["M9", 178.960, 12.960],
-  ["M9", 178.960, 19.960],
-  ["M9", 178.960, 49.160],
-  ["M9", 178.960, 56.160],
-  ["M9", 178.960, 63.160],
-  ["M9", 178.960, 92.360],
-  ["M9", 178.960, 99.360],
-  ["M9", 178.960, 106.360],
-  ["M9", 178.960, 135.560],
-  ["M9", 178.960, 142.560],
-  ["M9", 178.960, 149.560],
-  ["M9", 222.160, 5.960],
-  ["M9", 222.160, 12.960],
-  ["M9", 222.160, 19.960],
-  ["M9", 222.160, 49.160],
-  ["M9", 222.160, 56.160],
-  ["M9", 222.160, 63.160],
-  ["M9", 222.160, 92.360],
-  ["M9", 222.160, 99.360],
-  ["M9", 222.160, 106.360],
-  ["M9", 222.160, 135.560],
-  ["M9", 222.160, 142.560],
-  ["M9", 222.160, 149.560],
+  ["M9", 11.960, 5.960],
+  ["M9", 11.960, 12.960],
+  ["M9", 11.960, 19.960],
+  ["M9", 11.960, 49.160],
+  ["M9", 11.960, 56.160],
+  ["M9", 11.960, 63.160],
+  ["M9", 11.960, 92.360],
+  ["M9", 11.960, 99.360],
+  ["M9", 11.960, 106.360],
+  ["M9", 11.960, 135.560],
+  ["M9", 11.960, 142.560],
+  ["M9", 11.960, 149.560],
+  ["M9", 55.160, 5.960],
+  ["M9", 55.160, 12.960],
+  ["M9", 55.160, 19.960],
+  ["M9", 55.160, 49.160],
+  ["M9", 55.160, 56.160],
+  ["M9", 55.160, 63.160],
+  ["M9", 55.160, 92.360],
+  ["M9", 55.160, 99.360],
+  ["M9", 55.160, 106.360],
+  ["M9", 55.160, 135.560],
+  ["M9", 55.160, 142.560],
+  ["M9", 55.160, 149.560],
+  ["M9", 98.360, 5.960],
+  ["M9", 98.360, 12.960],
+  ["M9", 98.360, 19.960],
+  ["M9", 98.360, 49.160],
+  ["M9", 98.360, 56.160],
+  ["M9", 98.360, 63.160],
+  ["M9", 98.360, 92.360],
+  ["M9", 98.360, 99.360],
+  ["M9", 98.360, 106.360],
+  ["M9", 98.360, 135.560],
+  ["M9", 98.360, 142.560],
+  ["M9", 98.360, 149.560],
+  ["M9", 141.560, 5.960],
+  ["M9", 141.560, 12.960],
+  ["M9", 141.560, 19.960],
+  ["M9", 141.560, 49.160],
+  ["M9", 141.560, 56.160],
+  ["M9", 141.560, 63.160],
+  ["M9", 141.560, 92.360],
+  ["M9", 141.560, 99.360],
+  ["M9", 141.560, 106.360],
+  ["M9", 141.560, 135.560],
+  ["M9", 141.560, 142.560],
+  ["M9", 141.560, 149.560],
+  ["M9", 184.760, 5.960],
+  ["M9", 184.760, 12.960],
+  ["M9", 184.760, 19.960],
+  ["M9", 184.760, 49.160],
+  ["M9", 184.760, 56.160],
+  ["M9", 184.760, 63.160],
+  ["M9", 184.760, 92.360],
+  ["M9", 184.760, 99.360],
+  ["M9", 184.760, 106.360],
+  ["M9", 184.760, 135.560],
+  ["M9", 184.760, 142.560],
+  ["M9", 184.760, 149.560],
+  ["M9", 227.960, 5.960],
+  ["M9", 227.960, 12.960],
+  ["M9", 227.960, 19.960],
+  ["M9", 227.960, 49.160],
+  ["M9", 227.960, 56.160],
+  ["M9", 227.960, 63.160],
+  ["M9", 227.960, 92.360],
+  ["M9", 227.960, 99.360],
+  ["M9", 227.960, 106.360],
+  ["M9", 227.960, 135.560],
+  ["M9", 227.960, 142.560],
+  ["M9", 227.960, 149.560],
 ]
 sources.VSS = [
-  ["M9", 25.760, 27.560],
-  ["M9", 25.760, 34.560],
-  ["M9", 25.760, 41.560],
-  ["M9", 25.760, 70.760],
-  ["M9", 25.760, 77.760],
-  ["M9", 25.760, 84.760],
-  ["M9", 25.760, 113.960],
-  ["M9", 25.760, 120.960],
-  ["M9", 25.760, 127.960],
-  ["M9", 25.760, 157.160],
-  ["M9", 25.760, 164.160],
-  ["M9", 25.760, 171.160],
-  ["M9", 68.960, 27.560],
-  ["M9", 68.960, 34.560],
-  ["M9", 68.960, 41.560],
-  ["M9", 68.960, 70.760],
-  ["M9", 68.960, 77.760],
-  ["M9", 68.960, 84.760],
-  ["M9", 68.960, 113.960],
-  ["M9", 68.960, 120.960],
-  ["M9", 68.960, 127.960],
-  ["M9", 68.960, 157.160],
-  ["M9", 68.960, 164.160],
-  ["M9", 68.960, 171.160],
-  ["M9", 112.160, 27.560],
-  ["M9", 112.160, 34.560],
-  ["M9", 112.160, 41.560],
-  ["M9", 112.160, 70.760],
-  ["M9", 112.160, 77.760],
-  ["M9", 112.160, 84.760],
-  ["M9", 112.160, 113.960],
-  ["M9", 112.160, 120.960],
-  ["M9", 112.160, 127.960],
-  ["M9", 112.160, 157.160],
-  ["M9", 112.160, 164.160],
-  ["M9", 112.160, 171.160],
-  ["M9", 155.360, 27.560],
-  ["M9", 155.360, 34.560],
-  ["M9", 155.360, 41.560],
-  ["M9", 155.360, 70.760],
-  ["M9", 155.360, 77.760],
-  ["M9", 155.360, 84.760],
-  ["M9", 155.360, 113.960],
-  ["M9", 155.360, 120.960],
-  ["M9", 155.360, 127.960],
-  ["M9", 155.360, 157.160],
-  ["M9", 155.360, 164.160],
-  ["M9", 155.360, 171.160],
-  ["M9", 198.560, 27.560],
-  ["M9", 198.560, 34.560],
-  ["M9", 198.560, 41.560],
-  ["M9", 198.560, 70.760],
-  ["M9", 198.560, 77.760],
-  ["M9", 198.560, 84.760],
-  ["M9", 198.560, 113.960],
-  ["M9", 198.560, 120.960],
-  ["M9", 198.560, 127.960],
-  ["M9", 198.560, 157.160],
-  ["M9", 198.560, 164.160],
-  ["M9", 198.560, 171.160],
-  ["M9", 241.760, 27.560],
-  ["M9", 241.760, 34.560],
-  ["M9", 241.760, 41.560],
-  ["M9", 241.760, 70.760],
-  ["M9", 241.760, 77.760],
-  ["M9", 241.760, 84.760],
-  ["M9", 241.760, 113.960],
-  ["M9", 241.760, 120.960],
-  ["M9", 241.760, 127.960],
-  ["M9", 241.760, 157.160],
-  ["M9", 241.760, 164.160],
-  ["M9", 241.760, 171.160],
+  ["M9", 35.560, 27.560],
+  ["M9", 35.560, 34.560],
+  ["M9", 35.560, 41.560],
+  ["M9", 35.560, 70.760],
+  ["M9", 35.560, 77.760],
+  ["M9", 35.560, 84.760],
+  ["M9", 35.560, 113.960],
+  ["M9", 35.560, 120.960],
+  ["M9", 35.560, 127.960],
+  ["M9", 35.560, 157.160],
+  ["M9", 35.560, 164.160],
+  ["M9", 35.560, 171.160],
+  ["M9", 78.760, 27.560],
+  ["M9", 78.760, 34.560],
+  ["M9", 78.760, 41.560],
+  ["M9", 78.760, 70.760],
+  ["M9", 78.760, 77.760],
+  ["M9", 78.760, 84.760],
+  ["M9", 78.760, 113.960],
+  ["M9", 78.760, 120.960],
+  ["M9", 78.760, 127.960],
+  ["M9", 78.760, 157.160],
+  ["M9", 78.760, 164.160],
+  ["M9", 78.760, 171.160],
+  ["M9", 121.960, 27.560],
+  ["M9", 121.960, 34.560],
+  ["M9", 121.960, 41.560],
+  ["M9", 121.960, 70.760],
+  ["M9", 121.960, 77.760],
+  ["M9", 121.960, 84.760],
+  ["M9", 121.960, 113.960],
+  ["M9", 121.960, 120.960],
+  ["M9", 121.960, 127.960],
+  ["M9", 121.960, 157.160],
+  ["M9", 121.960, 164.160],
+  ["M9", 121.960, 171.160],
+  ["M9", 165.160, 27.560],
+  ["M9", 165.160, 34.560],
+  ["M9", 165.160, 41.560],
+  ["M9", 165.160, 70.760],
+  ["M9", 165.160, 77.760],
+  ["M9", 165.160, 84.760],
+  ["M9", 165.160, 113.960],
+  ["M9", 165.160, 120.960],
+  ["M9", 165.160, 127.960],
+  ["M9", 165.160, 157.160],
+  ["M9", 165.160, 164.160],
+  ["M9", 165.160, 171.160],
+  ["M9", 208.360, 27.560],
+  ["M9", 208.360, 34.560],
+  ["M9", 208.360, 41.560],
+  ["M9", 208.360, 70.760],
+  ["M9", 208.360, 77.760],
+  ["M9", 208.360, 84.760],
+  ["M9", 208.360, 113.960],
+  ["M9", 208.360, 120.960],
+  ["M9", 208.360, 127.960],
+  ["M9", 208.360, 157.160],
+  ["M9", 208.360, 164.160],
+  ["M9", 208.360, 171.160],
+  ["M9", 251.560, 27.560],
+  ["M9", 251.560, 34.560],
+  ["M9", 251.560, 41.560],
+  ["M9", 251.560, 70.760],
+  ["M9", 251.560, 77.760],
+  ["M9", 251.560, 84.760],
+  ["M9", 251.560, 113.960],
+  ["M9", 251.560, 120.960],
+  ["M9", 251.560, 127.960],
+  ["M9", 251.560, 157.160],
+  ["M9", 251.560, 164.160],
+  ["M9", 251.560, 171.160],
 ]
