@@ -14,7 +14,7 @@ What the check compares
 The comparison is of like with like. The estimate of each net is exactly the
 table's capacitance per layer times the net's global-route length on that
 layer (to 1e-5 on every net), and the global routes in the final database
-are those of ``5_1_grt.odb``. The extracted figure is the SPEF's total for
+are those of ``5_1_grt.odb`` on all 10,407 nets. The extracted figure is the SPEF's total for
 the net, ground and coupling capacitance together, without pin
 capacitance. Sign-off extracts with the same rules and settings and gets the
 same 145.43 pF of wire capacitance. Its timing reads the SPEF with coupling
