@@ -25,7 +25,8 @@ Breakdown
 ---------
 
 Errors are estimate over extraction, minus one, on the 10,407 routed nets
-over 20 um. The length ratio is global-route wire over routed wire. Local
+over 20 um (the check's table rounds three of them to 20.00 um and keeps
+10,404). The length ratio is global-route wire over routed wire. Local
 density is the routed wire of these nets in the 15 um tile of each net's pin
 centre.
 
