@@ -25,8 +25,9 @@ Breakdown
 ---------
 
 Errors are estimate over extraction, minus one, on the 10,407 routed nets
-over 20 um (the check's table rounds three of them to 20.00 um and keeps
-10,404). The length ratio is global-route wire over routed wire. Local
+over 20 um. The check's table wrote lengths to 10 nm, so three nets of
+20.003 um were read back as 20.00 and dropped (10,404 nets); it now writes
+them to the nanometre and keeps all 10,407, with the same 11.2% and 35.2%. The length ratio is global-route wire over routed wire. Local
 density is the routed wire of these nets in the 15 um tile of each net's pin
 centre.
 

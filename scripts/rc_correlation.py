@@ -35,7 +35,7 @@ def measure(args, table):
         if name not in estimated or name not in extracted:
             missing += 1
             continue
-        rows.append(f"{name} {length:.2f} {estimated[name][0]:.5f} {extracted[name][0]:.5f}")
+        rows.append(f"{name} {length:.3f} {estimated[name][0]:.5f} {extracted[name][0]:.5f}")
     if missing:
         sys.exit(f"rc_correlation: FAIL, {missing} routed nets are missing from the estimate or the extraction")
     table.write_text("# net length_um estimated_ff extracted_ff\n" + "\n".join(rows) + "\n")
