@@ -110,29 +110,24 @@ Power
 -----
 
 The grid has rails on M1 and M2, straps on M5 to M7 with signal tracks
-between them, and straps of 1.6 um on M8 and M9 at a 21.6 um pitch for each
-net, over the macros too. The supply pins are the M9 straps (12 of VDD, 13
-of VSS). VDD straps are centred at x = 6.16 um plus multiples of 21.6 um,
-and VSS straps 2.0 um to the west of each (x = 4.16 um and so on).
+between them, and straps of 1.6 um on M8 and M9 at a 21.6 um pitch, over the
+macros too. The block expects the SoC's supply bumps over it on a 43.2 um
+grid for each net, with the first VDD bump at (12.96, 12.96) um from the
+die's lower-left corner and VSS offset by half a pitch in both directions.
+Each bump is a 16 um pad. The M8 and M9 straps come in VDD and VSS pairs
+centred on the bump rows and columns, so every bump sits on a crossing of its
+own net's straps, 1 um off its centre each way. If the SoC moves its bump
+grid, the strap offsets must move with it. ``signoff/ampdu_aggregator.toml``
+gives the bump points as the sources of the IR-drop analysis.
 
-The block expects the SoC's supply bumps over it on a 43.2 um grid for each
-net, VSS offset by half a pitch in both directions, each bump a 16 um pad on
-one M9 strap of its net. Sign-off takes three points along the strap under
-each bump as the IR-drop sources, 72 points for each net, and the SoC's bump
-map must feed the same straps. A bump map that feeds fewer straps or fewer
-points raises the drop. Note that with this grid the nearest strap of its net
-lies 6.8 um from a VDD bump's centre but 8.8 um from a VSS bump's centre, just
-outside a 16 um pad, so the SoC's bump map should be placed against the
-straps and not only against the grid.
-
-The specification's limit of 3% static drop (21 mV of 0.7 V) is the block's
-own share, measured from the bumps inward. The drop of the SoC's grid from
-the package to the bumps comes on top of it, so the SoC's budget for its own
-grid is its total budget less the block's drop. Route-5's sign-off gives
-2.44% on VDD and 4.36% on VSS (30.5 mV, under the south ring bank), which
-fails the limit. Until that is fixed, the SoC must allow for 4.36% on VSS
-inside the block. The workload power of route-5 is 74.1 mW for each
-instance, of which 54.6 mW is in the SRAMs.
+The specification's limit of 3% static drop is the block's own share,
+measured from ideal bumps. The SoC grid's drop from its supply to the bumps
+carries the same current and adds to it: with 2.2% in the block (run ir-1),
+a top grid that drops 2% at the bumps leaves the cells 4.2% from the supply.
+The top therefore budgets its own grid as its total static budget less the
+block's 3%.
+The workload power of route-5 is 74.1 mW for each instance, of which
+54.6 mW is in the SRAMs.
 
 Test
 ----
