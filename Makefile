@@ -14,8 +14,9 @@ include flow/checks.mk
 test: ci-flow bench model-test checks-bad spare-proof spare-proof-bad
 
 # flow through global placement, its screens and the checks that read its results
-# Everything after synthesis or placement that only reads their results runs side by side.
-ci-flow: ci-screen-flow ci-screen-func ci-screen-shift ci-place-checks ci-early ci-scan-sim ci-reset-sim floorplan-check-bad
+# Everything after synthesis or placement that only reads their results runs side by side, the
+# early sign-off first because it is the longest.
+ci-flow: ci-early ci-scan-sim ci-screen-flow ci-screen-func ci-screen-shift ci-place-checks ci-reset-sim floorplan-check-bad
 
 ci-early: ci-place
 	$(MAKE) early
