@@ -494,8 +494,8 @@ workload run, and only that run prints ``worst_report_latency_cycles``, the
 largest latency over all its PPDUs. The goal on that figure therefore covers
 both deep cases along with the workload itself, and every other run fails on
 any PPDU over 40 cycles. Note that sign-off reads no figure from a run that
-fails, so while a deep phase misses the limit the workload's figures are
-missing and its goals fail with the bench. The workload's throughput,
+fails, so while a deep phase misses the limit it has none of the workload's
+figures. The workload's throughput,
 interval and ``report_latency_cycles`` are measured before the deep phases
 start, and so is its power (the window ends at ``deep_start_ns``).
 
