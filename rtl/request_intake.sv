@@ -445,7 +445,6 @@ module request_intake #(
   logic [7:0] desc_taken;
   logic       head_before;
   logic [7:0] desc_before;
-  logic [1:0] heads_seen;
 
   assign head_taken = take_beat && mac_req_data[63:62] == KIND_HEAD;
 
@@ -464,8 +463,6 @@ module request_intake #(
       desc_before <= desc_taken;
     end
   end
-
-  assign heads_seen = 2'(head_before) + 2'(head_taken);
 
   // Requests not yet decoded whole
   logic [2:0] headers_buffered;
@@ -502,12 +499,21 @@ module request_intake #(
     end
   end
 
+  // Both outcomes are formed from registered counts, and the header taken now only picks one, so that the port's
+  // data reaches mac_req_ready through a few gates.
+  logic [1:0] credit_room_if;
+
   always_comb begin
-    credit_room = 1'b1;
-    for (int u = 0; u < 8; u++) begin
-      credit_room = credit_room && slot_fits[u][heads_seen] && lane_fits[u][heads_seen];
+    for (int h = 0; h < 2; h++) begin
+      credit_room_if[h] = 1'b1;
+      for (int u = 0; u < 8; u++) begin
+        credit_room_if[h] = credit_room_if[h] && slot_fits[u][2'(head_before) + 2'(h)]
+                            && lane_fits[u][2'(head_before) + 2'(h)];
+      end
     end
   end
+
+  assign credit_room = head_taken ? credit_room_if[1] : credit_room_if[0];
 
   // Subframe-list check
   // A slot's demand is bounded by its uncommitted descriptors, counting those still in the port buffer, and by
@@ -573,15 +579,33 @@ module request_intake #(
     end
   end
 
+  // As for the credits, every outcome of the beat taken now is formed ahead. A beat is a header, a descriptor for one
+  // slot or neither, so the room with a descriptor for slot s is the room of the other slots without one.
+  logic [1:0][7:0] slot_room_if;
+  logic [7:0]      desc_room_if;
+  logic [1:0]      list_room_if;
+  logic            desc_now;
+
   always_comb begin
     for (int u = 0; u < 8; u++) begin
-      logic [1:0] descs_seen;
-      descs_seen = 2'(desc_before[u]) + 2'(desc_taken[u]);
-      slot_room[u] = queue_fits[u][descs_seen] || picks_fit[u][heads_seen];
+      slot_room_if[0][u] = queue_fits[u][2'(desc_before[u])] || picks_fit[u][2'(head_before)];
+      slot_room_if[1][u] = queue_fits[u][2'(desc_before[u]) + 2'd1] || picks_fit[u][2'(head_before)];
+      slot_room[u] = queue_fits[u][2'(desc_before[u])] || picks_fit[u][2'(head_before) + 2'd1];
+    end
+    for (int s = 0; s < 8; s++) begin
+      desc_room_if[s] = slot_room_if[1][s];
+      for (int u = 0; u < 8; u++) begin
+        if (u != s) begin
+          desc_room_if[s] = desc_room_if[s] && slot_room_if[0][u];
+        end
+      end
     end
   end
 
-  assign list_room = &slot_room;
+  assign list_room_if[0] = &slot_room_if[0];
+  assign list_room_if[1] = &slot_room;
+  assign desc_now = desc_taken != 8'd0;
+  assign list_room = head_taken ? list_room_if[1] : desc_now ? desc_room_if[mac_req_data[34:32]] : list_room_if[0];
 
   // Beats due at the port
   // The USERS beats that a taken header announces pass with buffer room alone, so a request never stalls halfway.
