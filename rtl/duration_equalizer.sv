@@ -157,17 +157,14 @@ module duration_equalizer (
   logic [17:0] head_ndbps;
 
   assign head_read_next = (user_read == 4'(USER_DEPTH - 1)) ? 4'd0 : user_read + 4'd1;
-  assign user_read_next = !rst_n ? 4'd0 : pop_user ? head_read_next : user_read;
+  assign user_read_next = pop_user ? head_read_next : user_read;
 
   // The head's N_DBPS is kept in a register so that the products of pass 2 start from a flop, not
-  // from the 16-way read of the user queue. It follows user_queue[user_read] exactly, including a
-  // record written to the new head in the same cycle.
+  // from the 16-way read of the user queue. A record written into the head position shows up one
+  // cycle late, which is harmless: it reaches the head that way only when no PPDU waits in the
+  // PPDU queue, so no user is popped in the next cycle.
   always_ff @(posedge clk) begin
-    if (user_valid && user_write == user_read_next) begin
-      head_ndbps <= user_ndbps;
-    end else begin
-      head_ndbps <= user_queue[user_read_next].ndbps;
-    end
+    head_ndbps <= user_queue[user_read_next].ndbps;
   end
 
   always_ff @(posedge clk) begin
