@@ -41,8 +41,9 @@ export POST_FLOORPLAN_TCL = flow/scan_flops.tcl
 export PDN_TCL = flow/pdn.tcl
 
 # placement
-# The addon sets the target density just over the average (0.57 against 0.54). At 0.20 the
-# target was 0.64, and the placer left the south-west and east corners empty.
+# The addon keeps the target density just over its lower bound (0.60 against 0.57, which counts
+# the soft screens at the packer columns). At 0.20 the target was 0.64 over 0.54, and the placer
+# left the south-west and east corners empty.
 export PLACE_DENSITY_LB_ADDON = 0.05
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
