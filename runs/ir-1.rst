@@ -98,13 +98,22 @@ rebuilt database with the new sources, agrees:
 
 The pending row for ``ir`` can go once a routed run carries the new grid.
 
+Checks on the new grid
+----------------------
+
+The rebuilt database was streamed to GDS as the flow does, and sign-off's
+``drc`` check (``--only drc -D stage=6_final_pdn``) passes on it: no wire,
+via or pin of the database is missing from the GDS, and the deck finds
+nothing that it judges in its 98 sampled windows. Of the markers in rules
+that it does not judge, ``V7.M8.AUX.2`` rose from 11,348 to 12,656, as on
+route-5 a stock marker of the kit's V7 arrays; every other rule is unchanged.
+
 Not checked
 -----------
 
-The new grid has not been through a flow run, so detailed routing, the kit's
-DRC deck and LVS have not seen it. Its via arrays are the kit's and the
-flow's as before, at new crossings. The edges of the core now have 9.8 um
-(west and south) and 12 to 13 um (east and north) without an M8 or M9 strap,
-where the old grid had one VSS strap at the edge. The abstract's M9 pins move
-with the straps. The figures are static and use route-5's power; current
-density was not judged beyond the largest segment currents above.
+The new grid has not been through a flow run, so detailed routing and LVS
+have not seen it. The edges of the core now have 9.8 um (west and south) and
+12 to 13 um (east and north) without an M8 or M9 strap, where the old grid
+had one VSS strap at the edge. The abstract's M9 pins move with the straps.
+The figures are static and use route-5's power; current density was not
+judged beyond the largest segment currents above.
