@@ -14,20 +14,23 @@ What the check compares
 The comparison is of like with like. The estimate of each net is exactly the
 table's capacitance per layer times the net's global-route length on that
 layer (to 1e-5 on every net), and the global routes in the final database
-are those of ``5_1_grt.odb`` on all 10,407 nets. The extracted figure is the SPEF's total for
-the net, ground and coupling capacitance together, without pin
-capacitance. Sign-off extracts with the same rules and settings and gets the
-same 145.43 pF of wire capacitance. Its timing reads the SPEF with coupling
-counted in full, and the table is fitted to these totals, so coupling
-belongs in the comparison. The script's method was left as it is.
+are those of ``5_1_grt.odb`` on all 10,407 nets. The extracted figure is the
+SPEF's total for the net, ground and coupling capacitance together, without
+pin capacitance. Sign-off extracts with the same rules and settings and gets
+the same 145.43 pF of wire capacitance. Its timing reads the SPEF with
+coupling counted in full, and the table is fitted to these totals, so
+coupling belongs in the comparison.
+
+One slip was in the table that the check writes and then judges. Lengths
+were written to 10 nm, so three nets of 20.003 um were read back as 20.00 um
+and dropped (10,404 nets). They are now written to the nanometre, and the
+check judges all 10,407 nets with the same 11.2% and 35.2%.
 
 Breakdown
 ---------
 
 Errors are estimate over extraction, minus one, on the 10,407 routed nets
-over 20 um. The check's table wrote lengths to 10 nm, so three nets of
-20.003 um were read back as 20.00 and dropped (10,404 nets); it now writes
-them to the nanometre and keeps all 10,407, with the same 11.2% and 35.2%. The length ratio is global-route wire over routed wire. Local
+over 20 um. The length ratio is global-route wire over routed wire. Local
 density is the routed wire of these nets in the 15 um tile of each net's pin
 centre.
 
@@ -112,8 +115,8 @@ still gives the scan-enable trees 1.59 times their routed length.
 Result
 ------
 
-No change to the table, the fit or the check. The committed table is as
-good as any table for route-5's global route, and the specification's limits
+The table and the fit are unchanged, and so are the global-route settings.
+The committed table is as good as any table for route-5's global route, and the specification's limits
 lie below what a table per layer can give on this block even with routed
 lengths. Reaching them needs a global-route model of pins with bars on M2
 and an estimate that sees its neighbours, neither of which the flow's
