@@ -57,10 +57,10 @@ set_output_delay {*}$reg_clock -max 2500 $reg_outputs
 set_output_delay {*}$reg_clock -min 0 $reg_outputs
 
 # test pins, north
-# Chain 71 holds the register clock's flops and the other chains the core clock's.
+# Chain 79 holds the register clock's flops and the other chains the core clock's.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set index 0} {$index < 71} {incr index} {
+for {set index 0} {$index < 79} {incr index} {
   lappend core_scan_inputs "scan_in\[$index\]"
   lappend core_scan_outputs "scan_out\[$index\]"
 }
@@ -70,10 +70,10 @@ set_input_delay {*}$core_clock -max 625 $test_inputs
 set_input_delay {*}$core_clock -min 0 $test_inputs
 set_output_delay {*}$core_clock -max 625 $test_outputs
 set_output_delay {*}$core_clock -min 0 $test_outputs
-set_input_delay {*}$reg_clock -max 2500 [get_ports {scan_in[71]}]
-set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[71]}]
-set_output_delay {*}$reg_clock -max 2500 [get_ports {scan_out[71]}]
-set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[71]}]
+set_input_delay {*}$reg_clock -max 2500 [get_ports {scan_in[79]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[79]}]
+set_output_delay {*}$reg_clock -max 2500 [get_ports {scan_out[79]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[79]}]
 
 # resets
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]

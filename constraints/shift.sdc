@@ -33,10 +33,10 @@ set core_clock [at_mean_arrival clk_core]
 set reg_clock [at_mean_arrival clk_reg]
 
 # scan ports, north
-# Chain 71 holds the register clock's flops and the other chains the core clock's.
+# Chain 79 holds the register clock's flops and the other chains the core clock's.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set index 0} {$index < 71} {incr index} {
+for {set index 0} {$index < 79} {incr index} {
   lappend core_scan_inputs "scan_in\[$index\]"
   lappend core_scan_outputs "scan_out\[$index\]"
 }
@@ -46,10 +46,10 @@ set_input_delay {*}$core_clock -max 2000 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max 2000 $scan_outputs
 set_output_delay {*}$core_clock -min 0 $scan_outputs
-set_input_delay {*}$reg_clock -max 2000 [get_ports {scan_in[71]}]
-set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[71]}]
-set_output_delay {*}$reg_clock -max 2000 [get_ports {scan_out[71]}]
-set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[71]}]
+set_input_delay {*}$reg_clock -max 2000 [get_ports {scan_in[79]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[79]}]
+set_output_delay {*}$reg_clock -max 2000 [get_ports {scan_out[79]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[79]}]
 
 # functional ports, held by the tester
 set core_inputs [get_ports {mac_req_valid mac_req_data[*] mac_dma_valid mac_dma_user[*] mac_dma_data[*] mac_dma_bytes[*] mac_dma_last phy_lane_ready[*]}]

@@ -182,8 +182,8 @@ Setting                    Value                        Why
 ``GPL_ROUTABILITY_DRIVEN``
 ``POST_GLOBAL_PLACE_TCL``  ``flow/scan_chains.tcl``     stitching by location
 ``SCAN_MAX_CHAIN_FLOPS``   400                          chain length limit
-``SCAN_CLOCK_PORTS``       ``clk_reg:71 clk_core:0-70`` one clock domain a chain; both SDC files
-                                                        name chain 71 as the register clock's
+``SCAN_CLOCK_PORTS``       ``clk_reg:79 clk_core:0-78`` one clock domain a chain; both SDC files
+                                                        name chain 79 as the register clock's
 ``POST_RESIZE_TCL``        ``flow/global_connect.tcl``  supplies for cells added since the grid
 ========================== ============================ =============================================
 

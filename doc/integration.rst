@@ -65,9 +65,9 @@ Ports                              Clock         Budget, func Budget, shift
 ``mac_req_*``, ``mac_dma_*``       ``clk_core``  625 ps       2.0 ns (held)
 ``phy_lane_*``, ``phy_len_*``      ``clk_core``  500 ps       2.0 ns (held)
 ``reg_*``                          ``clk_reg``   2.5 ns       2.0 ns (held)
-``scan_in``, ``scan_out`` 0 to 70,  ``clk_core``  625 ps       2.0 ns
+``scan_in``, ``scan_out`` 0 to 78,  ``clk_core``  625 ps       2.0 ns
 ``scan_en``, ``test_mode``
-``scan_in[71]``, ``scan_out[71]``  ``clk_reg``   2.5 ns       2.0 ns
+``scan_in[79]``, ``scan_out[79]``  ``clk_reg``   2.5 ns       2.0 ns
 ================================== ============= ============ ================
 
 For an input, the top's data must reach the pin no later than the budget
@@ -132,8 +132,8 @@ The workload power of route-5 is 74.1 mW for each instance, of which
 Test
 ----
 
-Scan is full scan with 72 chains: chains 0 to 70 on ``clk_core`` and chain
-71 on ``clk_reg``. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain
+Scan is full scan with 80 chains: chains 0 to 78 on ``clk_core`` and chain
+79 on ``clk_reg``. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain
 n. In route-5 the chains hold 26,617 flops, from 271 to 372 a chain, and 67
 chains invert, because the kit's scan flop has only an inverted output.
 ``make handoff`` traces every chain in the final database and writes its

@@ -19,16 +19,16 @@ Port           Dir   Description
 ``rst_reg_n``  in    Register reset, active low, asserted asynchronously
 ``scan_en``    in    Scan shift enable; 0 in functional operation
 ``test_mode``  in    Bypasses the reset synchronizers for scan; 0 in use
-``scan_in``    in    ``[71:0]`` scan chain inputs
-``scan_out``   out   ``[71:0]`` scan chain outputs
+``scan_in``    in    ``[79:0]`` scan chain inputs
+``scan_out``   out   ``[79:0]`` scan chain outputs
 ============== ===== ======================================================
 
 Both resets are released synchronously inside the block, two ``clk_core``
 (or ``clk_reg``) edges after the pin rises. The first transfer that the block
 accepts after a release is described under `Resets`_.
 
-There are 72 scan chains. Chains 0 to 70 hold the ``clk_core`` flops and
-chain 71 the ``clk_reg`` flops, and ``scan_in[n]`` and ``scan_out[n]`` are
+There are 80 scan chains. Chains 0 to 78 hold the ``clk_core`` flops and
+chain 79 the ``clk_reg`` flops, and ``scan_in[n]`` and ``scan_out[n]`` are
 the ends of chain n. The chains are stitched by the flow, so the RTL ties
 ``scan_out`` to 0 and only the netlist shifts. The flow lists each chain's
 flops in shift order with its length and whether it inverts.

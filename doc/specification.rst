@@ -482,8 +482,8 @@ Each clock tree is built for a skew of at most 125 ps between its registers, a
 tenth of the core period, at both corners. ``make clock-skew`` measures the
 skew and insertion delay of both trees after the tree is built.
 
-Scan is full scan with chains of at most 400 flops, each chain in one clock
-domain, and a muxed bypass of the reset synchronizers under ``test_mode``.
+Scan is full scan with 80 chains of at most 400 flops, 79 on the core clock
+and one on the register clock, each chain in one clock domain, and a muxed bypass of the reset synchronizers under ``test_mode``.
 Clock gates are the kit's ICG with its SE pin on ``scan_en``.
 
 Verification

@@ -55,7 +55,7 @@ export SLEW_MARGIN = 20
 # scan chains, stitched by location after global placement
 # The register clock's chains take the top port indices, which both SDC files name.
 export SCAN_MAX_CHAIN_FLOPS = 400
-export SCAN_CLOCK_PORTS = clk_reg:71 clk_core:0-70
+export SCAN_CLOCK_PORTS = clk_reg:79 clk_core:0-78
 
 # clock tree
 # Levels are balanced across the clock gates; without it gated registers got their clock 50 to

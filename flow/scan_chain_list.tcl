@@ -1,7 +1,7 @@
 # Scan chains as stitched in the routed block, traced from each scan_in port
 set block [ord::get_db_block]
 
-# port ranges of each clock, such as clk_reg:71 clk_core:0-70
+# port ranges of each clock, such as clk_reg:79 clk_core:0-78
 array set chain_clock {}
 foreach entry $::env(SCAN_CLOCK_PORTS) {
   lassign [split $entry :] clock range

@@ -40,7 +40,7 @@ proc scan_root_clock {net} {
   return ""
 }
 
-# port ranges of each clock, such as clk_reg:71 clk_core:0-70
+# port ranges of each clock, such as clk_reg:79 clk_core:0-78
 array set scan_ports {}
 foreach entry $::env(SCAN_CLOCK_PORTS) {
   lassign [split $entry :] clock range

@@ -3,7 +3,7 @@
 // gates the port handshakes with the asynchronously asserted reset of their domain.
 module ampdu_aggregator #(
   parameter int FIT_DEPTH = 12,
-  localparam int SCAN_CHAINS = 72
+  localparam int SCAN_CHAINS = 80
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core_n,

@@ -34,12 +34,12 @@ output_ns = [0.0, 2.0]
 
 # scan ports in functional mode: the register clock's chain, then the core clock's
 [[timing.port]]
-name = "scan_in[71]"
+name = "scan_in[79]"
 modes = ["func"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
-name = "scan_out[71]"
+name = "scan_out[79]"
 modes = ["func"]
 output_ns = [0.0, 2.5]
 
