@@ -107,16 +107,15 @@ via or pin of the database is missing from the GDS, and the deck finds
 nothing that it judges in its 98 sampled windows. Of the markers in rules
 that it does not judge, ``V7.M8.AUX.2`` rose from 11,348 to 12,656, as on
 route-5 a stock marker of the kit's V7 arrays; every other rule is unchanged.
-Sign-off's ``grid`` and ``lvs`` checks pass on the same database and GDS (7
-of 7 items each; on this kit the LVS check traces metal and vias to the
-cells' pins).
+Sign-off's ``grid``, ``lvs`` and ``macros`` checks pass on the same database
+and GDS (on this kit the LVS check traces metal and vias to the cells'
+pins).
 
 Not checked
 -----------
 
-The new grid has not been through a flow run, so the router has not seen it,
-and the macros check, which reads every macro supply pin, was not run. The
-edges of the core now have 9.8 um (west and south) and 12 to 13 um (east and
+The new grid has not been through a flow run, so the router has not seen it.
+The edges of the core now have 9.8 um (west and south) and 12 to 13 um (east and
 north) without an M8 or M9 strap, where the old grid had one VSS strap at the
 edge. The abstract's M9 pins move with the straps. The figures are static
 and use route-5's power; current density was not judged beyond the largest
