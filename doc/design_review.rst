@@ -270,8 +270,8 @@ figures are counted as in the second review.
        because the port cannot tell a beat's kind before it takes it, and
        queues kept 14 deep then took headers 27 cycles apart instead of 16.
      - bench ``held_pair`` (same, reversed and rotated by two and three on
-       full queues, latency at most 40), run at FIT_DEPTH 12, 16 and 24;
-       ``make deep-pair``.
+       full queues, latency at most 40), run at FIT_DEPTH 12, 16 and 24
+       (``make bench-depths``); the deep pair phase of bench ``workload``.
    * - 19
      - A commit moved the window head while the slot's next pick was in
        stage 1. A pick searched from the live head with a skip count taken
@@ -281,8 +281,8 @@ figures are counted as in the second review.
        stage 2, and the skip count is taken afresh in every cycle of stage 1.
        An assertion at each commit checks that S(k) is the sum of the k-th
        entry from the head.
-     - the commit assertion in every run; ``make deep-pair`` (reversed and
-       rotated); bench ``held_pair``.
+     - the commit assertion in every run; the deep pair phase of bench
+       ``workload`` (reversed and rotated); bench ``held_pair``.
    * - 20
      - Pushes from the shared SRAM port gave one slot 0.4 lengths a cycle, so
        two users of 12-octet MPDUs reached 12.8 octets a cycle, and eight
@@ -293,7 +293,7 @@ figures are counted as in the second review.
        lengths, round robin within each class. The interface description
        states when a lane can pause inside a PSDU.
      - bench ``short_mpdu`` (``lane_bytes_per_cycle`` at least 16); the lane
-       gap check in ``make deep-burst``.
+       pause watch in ``held_pair`` and ``short_mpdu``.
    * - 21
      - Placed utilization rises from 56% to about 58.5% in the fixed core.
      - medium
