@@ -297,8 +297,9 @@ figures are counted as in the second review.
    * - 21
      - Placed utilization rises from 56% to about 58.5% in the fixed core.
      - medium
-     - None. The outline was fixed at RTL freeze and stays. The new figure
-       is recorded from placement.
+     - None. The outline was fixed at RTL freeze and stays. Placed in the
+       frozen core, the change reaches 61.5%, above the review's figure,
+       because each window now compares 2 x FIT_DEPTH entries (finding 18).
      - floorplan check (utilization window 52% to 66%); the placement run of
        the change.
    * - 22
