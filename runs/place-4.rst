@@ -33,6 +33,8 @@ buffers on scan inputs (7,067). The wire between flops grew from 76,533 to
 ``signoff run signoff/ampdu_aggregator.toml --only equiv,structure,crossings
 -D stage=4_cts`` passed all three checks on this run's tree database, so
 the restitched chains leave the function and the crossings as they were.
+The floorplan check also passes on the global-route database (59.4%, 72
+chains of at most 372 flops, every port on its edge).
 
 Clock tree
 ----------
