@@ -140,3 +140,53 @@ parentheses. A dash means that the stage was not reached.
      - 0 router markers
      - 46,035 (27,669 at global route)
      - `route-5 <route-5.rst>`_
+   * - ci-1
+     - 733cf14
+     - global placement (CI)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `ci-1 <ci-1.rst>`_
+   * - ir-1
+     - 733cf14
+     - route-5's final database with the grid rebuilt
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `ir-1 <ir-1.rst>`_
+   * - rc-1
+     - 733cf14
+     - route-5's final database (analysis)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `rc-1 <rc-1.rst>`_
+   * - place-3
+     - 733cf14
+     - global route (not routed)
+     - +19.1 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - --
+     - 46,035 (27,835)
+     - `place-3 <place-3.rst>`_
+   * - place-4
+     - 733cf14
+     - global route from place-3's placement (not routed)
+     - +20.1 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - --
+     - 46,035 (27,334)
+     - `place-4 <place-4.rst>`_
