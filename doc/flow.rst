@@ -26,12 +26,14 @@ Target                Stage
 ===================== ============================================================
 ``make setup``        kit restrictions into ``build/.../tech``
 ``make synth``        synthesis with clock gates
-``make floorplan``    outline from the synthesized netlist, macros, pins, grid,
-                      scan flop swap
-``make place``        global placement, scan stitching, resizing, detailed
-                      placement, floorplan check and SLVT share
-``make cts``          clock tree, SRAM clock buffers, scan reorder, setup and
-                      hold repair
+``make floorplan``    fixed outline, macros, placement screens, pins, grid, scan
+                      flop swap
+``make place``        global placement, scan stitching, resizing, setup repair to
+                      the placement margin, detailed placement, floorplan check
+                      and SLVT share
+``make cts``          clock tree, delay pass for early clock gates and leaves,
+                      SRAM clock buffers, chains restitched in clock-tree order,
+                      setup and hold repair
 ``make global-route`` global route with its own repair
 ``make route``        detailed route and fill
 ``make finish``       final report and GDS
@@ -45,6 +47,29 @@ Every stage writes its database into
 ``build/ampdu_aggregator/results/asap7/ampdu_aggregator/base``, and its
 reports and logs next to it. Run records name the run and the commits of its
 RTL and flow.
+
+The other targets read what a stage has written, or run apart from the flow.
+
+======================== =========================================================
+Target                   What it does
+======================== =========================================================
+``make test``            CI's command, run as ``make -j3 test``: the flow through
+                         global placement with its screens, placement checks,
+                         early sign-off and scan and reset simulations, beside the
+                         bench with coverage and mutants, the model tests, the
+                         store proof and every check's negative case
+``make early``           ``signoff run --early`` on the globally placed database
+``make timing-place``    functional timing of ``3_place.odb`` at both corners
+                         with the platform's RC
+``make supply-bumps``    the SoC's bump points over the final database, as
+                         sign-off's IR-drop sources
+``make store-proof``     induction proof of a fit window's store bounds
+                         (``store-proof-bad`` must fail)
+``make bench-depths``    the bench at other fit-window depths (see below)
+``make rc-fit``,         layer RC fitted to a routed block (see "Layer RC")
+``make rc-refit``
+``make placement-image`` the placed block as ``doc/images/placement.png``
+======================== =========================================================
 
 Technology set-up
 -----------------
@@ -69,16 +94,16 @@ Setting                   Value                        Why
 ``SYNTH_DONT_USE_CELLS``  every RVT and SLVT cell      Synthesis maps to LVT alone, and only timing repair
                                                        may pick RVT or SLVT later.
 ``MIN/MAX_ROUTING_LAYER`` M2 to M7                     M1 carries the rails and the cells' pins.
-``MIN_CLK_ROUTING_LAYER`` M4                           The tree is routed from M4 up, and its wire is
-                                                       estimated on M5.
+``MIN_CLK_ROUTING_LAYER`` M4                           The tree is routed from M4 up.
 ``POWER_ONLY_LAYERS``     M8, M9                       The grid's 1.6 um straps, on which the SoC's
                                                        supply bumps land, take both.
-``CTS_BUF_LIST``          ``BUFx12f``, ``BUFx8``,      Strong buffers for a tree of 26,000 sinks; the
-                          ``BUFx4f`` (LVT)             smallest one also drives each SRAM's own clock.
+``CTS_BUF_LIST``          ``BUFx12f``, ``BUFx8``,      Strong buffers for the large core tree. The
+                          ``BUFx4f`` (LVT)             smallest one also drives each SRAM's own clock and
+                                                       the delay pass.
 ``HOLD_BUF_CELLS``        ``BUFx2`` and ``HB1xp67`` to The kit bars its delay cells, but each gives the hold
                           ``HB4xp67`` (LVT)            delay of three or four ``BUFx2``. They are freed only
-                                                       inside hold repair, where the SRAM inputs alone need
-                                                       some 50 ps each.
+                                                       inside hold repair, where the SRAM inputs need the
+                                                       most delay.
 ``PORT_DRIVER_CELL``      ``BUFx4`` (LVT)              Input and output buffers that scan stitching places
                                                        at the scan ports, the same cell that the SDC gives
                                                        as each input's driver.
@@ -104,10 +129,13 @@ Synthesis
 Setting                    Value              Why
 ========================== ================== ===================================================
 ``CORNER``                 WC                 The platform's default corner is the fast one.
-``SYNTH_SCRIPT``           ``flow/synth.tcl`` Own script, for clock gates and the Vt choice
-``SYNTH_ARGS``, ABC        ``-noabc``,        With the stock adder map and RVT first, arithmetic
-                           ``ABC_AREA = 1``,  on this kit falls well short of 800 MHz. Yosys maps
-                           no adder map       it itself, and ABC's area script maps for delay.
+``SYNTH_HDL_FRONTEND``     slang              SystemVerilog front end
+``SYNTH_SCRIPT``           ``flow/synth.tcl`` Own script, which keeps every RTL register and
+                                              adds the clock gates
+``ADDER_MAP_FILE``,        empty, 1           With the stock adder map and RVT first, arithmetic
+``ABC_AREA``                                  on this kit falls well short of 800 MHz. Yosys maps
+                                              it itself, and ABC runs its area script with the
+                                              clock period as its delay target.
 ``ABC_CLOCK_PERIOD_IN_PS`` 1250               the core clock
 ``SYNTH_HIERARCHICAL``     0                  flat, as sign-off reads it
 ``CLOCK_GATE_CELL``        ``ICGx1`` (RVT)    The flow infers no clock gates.
@@ -116,6 +144,20 @@ Setting                    Value              Why
                                               opens every gate, as in the RTL's ``clock_gate``.
 ``SDC_FILE``               ``flow/flow.sdc``  ``func.sdc`` with ``scan_en`` left free
 ========================== ================== ===================================================
+
+``flow/synth.tcl`` runs the generic steps of ``synth -noabc`` one by one,
+because sign-off's ``rtl`` check must pair every register of the netlist
+with a register of the RTL. Arrays are mapped to registers word by word
+(``memory -nowiden -nordff``) before those steps. Left to them, an array of
+eight words came out as two words of four, so that registers took other
+words' names (``u_lane_crossbar.out_slot[1][0]`` held lane 4), and a table's
+address register was folded into its read port and came out behind the
+table. Every optimization then runs with ``-keepdc``. A register without
+reset starts from any value, so two equal ones must not be merged
+(``phy_len_psdu_length[1:0]`` and ``phy_len_eof_pad[1:0]``), and one that
+always loads a constant must not be replaced by it. These were the causes of
+route-5's ``rtl`` miss of 3,238 registers. Flops and logic are mapped after
+the clock-gate pass, with the LVT cells alone.
 
 ``flow/flow.sdc`` is the one SDC of the flow. It sources ``func.sdc`` and
 then frees ``scan_en``, so that repair sees the shift paths too (hold on them
@@ -127,32 +169,57 @@ by a rule of its own.
 Floorplan, macros and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/floorplan.py`` sizes the outline from the synthesized netlist and
-writes ``floorplan.mk``, ``macros.tcl`` and ``pins.tcl`` into
-``build/ampdu_aggregator/floorplan``, which ``flow/config.mk`` includes. The
-targets are in ``flow/floorplan.toml``.
+``flow/floorplan.py`` writes ``floorplan.mk``, ``macros.tcl`` and
+``pins.tcl`` into ``build/ampdu_aggregator/floorplan``, which
+``flow/config.mk`` includes. It reads its targets from
+``flow/floorplan.toml`` and checks the synthesized netlist for one
+descriptor SRAM and eight rings. The outline is fixed in ``[outline]``. It is
+the outline that the flow derived for route-5's netlist at 56% starting
+utilization and 1.5:1, and place-3 was the first run on it. The netlist now
+only feeds an area estimate, which the script prints with the utilization
+that it implies (``summary.txt``).
 
-========================= ======================= ==============================================
-Setting                   Value                   Why
-========================= ======================= ==============================================
-utilization, aspect ratio 0.56, 1.5               starting density, outline of the plan
-core margin               2.16 um                 eight rows between die and core
-area estimate             cells, scan flop        Scan flops are swapped in after the floorplan
-                          growth, five hold       and the SRAM inputs need hold buffers, so
-                          buffers per SRAM input  both are counted before the core is sized.
-descriptor SRAM           north-west corner       pins east, toward the fit windows
-staging rings             two banks of four,      pins east into a packer column of 8 um each,
-                          north and south edges   with a channel of at least 15 um between banks
-macro halo                1 um                    placement blockage around every macro
-pin edges                 by interface            ``mac_*`` west, ``phy_*`` east, register port
-                                                  south-west, clocks, resets and test north
-``POST_FLOORPLAN_TCL``    ``flow/scan_flops.tcl`` scan flop swap
-``PDN_TCL``               ``flow/pdn.tcl``        the grid (see below)
-========================= ======================= ==============================================
+========================= ========================= ==============================================
+Setting                   Value                     Why
+========================= ========================= ==============================================
+core, die                 262.71 x 175.23 um,       fixed outline, on the site grid
+                          267.03 x 179.55 um
+core margin               2.16 um                   eight rows between die and core
+utilization band          52% to 66%                placed utilization that the floorplan check
+                                                    accepts
+area estimate             cells, scan flop growth,  Scan flops are swapped in after the floorplan
+                          five hold buffers per     and the SRAM inputs need hold buffers, so the
+                          SRAM input                estimate counts both.
+descriptor SRAM           north-west corner         pins east, toward the fit windows
+staging rings             two banks of four, north  pins east into a packer column of 8 um each,
+                          and south edges           with a channel of at least 15 um between banks
+east strip                30 um                     logic between the ring band and the ``phy_*``
+                                                    pins
+macro halo                1 um                      placement blockage and row halo around every
+                                                    macro
+placement screens         50% density, packer       soft blockages for the fan-out of the ring pins
+                          columns and a 12 um mouth
+                          in front of each ring
+pin edges                 by interface              ``mac_*`` west, ``phy_*`` east, register port
+                                                    south-west, clocks, resets and test north
+``POST_FLOORPLAN_TCL``    ``flow/scan_flops.tcl``   scan flop swap
+``PDN_TCL``               ``flow/pdn.tcl``          the grid (see below)
+========================= ========================= ==============================================
 
-Note that the outline follows every synthesis, so an RTL change that adds
-area moves the die. Sign-off's goals cap the die area at that of the fixed
-outline (267.0 x 179.6 um), and a larger die fails there.
+Because the outline no longer follows synthesis, an RTL change that adds
+area raises the utilization and leaves the die alone. The floorplan check
+holds placed utilization to the band, on the globally placed database in CI
+and after placement in every run. ``floorplan.py`` also stops when the core
+leaves less than 20 um of logic beside the descriptor SRAM west of the ring
+band, or a channel under 15 um between the banks.
+
+Each ring's pins fan out east through its packer column and then into the
+band between the banks. ``macros.tcl`` puts a soft blockage at 50% density
+over each packer column and over a mouth 12 um deep in front of each ring,
+which reaches half a ring's width to either side of the column. Soft
+blockages bound only the density of global placement, and detailed placement
+ignores them. With the density setting of the next section they brought the
+highest 10 um bin of M2 to M4 demand from 71% (route-5) to 67% (place-3).
 
 ``flow/scan_flops.tcl`` swaps every ``DFFHQNx1`` to ``x3`` for the ``SDFH``
 of the same drive and flavour by odb, because the flow's own scan insertion
@@ -164,12 +231,31 @@ Power grid
 
 ``flow/pdn.tcl`` builds rails on M1 and M2, straps on M5 (5.4 um pitch), M6
 (5.4 um) and M7 (10.8 um) with signal tracks between them, and straps of
-1.6 um on M8 and M9 at a 21.6 um pitch over the whole core, the macros
-included. The SRAMs' M4 supply bars join the M5 straps that cross them. The
-via pitches between M6 and M7, M7 and M8, and M8 and M9 are set, because
+1.6 um on M8 and M9 over the whole core, the macros included. On M8 and M9
+the straps come in VDD and VSS pairs 0.4 um apart at a 21.6 um pitch, VDD
+first, at an offset of 9.8 um. The SoC's bumps start 10.8 um into the core
+and alternate between VDD and VSS every 21.6 um, so each pair is centred on
+a bump row or column, and every bump lies on a crossing of its own net's M8
+and M9 straps, 1 um off its centre each way, and feeds their via stack
+directly. The SRAMs' M4 supply bars join the M5 straps that cross them.
+
+The pairs used to start 2.0 um into the core, and route-5's sign-off found
+4.36% drop on VSS against 2.44% on VDD. Run ir-1 traced the difference to
+the bumps. Every VSS bump fed M9 between two VSS M8 straps and lost some
+3 mV in the strap before its current reached M8. Rebuilt with the present
+grid on route-5's database, the drop is 2.21% on VDD and 2.12% on VSS
+(ir-1). Widths, pitches, via arrays and the layers below M8 are as before,
+so signal routing sees no change. Note that the outermost M8 and M9 straps
+now leave 9.8 um of core on the west and south and 12 to 13 um on the east
+and north without either layer.
+
+The via pitches between M6 and M7, M7 and M8, and M8 and M9 are set, because
 the generator's default arrays break the deck's V6 spacing and the GDS wire
 check. ``flow/supply_bumps.tcl`` (``make supply-bumps``) prints the SoC's
-bump points over the block, which sign-off takes as its IR-drop sources.
+bump points over the block, which sign-off takes as its IR-drop sources. A
+bump feeds three points 7 um apart on the M9 strap of its net under its
+16 um pad. The script stops when no strap of the net lies under a pad,
+because the real bump could not reach a strap further off.
 
 Placement with scan stitching
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,22 +263,46 @@ Placement with scan stitching
 ========================== ============================ =============================================
 Setting                    Value                        Why
 ========================== ============================ =============================================
-``PLACE_DENSITY_LB_ADDON`` 0.20                         spread above the placer's lowest density
+``PLACE_DENSITY_LB_ADDON`` 0.05                         target density just over the placer's lower
+                                                        bound (see below)
 ``GPL_TIMING_DRIVEN``,     1, 1
 ``GPL_ROUTABILITY_DRIVEN``
 ``POST_GLOBAL_PLACE_TCL``  ``flow/scan_chains.tcl``     stitching by location
 ``SCAN_MAX_CHAIN_FLOPS``   400                          chain length limit
-``SCAN_CLOCK_PORTS``       ``clk_reg:79 clk_core:0-78`` one clock domain a chain; both SDC files
-                                                        name chain 79 as the register clock's
-``POST_RESIZE_TCL``        ``flow/global_connect.tcl``  supplies for cells added since the grid
+``SCAN_CLOCK_PORTS``       ``clk_reg:79 clk_core:0-78`` one clock domain a chain, and both SDC
+                                                        files name chain 79 as the register clock's
+``POST_RESIZE_TCL``        ``flow/place_repair.tcl``    setup repair to the placement margin, then
+                                                        supplies for the cells added since the grid
+``SLEW_MARGIN``            20                           Repair aims at 80% of the slew limit.
 ========================== ============================ =============================================
+
+The global placer counts the soft screens as fixed area, so its lower bound
+rose to 0.57 and the addon of 0.05 gives a target of 0.60 (place-3). Route-5
+placed with an addon of 0.20 at 0.64 over a bound of 0.54, and left the
+south-west corner and the corners east of the ring banks empty. The spread
+costs wire. Place-3's global route was 3.6% longer than route-5's.
 
 ``flow/scan_chains.tcl`` traces each scan flop's clock to its port through
 clock gates and buffers, splits each domain into equal strips from west to
 east, and runs each chain down the west half of its strip and back up the
-east half, so that both ends lie near the scan pins on the north edge. A
-synchronizer's second stage always follows its first, so no chain ends on a
-first stage. It writes ``scan_chains.txt`` next to the database.
+east half, so that both ends lie near the north edge. A synchronizer's second
+stage always follows its first, so no chain ends on a first stage. Each
+chain's ``scan_in`` and ``scan_out`` are then placed on the north edge right
+above its two ends, at least four M5 tracks from any other pin, and their
+port buffers (``PORT_DRIVER_CELL``) move to the pins. The pin placer runs
+before stitching and saw no loads on these ports, so in route-5 it put them
+in the two northern corners, and entry and exit wires of up to 260 um gave
+route-5's sign-off its slew misses. The script writes ``scan_chains.txt``
+next to the database. The chains only hold until the tree is built, when
+they are stitched again (see "Clock tree").
+
+The deep-queue change brought the core clock's flops past what 71 chains of
+400 hold, so the block now has 80 chains, 79 on ``clk_core`` and one on
+``clk_reg``.
+
+``SLEW_MARGIN`` applies to every ``repair_design`` of the flow. In route-5
+the flow read some long scan nets 40% under extraction (270 ps against
+481 ps at sign-off), and its repair saw no slew miss there.
 
 Clock tree
 ~~~~~~~~~~
@@ -201,35 +311,72 @@ Clock tree
 Setting                     Value                                Why
 =========================== ==================================== ================================================
 ``CTS_ARGS``                sink clustering, clock net repair,   Without level balancing, gated registers got
-                            ``-balance_levels``, the buffer list their clock 50 to 110 ps before ungated ones at
-                                                                 the fast corner. ``CTS_ARGS`` replaces the
-                                                                 flow's own arguments.
-``PRE_CTS_TCL``             ``flow/cts_pre.tcl``                 clock wire estimate on M5, SRAM clock pins off
-``POST_CTS_TCL``            ``flow/cts_post.tcl``                SRAM clock buffers, scan reorder, repair
+                            ``-balance_levels``, the buffer list their clock well before ungated ones at the
+                                                                 fast corner. ``CTS_ARGS`` replaces the flow's
+                                                                 own arguments.
+``PRE_CTS_TCL``             ``flow/cts_pre.tcl``                 SRAM clock pins off
+``POST_CTS_TCL``            ``flow/cts_post.tcl``                delay pass, SRAM clock buffers, restitching,
+                                                                 repair
 ``SKIP_CTS_REPAIR_TIMING``  1                                    The repair runs in ``cts_post.tcl`` once the
                                                                  port budgets count from the built tree.
 ``BLOCK_SDC_FILE``          ``flow/flow.sdc``                    The flow unsets ``SDC_FILE`` by then.
-``HOLD_SLACK_MARGIN``       10 ps                                Hold inside a block read 4 to 6 ps worse in
+``HOLD_SLACK_MARGIN``       10 ps                                Hold inside a block reads a few ps worse in
                                                                  flat timing of a top than alone on this kit.
 ``CTS_HOLD_BUFFER_PERCENT`` 6                                    cap on hold buffers, percent of instances
 ``SKIP_LAST_GASP``          1                                    It ran hundreds of passes without gain here.
 =========================== ==================================== ================================================
 
+Clock wires are estimated with the clock values of the fitted layer RC (see
+"Layer RC") in the tree builder, the delay pass and the repairs of this
+stage. Estimated on M5, as before the fit, route-5's tree came 35 ps earlier
+than at global route, where it lies on M4 to M7, and was balanced for wires
+faster than it got. The fitted values matched route-5's global route within
+5 ps (place-3).
+
 The tree builder would put the SRAMs on a macro tree of their own, clocked
 well ahead of the registers, so ``cts_pre.tcl`` takes their clock pins off.
-``cts_post.tcl`` then gives each SRAM a buffer of its own next to its clock
-pin, hung on the tree net whose arrival comes closest to the mean arrival at
-the registers that write and read it (a late clock counts three times an
-early one, since it costs hold buffers on every data bit). It then reorders
-each chain by clock leaf (``flow/scan_reorder.tcl``), so that a shift from
-one flop to the next crosses between subtrees only where the leaf changes,
-and writes ``scan_chains_leaf_order.txt``. Last it sources the SDC again with
-``::clock_tree_built`` set, repairs setup, repairs hold with the capped
-buffers of ``flow/hold_repair.tcl``, and legalizes.
+``cts_post.tcl`` then works in four steps.
+
+1. The delay pass. The tree builder treats the clock gates as macros (780 of
+   them in place-3), builds one tree to the gates and one to the ungated
+   registers, and balances the two with delay buffers. That left route-5's
+   core clock 78 ps apart at its registers. The pass finds, for every clock
+   gate and every ungated leaf buffer, the arrival at the fast corner at one
+   of its registers. Each one that lies early gets a clock buffer ahead of
+   its clock input, one a pass and at most six passes, until it lies within
+   half a buffer of the arrival that 80% of the core clock's registers
+   reach. In place-4 it added 1,196 buffers, and the core clock's skew at
+   global route came to 89.5 ps at the slow corner (route-5: 94.5 ps). The
+   pass judges each gate by one of its registers, so a gate whose net covers
+   a wide area keeps the spread within it.
+2. The SRAM clocks. Each SRAM gets a buffer of its own next to its clock
+   pin, hung on the tree net whose arrival comes closest to the mean arrival
+   at the registers that write and read it. A late clock counts three times
+   an early one, since it costs hold buffers on every data bit. A clock
+   ahead of the registers would save more of them, but the skew check takes
+   the SRAMs as sinks, and in place-3 a lead of 25 ps made them its earliest.
+3. The chains in clock-tree order (``flow/scan_reorder.tcl``). A walk of each
+   clock tree, depth first from its port, lists the domain's flops leaf by
+   leaf, nearest first. The walk is cut into equal pieces, one for each of
+   the domain's chains and never between a synchronizer's two stages, and
+   the pieces go onto the ports from west to east. Each chain's ports and
+   their buffers then move above its new ends, and ``repair_design``
+   follows at once for the scan nets' slew. Two flops next to each other on
+   a chain then share their clock path down to a common buffer or gate. The
+   chains of placement ran from one gate's subtree into another's, where the
+   5% derates on the part of the clock path that two flops do not share
+   came to some 20 ps, and route-5's tree put 5,809 hold buffers on scan
+   inputs. Place-4's tree put 217 there. The new order is written to
+   ``scan_chains_leaf_order.txt``.
+4. The repair. The SDC is sourced again with ``::clock_tree_built`` set, so
+   that the port budgets count from the built tree, and setup is repaired to
+   the tree's margin. Hold is then repaired with the capped buffers of
+   ``flow/hold_repair.tcl`` while that margin holds, and cells are
+   legalized.
 
 ``flow/hold_repair.tcl`` is shared by the tree, global route and ECO steps.
 It restricts repair to the hold buffer list and catches the cap's stop
-(RSZ-0060), because on this block hold repair stalls after some 6,000
+(RSZ-0060), because on this block hold repair stalls after several thousand
 buffers and adds more for almost no gain.
 
 Global and detailed route
@@ -242,7 +389,7 @@ Setting                              Value                            Why
 ``POST_GLOBAL_ROUTE_TCL``            ``flow/global_route.tcl``        repair with global-route parasitics
 ``SKIP_INCREMENTAL_REPAIR``          1                                The stock step's hold repair is unbounded
                                                                       and stalled on this block.
-``GLOBAL_ROUTE_HOLD_BUFFER_PERCENT`` 3                            cap on the hold buffers of this step
+``GLOBAL_ROUTE_HOLD_BUFFER_PERCENT`` 3                                cap on the hold buffers of this step
 ``LAYER_PARASITICS_FILE``            ``flow/layer_rc.tcl``            fitted layer RC (see below)
 ``DETAILED_ROUTE_END_ITERATION``     20                               A run that does not converge ends with its
                                                                       markers reported.
@@ -252,8 +399,10 @@ The capacity adjustments are set only for global routing, since placement
 would read them too and spread cells. With 0.25 on every layer, route-2 put
 44.7% of the M2 tracks and 37.8% of M3 to use and under 30% above, and
 detailed routing's markers were end-of-line and spacing on M2 and M3.
-``global_route.tcl`` repairs slew and capacitance, then setup, then hold
-(capped), with incremental global routing after each.
+``global_route.tcl`` repairs slew and capacitance, then setup to the global
+route's margin, then hold (capped) while that margin holds, with incremental
+global routing after each. In place-4 the setup repair started from -7.4 ps
+and took 357 seconds to reach +20.1 ps.
 
 Finish and ECO
 ~~~~~~~~~~~~~~
@@ -266,7 +415,8 @@ with sign-off's SS and FF parasitics. It repairs slew, setup and hold
 (``ECO_HOLD_SLACK_MARGIN`` 3 ps, ``ECO_HOLD_BUFFER_PERCENT`` 1), locks every
 cell that it did not add or resize during legalization, routes again only
 the nets with a new, moved or resized pin, and writes ``6_1_fill.odb`` for
-the variant's report and GDS. It has not yet run to completion.
+the variant's report and GDS. Its one run, on route-3, was stopped during
+detailed routing, and it has not run to completion.
 
 Hand-off
 ~~~~~~~~
@@ -295,8 +445,51 @@ GDS, then ``signoff run``, then every own check, and keeps going when one
 fails. Only ``SIGNOFF PASS`` signs the block off. Misses that are known
 stand in ``signoff/pending``.
 
-Layer RC and stage margins
---------------------------
+``make store-proof`` proves by induction, on the fit window at FIT_DEPTH 12,
+that window and backlog together hold exactly the slot's uncommitted
+entries, that neither overflows, and that the slot never holds more than 32.
+Its negative case breaks the refill so that it ignores the window's room,
+and the proof must fail on it. Both run in CI.
+
+Sign-off simulates the bench at the default FIT_DEPTH of 12 only, because a
+signed-off bench may not override parameters. ``make bench-depths`` builds
+the bench on copies of the RTL whose top has another FIT_DEPTH default (16
+and 24, or the list in ``BENCH_DEPTHS``), runs every bench run on each, and
+fails unless every run of every depth passes. It lists each failing run's
+first miss.
+
+Repair margins
+--------------
+
+Repair at each stage keeps some slack in hand for what the later stages
+take. ``flow/stage_margins.tcl`` holds a setup margin for each stage, which
+the specification derives under "Stage margins".
+
+============== ========== ============================================================
+Stage          Margin     Read by
+============== ========== ============================================================
+placement      30 ps      ``place_repair.tcl``, setup repair after the resizer step,
+                          ideal clocks
+clock tree     30 ps      ``cts_post.tcl``, setup repair and hold repair
+global route   20 ps      ``global_route.tcl``, setup repair and hold repair, and the
+                          stage-margin check
+============== ========== ============================================================
+
+Each hook sets ``SETUP_SLACK_MARGIN`` to its stage's margin for its repairs
+and back to 0 after them, so the flow's other repairs and the ECO aim at
+zero slack.
+The hold repairs run while the margin is set, so that a hold buffer may not
+take a path below it. In place-3 the tree's hold repair ran without it and
+took setup from +30.5 to +3.2 ps. In place-4, with it, the tree stage ended
+at +29.9 ps and global route at +20.1 ps. ``make stage-margins`` judges the
+global-route margin against the extraction of a routed database, as the
+specification requires. No routed run has carried the margins yet.
+
+The hold and slew margins (``HOLD_SLACK_MARGIN`` and ``SLEW_MARGIN``) are
+set with the tree and placement settings above.
+
+Layer RC
+--------
 
 The flow estimates wire parasitics from a table of resistance and
 capacitance per micron for each layer, at placement and at global route. The
@@ -331,29 +524,24 @@ M2 and M5 capacitance (fF/um) 0.185 and 0.172 (platform's);   0.096 and 0.130 (f
                               the fit gave 0.096 and 0.130    route-3)
 per-net capacitance error of  11.3% median, 34.6% at the 95th 11.2% median, 35.2% at the 95th
 the estimate, fitted table    percentile (its own fit)        percentile
-global-route slack less       45 ps pessimistic at the median 9.6 ps pessimistic at the median,
-extracted slack, 1,000 worst  (platform's table), 43 within   933 within 30 ps
-endpoints                     30 ps
+global-route slack against    45 ps pessimistic at the median 9.6 ps apart at the median,
+extracted slack, 1,000 worst  (platform's table), 43 within   933 within 30 ps (all margins
+endpoints                     30 ps                           at 0)
 ============================= =============================== =================================
 
-The stage margins are the setup slack that repair at each stage would keep
-in hand for what later stages take. They are in ``flow/stage_margins.tcl``
-and are all 0, because the fitted table centres the global-route estimate
-on extraction. ``make stage-margins`` judges the global-route margin: global
-route slack less the margin must be within 30 ps of extracted slack at 90%
-of the 1,000 worst endpoints. Note that no flow step reads the margins yet,
-so repair at global route stops at zero slack, and detailed routing then took
-about 20 ps of setup on route-5's lane crossbar paths.
-
 The fit centres the estimate, but it does not make each net right. Per net
-the error on route-5 is about what the fit left on its own run, because a single value a
-layer cannot follow how crowded each net's neighbourhood is. The table holds
-for this block at about 60% utilization with its own mix of wire on M2 to
-M6. A denser block sees more coupling on M2 and M3 than the table has, a
-sparser one less, and a block with another layer mix weights the layers
-differently, so the table should not be carried over. It also fails the
-RC correlation check (5% median, 15% at the 95th percentile), which is
-listed as open.
+the error on route-5 is about what the fit left on its own run, because a
+single value a layer cannot follow how crowded each net's neighbourhood is.
+The table holds for this block at about 60% utilization with its own mix of
+wire on M2 to M6. A denser block sees more coupling on M2 and M3 than the
+table has, a sparser one less, and a block with another layer mix weights
+the layers differently, so the table should not be carried over. It also
+fails the RC correlation check (5% median, 15% at the 95th percentile),
+which is listed as open. Run rc-1 found that no table of one value a layer
+reaches those limits on route-5. Global route lays the scan-enable trees at
+1.7 times their routed length, mostly on M2, and coupling makes up 29% to
+70% of a net's extracted capacitance for most nets, so even the best table
+for the routed lengths gives 7.2% and 27.6%.
 
 For a new block, ``make rc-refit`` routes the block to its GDS with the table
 in force (if it is not routed yet), fits a new table to it into
@@ -366,10 +554,14 @@ Another outline, memory set or clock
 ------------------------------------
 
 For another outline, change ``[outline]`` and ``[pins]`` in
-``flow/floorplan.toml``. The macro plan in ``flow/floorplan.py`` is written
-for one descriptor SRAM and two banks of rings, and it stops when the
-synthesized netlist holds another set. It has to be rewritten for another
-arrangement, together with the plan's sizes in ``[plan]``.
+``flow/floorplan.toml``, and check the utilization band against the new
+core. The macro plan in ``flow/floorplan.py`` is written for one descriptor
+SRAM and two banks of rings, and it stops when the synthesized netlist holds
+another set. It has to be rewritten for another arrangement, together with
+the plan's sizes and the placement screens in ``[plan]``. The M8 and M9
+offset in ``flow/pdn.tcl`` and the bump pattern in
+``flow/supply_bumps.tcl`` follow the SoC's bumps from the core's lower-left
+corner, so a new outline or bump map needs both set again.
 
 For another memory set, change ``MACRO_NAMES`` in ``flow/config.mk``, the
 macro names in ``[plan]`` and the macro plan, the ``-cells`` list of the
@@ -386,3 +578,8 @@ files, the bounds of one period on the resets and crossings in
 ``flow/checks.mk`` (a tenth of the core period) and the clocks in the
 sign-off limits. A new clock domain also needs its scan ports in
 ``SCAN_CLOCK_PORTS`` and in both SDC files.
+
+When the flops outgrow the chains, the chain count changes in the RTL top
+(``SCAN_CHAINS``), in ``SCAN_CLOCK_PORTS``, in the chain loops of both SDC
+files and in the sign-off configuration, as it did when the block went from
+72 to 80 chains.

@@ -4,16 +4,20 @@ Integration notes
 ``ampdu_aggregator`` is hardened once and placed three times in the SoC, one
 instance for each radio. This note gives what chip integration needs beyond
 the ports and registers of the interface description. The block is not
-signed off yet. Every figure below comes from run route-5 (RTL 733cf14, flow
-9bd982f) and its sign-off run, and will be replaced by the figures of the
-release run.
+signed off yet. Each figure below names its run. Most come from route-5 (RTL
+733cf14, flow 9bd982f) and its sign-off run, and the grid's drop comes from
+run ir-1, which rebuilt the present grid on route-5's database. Route-5
+predates the present flow, grid and synthesis, the deep-queue RTL and the
+80 scan chains, so every route-5 figure will be replaced by the release
+run's.
 
 Outline and pins
 ----------------
 
-The die is 267.03 x 179.55 um with the core 2.16 um inside it on every side
-(route-5). Note that the flow sizes the outline from each synthesis, so the
-release run keeps this outline only if its cell area does not grow.
+The die is 267.03 x 179.55 um with the core 2.16 um inside it on every side.
+The flow derived this outline for route-5's netlist and now holds it fixed,
+so every later run keeps it. More cells raise the placed utilization
+instead, which the flow's floorplan check holds between 52% and 66%.
 Sign-off's goals cap the die area at 47,950 um2.
 
 =============== ===== ========================================================= =====
@@ -21,9 +25,15 @@ Edge            Layer Pins                                                      
 =============== ===== ========================================================= =====
 west            M4    ``mac_*``, below the descriptor SRAM                      211
 east            M4    ``phy_*``                                                 618
-south, west end M5    ``reg_*``, ``clk_reg``, ``rst_reg_n`` (x 2.2 to 33.1 um)  85
-north           M5    ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``   148
+south, west end M5    ``reg_*``, ``clk_reg``, ``rst_reg_n``                     85
+north           M5    ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``   164
 =============== ===== ========================================================= =====
+
+The counts are those of the ports. In route-5 the register port's pins lay
+between x = 2.2 and 33.1 um. The flow places each scan chain's ``scan_in``
+and ``scan_out`` on the north edge right above the chain's two ends, after
+it restitches the chains in clock-tree order, so the scan pins move along
+that edge from run to run.
 
 The block routes signals on M2 to M7. M8 and M9 carry the supply straps
 only, and the top routes no signal over the block on them.
@@ -110,38 +120,53 @@ Power
 -----
 
 The grid has rails on M1 and M2, straps on M5 to M7 with signal tracks
-between them, and straps of 1.6 um on M8 and M9 at a 21.6 um pitch, over the
-macros too. The block expects the SoC's supply bumps over it on a 43.2 um
-grid for each net, with the first VDD bump at (12.96, 12.96) um from the
-die's lower-left corner and VSS offset by half a pitch in both directions.
-Each bump is a 16 um pad. The M8 and M9 straps come in VDD and VSS pairs
-centred on the bump rows and columns, so every bump sits on a crossing of its
-own net's straps, 1 um off its centre each way. If the SoC moves its bump
-grid, the strap offsets must move with it. ``signoff/ampdu_aggregator.toml``
-gives the bump points as the sources of the IR-drop analysis.
+between them, and straps of 1.6 um on M8 and M9 over the whole core, the
+macros included. The block expects the SoC's supply bumps over it on a
+43.2 um grid for each net, with the first VDD bump at (12.96, 12.96) um from
+the die's lower-left corner and VSS offset by half a pitch in both
+directions. Each bump is a 16 um pad. On M8 and M9 the straps come in VDD
+and VSS pairs at a 21.6 um pitch, each pair centred on a bump row or column,
+so every bump sits on a crossing of its own net's straps, 1 um off its
+centre each way, and feeds their via stack directly. If the SoC moves its
+bump grid, the strap offset in the flow's grid must move with it. The
+sign-off configuration gives the bump points as the sources of the IR-drop
+analysis.
 
-The specification's limit of 3% static drop is the block's own share,
-measured from ideal bumps. The SoC grid's drop from its supply to the bumps
-carries the same current and adds to it: with 2.2% in the block (run ir-1),
-a top grid that drops 2% at the bumps leaves the cells 4.2% from the supply.
+The outermost M8 and M9 straps leave 9.8 um of core on the west and south
+edges and 12 to 13 um on the east and north edges without either layer. The
+abstract's M9 pins are the straps, so they lie where the pairs lie and not
+at the old positions of route-5's views.
+
+Sign-off's limit of 3% static drop is the block's own share, measured from
+ideal bumps. The SoC grid's drop from its supply to the bumps carries the
+same current and adds to it. Route-5's sign-off, on the grid
+before the pairs were centred on the bumps, found 2.44% on VDD and 4.36% on
+VSS. The present grid, rebuilt on route-5's database with route-5's power,
+drops 2.21% on VDD and 2.12% on VSS (run ir-1). With 2.2% in the block, a
+top grid that drops 2% at the bumps leaves the cells 4.2% from the supply.
 The top therefore budgets its own grid as its total static budget less the
-block's 3%.
-The workload power of route-5 is 74.1 mW for each instance, of which
-54.6 mW is in the SRAMs.
+block's 3%. The workload power of route-5 is 74.1 mW for each instance, of
+which 54.6 mW is in the SRAMs.
 
 Test
 ----
 
 Scan is full scan with 80 chains: chains 0 to 78 on ``clk_core`` and chain
 79 on ``clk_reg``. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain
-n. In route-5 the chains hold 26,617 flops, from 271 to 372 a chain, and 67
-chains invert, because the kit's scan flop has only an inverted output.
+n. Once the clock tree is built, the flow stitches the chains again in
+clock-tree order, so that neighbouring flops share their clock path, and
+each chain holds at most 400 flops. A chain inverts when it holds an odd
+number of flops, because the kit's scan flop has only an inverted output.
 ``make handoff`` traces every chain in the final database and writes its
 flops in shift order, with its length and parity, into ``scan_chains.txt``.
-``scan_en`` selects shift and also holds every clock gate open. ``test_mode``
-bypasses the two reset synchronizers. In shift mode both clocks run at
-10 ns. Note that the RTL ties ``scan_out`` to 0, since the chains are
-stitched by the flow, so only the netlist shifts.
+Route-5 was stitched before the chain count went to 80. It had 72 chains
+(0 to 70 on ``clk_core``, 71 on ``clk_reg``) of 26,617 flops, from 271 to
+372 a chain, and 67 of them inverted.
+
+``scan_en`` selects shift and also holds every clock gate open.
+``test_mode`` bypasses the two reset synchronizers. In shift mode both
+clocks run at 10 ns. Note that the RTL ties ``scan_out`` to 0, since the
+chains are stitched by the flow, so only the netlist shifts.
 
 The SRAM models
 ---------------
@@ -265,17 +290,29 @@ Miss                Route-5                                  Effect on integrati
 setup               -20.5 ps at 66 endpoints, slow corner,   The block meets a period of 1.27 ns at the
                     lane crossbar paths inside the block     slow corner, not 1.25 ns. The views assume
                                                              the internal paths meet.
-hold                -12.6 ps at ``scan_in[8]`` into the      The top must hold ``scan_in[8]`` at least
-                    first flop of its chain, slow corner     13 ps past the edge, or the ECO must fix it.
+hold                -12.6 ps at ``scan_in[8]`` into the      With route-5's netlist the top must hold
+                    first flop of its chain, slow corner     ``scan_in[8]`` at least 13 ps past the edge,
+                                                             or the ECO must fix it. The chains have been
+                                                             restitched since, so the port will differ.
 slew                114 pins over 320 ps at the slow         Shift timing on those pins is extrapolated
                     corner, scan inputs of packers 0 and 1   beyond the Liberty limit, also at the
                     and the inputs of two scan-out buffers   buffers of ``scan_out[13]`` and ``[48]``.
 final netlist       2 outputs (``phy_len_psdu_length[1:0]``) Simulation of the top with the block's RTL
 against the RTL     and 3,238 registers differ from the RTL  may not match the netlist. Gate-level runs
                                                              of the top are needed until it passes.
-IR drop             VSS 4.36% against 3%                     The SoC's grid has less of its budget left
-                                                             on VSS (see Power).
-deep queues         latency of 93 and 47 cycles against 40   The PHY cannot count on 40 cycles from a
-                    after deep picks and back-to-back        request to its report when a slot queues
-                    requests on deep queues                  more descriptors than its window holds.
+IR drop             VSS 4.36% against 3%                     The present grid drops 2.12% on VSS on
+                                                             route-5's database (run ir-1). The row stays
+                                                             until a routed run carries that grid.
+deep queues         latency of 93 and 47 cycles against 40   With route-5's RTL the PHY cannot count on
+                    after deep picks and back-to-back        40 cycles from a request to its report when
+                    requests on deep queues                  a slot queues more descriptors than its
+                                                             window holds.
 =================== ======================================== ===========================================
+
+Changes merged since route-5 address most of these, and none of them has a
+routed figure yet. Repair at global route now keeps a setup margin of 20 ps.
+The scan ports sit above their chains' ends, and slew is repaired to 80% of
+its limit. Synthesis keeps every register of the RTL under its own name. The
+M8 and M9 pairs are centred on the bumps. The fit windows hold every queued
+descriptor as a running sum and compare two picks' worth of entries, so the
+early start of a pick works on deep queues too.

@@ -29,8 +29,8 @@ moves up to four entries a cycle from its backlog into its window while the
 window has room, all slots at once. Where the window holds the whole queue
 there is no backlog, and a new descriptor goes straight to the window.
 
-The exact MPDU length goes to the 256x32 descriptor SRAM, which now only
-feeds the packers' subframe lists. Slot u owns words 32u to 32u+31, a ring of
+The exact MPDU length goes to the 256x32 descriptor SRAM, which only feeds
+the packers' subframe lists. Slot u owns words 32u to 32u+31, a ring of
 64 entries, and a word holds two lengths: the even entry in bits 15:0 and the
 odd entry in bits 31:16, each with the length in bits 13:0 and zeros above.
 A word is written when its odd entry arrives, and until then the even entry
@@ -483,8 +483,54 @@ tenth of the core period, at both corners. ``make clock-skew`` measures the
 skew and insertion delay of both trees after the tree is built.
 
 Scan is full scan with 80 chains of at most 400 flops, 79 on the core clock
-and one on the register clock, each chain in one clock domain, and a muxed bypass of the reset synchronizers under ``test_mode``.
-Clock gates are the kit's ICG with its SE pin on ``scan_en``.
+and one on the register clock, each chain in one clock domain, and a muxed
+bypass of the reset synchronizers under ``test_mode``. Clock gates are the
+kit's ICG with its SE pin on ``scan_en``.
+
+Stage margins
+-------------
+
+Timing repair at placement, after the clock tree and after global route must
+keep a setup margin at the slow corner, so that what the later stages and
+extraction take does not end as a miss at sign-off. The margins come from
+route-5, whose repairs all aimed at zero slack.
+
+============ ====== ===========================================================
+Stage        Margin Derivation from route-5
+============ ====== ===========================================================
+global route 20 ps  Global route read 0.0 ps and sign-off -20.5 ps at the
+                    worst endpoints, and 85% of the 1,000 worst endpoints lost
+                    at most 24 ps between the two.
+clock tree   30 ps  The tree ended at +0.1 ps and global route read -56.9 ps
+                    before its repair, so global routing took up to 57 ps on a
+                    few endpoints. Its repair is also the slowest of the
+                    three, so the tree keeps 10 ps more than global route.
+placement    30 ps  The tree took only 8 ps from the placed worst path, so
+                    placement aims at the tree's margin.
+============ ====== ===========================================================
+
+Each stage's setup repair aims at its margin, and the hold repairs of the
+tree and global route keep it, so that a hold buffer may not take a path
+below it. The flow's later repairs aim at zero.
+
+The global-route margin stands for what detailed routing and extraction
+take, and it is checked against them. On at least 90% of the 1,000 endpoints
+with the worst setup slack at the slow corner after global route, the
+global-route slack less the margin must lie within 30 ps of the slack with
+extracted parasitics, both taken on the same routed database. For example,
+an endpoint that global route repairs to +20 ps and that extraction reads at
+0 ps is exactly on target.
+
+``make stage-margins`` runs ``scripts/stage_margins.tcl``. It reads the
+routed database with its global routes and the flow's layer RC, takes the
+worst endpoints, times the same endpoints again with the kit's extraction
+(as sign-off extracts), and fails when too few of them lie within the
+window. Its negative case is a table whose global-route slack lies 50 to
+70 ps off the extracted slack, which the check must reject.
+
+Route-5 passed the check with every margin at 0 (933 of 1,000 endpoints
+within 30 ps), and route-3, with the platform's layer RC, failed it (43 of
+1,000). No routed run has been made with the margins in force.
 
 Verification
 ------------
