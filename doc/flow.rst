@@ -532,10 +532,11 @@ endpoints                     30 ps                           at 0)
 The fit centres the estimate, but it does not make each net right. Per net
 the error on route-5 is about what the fit left on its own run, because a
 single value a layer cannot follow how crowded each net's neighbourhood is.
-The table holds for this block at about 60% utilization with its own mix of
-wire on M2 to M6. A denser block sees more coupling on M2 and M3 than the
-table has, a sparser one less, and a block with another layer mix weights
-the layers differently, so the table should not be carried over. It also
+The table holds for this block at the utilization of route-3 and route-5
+(61% and 60% at global route) with its own mix of wire on M2 to M6. A
+denser block sees more coupling on M2 and M3 than the table has, a sparser
+one less, and a block with another layer mix weights the layers
+differently, so the table should not be carried over. It also
 fails the RC correlation check (5% median, 15% at the 95th percentile),
 which is listed as open. Run rc-1 found that no table of one value a layer
 reaches those limits on route-5. Global route lays the scan-enable trees at
