@@ -41,8 +41,8 @@ floorplan-check-bad: setup
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --def tests/cases/ring_facing_west.def --settings $(TECH_SETTINGS) > $(BUILD)/floorplan_check_bad.log 2>&1; test $$? -ne 0
 	grep -q "signal pins on its west edge, expected all on the east edge" $(BUILD)/floorplan_check_bad.log
 
-# Store bounds of a fit window, proved by induction: the window never holds more than FIT_DEPTH entries, window and
-# backlog together hold every uncommitted entry, and the backlog holds at most 32 - FIT_DEPTH while the window is full.
+# Store bounds of a fit window, proved by induction: the window never holds more entries than it compares
+# (2 x FIT_DEPTH, at most 32), window and backlog together hold every uncommitted entry, and the backlog never overflows.
 store-proof:
 	formal/run_store_proof.sh rtl $(BUILD)/formal
 
