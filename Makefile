@@ -58,7 +58,7 @@ store-proof-bad:
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k own-checks SLVT_ODB=$(RESULTS)/6_final.odb SCAN_ODB=$(RESULTS)/6_final.odb SKEW_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) -k own-checks SLVT_ODB=$(RESULTS)/6_final.odb SCAN_ODB=$(RESULTS)/6_final.odb SKEW_ODB=$(RESULTS)/6_final.odb SKEW_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 own-checks: check-floorplan slvt-share reset-sim scan-sim clock-skew rc-correlation stage-margins checks-bad

@@ -55,8 +55,11 @@ SKEW_ODB ?= $(RESULTS)/4_cts.odb
 SKEW_LIMITS = clk_core:125 clk_reg:125
 CLOCK_SKEW = $(ORFS) run RUN_SCRIPT=scripts/clock_skew.tcl SKEW_LIMITS="$(SKEW_LIMITS)"
 
+# On the routed block the extracted clock wires are read (SKEW_SPEF); before it, the flow's estimate.
+SKEW_SPEF ?=
+
 clock-skew: setup
-	$(CLOCK_SKEW) RUN_LOG_NAME_STEM=clock_skew SKEW_DESIGN=$(SKEW_ODB) SKEW_SDC=constraints/func.sdc
+	$(CLOCK_SKEW) RUN_LOG_NAME_STEM=clock_skew SKEW_DESIGN=$(SKEW_ODB) SKEW_SDC=constraints/func.sdc SKEW_SPEF=$(SKEW_SPEF)
 
 clock-skew-bad: setup | $(CHECKS)
 	$(CLOCK_SKEW) RUN_LOG_NAME_STEM=clock_skew_bad SKEW_DESIGN=tests/cases/skewed_tree.def SKEW_SDC=tests/cases/skewed_tree.sdc > $(CHECKS)/clock_skew_bad.log 2>&1; test $$? -ne 0

@@ -20,7 +20,11 @@ set_propagated_clock [all_clocks]
 
 # The spread of the tree itself is wanted, without the derates of the constraints.
 unset_timing_derate
-if {[grt::have_routes]} {
+if {[env_var_exists_and_non_empty SKEW_SPEF]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(SKEW_SPEF)
+  }
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
