@@ -17,111 +17,108 @@ the placed database of the earlier run place-2 (`make placement-image`).
 
 ## Status
 
-The block is **not signed off**. Run route-5 took the RTL of 733cf14 from
-synthesis to a routed GDS with the flow of 9bd982f, and the complete
-`signoff run` on it (from commit 6dd808b, recorded in `runs/signoff.csv`)
-ends in SIGNOFF FAIL with 23 checks passing. Figures below come from the runs
-named in the last column.
+The block is **not signed off**. The RTL was changed for the deep-queue
+latency, the long paths and the registers that synthesis merged, and frozen
+again at commit 08a01c9 (see "RTL freeze" below). Run route-6 takes that RTL
+through the flow of the same commit: it reached global route with no overflow
+and timing met with the stage margins in, and its detailed routing ROUTE6_STATE.
+No complete `signoff run` has been made on this RTL yet. The last complete
+one is route-5's, on the RTL of 733cf14 (SIGNOFF FAIL, 23 checks passing,
+`runs/signoff.csv`), and its rows below are marked as such. Figures come from
+the runs named in the last column; the records are in `runs/`.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 on the RTL; every run passes on the synthesized and the final netlist | route-5 sign-off (733cf14) |
-| Coverage | 90% of lines and branches | 98.9% of lines, 97.2% of branches | bench-3 (733cf14); sign-off's coverage passes on route-5 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is equivalent by an induction proof | route-5 sign-off (733cf14), `make spare-proof` |
-| Lane throughput | at least 16 bytes per cycle | 22.54 | route-5 sign-off (733cf14) |
-| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | route-5 sign-off (733cf14) |
-| Request-to-report latency | at most 40 cycles | 36; 40 for requests that follow with no gap; **93 after picks of 12 from eight full queues and 47 for back-to-back requests on queues deeper than a window (open)** | route-5 sign-off, `make deep-burst`, `make deep-pair` (733cf14) |
-| Size | about 50,000 cells; sign-off's size check allows 150,000 | 132,840 synthesized (size check passes) | route-5 (733cf14) |
-| Outline | 1.5:1 at 56% starting utilization | 262.7 x 175.2 um core, 267.0 x 179.6 um die; 56% placed, 60% at global route | route-5 (733cf14) |
-| Placed setup (slow, ideal clocks) | within about 5% of the period (-62 ps) | -53.4 ps, TNS -3,919.8 ps | route-5, `make timing-place` (733cf14) |
-| Setup | 0 ps | **-20.5 ps** at 66 of 54,638 endpoints (slow corner, a lane crossbar path); 0.0 ps at global route | route-5 sign-off (733cf14) |
-| Hold | 0 ps | **-12.6 ps** at 1 endpoint from `scan_in[8]` (slow corner); +7.5 ps at global route | route-5 sign-off (733cf14) |
-| Slew | Liberty and SDC limits | **114 pins over 320 ps** at the slow corner, worst 481 ps, on scan inputs in packers 0 and 1; clock slew passes | route-5 sign-off (733cf14) |
-| Clock skew (own script, 125 ps) | | clk_core 94.5 ps slow, 62.5 fast; clk_reg 14.2 and 9.6 | route-5 (733cf14) |
-| SLVT share | at most 25% of cells | 0.5% on the final database | route-5 (733cf14) |
-| Routing and DRC | no overflow, no DRC | 0 overflow; 0 router markers after six passes (3 h 19 min on twelve threads); routing and the kit's DRC deck pass | route-5 (733cf14) |
-| Equivalence of the final netlist | proved | passes | route-5 sign-off (733cf14) |
-| Final netlist against the RTL | proved | **fails**: 2 outputs and 3,238 registers differ, 190 registers unpaired on each side; cause not found | route-5 sign-off (733cf14) |
-| LVS, crossings, structure, grid, power | pass | pass; 74.1 mW in the workload | route-5 sign-off (733cf14) |
-| IR drop | 3% | **VSS 4.36%** (fails), VDD 2.44% | route-5 sign-off (733cf14) |
-| Complete `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 23 pass; rtl and ir fail, slack and electrical are open, clocks failed only on a stale pending row | route-5 (733cf14), `runs/signoff.csv` |
-| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 11.2% and 35.2% | route-5 (733cf14) |
-| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | passes: 93.3%; global route 9.6 ps pessimistic at the median | route-5 (733cf14) |
-| Scan shift (own script) | every chain | passes, 72 chains on the final database | route-5 (733cf14) |
-| Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | written by `make handoff`; phy_lane_valid[0] clock-to-output 816 ps slow and 502 ps fast | route-5 (733cf14) |
+| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items); 12 of 12 at FIT_DEPTH 16 and 24 (`make bench-depths`) | bench-4 (08a01c9) |
+| Bench on the netlists | every run on both | not yet run on 08a01c9; passed on route-5 | route-5 sign-off (733cf14) |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | bench-4 (08a01c9) |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-4 (08a01c9) |
+| Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-4 (08a01c9) |
+| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-4 (08a01c9) |
+| Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues | bench-4 (08a01c9) |
+| Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,344 synthesized (size check passes) | route-6 (08a01c9) |
+| Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 61.4% placed, 66% at global route | route-6 (08a01c9) |
+| Placed setup (slow, ideal clocks) | no path worse than -25 ps | 0.0 ps (placement repair keeps a 30 ps margin); hold -14.6 ps before repair | route-6, `make timing-place` (08a01c9) |
+| Setup at global route | margin 20 ps | +19.9 ps worst, 0 endpoints under the margin | route-6 (08a01c9) |
+| Hold at global route | margin 10 ps | +10.0 ps; 950 hold buffers at the tree and 112 at global route (route-5: 8,268 and 458) | route-6 (08a01c9) |
+| Setup and hold, extracted | 0 ps at both corners | route-5: **-20.5 ps** setup at 66 endpoints (lane crossbar, since restructured), **-12.6 ps** hold at `scan_in[8]` (scan ports now at their chain ends) | route-5 sign-off (733cf14) |
+| Slew | Liberty and SDC limits | none over the limit in the flow at global route; route-5 sign-off: **114 pins over 320 ps** on long scan port wires | route-6 (08a01c9); route-5 sign-off (733cf14) |
+| Clock skew (own script, 125 ps) | | clk_core 78.7 ps slow, 49.6 fast; clk_reg 14.2 and 10.3 (placement estimate after the tree); route-5 extracted: 99.5 and 66.2 | route-6 tree (08a01c9); route-5 final (733cf14) |
+| SLVT share | at most 25% of cells | 0.0% placed | route-6 (08a01c9) |
+| Routing and DRC | no overflow, no DRC | 0 overflow at global route; ROUTE6_DRC | route-6 (08a01c9) |
+| Final netlist against the RTL | proved | passes on route-6's placed database (equivalence to the synthesized netlist passes too); synthesis keeps every RTL register | route-6 `--only rtl,equiv -D stage=3_place` (08a01c9) |
+| Structure, crossings, grid, macros, placement, size | pass | pass on route-6's placed database | route-6 partial sign-off (08a01c9) |
+| IR drop | 3% per rail | 2.21% VDD, 2.12% VSS with the grid of M8 and M9 pairs centred on the bumps, on route-5's rebuilt database (sign-off's ir check); route-5 as built: **VSS 4.36%** | ir-1 (733cf14) |
+| Complete `signoff run` | SIGNOFF PASS | not run on 08a01c9; route-5: SIGNOFF FAIL, 23 pass | route-5 (733cf14), `runs/signoff.csv` |
+| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 11.2% and 35.2%; cause found (scan-enable pin access, coupling), no layer table meets the limits | rc-1 on route-5 (733cf14) |
+| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | route-5: 93.3%; not yet measured with the margins in force | route-5 (733cf14) |
+| Scan shift (own script) | every chain | SCAN_SIM | route-6 tree (08a01c9) |
+| Reset simulation (own script) | no control output unknown after reset | RESET_SIM | route-6 synthesis (08a01c9) |
+| Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | built by `make handoff` with a manifest from route-5's final database; from route-6 once it is routed | route-5 (733cf14) |
 
 ## RTL freeze
 
-The RTL was frozen at commit 90113bc. Its synthesis gives 129,529 cells and
-17,081 um2 of standard cells (23,050 um2 with the nine macros, 5,969 um2).
-At 56% starting utilization and 1.5:1, with scan-flop growth and the hold
-buffers of the macro inputs counted as `flow/floorplan.py` does, the core is
-260.4 x 173.6 um (45,206 um2) and the die 264.7 x 177.9 um. Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL is frozen again at commit 08a01c9. The outline stays as it was fixed
+at the first freeze (90113bc): a 262.7 x 175.2 um core in a 267.0 x 179.6 um
+die, now fixed numbers in `flow/floorplan.toml` rather than derived from the
+netlist. Synthesis gives 152,344 cells (30,211 registers), which place at
+61.4% of the core and reach 66% at global route (route-6).
 
-One change has been made since, at 733cf14, for two bench checks that failed
-on the frozen RTL (design review findings 16 and 17). Requests whose user
-fields came faster than pass 1 took them reported after up to 45 cycles; a
-pick now starts two cycles behind its slot's previous pick when its window
-holds every entry that it may see, and the equalizer's queues are deeper. The
-first `STATUS` read after a register reset alone showed the core as down; the
-core-up synchronizer is now kept out of the register reset. The change adds
-3,320 cells (132,849 in all). Placed at the slow corner with ideal clocks,
-its worst path misses by 53.4 ps (route-5), within the 62 ps that the
-placement target allows.
+The changes since 733cf14 each answer a failing test or report:
+
+- Deep queues. After picks of 12 from eight full queues the next request
+  reported after 93 cycles, and two eight-user requests with no gap after 47,
+  because the windows refilled from the single-port descriptor SRAM. Every
+  queued descriptor of a slot is now held in flip-flops as a running sum (a
+  window ring and a backlog), a window refills four entries a cycle, and each
+  window compares 2 x FIT_DEPTH entries so that a pick two cycles behind its
+  slot's previous pick finds its own entries. The descriptor SRAM holds the
+  exact MPDU lengths that the packers' push buffers read. The change was
+  reviewed before its RTL (design review findings 18 to 22). It costs about
+  11,400 cells in the fit windows.
+- Long paths. The descriptor's slot is decoded to one-hot ahead of the intake
+  register, the lane crossbar keeps its queue heads in registers, the
+  equalizer keeps the head record's N_DBPS in a register, and the packer forms
+  its skip sums ahead of the start decision.
+- The `rtl` check. Synthesis merged equal registers without reset (the low
+  bits of `phy_len_psdu_length` and `phy_len_eof_pad`), removed constant ones
+  and widened small arrays, so the netlist's registers could not be paired
+  with the RTL's. `flow/synth.tcl` now maps arrays word by word and runs every
+  optimization with `-keepdc`.
+- Scan. The new registers bring the core clock's flops to 29,936, over 71
+  chains of 400, so the block has 80 chains (79 on `clk_core`, one on
+  `clk_reg`).
 
 ## Open items
 
 Listed misses are in `signoff/pending`.
 
-- `deep_burst`: after picks of 12 from eight full queues, the next request
-  reports 93 cycles after its first beat, against 40. The windows take back
-  at most two entries a cycle. Meeting 40 there needs the queues' lengths in
-  flip-flops behind each window (about 2,300 flops), which takes the
-  descriptor SRAM off the refill path; this is an architecture change that
-  has not been made.
-- `deep_pair`: two eight-user requests with no gap, on queues of 14
-  descriptors, report the second after up to 47 cycles. A pick can start
-  before its slot's previous pick commits only when its window holds every
-  entry it may see, so this has the same cause as `deep_burst`.
-- The design is 2.7 times the planned 50,000 cells; the packers alone are
-  about 60,000 cells.
-- Mutants: 29 of 30 and 20 of 20 on 733cf14. The one survivor,
-  `descriptor_queue.sv:82` stuck at 1, differs only when a slot's spare pair
-  holds entries while its one queued entry is the unpaired newest. An
-  induction proof (`make spare-proof`, in CI) shows that this state is never
-  reached, so the mutant is equivalent. The proof assumes that the length
-  calculator commits only entries already sent to the window and clears its
-  count with the queue. That assumption is neither proved nor checked: the
-  bench may not reach inside the design (sign-off's design check refused a
-  bound checker), and no top-level proof has been written.
-- Route-5's timing misses: setup -20.5 ps at 66 endpoints, on lane crossbar
-  paths of about 33 cells, and hold -12.6 ps at one scan input. Global route
-  read setup 0.0 ps and hold +7.5 ps, so detailed routing took about 20 ps of
-  setup. The ECO stage (`make eco`) is meant for these and has not been run
-  on route-5; its one earlier run, on route-3, was stopped in detailed
-  routing, which went through the whole die. It now locks every cell that
-  it does not add or resize, which has not been tried.
-- Route-5's slew misses: 114 pins over 320 ps at the slow corner, mostly
-  scan inputs of the packers' length registers, whose nets the flow's repair
-  at global route did not see as over the limit.
-- The final netlist against the RTL fails in sign-off's `rtl` check (2
-  outputs, 3,238 registers, 190 registers unpaired on each side), as it did
-  on route-3. Equivalence of the final netlist to the synthesized one passes,
-  and every bench run passes on both netlists, so the difference lies
-  between the RTL and synthesis, or in how registers are paired. The cause
-  has not been found.
-- IR drop on VSS is 4.36% against 3%, under the south ring bank, while VDD
-  drops 2.44%. The average drop on VSS is three times that on VDD; why the
-  nets differ has not been found.
-- The RC correlation fails on route-5 (11.2% median error, 35.2% at the
-  95th percentile). The fitted layer RC brought the stage margins within
-  their limit (93.3% of endpoints within 30 ps), so the per-net error is
-  spread around a centred estimate.
-- The own clock-skew check reads the global-route estimate, also on the
-  final database, so it has no figure from extracted clock wires.
-- CI took 1,274 s on the last landing, over the 20-minute aim. How the time
-  splits between the bench with mutants and the flow has not been measured.
+- Route-6 is not yet routed and signed off, so the extracted timing, slew,
+  IR drop, DRC, LVS and stage-margin figures of the current RTL do not exist
+  yet. ROUTE6_OPEN
+- The RC correlation fails (11.2% and 35.2% on route-5, run rc-1). Global
+  route reaches the scan flops' enable pins through M2 and gives scan-enable
+  nets 1.7 times their routed length, and coupling makes up 29% to 70% of a
+  net's capacitance, which a per-layer table cannot follow. Three attempts
+  missed: a table fitted to route-3 and then to route-5, the best
+  least-squares table for route-5's global route (11.3% and 34.9%), and
+  global-route M2 adjustments of 0.75 and 0.90 (best 9.9% and 30.1%). Even
+  the exact routed lengths with the best table give 7.2% and 27.6%.
+- The design is three times the 50,000 cells first planned and 14% over the
+  corrected 133,000; the packers are about 60,000 cells and the fit windows
+  about 36,000. The outline holds it at 66% at global route.
+- The hand-off views in `build/ampdu_aggregator/handoff` are route-5's. Their
+  Liberty models carry one arc an output, from the latest path, so hold at
+  the block's outputs must be checked flat at the top (integration notes).
+- The lane pause bound (a lane may pause inside a PSDU only when all eight
+  lanes burst on subframes shorter than 32 octets) is derived by hand, and
+  the SRAM ring's occupancy bound of 64 is argued, not proved; the store
+  proof covers the window and backlog bounds.
+- The ECO stage (`make eco`) has not been run on a routed database since
+  route-3, where it was stopped in detailed routing.
+- CI: run ci-1 measured 2,057 s before and 1,682 s after reordering, on a
+  shared machine with three flow threads; CI itself runs eight. The time on
+  CI's machine after this landing has not been measured.
 
 ## Layout of the repository
 
@@ -158,10 +155,12 @@ Python 3.11 with pytest.
 | `make signoff` | the flow to GDS from a clean checkout, a complete `signoff run`, and every own check |
 | `make handoff` | after `make finish`: GDS, abstract LEF, Liberty for each corner (one session each, from the final SDC without the input driving cell), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` |
 | `make eco` | timing ECO on the routed block from sign-off's parasitics, as the flow variant `eco` (not yet run to completion) |
-| `make spare-proof` | induction proof of the descriptor queue's spare-pair invariant; `make spare-proof-bad` shows it failing on a broken queue |
-| `make deep-burst`, `make deep-pair` | the deep-queue burst and back-to-back cases, which fail (see above) |
+| `make store-proof` | induction proof of the fit window's store bounds; `make store-proof-bad` shows it failing on a refill that ignores its room |
+| `make bench-depths` | all twelve bench runs at FIT_DEPTH 16 and 24, on RTL copies in the build folder |
+| `make handoff-figures`, `make rc-refit` | the checks of the hand-off views; a new layer RC fit and its correlation for a new block |
 
-The build folder is `build/`. CI runs `.ci/run`, which installs pytest and
-calls `make -j3 test`. A run of the same targets from a fresh clone of
-commit 023ad30, at `-j2` with four flow threads on a machine busy
-with detailed routing, took 27 minutes and passed.
+The build folder is `build/`, which is best a link to a folder outside the
+checkout. CI runs `.ci/run`, which installs pytest and calls
+`make -j3 test` with eight flow threads and six sign-off jobs; the flow
+through global placement starts first, and the checks that read its results
+run side by side (run ci-1).
