@@ -190,3 +190,23 @@ parentheses. A dash means that the stage was not reached.
      - --
      - 46,035 (27,334)
      - `place-4 <place-4.rst>`_
+   * - bench-4
+     - 08a01c9
+     - RTL simulation, coverage and mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-4 <bench-4.rst>`_
+   * - route-6
+     - 08a01c9
+     - ROUTE6_STAGE
+     - +19.9 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - ROUTE6_MARKERS
+     - 46,035 (30,305 at global route)
+     - `route-6 <route-6.rst>`_
