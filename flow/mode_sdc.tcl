@@ -1,4 +1,4 @@
-# Constraints of one mode resolved on the routed block, so that the top needs no helper to read them
+# Constraints of one mode resolved on the routed block, so that the top can read them without the sign-off SDC procedures
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
