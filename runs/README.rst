@@ -210,3 +210,13 @@ parentheses. A dash means that the stage was not reached.
      - ROUTE6_MARKERS
      - 46,035 (30,305 at global route)
      - `route-6 <route-6.rst>`_
+   * - handoff-1
+     - 733cf14
+     - hand-off views of route-5
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `handoff-1 <handoff-1.rst>`_

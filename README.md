@@ -30,7 +30,7 @@ the runs named in the last column; the records are in `runs/`.
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
 | Bench runs | all pass | 12 of 12 (16 of 16 sign-off items); 12 of 12 at FIT_DEPTH 16 and 24 (`make bench-depths`) | bench-4 (08a01c9) |
-| Bench on the netlists | every run on both | not yet run on 08a01c9; passed on route-5 | route-5 sign-off (733cf14) |
+| Bench on the netlists | every run on both | 24 of 24: every run on the synthesized netlist and on the global-route netlist with scan and repair buffers | route-6 `--only gatesim -D stage=5_1_grt` (08a01c9) |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | bench-4 (08a01c9) |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-4 (08a01c9) |
 | Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-4 (08a01c9) |
