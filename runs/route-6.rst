@@ -81,6 +81,11 @@ database shifts every one of the 80 chains (271 to 379 flops) with the
 right length and polarity. The SLVT share and the floorplan check pass (0.0%,
 61.4%).
 
+``signoff run --only gatesim -D stage=5_1_grt`` passed all 24 items: every
+bench run on the synthesized netlist and on the global-route netlist, with
+its scan chains and repair buffers, from three random starts and from all
+ones (852 s on two jobs).
+
 Detailed routing
 ----------------
 
