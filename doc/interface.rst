@@ -117,7 +117,8 @@ descriptor sent to a full queue, or one with ``mpdu_length`` of 0, is
 discarded and puts the slot into its error state (see the specification).
 A pick commits in pass 1, before the first report beat of its PPDU, so a MAC
 that counts a descriptor's place as free only once that report beat has
-been seen never overflows a queue.
+been seen never overflows a queue. A descriptor sent earlier can meet the
+commit that frees its place, and `Where requests meet`_ gives the outcome.
 While a slot is in its error state, every descriptor sent to it is discarded.
 The port never holds a beat back because of the slot it names.
 
@@ -189,10 +190,11 @@ and its data hold until it is taken. ``phy_lane_ready`` drives only the load
 enables of each lane's output and skid registers, so no input reaches deeper
 logic in the same cycle.
 
-A lane can pause inside a PSDU (``phy_lane_valid`` low before its last beat)
-only when the MPDU lengths of its subframes arrive too slowly. The descriptor
-SRAM returns two lengths a cycle for all slots together, and at least one a
-cycle while descriptors arrive on every cycle. A lane that bursts at 8 octets
+Apart from waiting for the MAC's DMA data, a lane can pause inside a PSDU
+(``phy_lane_valid`` low before its last beat) only when the MPDU lengths of
+its subframes arrive too slowly. The descriptor SRAM returns two lengths a
+cycle for all slots together, and at least one a cycle while descriptors
+arrive on every cycle. A lane that bursts at 8 octets
 a cycle needs 8 / S lengths a cycle for subframes of S octets, so n lanes
 bursting at once can pause only for subframes shorter than 4n octets (8n
 while descriptors arrive on every cycle), for example shorter than 32 octets
@@ -284,19 +286,51 @@ A-MPDU that carries exactly one MPDU (an S-MPDU). ``CONFIG`` takes effect in
 the core at the next request header, never inside a PPDU.
 
 Writing 0 to a ``FLUSH`` bit has no effect. Writing 1 to a bit that already
-reads 1 either joins the flush that is waiting to be sent or, once that flush
-has been sent, flushes the slot a second time after it. The bit reads 1 until
-the last of them is done, so the procedure under `Where requests meet`_ does
-not change.
+reads 1 asks for another flush of the slot. If the core has not yet carried
+out the flush asked for before, the two are merged and the slot is flushed
+once. If it has, the slot is flushed a second time. Either way the slot is
+emptied at least once after the later write has reached the core, and the bit
+reads 1 until then. The pins cannot tell the two cases apart, because
+``FLUSH`` reads 1 and ``mac_req_ready`` stays 0 at request boundaries in both,
+so the procedure under `Where requests meet`_ does not change.
 
 A cause bit of ``ERROR`` is set by a fault of its kind and cleared only by
 the slot's flush, like the error bit, and both cause bits of a slot can read
-1. ``ERROR_COUNT`` counts entries into the error state, not faults.
+1. Descriptors and DMA beats that arrive for a slot in its error state are
+discarded unchecked, so they set no cause bit. The packer still checks the
+data that it took before the error state began, for the MPDUs of users decoded
+before it. A data length fault found there sets the data length bit even
+though the slot is already in its error state. For example, when the MAC sends
+slot 0 a descriptor of 100 octets and DMA data that ends after two beats, then
+a one-user request on slot 0 followed at once by a descriptor of length 0,
+``ERROR`` reads 0x0001_0101 and ``ERROR_COUNT`` reads 1. ``ERROR_COUNT``
+counts entries into the error state, not faults.
 
 ``REQUEST_COUNT`` counts the requests that will be reported, once all their
-user fields have been decoded. ``MALFORMED`` adds 1 for every reserved beat,
-1 for every USERS beat outside a request, and 1 for every request dropped as
-malformed, so a reserved beat that ends a request adds 2.
+user fields have been decoded. ``MALFORMED`` counts dropped beats and dropped
+requests separately. It adds 1 for every beat that is dropped (a reserved
+beat, or a USERS beat outside a request) and 1 for every request dropped as
+malformed. A request is counted once, when it ends, however many of its fields
+are bad. It ends with its last user field, or early with the HEAD, DESC or
+reserved beat that cuts it short. One beat therefore adds 0, 1 or 2:
+
+======================================================= ===================
+Beat taken at the port                                  ``MALFORMED``
+======================================================= ===================
+Reserved beat, or USERS beat, outside a request         +1
+Last beat of a malformed request (a one-user HEAD, or   +1
+the last USERS beat)
+DESC beat that cuts a request short                     +1
+HEAD beat that cuts a request short                     +1, or +2 when it
+                                                        is itself a
+                                                        malformed one-user
+                                                        request
+Reserved beat that cuts a request short                 +2
+Any other beat                                          0
+======================================================= ===================
+
+A DESC beat that cuts a request short is still queued, and a HEAD beat that
+cuts one short starts its own request.
 
 The RO counters, ``ERROR`` and the pending part of ``FLUSH`` are copies of
 core state, refreshed by a status transfer about every 16 ``clk_reg``
@@ -329,6 +363,23 @@ Register                 Value read
                          landed, then the core's values
 ======================== =======================================================
 
+The first status transfer after a register reset lands at a fixed point. A
+read acknowledged at the 22nd rising edge of ``clk_reg`` after ``rst_reg_n``
+rises, or later, returns the core's values, and a read acknowledged earlier
+returns 0 from ``FLUSH``, ``ERROR`` and the counters. No status bit marks this
+point, because ``STATUS`` bit 0 rises long before it (a read acknowledged at
+the sixth edge already sees it). Software must therefore wait for that edge,
+22 ``clk_reg`` cycles after raising ``rst_reg_n``, before it trusts a read of
+``FLUSH``, ``ERROR`` or the counters.
+
+A ``FLUSH`` write waits in the register domain for the next configuration
+transfer, which starts at most seven ``clk_reg`` cycles after the write takes
+effect. A register reset drops a flush that has not been sent yet, so a
+``FLUSH`` write can be lost when ``rst_reg_n`` falls within seven cycles of
+the edge that acknowledged it. Software that resets the register domain must
+write the bits of its outstanding flushes again after the release. This is
+harmless when the first write did reach the core, as described above.
+
 Where requests meet
 -------------------
 
@@ -346,6 +397,15 @@ Cut-through against ring data                    Beats pass straight to the pack
 Register write against the configuration         A write during a transfer is sent by the next transfer. The
 transfer                                         core applies whole transfers only, never half of one.
 Two users of one request on one slot or lane     The request is malformed and dropped.
+Descriptor against a commit on a full queue      The queue's full flag is registered, so a place that a
+                                                 commit frees can be taken from the cycle after the commit.
+                                                 A descriptor that reaches the queue in the cycle of the
+                                                 commit is refused as on a full queue, and the slot enters
+                                                 its error state. The commit cannot be seen at the pins, and
+                                                 its distance from the port depends on the users ahead of it,
+                                                 so the pins decide the outcome only after the first report
+                                                 beat of the PPDU. From then on the ``phy_len_mpdu_count``
+                                                 places that the pick freed are open to descriptors.
 A slot flush against traffic on that slot        At request boundaries ``mac_req_ready`` is 0 while a flush
                                                  is pending. The flush waits until no PPDU uses the slot,
                                                  then empties its queue, window, ring and packer in one cycle
@@ -374,8 +434,9 @@ Event                             Outcome
                                   sends the whole configuration again. ``mac_req_ready`` rises once it has
                                   landed. ``mac_dma_ready`` rises at the first edge after the core leaves
                                   reset. The register port works throughout.
-``rst_reg_n`` falls               ``reg_ack`` falls at once. Registers return to their reset values. The core
-                                  keeps its configuration and keeps working.
+``rst_reg_n`` falls               ``reg_ack`` falls at once. Registers return to their reset values, and a
+                                  flush not yet sent to the core is lost. The core keeps its configuration
+                                  and keeps working.
 ``rst_reg_n`` rises               The register domain sends the reset configuration to the core, and
                                   ``mac_req_ready`` is 0 from the next request boundary until it has landed.
                                   The core's traffic in flight is not disturbed. An access may start in the
