@@ -114,6 +114,12 @@ Listed misses are in `signoff/pending`.
   lanes burst on subframes shorter than 32 octets) is derived by hand, and
   the SRAM ring's occupancy bound of 64 is argued, not proved; the store
   proof covers the window and backlog bounds.
+- A register reset that falls within a few `clk_reg` edges of a `FLUSH`
+  write's acknowledge can lose that flush, and no status bit tells software
+  when the first status transfer after a register reset has landed
+  (`FLUSH`, `ERROR` and the counters read 0 until the 22nd `clk_reg` edge).
+  The interface description states both, with the waits and rewrites that
+  software must make, and the RTL is unchanged.
 - The ECO stage (`make eco`) has not been run on a routed database since
   route-3, where it was stopped in detailed routing.
 - CI: run ci-1 measured 2,057 s before and 1,682 s after reordering, on a
