@@ -7,7 +7,7 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: test ci-flow ci-early ci-scan-sim ci-reset-sim model-test bench early signoff own-checks handoff handoff-figures rc-refit placement-image floorplan-check-bad store-proof store-proof-bad
+.PHONY: density-map test ci-flow ci-early ci-scan-sim ci-reset-sim model-test bench early signoff own-checks handoff handoff-figures rc-refit placement-image floorplan-check-bad store-proof store-proof-bad
 
 # the test command of CI (make -j3 test)
 # The flow is the longest chain, so it starts first, and the bench and the short checks take the other jobs.
@@ -131,3 +131,16 @@ placement-image:
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(BUILD)/picture/3_place.def" > $(BUILD)/picture/write_def.tcl
 	$(OPENROAD) -no_splash -exit $(BUILD)/picture/write_def.tcl
 	klayout -zz -rd def_file=$(BUILD)/picture/3_place.def -rd lefs=$(PICTURE_LEFS) -rd out=doc/images/placement.png -r scripts/placement_image.py
+
+# placed density in 10 um bins of one or more databases, side by side in the order given
+DENSITY_ODBS ?= $(RESULTS)/3_place.odb
+DENSITY_MAP ?= $(BUILD)/density/density_map.png
+
+density-map:
+	rm -rf $(BUILD)/density
+	mkdir -p $(BUILD)/density
+	index=0; for odb in $(DENSITY_ODBS); do \
+		index=$$((index + 1)); \
+		DENSITY_ODB=$$odb DENSITY_BIN_UM=10 DENSITY_TABLE=$(BUILD)/density/$$index.txt $(OPENROAD) -no_splash -exit scripts/density_map.tcl || exit 1; \
+	done
+	$(PYTHON) scripts/density_map_png.py --out $(DENSITY_MAP) $$(ls $(BUILD)/density/*.txt | sort -V)

@@ -22,9 +22,9 @@ each packer column and over a 12 um mouth in front of each bank, where the
 ring pins fan out into the band between the banks. The global placer counts
 the screens as fixed area, which raises its lower bound to 0.57. The
 placement now reaches every corner, and the peak density and the routing
-demand in the band came down (``excerpts/place-3-maps.png``: placed density
-on top and global-route demand on M2 to M4 below, in 10 um bins, route-5 on
-the left, place-3 on the right).
+demand in the band came down. The figures below are taken in 10 um bins:
+placed density as ``make density-map`` computes it, and global-route demand
+on M2 to M4 from the route guides, by a one-off script that is not kept.
 
 ========================================== ================ ================
 10 um bins                                 route-5          place-3

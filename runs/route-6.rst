@@ -37,6 +37,12 @@ check needs routed nets and could not run on this database. ``signoff run
 --early`` on the global placement passed sdc, constrained, exceptions and
 placement.
 
+``excerpts/route-6-density.png`` shows the placed density in 10 um bins,
+route-5 on the left and route-6 on the right, blue for empty and red for 70%
+and over, macros in grey (``make density-map``). Route-6 fills the corners
+that route-5 left empty, the screened packer columns stay lighter, and the
+band between the ring banks is denser than route-5's, at 61% overall.
+
 Clock tree and global route
 ---------------------------
 
