@@ -136,7 +136,7 @@ Listed misses are in `signoff/pending`.
 | `doc/` | specification, ports and registers, design review |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration, Tcl hooks, technology set-up, floorplan generator, own-check targets |
-| `scripts/` | the project's own checks: floorplan, SLVT share, reset and scan simulations, clock skew, layer RC fit and correlation, stage margins |
+| `scripts/` | the project's own checks: floorplan, SLVT share, reset and scan simulations, clock skew, layer RC fit and correlation, stage margins; the density map and the bench runner |
 | `tests/cases/` | inputs that each own check must reject |
 | `signoff/` | sign-off configuration, the specification's limits, and the open items |
 | `runs/` | run table and run records |
@@ -163,6 +163,7 @@ Python 3.11 with pytest.
 | `make eco` | timing ECO on the routed block from sign-off's parasitics, as the flow variant `eco` (not yet run to completion) |
 | `make store-proof` | induction proof of the fit window's store bounds; `make store-proof-bad` shows it failing on a refill that ignores its room |
 | `make bench-depths` | all twelve bench runs at FIT_DEPTH 16 and 24, on RTL copies in the build folder |
+| `make density-map` | placed density in 10 um bins of the databases in `DENSITY_ODBS`, side by side in one picture |
 | `make handoff-figures`, `make rc-refit` | the checks of the hand-off views; a new layer RC fit and its correlation for a new block |
 
 The build folder is `build/`, which is best a link to a folder outside the
