@@ -38,7 +38,7 @@ the runs named in the last column; the records are in `runs/`.
 | Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues | bench-4 (08a01c9) |
 | Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,344 synthesized (size check passes) | route-6 (08a01c9) |
 | Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 61.4% placed, 66% at global route | route-6 (08a01c9) |
-| Placed setup (slow, ideal clocks) | no path worse than -25 ps | +3.7 ps worst, no negative slack (placement repair aims at a 30 ps margin); hold -14.6 ps before repair | route-6, `make timing-place` (08a01c9) |
+| Placed setup (slow, ideal clocks) | project target: no path worse than -25 ps | +3.7 ps worst, no negative slack (placement repair aims at a 30 ps margin); hold -14.6 ps before repair | route-6, `make timing-place` (08a01c9) |
 | Setup at global route | margin 20 ps | +19.9 ps worst, 0 endpoints under the margin | route-6 (08a01c9) |
 | Hold at global route | margin 10 ps | +10.0 ps; 950 hold buffers at the tree and 112 at global route (route-5: 8,268 and 458) | route-6 (08a01c9) |
 | Setup and hold, extracted | 0 ps at both corners | route-5: **-20.5 ps** setup at 66 endpoints (lane crossbar, since restructured), **-12.6 ps** hold at `scan_in[8]` (scan ports now at their chain ends) | route-5 sign-off (733cf14) |
@@ -54,7 +54,7 @@ the runs named in the last column; the records are in `runs/`.
 | Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | route-5: 93.3%; not yet measured with the margins in force | route-5 (733cf14) |
 | Scan shift (own script) | every chain | passes: 80 chains of 271 to 379 flops after the tree's restitching | route-6 tree (08a01c9) |
 | Reset simulation (own script) | no control output unknown after reset | passes: 8 control outputs known 300 core and 75 register cycles after release | route-6 synthesis (08a01c9) |
-| Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | built by `make handoff` with a manifest from route-5's final database; from route-6 once it is routed | route-5 (733cf14) |
+| Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | built by `make handoff` with a manifest from route-5's final database; from route-6 once it is routed | handoff-1 on route-5 (733cf14) |
 
 ## RTL freeze
 
