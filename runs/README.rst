@@ -202,12 +202,12 @@ parentheses. A dash means that the stage was not reached.
      - `bench-4 <bench-4.rst>`_
    * - route-6
      - 08a01c9
-     - ROUTE6_STAGE
+     - detailed route, stopped in its second pass
      - +19.9 (global route)
      - 0
      - +10.0 (global route)
      - 0
-     - ROUTE6_MARKERS
+     - 58,089 after the first pass
      - 46,035 (30,305 at global route)
      - `route-6 <route-6.rst>`_
    * - handoff-1

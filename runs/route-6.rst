@@ -95,11 +95,45 @@ ones (852 s on two jobs).
 Detailed routing
 ----------------
 
-ROUTE6_DRT
+Detailed routing started from the global-route database on twelve threads.
+Pin access and the first pass took as long as route-5's, and left more
+violations, most of them on M2::
+
+    [INFO DRT-0199]   Number of violations = 58089.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing      203      0   1238      0   3274      0   1941      0    410
+    Short                0      2   3373    114   1051     50   1303     57    304
+    eolKeepOut           0      0  16965      0   1482      0   2194      0    204
+    [INFO DRT-0267] cpu time = 11:13:57, elapsed time = 00:58:47, memory = 44535.69 (MB), peak = 46989.12 (MB)
+
+================================= ================= =================
+Detailed routing                  route-5           route-6
+================================= ================= =================
+First pass, time                  47 min 37 s       58 min 47 s
+First pass, violations            45,583            58,089
+First pass, M2 eolKeepOut         13,236            16,965
+Peak memory in the first pass     45.0 GB           47.0 GB
+Second pass                       70 min, 5,720     stopped at 40%,
+                                  43,716 violations
+                                  left at 30%
+                                  violations left
+================================= ================= =================
+
+The second pass ran at the machine's memory limit (47 GB, with swap in use)
+and went about half as fast as route-5's. It reached 40% of its regions in 48 minutes (route-5: 31), and it was
+stopped there, because its end lay beyond the time available for the run. The flow's
+settings were not changed for this run, so the cause of the slower routing
+is the design's: 22% more routing demand at 66% utilization in the same
+outline, most of it on M2, where the scan flops' pin bars and the denser band
+between the ring banks meet. What to try next, judged at global route before
+routing again: fewer threads for detailed routing so that it stays in
+memory, global-route adjustments that move demand from M2 to M3 and M4, and
+the density screens widened over the band's hottest bins.
 
 What was not run
 ----------------
 
-No complete ``signoff run`` was made on route-6, so its extracted timing,
-slew, IR drop, DRC, LVS, antenna and clock checks, the stage-margin and RC
-correlation checks and the hand-off views do not exist yet.
+Detailed routing was stopped in its second pass, so route-6 has no routed
+database. No complete ``signoff run`` was made on it, and its extracted
+timing, slew, IR drop, DRC, LVS, antenna and clock checks, the stage-margin
+and RC correlation checks, the ECO and the hand-off views do not exist yet.

@@ -21,7 +21,9 @@ The block is **not signed off**. The RTL was changed for the deep-queue
 latency, the long paths and the registers that synthesis merged, and frozen
 again at commit 08a01c9 (see "RTL freeze" below). Run route-6 takes that RTL
 through the flow of the same commit: it reached global route with no overflow
-and timing met with the stage margins in, and its detailed routing ROUTE6_STATE.
+and timing met with the stage margins in. Its detailed routing ran at the
+machine's memory limit and was stopped in its second pass (58,089 violations
+after the first, against route-5's 45,583), so route-6 has no routed database.
 No complete `signoff run` has been made on this RTL yet. The last complete
 one is route-5's, on the RTL of 733cf14 (SIGNOFF FAIL, 23 checks passing,
 `runs/signoff.csv`), and its rows below are marked as such. Figures come from
@@ -45,7 +47,7 @@ the runs named in the last column; the records are in `runs/`.
 | Slew | Liberty and SDC limits | none over the limit in the flow at global route; route-5 sign-off: **114 pins over 320 ps** on long scan port wires | route-6 (08a01c9); route-5 sign-off (733cf14) |
 | Clock skew (own script, 125 ps) | | clk_core 78.7 ps slow, 49.6 fast; clk_reg 14.2 and 10.3 (placement estimate after the tree); route-5 extracted: 99.5 and 66.2 | route-6 tree (08a01c9); route-5 final (733cf14) |
 | SLVT share | at most 25% of cells | 0.0% placed | route-6 (08a01c9) |
-| Routing and DRC | no overflow, no DRC | 0 overflow at global route; ROUTE6_DRC | route-6 (08a01c9) |
+| Routing and DRC | no overflow, no DRC | 0 overflow at global route; detailed routing stopped in its second pass (43,716 violations at 30%); route-5: 0 router markers after six passes in 3 h 19 min | route-6 (08a01c9) |
 | Final netlist against the RTL | proved | passes on route-6's placed database (equivalence to the synthesized netlist passes too); synthesis keeps every RTL register | route-6 `--only rtl,equiv -D stage=3_place` (08a01c9) |
 | Structure, crossings, grid, macros, placement, size | pass | pass on route-6's placed database | route-6 partial sign-off (08a01c9) |
 | IR drop | 3% per rail | 2.21% VDD, 2.12% VSS with the grid of M8 and M9 pairs centred on the bumps, on route-5's rebuilt database (sign-off's ir check); route-5 as built: **VSS 4.36%** | ir-1 (733cf14) |
@@ -95,7 +97,12 @@ Listed misses are in `signoff/pending`.
 
 - Route-6 is not yet routed and signed off, so the extracted timing, slew,
   IR drop, DRC, LVS and stage-margin figures of the current RTL do not exist
-  yet. ROUTE6_OPEN
+  yet. Detailed routing of route-6 needs more time and memory than
+  route-5's: its first pass took 59 minutes and 47 GB on twelve threads, with
+  27% more violations, most on M2. The next attempt is to be judged at
+  global route first (demand moved from M2 to M3 and M4, wider density
+  screens in the band's hottest bins) and routed on fewer threads so that it
+  stays in memory.
 - The RC correlation fails (11.2% and 35.2% on route-5, run rc-1). Global
   route reaches the scan flops' enable pins through M2 and gives scan-enable
   nets 1.7 times their routed length, and coupling makes up 29% to 70% of a
