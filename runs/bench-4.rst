@@ -23,7 +23,7 @@ Figure (limit)                     733cf14        08a01c9
                                    106 cycles)
 ``malformed`` run                  fail (41, 63)  pass
 ``lane_bytes_per_cycle`` (16)      22.54          22.54
-``short_mpdu_lane_bytes_per_cycle`` 16.00         16.00
+short MPDU lane bytes per cycle     16.00          16.00
 (16)
 ``request_interval_cycles`` (16)   13             13
 ``report_latency_cycles`` (40)     36             36

@@ -114,9 +114,8 @@ First pass, violations            45,583            58,089
 First pass, M2 eolKeepOut         13,236            16,965
 Peak memory in the first pass     45.0 GB           47.0 GB
 Second pass                       70 min, 5,720     stopped at 40%,
-                                  43,716 violations
-                                  left at 30%
-                                  violations left
+                                  violations left   43,716 violations
+                                                    left at 30%
 ================================= ================= =================
 
 The second pass ran at the machine's memory limit (47 GB, with swap in use)
