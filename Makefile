@@ -53,12 +53,16 @@ store-proof-bad:
 	formal/run_store_proof.sh $(BUILD)/formal/bad_rtl $(BUILD)/formal/bad; test $$? -ne 0
 	grep -q "proof did fail" $(BUILD)/formal/bad/store_proof.log
 
-# the whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks
-# Every step runs even when an earlier one fails; the listed misses are in signoff/pending.
-signoff: finish
+# the whole sign-off from a clean checkout: the flow to GDS, the timing ECO, the command, then the
+# own checks on the ECO's final files (the RC correlation and stage margins judge the routed block's
+# own estimates, before the ECO). Every step runs even when an earlier one fails; the listed misses
+# are in signoff/pending.
+FINAL = $(ECO_RESULTS)/6_final
+
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k own-checks SLVT_ODB=$(RESULTS)/6_final.odb SCAN_ODB=$(RESULTS)/6_final.odb SKEW_ODB=$(RESULTS)/6_final.odb SKEW_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) -k own-checks SLVT_ODB=$(FINAL).odb SCAN_ODB=$(FINAL).odb SKEW_ODB=$(FINAL).odb SKEW_SPEF=$(FINAL).spef || status=1; \
 	exit $$status
 
 own-checks: check-floorplan slvt-share reset-sim scan-sim clock-skew rc-correlation stage-margins checks-bad
@@ -76,8 +80,8 @@ rc-refit: finish
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUN ?= unnamed
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
-FINAL_FILES = $(addprefix $(RESULTS)/6_final.,odb gds v sdc spef)
-HANDOFF_SESSION = $(ORFS) run HANDOFF_DIR=$(abspath $(HANDOFF)) VIEW_SPEF=$(abspath $(RESULTS)/6_final.spef)
+FINAL_FILES = $(addprefix $(FINAL).,odb gds v sdc spef)
+HANDOFF_SESSION = $(ORFS) FLOW_VARIANT=eco run HANDOFF_DIR=$(abspath $(HANDOFF)) VIEW_SPEF=$(abspath $(FINAL).spef)
 HANDOFF_PORTS = phy_lane_valid[0] phy_len_valid mac_req_ready reg_ack scan_out[0]
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc) \
 	$(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
@@ -85,7 +89,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v _slow.spef _fast.s
 handoff: $(HANDOFF)/manifest.txt
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py
-	$(PYTHON) flow/handoff_manifest.py --handoff $(HANDOFF) --results $(RESULTS) --design $(DESIGN_NAME) \
+	$(PYTHON) flow/handoff_manifest.py --handoff $(HANDOFF) --results $(ECO_RESULTS) --design $(DESIGN_NAME) \
 		--run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)"
 
 $(HANDOFF)/.started: $(FINAL_FILES)
@@ -94,20 +98,20 @@ $(HANDOFF)/.started: $(FINAL_FILES)
 	touch $@
 
 $(HANDOFF)/$(DESIGN_NAME).gds: $(HANDOFF)/.started
-	cp $(RESULTS)/6_final.gds $@
+	cp $(FINAL).gds $@
 
 $(HANDOFF)/$(DESIGN_NAME).v: $(HANDOFF)/.started
-	cp $(RESULTS)/6_final.v $@
+	cp $(FINAL).v $@
 
 # The kit has one extraction rule set, so the slow and the fast corner share the final extraction.
 $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF)/.started
-	cp $(RESULTS)/6_final.spef $@
+	cp $(FINAL).spef $@
 
 $(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF)/.started
 	cp $< $@
 
 $(HANDOFF)/$(DESIGN_NAME)_view.sdc: $(HANDOFF)/.started
-	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $@
+	grep -v "^set_driving_cell" $(FINAL).sdc > $@
 
 # one session for each corner; the slow one also writes the abstract
 $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME)_view.sdc flow/abstract.tcl

@@ -17,9 +17,25 @@ Running it
 
 Each stage has a make target, and each target runs the ones before it. The
 flow's Makefile is not safe under parallel make, so it always runs with
-``-j1``, and ``NUM_CORES`` (4 by default) sets its thread count. A run from
-an empty build folder to the GDS is ``make finish``. ``make signoff`` adds
-the complete ``signoff run`` and every own check.
+``-j1``. ``NUM_CORES`` (4 by default) sets the thread count of synthesis to
+the clock tree, and ``ROUTE_CORES`` (``NUM_CORES`` unless given) that of
+global and detailed routing, the final stage and the ECO. Results repeat
+exactly only at the same counts, so a run's record names both. A run from an
+empty build folder to the GDS is ``make finish``. ``make signoff`` adds the
+timing ECO, the complete ``signoff run`` and every own check.
+
+A stage is redone when the content of its inputs changes, not their dates.
+The flow's Makefile compares dates, so before each stage
+``flow/stage_stamp.py`` hashes the stage's inputs (its hook scripts, the
+settings that every stage reads, the thread counts and the stamp of the
+stage before) and compares the hash with the one stored when the stage last
+completed (``build/.../stamps``). Equal, the stage's results keep their
+content and get new dates in their old order, so the flow's Makefile finds
+them current; different or missing, the results of that stage and every later
+one are removed and redone. A fresh checkout over a kept build folder
+therefore redoes nothing, and a change to ``flow/global_route.tcl`` redoes
+global routing and what follows it, not placement. A file that the stage
+lists do not name (a new hook) must be added to ``STAGES`` in that script.
 
 ===================== ============================================================
 Target                Stage
@@ -37,7 +53,8 @@ Target                Stage
 ``make global-route`` global route with its own repair
 ``make route``        detailed route and fill
 ``make finish``       final report and GDS
-``make eco``          timing ECO on the routed block (flow variant ``eco``)
+``make eco``          timing ECO on the routed block (flow variant ``eco``),
+                      whose ``6_final`` files are the block's final files
 ``make handoff``      hand-off views and their manifest
 ``make own-checks``   the project's own checks on the final database
 ``make signoff``      the flow to GDS, ``signoff run`` and the own checks
@@ -385,7 +402,7 @@ Global and detailed route
 ==================================== ================================ =============================================
 Setting                              Value                            Why
 ==================================== ================================ =============================================
-``PRE_GLOBAL_ROUTE_TCL``             ``flow/global_route_pre.tcl``    capacity M2 0.50, M3 0.40, M4 to M7 0.20
+``PRE_GLOBAL_ROUTE_TCL``             ``flow/global_route_pre.tcl``    capacity M2 0.75, M3 0.50, M4 to M7 0.20
 ``POST_GLOBAL_ROUTE_TCL``            ``flow/global_route.tcl``        repair with global-route parasitics
 ``SKIP_INCREMENTAL_REPAIR``          1                                The stock step's hold repair is unbounded
                                                                       and stalled on this block.
@@ -393,6 +410,8 @@ Setting                              Value                            Why
 ``LAYER_PARASITICS_FILE``            ``flow/layer_rc.tcl``            fitted layer RC (see below)
 ``DETAILED_ROUTE_END_ITERATION``     20                               A run that does not converge ends with its
                                                                       markers reported.
+``DRT_MALLOC`` (``flow/flow.mk``)    jemalloc (apt ``libjemalloc2``)  preloaded for detailed routing and the ECO;
+                                                                      see below
 ==================================== ================================ =============================================
 
 The capacity adjustments are set only for global routing, since placement
@@ -403,6 +422,22 @@ detailed routing's markers were end-of-line and spacing on M2 and M3.
 route's margin, then hold (capped) while that margin holds, with incremental
 global routing after each. In place-4 the setup repair started from -7.4 ps
 and took 357 seconds to reach +20.1 ps.
+
+Route-6 kept 0.50 on M2 and 0.40 on M3 and left 58,089 markers after
+detailed routing's first pass, 16,965 of them end-of-line keep-outs on M2,
+where the scan flops' pin bars meet the wires that global routing put there.
+On route-6's tree database 0.75 on M2 and 0.50 on M3 take M2's global-route
+demand from 365,207 to 199,657 (M3 from 526,015 to 487,246, M4 up to 52.7%)
+with no overflow and 0.9% more wire, which leaves M2 to pin access. The rule
+for another block: raise M2's adjustment until M4 nears the usage of M3, and
+stop at the first overflow.
+
+Detailed routing of this block needs more memory than the machine's 47 GB
+with the C library's allocator: the router's resident size grows through
+each pass (45 GB after route-6's first pass on twelve threads) and the
+second pass swapped. With jemalloc preloaded (``DRT_MALLOC``), the same first
+pass held 10.6 GB at 30% against 36.2 GB, with the same peak of 33 GB, and
+took 3 min 48 s from 20% to 30% of the pass against 3 min 12 s. The targets stop if the library is missing.
 
 Finish and ECO
 ~~~~~~~~~~~~~~

@@ -1,11 +1,14 @@
-# Timing ECO on the routed block, with sign-off's extracted parasitics
+# Timing ECO on the routed block, with extracted parasitics: by default the final stage's own
+# extraction, which uses sign-off's rule file and reads the same as sign-off's (route-5: the first
+# 400,000 lines of both files equal), or sign-off's parasitics when given.
 source $::env(SCRIPTS_DIR)/load.tcl
+# The final stage's SDC already carries the port budgets counted from the built tree. Sourcing the
+# flow's SDC on top of it added a second input delay with another reference pin to each port, and
+# the timer then crashed (signal 11 in enqueueRefPinInputDelays, route-5's final database).
 load_design 6_0_eco.odb 6_0_eco.sdc
-set ::clock_tree_built 1
-source $::env(BLOCK_SDC_FILE)
 
-foreach {corner extracted} {slow SS fast FF} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extracted.spef
+foreach {corner extracted} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+  read_spef -corner $corner $extracted
 }
 
 proc eco_report {label} {
@@ -20,8 +23,12 @@ eco_report "before"
 # placement before the repairs, to find what moved
 set block [ord::get_db_block]
 array set before {}
+array set filler {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set filler([$inst getName]) 1
+  }
 }
 array set nets_before {}
 foreach net [$block getNets] {
@@ -38,6 +45,7 @@ repair_timing -setup -skip_last_gasp
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set hold_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 source flow/hold_repair.tcl
+eco_report "after repair (extracted parasitics, estimates on the changed nets)"
 
 # Only new and resized cells move. A moved neighbour lost its pins' access points in the router
 # (DRT-1231) on nets that were not routed again.
@@ -81,8 +89,36 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 
+# what changed, for the run's record
+set changes [open $::env(REPORTS_DIR)/6_eco_changes.txt w]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![info exists before($name)]} {
+    puts $changes "added $name $master"
+    incr added
+  } elseif {[lindex $before($name) 2] ne $master} {
+    puts $changes "resized $name [lindex $before($name) 2] $master"
+    incr resized
+  }
+}
+set removed 0
+foreach name [array names before] {
+  if {[$block findInst $name] eq "NULL" && ![info exists filler($name)]} {
+    puts $changes "removed $name [lindex $before($name) 2]"
+    incr removed
+  }
+}
+close $changes
+puts "eco: $added cells added, $resized resized, $removed removed"
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# With no net to route again, detailed routing is skipped: the routed wires stand as they are.
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

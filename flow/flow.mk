@@ -3,6 +3,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 NUM_CORES = 4
+# threads of global and detailed routing and the final stage; a run's record names both counts
+ROUTE_CORES = $(NUM_CORES)
 BUILD ?= build/$(DESIGN_NAME)
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -11,7 +13,13 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp
+ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/base
+
+# A stage is redone when the content of its inputs changes (flow/stage_stamp.py), not their dates.
+STAMP = $(PYTHON) flow/stage_stamp.py --build $(BUILD) --design $(DESIGN_NAME) --rtl $(RTL_FILES) \
+	--setting NUM_CORES=$(NUM_CORES)
+STAMP_ROUTE = $(STAMP) --setting ROUTE_CORES=$(ROUTE_CORES)
 TECH_SETTINGS = $(BUILD)/tech/tech.mk
 
 .PHONY: setup synth floorplan place cts global-route route finish eco supply-bumps layout-image ci-place check-floorplan slvt-share timing-place
@@ -28,61 +36,88 @@ $(RESULTS)/1_2_yosys.sdc: flow/flow.sdc constraints/func.sdc
 	if [ -f $(RESULTS)/1_2_yosys.v ]; then cp flow/flow.sdc $@; fi
 
 synth: setup $(RESULTS)/1_2_yosys.sdc
+	$(STAMP) check synth
 	$(ORFS) synth
+	$(STAMP) record synth
 
 # floorplan, sized from the synthesized netlist
 floorplan: synth
 	$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(BUILD)/floorplan
+	$(STAMP) check floorplan
 	$(ORFS) floorplan
+	$(STAMP) record floorplan
 
 # placement, each step saved as its own database
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py --settings $(TECH_SETTINGS) --odb
 SLVT_SHARE = $(OPENROAD) -python -exit scripts/slvt_share.py --limit-from $(TECH_SETTINGS)
 
 place: floorplan
+	$(STAMP) check place
 	$(ORFS) place
+	$(STAMP) record place
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb
 	$(SLVT_SHARE) $(RESULTS)/3_place.odb
 
 # clock tree, routing and the GDS, each stage saved as its own database
 cts: place
+	$(STAMP) check cts
 	$(ORFS) cts
+	$(STAMP) record cts
 
 global-route: cts
-	$(ORFS) grt
+	$(STAMP_ROUTE) check grt
+	$(ORFS_ROUTE) grt
+	$(STAMP_ROUTE) record grt
 
 # Detailed routing with jemalloc in place of the C library's allocator. With the C library, route-6's
 # router held 45 GB after its first pass on twelve threads and its second pass swapped; with jemalloc
-# the same first pass held 10.6 GB at 30% (36.2 GB with the C library), with the same 33 GB peak.
+# the same first pass held 10.6 GB at 30% (36.2 GB with the C library), with the same 33 GB peak,
+# and took 3 min 48 s from 20% to 30% of the pass against 3 min 12 s.
 DRT_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 route: global-route
 	test -f $(DRT_MALLOC) || { echo "route: $(DRT_MALLOC) missing (apt package libjemalloc2)"; exit 1; }
-	LD_PRELOAD=$(DRT_MALLOC) $(ORFS) route
+	$(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) check route
+	LD_PRELOAD=$(DRT_MALLOC) $(ORFS_ROUTE) route
+	$(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) record route
 
 finish: route
-	$(ORFS) finish
+	$(STAMP_ROUTE) check finish
+	$(ORFS_ROUTE) finish
+	$(STAMP_ROUTE) record finish
 
-# timing ECO on the routed block, as a flow variant of its own, from sign-off's parasitics
+# Timing ECO on the routed block, as a flow variant of its own (make signoff runs it). It reads the
+# final stage's extraction at both corners (sign-off's rule file; the kit has one), or sign-off's
+# parasitics with ECO_SPEF_SLOW and ECO_SPEF_FAST. Its results, 6_final.* under eco/, are the
+# block's final files.
 ECO_RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/eco
-ECO_SPEF_DIR ?= build/signoff/$(DESIGN_NAME)/parasitics
+ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 ECO_HOLD_BUFFER_PERCENT ?= 1
 ECO_HOLD_SLACK_MARGIN ?= 3
+STAMP_ECO = $(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) --setting ECO_SPEF=$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST) \
+	--setting ECO_HOLD=$(ECO_HOLD_BUFFER_PERCENT),$(ECO_HOLD_SLACK_MARGIN)
 
-eco:
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN)
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+eco: finish
+	test -f $(DRT_MALLOC) || { echo "eco: $(DRT_MALLOC) missing (apt package libjemalloc2)"; exit 1; }
+	$(STAMP_ECO) check eco
+	if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  mkdir -p $(ECO_RESULTS) && \
+	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
+	  LD_PRELOAD=$(DRT_MALLOC) $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+	    ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) && \
+	  $(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
+	$(STAMP_ECO) record eco
 
 # supply bumps, printed as signoff's [power] sources
 supply-bumps:
 	BUMP_ODB=$(RESULTS)/6_final.odb $(OPENROAD) -no_splash -exit flow/supply_bumps.tcl
 
 layout-image:
-	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		-rd out=$(BUILD)/$(DESIGN_NAME).png -r flow/layout_image.py
 
 check-floorplan:

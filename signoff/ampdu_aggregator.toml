@@ -2,14 +2,17 @@ include = "signoff/ampdu_aggregator.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database is the final one; -D stage=5_1_grt judges the global-route database with --only.
+# The database is the final one, after the timing ECO (flow variant eco); -D variant=base
+# -D stage=5_1_grt judges the global-route database with --only, and -D variant=base the routed
+# block before the ECO.
 [vars]
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/1_2_yosys.v"
-odb = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/$stage.odb"
-gds = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/base/6_final.gds"
+odb = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/$variant/$stage.odb"
+gds = "build/ampdu_aggregator/results/asap7/ampdu_aggregator/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
