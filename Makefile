@@ -61,7 +61,7 @@ FINAL = $(ECO_RESULTS)/6_final
 
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k own-checks SLVT_ODB=$(FINAL).odb SCAN_ODB=$(FINAL).odb SKEW_ODB=$(FINAL).odb SKEW_SPEF=$(FINAL).spef || status=1; \
 	exit $$status
 

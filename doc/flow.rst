@@ -444,14 +444,35 @@ Finish and ECO
 
 ``flow/final_report.tcl`` (``PRE_FINAL_REPORT_TCL``) gives M8 and M9 the
 resistance of the extraction rules, because the platform has none for them
-and the flow's drop analysis stops without it (PSM-0021). ``make eco`` copies
-the final database into the flow variant ``eco`` and runs ``flow/eco.tcl``
-with sign-off's SS and FF parasitics. It repairs slew, setup and hold
-(``ECO_HOLD_SLACK_MARGIN`` 3 ps, ``ECO_HOLD_BUFFER_PERCENT`` 1), locks every
-cell that it did not add or resize during legalization, routes again only
-the nets with a new, moved or resized pin, and writes ``6_1_fill.odb`` for
-the variant's report and GDS. Its one run, on route-3, was stopped during
-detailed routing, and it has not run to completion.
+and the flow's drop analysis stops without it (PSM-0021). The final stage's
+extraction uses sign-off's rule file, the kit's only one: on route-5 the
+first 400,000 lines of ``6_final.spef`` and of sign-off's slow-corner
+parasitics were equal.
+
+``make eco`` is the last stage of the flow and ``make signoff`` runs it. It
+copies the final database into the flow variant ``eco`` and runs
+``flow/eco.tcl`` with the final stage's extraction at both corners
+(``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST`` take sign-off's parasitics instead).
+It reads the final SDC alone, since that already carries the port budgets
+counted from the built tree; sourcing the flow's SDC on top of it gave each
+port a second input delay with another reference pin, and the timer crashed.
+It repairs slew and capacitance to a 5% margin (``ECO_SLEW_MARGIN``), setup,
+hold (``ECO_HOLD_SLACK_MARGIN`` 3 ps, ``ECO_HOLD_BUFFER_PERCENT`` 1) and slew
+once more, locks every cell that it did not add or resize during
+legalization, routes again only the nets with a new, moved or resized pin
+(none: no detailed routing), and writes ``6_1_fill.odb`` for the variant's
+final report and GDS. ``reports/.../eco/6_eco_changes.txt`` lists each cell
+that it added, resized or removed. Its ``6_final`` files are the block's
+final files: sign-off, the own checks on the final database and the hand-off
+read them. The RC correlation and the stage margins judge the routed block
+before the ECO, since they compare the flow's own estimates with extraction.
+
+On route-5's final database (with its own SDC), the ECO read -20.5 ps setup,
+-8.8 ps hold and 123 slew misses before, as sign-off had read -20.5 ps, and
++0.1 ps, +6.8 ps and 8 slew misses (at most 327 ps) after, with 36 cells
+added, 25 resized and 140 nets to route again. That run was stopped in its
+detailed routing to leave the machine to route-7; the second slew repair and
+the 5% margin come from its figures.
 
 Hand-off
 ~~~~~~~~

@@ -38,13 +38,17 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# slew and capacitance, then setup and hold
-repair_design
+# slew and capacitance, then setup and hold. With extracted parasitics a small margin serves: on
+# route-5 a repair with none left loads at 320.1 to 320.4 ps against the 320 ps limit.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -skip_last_gasp
 # Sign-off's own parasitics leave little to allow for, so the hold margin is smaller than the flow's.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set hold_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 source flow/hold_repair.tcl
+# The hold buffers load their drivers, so slew is repaired once more (route-5: three pins at 327 ps
+# after the hold repair).
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 eco_report "after repair (extracted parasitics, estimates on the changed nets)"
 
 # Only new and resized cells move. A moved neighbour lost its pins' access points in the router

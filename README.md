@@ -153,8 +153,10 @@ Listed misses are in `signoff/pending`.
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it signs the block off. It also uses
 OpenROAD-flow-scripts with the ASAP7 platform as installed, Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and
-Python 3.11 with pytest.
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout,
+Python 3.11 with pytest, and jemalloc (apt package `libjemalloc2`), which
+detailed routing and the ECO preload in place of the C library's allocator
+(see `doc/flow.rst`).
 
 ## Commands
 
@@ -164,17 +166,19 @@ Python 3.11 with pytest.
 | `make model-test` | the reference model's tests |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan and placement, with the floorplan check and the SLVT share |
-| `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, and the GDS |
-| `make signoff` | the flow to GDS from a clean checkout, a complete `signoff run`, and every own check |
+| `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, and the GDS; `ROUTE_CORES` sets the routing stages' thread count apart from `NUM_CORES` |
+| `make eco` | timing ECO on the routed block from the final stage's extraction, as the flow variant `eco`, whose files are the block's final files |
+| `make signoff` | the flow to GDS and the ECO from a clean checkout, a complete `signoff run` that records its figures in `runs/signoff.csv`, and every own check |
 | `make handoff` | after `make finish`: GDS, abstract LEF, Liberty for each corner (one session each, from the final SDC without the input driving cell), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` |
-| `make eco` | timing ECO on the routed block from sign-off's parasitics, as the flow variant `eco` (not yet run to completion) |
 | `make store-proof` | induction proof of the fit window's store bounds; `make store-proof-bad` shows it failing on a refill that ignores its room |
 | `make bench-depths` | all twelve bench runs at FIT_DEPTH 16 and 24, on RTL copies in the build folder |
 | `make density-map` | placed density in 10 um bins of the databases in `DENSITY_ODBS`, side by side in one picture |
 | `make handoff-figures`, `make rc-refit` | the checks of the hand-off views; a new layer RC fit and its correlation for a new block |
 
 The build folder is `build/`, which is best a link to a folder outside the
-checkout. CI runs `.ci/run`, which installs pytest and calls
+checkout. A stage is redone when the content of its inputs changes, not
+their dates (`flow/stage_stamp.py`), so a fresh checkout over a kept build
+folder redoes nothing. CI runs `.ci/run`, which installs pytest and calls
 `make -j3 test` with eight flow threads and six sign-off jobs; the flow
 through global placement starts first, and the checks that read its results
 run side by side (run ci-1).
