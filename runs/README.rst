@@ -220,3 +220,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `handoff-1 <handoff-1.rst>`_
+   * - route-7
+     - 08a01c9
+     - detailed route, fourth pass (machine shut down)
+     - +10.9 (global route)
+     - 0
+     - +8.4 (global route)
+     - 0
+     - 5,080 after the third pass
+     - 46,035 (--)
+     - `route-7 <route-7.rst>`_
