@@ -2,12 +2,13 @@
 
 SIGNOFF_CONFIG = signoff/ampdu_aggregator.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS ?= 4
 PYTEST = python3 -m pytest -q -p no:cacheprovider
 
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: density-map test ci-flow ci-early ci-scan-sim ci-reset-sim model-test bench early signoff own-checks handoff handoff-figures rc-refit placement-image floorplan-check-bad store-proof store-proof-bad
+.PHONY: density-map test ci-flow ci-early ci-scan-sim ci-reset-sim model-test bench early signoff signoff-command own-checks-final own-checks handoff handoff-figures rc-refit placement-image floorplan-check-bad store-proof store-proof-bad
 
 # the test command of CI (make -j3 test)
 # The flow is the longest chain, so it starts first, and the bench and the short checks take the other jobs.
@@ -53,17 +54,21 @@ store-proof-bad:
 	formal/run_store_proof.sh $(BUILD)/formal/bad_rtl $(BUILD)/formal/bad; test $$? -ne 0
 	grep -q "proof did fail" $(BUILD)/formal/bad/store_proof.log
 
-# the whole sign-off from a clean checkout: the flow to GDS, the timing ECO, the command, then the
-# own checks on the ECO's final files (the RC correlation and stage margins judge the routed block's
-# own estimates, before the ECO). Every step runs even when an earlier one fails; the listed misses
+# the whole sign-off from a clean checkout: the flow to GDS, the timing ECO, then the command and,
+# side by side with it, the own checks on the ECO's final files (the RC correlation and stage margins
+# judge the routed block's own estimates, before the ECO). Every step runs even when an earlier one fails; the listed misses
 # are in signoff/pending.
 FINAL = $(ECO_RESULTS)/6_final
 
 signoff: eco
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) -k own-checks SLVT_ODB=$(FINAL).odb SCAN_ODB=$(FINAL).odb SKEW_ODB=$(FINAL).odb SKEW_SPEF=$(FINAL).spef || status=1; \
-	exit $$status
+	$(MAKE) -k -j $(SIGNOFF_STEPS) signoff-command own-checks-final
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# the own checks side by side with the command, in the job slots that it leaves
+own-checks-final:
+	$(MAKE) -k own-checks SLVT_ODB=$(FINAL).odb SCAN_ODB=$(FINAL).odb SKEW_ODB=$(FINAL).odb SKEW_SPEF=$(FINAL).spef
 
 own-checks: check-floorplan slvt-share reset-sim scan-sim clock-skew rc-correlation stage-margins checks-bad
 

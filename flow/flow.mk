@@ -112,6 +112,8 @@ eco: finish
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) && \
 	  $(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds; \
 	fi
+	# the flow's finish copies the route stage's SDC to 6_final.sdc; the variant has no route stage
+	cp -p $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(STAMP_ECO) record eco
 
 # supply bumps, printed as signoff's [power] sources
