@@ -6,8 +6,10 @@ installed. The project's ``Makefile`` and ``flow/flow.mk`` call the flow's own
 Makefile once a stage, with ``flow/config.mk`` as the design configuration and
 ``build/ampdu_aggregator`` as its work folder. Everything that the project
 adds to the stock flow is either a setting in ``flow/config.mk``, a hook
-script in ``flow/`` that the flow sources at a fixed point, or a file that a
-project script writes into the build folder before the stage that reads it.
+script in ``flow/`` that the flow sources at a fixed point, a file that a
+project script writes into the build folder before the stage that reads it,
+or a session of its own in the flow's environment (the ECO and the
+hand-off).
 This guide is meant for the next block that takes the flow over. It gives the
 stages, the settings and hooks, and what we would change for another outline,
 memory set or clock.
@@ -24,18 +26,24 @@ exactly only at the same counts, so a run's record names both. A run from an
 empty build folder to the GDS is ``make finish``. ``make signoff`` adds the
 timing ECO, the complete ``signoff run`` and every own check.
 
-A stage is redone when the content of its inputs changes, not their dates.
-The flow's Makefile compares dates, so before each stage
-``flow/stage_stamp.py`` hashes the stage's inputs (its hook scripts, the
-settings that every stage reads, the thread counts and the stamp of the
-stage before) and compares the hash with the one stored when the stage last
-completed (``build/.../stamps``). Equal, the stage's results keep their
-content and get new dates in their old order, so the flow's Makefile finds
-them current; different or missing, the results of that stage and every later
-one are removed and redone. A fresh checkout over a kept build folder
-therefore redoes nothing, and a change to ``flow/global_route.tcl`` redoes
-global routing and what follows it, not placement. A file that the stage
-lists do not name (a new hook) must be added to ``STAGES`` in that script.
+A stage is redone when the content of its inputs changes, not their dates. The
+flow's Makefile compares dates, so before each stage ``flow/stage_stamp.py``
+hashes the stage's inputs (its hook scripts, the RTL for synthesis, the files
+that every stage reads, the thread counts and the stamp of the stage before)
+and compares the hash with the one stored when the stage last completed
+(``build/.../stamps``). Equal, the stage's results keep their content and get
+new dates in their old order, so the flow's Makefile finds them current;
+different or missing, the results of that stage and every later one are
+removed and redone. A fresh checkout over a kept build folder therefore redoes
+nothing, and a change to ``flow/global_route.tcl`` redoes global routing and
+what follows it, not placement. The files that every stage reads are
+``flow/config.mk``, ``flow/tech_setup.py``, ``flow/layer_rc.tcl`` and
+``flow/flow.sdc``, so a change to any of them redoes the flow from synthesis.
+A file that the stage lists do not name (a new hook) must be added to
+``STAGES`` in that script. The stamps do not see the installed kit,
+OpenROAD-flow-scripts or the tools, nor the content of a parasitics file given
+to the ECO by its path, so after an update of any of them the build folder
+must be emptied.
 
 ===================== ============================================================
 Target                Stage
@@ -56,14 +64,15 @@ Target                Stage
 ``make eco``          timing ECO on the routed block (flow variant ``eco``),
                       whose ``6_final`` files are the block's final files
 ``make handoff``      hand-off views and their manifest
-``make own-checks``   the project's own checks on the final database
-``make signoff``      the flow to GDS, ``signoff run`` and the own checks
+``make own-checks``   the project's own checks (on the placed, tree and routed
+                      databases unless ``make signoff`` names the final files)
+``make signoff``      the flow to GDS, the ECO, ``signoff run`` and the own checks
 ===================== ============================================================
 
-Every stage writes its database into
+Every stage up to the final one writes its database into
 ``build/ampdu_aggregator/results/asap7/ampdu_aggregator/base``, and its
-reports and logs next to it. Run records name the run and the commits of its
-RTL and flow.
+reports and logs next to it. The ECO writes into ``eco`` beside it. Run
+records name the run and the commits of its RTL and flow.
 
 The other targets read what a stage has written, or run apart from the flow.
 
@@ -78,8 +87,8 @@ Target                   What it does
 ``make early``           ``signoff run --early`` on the globally placed database
 ``make timing-place``    functional timing of ``3_place.odb`` at both corners
                          with the platform's RC
-``make supply-bumps``    the SoC's bump points over the final database, as
-                         sign-off's IR-drop sources
+``make supply-bumps``    the SoC's bump points over the final stage's database,
+                         as sign-off's IR-drop sources
 ``make store-proof``     induction proof of a fit window's store bounds
                          (``store-proof-bad`` must fail)
 ``make bench-depths``    the bench at other fit-window depths (see below)
@@ -91,50 +100,128 @@ Target                   What it does
 Technology set-up
 -----------------
 
-``flow/tech_setup.py`` reads the installed platform (its ``config.mk`` and the
-slow-corner Liberty files) and writes ``tech.mk``, ``routing.tcl`` and
-``dont_use.txt`` into ``build/ampdu_aggregator/tech``. ``flow/config.mk``
-stops when ``tech.mk`` is missing, so ``make setup`` comes first. The script
-only restricts the kit. It copies nothing from it, adds no cell and no rule,
-and stops when a cell that it names is not in the kit's Liberty, so a kit
-update that renames a cell is caught here and not halfway through a run.
+``make setup`` runs ``flow/tech_setup.py`` on the installed platform. It
+reads the ``DONT_USE_CELLS`` lines of the platform's ``config.mk`` and the
+slow-corner NLDM Liberty files of the LVT, RVT and SLVT libraries, and writes
+three files into ``build/ampdu_aggregator/tech``: ``tech.mk`` with the
+settings below, ``routing.tcl`` with the routing layers and the capacity that
+placement sees, and ``dont_use.txt`` with the reason for each pattern that the
+project adds to the platform's don't-use list. ``flow/config.mk`` includes
+``tech.mk`` and stops when it is missing, so ``make setup`` comes first.
 
-========================= ============================ =====================================================
-Setting                   Value                        Why
-========================= ============================ =====================================================
-``ASAP7_USE_VT``          LVT RVT SLVT                 The first flavour gives the flops and clock buffers,
-                                                       so the clock tree and the registers are LVT.
-``TECH_DONT_USE_CELLS``   the platform's list, then    The platform bars ``*x1p*`` and ``*xp*`` cells,
-                          ``DFFHQx4`` and ``DFFLQx4``  scan flops and ICGs. Synthesis maps every flop to
-                                                       ``DFFHQx4`` unless told otherwise, and no scan flop
-                                                       has its Q output, so the scan swap could not take it.
-``SYNTH_DONT_USE_CELLS``  every RVT and SLVT cell      Synthesis maps to LVT alone, and only timing repair
-                                                       may pick RVT or SLVT later.
-``MIN/MAX_ROUTING_LAYER`` M2 to M7                     M1 carries the rails and the cells' pins.
-``MIN_CLK_ROUTING_LAYER`` M4                           The tree is routed from M4 up.
-``POWER_ONLY_LAYERS``     M8, M9                       The grid's 1.6 um straps, on which the SoC's
-                                                       supply bumps land, take both.
-``CTS_BUF_LIST``          ``BUFx12f``, ``BUFx8``,      Strong buffers for the large core tree. The
-                          ``BUFx4f`` (LVT)             smallest one also drives each SRAM's own clock and
-                                                       the delay pass.
-``HOLD_BUF_CELLS``        ``BUFx2`` and ``HB1xp67`` to The kit bars its delay cells, but each gives the hold
-                          ``HB4xp67`` (LVT)            delay of three or four ``BUFx2``. They are freed only
-                                                       inside hold repair, where the SRAM inputs need the
-                                                       most delay.
-``PORT_DRIVER_CELL``      ``BUFx4`` (LVT)              Input and output buffers that scan stitching places
-                                                       at the scan ports, the same cell that the SDC gives
-                                                       as each input's driver.
-``SLVT_MAX_SHARE``        0.25                         The project's cap on the SLVT share of the cells,
-                                                       read by the SLVT share check.
-``FASTROUTE_TCL``         ``tech/routing.tcl``         Routing layers and a capacity adjustment of 0.25 on
-                                                       M2 to M7, which placement reads. Global routing
-                                                       sets its own adjustments (see below).
-========================= ============================ =====================================================
+The script only restricts the kit. It copies no kit file and adds no cell or
+rule, and it chooses only among what the installed kit offers. It selects all
+three of the kit's flavours (the platform loads RVT alone when none is chosen)
+and then narrows them: one flavour for synthesis, more cells on the don't-use
+list, fixed buffer lists, and signals kept to M2 to M7, as the platform's own
+defaults have it. It stops when the platform's ``config.mk`` has no don't-use
+list, when a flavour has no slow-corner Liberty file, or when one of the
+buffers that it names is missing from those files in the first flavour, so a
+kit that renames a buffer is caught before the flow starts. The don't-use
+patterns are not checked against the kit. Note that make runs the script again
+only when the script changes, so after a kit update
+``build/ampdu_aggregator/tech`` must be removed for the check to run.
 
-``dont_use.txt`` keeps the reason for each pattern that the project adds to
-the platform's list. Note that scan flops and ICGs stay on the list, because
-the scan swap and the clock-gate pass place them by name and no repair step
-may add more.
+========================= ================================ =====================================================
+Setting                   Value                            Rule
+========================= ================================ =====================================================
+``ASAP7_USE_VT``          LVT RVT SLVT                     All three flavours are loaded. The platform takes the
+                                                           first as its primary flavour (tie, tap and fill
+                                                           cells, the synthesis buffer, the cell LEF and GDS),
+                                                           and the script names every cell that it picks in LVT.
+``TECH_DONT_USE_CELLS``   the platform's list (``*x1p*``,  The platform bars the fractional drives to ease
+                          ``*xp*``, ``SDF*``, ``ICG*``),   congestion, and the scan flops and clock gates. The
+                          then ``DFFHQx4`` and ``DFFLQx4`` two flops with a Q output are added, because the scan
+                          in every flavour                 flops come only with QN and the scan swap could not
+                                                           replace them. Yosys would map every flop to
+                                                           ``DFFHQx4`` otherwise. ``flow/config.mk`` sets
+                                                           ``DONT_USE_CELLS`` from it as an override, since the
+                                                           platform assigns its own list later.
+``SYNTH_DONT_USE_CELLS``  ``*_ASAP7_75t_R``,               Synthesis maps to LVT alone, so RVT and SLVT enter
+                          ``*_ASAP7_75t_SL``               only through timing repair.
+``MIN/MAX_ROUTING_LAYER`` M2, M7                           Signals route on M2 to M7. M1 carries the rails and
+                                                           the cells' pins.
+``MIN_CLK_ROUTING_LAYER`` M4                               Clock nets route on M4 to M7.
+``POWER_ONLY_LAYERS``     M8 M9                            The grid's 1.6 um straps, on which the SoC's supply
+                                                           bumps land, take both. The flow does not read this
+                                                           setting (``MAX_ROUTING_LAYER`` keeps signals off
+                                                           them), and the floorplan check confirms it.
+``CTS_BUF_LIST``          ``BUFx12f``, ``BUFx8``,          The tree builder chooses among these three
+                          ``BUFx4f`` (LVT)                 (``CTS_ARGS`` passes the list). ``cts_post.tcl``
+                                                           takes the narrowest, ``BUFx4f``, for the delay pass
+                                                           and the SRAM clock buffers.
+``HOLD_BUF_CELL``,        ``BUFx2``; ``BUFx2`` and         The platform bars the delay cells (``*xp*``), but
+``HOLD_BUF_CELLS``        ``HB1xp67`` to ``HB4xp67`` (LVT) each gives the hold delay of three or four ``BUFx2``,
+                                                           and each SRAM input needs some 50 ps.
+                                                           ``hold_repair.tcl`` bars every other buffer, frees
+                                                           these five, repairs hold and restores the don't-use
+                                                           list, so they serve hold repair alone.
+``PORT_DRIVER_CELL``      ``BUFx4`` (LVT)                  Input and output buffers that scan stitching places
+                                                           at the scan ports, the same cell that the SDC gives
+                                                           as each input's driver.
+``SLVT_MAX_SHARE``        0.25                             The project's cap on SLVT cells as a share of all
+                                                           cells. Repair is not bounded by it. The SLVT share
+                                                           check reads it after placement (``make place``) and
+                                                           on the final database (``make signoff``).
+``FASTROUTE_TCL``         ``tech/routing.tcl``             Routing layers and a capacity adjustment of 0.25 on
+                                                           M2 to M7. The floorplan stage sources it, so
+                                                           placement's routability estimate sees 0.25. Global
+                                                           routing sets its own adjustments (see below).
+========================= ================================ =====================================================
+
+Note that scan flops and ICGs stay on the don't-use list, because the scan
+swap and the clock-gate pass place them by name and no repair step may add
+more.
+
+Hooks
+-----
+
+The project's scripts enter the flow at the hook points of
+OpenROAD-flow-scripts, each named by a variable of ``flow/config.mk`` or of a
+file that a project script writes (``floorplan/`` and ``tech/`` are in
+``build/ampdu_aggregator``). The hooks share a few scripts of their
+own: ``stage_margins.tcl``, ``hold_repair.tcl``, ``scan_ports.tcl`` and
+``global_connect.tcl``, which joins the cells added by a step to the
+supplies.
+
+========================= ======================================= ============== ==============================================
+Variable                  File                                    Stage          Purpose
+========================= ======================================= ============== ==============================================
+``SYNTH_SCRIPT``          ``flow/synth.tcl``                      synthesis      replaces the flow's script: every RTL register
+                                                                                 kept, clock gates, LVT mapping
+``SDC_FILE``              ``flow/flow.sdc``                       synthesis      the flow's one SDC
+``IO_CONSTRAINTS``        ``floorplan/pins.tcl``                  floorplan      pin edges by interface
+                          (``flow/floorplan.py``)
+``POST_FLOORPLAN_TCL``    ``flow/scan_flops.tcl``                 floorplan      scan flop swap
+``MACRO_PLACEMENT_TCL``   ``floorplan/macros.tcl``                floorplan      SRAM places, keep-outs, placement screens
+                          (``flow/floorplan.py``)
+``PDN_TCL``               ``flow/pdn.tcl``                        floorplan      power grid
+``FASTROUTE_TCL``         ``tech/routing.tcl``                    floorplan      routing layers, capacity seen by placement
+                          (``flow/tech_setup.py``)
+``LAYER_PARASITICS_FILE`` ``flow/layer_rc.tcl``                   every step     fitted layer RC, in place of the platform's
+                                                                  from the       ``setRC.tcl`` (see "Layer RC")
+                                                                  floorplan on
+``POST_GLOBAL_PLACE_TCL`` ``flow/scan_chains.tcl``                placement      chains stitched by location, scan pins and
+                                                                                 their buffers
+``POST_RESIZE_TCL``       ``flow/place_repair.tcl``               placement      setup repair to the placement margin
+``PRE_CTS_TCL``           ``flow/cts_pre.tcl``                    clock tree     SRAM clock pins off the clock nets
+``POST_CTS_TCL``          ``flow/cts_post.tcl``                   clock tree     delay pass, SRAM clock buffers, chains in
+                                                                                 clock-tree order (``scan_reorder.tcl``),
+                                                                                 setup and hold repair
+``BLOCK_SDC_FILE``        ``flow/flow.sdc``                       clock tree     sourced again by ``cts_post.tcl`` once the
+                                                                                 tree is built, since the flow drops
+                                                                                 ``SDC_FILE`` after synthesis
+``PRE_GLOBAL_ROUTE_TCL``  ``flow/global_route_pre.tcl``           global route   capacity M2 0.75, M3 0.50, M4 to M7 0.20
+``POST_GLOBAL_ROUTE_TCL`` ``flow/global_route.tcl``               global route   repair with global-route parasitics
+``PRE_FINAL_REPORT_TCL``  ``flow/final_report.tcl``               final report,  M8 and M9 resistance for the drop analysis
+                                                                  also the ECO's
+``RUN_SCRIPT``            ``flow/eco.tcl``                        ECO            the timing ECO, a session of its own
+``RUN_SCRIPT``            ``flow/abstract.tcl``,                  hand-off       timing views, abstract and mode SDC files
+                          ``flow/mode_sdc.tcl``
+========================= ======================================= ============== ==============================================
+
+``make timing-place`` and CI's screens read the platform's table instead of
+the fitted one, so their slack is not the flow's own estimate.
 
 Stages and settings
 -------------------
@@ -146,9 +233,9 @@ Synthesis
 Setting                    Value              Why
 ========================== ================== ===================================================
 ``CORNER``                 WC                 The platform's default corner is the fast one.
+``CORNERS``                slow, fast         Every timing step after synthesis reads both. The
+                                              SRAMs' one Liberty view serves both corners.
 ``SYNTH_HDL_FRONTEND``     slang              SystemVerilog front end
-``SYNTH_SCRIPT``           ``flow/synth.tcl`` Own script, which keeps every RTL register and
-                                              adds the clock gates
 ``ADDER_MAP_FILE``,        empty, 1           With the stock adder map and RVT first, arithmetic
 ``ABC_AREA``                                  on this kit falls well short of 800 MHz. Yosys maps
                                               it itself, and ABC runs its area script with the
@@ -159,18 +246,17 @@ Setting                    Value              Why
 ``CLOCK_GATE_MIN_FLOPS``   4                  No gate for fewer registers.
 ``SCAN_ENABLE_PORT``       ``scan_en``        The SE pin of every inserted gate, so that shift
                                               opens every gate, as in the RTL's ``clock_gate``.
-``SDC_FILE``               ``flow/flow.sdc``  ``func.sdc`` with ``scan_en`` left free
 ========================== ================== ===================================================
 
 ``flow/synth.tcl`` runs the generic steps of ``synth -noabc`` one by one,
-because sign-off's ``rtl`` check must pair every register of the netlist
-with a register of the RTL. Arrays are mapped to registers word by word
-(``memory -nowiden -nordff``) before those steps. Left to them, an array of
-eight words came out as two words of four, so that registers took other
-words' names (``u_lane_crossbar.out_slot[1][0]`` held lane 4), and a table's
-address register was folded into its read port and came out behind the
-table. Every optimization then runs with ``-keepdc``. A register without
-reset starts from any value, so two equal ones must not be merged
+because sign-off's ``rtl`` check must pair every register of the netlist with
+a register of the RTL. Arrays are mapped to registers word by word (``memory
+-nowiden -nordff``) before those steps. Left to them, an array of eight words
+came out as two words of four, so that registers took other words' names
+(``u_lane_crossbar.out_slot[1][0]`` held lane 4), and a table's address
+register was folded into its read port and came out behind the table. Every
+optimization of the generic steps then runs with ``-keepdc``. A register
+without reset starts from any value, so two equal ones must not be merged
 (``phy_len_psdu_length[1:0]`` and ``phy_len_eof_pad[1:0]``), and one that
 always loads a constant must not be replaced by it. These were the causes of
 route-5's ``rtl`` miss of 3,238 registers. Flops and logic are mapped after
@@ -179,9 +265,9 @@ the clock-gate pass, with the LVT cells alone.
 ``flow/flow.sdc`` is the one SDC of the flow. It sources ``func.sdc`` and
 then frees ``scan_en``, so that repair sees the shift paths too (hold on them
 matters), with a bound of one shift period on the scan enable's fan-out.
-Sign-off judges the two modes on their own. Note that the flow copies the SDC
-only when it synthesizes, so ``make synth`` copies a changed constraint file
-by a rule of its own.
+Sign-off judges the two modes on their own. Both ``flow/flow.sdc`` and
+``constraints/func.sdc`` are inputs of the synthesis stamp, so a change to
+either redoes synthesis and every later stage.
 
 Floorplan, macros and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,17 +304,17 @@ placement screens         50% density, packer       soft blockages for the fan-o
                           columns and a 12 um mouth
                           in front of each ring
 pin edges                 by interface              ``mac_*`` west, ``phy_*`` east, register port
-                                                    south-west, clocks, resets and test north
-``POST_FLOORPLAN_TCL``    ``flow/scan_flops.tcl``   scan flop swap
-``PDN_TCL``               ``flow/pdn.tcl``          the grid (see below)
+                                                    with its clock and reset south-west, core
+                                                    clock, core reset, scan and test north
 ========================= ========================= ==============================================
 
 Because the outline no longer follows synthesis, an RTL change that adds
 area raises the utilization and leaves the die alone. The floorplan check
 holds placed utilization to the band, on the globally placed database in CI
 and after placement in every run. ``floorplan.py`` also stops when the core
-leaves less than 20 um of logic beside the descriptor SRAM west of the ring
-band, or a channel under 15 um between the banks.
+is not on the site grid (0.054 by 0.270 um), leaves less than 20 um of logic
+beside the descriptor SRAM west of the ring band, or leaves a channel under
+15 um between the banks.
 
 Each ring's pins fan out east through its packer column and then into the
 band between the banks. ``macros.tcl`` puts a soft blockage at 50% density
@@ -284,12 +370,9 @@ Setting                    Value                        Why
                                                         bound (see below)
 ``GPL_TIMING_DRIVEN``,     1, 1
 ``GPL_ROUTABILITY_DRIVEN``
-``POST_GLOBAL_PLACE_TCL``  ``flow/scan_chains.tcl``     stitching by location
 ``SCAN_MAX_CHAIN_FLOPS``   400                          chain length limit
 ``SCAN_CLOCK_PORTS``       ``clk_reg:79 clk_core:0-78`` one clock domain a chain, and both SDC
                                                         files name chain 79 as the register clock's
-``POST_RESIZE_TCL``        ``flow/place_repair.tcl``    setup repair to the placement margin, then
-                                                        supplies for the cells added since the grid
 ``SLEW_MARGIN``            20                           Repair aims at 80% of the slew limit.
 ========================== ============================ =============================================
 
@@ -317,9 +400,10 @@ The deep-queue change brought the core clock's flops past what 71 chains of
 400 hold, so the block now has 80 chains, 79 on ``clk_core`` and one on
 ``clk_reg``.
 
-``SLEW_MARGIN`` applies to every ``repair_design`` of the flow. In route-5
-the flow read some long scan nets 40% under extraction (270 ps against
-481 ps at sign-off), and its repair saw no slew miss there.
+``SLEW_MARGIN`` applies to every ``repair_design`` up to global route (the
+ECO has its own margin). In route-5 the flow read some long scan nets 40%
+under extraction (270 ps against 481 ps at sign-off), and its repair saw no
+slew miss there.
 
 Clock tree
 ~~~~~~~~~~
@@ -331,12 +415,8 @@ Setting                     Value                                Why
                             ``-balance_levels``, the buffer list their clock well before ungated ones at the
                                                                  fast corner. ``CTS_ARGS`` replaces the flow's
                                                                  own arguments.
-``PRE_CTS_TCL``             ``flow/cts_pre.tcl``                 SRAM clock pins off
-``POST_CTS_TCL``            ``flow/cts_post.tcl``                delay pass, SRAM clock buffers, restitching,
-                                                                 repair
 ``SKIP_CTS_REPAIR_TIMING``  1                                    The repair runs in ``cts_post.tcl`` once the
                                                                  port budgets count from the built tree.
-``BLOCK_SDC_FILE``          ``flow/flow.sdc``                    The flow unsets ``SDC_FILE`` by then.
 ``HOLD_SLACK_MARGIN``       10 ps                                Hold inside a block reads a few ps worse in
                                                                  flat timing of a top than alone on this kit.
 ``CTS_HOLD_BUFFER_PERCENT`` 6                                    cap on hold buffers, percent of instances
@@ -402,42 +482,46 @@ Global and detailed route
 ==================================== ================================ =============================================
 Setting                              Value                            Why
 ==================================== ================================ =============================================
-``PRE_GLOBAL_ROUTE_TCL``             ``flow/global_route_pre.tcl``    capacity M2 0.75, M3 0.50, M4 to M7 0.20
-``POST_GLOBAL_ROUTE_TCL``            ``flow/global_route.tcl``        repair with global-route parasitics
 ``SKIP_INCREMENTAL_REPAIR``          1                                The stock step's hold repair is unbounded
                                                                       and stalled on this block.
 ``GLOBAL_ROUTE_HOLD_BUFFER_PERCENT`` 3                                cap on the hold buffers of this step
-``LAYER_PARASITICS_FILE``            ``flow/layer_rc.tcl``            fitted layer RC (see below)
 ``DETAILED_ROUTE_END_ITERATION``     20                               A run that does not converge ends with its
                                                                       markers reported.
-``DRT_MALLOC`` (``flow/flow.mk``)    jemalloc (apt ``libjemalloc2``)  preloaded for detailed routing and the ECO;
-                                                                      see below
+``DRT_MALLOC`` (``flow/flow.mk``)    jemalloc (apt ``libjemalloc2``)  preloaded for detailed routing and the ECO
+                                                                      (see below)
 ==================================== ================================ =============================================
 
-The capacity adjustments are set only for global routing, since placement
-would read them too and spread cells. With 0.25 on every layer, route-2 put
-44.7% of the M2 tracks and 37.8% of M3 to use and under 30% above, and
-detailed routing's markers were end-of-line and spacing on M2 and M3.
+``global_route_pre.tcl`` sets the capacity adjustments (0.75 on M2, 0.50 on
+M3 and 0.20 on M4 to M7) for global routing only, since placement would read
+them too and spread cells. With 0.25 on every layer, route-2 put 44.7% of
+the M2 tracks and 37.8% of M3 to use and under 30% above, and detailed
+routing's markers were end-of-line and spacing on M2 and M3.
 ``global_route.tcl`` repairs slew and capacitance, then setup to the global
-route's margin, then hold (capped) while that margin holds, with incremental
-global routing after each. In place-4 the setup repair started from -7.4 ps
-and took 357 seconds to reach +20.1 ps.
+route's margin, then hold (capped) while that margin holds. Global routing is
+redone incrementally after the slew repair and again after the timing
+repairs. In place-4 the setup repair started from -7.4 ps and took 357
+seconds to reach +20.1 ps.
 
 Route-6 kept 0.50 on M2 and 0.40 on M3 and left 58,089 markers after
 detailed routing's first pass, 16,965 of them end-of-line keep-outs on M2,
 where the scan flops' pin bars meet the wires that global routing put there.
 On route-6's tree database 0.75 on M2 and 0.50 on M3 take M2's global-route
 demand from 365,207 to 199,657 (M3 from 526,015 to 487,246, M4 up to 52.7%)
-with no overflow and 0.9% more wire, which leaves M2 to pin access. The rule
-for another block: raise M2's adjustment until M4 nears the usage of M3, and
-stop at the first overflow.
+with no overflow and 0.9% more wire, which leaves M2 to pin access. This
+trial is not in route-6's record (its figures are the ones given in
+``flow/global_route_pre.tcl``), and no block has been routed with these
+adjustments yet. The rule for another block is to raise M2's adjustment
+until M4 nears the usage of M3, and to stop at the first overflow.
 
 Detailed routing of this block needs more memory than the machine's 47 GB
 with the C library's allocator: the router's resident size grows through
 each pass (45 GB after route-6's first pass on twelve threads) and the
-second pass swapped. With jemalloc preloaded (``DRT_MALLOC``), the same first
-pass held 10.6 GB at 30% against 36.2 GB, with the same peak of 33 GB, and
-took 3 min 48 s from 20% to 30% of the pass against 3 min 12 s. The targets stop if the library is missing.
+second pass swapped. With jemalloc preloaded (``DRT_MALLOC``), a repeat of
+the same first pass held 10.6 GB at 30% against 36.2 GB, with the same peak
+of 33 GB, and took 3 min 48 s from 20% to 30% of the pass against 3 min
+12 s. That repeat is not in route-6's record either (the figures are the
+ones given in ``flow/flow.mk``). The ``route`` and ``eco`` targets stop if
+the library is missing.
 
 Finish and ECO
 ~~~~~~~~~~~~~~
@@ -445,34 +529,47 @@ Finish and ECO
 ``flow/final_report.tcl`` (``PRE_FINAL_REPORT_TCL``) gives M8 and M9 the
 resistance of the extraction rules, because the platform has none for them
 and the flow's drop analysis stops without it (PSM-0021). The final stage's
-extraction uses sign-off's rule file, the kit's only one: on route-5 the
-first 400,000 lines of ``6_final.spef`` and of sign-off's slow-corner
-parasitics were equal.
+extraction uses sign-off's rule file, the kit's only one. Route-5's
+``6_final.spef`` was identical to sign-off's extraction at both corners but
+for the date line (handoff-1).
 
-``make eco`` is the last stage of the flow and ``make signoff`` runs it. It
-copies the final database into the flow variant ``eco`` and runs
-``flow/eco.tcl`` with the final stage's extraction at both corners
-(``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST`` take sign-off's parasitics instead).
-It reads the final SDC alone, since that already carries the port budgets
-counted from the built tree; sourcing the flow's SDC on top of it gave each
-port a second input delay with another reference pin, and the timer crashed.
-It repairs slew and capacitance to a 5% margin (``ECO_SLEW_MARGIN``), setup,
-hold (``ECO_HOLD_SLACK_MARGIN`` 3 ps, ``ECO_HOLD_BUFFER_PERCENT`` 1) and slew
-once more, locks every cell that it did not add or resize during
+``make eco`` is the last stage of the flow, and ``make signoff`` runs it. It
+copies the final database and SDC into the flow variant ``eco`` and runs
+``flow/eco.tcl`` in a session of its own.
+
+=========================== ====================== ================================================
+Setting (``flow/flow.mk``)  Default                Use
+=========================== ====================== ================================================
+``ECO_SPEF_SLOW``,          ``6_final.spef`` of    parasitics of each corner, sign-off's when given
+``ECO_SPEF_FAST``           the final stage
+``ECO_SLEW_MARGIN``         5                      percent of the slew and capacitance limits kept
+                                                   in hand
+``ECO_HOLD_SLACK_MARGIN``   3 ps                   hold margin, smaller than the flow's 10 ps
+                                                   because the parasitics are extracted
+``ECO_HOLD_BUFFER_PERCENT`` 1                      cap on hold buffers, percent of instances
+``DRT_MALLOC``              jemalloc               preloaded, as for detailed routing
+=========================== ====================== ================================================
+
+The ECO reads the final SDC alone, because that already carries the port
+budgets counted from the built tree. Sourcing the flow's SDC on top of it
+gave each port a second input delay with another reference pin, and the
+timer crashed. It repairs slew and capacitance, then setup, then hold and
+then slew once more, locks every cell that it did not add or resize during
 legalization, routes again only the nets with a new, moved or resized pin
-(none: no detailed routing), and writes ``6_1_fill.odb`` for the variant's
-final report and GDS. ``reports/.../eco/6_eco_changes.txt`` lists each cell
-that it added, resized or removed. Its ``6_final`` files are the block's
-final files: sign-off, the own checks on the final database and the hand-off
-read them. The RC correlation and the stage margins judge the routed block
-before the ECO, since they compare the flow's own estimates with extraction.
+(detailed routing runs only when there is such a net), and writes
+``6_1_fill.odb`` for the variant's final report and GDS.
+``reports/.../eco/6_eco_changes.txt`` lists each cell that it added, resized
+or removed. Its ``6_final`` files are the block's final files, which
+sign-off, the own checks on the final database and the hand-off read. The RC
+correlation and the stage margins judge the routed block before the ECO,
+since they compare the flow's own estimates with extraction.
 
 On route-5's final database (with its own SDC), the ECO read -20.5 ps setup,
 -8.8 ps hold and 123 slew misses before, as sign-off had read -20.5 ps, and
 +0.1 ps, +6.8 ps and 8 slew misses (at most 327 ps) after, with 36 cells
-added, 25 resized and 140 nets to route again. That run was stopped in its
-detailed routing to leave the machine to route-7; the second slew repair and
-the 5% margin come from its figures.
+added, 25 resized and 140 nets to route again. This trial was stopped in
+its detailed routing and has no run record (route-5's record lists the ECO
+as not run). The second slew repair and the 5% margin come from its figures.
 
 Hand-off
 ~~~~~~~~
@@ -497,9 +594,9 @@ measure, each with a case that it must reject (``make checks-bad``): the
 floorplan, the SLVT share, a four-state reset simulation, scan shift through
 every chain, clock skew at both corners, the layer RC fit and its
 correlation, and the stage margins. ``make signoff`` runs the flow to the
-GDS, then ``signoff run``, then every own check, and keeps going when one
-fails. Only ``SIGNOFF PASS`` signs the block off. Misses that are known
-stand in ``signoff/pending``.
+GDS and the ECO, then ``signoff run``, then every own check, and keeps going
+when one fails. Only ``SIGNOFF PASS`` signs the block off. Misses that are
+known stand in ``signoff/pending``.
 
 ``make store-proof`` proves by induction, on the fit window at FIT_DEPTH 12,
 that window and backlog together hold exactly the slot's uncommitted
@@ -538,8 +635,19 @@ The hold repairs run while the margin is set, so that a hold buffer may not
 take a path below it. In place-3 the tree's hold repair ran without it and
 took setup from +30.5 to +3.2 ps. In place-4, with it, the tree stage ended
 at +29.9 ps and global route at +20.1 ps. ``make stage-margins`` judges the
-global-route margin against the extraction of a routed database, as the
-specification requires. No routed run has carried the margins yet.
+global-route margin against the extraction of a routed database, by the
+rule that the specification gives under "Stage margins". No routed run has
+carried the margins yet.
+
+The margins hold as far as route-5 reaches, from which they were derived:
+its netlist at 60% utilization at global route, 0.50 and 0.40 of capacity on
+M2 and M3, the table fitted to route-3 and the 1,250 ps core clock. Route-6
+reached 66% at global route, and the flow now gives M2 and M3 0.75 and 0.50,
+so what detailed routing and extraction take from global route's slack may
+differ. The first routed run with the present flow, and the first routed run
+of a new block, must be judged with ``make stage-margins`` (``make
+rc-refit`` runs it), and the margins derived again from that run if it
+fails.
 
 The hold and slew margins (``HOLD_SLACK_MARGIN`` and ``SLEW_MARGIN``) are
 set with the tree and placement settings above.
@@ -548,29 +656,33 @@ Layer RC
 --------
 
 The flow estimates wire parasitics from a table of resistance and
-capacitance per micron for each layer, at placement and at global route. The
-platform's table is a correlation over other designs, and it gave M2 about
-twice the capacitance that extraction finds on this block, so global route
-read setup 45 ps worse than the extracted block at the median (route-3).
+capacitance per micron for each layer, at placement, in the tree stage and
+at global route. The platform's table is a correlation over four other
+designs, and it gave M2 about twice the capacitance that extraction finds on
+this block, so global route read setup 45 ps worse than the extracted block
+at the median (route-3).
 
 ``make rc-fit`` fits our own table. ``scripts/fit_layer_rc.py`` reads a
-routed database, takes every signal and clock net with more than 20 um of
-routed wire, and gets each net's global-route length on M1 to M7 and its via
-count. It extracts the database with the kit's rules, as the flow's final
-stage and sign-off do, and solves two least-squares problems over those
-nets, one for capacitance and one for wire resistance (extracted resistance
-less the platform's via resistance), each weighted by the net's own total so
-that the error is relative. A layer that carries less than 0.5% of the wire
-keeps the platform's value, since its fit would be noise. The script writes
-``set_layer_rc`` for each layer, the platform's via values, and
-``set_wire_rc`` averages for signal and clock nets, into
-``flow/layer_rc.tcl``, which the flow sources in place of the platform's
-table (``LAYER_PARASITICS_FILE``). Note that the fit is made on the global
-routes and not the detailed ones, because the table serves the flow's
-estimates.
+routed database, takes every net apart from the supplies with more than
+20 um of routed wire (at least 100 of them, or it stops), and gets each
+net's global-route length on M1 to M7 and its via count. It extracts the
+database with the kit's rules, as the flow's final stage and sign-off do,
+and solves two least-squares problems over those nets, one for capacitance
+and one for wire resistance (extracted resistance less the platform's via
+resistance), each weighted by the net's own total so that the error is
+relative. A layer that carries less than 0.5% of the wire keeps the
+platform's value, since its fit would be noise, and the script stops when a
+fitted value is not positive. It writes ``set_layer_rc`` for each layer,
+the platform's via values, and ``set_wire_rc`` averages for signal and clock
+nets (weighted by each kind's own wire) into ``flow/layer_rc.tcl``. Note
+that the fit is made on the global routes and not the detailed ones, because
+the table serves the flow's estimates.
 
-The committed table was fitted to route-3's final database (10,624 nets),
-and route-5 was the first run built with it. The fit's figures by run:
+The committed table was fitted to route-3's final database, on its 10,624
+routed nets over 20 um. Their global routes were made with 0.50 of capacity
+on M2, 0.40 on M3 and 0.20 on M4 to M7. M1 and M7 carried too little wire
+and keep the platform's values. Route-5 was the first run built with the
+table. The fit's figures by run:
 
 ============================= =============================== =================================
 Figure                        route-3                         route-5
@@ -585,55 +697,85 @@ extracted slack, 1,000 worst  (platform's table), 43 within   933 within 30 ps (
 endpoints                     30 ps                           at 0)
 ============================= =============================== =================================
 
-The fit centres the estimate, but it does not make each net right. Per net
-the error on route-5 is about what the fit left on its own run, because a
-single value a layer cannot follow how crowded each net's neighbourhood is.
-The table holds for this block at the utilization of route-3 and route-5
-(61% and 60% at global route) with its own mix of wire on M2 to M6. A
-denser block sees more coupling on M2 and M3 than the table has, a sparser
-one less, and a block with another layer mix weights the layers
-differently, so the table should not be carried over. It also
-fails the RC correlation check (5% median, 15% at the 95th percentile),
-which is listed as open. Run rc-1 found that no table of one value a layer
-reaches those limits on route-5. Global route lays the scan-enable trees at
-1.7 times their routed length, mostly on M2, and coupling makes up 29% to
-70% of a net's extracted capacitance for most nets, so even the best table
-for the routed lengths gives 7.2% and 27.6%.
+The fit centres the estimate, so global-route slack now tracks extracted
+slack, but it does not make each net right. Per net the error on route-5 is
+about what the fit left on its own run, and the table fails the RC correlation
+check (5% median, 15% at the 95th percentile), which is listed as open. Run
+rc-1 found that no table of one value a layer reaches those limits on route-5.
+Global route lays the scan-enable trees at 1.7 times their routed length,
+mostly on M2, and coupling makes up 29% to 70% of a net's extracted
+capacitance for most nets, so even the best table for the routed lengths gives
+7.2% and 27.6%.
 
-For a new block, ``make rc-refit`` routes the block to its GDS with the table
-in force (if it is not routed yet), fits a new table to it into
-``flow/layer_rc.tcl``, and runs the RC correlation and the stage margins
-against the new table. The flow must then run again from placement, since
-every estimate up to global route used the old table. ``ROUTED_ODB`` and
-``LAYER_RC`` select another database or output file.
+The table stops holding outside the conditions that it was fitted in.
+
+* Density. It holds for this block at the utilization of route-3 and
+  route-5 (61% and 60% at global route). A denser block sees more coupling
+  than the table has, and a sparser one less. In rc-1 the estimate was 9.5%
+  low at the median in the densest quarter of tiles and 0.4% low in the
+  sparsest. Route-6 reached 66% at global route.
+* Global-route settings. The table pays for global route's excess of M2
+  wire with a low M2 capacitance, so it belongs to the adjustments that it
+  was fitted with. The flow now gives M2 0.75 and M3 0.50. In rc-1 a table
+  fitted to a global route of route-5 at 0.75 on M2 gave M2 0.064 fF/um,
+  against 0.097 at 0.50. No routed run has been made with the present
+  settings, so the committed table has not been checked against them.
+* Other blocks. A block with another mix of wire on M2 to M6, other pin
+  shapes or other buses weights the layers differently, so the table should
+  not be carried over.
+
+``make rc-refit`` is the one command that refits the table for a new block
+(or for this one after a change of the settings above). It first makes
+``finish``, which routes the block to its GDS with the table in force, or
+keeps the routed results when their stamps match. It then runs ``make
+rc-fit``, which extracts ``6_final.odb`` of the base flow (the routed block
+before the ECO) into ``build/ampdu_aggregator/checks/extracted`` and writes
+the new table over ``flow/layer_rc.tcl``, and last ``make -k rc-correlation
+stage-margins``, which judge the new table against the same extraction.
+Since the table is an input of every stage's stamp, the next ``make`` of any
+stage redoes the flow from synthesis with the new table, and the routed
+results of the old one are removed. The new table must be committed with a
+note of the run that it was fitted to. ``ROUTED_ODB`` selects another routed
+database, and ``LAYER_RC`` another output file for the fit and the
+correlation. Note that the stage-margin check always reads
+``flow/layer_rc.tcl``, through ``LAYER_PARASITICS_FILE``.
 
 Another outline, memory set or clock
 ------------------------------------
 
 For another outline, change ``[outline]`` and ``[pins]`` in
-``flow/floorplan.toml``, and check the utilization band against the new
-core. The macro plan in ``flow/floorplan.py`` is written for one descriptor
-SRAM and two banks of rings, and it stops when the synthesized netlist holds
-another set. It has to be rewritten for another arrangement, together with
-the plan's sizes and the placement screens in ``[plan]``. The M8 and M9
-offset in ``flow/pdn.tcl`` and the bump pattern in
+``flow/floorplan.toml``, with the core on the site grid, and check the
+utilization band against the new core. The macro plan in ``flow/floorplan.py``
+is written for one descriptor SRAM and two banks of rings, and it stops when
+the synthesized netlist holds another set. It has to be rewritten for another
+arrangement, together with the plan's sizes and the placement screens in
+``[plan]``. The M8 and M9 offset in ``flow/pdn.tcl`` and the bump pattern in
 ``flow/supply_bumps.tcl`` follow the SoC's bumps from the core's lower-left
 corner, so a new outline or bump map needs both set again.
 
 For another memory set, change ``MACRO_NAMES`` in ``flow/config.mk``, the
-macro names in ``[plan]`` and the macro plan, the ``-cells`` list of the
-macro grid in ``flow/pdn.tcl``, the 10% derates on each SRAM's Liberty cell
-in both SDC files, the SRAM models in ``flow/checks.mk`` and the sign-off
+macro names in ``[plan]`` and the macro plan (which finds each ring by the
+index of the RTL's ``g_slot`` loop), the ``-cells`` list of the macro grid
+in ``flow/pdn.tcl``, the 10% derates on each SRAM's Liberty cell in both SDC
+files, the SRAM models in ``flow/checks.mk`` and the sign-off
 configuration, and the picture LEFs in the ``Makefile``. ``cts_pre.tcl``
-and ``cts_post.tcl`` take every block master with a pin named ``clk``, so a
-memory whose clock pin has another name is missed there. Note that the
-kit's SRAMs have a typical Liberty view only, which both corners load.
+takes the pin named ``clk`` off every block instance and stops the tree
+stage on a block without one. ``cts_post.tcl`` finds the registers of each
+SRAM through its other inputs and its ``rd_out*`` outputs, and stops when it
+finds none. A memory with other pin names needs both hooks changed. Note
+that the kit's SRAMs have a typical Liberty view only, which both corners
+load.
 
-For another clock, change ``create_clock`` and the port budgets in both SDC
-files, the bounds of one period on the resets and crossings in
-``constraints/func.sdc``, ``ABC_CLOCK_PERIOD_IN_PS``, the skew limits in
-``flow/checks.mk`` (a tenth of the core period) and the clocks in the
-sign-off limits. A new clock domain also needs its scan ports in
+For another clock, change ``create_clock``, the port budgets and the
+bounds of one period on the resets and crossings in
+``constraints/func.sdc`` (shift mode keeps both clocks at 10 ns),
+``ABC_CLOCK_PERIOD_IN_PS``, the skew limits in ``flow/checks.mk`` (a tenth
+of the core period), the clock periods of the reset simulation in
+``scripts/reset_sim.py`` and the clocks in the sign-off limits. The stage
+margins are in picoseconds and were derived at 1,250 ps, so they must be
+derived again. The delay pass of ``cts_post.tcl`` balances the clock that
+enters at ``clk_core`` alone, so a core clock port of another name must be
+named there too. A new clock domain also needs its scan ports in
 ``SCAN_CLOCK_PORTS`` and in both SDC files.
 
 When the flops outgrow the chains, the chain count changes in the RTL top
