@@ -507,20 +507,19 @@ detailed routing's first pass, 16,965 of them end-of-line keep-outs on M2,
 where the scan flops' pin bars meet the wires that global routing put there.
 On route-6's tree database 0.75 on M2 and 0.50 on M3 take M2's global-route
 demand from 365,207 to 199,657 (M3 from 526,015 to 487,246, M4 up to 52.7%)
-with no overflow and 0.9% more wire, which leaves M2 to pin access. This
-trial is not in route-6's record (its figures are the ones given in
-``flow/global_route_pre.tcl``), and no block has been routed with these
-adjustments yet. The rule for another block is to raise M2's adjustment
+with no overflow and 0.9% more wire, which leaves M2 to pin access (run
+route-7, which then routed with them: 207,179 on M2 with pin access, and
+6,814 markers after the second pass against route-5's 5,720). The rule for another block is to raise M2's adjustment
 until M4 nears the usage of M3, and to stop at the first overflow.
 
 Detailed routing of this block needs more memory than the machine's 47 GB
 with the C library's allocator: the router's resident size grows through
 each pass (45 GB after route-6's first pass on twelve threads) and the
 second pass swapped. With jemalloc preloaded (``DRT_MALLOC``), a repeat of
-the same first pass held 10.6 GB at 30% against 36.2 GB, with the same peak
-of 33 GB, and took 3 min 48 s from 20% to 30% of the pass against 3 min
-12 s. That repeat is not in route-6's record either (the figures are the
-ones given in ``flow/flow.mk``). The ``route`` and ``eco`` targets stop if
+the same first pass held 10.6 GB at 30% against 36.2 GB, with a peak of
+33 GB, and took 3 min 48 s from 20% to 30% of the pass against 3 min 12 s
+(run route-7). On fourteen threads the peak within a pass still reached
+46.4 GB, so fourteen is the most for this block on a 47 GB machine. The ``route`` and ``eco`` targets stop if
 the library is missing.
 
 Finish and ECO
@@ -567,9 +566,8 @@ since they compare the flow's own estimates with extraction.
 On route-5's final database (with its own SDC), the ECO read -20.5 ps setup,
 -8.8 ps hold and 123 slew misses before, as sign-off had read -20.5 ps, and
 +0.1 ps, +6.8 ps and 8 slew misses (at most 327 ps) after, with 36 cells
-added, 25 resized and 140 nets to route again. This trial was stopped in
-its detailed routing and has no run record (route-5's record lists the ECO
-as not run). The second slew repair and the 5% margin come from its figures.
+added, 25 resized and 140 nets to route again (run eco-1, stopped in its
+detailed routing). The second slew repair and the 5% margin come from its figures.
 
 Hand-off
 ~~~~~~~~

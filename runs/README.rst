@@ -220,6 +220,16 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `handoff-1 <handoff-1.rst>`_
+   * - eco-1
+     - 733cf14
+     - ECO repairs on route-5's final database (its detailed routing stopped)
+     - +0.1 (estimate on changed nets)
+     - --
+     - +6.8
+     - --
+     - --
+     - --
+     - `eco-1 <eco-1.rst>`_
    * - route-7
      - 08a01c9
      - detailed route, fourth pass (machine shut down)

@@ -30,7 +30,7 @@ Causes and changes
   its second pass swapped at the machine's 47 GB and went at half speed. A
   scratch detailed route of route-6's global-route database with jemalloc
   preloaded held 10.6 GB at 30% of the first pass against 36.2 GB with the C
-  library's allocator, with the same 33 GB peak, and took 3 min 48 s from
+  library's allocator, with a peak of 33 GB, and took 3 min 48 s from
   20% to 30% against 3 min 12 s. Detailed routing and the ECO now preload it
   (``DRT_MALLOC`` in ``flow/flow.mk``).
 
