@@ -780,3 +780,35 @@ When the flops outgrow the chains, the chain count changes in the RTL top
 (``SCAN_CHAINS``), in ``SCAN_CLOCK_PORTS``, in the chain loops of both SDC
 files and in the sign-off configuration, as it did when the block went from
 72 to 80 chains.
+
+Known weaknesses
+----------------
+
+These were found by reading the flow's code and have not been changed,
+because the release run was made with the flow as it stands.
+
+* ``flow/layer_rc.tcl``, ``flow/config.mk`` and ``flow/tech_setup.py`` are
+  inputs of every stage's stamp, synthesis included. A refit therefore
+  redoes the whole flow from synthesis and removes the routed and ECO
+  results, although synthesis does not read the table.
+* The committed layer RC table was fitted with 0.50 on M2 and 0.40 on M3 in
+  global route, while the flow now uses 0.75 and 0.50. It has to be fitted
+  again on the first routed run with these adjustments.
+* The stamps do not hash the kit, the installed flow or the tools, and
+  ``tech.mk`` is rebuilt only when its script changes, so a kit update is
+  not noticed. The ECO's parasitics are stamped by their path, not their
+  content.
+* ``LAYER_RC`` moves the fit and the correlation to another table, but the
+  stage-margin check always reads ``flow/layer_rc.tcl``.
+* ``cts_pre.tcl`` does not check for a block instance without a ``clk``
+  pin, and ``cts_post.tcl`` divides by zero when it finds no registers
+  behind an SRAM. Both stop the tree stage rather than skip the macro.
+* ``make timing-place`` and the CI screens use the platform's layer RC, so
+  their slack is not comparable with the flow's own estimate.
+* Repair does not hold the SLVT cap. It is checked on the placed database
+  by ``make place`` and on the final database by ``make signoff`` only.
+* ``hold_repair.tcl`` frees every ``BUF*`` cell after the hold repair,
+  which would also drop any other restriction on buffers. None exists
+  today.
+* ``NUM_CORES`` is set with ``=`` in ``flow/flow.mk``, so only a value on
+  the command line overrides the default of four, not the environment.
