@@ -1,37 +1,75 @@
 Ports and registers
 ===================
 
-This is what the block shows at its pins. Every port is registered inside the
-block, so each input is sampled at the rising edge of its clock and each
-output changes only just after a rising edge. Bit 0 is the least significant
-bit of every field, and bytes travel little endian (byte 0 of a 64-bit word is
-bits 7:0).
+This is what the block shows at its pins. Every input is sampled at a rising
+edge of its clock and every output comes from a register, so each output
+changes only just after a rising edge. The one exception is the reset gating
+of the handshake outputs, described under `Resets`_. Bit 0 is the least
+significant bit of every field, and bytes travel little endian (byte 0 of a
+64-bit word is bits 7:0).
+
+In the port tables, Clock names the clock whose rising edge samples an input
+or launches an output. Reset gives an output's value while its domain is in
+reset. "0 at once" means that the output falls as soon as the reset pin falls,
+without waiting for an edge, "0" means that it is cleared at the first edge of
+its clock in reset, and "none" means that it keeps what it held and is unknown
+after power-on.
 
 Clocks, resets and test
 -----------------------
 
-============== ===== ======================================================
-Port           Dir   Description
-============== ===== ======================================================
-``clk_core``   in    Core clock, 800 MHz (1.25 ns)
-``rst_core_n`` in    Core reset, active low, asserted asynchronously
-``clk_reg``    in    Register port clock, 200 MHz, asynchronous to the core
-``rst_reg_n``  in    Register reset, active low, asserted asynchronously
-``scan_en``    in    Scan shift enable; 0 in functional operation
-``test_mode``  in    Bypasses the reset synchronizers for scan; 0 in use
-``scan_in``    in    ``[79:0]`` scan chain inputs
-``scan_out``   out   ``[79:0]`` scan chain outputs
-============== ===== ======================================================
+================== === ===== ============ ===== ============================================
+Port               Dir Width Clock        Reset Description
+================== === ===== ============ ===== ============================================
+``clk_core``       in  1                        Core clock, 800 MHz (1.25 ns)
+``rst_core_n``     in  1     async              Core reset, active low
+``clk_reg``        in  1                        Register port clock, 200 MHz (5.0 ns),
+                                                asynchronous to ``clk_core``
+``rst_reg_n``      in  1     async              Register reset, active low
+``scan_en``        in  1     ``clk_core``       Scan shift enable, 0 in functional operation
+``test_mode``      in  1     ``clk_core``       Bypasses the reset synchronizers, 0 in
+                                                functional operation
+``scan_in[78:0]``  in  79    ``clk_core``       Inputs of scan chains 0 to 78
+``scan_in[79]``    in  1     ``clk_reg``        Input of scan chain 79
+``scan_out[78:0]`` out 79    ``clk_core`` none  Outputs of scan chains 0 to 78
+``scan_out[79]``   out 1     ``clk_reg``  none  Output of scan chain 79
+================== === ===== ============ ===== ============================================
 
-Both resets are released synchronously inside the block, two ``clk_core``
-(or ``clk_reg``) edges after the pin rises. The first transfer that the block
-accepts after a release is described under `Resets`_.
+Both resets are asserted asynchronously and released synchronously inside the
+block, two ``clk_core`` (or ``clk_reg``) edges after the pin rises, so even a
+short pulse resets its domain for at least two edges. Behind the
+synchronizers the registers use synchronous resets, so each clock must run
+while its reset is low and for the release. The two domains can be reset
+alone and in either order. A core release also needs ``clk_reg``, because
+``mac_req_ready`` waits for the configuration that the register domain sends
+after it. What each edge of a reset does at the ports is given under
+`Resets`_.
 
 There are 80 scan chains. Chains 0 to 78 hold the ``clk_core`` flops and
 chain 79 the ``clk_reg`` flops, and ``scan_in[n]`` and ``scan_out[n]`` are
-the ends of chain n. The chains are stitched by the flow, so the RTL ties
-``scan_out`` to 0 and only the netlist shifts. The flow lists each chain's
-flops in shift order with its length and whether it inverts.
+the ends of chain n, timed to that chain's clock. A chain holds at most 400
+flops and inverts when it holds an odd number of them, because the kit's scan
+flop has only an inverted output. The SRAM macros and the four flops of the
+two reset synchronizers are on no chain. The chains are stitched by the
+flow, so the RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread, and
+only the netlist shifts. The flow lists each chain's flops in shift order
+with its length and whether it inverts. In the netlist ``scan_out[n]``
+follows the last flop of chain n in every mode, so a checker must ignore it
+outside test.
+
+============ ============= =========== ==================================================
+Mode         ``test_mode`` ``scan_en`` Behaviour
+============ ============= =========== ==================================================
+Functional   0             0           Both held at 0 throughout, and ``scan_in`` is
+                                       ignored.
+Shift        1             1           Both clocks at 10 ns. Every clock gate is held
+                                       open and each chain shifts one flop per edge of
+                                       its clock. The reset pins change only while
+                                       the clocks are stopped.
+Capture      1             0           The flops load their functional inputs. The
+                                       reset pins reach the registers directly, without
+                                       the two-edge release.
+============ ============= =========== ==================================================
 
 The fit window depth FIT_DEPTH, a parameter of the RTL, is 12 in the
 hardened block.
@@ -39,16 +77,21 @@ hardened block.
 MAC request port (``mac_req_``)
 -------------------------------
 
-================== ===== ==================================================
-Port               Dir   Description
-================== ===== ==================================================
-``mac_req_valid``  in    A beat is offered on ``mac_req_data``
-``mac_req_ready``  out   The block takes the offered beat at this edge
-``mac_req_data``   in    ``[63:0]`` request or descriptor beat
-================== ===== ==================================================
+================= === ===== ============ ========= =============================================
+Port              Dir Width Clock        Reset     Description
+================= === ===== ============ ========= =============================================
+``mac_req_valid`` in  1     ``clk_core``           A beat is offered on ``mac_req_data``
+``mac_req_ready`` out 1     ``clk_core`` 0 at once The block takes the offered beat at this edge
+``mac_req_data``  in  64    ``clk_core``           Request or descriptor beat
+================= === ===== ============ ========= =============================================
 
 A beat is transferred at a rising edge of ``clk_core`` where both
-``mac_req_valid`` and ``mac_req_ready`` are 1. The beat kind is in bits 63:62.
+``mac_req_valid`` and ``mac_req_ready`` are 1, and beats are decoded in the
+order in which they are taken. ``mac_req_ready`` is a register output, so it
+never depends on ``mac_req_valid`` or ``mac_req_data`` in the same cycle. A
+beat that is not taken is not seen, so the MAC may lower ``mac_req_valid`` or
+change the data while ``mac_req_ready`` is 0, and the data need only be valid
+at the edge that takes it. The beat kind is in bits 63:62.
 
 =========== ======= ==========================================================
 Bits 63:62  Kind    Content
@@ -123,8 +166,8 @@ While a slot is in its error state, every descriptor sent to it is discarded.
 The port never holds a beat back because of the slot it names.
 
 ``mac_req_ready`` is 0 while the core is in reset and while the request
-decoder's input buffer is full. Because it is registered, it can fall one edge
-after the buffer fills, and the block keeps room for that beat. Once a header
+decoder's four-beat input buffer is full. It falls at the edge that fills the
+buffer, so every beat taken while it is 1 has room. Once a header
 has been taken, nothing else holds the port until the USERS beats that the
 header announces have been taken. At a request boundary, where no USERS beat
 is due, ``mac_req_ready`` is also 0 while the configuration sent after a reset
@@ -136,16 +179,16 @@ short of room. The specification gives the credit and list rules under
 MAC DMA port (``mac_dma_``)
 ---------------------------
 
-================== ===== ==================================================
-Port               Dir   Description
-================== ===== ==================================================
-``mac_dma_valid``  in    A data beat is offered
-``mac_dma_ready``  out   ``[7:0]`` bit u: staging ring u takes a beat
-``mac_dma_user``   in    ``[2:0]`` slot whose ring the beat is for
-``mac_dma_data``   in    ``[127:0]`` MPDU bytes, byte 0 in bits 7:0
-``mac_dma_bytes``  in    ``[3:0]`` valid bytes in the beat modulo 16 (0 means 16)
-``mac_dma_last``   in    The beat holds the last byte of its MPDU
-================== ===== ==================================================
+================= === ===== ============ ========= ==============================================
+Port              Dir Width Clock        Reset     Description
+================= === ===== ============ ========= ==============================================
+``mac_dma_valid`` in  1     ``clk_core``           A data beat is offered
+``mac_dma_ready`` out 8     ``clk_core`` 0 at once Bit u: staging ring u takes a beat
+``mac_dma_user``  in  3     ``clk_core``           Slot whose ring the beat is for
+``mac_dma_data``  in  128   ``clk_core``           MPDU bytes, byte 0 in bits 7:0
+``mac_dma_bytes`` in  4     ``clk_core``           Valid bytes in the beat modulo 16 (0 means 16)
+``mac_dma_last``  in  1     ``clk_core``           The beat holds the last byte of its MPDU
+================= === ===== ============ ========= ==============================================
 
 A beat is transferred at a rising edge of ``clk_core`` where
 ``mac_dma_valid`` is 1 and ``mac_dma_ready[mac_dma_user]`` is 1. Every MPDU
@@ -155,142 +198,205 @@ bytes in the high end. The MAC sends the MPDUs of a slot in the order of its
 descriptors, and each MPDU's data must end where its descriptor's length says
 (the beat marked last is beat ceil(mpdu_length / 16) of the MPDU). If it does
 not, the slot enters its error state when the packer reaches that MPDU. A
-non-last beat with ``mac_dma_bytes`` other than 0 also puts the slot into its
-error state at once.
+non-last beat with ``mac_dma_bytes`` other than 0 is discarded and puts the
+slot into its error state at once, two edges after it is taken. Both faults
+set the data length cause bit of ``ERROR``.
 
 ``mac_dma_ready[u]`` is 0 while the core is in reset, while the ring and its
 fill buffer are full, and while a flush of slot u is in progress. It is
-registered, so it can fall one edge after the fill buffer fills, and the
-block keeps room for the beat taken at that edge. Beats for a slot in its
-error state are taken and discarded. The MAC need not hold a beat that is
-not taken. At every edge the beat on the port is taken when the ready bit of
-its slot is 1, so the MAC may offer another slot's beat in the next cycle.
-The beats of one slot must still arrive in order.
+a register output, so it never depends on the other DMA inputs in the same
+cycle. It can fall one edge after the fill buffer fills, and the block keeps
+room for the beat taken at that edge. Beats for a slot in its error state
+are taken and discarded. The MAC need not hold a beat that is not taken, and
+``mac_dma_user``, ``mac_dma_data``, ``mac_dma_bytes`` and ``mac_dma_last``
+need only be valid at an edge where ``mac_dma_valid`` is 1. At every edge
+the beat on the port is taken when the ready bit of its slot is 1, so the MAC
+may offer another slot's beat in the next cycle. The beats of one slot must
+still arrive in order.
 
 PHY user lanes (``phy_lane_``)
 ------------------------------
 
-================== ===== ==================================================
-Port               Dir   Description
-================== ===== ==================================================
-``phy_lane_valid`` out   ``[7:0]`` lane n offers a beat
-``phy_lane_ready`` in    ``[7:0]`` the PHY takes lane n's beat at this edge
-``phy_lane_data``  out   ``[511:0]`` lane n in bits 64n+63:64n
-``phy_lane_last``  out   ``[7:0]`` the beat ends lane n's PSDU
-================== ===== ==================================================
+================== === ===== ============ ========= ===============================================
+Port               Dir Width Clock        Reset     Description
+================== === ===== ============ ========= ===============================================
+``phy_lane_valid`` out 8     ``clk_core`` 0 at once Bit n: lane n offers a beat
+``phy_lane_ready`` in  8     ``clk_core``           Bit n: the PHY takes lane n's beat at this edge
+``phy_lane_data``  out 512   ``clk_core`` none      Lane n in bits 64n+63:64n
+``phy_lane_last``  out 8     ``clk_core`` 0         Bit n: the beat ends lane n's PSDU
+================== === ===== ============ ========= ===============================================
 
 Lane n transfers a beat at a rising edge where ``phy_lane_valid[n]`` and
-``phy_lane_ready[n]`` are both 1. A lane carries whole PSDUs one after
-another, in the order of the requests that assigned them. Each beat carries
-eight PSDU bytes in order. The beat marked last carries
+``phy_lane_ready[n]`` are both 1. Lane n carries exactly the PSDUs whose
+report beats name it (``phy_len_lane`` of n), whole and in report order, and
+the first beat of a PSDU comes at least two cycles after its report beat.
+Each beat carries eight PSDU bytes in order, so a PSDU takes
+ceil(psdu_length / 8) beats. The beat marked last carries
 ((psdu_length - 1) mod 8) + 1 bytes in its low end and zeros above. A PSDU of
-length 0 has no beat at all. A lane
-never waits for ready before raising valid, and once valid is raised the beat
-and its data hold until it is taken. ``phy_lane_ready`` drives only the load
-enables of each lane's output and skid registers, so no input reaches deeper
-logic in the same cycle.
+length 0 has no beat at all. ``phy_lane_data`` and ``phy_lane_last`` of a
+lane are meaningful only while its valid bit is 1.
+
+A lane never waits for ready before raising valid. Once ``phy_lane_valid[n]``
+is 1, it stays 1 with lane n's data and last bit unchanged until the edge at
+which ``phy_lane_ready[n]`` is 1, and it falls without a transfer only when
+the core reset asserts. The PHY may hold a ready bit at 1 or change it in any
+cycle. ``phy_lane_ready`` reaches only registers (the lane's output and skid
+registers and the counts of PSDUs taken), so it has no path to an output in
+the same cycle.
 
 Apart from waiting for the MAC's DMA data, a lane can pause inside a PSDU
 (``phy_lane_valid`` low before its last beat) only when the MPDU lengths of
 its subframes arrive too slowly. The descriptor SRAM returns two lengths a
 cycle for all slots together, and at least one a cycle while descriptors
-arrive on every cycle. A lane that bursts at 8 octets
-a cycle needs 8 / S lengths a cycle for subframes of S octets, so n lanes
-bursting at once can pause only for subframes shorter than 4n octets (8n
-while descriptors arrive on every cycle), for example shorter than 32 octets
-on all eight lanes. One slot gets at least four lengths in five cycles, so a
-lane on its own pauses only for subframes of 8 octets (MPDUs of 1 to 4
-octets). ``phy_lane_valid`` is 0 while the core is
-in reset. The lanes are independent: a stalled lane never stops another.
+arrive on every cycle. A lane that bursts at 8 octets a cycle needs 8 / S
+lengths a cycle for subframes of S octets, so n lanes bursting at once can
+pause only for subframes shorter than 4n octets (8n while descriptors arrive
+on every cycle), for example shorter than 32 octets on all eight lanes. One
+slot gets at least four lengths in five cycles, so a lane on its own pauses
+only for subframes of 8 octets (MPDUs of 1 to 4 octets). The lanes are
+independent, and a stalled lane never stops another.
 
 Length report (``phy_len_``)
 ----------------------------
 
 There is no ready. The PHY takes every beat on which ``phy_len_valid`` is 1.
 
-======================= ===== ===============================================
-Port                    Dir   Description
-======================= ===== ===============================================
-``phy_len_valid``       out   One report beat, for one user of one PPDU
-``phy_len_tag``         out   ``[7:0]`` tag of the request
-``phy_len_last``        out   Last user of that PPDU
-``phy_len_slot``        out   ``[2:0]`` user slot
-``phy_len_lane``        out   ``[2:0]`` lane that carries the PSDU
-``phy_len_psdu_length`` out   ``[23:0]`` PSDU length in octets
-``phy_len_eof_pad``     out   ``[23:0]`` EOF padding in octets (PSDU length less A-MPDU length)
-``phy_len_mpdu_count``  out   ``[4:0]`` MPDUs that the PSDU carries
-``phy_len_error``       out   The slot is in its error state; the PSDU is all EOF padding
-``phy_len_nsym``        out   ``[8:0]`` common N_SYM,init of the PPDU
-``phy_len_ainit``       out   ``[2:0]`` common a,init of the PPDU (1 to 4)
-======================= ===== ===============================================
+======================= === ===== ============ ========= ============================================
+Port                    Dir Width Clock        Reset     Description
+======================= === ===== ============ ========= ============================================
+``phy_len_valid``       out 1     ``clk_core`` 0 at once One report beat, for one user of one PPDU
+``phy_len_tag``         out 8     ``clk_core`` none      Tag of the request
+``phy_len_last``        out 1     ``clk_core`` 0         Last user of that PPDU
+``phy_len_slot``        out 3     ``clk_core`` none      User slot
+``phy_len_lane``        out 3     ``clk_core`` none      Lane that carries the PSDU
+``phy_len_psdu_length`` out 24    ``clk_core`` none      PSDU length in octets
+``phy_len_eof_pad``     out 24    ``clk_core`` none      EOF padding in octets (PSDU length less
+                                                         A-MPDU length)
+``phy_len_mpdu_count``  out 5     ``clk_core`` none      MPDUs that the PSDU carries
+``phy_len_error``       out 1     ``clk_core`` 0         The slot is in its error state, and the PSDU
+                                                         is all EOF padding
+``phy_len_nsym``        out 9     ``clk_core`` none      Common N_SYM,init of the PPDU
+``phy_len_ainit``       out 3     ``clk_core`` none      Common a,init of the PPDU (1 to 4)
+======================= === ===== ============ ========= ============================================
 
-A PPDU of U users gives U beats, in the order of the user fields in the
-request, on consecutive cycles. PPDUs are reported in the order in which their
-headers were accepted, and the first beat of a PPDU can follow the last beat of
-the one before it in the next cycle. ``phy_len_valid`` is 0 while the core is in reset.
-Every field other than ``phy_len_valid`` is undefined between beats, except
-that ``phy_len_last`` and ``phy_len_error`` are 0 from a reset until the first
-beat.
+Every cycle in which ``phy_len_valid`` is 1 is one beat. A PPDU of U users
+gives U beats, in the order of the user fields in the request, on consecutive
+cycles. PPDUs are reported in the order in which their headers were accepted,
+and the first beat of a PPDU can follow the last beat of the one before it in
+the next cycle. Between beats every other field holds the values of the last
+beat. From a reset until the first beat ``phy_len_last`` and
+``phy_len_error`` are 0 and the other fields keep what they held, which is
+unknown after power-on.
 
 Register port (``reg_``)
 ------------------------
 
-================== ===== ==================================================
-Port               Dir   Description
-================== ===== ==================================================
-``reg_req``        in    Access request, held until ``reg_ack`` is 1
-``reg_write``      in    1 for a write, 0 for a read
-``reg_addr``       in    ``[15:0]`` byte address; bits 1:0 are ignored
-``reg_wdata``      in    ``[31:0]`` write data
-``reg_ack``        out   The access is done; read data is valid while it is 1
-``reg_rdata``      out   ``[31:0]`` read data
-================== ===== ==================================================
+============= === ===== =========== ========= ===========================================
+Port          Dir Width Clock       Reset     Description
+============= === ===== =========== ========= ===========================================
+``reg_req``   in  1     ``clk_reg``           Access request, held until ``reg_ack`` is 1
+``reg_write`` in  1     ``clk_reg``           1 for a write, 0 for a read
+``reg_addr``  in  16    ``clk_reg``           Byte address, bits 1:0 ignored
+``reg_wdata`` in  32    ``clk_reg``           Write data
+``reg_ack``   out 1     ``clk_reg`` 0 at once The access is done, and read data is valid
+``reg_rdata`` out 32    ``clk_reg`` 0         Read data
+============= === ===== =========== ========= ===========================================
 
-The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The
-host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-stable. The block raises ``reg_ack`` at the second rising edge at which it
-samples ``reg_req`` as 1, and holds it while ``reg_req`` stays 1. A write
-takes effect at that same edge, and read data is taken from the register at
-that edge. The host then lowers ``reg_req``, and the block lowers
-``reg_ack`` at the next edge. A new request may start once ``reg_ack`` is
-seen low. ``reg_ack`` is 0 while the register domain is in reset. Every
-address is acknowledged. Unlisted addresses read as 0 and ignore writes.
-``reg_rdata`` keeps the data of the last read during a write, and is 0 after
-a register reset until the first read.
+The port is synchronous to ``clk_reg`` and uses a four-phase handshake:
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` valid, and holds all four until it sees ``reg_ack`` at 1.
+   The block samples the access at the first edge at which ``reg_req`` is 1.
+2. The block raises ``reg_ack`` at the next edge, the second at which it
+   samples ``reg_req`` as 1. A write takes effect at that edge, and a read
+   loads ``reg_rdata`` at that edge with the value that the register held
+   just before it.
+3. The host lowers ``reg_req``. The block holds ``reg_ack`` at 1 until the
+   first edge that samples ``reg_req`` as 0, and lowers it there.
+4. The host may raise ``reg_req`` again once it sees ``reg_ack`` at 0.
+
+An access therefore takes at least three ``clk_reg`` cycles. A host must not
+lower ``reg_req`` before ``reg_ack`` rises. If it does so after one edge, the
+access still takes effect at the next edge but is never acknowledged.
+``reg_ack`` is 0 while the register domain is in reset. Every address is
+acknowledged. Unlisted addresses read as 0 and ignore writes. ``reg_rdata``
+keeps the data of the last read during a write, and is 0 after a register
+reset until the first read.
 
 Registers
 ---------
 
-======= ================= ==== ============ =====================================================
-Address Name              Kind Reset        Content
-======= ================= ==== ============ =====================================================
-0x0000  ``ID``            RO   0x4147_0001  Block identity and revision
-0x0004  ``CONFIG``        RW   0x0000_0100  [4:0] ``max_mpdus``, [8] ``single_eof``
-0x0008  ``FLUSH``         RW1S 0            [7:0] write 1 to flush slot u; reads 1 until done
-0x000C  ``ERROR``         RO   0            [7:0] slot in error state, [15:8] cause queue,
-                                            [23:16] cause data length
-0x0010  ``ERROR_COUNT``   RO   0            [15:0] slot errors entered (saturating)
-0x0014  ``REQUEST_COUNT`` RO   0            [31:0] requests decoded whole and found good (wrapping)
-0x0018  ``MALFORMED``     RO   0            [15:0] dropped beats and malformed requests (saturating)
-0x001C  ``SCRATCH``       RW   0            [31:0] no effect on the block
-0x0020  ``STATUS``        RO   --           [0] configuration landed in the core,
-                                            [1] core out of reset
-======= ================= ==== ============ =====================================================
+======= ================= ===== =============== ====== =========== ========================================
+Address Register          Bits  Field           Access Reset       Meaning
+======= ================= ===== =============== ====== =========== ========================================
+0x0000  ``ID``            31:0                  RO     0x4147_0001 Block identity and revision
+0x0004  ``CONFIG``        4:0   ``max_mpdus``   RW     0           Cap on the MPDUs of each pick
+                          8     ``single_eof``  RW     1           EOF bit in the delimiter of an S-MPDU
+0x0008  ``FLUSH``         7:0   ``flush``       RW1S   0           Bit u: write 1 to flush slot u, reads 1
+                                                                   until the flush is done
+0x000C  ``ERROR``         7:0   ``slot_error``  RO     0           Bit u: slot u is in its error state
+                          15:8  ``cause_queue`` RO     0           Bit 8+u: queue fault on slot u (full
+                                                                   queue or length 0)
+                          23:16 ``cause_data``  RO     0           Bit 16+u: data length fault on slot u
+0x0010  ``ERROR_COUNT``   15:0                  RO     0           Entries into the error state, saturating
+0x0014  ``REQUEST_COUNT`` 31:0                  RO     0           Requests decoded whole and found good,
+                                                                   wrapping
+0x0018  ``MALFORMED``     15:0                  RO     0           Dropped beats and malformed requests,
+                                                                   saturating
+0x001C  ``SCRATCH``       31:0                  RW     0           No effect on the block
+0x0020  ``STATUS``        0     ``landed``      RO     0           Configuration landed in the core
+                          1     ``core_up``     RO     none        Core out of reset
+======= ================= ===== =============== ====== =========== ========================================
 
 Bits that the table does not list read 0 and ignore writes, and writes to
-RO registers are ignored.
+RO registers are ignored. ``CONFIG`` reads 0x0000_0100 after a register
+reset, and ``STATUS`` bit 1 has no reset value (see below).
 
-``max_mpdus`` caps the MPDUs of each pick; 0, or a value above FIT_DEPTH,
-means FIT_DEPTH. ``single_eof`` sets the EOF bit in the delimiter of an
-A-MPDU that carries exactly one MPDU (an S-MPDU). ``CONFIG`` takes effect in
-the core at the next request header, never inside a PPDU.
+Each register lives either in the register domain or in the core, and a
+crossing sits between the two:
+
+==================== ========================== ========================================
+Register             Crossing                   Timing
+==================== ========================== ========================================
+``ID``, ``SCRATCH``, None, held in the register A write is read back by the next
+``CONFIG`` read      domain                     access.
+``CONFIG`` and       Configuration transfer to  Starts at most seven ``clk_reg`` cycles
+``FLUSH`` writes     the core                   after the acknowledging edge and lands
+                                                at the third ``clk_core`` edge after it
+                                                starts.
+``ERROR``, the       Status transfer from the   Starts at the 18th ``clk_reg`` edge
+counters and the     core                       after ``rst_reg_n`` rises and at
+pending part of                                 every 16th edge after that, while the
+``FLUSH``                                       core is out of reset. Reads acknowledged
+                                                from the fourth edge after the start
+                                                return its snapshot, which is then 3 to
+                                                19 ``clk_reg`` cycles old.
+``STATUS``           Two-flop synchronizer for  Follows the core two ``clk_reg`` edges
+                     each bit                   late.
+==================== ========================== ========================================
+
+The transfers are four-phase handshakes through two-flop synchronizers, and
+the figures above assume that every synchronizer resolves at its first edge,
+as it does in simulation. In silicon each crossing can take one edge more.
+
+``max_mpdus`` caps the MPDUs of each pick, and 0 or a value above
+FIT_DEPTH means FIT_DEPTH. The register reads back the value written.
+``single_eof`` sets the EOF bit in the delimiter of an A-MPDU that carries
+exactly one MPDU (an S-MPDU). A PPDU uses the configuration that is in the
+core at the edge at which its header is taken at the port, so a ``CONFIG``
+write never changes a PPDU in progress. A write does not hold the port, and
+no pin shows when it lands, so a header taken up to eight ``clk_reg`` cycles
+after the write can use either value. Every header taken later uses the new
+one. Two writes that both wait for one transfer reach the core as the later
+of the two.
 
 Writing 0 to a ``FLUSH`` bit has no effect. Writing 1 to a bit that already
 reads 1 asks for another flush of the slot. If the core has not yet carried
 out the flush asked for before, the two are merged and the slot is flushed
 once. If it has, the slot is flushed a second time. Either way the slot is
 emptied at least once after the later write has reached the core, and the bit
-reads 1 until then. The pins cannot tell the two cases apart, because
+reads 1 from the access after the write until a status transfer shows the
+flush done. The pins cannot tell the two cases apart, because
 ``FLUSH`` reads 1 and ``mac_req_ready`` stays 0 at request boundaries in both,
 so the procedure under `Where requests meet`_ does not change.
 
@@ -333,17 +439,16 @@ A DESC beat that cuts a request short is still queued, and a HEAD beat that
 cuts one short starts its own request.
 
 The RO counters, ``ERROR`` and the pending part of ``FLUSH`` are copies of
-core state, refreshed by a status transfer about every 16 ``clk_reg``
-cycles, so a read can lag the core by that much. Every register of one read
-comes from one transfer, but two reads can come from different transfers.
-After a core reset they read 0 once the first transfer lands. A flush that
+core state that the status transfer refreshes. All fields of one read come
+from one transfer, but two reads can come from different transfers. During a
+core reset no transfer runs and the copies keep their earlier values, and
+they read 0 once the first transfer after the release lands. A flush that
 is pending when the core is reset is either dropped or carried out after the
 release, and either way the slot comes back empty.
 
-``STATUS`` bit 1 is the core's reset state seen through a two-flop
-synchronizer that the register reset does not clear. It lags the core by two
-``clk_reg`` edges and is right from the first access after a register reset.
-Bit 0 reads 0 from a reset of either domain until the configuration sent after
+``STATUS`` bit 1 is the core's reset state seen through a synchronizer that
+the register reset does not clear, so it is right from the first access after
+a register reset. Bit 0 reads 0 from a reset of either domain until the configuration sent after
 the release has landed in the core.
 
 A read after a register reset alone, with the core running, returns:
@@ -373,8 +478,7 @@ the sixth edge already sees it). Software must therefore wait for that edge,
 ``FLUSH``, ``ERROR`` or the counters.
 
 A ``FLUSH`` write waits in the register domain for the next configuration
-transfer, which starts at most seven ``clk_reg`` cycles after the write takes
-effect. A register reset drops a flush that has not been sent yet, so a
+transfer. A register reset drops a flush that has not been sent yet, so a
 ``FLUSH`` write can be lost when ``rst_reg_n`` falls within seven cycles of
 the edge that acknowledged it. Software that resets the register domain must
 write the bits of its outstanding flushes again after the release. This is
@@ -432,8 +536,9 @@ Event                             Outcome
                                   reports and counters are cleared, and PPDUs in flight are lost.
 ``rst_core_n`` rises              Two edges later the core leaves reset. The register domain sees this and
                                   sends the whole configuration again. ``mac_req_ready`` rises once it has
-                                  landed. ``mac_dma_ready`` rises at the first edge after the core leaves
-                                  reset. The register port works throughout.
+                                  landed, about five ``clk_reg`` cycles after the core left reset.
+                                  ``mac_dma_ready`` rises at the first edge after the core leaves reset.
+                                  The register port works throughout.
 ``rst_reg_n`` falls               ``reg_ack`` falls at once. Registers return to their reset values, and a
                                   flush not yet sent to the core is lost. The core keeps its configuration
                                   and keeps working.
