@@ -7,7 +7,8 @@ PYTEST = python3 -m pytest -q -p no:cacheprovider
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: density-map test ci-flow ci-early ci-scan-sim ci-reset-sim model-test bench early signoff own-checks handoff handoff-figures rc-refit placement-image floorplan-check-bad store-proof store-proof-bad
+.PHONY: density-map test ci-flow ci-early ci-scan-sim ci-reset-sim model-test bench early signoff own-checks handoff handoff-figures rc-refit placement-image floorplan-check-bad store-proof store-proof-bad \
+	ring-proof ring-proof-bad
 
 # the test command of CI (make -j3 test)
 # The flow is the longest chain, so it starts first, and the bench and the short checks take the other jobs.
@@ -52,6 +53,20 @@ store-proof-bad:
 	sed "s/        moves = 3'(room);/        moves = moves;/" rtl/fit_window.sv > $(BUILD)/formal/bad_rtl/fit_window.sv
 	formal/run_store_proof.sh $(BUILD)/formal/bad_rtl $(BUILD)/formal/bad; test $$? -ne 0
 	grep -q "proof did fail" $(BUILD)/formal/bad/store_proof.log
+
+# Descriptor ring bound, proved by induction on the request intake and the descriptor queues: no slot's ring holds
+# more than its 64 entries, because the list check at each header keeps room for every length its picks commit.
+ring-proof:
+	formal/run_ring_proof.sh rtl $(BUILD)/formal
+
+# the proof must fail on a check that leaves out the pick of the header being taken
+ring-proof-bad:
+	mkdir -p $(BUILD)/formal/ring_bad_rtl
+	sed "s/picks_fit\[u\]\[2'(head_before) + 2'd1\];/picks_fit[u][2'(head_before)];/" rtl/request_intake.sv \
+		> $(BUILD)/formal/ring_bad_rtl/request_intake.sv
+	cp rtl/descriptor_queue.sv $(BUILD)/formal/ring_bad_rtl/
+	formal/run_ring_proof.sh $(BUILD)/formal/ring_bad_rtl $(BUILD)/formal/ring_bad; test $$? -ne 0
+	grep -q "^room .*FAIL$$" $(BUILD)/formal/ring_bad/ring_proof.log
 
 # the whole sign-off from a clean checkout: the flow to GDS, the timing ECO, the command, then the
 # own checks on the ECO's final files (the RC correlation and stage margins judge the routed block's

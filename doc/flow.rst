@@ -82,6 +82,8 @@ Target                   What it does
                          sign-off's IR-drop sources
 ``make store-proof``     induction proof of a fit window's store bounds
                          (``store-proof-bad`` must fail)
+``make ring-proof``      induction proof of the descriptor ring bound
+                         (``ring-proof-bad`` must fail)
 ``make bench-depths``    the bench at other fit-window depths (see below)
 ``make rc-fit``,         layer RC fitted to a routed block (see "Layer RC")
 ``make rc-refit``
@@ -506,6 +508,34 @@ that window and backlog together hold exactly the slot's uncommitted
 entries, that neither overflows, and that the slot never holds more than 32.
 Its negative case breaks the refill so that it ignores the window's room,
 and the proof must fail on it. Both run in CI.
+
+``make ring-proof`` proves by induction that no slot's descriptor ring holds
+more than its 64 entries, counting the entries written and not yet handed
+to the packer. The request intake and the descriptor queues are the RTL,
+with the MAC port left free, malformed requests included. The fit windows,
+the commit stage and the packers' subframe lists are replaced by the counts
+that the list check reads, and their outputs are constrained only by what
+the specification states: a queue holds at most 32 uncommitted descriptors
+behind a registered full flag, a pick commits at most FIT_DEPTH entries of
+its window and only descriptors taken before its header, a kept commit
+removes one pending pick, the list grows only by the lengths that the push
+buffer hands over, and a flush or reset empties it. The credit check, the
+issue queue room and the push buffer fill are left free, which only widens
+what the port and the push buffer may do.
+
+The bound needs more than the ring's own counters, so the wrapper
+(``formal/descriptor_ring.sv``) also proves that the list check's
+registered terms match the state they were taken from, that nothing but a
+beat at the port raises them, that a ready port at a request boundary
+leaves room for one more header, and that the list always has room for
+every length that the picks still to commit may take. Requests that a HEAD,
+DESC or reserved beat cuts short are counted from the port buffer, because
+they never commit. The script proves each group of assertions on its own,
+from all of them at the cycle before and from the groups it names at the
+same cycle, so that every solver call stays small. A check that fails or
+reaches its time limit fails the proof. The negative case drops the pick
+of the header being taken from the check, and the proof must fail there.
+It is not part of ``make test``.
 
 Sign-off simulates the bench at the default FIT_DEPTH of 12 only, because a
 signed-off bench may not override parameters. ``make bench-depths`` builds

@@ -118,9 +118,12 @@ Listed misses are in `signoff/pending`.
   Liberty models carry one arc an output, from the latest path, so hold at
   the block's outputs must be checked flat at the top (integration notes).
 - The lane pause bound (a lane may pause inside a PSDU only when all eight
-  lanes burst on subframes shorter than 32 octets) is derived by hand, and
-  the SRAM ring's occupancy bound of 64 is argued, not proved; the store
-  proof covers the window and backlog bounds.
+  lanes burst on subframes shorter than 32 octets) is derived by hand.
+- The descriptor ring's occupancy bound of 64 is proved by induction on the
+  request intake and the descriptor queues (`make ring-proof`). The fit
+  windows, the commit stage and the subframe lists enter that proof only
+  through the rules that the specification states for them. It is not part
+  of `make test`.
 - A register reset that falls within a few `clk_reg` edges of a `FLUSH`
   write's acknowledge can lose that flush, and no status bit tells software
   when the first status transfer after a register reset has landed
@@ -171,6 +174,7 @@ detailed routing and the ECO preload in place of the C library's allocator
 | `make signoff` | the flow to GDS and the ECO from a clean checkout, a complete `signoff run` that records its figures in `runs/signoff.csv`, and every own check |
 | `make handoff` | after `make finish`: GDS, abstract LEF, Liberty for each corner (one session each, from the final SDC without the input driving cell), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` |
 | `make store-proof` | induction proof of the fit window's store bounds; `make store-proof-bad` shows it failing on a refill that ignores its room |
+| `make ring-proof` | induction proof that no slot's descriptor ring holds more than 64 entries; `make ring-proof-bad` shows it failing on a list check that leaves out the header being taken |
 | `make bench-depths` | all twelve bench runs at FIT_DEPTH 16 and 24, on RTL copies in the build folder |
 | `make density-map` | placed density in 10 um bins of the databases in `DENSITY_ODBS`, side by side in one picture |
 | `make handoff-figures`, `make rc-refit` | the checks of the hand-off views; a new layer RC fit and its correlation for a new block |
