@@ -13,7 +13,7 @@ include flow/checks.mk
 
 # the test command of CI (make -j3 test)
 # The flow is the longest chain, so it starts first, and the bench and the short checks take the other jobs.
-test: ci-flow bench model-test checks-bad store-proof store-proof-bad
+test: ci-flow bench model-test checks-bad store-proof store-proof-bad ring-proof ring-proof-bad
 
 # flow through global placement, its screens and the checks that read its results
 # Everything after synthesis or placement that only reads their results runs side by side, the

@@ -83,7 +83,7 @@ Target                   What it does
                          global placement with its screens, placement checks,
                          early sign-off and scan and reset simulations, beside the
                          bench with coverage and mutants, the model tests, the
-                         store proof and every check's negative case
+                         store and ring proofs and every check's negative case
 ``make early``           ``signoff run --early`` on the globally placed database
 ``make timing-place``    functional timing of ``3_place.odb`` at both corners
                          with the platform's RC
@@ -630,7 +630,7 @@ from all of them at the cycle before and from the groups it names at the
 same cycle, so that every solver call stays small. A check that fails or
 reaches its time limit fails the proof. The negative case drops the pick
 of the header being taken from the check, and the proof must fail there.
-It is not part of ``make test``.
+Both run in CI, where each takes about 100 s on one thread beside the flow.
 
 Sign-off simulates the bench at the default FIT_DEPTH of 12 only, because a
 signed-off bench may not override parameters. ``make bench-depths`` builds

@@ -122,8 +122,8 @@ Listed misses are in `signoff/pending`.
 - The descriptor ring's occupancy bound of 64 is proved by induction on the
   request intake and the descriptor queues (`make ring-proof`). The fit
   windows, the commit stage and the subframe lists enter that proof only
-  through the rules that the specification states for them. It is not part
-  of `make test`.
+  through the rules that the specification states for them. It runs in CI
+  (about 100 s on one thread, beside the flow; not yet timed in CI).
 - A register reset that falls within a few `clk_reg` edges of a `FLUSH`
   write's acknowledge can lose that flush, and no status bit tells software
   when the first status transfer after a register reset has landed
