@@ -240,3 +240,23 @@ parentheses. A dash means that the stage was not reached.
      - 5,080 after the third pass
      - 46,035 (--)
      - `route-7 <route-7.rst>`_
+   * - release-1
+     - 08a01c9
+     - detailed route, first pass (stopped: the run needs longer than a session here)
+     - +20.5 (global route)
+     - 0
+     - +8.9 (global route)
+     - 0
+     - 50,672 after the first pass
+     - 46,035 (30,315 at global route)
+     - `release-1 <release-1.rst>`_
+   * - drt-resume-1
+     - --
+     - detailed routing continued from a saved database (installed gcd example)
+     - --
+     - --
+     - --
+     - --
+     - 0 after continuing
+     - --
+     - `drt-resume-1 <drt-resume-1.rst>`_

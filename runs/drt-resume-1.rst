@@ -1,0 +1,35 @@
+drt-resume-1: detailed routing continued from a saved database
+===============================================================
+
+The block's detailed routing takes longer than a session on a slow machine
+(release-1), and the flow saves the routed database only when the stage
+ends. We checked whether the router continues from a partly routed
+database, on the installed flow's ``gcd`` example for ASAP7, one thread.
+
+1. The flow's ``route`` target with ``DETAILED_ROUTE_END_ITERATION=1`` ran
+   pass 0 and the router's closing guide-tiles pass and saved
+   ``5_2_route.odb`` with 9 markers.
+2. A new session loaded that database with the global-route SDC and ran
+   ``detailed_route -droute_end_iter 20 -or_seed 1``. The global routes were
+   still there (``grt::have_routes`` 1).
+
+================================= =================== ====================
+gcd, one thread                   first session       continued session
+================================= =================== ====================
+pass 0                            31 s, 63 markers    20 s, 13 markers
+passes 1 and 2                    --                  13 markers each
+closing guide-tiles pass          36 s, 9 markers     0 markers
+wire length at the end            763 um              763 um
+================================= =================== ====================
+
+The continued session started its passes again at 0, but from the saved
+wires: its pass 0 left 13 markers where the first session's had left 63,
+and took two thirds of the time, and the run ended with no marker and the
+same wire length. It did not start from the 9 markers that it loaded, so a
+continued step repeats some work. Pin access (35 s) was done again in both.
+
+So detailed routing can be split into steps that each save their database,
+at the cost of pin access and one more sweep over the die for each step.
+On this block pin access takes about 9 minutes here and a first pass about
+two hours; how long a continued pass takes on the block has not been
+measured.

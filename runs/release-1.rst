@@ -1,0 +1,100 @@
+release-1: make signoff from a clean checkout
+=============================================
+
+Release-1 is the release run: ``make signoff NUM_CORES=8 ROUTE_CORES=14``
+from a fresh clone of commit b4dc06a (RTL 08a01c9) into an empty build
+folder, with jemalloc preloaded for detailed routing and the ECO. Nothing
+was copied in from earlier runs, so every stage ran from the committed
+files alone.
+
+Stages
+------
+
+=================== =========== ================================================
+Stage               Time        Result
+=================== =========== ================================================
+synthesis           6 min 23 s  152,353 cells, 26,040 um2 with the macros
+floorplan           2 min 54 s  the fixed outline, 267.0 x 179.6 um die
+placement           25 min 26 s 28,555 um2, 62%; 25 slew misses repaired
+                                (51 buffers), setup +46.3 ps against the 30 ps
+                                margin
+clock tree          25 min 13 s 3,205 hold endpoints before repair, 950 hold
+                                buffers; setup +29.3 ps, hold +8.3 ps
+global route        34 min 31 s 0 overflow; 20 slew misses (34 buffers), setup
+                                from 30 endpoints under the 20 ps margin to
+                                +20.5 ps (37 buffers, 12 cells resized), 158
+                                hold buffers for 178 endpoints, hold +8.9 ps;
+                                30,315 um2, 66%
+=================== =========== ================================================
+
+Synthesis gave 152,353 cells, nine more than route-6's 152,344 from the
+same RTL and synthesis script, so the stages after it do not repeat route-6
+and route-7 exactly. They come close: the tree added the same 950 hold
+buffers, and global route's demand is within 0.2% of route-7's on every
+layer::
+
+    M2              301616        207222           68.70%             0 /  0 /  0
+    M3              962660        516665           53.67%             0 /  0 /  0
+    M4             1122825        588029           52.37%             0 /  0 /  0
+    M5             1145060        276930           24.18%             0 /  0 /  0
+    M6              885933        247583           27.95%             0 /  0 /  0
+    M7              897532         24364            2.71%             0 /  0 /  0
+    [INFO GRT-0111] Final number of vias: 1781889
+    [INFO GRT-0018] Total wirelength: 1370855 um
+
+The setup repair at global route ended inside its 20 ps margin, and after
+the hold repair and the second incremental global route the worst setup
+slack was +20.5 ps against route-7's +10.9 ps. The hold repair ended at
++10.0 ps on its own estimate, and routing its 158 buffers again left
++8.9 ps, 1.1 ps inside the 10 ps margin, which detailed routing and the ECO
+are left to absorb.
+
+Detailed routing
+----------------
+
+Detailed routing ran on fourteen threads with jemalloc. Pin access took
+8 min 54 s, and the first pass 1 h 56 min 33 s::
+
+    [INFO DRT-0199]   Number of violations = 50672.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   1027      0    546      0     48      0     15      0
+    EOL                  0      0   1456      0    247      0    463      0     42      0      5      0      1
+    Metal Spacing      235      0    751      0   2533      0   1969      0    454      0     85      0      6
+    Recheck             45      0   8336      0   7033      0   2800      0    378      0     53      0      7
+    Short                0      1   1484     56    728     46   1429     78    351      7    109      9     11
+    eolKeepOut           0      0  14064      0    994      0   2548      0    186      0     30      0      6
+    [INFO DRT-0267] cpu time = 23:59:28, elapsed time = 01:56:33, memory = 5108.41 (MB), peak = 45798.11 (MB)
+
+The markers are route-7's within 1% in total and by class, and so is the
+45.8 GB peak. The time is not: route-7's first pass took 54 min 47 s and
+11 h 48 min of processor time on the machine of that session, this one
+23 h 59 min on this session's (an Intel Xeon at 2.0 GHz, 15 cores, 47 GB),
+so every core here did the same work at about half the speed. The stages
+before detailed routing took 1 h 34 min against about 52 min on route-5's
+twelve threads.
+
+Why it was stopped
+------------------
+
+At route-7's rates scaled by the same factor, the second and third passes
+alone would take about 2 h 40 min and 1 h 50 min here, and the finish, ECO
+and sign-off another 2 h 30 min, so the run could not end inside the session's
+eight hours, and a session's end stops every run. It was stopped after its
+first pass, 3 h 58 min after its start, so that the machine could measure CI (run ci-2)
+and the stop could come between runs. Nothing after global route was
+saved: the flow writes the routed database only when detailed routing ends.
+
+What it decided
+---------------
+
+On a machine of this speed the complete ``make signoff`` takes about 11 to
+12 hours, so it cannot be made in one session. The flow saves a database
+only at the end of each stage, and detailed routing is one stage of five
+hours or more. Run drt-resume-1 shows that the router continues from a
+saved, partly routed database, so the next attempt splits detailed routing
+into steps that each save their database, and a run continues across
+sessions from the last saved step (the stage stamps already redo nothing
+that is complete).
+
+Not run: detailed routing past its first pass, finish, the ECO, sign-off,
+the own checks on the routed block, and the hand-off.

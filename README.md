@@ -17,17 +17,20 @@ the placed database of the earlier run place-2 (`make placement-image`).
 
 ## Status
 
-The block is **not signed off**. The RTL was changed for the deep-queue
-latency, the long paths and the registers that synthesis merged, and frozen
-again at commit 08a01c9 (see "RTL freeze" below). Run route-6 takes that RTL
-through the flow of the same commit: it reached global route with no overflow
-and timing met with the stage margins in. Its detailed routing ran at the
-machine's memory limit and was stopped in its second pass (58,089 violations
-after the first, against route-5's 45,583), so route-6 has no routed database.
-No complete `signoff run` has been made on this RTL yet. The last complete
-one is route-5's, on the RTL of 733cf14 (SIGNOFF FAIL, 23 checks passing,
-`runs/signoff.csv`), and its rows below are marked as such. Figures come from
-the runs named in the last column; the records are in `runs/`.
+The block is **not signed off**, and the RTL frozen at commit 08a01c9 (see
+"RTL freeze" below) has no routed database yet. Its runs reach global route
+with no overflow and timing met with the stage margins in. Route-7 then
+routed three passes within the machine's memory (5,080 markers left) before
+that session's machine was shut down. Release-1, `make signoff` from a clean
+checkout of commit b4dc06a, ran on a machine that does the router's work at
+half route-7's speed, and it was stopped after the first pass of detailed
+routing, because the whole run takes about 11 to 12 hours there, longer than
+a session (see "Open items"). No complete `signoff run` has been made on
+this RTL. The last complete one is route-5's, on the RTL of 733cf14
+(SIGNOFF FAIL, 23 checks passing, `runs/signoff.csv`), and its rows below
+are marked as such. Figures come from the runs named in the last column,
+made with the flow of the commit that the record names; the records are in
+`runs/`.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
@@ -38,20 +41,20 @@ the runs named in the last column; the records are in `runs/`.
 | Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-4 (08a01c9) |
 | Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-4 (08a01c9) |
 | Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues | bench-4 (08a01c9) |
-| Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,344 synthesized (size check passes) | route-6 (08a01c9) |
-| Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 61.4% placed, 66% at global route | route-6 (08a01c9) |
+| Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,353 synthesized (route-6: 152,344; size check passes on route-6) | release-1 (08a01c9) |
+| Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 62% placed, 66% at global route | release-1 (08a01c9) |
 | Placed setup (slow, ideal clocks) | project target: no path worse than -25 ps | +3.7 ps worst, no negative slack (placement repair aims at a 30 ps margin); hold -14.6 ps before repair | route-6, `make timing-place` (08a01c9) |
-| Setup at global route | margin 20 ps | +19.9 ps worst, 0 endpoints under the margin | route-6 (08a01c9) |
-| Hold at global route | margin 10 ps | +10.0 ps; 950 hold buffers at the tree and 112 at global route (route-5: 8,268 and 458) | route-6 (08a01c9) |
+| Setup at global route | margin 20 ps | +20.5 ps worst after every repair (30 endpoints under the margin before the setup repair) | release-1 (08a01c9) |
+| Hold at global route | margin 10 ps | **+8.9 ps** once the repaired nets were routed again (the repair ended at +10.0 ps on its own estimate); 950 hold buffers at the tree and 158 at global route (route-5: 8,268 and 458) | release-1 (08a01c9) |
 | Setup and hold, extracted | 0 ps at both corners | route-5: **-20.5 ps** setup at 66 endpoints (lane crossbar, since restructured), **-12.6 ps** hold at `scan_in[8]` (scan ports now at their chain ends) | route-5 sign-off (733cf14) |
 | Slew | Liberty and SDC limits | none over the limit in the flow at global route; route-5 sign-off: **114 pins over 320 ps** on long scan port wires | route-6 (08a01c9); route-5 sign-off (733cf14) |
 | Clock skew (own script, 125 ps) | | clk_core 78.7 ps slow, 49.6 fast; clk_reg 14.2 and 10.3 (placement estimate after the tree); route-5 extracted: 99.5 and 66.2 | route-6 tree (08a01c9); route-5 final (733cf14) |
 | SLVT share | at most 25% of cells | 0.0% placed | route-6 (08a01c9) |
-| Routing and DRC | no overflow, no DRC | 0 overflow at global route; detailed routing stopped in its second pass (43,716 violations at 30%); route-5: 0 router markers after six passes in 3 h 19 min | route-6 (08a01c9) |
+| Routing and DRC | no overflow, no DRC | 0 overflow at global route; 50,672 router markers after the first pass (release-1); 50,159 / 6,814 / 5,080 after passes 1 to 3, machine shut down in the fourth (route-7); route-5: 0 after six passes in 3 h 19 min | release-1, route-7 (08a01c9) |
 | Final netlist against the RTL | proved | passes on route-6's placed database (equivalence to the synthesized netlist passes too); synthesis keeps every RTL register | route-6 `--only rtl,equiv -D stage=3_place` (08a01c9) |
 | Structure, crossings, grid, macros, placement, size | pass | pass on route-6's placed database | route-6 partial sign-off (08a01c9) |
 | IR drop | 3% per rail | 2.21% VDD, 2.12% VSS with the grid of M8 and M9 pairs centred on the bumps, on route-5's rebuilt database (sign-off's ir check); route-5 as built: **VSS 4.36%** | ir-1 (733cf14) |
-| Complete `signoff run` | SIGNOFF PASS | not run on 08a01c9; route-5: SIGNOFF FAIL, 23 pass | route-5 (733cf14), `runs/signoff.csv` |
+| Complete `signoff run` | SIGNOFF PASS | not run on 08a01c9 (release-1 stopped in detailed routing); route-5: SIGNOFF FAIL, 23 pass | route-5 (733cf14), `runs/signoff.csv` |
 | RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 11.2% and 35.2%; cause found (scan-enable pin access, coupling), no layer table meets the limits | rc-1 on route-5 (733cf14) |
 | Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | route-5: 93.3%; not yet measured with the margins in force | route-5 (733cf14) |
 | Scan shift (own script) | every chain | passes: 80 chains of 271 to 379 flops after the tree's restitching | route-6 tree (08a01c9) |
@@ -95,14 +98,17 @@ The changes since 733cf14 each answer a failing test or report:
 
 Listed misses are in `signoff/pending`.
 
-- Route-6 is not yet routed and signed off, so the extracted timing, slew,
-  IR drop, DRC, LVS and stage-margin figures of the current RTL do not exist
-  yet. Detailed routing of route-6 needs more time and memory than
-  route-5's: its first pass took 59 minutes and 47 GB on twelve threads, with
-  27% more violations, most on M2. The next attempt is to be judged at
-  global route first (demand moved from M2 to M3 and M4, wider density
-  screens in the band's hottest bins) and routed on fewer threads so that it
-  stays in memory.
+- Run time. On the machine of release-1 (Xeon at 2.0 GHz, 15 cores, 47 GB)
+  the stages before detailed routing took 1 h 34 min and the router's first
+  pass 1 h 57 min on fourteen threads, twice route-7's processor time for
+  the same work, so a complete `make signoff` takes about 11 to 12 hours and
+  cannot be made within one session, whose end stops every run. The flow
+  saves a database only at the end of each stage. Run drt-resume-1 shows that
+  the router continues from a saved, partly routed database, so the next
+  step is to split detailed routing into steps that each save their
+  database, and to run the sign-off run across sessions from the last saved
+  step, which the stage stamps allow. Fourteen threads is the most that fits
+  in memory (peak 45.8 GB in the first pass).
 - The RC correlation fails (11.2% and 35.2% on route-5, run rc-1). Global
   route reaches the scan flops' enable pins through M2 and gives scan-enable
   nets 1.7 times their routed length, and coupling makes up 29% to 70% of a
@@ -130,8 +136,18 @@ Listed misses are in `signoff/pending`.
   (`FLUSH`, `ERROR` and the counters read 0 until the 22nd `clk_reg` edge).
   The interface description states both, with the waits and rewrites that
   software must make, and the RTL is unchanged.
-- The ECO stage (`make eco`) has not been run on a routed database since
-  route-3, where it was stopped in detailed routing.
+- The ECO stage (`make eco`) has not been run to its end: on a copy of
+  route-5's final database it took setup from -20.5 to +0.1 ps, hold from
+  -8.8 to +6.8 ps and slew misses from 123 to 8, and was stopped in its
+  detailed routing (run eco-1). Its handling of the variant's final files
+  after detailed routing has not run.
+- No bench run has a data length fault between a user's decode and the
+  start of its pick. The RTL then sets the report's error flag and empties
+  the pick; the specification was corrected to say so from the RTL alone,
+  and the reference model has queue faults only.
+- The interface description gives crossing and refresh timings (for
+  example, a status read shows core state 3 to 19 `clk_reg` cycles old)
+  derived by hand from the RTL, not measured by a test.
 - CI: run ci-1 measured 2,057 s before and 1,682 s after reordering, on a
   shared machine with three flow threads; CI itself runs eight. The time on
   CI's machine after this landing has not been measured.
