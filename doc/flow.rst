@@ -26,6 +26,26 @@ exactly only at the same counts, so a run's record names both. A run from an
 empty build folder to the GDS is ``make finish``. ``make signoff`` adds the
 timing ECO, the complete ``signoff run`` and every own check.
 
+The whole flow is long. In release-1, on a 15-core Xeon at 2.0 GHz with
+eight threads before routing and fourteen for it, the stages took:
+
+=================== ============ =============================================
+Stage               Time         Note
+=================== ============ =============================================
+synthesis           6 min
+floorplan           3 min
+placement           25 min       global placement alone 16 min
+clock tree          25 min
+global route        35 min       repairs included
+detailed route      over 5 h     pin access 9 min, first pass 1 h 57 min,
+                                 peak 45.8 GB; not run to its end there
+=================== ============ =============================================
+
+The same first pass took 55 minutes in route-7 on a faster machine of the
+same size. A complete ``make signoff`` takes about 11 to 12 hours on the
+slower one, so on such a machine it must be run in steps that each end with
+a saved database, since an interrupted stage leaves nothing behind.
+
 A stage is redone when the content of its inputs changes, not their dates. The
 flow's Makefile compares dates, so before each stage ``flow/stage_stamp.py``
 hashes the stage's inputs (its hook scripts, the RTL for synthesis, the files

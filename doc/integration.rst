@@ -9,7 +9,9 @@ signed off yet. Each figure below names its run. Most come from route-5 (RTL
 run ir-1, which rebuilt the present grid on route-5's database. Route-5
 predates the present flow, grid and synthesis, the deep-queue RTL and the
 80 scan chains, so every route-5 figure will be replaced by the release
-run's.
+run's. The current RTL (08a01c9) has been taken through global route
+(release-1) but not yet through detailed routing, so no view of it exists
+yet.
 
 Outline and pins
 ----------------
@@ -315,4 +317,8 @@ The scan ports sit above their chains' ends, and slew is repaired to 80% of
 its limit. Synthesis keeps every register of the RTL under its own name. The
 M8 and M9 pairs are centred on the bumps. The fit windows hold every queued
 descriptor as a running sum and compare two picks' worth of entries, so the
-early start of a pick works on deep queues too.
+early start of a pick works on deep queues too. At global route the
+current RTL reads setup +20.5 ps and hold +8.9 ps at the slow corner with
+the flow's estimates, and the flow finds no slew miss (release-1); the timing
+ECO took route-5's own misses to +0.1 ps and +6.8 ps before its routing
+(eco-1).
