@@ -33,3 +33,10 @@ at the cost of pin access and one more sweep over the die for each step.
 On this block pin access takes about 9 minutes here and a first pass about
 two hours; how long a continued pass takes on the block has not been
 measured.
+
+The installed router also has a single-step mode (``detailed_route
+-single_step_dr``), after which ``drt::detailed_route_step_drt`` runs one
+pass with given size, offset, maze iterations, costs, marker decay, rip-up
+mode and guide following. A continued step could then run the later
+passes' settings instead of starting again at pass 0. Those settings are
+not documented with the installed flow, and this was not tried.
