@@ -49,6 +49,12 @@ slack was +20.5 ps against route-7's +10.9 ps. The hold repair ended at
 +8.9 ps, 1.1 ps inside the 10 ps margin, which detailed routing and the ECO
 are left to absorb.
 
+The placed density in 10 um bins (``make density-map``,
+``excerpts/release-1-density.png``) is even across the standard-cell area,
+at a median of 62% over the bins that hold cells at 40% or more. The
+highest bins, 69% to 71%, form the column next to the east edge, where the
+618 PHY pins are. The channels between the rings stay at 20% to 36%.
+
 Detailed routing
 ----------------
 
