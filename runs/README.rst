@@ -260,3 +260,13 @@ parentheses. A dash means that the stage was not reached.
      - 0 after continuing
      - --
      - `drt-resume-1 <drt-resume-1.rst>`_
+   * - ci-2
+     - 08a01c9
+     - CI's command, passed (2,096 s on a slow machine)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `ci-2 <ci-2.rst>`_

@@ -148,9 +148,12 @@ Listed misses are in `signoff/pending`.
 - The interface description gives crossing and refresh timings (for
   example, a status read shows core state 3 to 19 `clk_reg` cycles old)
   derived by hand from the RTL, not measured by a test.
-- CI: run ci-1 measured 2,057 s before and 1,682 s after reordering, on a
-  shared machine with three flow threads; CI itself runs eight. The time on
-  CI's machine after this landing has not been measured.
+- CI took 1,404 s on CI's machine at the last landing, against an aim of
+  1,200 s. On the machine of release-1, which runs the flow at about half
+  speed, `.ci/run` passed in 2,096 s (run ci-2). Its critical path is
+  synthesis, floorplan, placement up to global placement (1,098 s, global
+  placement alone 881 s) and the early sign-off (316 s), which needs the
+  scan chains that are stitched after global placement.
 
 ## Layout of the repository
 
