@@ -4,9 +4,9 @@ ci-2: CI's command on the machine of release-1
 ``.ci/run`` ran from a fresh clone of commit b023bed with an empty ``HOME``
 on the machine of release-1, with nothing else running, so the ring proof
 and its negative case were in. It passed in 2,096 s (34.9 minutes). The last
-landing's CI had taken 1,404 s on CI's own machine; this machine runs the
-router at half route-7's speed (release-1), and the ratio here is about the
-same.
+landing's CI had taken 1,404 s on CI's own machine, so this machine took
+1.5 times as long (it ran the router at half route-7's speed in
+release-1).
 
 ================================= ===================== ==========
 Part                              seconds from start    length
