@@ -19,7 +19,8 @@ the placed database of the earlier run place-2 (`make placement-image`).
 
 The block is **not signed off**, and the RTL frozen at commit 08a01c9 (see
 "RTL freeze" below) has no routed database yet. Its runs reach global route
-with no overflow and timing met with the stage margins in. Route-7 then
+with no overflow, setup inside its 20 ps stage margin and hold 1.1 ps short
+of its 10 ps margin (release-1). Route-7 then
 routed three passes within the machine's memory (5,080 markers left) before
 that session's machine was shut down. Release-1, `make signoff` from a clean
 checkout of commit b4dc06a, ran on a machine that does the router's work at
