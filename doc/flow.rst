@@ -44,7 +44,8 @@ detailed route      over 5 h     pin access 9 min, first pass 1 h 57 min,
 The same first pass took 55 minutes in route-7 on a faster machine of the
 same size. A complete ``make signoff`` takes about 11 to 12 hours on the
 slower one, so on such a machine it must be run in steps that each end with
-a saved database, since an interrupted stage leaves nothing behind.
+a saved database, since an interrupted stage leaves nothing behind (see
+``ROUTE_STEP_PASSES`` under detailed routing).
 
 A stage is redone when the content of its inputs changes, not their dates. The
 flow's Makefile compares dates, so before each stage ``flow/stage_stamp.py``
@@ -541,8 +542,25 @@ second pass swapped. With jemalloc preloaded (``DRT_MALLOC``), a repeat of
 the same first pass held 10.6 GB at 30% against 36.2 GB, with a peak of
 33 GB, and took 3 min 48 s from 20% to 30% of the pass against 3 min 12 s
 (run route-7). On fourteen threads the peak within a pass still reached
-46.4 GB, so fourteen is the most for this block on a 47 GB machine. The ``route`` and ``eco`` targets stop if
-the library is missing.
+46.4 GB, so fourteen is the most for this block on a 47 GB machine. The
+``route`` and ``eco`` targets stop if the library is missing.
+
+Detailed routing is one stage, and the flow saves its database only when it
+ends, so a run stopped in it loses everything since global route. With
+``ROUTE_STEP_PASSES`` above 0, ``make route`` runs the router in steps of
+that many passes (``flow/route_steps.sh`` and ``flow/route_step.tcl``), at
+most ``ROUTE_STEP_LIMIT`` of them (6). Each step loads the last saved step,
+routes on from its wires, and saves ``route_step<N>.odb`` with its marker
+count; the steps end at the first step without markers or at the limit, and
+the last one repairs antennas as the flow's own stage does. A step is
+complete once its key file is written, and the key names the global route's
+stamp and the settings, so a later ``make route`` goes on from the last
+complete step and drops the steps of another global route. The router starts
+its passes again at 0 in each step (run drt-resume-1), so a step of one pass
+makes no progress, and each step repeats pin access. On the installed
+``gcd`` example, steps of one pass stayed at 13 markers while a step of
+three passes reached none. The stepped route has not yet been run on this
+block.
 
 Finish and ECO
 ~~~~~~~~~~~~~~

@@ -75,11 +75,25 @@ global-route: cts
 # and took 3 min 48 s from 20% to 30% of the pass against 3 min 12 s.
 DRT_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
+# With ROUTE_STEP_PASSES above 0, detailed routing runs in steps of that many passes (at most
+# ROUTE_STEP_LIMIT steps), each saved as results/.../route_step<N>.odb, so that a run stopped between
+# steps goes on from the last one (run drt-resume-1). Each step starts its passes again at 0 from the
+# saved wires, so a step of one pass makes no progress; 0 routes in one go.
+ROUTE_STEP_PASSES ?= 0
+ROUTE_STEP_LIMIT ?= 6
+STAMP_DRT = $(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) \
+	$(if $(filter-out 0,$(ROUTE_STEP_PASSES)),--setting ROUTE_STEP=$(ROUTE_STEP_PASSES),$(ROUTE_STEP_LIMIT))
+
 route: global-route
 	test -f $(DRT_MALLOC) || { echo "route: $(DRT_MALLOC) missing (apt package libjemalloc2)"; exit 1; }
-	$(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) check route
+	$(STAMP_DRT) check route
+	if [ $(ROUTE_STEP_PASSES) -gt 0 ]; then \
+	  LD_PRELOAD=$(DRT_MALLOC) flow/route_steps.sh $(RESULTS) \
+	    "$$(cat $(BUILD)/stamps/grt.sha256) $(ROUTE_STEP_PASSES) $(ROUTE_CORES) $(DRT_MALLOC)" \
+	    $(ROUTE_STEP_PASSES) $(ROUTE_STEP_LIMIT) -- $(ORFS_ROUTE); \
+	fi
 	LD_PRELOAD=$(DRT_MALLOC) $(ORFS_ROUTE) route
-	$(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) record route
+	$(STAMP_DRT) record route
 
 finish: route
 	$(STAMP_ROUTE) check finish

@@ -104,11 +104,12 @@ Listed misses are in `signoff/pending`.
   pass 1 h 57 min on fourteen threads, twice route-7's processor time for
   the same work, so a complete `make signoff` takes about 11 to 12 hours and
   cannot be made within one session, whose end stops every run. The flow
-  saves a database only at the end of each stage. Run drt-resume-1 shows that
-  the router continues from a saved, partly routed database, so the next
-  step is to split detailed routing into steps that each save their
-  database, and to run the sign-off run across sessions from the last saved
-  step, which the stage stamps allow. Fourteen threads is the most that fits
+  saved a database only at the end of each stage. Run drt-resume-1 shows that
+  the router continues from a saved, partly routed database, and `make route
+  ROUTE_STEP_PASSES=N` now routes in steps that each save their database, so
+  that a run goes on from the last complete step. It was tried on the
+  installed `gcd` example only, where steps of one pass made no progress, and
+  how long a continued step takes on this block is not known. Fourteen threads is the most that fits
   in memory (peak 45.8 GB in the first pass).
 - The RC correlation fails (11.2% and 35.2% on route-5, run rc-1). Global
   route reaches the scan flops' enable pins through M2 and gives scan-enable
@@ -189,7 +190,7 @@ detailed routing and the ECO preload in place of the C library's allocator
 | `make model-test` | the reference model's tests |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan and placement, with the floorplan check and the SLVT share |
-| `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, and the GDS; `ROUTE_CORES` sets the routing stages' thread count apart from `NUM_CORES` |
+| `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, and the GDS; `ROUTE_CORES` sets the routing stages' thread count apart from `NUM_CORES`, and `ROUTE_STEP_PASSES` routes in saved steps of that many passes |
 | `make eco` | timing ECO on the routed block from the final stage's extraction, as the flow variant `eco`, whose files are the block's final files |
 | `make signoff` | the flow to GDS and the ECO from a clean checkout, a complete `signoff run` that records its figures in `runs/signoff.csv`, and every own check |
 | `make handoff` | after `make finish`: GDS, abstract LEF, Liberty for each corner (one session each, from the final SDC without the input driving cell), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` |
