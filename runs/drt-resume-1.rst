@@ -28,6 +28,14 @@ and took two thirds of the time, and the run ended with no marker and the
 same wire length. It did not start from the 9 markers that it loaded, so a
 continued step repeats some work. Pin access (35 s) was done again in both.
 
+The flow then got ``ROUTE_STEP_PASSES`` (see the flow guide), and its step
+driver was tried on the same example. Four steps of one pass each left 9,
+13, 13 and 13 markers: a step of one pass repeats pass 0 and makes no
+progress. One step of three passes left none. A driver stopped after its
+first step and started again went on from the saved step; a changed key
+removed every step; and the flow's ``route`` target then ran only the fill
+stage on the steps' database.
+
 So detailed routing can be split into steps that each save their database,
 at the cost of pin access and one more sweep over the die for each step.
 On this block pin access takes about 9 minutes here and a first pass about
