@@ -31,8 +31,8 @@ continued step repeats some work. Pin access (35 s) was done again in both.
 The flow then got ``ROUTE_STEP_PASSES`` (see the flow guide), and its step
 driver was tried on the same example. Four steps of one pass each left 9,
 13, 13 and 13 markers: a step of one pass repeats pass 0 and makes no
-progress. One step of three passes left none. A driver stopped after its
-first step and started again went on from the saved step; a changed key
+progress. One step of three passes left none. Started again after that
+step, the driver found it complete and routed nothing more; a changed key
 removed every step; and the flow's ``route`` target then ran only the fill
 stage on the steps' database.
 
