@@ -120,8 +120,14 @@ puts "eco: $added cells added, $resized resized, $removed removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 # With no net to route again, detailed routing is skipped: the routed wires stand as they are.
+# Otherwise the router continues from the routed wires (flow/drt_continue.tcl): it routes the nets
+# without wires and repairs only around markers, where a new detailed_route would start its first
+# passes again over the whole die.
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  source flow/drt_continue.tcl
+  set markers [drt_continue 0 $::env(DETAILED_ROUTE_END_ITERATION) \
+    [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]]
+  puts "eco: $markers router markers left"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

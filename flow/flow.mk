@@ -77,12 +77,13 @@ DRT_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 # With ROUTE_STEP_PASSES above 0, detailed routing runs in steps of that many passes (at most
 # ROUTE_STEP_LIMIT steps), each saved as results/.../route_step<N>.odb, so that a run stopped between
-# steps goes on from the last one (run drt-resume-1). Each step starts its passes again at 0 from the
-# saved wires, so a step of one pass makes no progress; 0 routes in one go.
+# steps goes on from the last one. The first step runs the router's own first passes; each later
+# step continues from the saved wires with repair passes only (flow/route_step.tcl, runs drt-resume-1
+# and drt-resume-2). 0 routes in one go.
 ROUTE_STEP_PASSES ?= 0
 ROUTE_STEP_LIMIT ?= 6
 STAMP_DRT = $(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) \
-	$(if $(filter-out 0,$(ROUTE_STEP_PASSES)),--setting ROUTE_STEP=$(ROUTE_STEP_PASSES),$(ROUTE_STEP_LIMIT))
+	$(if $(filter-out 0,$(ROUTE_STEP_PASSES)),--setting ROUTE_STEP=$(ROUTE_STEP_PASSES)/$(ROUTE_STEP_LIMIT))
 
 route: global-route
 	test -f $(DRT_MALLOC) || { echo "route: $(DRT_MALLOC) missing (apt package libjemalloc2)"; exit 1; }

@@ -1,27 +1,37 @@
-# One step of detailed routing: continues from the previous step's database (or the global route's) for
-# ROUTE_STEP_PASSES passes and saves its own, with its marker count beside it.
+# One step of detailed routing, saved as its own database with its marker count beside it.
+#
+# The first step starts from the global route and runs the router's own schedule for
+# ROUTE_STEP_PASSES passes. A later step continues from the previous step's wires in the router's
+# single-step mode (flow/drt_continue.tcl): one incremental pass finds the markers that the saved
+# wires still have, and then up to ROUTE_STEP_PASSES repair passes rip up and route again only the
+# nets at or near a marker.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_STEP_FROM) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(ROUTE_STEP_PASSES) -verbose 1]
-log_cmd detailed_route {*}$route_args
-set markers [detailed_route_num_drvs]
+set out_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1]
+set step $::env(ROUTE_STEP)
+set passes $::env(ROUTE_STEP_PASSES)
 
-# the last step repairs antennas as the flow's own stage does
+source flow/drt_continue.tcl
+
+if {$step == 1} {
+  log_cmd detailed_route {*}$out_args -droute_end_iter $passes
+  set markers [detailed_route_num_drvs]
+} else {
+  set markers [drt_continue [expr {($step - 2) * $passes}] $passes $out_args]
+}
+
+# the last step repairs antennas as the flow's own stage does, and routes the repaired nets again
+# in the same way
 if {$markers == 0 || $::env(ROUTE_STEP_LAST)} {
   if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set repair_antennas_iters 1
-    if {[repair_antennas]} {
-      detailed_route {*}$route_args
-    }
-    while {[check_antennas] && $repair_antennas_iters < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-      repair_antennas
-      detailed_route {*}$route_args
+    set repair_antennas_iters 0
+    while {$repair_antennas_iters < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
+      set markers [drt_continue 0 $passes $out_args]
       incr repair_antennas_iters
     }
-    set markers [detailed_route_num_drvs]
   }
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 }

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Detailed routing in steps that each save their database (results/route_step<N>.odb), so that a run
-# stopped between steps goes on from the last complete one.
+# stopped between steps goes on from the last complete one (flow/route_step.tcl runs one step).
 # usage: route_steps.sh RESULTS_DIR KEY PASSES LIMIT -- ORFS make command
 set -euo pipefail
 results=$1
@@ -39,7 +39,8 @@ while :; do
   last=0
   [ "$step" -eq "$limit" ] && last=1
   "${orfs[@]}" run RUN_SCRIPT=flow/route_step.tcl RUN_LOG_NAME_STEM=route_step$step \
-    ROUTE_STEP_FROM=$from ROUTE_STEP_TO=route_step$step.odb ROUTE_STEP_PASSES="$passes" ROUTE_STEP_LAST=$last
+    ROUTE_STEP=$step ROUTE_STEP_FROM=$from ROUTE_STEP_TO=route_step$step.odb ROUTE_STEP_PASSES="$passes" \
+    ROUTE_STEP_LAST=$last
   echo "$key" > "$results/route_step$step.key"
   from=route_step$step.odb
   step=$((step + 1))

@@ -38,10 +38,10 @@ STAGES = {
     "grt": (["5_1_", "route.guide"],
             ["flow/global_route_pre.tcl", "flow/global_route.tcl", "flow/stage_margins.tcl",
              "flow/hold_repair.tcl", "flow/global_connect.tcl"]),
-    "route": (["5_2_", "5_3_", "5_route", "maze.log"], []),
+    "route": (["5_2_", "5_3_", "5_route", "maze.log"], ["flow/route_step.tcl", "flow/drt_continue.tcl"]),
     "finish": (["6_"], ["flow/final_report.tcl"]),
-    "eco": (["6_"], ["flow/eco.tcl", "flow/hold_repair.tcl", "flow/global_connect.tcl",
-                     "flow/final_report.tcl"], "eco"),
+    "eco": (["6_"], ["flow/eco.tcl", "flow/drt_continue.tcl", "flow/hold_repair.tcl",
+                     "flow/global_connect.tcl", "flow/final_report.tcl"], "eco"),
 }
 ORDER = list(STAGES)
 

@@ -270,3 +270,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `ci-2 <ci-2.rst>`_
+   * - drt-resume-2
+     - --
+     - detailed routing continued by an incremental pass and repair passes (installed gcd example)
+     - --
+     - --
+     - --
+     - --
+     - 0 after continuing
+     - --
+     - `drt-resume-2 <drt-resume-2.rst>`_
