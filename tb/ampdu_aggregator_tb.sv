@@ -352,6 +352,27 @@ module ampdu_aggregator_tb;
   int overlap_lanes[2];
   int overlap_tags[2];
   int overlap_cycles = 0;
+  int fault_tag = -1;
+  int fault_slot = -1;
+  int fault_delay = 0;
+  longint fault_due = NEVER;
+  longint fault_taken = NEVER;
+  int flag_tag = -1;
+  int flag_slot = -1;
+  int flag_seen = -1;
+  int flag_mpdus = -1;
+
+  // edges that the register timing checks measure from
+  real reg_ack_time = 0.0;
+  longint reg_ack_cycle = 0;
+  real reg_first_edge = 0.0;
+  bit ready_log_on = 1'b0;
+  real ready_fall_times[$];
+  bit stray_log_on = 1'b0;
+  real stray_times[$];
+  longint config_wait_until = 0;
+  int config_tag = -1;
+  int config_used = -1;
 
   initial begin
     for (int s = 0; s < 8; s++) begin
@@ -860,6 +881,8 @@ module ampdu_aggregator_tb;
       return;
     end
     config_floor = chosen;
+    if (r.tag == config_tag)
+      config_used = chosen;
     void'(match_ppdu(r, chosen));
 
     latency = int'(cycle - r.header_cycle);
@@ -936,6 +959,13 @@ module ampdu_aggregator_tb;
         golden.delete(g);
         break;
       end
+
+    if (r.tag == flag_tag)
+      for (int i = 0; i < r.users; i++)
+        if (r.slot[i] == flag_slot) begin
+          flag_seen = beat_error[i];
+          flag_mpdus = beat_count[i];
+        end
 
     if (mac_pending.size() > 0) begin
       if (mac_pending[0].tag != r.tag)
@@ -1095,12 +1125,16 @@ module ampdu_aggregator_tb;
       bench_error("request beat on the port differs from the queue head");
     request_taken = 1'b1;
     request_beats_taken++;
+    if (stray_log_on && beat[63:62] == 2'b11)
+      stray_times.push_back($realtime);
     if (port_log_on) begin
       port_log_cycle.push_back(cycle);
       port_log_beat.push_back(beat);
     end
     if (beat[63:62] == 2'b01)
       last_header = cycle;
+    if (beat[63:62] == 2'b01 && fault_tag >= 0 && beat[61:54] == 8'(fault_tag))
+      fault_due = cycle + fault_delay;
     decode_beat(beat);
   endfunction
 
@@ -1133,8 +1167,11 @@ module ampdu_aggregator_tb;
     if (beat.data !== mac_dma_data)
       bench_error("DMA beat on the port differs from the queue head");
     dma_beats_taken++;
-    if (!beat.last && beat.bytes != 0)
+    if (!beat.last && beat.bytes != 0) begin
       enter_error(s, 2, cycle, cycle);
+      if (s == fault_slot && fault_due != NEVER)
+        fault_taken = cycle;
+    end
   endfunction
 
   // cycles in which the second lane carries the later PPDU while the first lane still owes the earlier one
@@ -1257,6 +1294,20 @@ module ampdu_aggregator_tb;
     end
   end
 
+  always @(posedge reg_ack) begin
+    reg_ack_time = $realtime;
+    reg_ack_cycle = cycle;
+  end
+
+  always @(posedge rst_reg_n) begin
+    @(posedge clk_reg);
+    reg_first_edge = $realtime;
+  end
+
+  always @(negedge mac_req_ready)
+    if (ready_log_on)
+      ready_fall_times.push_back($realtime);
+
   // drivers
 
   always @(negedge clk_core) begin
@@ -1275,7 +1326,9 @@ module ampdu_aggregator_tb;
   always @(negedge clk_core) begin
     int chosen;
     chosen = -1;
-    if (dma_script.size() > 0) begin
+    if (fault_due != NEVER && cycle + 1 == fault_due && dma_queue[fault_slot].size() > 0)
+      chosen = fault_slot;
+    else if (dma_script.size() > 0) begin
       if (dma_queue[dma_script[0]].size() > 0)
         chosen = dma_script[0];
     end else if (dma_force_slot >= 0) begin
@@ -1866,12 +1919,16 @@ module ampdu_aggregator_tb;
     push_config(max_mpdus, single_eof, cycle, NEVER);
     index = config_possible.size() - 1;
     reg_write32(ADDR_CONFIG, value);
-    config_certain[index] = cycle + land_cycles;
+
+    // Every header taken more than eight clk_reg cycles after the acknowledge uses the new value. The phases still wait
+    // as long as they did before, so their traffic is unchanged.
+    config_certain[index] = reg_ack_cycle + longint'(8.0 * reg_period / core_period) + 1;
+    config_wait_until = cycle + land_cycles;
     reg_config = value;
   endtask
 
   task automatic wait_config_landed();
-    while (cycle < config_certain[config_certain.size() - 1])
+    while (cycle < config_certain[config_certain.size() - 1] || cycle < config_wait_until)
       @(posedge clk_core);
   endtask
 
@@ -2963,6 +3020,7 @@ module ampdu_aggregator_tb;
       long_data_case(s, (s == 7) ? 4 : s + 1);
     final_checks("error data drain");
     flush_push_phase();
+    late_fault_phase();
   endtask
 
   // The data length fault of slot 0 on another slot, with the faulty MPDU starting 204 octets into its PSDU, in the
@@ -2988,6 +3046,131 @@ module ampdu_aggregator_tb;
     flush_slot(s);
     expect_error_register(32'h0, expected_errors);
     normal_use(s, 1);
+  endtask
+
+  // data length fault between the decode and the pick
+
+  // The user on slot s is the last of an eight-user request whose five beats cross the port back to back, so its field
+  // is decoded at the edge after the port takes the fifth beat, and it enters pass 1 behind the four users still ahead
+  // of it. A short DMA beat for slot s is taken delay edges after the header, and the slot enters its error state two
+  // edges later. Without the fault the user would pick three entries.
+  task automatic late_fault_round(int s, int delay, output longint field_edge, output longint fault_edge,
+                                  output bit flagged);
+    request_c r;
+    int slots[$];
+    longint errors;
+    wait_quiet(6000, "before the late data length fault");
+    /*verilator unroll_disable*/
+    for (int u = 0; u < 8; u++)
+      queue_descriptors(u, 2, 100, 100);
+    wait_port_empty(2000);
+    wait_dma_empty(3000);
+    dma_hold[s] = 1'b1;
+    send_descriptor(s, 16, -1, 0);
+    wait_port_empty(2000);
+    wait_cycles(40);
+
+    for (int u = 0; u < 8; u++)
+      if (u != s)
+        slots.push_back(u);
+    slots.push_back(s);
+    r = new_request(8, 20);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, slots[i], slots[i], 3, 3, 1, 0);
+    errors = expected_errors;
+    fault_slot = s;
+    fault_delay = delay;
+    fault_tag = r.tag;
+    flag_slot = s;
+    flag_tag = r.tag;
+    flag_seen = -1;
+    port_log_cycle.delete();
+    port_log_beat.delete();
+    port_log_on = 1'b1;
+    send_request(r);
+    wait_reported(3000, "request with a late data length fault");
+    port_log_on = 1'b0;
+
+    if (port_log_cycle.size() != 5 || port_log_cycle[4] != port_log_cycle[0] + 4)
+      bench_error("late data length fault: the five beats of the request did not cross the port back to back");
+    if (fault_taken == NEVER || fault_taken != fault_due)
+      bench_error($sformatf("late data length fault: the short beat was due at edge %0d and taken at %0d", fault_due,
+                            fault_taken));
+    if (flag_seen < 0)
+      bench_error($sformatf("late data length fault: no report beat for slot %0d", s));
+    if (expected_errors != errors + 1)
+      bench_error("late data length fault: the short beat did not enter the error state in the model");
+    field_edge = port_log_cycle[4];
+    fault_edge = fault_taken + 2;
+    flagged = (flag_seen == 1);
+    $display("[%0d] tag %0d: field of slot %0d taken at edge %0d, short beat at %0d, error state from %0d, phy_len_error %0d, %0d MPDUs",
+             cycle, r.tag, s, field_edge, fault_taken, fault_edge, flag_seen, flag_mpdus);
+    fault_tag = -1;
+    fault_slot = -1;
+    fault_due = NEVER;
+    fault_taken = NEVER;
+    expect_error_register(32'(1 << s) | 32'(1 << (16 + s)), expected_errors);
+
+    // the next request on the slot is flagged and empty, and the descriptor sent ahead of it is discarded
+    send_descriptor(s, 100);
+    r = new_request(1, 20);
+    set_user(r, 0, s, s, 3, 3, 1, 0);
+    flag_tag = r.tag;
+    flag_seen = -1;
+    send_request(r);
+    wait_reported(3000, "request after a late data length fault");
+    if (flag_seen != 1 || flag_mpdus != 0)
+      fail($sformatf("late data length fault: the next request on slot %0d was reported with phy_len_error %0d and %0d MPDUs",
+                     s, flag_seen, flag_mpdus));
+    flag_tag = -1;
+    wait_slot_idle(s, 6000);
+    flush_slot(s);
+    dma_hold[s] = 1'b0;
+  endtask
+
+  // The fault moves one edge later in each round, starting at the edge after the decode, until the report no longer
+  // shows it. That edge is where the user's pick starts. The pins cannot tell a fault before the decode from one after
+  // it, so the rounds begin where the RTL decodes the field. Pass 1 takes one user a cycle, and the first user starts
+  // at the edge after its decode, two edges after the header, so the last of eight starts at P+5.
+  task automatic late_fault_phase();
+    int s;
+    longint field_edge;
+    longint fault_edge;
+    bit flagged;
+    int first;
+    int last;
+    int start;
+    s = 5;
+    first = -1;
+    last = -1;
+    start = -1;
+    wait_quiet(20000, "before the late data length faults");
+    empty_queues();
+    /*verilator unroll_disable*/
+    for (int delay = 3; delay < 12 && start < 0; delay++) begin
+      late_fault_round(s, delay, field_edge, fault_edge, flagged);
+      if (first < 0)
+        first = int'(fault_edge - field_edge);
+      if (flagged)
+        last = int'(fault_edge - field_edge);
+      else
+        start = int'(fault_edge - field_edge);
+    end
+    $display("late data length fault, slot %0d as the last of eight users with its field taken at edge P and decoded at P+1: error state from P+%0d to P+%0d flags the report with an empty pick, from P+%0d (pick start) the report stands",
+             s, first, last, start);
+    if (first != 1)
+      bench_error($sformatf("late data length fault: the first round's fault came at P+%0d, not at the decode", first));
+    if (last < first)
+      fail($sformatf("late data length fault: an error state from P+%0d, after the decode of slot %0d's field, did not flag its report",
+                     first, s));
+    if (start < 0)
+      fail("late data length fault: no fault up to P+10 left the report alone");
+    else if (start != 5)
+      fail($sformatf("late data length fault: the pick of the last of eight users started at P+%0d, one user a cycle gives P+5",
+                     start));
+    normal_use(s, 1);
+    final_checks("late data length fault drain");
   endtask
 
   // Slot 3 is reported with three MPDUs of 1500 octets, and the data of the first ends at 1000 octets. The MAC then
@@ -4028,6 +4211,544 @@ module ampdu_aggregator_tb;
     stop_traffic();
     final_checks("register drain");
     reg_expect(ADDR_SCRATCH, 32'h5a5a_a5a5, "SCRATCH at the end");
+    register_timing_phase();
+  endtask
+
+  // register timing
+
+  // clk_reg edges from the latest rise of rst_reg_n up to the edge at time t
+  function automatic int reg_edge_index(real t);
+    return $rtoi((t - reg_first_edge) / reg_period + 0.5) + 1;
+  endfunction
+
+  // The fast host: reg_req rises at the next falling edge of clk_reg, and the access is acknowledged two edges later
+  // and done after one more, so accesses can follow each other every three cycles.
+  task automatic fast_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                             output real ack);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    repeat (2) @(posedge clk_reg);
+    #0.1;
+    if (reg_ack !== 1'b1)
+      fail($sformatf("fast host: no reg_ack at the second edge of the %s of 0x%04x", write ? "write" : "read", address));
+    ack = reg_ack_time;
+    rdata = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    @(posedge clk_reg);
+    #0.1;
+  endtask
+
+  // A read of MALFORMED shows the count of a status snapshot. The MAC sends a reserved beat on every cycle, and the
+  // core counts a beat two edges after the port takes it, so the value read tells the core edge that loaded the
+  // snapshot. That count held from the count of its own beat up to the count of the next one, which bounds its age at
+  // the read's acknowledging edge. The transfer started at the clk_reg edge two to three core periods before the
+  // snapshot, where the synchronizer into the core resolves at its first edge.
+  task automatic status_age_phase();
+    longint base;
+    int reads;
+    real young_min;
+    real old_max;
+    int lag_min;
+    int lag_max;
+    int round_min;
+    int round_max;
+    int off_grid;
+    young_min = 1.0e9;
+    old_max = -1.0;
+    lag_min = 1000;
+    lag_max = -1;
+    round_min = 1000;
+    round_max = -1;
+    off_grid = 0;
+    wait_quiet(6000, "before the status age reads");
+    wait_cycles(8);
+    base = expected_malformed;
+    stray_times.delete();
+    stray_log_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 1100; b++) begin
+      logic [63:0] beat;
+      beat = {$urandom, $urandom};
+      beat[63:62] = 2'b11;
+      request_beats.push_back(beat);
+    end
+    while (stray_times.size() < 100)
+      @(posedge clk_core);
+
+    reads = 0;
+    /*verilator unroll_disable*/
+    while (reads < 40 && request_beats.size() > 120) begin
+      logic [31:0] value;
+      int n;
+      real snapshot;
+      real young;
+      real old;
+      real start;
+      int start_edge;
+      int lag;
+      reg_read32(ADDR_MALFORMED, value);
+      reads++;
+      n = int'(longint'(value) - base);
+      if (n < 1 || n >= stray_times.size()) begin
+        bench_error($sformatf("status age: MALFORMED read %0d outside the reserved beats taken (%0d)", n,
+                              stray_times.size()));
+        continue;
+      end
+      if (stray_times[n] - stray_times[n - 1] > 1.5 * core_period) begin
+        bench_error("status age: the reserved beats did not cross the port on every cycle");
+        continue;
+      end
+      snapshot = stray_times[n] + 2.0 * core_period;
+      young = (reg_ack_time - snapshot) / reg_period;
+      old = (reg_ack_time - (stray_times[n - 1] + 2.0 * core_period)) / reg_period;
+      if (young < young_min)
+        young_min = young;
+      if (old > old_max)
+        old_max = old;
+      if (young < 3.0 || old > 19.0)
+        fail($sformatf("status age: MALFORMED read at %0.3f ns shows the core as it was %0.2f to %0.2f clk_reg cycles earlier, stated 3 to 19",
+                       reg_ack_time, young, old));
+
+      // the clk_reg edge that started the transfer
+      start = reg_first_edge + reg_period * $ceil((snapshot - 3.0 * core_period - reg_first_edge) / reg_period);
+      if (start >= snapshot - 2.0 * core_period) begin
+        fail($sformatf("status age: no clk_reg edge two to three core periods before the snapshot at %0.3f ns", snapshot));
+        continue;
+      end
+      start_edge = reg_edge_index(start);
+      lag = reg_edge_index(reg_ack_time) - start_edge;
+      if (lag < lag_min)
+        lag_min = lag;
+      if (lag > lag_max)
+        lag_max = lag;
+      if (lag < 4 || lag > 19)
+        fail($sformatf("status age: MALFORMED read acknowledged %0d clk_reg edges after its transfer started, stated from the fourth until the next transfer",
+                       lag));
+      if (start_edge < 18 || (start_edge - 18) % 16 != 0)
+        off_grid++;
+      else begin
+        if ((start_edge - 18) / 16 < round_min)
+          round_min = (start_edge - 18) / 16;
+        if ((start_edge - 18) / 16 > round_max)
+          round_max = (start_edge - 18) / 16;
+      end
+    end
+    wait_port_empty(3000);
+    stray_log_on = 1'b0;
+    $display("status age: %0d reads of MALFORMED show the core %0.2f to %0.2f clk_reg cycles before their acknowledge, stated 3 to 19",
+             reads, young_min, old_max);
+    $display("status reads: acknowledged %0d to %0d clk_reg edges after their transfer started, stated from the fourth edge",
+             lag_min, lag_max);
+    $display("status transfer starts: at clk_reg edge 18 + 16n after rst_reg_n rose for n from %0d to %0d, %0d starts elsewhere, stated 18 and every 16th",
+             round_min, round_max, off_grid);
+    if (off_grid > 0)
+      fail($sformatf("status transfer: %0d starts off the clk_reg edges 18 + 16n after rst_reg_n rose", off_grid));
+    if (reads < 32)
+      bench_error($sformatf("status age: only %0d reads during the reserved beats", reads));
+    check_status_registers();
+  endtask
+
+  // FLUSH writes to empty slots at a request boundary. The flush lands with its configuration transfer, and
+  // mac_req_ready, a register, falls at the next core edge and rises again one edge later, when the empty slot has
+  // been flushed. A FLUSH write that meets the start of a transfer waits for the next one, which starts seven clk_reg
+  // cycles later: the first FLUSH starts a transfer, the CONFIG write that follows three cycles later waits for it,
+  // and the second FLUSH, five cycles after that, is acknowledged at the edge where the CONFIG transfer starts.
+  real flush_acks[$];
+
+  task automatic flush_sequence(int kind);
+    logic [31:0] value;
+    real ack;
+    case (kind)
+      0: begin
+        fast_access(1'b1, ADDR_FLUSH, 32'h01, value, ack);
+        flush_acks.push_back(ack);
+      end
+      1: begin
+        fast_access(1'b1, ADDR_FLUSH, 32'h02, value, ack);
+        flush_acks.push_back(ack);
+        fast_access(1'b1, ADDR_FLUSH, 32'h04, value, ack);
+        flush_acks.push_back(ack);
+      end
+      default: begin
+        fast_access(1'b1, ADDR_FLUSH, 32'h08, value, ack);
+        flush_acks.push_back(ack);
+        push_config(3, 1'b0, cycle, NEVER);
+        fast_access(1'b1, ADDR_CONFIG, 32'h03, value, ack);
+        config_certain[config_certain.size() - 1] = reg_ack_cycle + longint'(8.0 * reg_period / core_period) + 1;
+        reg_config = 32'h03;
+        repeat (2) @(posedge clk_reg);
+        fast_access(1'b1, ADDR_FLUSH, 32'h10, value, ack);
+        flush_acks.push_back(ack);
+      end
+    endcase
+
+    // FLUSH reads 1 from the next access until the flush is done
+    fast_access(1'b0, ADDR_FLUSH, 32'h0, value, ack);
+    if (value[7:0] == 8'h00)
+      fail($sformatf("FLUSH read 0x%02x at the access after a FLUSH write", value[7:0]));
+    /*verilator unroll_disable*/
+    for (int polls = 0; value[7:0] != 8'h00; polls++) begin
+      reg_read32(ADDR_FLUSH, value);
+      if (polls > 100) begin
+        fail($sformatf("FLUSH still reads 0x%02x after 100 reads", value[7:0]));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic config_transfer_phase();
+    int delay_min;
+    int delay_max;
+    real land_min;
+    real land_max;
+    int landed;
+    int third;
+    delay_min = 1000;
+    delay_max = -1;
+    land_min = 1.0e9;
+    land_max = -1.0;
+    landed = 0;
+    third = 0;
+    wait_quiet(6000, "before the configuration transfers");
+    empty_queues();
+    wait_dma_empty(3000);
+    wait_cycles(40);
+    flush_acks.delete();
+    ready_fall_times.delete();
+    ready_log_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++) begin
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 2; round++) begin
+        repeat ($urandom_range(0, 7)) @(posedge clk_reg);
+        flush_sequence(kind);
+      end
+    end
+    ready_log_on = 1'b0;
+    if (ready_fall_times.size() != flush_acks.size())
+      fail($sformatf("configuration transfer: %0d FLUSH writes to empty slots and %0d falls of mac_req_ready",
+                     flush_acks.size(), ready_fall_times.size()));
+    /*verilator unroll_disable*/
+    foreach (flush_acks[w]) begin
+      real land;
+      real start;
+      int delay;
+      if (w >= ready_fall_times.size())
+        break;
+      if (ready_fall_times[w] < flush_acks[w]) begin
+        fail($sformatf("configuration transfer: mac_req_ready fell at %0.3f ns, before the FLUSH write acknowledged at %0.3f ns",
+                       ready_fall_times[w], flush_acks[w]));
+        continue;
+      end
+      landed++;
+      land = ready_fall_times[w] - core_period;
+      if ((land - flush_acks[w]) / reg_period < land_min)
+        land_min = (land - flush_acks[w]) / reg_period;
+      if ((land - flush_acks[w]) / reg_period > land_max)
+        land_max = (land - flush_acks[w]) / reg_period;
+      start = flush_acks[w] + reg_period * $ceil((land - 3.0 * core_period - flush_acks[w]) / reg_period);
+      if (start >= land - 2.0 * core_period) begin
+        fail($sformatf("configuration transfer: the FLUSH acknowledged at %0.3f ns landed at %0.3f ns, not at the third clk_core edge after a clk_reg edge",
+                       flush_acks[w], land));
+        continue;
+      end
+      third++;
+      delay = $rtoi((start - flush_acks[w]) / reg_period + 0.5);
+      if (delay < delay_min)
+        delay_min = delay;
+      if (delay > delay_max)
+        delay_max = delay;
+      if (delay > 7)
+        fail($sformatf("configuration transfer: the FLUSH acknowledged at %0.3f ns started %0d clk_reg cycles later, stated at most seven",
+                       flush_acks[w], delay));
+    end
+    $display("configuration transfer: %0d FLUSH writes start %0d to %0d clk_reg cycles after their acknowledging edge, stated at most 7",
+             landed, delay_min, delay_max);
+    $display("configuration transfer: %0d of %0d land at the third clk_core edge after the start, %0.2f to %0.2f clk_reg cycles after the acknowledge",
+             third, landed, land_min, land_max);
+    write_config(0, 1'b1);
+    wait_config_landed();
+  endtask
+
+  // A single-user header follows a CONFIG write by offset core cycles, with three short entries on slot 0, so its
+  // pick shows whether max_mpdus had changed. In the delayed rounds a FLUSH write to the empty slot 7 starts a
+  // transfer, a CONFIG write three cycles later waits for it, and the measured CONFIG write is acknowledged where that
+  // one's transfer starts, so it waits for the next transfer.
+  task automatic config_header_round(bit delayed, int offset, output int distance, output bit used_new);
+    request_c r;
+    logic [31:0] value;
+    real ack;
+    int fresh;
+    wait_quiet(6000, "before a header against a CONFIG write");
+    queue_descriptors(0, 3, 20, 20);
+    wait_port_empty(2000);
+    wait_dma_empty(3000);
+    wait_cycles(20);
+    r = new_request(1, 100);
+    set_user(r, 0, 0, 0, 3, 3, 1, 0);
+    config_tag = r.tag;
+    config_used = -1;
+    if (!delayed) begin
+      fresh = (config_max_mpdus[config_max_mpdus.size() - 1] == 1) ? 2 : 1;
+      fork
+        write_config(fresh, 1'b1);
+        begin
+          @(posedge reg_ack);
+          repeat (offset) @(negedge clk_core);
+          send_request(r);
+        end
+      join
+    end else begin
+      fast_access(1'b1, ADDR_FLUSH, 32'h80, value, ack);
+      push_config(1, 1'b1, cycle, NEVER);
+      fast_access(1'b1, ADDR_CONFIG, 32'h101, value, ack);
+      config_certain[config_certain.size() - 1] = reg_ack_cycle + longint'(8.0 * reg_period / core_period) + 1;
+      repeat (2) @(posedge clk_reg);
+      push_config(2, 1'b1, cycle, NEVER);
+      fork
+        fast_access(1'b1, ADDR_CONFIG, 32'h102, value, ack);
+        begin
+          @(posedge reg_ack);
+          repeat (offset) @(negedge clk_core);
+          send_request(r);
+        end
+      join
+      config_certain[config_certain.size() - 1] = reg_ack_cycle + longint'(8.0 * reg_period / core_period) + 1;
+      reg_config = 32'h102;
+    end
+    wait_reported(3000, "header against a CONFIG write");
+    distance = int'(last_header - reg_ack_cycle);
+    used_new = (config_used == config_possible.size() - 1);
+    if (config_used < 0)
+      bench_error($sformatf("header against a CONFIG write: tag %0d matched no configuration", r.tag));
+    config_tag = -1;
+  endtask
+
+  task automatic config_header_phase();
+    int old_last[2];
+    int new_first[2];
+    int limit;
+    string what[2];
+    what[0] = "started at once";
+    what[1] = "waiting for the next transfer";
+    old_last = '{-1, -1};
+    new_first = '{1000, 1000};
+    limit = int'(8.0 * reg_period / core_period);
+    /*verilator unroll_disable*/
+    for (int delayed = 0; delayed < 2; delayed++) begin
+      /*verilator unroll_disable*/
+      for (int offset = 0; offset < 9; offset++) begin
+        int distance;
+        bit used_new;
+        config_header_round(delayed == 1, (delayed == 1) ? offset + 24 : offset, distance, used_new);
+        if (used_new && distance < new_first[delayed])
+          new_first[delayed] = distance;
+        if (!used_new && distance > old_last[delayed])
+          old_last[delayed] = distance;
+        if (!used_new && distance > limit)
+          fail($sformatf("a header taken %0d clk_core cycles after a CONFIG write used the old value, stated at most eight clk_reg cycles (%0d)",
+                         distance, limit));
+      end
+      $display("CONFIG write, transfer %s: headers taken up to %0d clk_core cycles after the acknowledge used the old value, from %0d the new, stated either value up to eight clk_reg cycles (%0d)",
+               what[delayed], old_last[delayed], new_first[delayed], limit);
+    end
+    write_config(0, 1'b1);
+    wait_config_landed();
+  endtask
+
+  // Each read follows its own register reset and is acknowledged at edge k after rst_reg_n rises.
+  task automatic reg_reset_read(int k, logic [15:0] address, output logic [31:0] value);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    #1.1;
+    rst_reg_n = 1'b1;
+    push_config(0, 1'b1, cycle, cycle + land_cycles);
+    reg_config = 32'h0000_0100;
+    repeat (k - 2) @(posedge clk_reg);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    repeat (2) @(posedge clk_reg);
+    #0.1;
+    if (reg_ack !== 1'b1 || reg_edge_index(reg_ack_time) != k)
+      bench_error($sformatf("register reset read: acknowledged at edge %0d, not %0d", reg_edge_index(reg_ack_time), k));
+    value = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    repeat (2) @(posedge clk_reg);
+  endtask
+
+  task automatic reg_reset_phase();
+    logic [31:0] value;
+    int landed_first;
+    int landed_last_zero;
+    int count_first;
+    int count_last_zero;
+    landed_first = 1000;
+    landed_last_zero = -1;
+    count_first = 1000;
+    count_last_zero = -1;
+    wait_quiet(6000, "before the register resets");
+    if (expected_requests == 0)
+      bench_error("register resets: REQUEST_COUNT is 0 in the core, so its first transfer cannot be seen");
+    /*verilator unroll_disable*/
+    for (int k = 4; k <= 8; k++) begin
+      reg_reset_read(k, ADDR_STATUS, value);
+      if (value[1] !== 1'b1)
+        fail($sformatf("STATUS read at edge %0d after a register reset alone gives 0x%08x, bit 1 clear with the core up", k, value));
+      if (value[0] === 1'b1 && k < landed_first)
+        landed_first = k;
+      if (value[0] !== 1'b1)
+        landed_last_zero = k;
+      if (k >= 6 && value[0] !== 1'b1)
+        fail($sformatf("STATUS read at edge %0d after a register reset gives 0x%08x, stated 1 in bit 0 from the sixth edge", k, value));
+    end
+    /*verilator unroll_disable*/
+    for (int k = 19; k <= 24; k++) begin
+      reg_reset_read(k, ADDR_REQUEST_COUNT, value);
+      if (value == 32'(expected_requests) && k < count_first)
+        count_first = k;
+      if (value == 32'h0)
+        count_last_zero = k;
+      if (k < 22 && value != 32'h0)
+        fail($sformatf("REQUEST_COUNT read at edge %0d after a register reset gives %0d, stated 0 before the 22nd edge", k, value));
+      if (k >= 22 && value != 32'(expected_requests))
+        fail($sformatf("REQUEST_COUNT read at edge %0d after a register reset gives %0d, the core holds %0d", k, value,
+                       expected_requests));
+    end
+    $display("register reset: STATUS bit 0 reads 0 up to edge %0d and 1 from edge %0d, stated 1 at the sixth edge",
+             landed_last_zero, landed_first);
+    $display("register reset: REQUEST_COUNT reads 0 up to edge %0d and the core's value from edge %0d, stated from the 22nd edge",
+             count_last_zero, count_first);
+    wait_config_landed();
+  endtask
+
+  // STATUS bit 1 around core reset edges. The core leaves reset at the second clk_core edge after rst_core_n rises
+  // and enters it as soon as the pin falls. Either change comes in the clk_reg cycle after the falling edge of clk_reg
+  // at which the task starts, after the first, second, third or fourth clk_core edge of that cycle (phase 0 to 3), and
+  // the read is acknowledged at clk_reg edge k after it.
+  real ready_rise_time = 0.0;
+
+  always @(posedge mac_req_ready)
+    ready_rise_time = $realtime;
+
+  task automatic core_change_read(bit rising, int phase, int k, output bit value, output int seen_edge,
+                                  output real change);
+    @(negedge clk_reg);
+    fork
+      begin
+        @(posedge clk_core);
+        repeat (rising ? phase : phase + 2) @(posedge clk_core);
+        #(core_period * 0.5);
+        rst_core_n = rising;
+        if (rising)
+          repeat (2) @(posedge clk_core);
+        else
+          core_reset_model();
+        change = $realtime;
+      end
+      begin
+        repeat (k - 1) @(negedge clk_reg);
+        reg_req = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = ADDR_STATUS;
+        repeat (2) @(posedge clk_reg);
+        #0.1;
+        if (reg_ack !== 1'b1)
+          fail("STATUS read around a core reset edge was not acknowledged at the second clk_reg edge");
+        value = reg_rdata[1];
+      end
+    join
+    seen_edge = $rtoi((reg_ack_time - change) / reg_period) + 1;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    @(posedge clk_reg);
+  endtask
+
+  task automatic core_up_phase();
+    bit value;
+    int seen_edge;
+    real change;
+    int old_max[2];
+    int new_min[2];
+    real ready_min;
+    real ready_max;
+    string what[2];
+    what[0] = "enters";
+    what[1] = "leaves";
+    old_max = '{-1, -1};
+    new_min = '{1000, 1000};
+    ready_min = 1.0e9;
+    ready_max = -1.0;
+    wait_quiet(6000, "before the core resets");
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      /*verilator unroll_disable*/
+      for (int rising = 0; rising < 2; rising++) begin
+        int k;
+        k = round % 4 + 1;
+        core_change_read(rising == 1, round / 4, k, value, seen_edge, change);
+        if (seen_edge != k)
+          bench_error($sformatf("STATUS read acknowledged at edge %0d after the core reset change, not %0d", seen_edge, k));
+        if (value == (rising == 1)) begin
+          if (seen_edge < new_min[rising])
+            new_min[rising] = seen_edge;
+        end else if (seen_edge > old_max[rising])
+          old_max[rising] = seen_edge;
+        if ((value == (rising == 1)) != (seen_edge >= 3))
+          fail($sformatf("STATUS bit 1 reads %0d at clk_reg edge %0d after the core %s reset, stated two edges late",
+                         value, seen_edge, what[rising]));
+        if (rising == 1) begin
+          /*verilator unroll_disable*/
+          for (int waited = 0; mac_req_ready !== 1'b1; waited++) begin
+            @(posedge clk_core);
+            if (waited > 400) begin
+              fail("mac_req_ready did not rise after the core reset");
+              finish_run();
+            end
+          end
+          if ((ready_rise_time - change) / reg_period < ready_min)
+            ready_min = (ready_rise_time - change) / reg_period;
+          if ((ready_rise_time - change) / reg_period > ready_max)
+            ready_max = (ready_rise_time - change) / reg_period;
+        end
+        repeat (4) @(posedge clk_reg);
+      end
+    end
+    $display("STATUS bit 1: the old reset state up to clk_reg edge %0d and the new one from edge %0d when the core enters reset, %0d and %0d when it leaves, stated two edges late",
+             old_max[0], new_min[0], old_max[1], new_min[1]);
+    $display("core release: mac_req_ready rises %0.2f to %0.2f clk_reg cycles after the core leaves reset, stated about five",
+             ready_min, ready_max);
+  endtask
+
+  // a write in the register domain is read back by the next access, three cycles later with the fast host
+  task automatic readback_check();
+    logic [31:0] value;
+    real first;
+    real second;
+    fast_access(1'b1, ADDR_SCRATCH, 32'h3c3c_c3c3, value, first);
+    fast_access(1'b0, ADDR_SCRATCH, 32'h0, value, second);
+    if (value !== 32'h3c3c_c3c3)
+      fail($sformatf("SCRATCH read at the access after its write gives 0x%08x", value));
+    $display("register domain: a SCRATCH write is read back by the next access, acknowledged %0.0f clk_reg cycles later",
+             (second - first) / reg_period);
+    fast_access(1'b1, ADDR_SCRATCH, 32'h5a5a_a5a5, value, first);
+  endtask
+
+  task automatic register_timing_phase();
+    readback_check();
+    status_age_phase();
+    config_transfer_phase();
+    config_header_phase();
+    reg_reset_phase();
+    core_up_phase();
+    final_checks("register timing drain");
   endtask
 
   // random traffic
