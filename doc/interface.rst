@@ -379,6 +379,42 @@ The transfers are four-phase handshakes through two-flop synchronizers, and
 the figures above assume that every synchronizer resolves at its first edge,
 as it does in simulation. In silicon each crossing can take one edge more.
 
+The registers run of the bench measures these timings at the pins (run
+bench-5). A MAC that sends a reserved beat in every cycle makes ``MALFORMED``
+count in every core cycle, so each read of it tells which core edge took its
+snapshot. A ``FLUSH`` write to an empty slot at a request boundary shows its
+landing as a one-cycle low pulse of ``mac_req_ready``, one edge after the
+flush lands. The bench's clocks keep one phase to each other, so the
+fractions of a cycle hold for that phase only.
+
+=========================================== ======================== ==================================
+Timing                                      Stated                   Measured
+=========================================== ======================== ==================================
+Readback in the register domain             next access              next access, 3 cycles later
+Configuration transfer, start after the     at most 7 cycles         1 to 7 cycles
+acknowledging edge
+Configuration transfer, landing             third ``clk_core`` edge  third edge for 10 writes of 10
+                                            after the start
+Header after a ``CONFIG`` write             either value up to 8     old value up to 7.55 cycles
+                                            cycles                   after the acknowledge, new one
+                                                                     from 7.80
+Status transfer, start                      edge 18, then every 16th edge 18 + 16n for all 40 reads
+Status read, acknowledge after the start    from the fourth edge     4 to 19 edges
+Status read, age of the core state          3 to 19 cycles           3.45 to 18.70 cycles
+``STATUS`` bit 1 after a core reset edge    two edges late           old at edge 2, new from edge 3
+``STATUS`` bit 0 after a register reset     1 at the sixth edge      0 up to edge 5, 1 from edge 6
+First status values after a register reset  from the 22nd edge       0 up to edge 21, the core's
+                                                                     values from edge 22
+=========================================== ======================== ==================================
+
+The longest start, seven cycles, is that of a write acknowledged at the edge
+where another transfer starts, here that of an earlier ``CONFIG`` write. The
+write then waits for the next transfer and lands 7.55 cycles after its
+acknowledge, and a header taken at the next core edge already sees it. A
+write that starts its transfer at once lands 1.55 cycles after its
+acknowledge. Every run of the bench requires a header taken more than eight
+cycles after a ``CONFIG`` write to use the new value.
+
 ``max_mpdus`` caps the MPDUs of each pick, and 0 or a value above
 FIT_DEPTH means FIT_DEPTH. The register reads back the value written.
 ``single_eof`` sets the EOF bit in the delimiter of an A-MPDU that carries
@@ -536,7 +572,8 @@ Event                             Outcome
                                   reports and counters are cleared, and PPDUs in flight are lost.
 ``rst_core_n`` rises              Two edges later the core leaves reset. The register domain sees this and
                                   sends the whole configuration again. ``mac_req_ready`` rises once it has
-                                  landed, about five ``clk_reg`` cycles after the core left reset.
+                                  landed, 4 to 4.75 ``clk_reg`` cycles after the core left reset in the
+                                  registers run of the bench (run bench-5).
                                   ``mac_dma_ready`` rises at the first edge after the core leaves reset.
                                   The register port works throughout.
 ``rst_reg_n`` falls               ``reg_ack`` falls at once. Registers return to their reset values, and a

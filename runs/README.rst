@@ -280,3 +280,13 @@ parentheses. A dash means that the stage was not reached.
      - 0 after continuing
      - --
      - `drt-resume-2 <drt-resume-2.rst>`_
+   * - bench-5
+     - 08a01c9
+     - RTL simulation, data length fault before the pick and register timings
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-5 <bench-5.rst>`_

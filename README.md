@@ -143,13 +143,26 @@ Listed misses are in `signoff/pending`.
   -8.8 to +6.8 ps and slew misses from 123 to 8, and was stopped in its
   detailed routing (run eco-1). Its handling of the variant's final files
   after detailed routing has not run.
-- No bench run has a data length fault between a user's decode and the
-  start of its pick. The RTL then sets the report's error flag and empties
-  the pick; the specification was corrected to say so from the RTL alone,
-  and the reference model has queue faults only.
-- The interface description gives crossing and refresh timings (for
-  example, a status read shows core state 3 to 19 `clk_reg` cycles old)
-  derived by hand from the RTL, not measured by a test.
+- The `error_data` run puts a data length fault (a short DMA beat) on the
+  slot of the last user of an eight-user request at each edge from that
+  user's decode to the start of its pick, and one at the start (run
+  bench-5). Inside that window the report beat is flagged with an empty
+  pick and a PSDU of EOF padding, `ERROR` and `ERROR_COUNT` show one entry
+  with the data length cause, and the next request on the slot is flagged
+  until the flush. A fault at the start leaves the report alone. The pins
+  cannot tell a fault just before the decode from one just after it, so the
+  bench takes the decode edge from the RTL (the edge after the port takes
+  the field, confirmed once with a probe of the request intake). Not yet
+  tested in that window: a data length fault that the packer finds (data
+  ending off its descriptor's length). The reference model still has queue
+  faults only, and the bench predicts this case itself.
+- The `registers` run measures the crossing and refresh timings of the
+  interface description at the pins, and every one lies within its stated
+  bound (run bench-5). A status read, for example, shows the core 3.45 to
+  18.70 `clk_reg` cycles old against the stated 3 to 19. The bench's clocks
+  keep one phase to each other. Not measured are the extra edge that a
+  synchronizer can take in silicon and the loss of a `FLUSH` write at a
+  register reset within seven cycles of its acknowledge.
 - CI took 1,404 s on CI's machine at the last landing, against an aim of
   1,200 s. On the machine of release-1, which runs the flow at about half
   speed, `.ci/run` passed in 2,096 s (run ci-2). Its critical path is
