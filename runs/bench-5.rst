@@ -114,5 +114,8 @@ explicit header limit of four core cycles in the ``CONFIG`` rounds, and it
 failed on the ten headers taken 5 to 7 and 25 to 31 core cycles after their
 write that used the old value.
 
-Not run here: the sign-off bench with coverage and mutants, the bench on the
-netlists, and ``make bench-depths``.
+``make bench-depths`` then ran the same bench on one thread at FIT_DEPTH 16
+and 24: 12 of 12 runs pass at each depth (19.6 s and 20.0 s for all twelve).
+
+Not run here: the sign-off bench with coverage and mutants, and the bench on
+the netlists.

@@ -35,7 +35,7 @@ made with the flow of the commit that the record names; the records are in
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items); 12 of 12 at FIT_DEPTH 16 and 24 (`make bench-depths`) | bench-4 (08a01c9) |
+| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items, bench-4); with the data length fault before the pick and the register timings added, 12 of 12 at FIT_DEPTH 12, 16 and 24 outside sign-off (bench-5) | bench-4, bench-5 (08a01c9) |
 | Bench on the netlists | every run on both | 24 of 24: every run on the synthesized netlist and on the global-route netlist with scan and repair buffers | route-6 `--only gatesim -D stage=5_1_grt` (08a01c9) |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | bench-4 (08a01c9) |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-4 (08a01c9) |
@@ -199,7 +199,7 @@ detailed routing and the ECO preload in place of the C library's allocator
 
 | Command | What it does |
 |---|---|
-| `make -j3 test` | the CI test: model tests, the bench with coverage and mutants, the flow through global placement with its screens, the reset and scan simulations on the CI netlists, every own check's bad case, and `signoff run --early` |
+| `make -j3 test` | the CI test: model tests, the bench with coverage and mutants, the flow through the skip-IO global placement with the scan chains stitched there and its screens, the reset and scan simulations on the CI netlists, every own check's bad case, the two induction proofs, and `signoff run --early` |
 | `make model-test` | the reference model's tests |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan and placement, with the floorplan check and the SLVT share |
