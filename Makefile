@@ -15,16 +15,17 @@ include flow/checks.mk
 # The flow is the longest chain, so it starts first, and the bench and the short checks take the other jobs.
 test: ci-flow bench model-test checks-bad store-proof store-proof-bad ring-proof ring-proof-bad
 
-# flow through global placement, its screens and the checks that read its results
+# flow through the skip-IO global placement with the chains stitched there, its screens and the
+# checks that read its results
 # Everything after synthesis or placement that only reads their results runs side by side, the
 # early sign-off first because it is the longest.
 ci-flow: ci-early ci-scan-sim ci-screen-flow ci-screen-func ci-screen-shift ci-place-checks ci-reset-sim floorplan-check-bad
 
 ci-early: ci-place
-	$(MAKE) early
+	$(MAKE) early EARLY_ODB=$(CI_ODB)
 
 ci-scan-sim: ci-place
-	$(MAKE) scan-sim SCAN_ODB=$(RESULTS)/3_3_place_gp.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt
+	$(MAKE) scan-sim SCAN_ODB=$(CI_ODB) SCAN_CHAINS=$(CI_DIR)/scan_chains.txt
 
 ci-reset-sim: synth
 	$(MAKE) reset-sim
@@ -35,8 +36,9 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
+EARLY_ODB ?= $(RESULTS)/3_3_place_gp.odb
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # the floorplan check must reject a ring whose pins face away from its packer
 floorplan-check-bad: setup

@@ -101,11 +101,14 @@ The other targets read what a stage has written, or run apart from the flow.
 Target                   What it does
 ======================== =========================================================
 ``make test``            CI's command, run as ``make -j3 test``: the flow through
-                         global placement with its screens, placement checks,
-                         early sign-off and scan and reset simulations, beside the
-                         bench with coverage and mutants, the model tests, the
-                         store and ring proofs and every check's negative case
+                         the skip-IO global placement and pin placement, the
+                         chains stitched there by ``flow/ci_stitch.tcl``, its
+                         screens, placement checks, early sign-off and scan and
+                         reset simulations, beside the bench with coverage and
+                         mutants, the model tests, the store and ring proofs and
+                         every check's negative case
 ``make early``           ``signoff run --early`` on the globally placed database
+                         (``EARLY_ODB``; CI gives its stitched database)
 ``make timing-place``    functional timing of ``3_place.odb`` at both corners
                          with the platform's RC
 ``make supply-bumps``    the SoC's bump points over the final stage's database,
@@ -333,8 +336,8 @@ pin edges                 by interface              ``mac_*`` west, ``phy_*`` ea
 
 Because the outline no longer follows synthesis, an RTL change that adds
 area raises the utilization and leaves the die alone. The floorplan check
-holds placed utilization to the band, on the globally placed database in CI
-and after placement in every run. ``floorplan.py`` also stops when the core
+holds placed utilization to the band, on the database that CI stitches after
+the skip-IO global placement and after placement in every run. ``floorplan.py`` also stops when the core
 is not on the site grid (0.054 by 0.270 um), leaves less than 20 um of logic
 beside the descriptor SRAM west of the ring band, or leaves a channel under
 15 um between the banks.
@@ -547,20 +550,33 @@ the same first pass held 10.6 GB at 30% against 36.2 GB, with a peak of
 
 Detailed routing is one stage, and the flow saves its database only when it
 ends, so a run stopped in it loses everything since global route. With
-``ROUTE_STEP_PASSES`` above 0, ``make route`` runs the router in steps of
-that many passes (``flow/route_steps.sh`` and ``flow/route_step.tcl``), at
-most ``ROUTE_STEP_LIMIT`` of them (6). Each step loads the last saved step,
-routes on from its wires, and saves ``route_step<N>.odb`` with its marker
-count; the steps end at the first step without markers or at the limit, and
-the last one repairs antennas as the flow's own stage does. A step is
-complete once its key file is written, and the key names the global route's
-stamp and the settings, so a later ``make route`` goes on from the last
-complete step and drops the steps of another global route. The router starts
-its passes again at 0 in each step (run drt-resume-1), so a step of one pass
-makes no progress, and each step repeats pin access. On the installed
-``gcd`` example, steps of one pass stayed at 13 markers while a step of
-three passes reached none. The stepped route has not yet been run on this
-block.
+``ROUTE_STEP_PASSES`` above 0, ``make route`` runs the router in steps
+(``flow/route_steps.sh`` and ``flow/route_step.tcl``), at most
+``ROUTE_STEP_LIMIT`` of them (6), each saved as ``route_step<N>.odb`` with
+its marker count. The first step runs the router's own schedule from the
+global route for that many passes. Each later step loads the last saved
+step and continues from its wires in the router's single-step mode
+(``flow/drt_continue.tcl``): one incremental pass routes any net without
+wires and finds the markers that the wires have, and then up to
+``ROUTE_STEP_PASSES`` repair passes rip up and route again only the nets at
+a marker (from the fifteenth repair pass on, also those near one), with the
+clip grid moved by one gcell a pass and the marker cost doubled every seven
+passes. The steps end at the first step without markers or at the limit, and
+the last one repairs antennas and routes the repaired nets in the same way.
+A step is complete once its key file is written, and the key names the
+global route's stamp and the settings, so a later ``make route`` goes on
+from the last complete step and drops the steps of another global route.
+Each step repeats pin access (about 9 minutes on this block on the machine
+of release-1).
+
+A new ``detailed_route`` on a saved database starts the router's schedule
+again at its first pass over the whole die (run drt-resume-1), and a repair
+pass alone after loading does nothing, since the router knows no markers
+until a pass has checked the wires; hence the incremental pass first (run
+drt-resume-2, on the installed ``gcd`` example). The continued steps have
+not yet been run on this block, and the repair schedule is the flow's own,
+not the router's, whose later passes' settings are not documented with the
+installed flow.
 
 Finish and ECO
 ~~~~~~~~~~~~~~
@@ -595,7 +611,9 @@ gave each port a second input delay with another reference pin, and the
 timer crashed. It repairs slew and capacitance, then setup, then hold and
 then slew once more, locks every cell that it did not add or resize during
 legalization, routes again only the nets with a new, moved or resized pin
-(detailed routing runs only when there is such a net), and writes
+(detailed routing runs only when there is such a net, and continues from
+the routed wires as a later routing step does, so that it touches only the
+nets without wires and the markers), and writes
 ``6_1_fill.odb`` for the variant's final report and GDS.
 ``reports/.../eco/6_eco_changes.txt`` lists each cell that it added, resized
 or removed. Its ``6_final`` files are the block's final files, which
@@ -880,3 +898,12 @@ because the release run was made with the flow as it stands.
   today.
 * ``NUM_CORES`` is set with ``=`` in ``flow/flow.mk``, so only a value on
   the command line overrides the default of four, not the environment.
+* The installed flow's final report reads the extraction once with both
+  corners loaded, so its fast-corner figures may not use the extraction
+  (elsewhere that left hold 6 ps off sign-off's). The ECO, the clock-skew
+  check and the stage-margin check read it for each corner.
+* CI stops at the skip-IO global placement and stitches the chains there
+  (``flow/ci_stitch.tcl``), so it does not exercise the timing- and
+  routability-driven global placement, the port buffers that it adds or the
+  removal of the synthesized buffers ahead of it. Every ``make place`` and
+  release run does.

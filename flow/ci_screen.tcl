@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(SCREEN_ODB)
+read_db $::env(SCREEN_ODB)
 set block [ord::get_db_block]
 set failures {}
 

@@ -151,14 +151,19 @@ slvt-share:
 timing-place:
 	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl REPORT_ODB=3_place.odb REPORT_SDC=constraints/func.sdc RUN_LOG_NAME_STEM=timing_place
 
-# CI: through global placement, then the constraint, macro and supply screens in each mode
-# The screens only read the placed database, so they run side by side.
-SCREEN = $(ORFS) run RUN_SCRIPT=flow/ci_screen.tcl SCREEN_ODB=3_3_place_gp.odb
+# CI: the flow through its skip-IO global placement and pin placement, the chains stitched there
+# by the flow's stitch script (flow/ci_stitch.tcl), then the constraint, macro and supply screens in
+# each mode. The screens only read the placed database, so they run side by side.
+CI_DIR = $(BUILD)/ci
+CI_ODB = $(CI_DIR)/ci_place.odb
+SCREEN = $(ORFS) run RUN_SCRIPT=flow/ci_screen.tcl SCREEN_ODB=$(abspath $(CI_ODB))
 
 .PHONY: ci-screen-flow ci-screen-func ci-screen-shift ci-place-checks
 
 ci-place: floorplan
-	$(ORFS) 3_3_place_gp
+	$(ORFS) 3_2_place_iop
+	mkdir -p $(CI_DIR)
+	$(ORFS) run RUN_SCRIPT=flow/ci_stitch.tcl RUN_LOG_NAME_STEM=ci_stitch CI_DIR=$(abspath $(CI_DIR))
 
 ci-screen-flow: ci-place
 	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_flow SCREEN_SDC=flow/flow.sdc SCREEN_ENDPOINTS=1
@@ -173,5 +178,5 @@ ci-screen-shift: ci-place
 	$(SCREEN) RUN_LOG_NAME_STEM=ci_screen_shift SCREEN_SDC=constraints/shift.sdc SCREEN_ENDPOINTS=0
 
 ci-place-checks: ci-place
-	$(CHECK_FLOORPLAN) $(RESULTS)/3_3_place_gp.odb --global-placement
-	$(SLVT_SHARE) $(RESULTS)/3_3_place_gp.odb
+	$(CHECK_FLOORPLAN) $(CI_ODB) --global-placement
+	$(SLVT_SHARE) $(CI_ODB)

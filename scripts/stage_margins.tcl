@@ -27,7 +27,10 @@ if {[info exists ::env(MARGIN_ODB)]} {
   }
   set worst [lrange [lsort -real -index 1 $worst] 0 [expr {$count - 1}]]
 
-  read_spef $::env(MARGIN_SPEF)
+  # one read for each corner: a single read_spef leaves the other corner on its estimate
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(MARGIN_SPEF)
+  }
   set pins [lmap row $worst {lindex $row 0}]
   foreach end [find_timing_paths -to $pins -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1] {
     set extracted([get_full_name [$end pin]]) [sta::time_sta_ui [$end slack]]
