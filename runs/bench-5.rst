@@ -117,5 +117,10 @@ write that used the old value.
 ``make bench-depths`` then ran the same bench on one thread at FIT_DEPTH 16
 and 24: 12 of 12 runs pass at each depth (19.6 s and 20.0 s for all twelve).
 
-Not run here: the sign-off bench with coverage and mutants, and the bench on
-the netlists.
+``signoff run --only design,bench,coverage,mutants -j 1`` on commit bc1b75b
+then passed: 16 of 16 bench items, 99.23% of lines and 98.23% of branches
+covered (bench-4: 99.2% and 98.1%), and 30 of 30 mutants and 20 of 20
+control mutants caught. It took 19 minutes for the bench and coverage and
+37 for the mutants on one thread.
+
+Not run here: the bench on the netlists.

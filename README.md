@@ -35,10 +35,10 @@ made with the flow of the commit that the record names; the records are in
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items, bench-4); with the data length fault before the pick and the register timings added, 12 of 12 at FIT_DEPTH 12, 16 and 24 outside sign-off (bench-5) | bench-4, bench-5 (08a01c9) |
+| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) with the data length fault before the pick and the register timings added; 12 of 12 at FIT_DEPTH 16 and 24 (`make bench-depths`) | bench-5 (08a01c9) |
 | Bench on the netlists | every run on both | 24 of 24: every run on the synthesized netlist and on the global-route netlist with scan and repair buffers | route-6 `--only gatesim -D stage=5_1_grt` (08a01c9) |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | bench-4 (08a01c9) |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-4 (08a01c9) |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | bench-5 (08a01c9) |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-5 (08a01c9) |
 | Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-4 (08a01c9) |
 | Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-4 (08a01c9) |
 | Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues | bench-4 (08a01c9) |
