@@ -554,7 +554,8 @@ ends, so a run stopped in it loses everything since global route. With
 (``flow/route_steps.sh`` and ``flow/route_step.tcl``), at most
 ``ROUTE_STEP_LIMIT`` of them (6), each saved as ``route_step<N>.odb`` with
 its marker count. The first step runs the router's own schedule from the
-global route for that many passes. Each later step loads the last saved
+global route, passes 0 to ``ROUTE_STEP_PASSES`` (the router counts from 0
+and runs its end iteration too). Each later step loads the last saved
 step and continues from its wires in the router's single-step mode
 (``flow/drt_continue.tcl``): one incremental pass routes any net without
 wires and finds the markers that the wires have, and then up to

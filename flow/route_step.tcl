@@ -1,7 +1,7 @@
 # One step of detailed routing, saved as its own database with its marker count beside it.
 #
-# The first step starts from the global route and runs the router's own schedule for
-# ROUTE_STEP_PASSES passes. A later step continues from the previous step's wires in the router's
+# The first step starts from the global route and runs the router's own schedule, passes 0 to
+# ROUTE_STEP_PASSES (the end iteration is run too). A later step continues from the previous step's wires in the router's
 # single-step mode (flow/drt_continue.tcl): one incremental pass finds the markers that the saved
 # wires still have, and then up to ROUTE_STEP_PASSES repair passes rip up and route again only the
 # nets at or near a marker.

@@ -36,8 +36,9 @@ incremental pass, then repair passes with the clip grid moved by one gcell a
 pass and the marker cost doubled every seven passes. The stepped route
 (``ROUTE_STEP_PASSES``) runs the router's own schedule in its first step and
 continues so in every later step, and the ECO routes its changed nets so.
-Tried with the step driver on ``gcd`` (``flow/route_steps.sh`` with one pass
-a step, one thread): the first step left 9 markers, and the second step's
+Tried with the step driver on ``gcd`` (``flow/route_steps.sh`` with
+``ROUTE_STEP_PASSES`` of 1, one thread): the first step (passes 0 and 1)
+left 9 markers, and the second step's
 incremental pass found 13 and its first repair pass left none, in 3 min 12 s
 for both steps with pin access twice. With the wires of 20 signal nets
 destroyed on the routed result, the incremental pass routed them (3 markers)
