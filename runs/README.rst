@@ -282,7 +282,7 @@ parentheses. A dash means that the stage was not reached.
      - `drt-resume-2 <drt-resume-2.rst>`_
    * - bench-5
      - 08a01c9
-     - RTL simulation, data length fault before the pick and register timings
+     - bench with a data length fault before the pick and the register timings; 12 of 12 at FIT_DEPTH 12, 16 and 24; coverage and mutants pass
      - --
      - --
      - --
@@ -290,3 +290,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `bench-5 <bench-5.rst>`_
+   * - ci-3
+     - 08a01c9
+     - CI's flow part stopped at the skip-IO global placement, passed (20 min 12 s beside the router)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `ci-3 <ci-3.rst>`_
