@@ -247,7 +247,7 @@ parentheses. A dash means that the stage was not reached.
      - 0
      - +8.9 (global route)
      - 0
-     - 50,672 after the first pass
+     - 5,268 after passes 0 to 2 (first saved step)
      - 46,035 (30,315 at global route)
      - `release-1 <release-1.rst>`_
    * - drt-resume-1

@@ -102,5 +102,40 @@ into steps that each save their database, and a run continues across
 sessions from the last saved step (the stage stamps already redo nothing
 that is complete).
 
-Not run: detailed routing past its first pass, finish, the ECO, sign-off,
+Detailed routing in saved steps
+-------------------------------
+
+In the next session the same build, whose stamps through global route were
+unchanged, ran ``make route NUM_CORES=8 ROUTE_CORES=14 ROUTE_STEP_PASSES=2``
+with the flow of commit 40239b5. Its first step ran the router's passes 0
+to 2 from release-1's global route on fourteen threads with jemalloc and
+saved ``route_step1.odb`` 5 h 27 min after pin access began::
+
+    pass 0   50,672 markers   1 h 32 min 32 s   processor 20 h 34 min   peak 45.2 GB
+    pass 1    6,776 markers   2 h 13 min  3 s   processor 29 h 47 min
+    pass 2    5,268 markers   1 h 40 min 58 s   processor 22 h  3 min
+
+Pass 0 left the same markers as release-1's first pass, class by class, in
+1 h 33 min against 1 h 57 min (20 h 34 min of processor time against
+24 h), so the machine's speed differed by about a sixth between the two
+sessions. Passes 1 and 2 left 6,776 and 5,268 markers against route-7's
+6,814 and 5,080, and 2,883 of the last lie on M2, 1,878 of them end-of-line
+keep-outs::
+
+    [INFO DRT-0199]   Number of violations = 5268.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    182      0     68      0      7      0      2
+    EOL                  0    336      0     33      0     62      0     11      0      0      0
+    Metal Spacing       75     99      0    712      0    168      0     32      0      3      0
+    Recheck             16    426      0    281      0     36      0      3      0      1      0
+    Short                0    144      1    122      1     69      1      8      0      0      0
+    eolKeepOut           0   1878      0    161      0    279      0     51      0      0      0
+
+The run was
+stopped once the step was saved, because the step driver of that commit
+would have started the router's schedule again in its second step; later
+steps now continue from the saved wires with repair passes (run
+drt-resume-2).
+
+Not run: detailed routing past the first step, finish, the ECO, sign-off,
 the own checks on the routed block, and the hand-off.

@@ -18,16 +18,15 @@ the placed database of the earlier run place-2 (`make placement-image`).
 ## Status
 
 The block is **not signed off**, and the RTL frozen at commit 08a01c9 (see
-"RTL freeze" below) has no routed database yet. Its runs reach global route
-with no overflow, setup inside its 20 ps stage margin and hold 1.1 ps short
-of its 10 ps margin (release-1). Route-7 then
-routed three passes within the machine's memory (5,080 markers left) before
-that session's machine was shut down. Release-1, `make signoff` from a clean
-checkout of commit b4dc06a, ran on a machine that does the router's work at
-half route-7's speed, and it was stopped after the first pass of detailed
-routing, because the whole run takes about 11 to 12 hours there, longer than
-a session (see "Open items"). No complete `signoff run` has been made on
-this RTL. The last complete one is route-5's, on the RTL of 733cf14
+"RTL freeze" below) has no complete routed database yet. Release-1, `make
+signoff` from a clean checkout of commit b4dc06a, reaches global route with
+no overflow, setup inside its 20 ps stage margin and hold 1.1 ps short of
+its 10 ps margin. On this machine the whole run takes longer than a session,
+whose end stops every run, so its detailed routing now runs in saved steps.
+The first step, the router's passes 0 to 2 from release-1's global route,
+left 5,268 markers and is saved in the release build; the steps that continue
+it have not run yet (see "Open items"). No complete `signoff run` has been
+made on this RTL. The last complete one is route-5's, on the RTL of 733cf14
 (SIGNOFF FAIL, 23 checks passing, `runs/signoff.csv`), and its rows below
 are marked as such. Figures come from the runs named in the last column,
 made with the flow of the commit that the record names; the records are in
@@ -51,7 +50,7 @@ made with the flow of the commit that the record names; the records are in
 | Slew | Liberty and SDC limits | none over the limit in the flow at global route; route-5 sign-off: **114 pins over 320 ps** on long scan port wires | route-6 (08a01c9); route-5 sign-off (733cf14) |
 | Clock skew (own script, 125 ps) | | clk_core 78.7 ps slow, 49.6 fast; clk_reg 14.2 and 10.3 (placement estimate after the tree); route-5 extracted: 99.5 and 66.2 | route-6 tree (08a01c9); route-5 final (733cf14) |
 | SLVT share | at most 25% of cells | 0.0% placed | route-6 (08a01c9) |
-| Routing and DRC | no overflow, no DRC | 0 overflow at global route; 50,672 router markers after the first pass (release-1); 50,159 / 6,814 / 5,080 after passes 1 to 3, machine shut down in the fourth (route-7); route-5: 0 after six passes in 3 h 19 min | release-1, route-7 (08a01c9) |
+| Routing and DRC | no overflow, no DRC | 0 overflow at global route; 50,672 / 6,776 / 5,268 router markers after passes 0 to 2, the first saved step (release-1); route-5: 0 after six passes in 3 h 19 min | release-1 (08a01c9) |
 | Final netlist against the RTL | proved | passes on route-6's placed database (equivalence to the synthesized netlist passes too); synthesis keeps every RTL register | route-6 `--only rtl,equiv -D stage=3_place` (08a01c9) |
 | Structure, crossings, grid, macros, placement, size | pass | pass on route-6's placed database | route-6 partial sign-off (08a01c9) |
 | IR drop | 3% per rail | 2.21% VDD, 2.12% VSS with the grid of M8 and M9 pairs centred on the bumps, on route-5's rebuilt database (sign-off's ir check); route-5 as built: **VSS 4.36%** | ir-1 (733cf14) |
@@ -100,17 +99,17 @@ The changes since 733cf14 each answer a failing test or report:
 Listed misses are in `signoff/pending`.
 
 - Run time. On the machine of release-1 (Xeon at 2.0 GHz, 15 cores, 47 GB)
-  the stages before detailed routing took 1 h 34 min and the router's first
-  pass 1 h 57 min on fourteen threads, twice route-7's processor time for
-  the same work, so a complete `make signoff` takes about 11 to 12 hours and
-  cannot be made within one session, whose end stops every run. The flow
-  saved a database only at the end of each stage. Run drt-resume-1 shows that
-  the router continues from a saved, partly routed database, and `make route
-  ROUTE_STEP_PASSES=N` now routes in steps that each save their database, so
-  that a run goes on from the last complete step. It was tried on the
-  installed `gcd` example only, where steps of one pass made no progress, and
-  how long a continued step takes on this block is not known. Fourteen threads is the most that fits
-  in memory (peak 45.8 GB in the first pass).
+  the stages before detailed routing took 1 h 34 min, and the router's
+  passes 0, 1 and 2 took 1 h 33 min, 2 h 13 min and 1 h 41 min on fourteen threads
+  (peak 45.2 GB), so a complete `make signoff` takes longer than a session.
+  Detailed routing therefore runs in saved steps (`make signoff
+  ROUTE_STEP_PASSES=2`): the first step runs the router's passes 0 to 2 and
+  saves its database, and each later step continues from the saved wires
+  with an incremental pass and two repair passes (run drt-resume-2), which
+  so far has run on the installed `gcd` example only. The release build
+  keeps its stamped databases, so the next `make signoff` with the same
+  settings goes on from the saved step. How many steps the block needs, and
+  how long each takes, is not known yet.
 - The RC correlation fails (11.2% and 35.2% on route-5, run rc-1). Global
   route reaches the scan flops' enable pins through M2 and gives scan-enable
   nets 1.7 times their routed length, and coupling makes up 29% to 70% of a
@@ -163,12 +162,13 @@ Listed misses are in `signoff/pending`.
   keep one phase to each other. Not measured are the extra edge that a
   synchronizer can take in silicon and the loss of a `FLUSH` write at a
   register reset within seven cycles of its acknowledge.
-- CI took 1,404 s on CI's machine at the last landing, against an aim of
-  1,200 s. On the machine of release-1, which runs the flow at about half
-  speed, `.ci/run` passed in 2,096 s (run ci-2). Its critical path is
-  synthesis, floorplan, placement up to global placement (1,098 s, global
-  placement alone 881 s) and the early sign-off (316 s), which needs the
-  scan chains that are stitched after global placement.
+- CI took 1,924 s on CI's machine at the last landing, against an aim of
+  1,200 s. CI now stops at the skip-IO global placement and stitches the
+  chains there with the flow's stitch script (run ci-3), which takes the
+  907 s timing- and routability-driven global placement off its critical
+  path. Its flow part passed in 20 min 12 s on the machine of release-1 with
+  the router running beside it. The whole `.ci/run` was not timed there in
+  this session, so CI's own time at this landing is its figure.
 
 ## Layout of the repository
 
