@@ -292,7 +292,7 @@ parentheses. A dash means that the stage was not reached.
      - `bench-5 <bench-5.rst>`_
    * - ci-3
      - 08a01c9
-     - CI's flow part stopped at the skip-IO global placement, passed (20 min 12 s beside the router)
+     - CI's flow part stopped at the skip-IO global placement, passed (20 min 12 s beside the router); CI's own run of 18b4619: 1,187 s
      - --
      - --
      - --

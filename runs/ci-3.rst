@@ -53,3 +53,8 @@ about 950 s on this machine, an estimate that was not measured. The whole
 held it, so CI's own time comes from its machine at the landing. An earlier
 trial of the stitch on release-1's ``3_2_place_iop.odb`` took 35 s and 1 GB,
 and the early sign-off on its result passed the same checks.
+
+CI's own run at the landing of 18b4619, which carries this change, took
+1,187 s on CI's machine, against 1,924 s at the landing before it and the
+aim of 1,200 s. How that time split between the flow chain and the bench
+on CI's machine is not known here; CI reports only its total.

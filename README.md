@@ -162,13 +162,12 @@ Listed misses are in `signoff/pending`.
   keep one phase to each other. Not measured are the extra edge that a
   synchronizer can take in silicon and the loss of a `FLUSH` write at a
   register reset within seven cycles of its acknowledge.
-- CI took 1,924 s on CI's machine at the last landing, against an aim of
-  1,200 s. CI now stops at the skip-IO global placement and stitches the
-  chains there with the flow's stitch script (run ci-3), which takes the
-  907 s timing- and routability-driven global placement off its critical
-  path. Its flow part passed in 20 min 12 s on the machine of release-1 with
-  the router running beside it. The whole `.ci/run` was not timed there in
-  this session, so CI's own time at this landing is its figure.
+- CI took 1,187 s on CI's machine at the landing of 18b4619, against an aim
+  of 1,200 s (1,924 s at the landing before). CI now stops at the skip-IO
+  global placement and stitches the chains there with the flow's stitch
+  script (run ci-3), which took the 907 s timing- and routability-driven
+  global placement off its critical path. The margin is 13 s, so a longer
+  bench or a slower CI machine puts it over the aim again.
 
 ## Layout of the repository
 
