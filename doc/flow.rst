@@ -792,6 +792,24 @@ mostly on M2, and coupling makes up 29% to 70% of a net's extracted
 capacitance for most nets, so even the best table for the routed lengths gives
 7.2% and 27.6%.
 
+``make rc-breakdown`` breaks the check's per-net error down. It reads the
+table that ``make rc-correlation`` leaves in ``build/ampdu_aggregator/checks``,
+with the same database and extraction, and prints the signed and absolute
+median error and the 95th percentile of the absolute error for groups of nets:
+by the layer that holds most of the routed wire, length, fanout, scan-enable,
+clock or other nets, local density and the coupling share of the extracted
+capacitance. Each group also gets the ratio of global-route to routed wire, on
+all layers and on M2, and the vias per micron of both routes. A table of wire
+and vias per layer follows, and last the error of three refitted tables with
+their values: least squares on the global-route lengths (what ``make rc-fit``
+gives on the same nets), least squares on the routed lengths, and the least
+mean absolute error on the global-route lengths. The report is also written to
+``rc_breakdown.txt`` beside the table. The target judges nothing, but it fails
+when an input is missing, when a net of the table is not in the database or
+the extraction, or when the table was written from another database or
+extraction. Since a failing correlation is the case that needs the breakdown,
+it does not run ``make rc-correlation`` itself.
+
 The table stops holding outside the conditions that it was fitted in.
 
 * Density. It holds for this block at the utilization of route-3 and

@@ -4,7 +4,7 @@ CHECKS = $(BUILD)/checks
 MACRO_MODELS = tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
 
 .PHONY: outline-check-bad slvt-share-bad reset-sim reset-sim-bad scan-sim scan-sim-bad \
-	clock-skew clock-skew-bad rc-fit rc-fit-bad rc-correlation rc-correlation-bad \
+	clock-skew clock-skew-bad rc-fit rc-fit-bad rc-correlation rc-correlation-bad rc-breakdown \
 	stage-margins stage-margins-bad checks-bad
 
 # every negative case
@@ -93,6 +93,10 @@ rc-correlation: $(EXTRACTED_SPEF)
 rc-correlation-bad: | $(CHECKS)
 	$(PYTHON) scripts/rc_correlation.py --table tests/cases/rc_correlation_high.txt > $(CHECKS)/rc_correlation_bad.log 2>&1; test $$? -ne 0
 	grep -q "FAIL, the global-route estimate is outside the limits" $(CHECKS)/rc_correlation_bad.log
+
+# the correlation's per-net error by layer, length, fanout, kind of net, density and coupling
+rc-breakdown:
+	$(OPENROAD) -python -exit scripts/rc_breakdown.py --odb $(ROUTED_ODB) --table $(CHECKS)/rc_correlation.txt --spef $(EXTRACTED_SPEF) --out $(CHECKS)/rc_breakdown.txt
 
 # post-global-route slack with its margin against extracted slack, on the same routed block
 stage-margins: setup $(EXTRACTED_SPEF)
