@@ -562,9 +562,11 @@ wires and finds the markers that the wires have, and then up to
 ``ROUTE_STEP_PASSES`` repair passes rip up and route again only the nets at
 a marker (from the fifteenth repair pass on, also those near one), with the
 clip grid moved by one gcell a pass and the marker cost doubled every seven
-passes. The steps end at the first step without markers or at the limit, and
-the last one repairs antennas and routes the repaired nets in the same way.
-A step is complete once its key file is written, and the key names the
+passes. Routing steps go on until one leaves no marker or the limit is
+reached. An antenna step of its own then repairs antennas and routes the
+repaired nets in the same way, so that a stop in it keeps the routed wires,
+and routing steps follow again if it leaves markers (the limit counts only
+routing steps). A step is complete once its key file is written, and the key names the
 global route's stamp and the settings, so a later ``make route`` goes on
 from the last complete step and drops the steps of another global route.
 Each step repeats pin access (about 9 minutes on this block on the machine

@@ -78,8 +78,8 @@ DRT_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 # With ROUTE_STEP_PASSES above 0, detailed routing runs in steps of that many passes (at most
 # ROUTE_STEP_LIMIT steps), each saved as results/.../route_step<N>.odb, so that a run stopped between
 # steps goes on from the last one. The first step runs the router's own passes 0 to N; each later
-# step continues from the saved wires with N repair passes (flow/route_step.tcl, runs drt-resume-1
-# and drt-resume-2). 0 routes in one go.
+# step continues from the saved wires with N repair passes, and an antenna step of its own follows
+# the last (flow/route_step.tcl, runs drt-resume-1 and drt-resume-2). 0 routes in one go.
 ROUTE_STEP_PASSES ?= 0
 ROUTE_STEP_LIMIT ?= 6
 STAMP_DRT = $(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) \

@@ -1,10 +1,9 @@
 # One step of detailed routing, saved as its own database with its marker count beside it.
-#
-# The first step starts from the global route and runs the router's own schedule, passes 0 to
-# ROUTE_STEP_PASSES (the end iteration is run too). A later step continues from the previous step's wires in the router's
-# single-step mode (flow/drt_continue.tcl): one incremental pass finds the markers that the saved
-# wires still have, and then up to ROUTE_STEP_PASSES repair passes rip up and route again only the
-# nets at or near a marker.
+# The first step starts from the global route and runs the router's own passes 0 to
+# ROUTE_STEP_PASSES (the end iteration too). A later step continues from the saved wires
+# (flow/drt_continue.tcl): an incremental pass finds their markers, then up to ROUTE_STEP_PASSES
+# repair passes route again only the nets at or near a marker. An antenna step repairs antennas and
+# routes the repaired nets in the same way, saved on its own so that a stop in it keeps the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_STEP_FROM) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -16,16 +15,9 @@ set passes $::env(ROUTE_STEP_PASSES)
 
 source flow/drt_continue.tcl
 
-if {$step == 1} {
-  log_cmd detailed_route {*}$out_args -droute_end_iter $passes
-  set markers [detailed_route_num_drvs]
-} else {
-  set markers [drt_continue [expr {($step - 2) * $passes}] $passes $out_args]
-}
-
-# the last step repairs antennas as the flow's own stage does, and routes the repaired nets again
-# in the same way
-if {$markers == 0 || $::env(ROUTE_STEP_LAST)} {
+if {$::env(ROUTE_STEP_ANTENNA)} {
+  # antenna step: diodes where the routed wires break the antenna rule, their nets routed again
+  set markers $::env(ROUTE_STEP_MARKERS)
   if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set repair_antennas_iters 0
     while {$repair_antennas_iters < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
@@ -34,9 +26,14 @@ if {$markers == 0 || $::env(ROUTE_STEP_LAST)} {
     }
   }
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+} elseif {$step == 1} {
+  log_cmd detailed_route {*}$out_args -droute_end_iter $passes
+  set markers [detailed_route_num_drvs]
+} else {
+  set markers [drt_continue [expr {($step - 2) * $passes}] $passes $out_args]
 }
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_STEP_TO)
 set out [open $::env(RESULTS_DIR)/[file rootname $::env(ROUTE_STEP_TO)].markers w]
-puts $out $markers
+puts $out "$markers[expr {$::env(ROUTE_STEP_ANTENNA) ? { antenna} : {}}]"
 close $out

@@ -1,6 +1,8 @@
 #!/bin/bash
 # Detailed routing in steps that each save their database (results/route_step<N>.odb), so that a run
 # stopped between steps goes on from the last complete one (flow/route_step.tcl runs one step).
+# Routing steps run until one leaves no marker or LIMIT of them are done; an antenna step then
+# follows, and routing steps again if it left markers.
 # usage: route_steps.sh RESULTS_DIR KEY PASSES LIMIT -- ORFS make command
 set -euo pipefail
 results=$1
@@ -28,20 +30,32 @@ while [ -f "$results/route_step$step.key" ]; do
   step=$((step + 1))
 done
 
+routing_steps=0
+markers=
+kind=
+for ((done_step = 1; done_step < step; done_step++)); do
+  read -r markers kind < "$results/route_step$done_step.markers"
+  [ "$kind" = antenna ] || routing_steps=$((routing_steps + 1))
+done
+
 while :; do
+  antenna=0
   if [ "$step" -gt 1 ]; then
-    markers=$(cat "$results/route_step$((step - 1)).markers")
-    echo "route steps: step $((step - 1)) left $markers markers"
-    if [ "$markers" -eq 0 ] || [ "$step" -gt "$limit" ]; then
-      break
+    echo "route steps: step $((step - 1)) left $markers markers${kind:+ ($kind step)}"
+    if [ "$kind" = antenna ]; then
+      if [ "$markers" -eq 0 ] || [ "$routing_steps" -ge "$limit" ]; then
+        break
+      fi
+    elif [ "$markers" -eq 0 ] || [ "$routing_steps" -ge "$limit" ]; then
+      antenna=1
     fi
   fi
-  last=0
-  [ "$step" -eq "$limit" ] && last=1
   "${orfs[@]}" run RUN_SCRIPT=flow/route_step.tcl RUN_LOG_NAME_STEM=route_step$step \
-    ROUTE_STEP=$step ROUTE_STEP_FROM=$from ROUTE_STEP_TO=route_step$step.odb ROUTE_STEP_PASSES="$passes" \
-    ROUTE_STEP_LAST=$last
+    ROUTE_STEP=$((routing_steps + 1)) ROUTE_STEP_FROM=$from ROUTE_STEP_TO=route_step$step.odb \
+    ROUTE_STEP_PASSES="$passes" ROUTE_STEP_ANTENNA=$antenna ROUTE_STEP_MARKERS="${markers:-0}"
   echo "$key" > "$results/route_step$step.key"
+  read -r markers kind < "$results/route_step$step.markers"
+  [ "$antenna" -eq 1 ] || routing_steps=$((routing_steps + 1))
   from=route_step$step.odb
   step=$((step + 1))
 done
