@@ -242,12 +242,12 @@ parentheses. A dash means that the stage was not reached.
      - `route-7 <route-7.rst>`_
    * - release-1
      - 08a01c9
-     - detailed route, first pass (stopped: the run needs longer than a session here)
+     - detailed route, second saved step (the run needs longer than a session here)
      - +20.5 (global route)
      - 0
      - +8.9 (global route)
      - 0
-     - 5,268 after passes 0 to 2 (first saved step)
+     - 5,268 after the first saved step, 38 after the second
      - 46,035 (30,315 at global route)
      - `release-1 <release-1.rst>`_
    * - drt-resume-1

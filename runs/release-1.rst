@@ -137,5 +137,44 @@ would have started the router's schedule again in its second step; later
 steps now continue from the saved wires with repair passes (run
 drt-resume-2).
 
-Not run: detailed routing past the first step, finish, the ECO, sign-off,
+Second step
+-----------
+
+The session after that ran ``make signoff NUM_CORES=8 ROUTE_CORES=14
+ROUTE_STEP_PASSES=2`` on the same build with the flow of commit 18b4619.
+The stamps through global route and the first step's key were unchanged, so
+the run went on from ``route_step1.odb``. The second step loaded it, did pin
+access (8 min 33 s), and continued from its wires with one incremental pass
+and two repair passes (``flow/drt_continue.tcl``), and saved
+``route_step2.odb`` about 3 h 50 min after its start::
+
+    incremental pass   7,622 markers   1 h 35 min 15 s   processor 21 h 31 min   peak 46.3 GB
+    repair pass 0        280 markers   1 h 46 min 22 s   processor 24 h  0 min
+    repair pass 1         38 markers      18 min 42 s    processor  2 h 42 min
+
+The incremental pass changed no wire (1,063,973 um and 1,738,833 vias
+before and after) and checked every clip, and found 7,622 markers where the
+first step's last pass had counted 5,268. The excess is on M1 and M2, with
+794 and 2,565 spacing markers against 75 and 99, while the first step's
+count held 763 recheck markers, regions that its pass had not yet checked.
+The gcd trials showed the same (9 counted, 13 found, run drt-resume-2). A
+repair pass rips up only the nets at a marker, but its time follows the
+clips that hold one, so the first repair pass, with markers in most clips,
+took as long as a full pass, and the second, with 280, a sixth of that. The
+38 markers left are spacing, cut spacing and end-of-line markers on M2 to
+V6, with one short on M5::
+
+    Viol/Layer          M2     M3     V3     M4     M5     V6
+    CutSpcTbl            0      0      3      0      0      1
+    EOL                  0      1      0      0      0      0
+    Metal Spacing        6     12      0      6      2      0
+    Recheck              1      0      0      0      0      0
+    Short                0      0      0      0      1      0
+    eolKeepOut           0      4      0      1      0      0
+
+In route-5 the router's own schedule went from 3,905 markers after its
+pass 2 to 127, 1 and 0 in passes 3 to 5. The repair passes here went from
+7,622 to 280 and 38.
+
+Not run: detailed routing past the second step, finish, the ECO, sign-off,
 the own checks on the routed block, and the hand-off.

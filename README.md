@@ -24,8 +24,9 @@ no overflow, setup inside its 20 ps stage margin and hold 1.1 ps short of
 its 10 ps margin. On this machine the whole run takes longer than a session,
 whose end stops every run, so its detailed routing now runs in saved steps.
 The first step, the router's passes 0 to 2 from release-1's global route,
-left 5,268 markers and is saved in the release build; the steps that continue
-it have not run yet (see "Open items"). No complete `signoff run` has been
+left 5,268 markers, and the second, which continued from its wires with an
+incremental pass and two repair passes, left 38; both are saved in the release
+build, and the steps after them have not been saved yet (see "Open items"). No complete `signoff run` has been
 made on this RTL. The last complete one is route-5's, on the RTL of 733cf14
 (SIGNOFF FAIL, 23 checks passing, `runs/signoff.csv`), and its rows below
 are marked as such. Figures come from the runs named in the last column,
@@ -50,7 +51,7 @@ made with the flow of the commit that the record names; the records are in
 | Slew | Liberty and SDC limits | none over the limit in the flow at global route; route-5 sign-off: **114 pins over 320 ps** on long scan port wires | route-6 (08a01c9); route-5 sign-off (733cf14) |
 | Clock skew (own script, 125 ps) | | clk_core 78.7 ps slow, 49.6 fast; clk_reg 14.2 and 10.3 (placement estimate after the tree); route-5 extracted: 99.5 and 66.2 | route-6 tree (08a01c9); route-5 final (733cf14) |
 | SLVT share | at most 25% of cells | 0.0% placed | route-6 (08a01c9) |
-| Routing and DRC | no overflow, no DRC | 0 overflow at global route; 50,672 / 6,776 / 5,268 router markers after passes 0 to 2, the first saved step (release-1); route-5: 0 after six passes in 3 h 19 min | release-1 (08a01c9) |
+| Routing and DRC | no overflow, no DRC | 0 overflow at global route; first saved step: 50,672 / 6,776 / 5,268 router markers after passes 0 to 2; second step: 7,622 found by its incremental pass, 280 and 38 after two repair passes (release-1); route-5: 0 after six passes in 3 h 19 min | release-1 (08a01c9) |
 | Final netlist against the RTL | proved | passes on route-6's placed database (equivalence to the synthesized netlist passes too); synthesis keeps every RTL register | route-6 `--only rtl,equiv -D stage=3_place` (08a01c9) |
 | Structure, crossings, grid, macros, placement, size | pass | pass on route-6's placed database | route-6 partial sign-off (08a01c9) |
 | IR drop | 3% per rail | 2.21% VDD, 2.12% VSS with the grid of M8 and M9 pairs centred on the bumps, on route-5's rebuilt database (sign-off's ir check); route-5 as built: **VSS 4.36%** | ir-1 (733cf14) |
@@ -104,12 +105,13 @@ Listed misses are in `signoff/pending`.
   (peak 45.2 GB), so a complete `make signoff` takes longer than a session.
   Detailed routing therefore runs in saved steps (`make signoff
   ROUTE_STEP_PASSES=2`): the first step runs the router's passes 0 to 2 and
-  saves its database, and each later step continues from the saved wires
-  with an incremental pass and two repair passes (run drt-resume-2), which
-  so far has run on the installed `gcd` example only. The release build
-  keeps its stamped databases, so the next `make signoff` with the same
-  settings goes on from the saved step. How many steps the block needs, and
-  how long each takes, is not known yet.
+  saves its database, each later step continues from the saved wires with
+  an incremental pass and two repair passes (run drt-resume-2), and an
+  antenna step of its own follows the last. On the block the second step
+  took 3 h 50 min (incremental pass 1 h 35 min, repair passes 1 h 46 min and
+  19 min) and left 38 markers (release-1). The release build keeps its
+  stamped databases, so the next `make signoff` with the same settings goes
+  on from the last saved step.
 - The RC correlation fails (11.2% and 35.2% on route-5, run rc-1). Global
   route reaches the scan flops' enable pins through M2 and gives scan-enable
   nets 1.7 times their routed length, and coupling makes up 29% to 70% of a
