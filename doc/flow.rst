@@ -570,16 +570,18 @@ routing steps). A step is complete once its key file is written, and the key nam
 global route's stamp and the settings, so a later ``make route`` goes on
 from the last complete step and drops the steps of another global route.
 Each step repeats pin access (about 9 minutes on this block on the machine
-of release-1).
+of release-1), and each later step an incremental pass over every clip.
 
 A new ``detailed_route`` on a saved database starts the router's schedule
 again at its first pass over the whole die (run drt-resume-1), and a repair
 pass alone after loading does nothing, since the router knows no markers
 until a pass has checked the wires; hence the incremental pass first (run
-drt-resume-2, on the installed ``gcd`` example). The continued steps have
-not yet been run on this block, and the repair schedule is the flow's own,
-not the router's, whose later passes' settings are not documented with the
-installed flow.
+drt-resume-2, on the installed ``gcd`` example). The repair schedule is the
+flow's own, not the router's, whose later passes' settings are not
+documented with the installed flow. On this block the second step's
+incremental pass took 1 h 35 min and found 7,622 markers, and two repair
+passes left 280 and 38 (release-1). A repair pass takes as long as a full
+pass while most clips hold a marker, and much less once few do.
 
 Finish and ECO
 ~~~~~~~~~~~~~~
