@@ -242,7 +242,7 @@ parentheses. A dash means that the stage was not reached.
      - `route-7 <route-7.rst>`_
    * - release-1
      - 08a01c9
-     - detailed route, second saved step (the run needs longer than a session here)
+     - detailed route, second saved step; the third stopped with DRT-1231 (the run needs longer than a session here)
      - +20.5 (global route)
      - 0
      - +8.9 (global route)

@@ -176,5 +176,34 @@ In route-5 the router's own schedule went from 3,905 markers after its
 pass 2 to 127, 1 and 0 in passes 3 to 5. The repair passes here went from
 7,622 to 280 and 38.
 
+Third step
+----------
+
+The same run went on to the third step from ``route_step2.odb``. Its
+incremental pass had found 751 markers after 30% of the clips, where the
+second step had ended with 38, and it stopped 46 min into the pass (the
+second step had then reached 50% in 47 min)::
+
+    [ERROR DRT-1231] Pin g_slot\[2\].u_packer.g_list\[3\].length\[0\]$_DFF_P_/SE does not have access point
+    Error: route_step.tcl, 24 DRT-1231
+
+The pin is the scan enable of a packer flop on net ``net14879``. A probe
+session loaded ``route_step2.odb`` and ran pin access as the step does
+(11 min 36 s): that pin has one preferred access point in the database both
+before and after pin access, so the access point is not missing from the
+database. The only signal pins without one are 1,187 SRAM pins, whose
+access the router handles apart. Why the router finds no access point for
+it in the pass is not known. The failure is the one that the tool notes
+for an ECO on a routed block, where destroying the wires of the failing
+nets and routing again served. The step driver does not do that yet, so
+the run stopped with ``route_step2.odb`` as its last saved step.
+
+That the third step's incremental pass finds hundreds of markers again
+after the second step ended with 38 suggests that each reload shows
+markers that the session before did not count, as the second step's did
+(7,622 against 5,268). Whether these are real spacing errors that
+sign-off's DRC would see, or the router's view of loaded wires, is not
+known until a routed database reaches sign-off.
+
 Not run: detailed routing past the second step, finish, the ECO, sign-off,
 the own checks on the routed block, and the hand-off.
