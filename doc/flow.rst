@@ -570,7 +570,12 @@ routing steps). A step is complete once its key file is written, and the key nam
 global route's stamp and the settings, so a later ``make route`` goes on
 from the last complete step and drops the steps of another global route.
 Each step repeats pin access (about 9 minutes on this block on the machine
-of release-1), and each later step an incremental pass over every clip.
+of release-1), and each later step an incremental pass over every clip. A
+step that stops with DRT-1231 (a pin without an access point in the router,
+as release-1's third step did) is run again with the wires of that pin's
+net destroyed, up to three times; this was tried on ``gcd`` with the
+destroyed nets given by hand and with a stand-in for the failing step, not
+yet on the block.
 
 A new ``detailed_route`` on a saved database starts the router's schedule
 again at its first pass over the whole die (run drt-resume-1), and a repair

@@ -11,6 +11,7 @@ passes=$3
 limit=$4
 shift 5
 orfs=("$@")
+logs=${results/\/results\//\/logs\/}
 
 # steps made from another global route or with other settings are stale
 for stamp in "$results"/route_step*.key; do
@@ -50,12 +51,32 @@ while :; do
       antenna=1
     fi
   fi
-  "${orfs[@]}" run RUN_SCRIPT=flow/route_step.tcl RUN_LOG_NAME_STEM=route_step$step \
-    ROUTE_STEP=$((routing_steps + 1)) ROUTE_STEP_FROM=$from ROUTE_STEP_TO=route_step$step.odb \
-    ROUTE_STEP_PASSES="$passes" ROUTE_STEP_ANTENNA=$antenna ROUTE_STEP_MARKERS="${markers:-0}"
+  # A pin that the router finds without an access point (DRT-1231) stops the step. Its net's wires
+  # are destroyed and the step is run again, so that the net is routed afresh.
+  destroy="$results/route_step$step.destroy"
+  for attempt in 1 2 3 4; do
+    if "${orfs[@]}" run RUN_SCRIPT=flow/route_step.tcl RUN_LOG_NAME_STEM=route_step$step \
+      ROUTE_STEP=$((routing_steps + 1)) ROUTE_STEP_FROM=$from ROUTE_STEP_TO=route_step$step.odb \
+      ROUTE_STEP_PASSES="$passes" ROUTE_STEP_ANTENNA=$antenna ROUTE_STEP_MARKERS="${markers:-0}" \
+      ROUTE_STEP_DESTROY="$destroy"; then
+      break
+    fi
+    pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$logs/route_step$step.log")
+    if [ -z "$pins" ] || [ "$attempt" -eq 4 ]; then
+      echo "route steps: step $step failed"
+      exit 1
+    fi
+    echo "$pins" >> "$destroy"
+    echo "route steps: step $step stopped at a pin without access point, its net's wires destroyed: $pins"
+  done
   echo "$key" > "$results/route_step$step.key"
-  read -r markers kind < "$results/route_step$step.markers"
-  [ "$antenna" -eq 1 ] || routing_steps=$((routing_steps + 1))
+  read -r markers _ < "$results/route_step$step.markers"
+  kind=
+  if [ "$antenna" -eq 1 ]; then
+    kind=antenna
+  else
+    routing_steps=$((routing_steps + 1))
+  fi
   from=route_step$step.odb
   step=$((step + 1))
 done

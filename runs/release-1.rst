@@ -195,8 +195,9 @@ database. The only signal pins without one are 1,187 SRAM pins, whose
 access the router handles apart. Why the router finds no access point for
 it in the pass is not known. The failure is the one that the tool notes
 for an ECO on a routed block, where destroying the wires of the failing
-nets and routing again served. The step driver does not do that yet, so
-the run stopped with ``route_step2.odb`` as its last saved step.
+nets and routing again served. The step driver of that commit did not do
+that, so the run stopped with ``route_step2.odb`` as its last saved step.
+The driver now does (``flow/route_steps.sh``), not yet tried on the block.
 
 That the third step's incremental pass finds hundreds of markers again
 after the second step ended with 38 suggests that each reload shows

@@ -111,8 +111,9 @@ Listed misses are in `signoff/pending`.
   took 3 h 50 min (incremental pass 1 h 35 min, repair passes 1 h 46 min and
   19 min) and left 38 markers (release-1). The third step stopped 46 min
   into its incremental pass with DRT-1231, a scan flop's enable pin without
-  an access point in the router, which the step driver does not yet handle
-  (release-1). The release build keeps its stamped databases, so the next
+  an access point in the router (release-1). The step driver now destroys
+  that net's wires and runs the step again, which has not yet run on the
+  block. The release build keeps its stamped databases, so the next
   `make signoff` with the same settings goes on from the second step.
 - The RC correlation fails (11.2% and 35.2% on route-5, run rc-1). Global
   route reaches the scan flops' enable pins through M2 and gives scan-enable
