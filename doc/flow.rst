@@ -625,8 +625,16 @@ legalization, routes again only the nets with a new, moved or resized pin
 the routed wires as a later routing step does, so that it touches only the
 nets without wires and the markers), and writes
 ``6_1_fill.odb`` for the variant's final report and GDS.
-``reports/.../eco/6_eco_changes.txt`` lists each cell that it added, resized
-or removed. Its ``6_final`` files are the block's final files, which
+``reports/.../eco/eco_changes.txt`` lists each cell that it added, resized
+or removed.
+
+The repairs (``flow/eco.tcl``) and the routing (``flow/eco_route.tcl``) run
+in two sessions. The repaired database, ``eco_repaired.odb``, is saved with
+the hash of the ECO's inputs as its key, so a routing run that stops is made
+again from it without repeating the repairs. As in the routing steps, a run
+that stops at a pin without access point (DRT-1231) is made again with that
+pin's net's wires destroyed (``flow/drt_retry.sh``), which is the tool's own
+remedy for an ECO on a routed block. Its ``6_final`` files are the block's final files, which
 sign-off, the own checks on the final database and the hand-off read. The RC
 correlation and the stage margins judge the routed block before the ECO,
 since they compare the flow's own estimates with extraction.

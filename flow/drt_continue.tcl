@@ -34,3 +34,26 @@ proc ::drt_continue {first passes out_args} {
   drt::step_end
   return $markers
 }
+
+# Destroys the wires of the nets of the pins listed in a file (flow/drt_retry.sh writes it), if
+# there is one, so that the router routes them afresh.
+proc ::drt_destroy_pins {path} {
+  if {![file exists $path]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set pins_file [open $path]
+  foreach pin [split [string trim [read $pins_file]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "drt_destroy_pins: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "drt_destroy_pins: wires of [$net getName] destroyed for $pin"
+  }
+  close $pins_file
+}

@@ -94,7 +94,7 @@ foreach name [dict keys $touched] {
 puts "eco: [dict size $touched] nets routed again"
 
 # what changed, for the run's record
-set changes [open $::env(REPORTS_DIR)/6_eco_changes.txt w]
+set changes [open $::env(REPORTS_DIR)/eco_changes.txt w]
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -119,21 +119,11 @@ close $changes
 puts "eco: $added cells added, $resized resized, $removed removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# With no net to route again, detailed routing is skipped: the routed wires stand as they are.
-# Otherwise the router continues from the routed wires (flow/drt_continue.tcl): it routes the nets
-# without wires and repairs only around markers, where a new detailed_route would start its first
-# passes again over the whole die.
-if {[dict size $touched] > 0} {
-  source flow/drt_continue.tcl
-  set markers [drt_continue 0 $::env(DETAILED_ROUTE_END_ITERATION) \
-    [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]]
-  puts "eco: $markers router markers left"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-source flow/global_connect.tcl
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The repaired database is saved before detailed routing, which flow/eco_route.tcl runs in a session
+# of its own, so that a routing run that stops is made again from here.
+orfs_write_db $::env(RESULTS_DIR)/eco_repaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/eco_repaired.sdc
+set nets_file [open $::env(RESULTS_DIR)/eco_repaired.nets w]
+puts $nets_file [join [dict keys $touched] "\n"]
+close $nets_file

@@ -106,6 +106,7 @@ finish: route
 # parasitics with ECO_SPEF_SLOW and ECO_SPEF_FAST. Its results, 6_final.* under eco/, are the
 # block's final files.
 ECO_RESULTS = $(BUILD)/results/asap7/$(DESIGN_NAME)/eco
+ECO_LOGS = $(BUILD)/logs/asap7/$(DESIGN_NAME)/eco
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 ECO_HOLD_BUFFER_PERCENT ?= 1
@@ -118,13 +119,21 @@ eco: finish
 	test -f $(DRT_MALLOC) || { echo "eco: $(DRT_MALLOC) missing (apt package libjemalloc2)"; exit 1; }
 	$(STAMP_ECO) check eco
 	if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
-	  mkdir -p $(ECO_RESULTS) && \
-	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
-	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
-	  LD_PRELOAD=$(DRT_MALLOC) $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
-	    ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
-	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) && \
+	  mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
+	  key=$$($(STAMP_ECO) digest eco) && \
+	  if [ "$$(cat $(ECO_RESULTS)/eco_repaired.key 2>/dev/null)" != "$$key" ]; then \
+	    rm -f $(ECO_RESULTS)/eco_repaired.* $(ECO_RESULTS)/eco_route.destroy && \
+	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
+	    cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
+	    $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_repair \
+	      ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+	      ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
+	      ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) && \
+	    echo "$$key" > $(ECO_RESULTS)/eco_repaired.key; \
+	  fi && \
+	  LD_PRELOAD=$(DRT_MALLOC) flow/drt_retry.sh $(ECO_LOGS)/6_0_eco_route.log $(ECO_RESULTS)/eco_route.destroy -- \
+	    $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	    ECO_ROUTE_DESTROY=$(abspath $(ECO_RESULTS))/eco_route.destroy && \
 	  $(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds; \
 	fi
 	# the flow's finish copies the route stage's SDC to 6_final.sdc; the variant has no route stage

@@ -16,23 +16,7 @@ set passes $::env(ROUTE_STEP_PASSES)
 source flow/drt_continue.tcl
 
 # nets whose pins the router found without an access point in an earlier try of this step
-if {[file exists $::env(ROUTE_STEP_DESTROY)]} {
-  set block [ord::get_db_block]
-  set destroy_file [open $::env(ROUTE_STEP_DESTROY)]
-  foreach pin [split [string trim [read $destroy_file]] "\n"] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "route step: no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "route step: wires of [$net getName] destroyed for $pin"
-  }
-  close $destroy_file
-}
+drt_destroy_pins $::env(ROUTE_STEP_DESTROY)
 
 if {$::env(ROUTE_STEP_ANTENNA)} {
   # antenna step: diodes where the routed wires break the antenna rule, their nets routed again

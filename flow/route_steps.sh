@@ -51,24 +51,11 @@ while :; do
       antenna=1
     fi
   fi
-  # A pin that the router finds without an access point (DRT-1231) stops the step. Its net's wires
-  # are destroyed and the step is run again, so that the net is routed afresh.
-  destroy="$results/route_step$step.destroy"
-  for attempt in 1 2 3 4; do
-    if "${orfs[@]}" run RUN_SCRIPT=flow/route_step.tcl RUN_LOG_NAME_STEM=route_step$step \
-      ROUTE_STEP=$((routing_steps + 1)) ROUTE_STEP_FROM=$from ROUTE_STEP_TO=route_step$step.odb \
-      ROUTE_STEP_PASSES="$passes" ROUTE_STEP_ANTENNA=$antenna ROUTE_STEP_MARKERS="${markers:-0}" \
-      ROUTE_STEP_DESTROY="$destroy"; then
-      break
-    fi
-    pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$logs/route_step$step.log")
-    if [ -z "$pins" ] || [ "$attempt" -eq 4 ]; then
-      echo "route steps: step $step failed"
-      exit 1
-    fi
-    echo "$pins" >> "$destroy"
-    echo "route steps: step $step stopped at a pin without access point, its net's wires destroyed: $pins"
-  done
+  flow/drt_retry.sh "$logs/route_step$step.log" "$results/route_step$step.destroy" -- \
+    "${orfs[@]}" run RUN_SCRIPT=flow/route_step.tcl RUN_LOG_NAME_STEM=route_step$step \
+    ROUTE_STEP=$((routing_steps + 1)) ROUTE_STEP_FROM=$from ROUTE_STEP_TO=route_step$step.odb \
+    ROUTE_STEP_PASSES="$passes" ROUTE_STEP_ANTENNA=$antenna ROUTE_STEP_MARKERS="${markers:-0}" \
+    ROUTE_STEP_DESTROY="$results/route_step$step.destroy"
   echo "$key" > "$results/route_step$step.key"
   read -r markers _ < "$results/route_step$step.markers"
   kind=

@@ -12,7 +12,8 @@ with the one that ``record`` stored when the stage last completed:
   stamps, so that the flow redoes them.
 
 Since each stamp takes in the previous stage's, a change to a stage's inputs redoes that stage and
-every stage after it, and nothing before it.
+every stage after it, and nothing before it. ``digest`` prints the hash without acting on it, as the
+key of a part of a stage that is saved apart from its results.
 """
 import argparse
 import hashlib
@@ -40,7 +41,7 @@ STAGES = {
              "flow/hold_repair.tcl", "flow/global_connect.tcl"]),
     "route": (["5_2_", "5_3_", "5_route", "maze.log"], ["flow/route_step.tcl", "flow/drt_continue.tcl"]),
     "finish": (["6_"], ["flow/final_report.tcl"]),
-    "eco": (["6_"], ["flow/eco.tcl", "flow/drt_continue.tcl", "flow/hold_repair.tcl",
+    "eco": (["6_"], ["flow/eco.tcl", "flow/eco_route.tcl", "flow/drt_continue.tcl", "flow/hold_repair.tcl",
                      "flow/global_connect.tcl", "flow/final_report.tcl"], "eco"),
 }
 ORDER = list(STAGES)
@@ -105,7 +106,7 @@ def stage_files(build, design, stage):
 
 def main():
     ap = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    ap.add_argument("action", choices=["check", "record"])
+    ap.add_argument("action", choices=["check", "record", "digest"])
     ap.add_argument("stage", choices=ORDER)
     ap.add_argument("--build", required=True, help="the flow's work folder (WORK_HOME)")
     ap.add_argument("--design", default="ampdu_aggregator")
@@ -115,6 +116,11 @@ def main():
     args = ap.parse_args()
 
     new = digest(args.build, args.stage, args.rtl, args.setting)
+
+    # the key of a stage's saved part (the ECO's repaired database)
+    if args.action == "digest":
+        print(new)
+        return
 
     if args.action == "record":
         os.makedirs(os.path.join(args.build, "stamps"), exist_ok=True)

@@ -1,0 +1,27 @@
+# Detailed routing of the timing ECO, from the repaired database that flow/eco.tcl saved, then fill.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_repaired.odb eco_repaired.sdc
+
+source flow/drt_continue.tcl
+drt_destroy_pins $::env(ECO_ROUTE_DESTROY)
+
+# With no net to route again, detailed routing is skipped: the routed wires stand as they are.
+# Otherwise the router continues from the routed wires: it routes the nets without wires and
+# repairs only around markers, where a new detailed_route would start its first passes again over
+# the whole die.
+set nets_file [open $::env(RESULTS_DIR)/eco_repaired.nets]
+set touched [string trim [read $nets_file]]
+close $nets_file
+if {$touched ne "" || [file exists $::env(ECO_ROUTE_DESTROY)]} {
+  set markers [drt_continue 0 $::env(DETAILED_ROUTE_END_ITERATION) \
+    [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]]
+  puts "eco: $markers router markers left"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+source flow/global_connect.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
