@@ -573,9 +573,9 @@ Each step repeats pin access (about 9 minutes on this block on the machine
 of release-1), and each later step an incremental pass over every clip. A
 step that stops with DRT-1231 (a pin without an access point in the router,
 as release-1's third step did) is run again with the wires of that pin's
-net destroyed, up to three times; this was tried on ``gcd`` with the
-destroyed nets given by hand and with a stand-in for the failing step, not
-yet on the block.
+net destroyed, up to three times (``flow/drt_retry.sh``). On the block the
+ECO's routing session stopped so, at the same pin as the third step, and
+was run again.
 
 A new ``detailed_route`` on a saved database starts the router's schedule
 again at its first pass over the whole die (run drt-resume-1), and a repair
@@ -587,6 +587,19 @@ documented with the installed flow. On this block the second step's
 incremental pass took 1 h 35 min and found 7,622 markers, and two repair
 passes left 280 and 38 (release-1). A repair pass takes as long as a full
 pass while most clips hold a marker, and much less once few do.
+
+Each reload shows markers that the session before did not count (7,622
+after 5,268 on the block, and 6 after 0 on ``gcd``). On ``gcd`` every one
+of them is an M1 spacing marker between the clock root net, which carries
+the tree's non-default rule of double spacing, and the buffers that it
+drives. They come back at the same buffers after every repair and reload,
+and the router's checker does not report them, nor does sign-off's routing
+check, which holds such nets to the LEF's spacing (release-1, "Markers
+after a reload"). Another routing step therefore mostly chases them.
+Release-1 ran two routing steps (``ROUTE_STEP_LIMIT=2``), and the ECO's
+routing, which continues from the routed wires with up to 20 repair
+passes, repairs what remains. The limit keeps its default of 6 for blocks
+whose steps leave real markers.
 
 Finish and ECO
 ~~~~~~~~~~~~~~

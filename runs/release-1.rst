@@ -206,5 +206,118 @@ markers that the session before did not count, as the second step's did
 sign-off's DRC would see, or the router's view of loaded wires, is not
 known until a routed database reaches sign-off.
 
-Not run: detailed routing past the second step, finish, the ECO, sign-off,
-the own checks on the routed block, and the hand-off.
+A second try of the third step, from the flow of 73980f8, was stopped by
+hand 15 min into its incremental pass (0 markers at 10% of the clips), once
+the cause of the markers after a reload was found (below).
+
+Markers after a reload
+----------------------
+
+The same thing happens on gcd, routed in steps with the flow's scripts on
+one thread. Each database was loaded and given the router's incremental pass
+and, apart, the router's own checker (``drt::check_drc``) over the whole die:
+
+======================================== ======= =========== ============
+Database                                 Router  Incremental Checker
+                                         at end  pass        (all nets)
+======================================== ======= =========== ============
+step 1 (passes 0 to 2)                   8       12          13
+step 2                                   0       6           5
+step 2 routed again to 0 and saved       0       4           5
+======================================== ======= =========== ============
+
+Every marker that the incremental pass finds on a database that its own
+session left clean is an M1 spacing marker between the clock root net
+``clknet_0_clk`` and the clock buffers that it drives. That net carries the
+tree's non-default rule (``CTS_NDR_0``, double spacing). Routed again to 0
+markers, written and loaded again, the net shows the same markers at the
+same buffers. The checker never reports them. Its five markers on step 2
+(corner spacing on M2 and end-of-line keep-out on one M3 net) are the same
+before and after the second repair, because the router does not see them.
+
+So the markers that each reload adds are the router's view of the
+non-default rule on loaded clock wires, and another routing step only
+chases them. Sign-off's routing check holds these nets to the LEF's spacing
+and says so. It was run on ``route_step2.odb`` on its own (``signoff run
+--only routing -D variant=base -D stage=route_step2``, 48 min) and found 16
+markers at six places and one short, against the router's 38::
+
+    fail rules/Lef58CutSpacingTable/V3: 3 ... VSS and clknet_0_g_slot[5].u_fit_window.g_entry[6].entry_clk at 67.290 30.222 um, ...
+    fail rules/Lef58EolKeepOut/M3: 4 ...
+    fail rules/Metal_Spacing/M3: 4 ... VSS and _083935_ at 72.713 103.156 um, VSS and _116641_ at 223.912 91.260 um, ...
+    fail rules/Short/M5: 1 ... _129793_ and clknet_0_g_slot[6].u_fit_window.g_entry[14].entry_clk at 72.444 103.653 um
+    note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The run therefore went on with ``ROUTE_STEP_LIMIT=2``. The ECO's own
+routing continues from the routed wires with up to 20 repair passes, so it
+also serves as the last routing step for the markers that remain.
+
+Antenna step and finish
+-----------------------
+
+``make signoff NUM_CORES=8 ROUTE_CORES=14 ROUTE_STEP_PASSES=2
+ROUTE_STEP_LIMIT=2`` from commit 03ea4ae on the same build kept every
+stamped stage and both saved steps. The antenna step took 2 min (the kit
+has no antenna rules, so nothing was repaired) and left the second step's
+38 markers. Fill cells, the final report with extraction at both corners
+(11 min 34 s, peak 5.3 GB) and the GDS took 15 min.
+
+The ECO
+-------
+
+The ECO read the final stage's extraction at both corners:
+
+=============================== ============ ============
+                                Before       After repair
+=============================== ============ ============
+Setup WNS, slow                 -26.3 ps     +1.7 ps
+Setup TNS                       -110.1 ps    0.0 ps
+Hold WNS, fast                  +5.3 ps      +5.3 ps
+Slew and capacitance violators  114 pins     0
+=============================== ============ ============
+
+The setup repair found nine endpoints under zero, the worst on a fit
+window's ``stage0_threshold`` register. The slew misses were the
+loads of a few high-fanout nets, the worst a BUFx10 from placement's repair
+driving 110 AO21 inputs at 397 ps. The repairs took 9 min: 6 buffers, 2
+cells sized up and 33 swapped to a faster threshold voltage, with 93 nets
+to route again. The changed nets were timed with wire-load estimates
+(EST-0027), so the "after" column is not an extracted figure.
+
+The ECO's routing session stopped in its incremental pass, 66 min after it
+started, with DRT-1231 on the same scan-enable pin as the third step,
+``g_slot[2].u_packer.g_list[3].length[0]$_DFF_P_/SE``. The retry destroyed
+the wires of its net (``net14879``) and routed again from the saved
+``eco_repaired.odb``, without repeating the repairs.
+
+Own checks on the routed block
+------------------------------
+
+These were run on the routed block before the ECO (base ``6_final.odb``), as
+``make signoff`` runs them, into a folder of their own:
+
+================= =============================== =========================
+Check             Result                          Limit
+================= =============================== =========================
+RC correlation    10.2% median, 35.2% 95th pct.   5% and 15%: fails
+                  (13,567 nets over 20 um)
+Stage margins     837 of 1,000 (83.7%) within     90%: fails
+                  30 ps; median -16.6 ps, range
+                  -44.5 to +47.3 ps
+Clock skew        clk_core 78.7 ps slow, 49.6     125 ps: passes
+(tree's estimate) fast; clk_reg 14.2 and 10.3
+================= =============================== =========================
+
+The breakdown (``make rc-breakdown``) finds the same causes as on route-5.
+Global route lays 2.39 times the routed M2 wire (98,705 um against
+41,336 um), scan-enable nets are estimated 35.2% high on median with 1.66
+times their routed length, and the error follows the coupling share of a
+net's capacitance, from +12.9% on median below 40% to -26.6% above 70%.
+Refitted tables do little: least squares on the global-route lengths gives
+9.7% and 30.0%, and on the exact routed lengths 7.5% and 26.5%, so a
+per-layer table cannot meet the limits on this block.
+
+Extraction loses less than route-5 did. On median, global route's slack is
+3.4 ps above the extracted one, where the 20 ps margin expects about 20 ps,
+while single endpoints lose up to 54 ps (the fit windows' ``stage0_threshold``
+registers, +27.6 ps at global route, -26.3 ps extracted).
