@@ -175,6 +175,7 @@ module ampdu_aggregator_tb;
     logic [127:0] data;
     logic [3:0] bytes;
     logic last;
+    bit marker_bad;
     int seq;
   } dma_beat_t;
 
@@ -250,6 +251,8 @@ module ampdu_aggregator_tb;
   int next_tag = 0;
   int picked_seq_high[8];
   bit faulty_mpdu[int];
+  longint marker_taken[int];
+  int marker_wait[8];
   int request_idle_percent = 0;
   int header_gap = 16;
   longint last_header = -1000;
@@ -349,18 +352,18 @@ module ampdu_aggregator_tb;
   int dma_wait_max[8];
   int dma_wait_after_turn = 0;
   longint padding_turn[8];
+  int turn_offset[int];
+  longint turn_edge[int];
   int overlap_lanes[2];
   int overlap_tags[2];
   int overlap_cycles = 0;
   int fault_tag = -1;
-  int fault_slot = -1;
-  int fault_delay = 0;
-  longint fault_due = NEVER;
-  longint fault_taken = NEVER;
+  int fault_delay[8];
+  longint fault_due[8];
+  longint fault_taken[8];
   int flag_tag = -1;
-  int flag_slot = -1;
-  int flag_seen = -1;
-  int flag_mpdus = -1;
+  int flag_seen[8];
+  int flag_mpdus[8];
 
   // edges that the register timing checks measure from
   real reg_ack_time = 0.0;
@@ -390,6 +393,12 @@ module ampdu_aggregator_tb;
       dma_hold[s] = 1'b0;
       dma_wait_max[s] = 0;
       padding_turn[s] = NEVER;
+      marker_wait[s] = -1;
+      fault_delay[s] = -1;
+      fault_due[s] = NEVER;
+      fault_taken[s] = NEVER;
+      flag_seen[s] = -1;
+      flag_mpdus[s] = -1;
     end
     overlap_tags[0] = -1;
     overlap_tags[1] = -1;
@@ -785,9 +794,17 @@ module ampdu_aggregator_tb;
       p.mpdu_start.push_back(position);
       p.mpdu_length.push_back(entry.length);
       if (faulty_mpdu.exists(s * 1048576 + entry.seq) && !p.fault) begin
+        int key;
+        key = s * 1048576 + entry.seq;
         p.fault = 1'b1;
         p.exact_until = position;
-        enter_error(s, 2, r.header_cycle, NEVER);
+
+        // the packer cannot find the fault before the MAC has sent the beat whose marker is wrong
+        if (!marker_taken.exists(key)) begin
+          if (marker_wait[s] < 0)
+            marker_wait[s] = key;
+        end else
+          enter_error(s, 2, marker_taken[key] > r.header_cycle ? marker_taken[key] : r.header_cycle, NEVER);
       end
       word = delimiter(entry.length, single_eof && k == 1);
       if (k == 1 && alternative_config >= 0) begin
@@ -961,11 +978,10 @@ module ampdu_aggregator_tb;
       end
 
     if (r.tag == flag_tag)
-      for (int i = 0; i < r.users; i++)
-        if (r.slot[i] == flag_slot) begin
-          flag_seen = beat_error[i];
-          flag_mpdus = beat_count[i];
-        end
+      for (int i = 0; i < r.users; i++) begin
+        flag_seen[r.slot[i]] = beat_error[i];
+        flag_mpdus[r.slot[i]] = beat_count[i];
+      end
 
     if (mac_pending.size() > 0) begin
       if (mac_pending[0].tag != r.tag)
@@ -1059,6 +1075,8 @@ module ampdu_aggregator_tb;
       if (!normal && !p.padding_only) begin
         p.padding_only = 1'b1;
         padding_turn[p.slot] = cycle;
+        turn_offset[p.tag * 8 + p.slot] = offset;
+        turn_edge[p.tag * 8 + p.slot] = cycle;
         if (verbose)
           $display("[%0d] lane %0d tag %0d slot %0d turns to EOF padding at octet %0d of %0d", cycle, n, p.tag, p.slot,
                    offset, p.length);
@@ -1134,7 +1152,9 @@ module ampdu_aggregator_tb;
     if (beat[63:62] == 2'b01)
       last_header = cycle;
     if (beat[63:62] == 2'b01 && fault_tag >= 0 && beat[61:54] == 8'(fault_tag))
-      fault_due = cycle + fault_delay;
+      for (int s = 0; s < 8; s++)
+        if (fault_delay[s] >= 0)
+          fault_due[s] = cycle + fault_delay[s];
     decode_beat(beat);
   endfunction
 
@@ -1167,11 +1187,30 @@ module ampdu_aggregator_tb;
     if (beat.data !== mac_dma_data)
       bench_error("DMA beat on the port differs from the queue head");
     dma_beats_taken++;
-    if (!beat.last && beat.bytes != 0) begin
+    if (fault_due[s] != NEVER && fault_taken[s] == NEVER)
+      fault_taken[s] = cycle;
+    if (!beat.last && beat.bytes != 0)
       enter_error(s, 2, cycle, cycle);
-      if (s == fault_slot && fault_due != NEVER)
-        fault_taken = cycle;
-    end
+    if (beat.marker_bad)
+      take_marker_beat(s, beat.seq);
+  endfunction
+
+  // The packer can find a marker on the wrong beat only once the MAC has sent that beat, so an MPDU picked before it
+  // waits for it here. From then on every PSDU that the slot still owes may turn to EOF padding after the octets
+  // already checked.
+  function automatic void take_marker_beat(int s, int seq);
+    int key;
+    key = s * 1048576 + seq;
+    marker_taken[key] = cycle;
+    if (marker_wait[s] != key)
+      return;
+    marker_wait[s] = -1;
+    enter_error(s, 2, cycle, NEVER);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 8; n++)
+      foreach (lane_expect[n][j])
+        if (lane_expect[n][j].slot == s && lane_expect[n][j].exact_until > lane_expect[n][j].position)
+          lane_expect[n][j].exact_until = lane_expect[n][j].position;
   endfunction
 
   // cycles in which the second lane carries the later PPDU while the first lane still owes the earlier one
@@ -1323,11 +1362,19 @@ module ampdu_aggregator_tb;
     end
   end
 
+  // the slot whose held beat is due at the next edge
+  function automatic int due_slot();
+    for (int s = 0; s < 8; s++)
+      if (fault_due[s] != NEVER && cycle + 1 == fault_due[s] && dma_queue[s].size() > 0)
+        return s;
+    return -1;
+  endfunction
+
   always @(negedge clk_core) begin
     int chosen;
     chosen = -1;
-    if (fault_due != NEVER && cycle + 1 == fault_due && dma_queue[fault_slot].size() > 0)
-      chosen = fault_slot;
+    if (due_slot() >= 0)
+      chosen = due_slot();
     else if (dma_script.size() > 0) begin
       if (dma_queue[dma_script[0]].size() > 0)
         chosen = dma_script[0];
@@ -1368,6 +1415,7 @@ module ampdu_aggregator_tb;
   function automatic void send_descriptor(int s, int length, int data_length = -1, int bad_beat = -1);
     int seq;
     int beats;
+    int marker_bad;
     logic [63:0] beat;
     seq = next_seq[s];
     next_seq[s] = (next_seq[s] + 1) % 262144;
@@ -1384,6 +1432,11 @@ module ampdu_aggregator_tb;
     if (data_length != length)
       faulty_mpdu[s * 1048576 + seq] = 1'b1;
     beats = (data_length + 15) / 16;
+
+    // the first beat whose end-of-MPDU marker differs from what the descriptor's length gives
+    marker_bad = -1;
+    if (data_length != length)
+      marker_bad = ((length + 15) / 16 < beats ? (length + 15) / 16 : beats) - 1;
     for (int b = 0; b < beats; b++) begin
       dma_beat_t dma;
       int count;
@@ -1395,6 +1448,7 @@ module ampdu_aggregator_tb;
         dma.data[8 * j +: 8] = mpdu_byte(s, seq, 16 * b + j);
       dma.last = (b == beats - 1);
       dma.bytes = 4'(count);
+      dma.marker_bad = (b == marker_bad);
       if (b == bad_beat) begin
         dma.last = 1'b0;
         dma.bytes = 4'd8;
@@ -1799,14 +1853,14 @@ module ampdu_aggregator_tb;
     end
   endtask
 
-  task automatic wait_dma_empty(int limit);
+  task automatic wait_dma_empty(int limit, logic [7:0] held = 8'h00);
     int waited;
     bit busy;
     waited = 0;
     do begin
       busy = 1'b0;
       for (int s = 0; s < 8; s++)
-        if (dma_queue[s].size() != 0)
+        if (dma_queue[s].size() != 0 && !held[s])
           busy = 1'b1;
       if (busy) begin
         @(posedge clk_core);
@@ -1962,6 +2016,7 @@ module ampdu_aggregator_tb;
         error_possible[s] = NEVER;
         error_certain[s] = NEVER;
         error_cause[s] = 0;
+        marker_wait[s] = -1;
         dma_hold[s] = held[s];
       end
   endtask
@@ -2495,6 +2550,7 @@ module ampdu_aggregator_tb;
       error_possible[s] = NEVER;
       error_certain[s] = NEVER;
       error_cause[s] = 0;
+      marker_wait[s] = -1;
     end
     expected_requests = 0;
     expected_malformed = 0;
@@ -2943,6 +2999,7 @@ module ampdu_aggregator_tb;
 
   task automatic test_error_data();
     traffic_t t;
+    int pick_start;
     t = default_traffic();
     t.slot_mask = 8'hfc;
     t.psdu_max = 700;
@@ -3020,7 +3077,8 @@ module ampdu_aggregator_tb;
       long_data_case(s, (s == 7) ? 4 : s + 1);
     final_checks("error data drain");
     flush_push_phase();
-    late_fault_phase();
+    late_fault_phase(pick_start);
+    marker_fault_phase(pick_start);
   endtask
 
   // The data length fault of slot 0 on another slot, with the faulty MPDU starting 204 octets into its PSDU, in the
@@ -3079,12 +3137,10 @@ module ampdu_aggregator_tb;
     for (int i = 0; i < 8; i++)
       set_user(r, i, slots[i], slots[i], 3, 3, 1, 0);
     errors = expected_errors;
-    fault_slot = s;
-    fault_delay = delay;
+    fault_delay[s] = delay;
     fault_tag = r.tag;
-    flag_slot = s;
     flag_tag = r.tag;
-    flag_seen = -1;
+    flag_seen[s] = -1;
     port_log_cycle.delete();
     port_log_beat.delete();
     port_log_on = 1'b1;
@@ -3094,53 +3150,64 @@ module ampdu_aggregator_tb;
 
     if (port_log_cycle.size() != 5 || port_log_cycle[4] != port_log_cycle[0] + 4)
       bench_error("late data length fault: the five beats of the request did not cross the port back to back");
-    if (fault_taken == NEVER || fault_taken != fault_due)
-      bench_error($sformatf("late data length fault: the short beat was due at edge %0d and taken at %0d", fault_due,
-                            fault_taken));
-    if (flag_seen < 0)
+    if (fault_taken[s] == NEVER || fault_taken[s] != fault_due[s])
+      bench_error($sformatf("late data length fault: the short beat was due at edge %0d and taken at %0d", fault_due[s],
+                            fault_taken[s]));
+    if (flag_seen[s] < 0)
       bench_error($sformatf("late data length fault: no report beat for slot %0d", s));
     if (expected_errors != errors + 1)
       bench_error("late data length fault: the short beat did not enter the error state in the model");
     field_edge = port_log_cycle[4];
-    fault_edge = fault_taken + 2;
-    flagged = (flag_seen == 1);
+    fault_edge = fault_taken[s] + 2;
+    flagged = (flag_seen[s] == 1);
     $display("[%0d] tag %0d: field of slot %0d taken at edge %0d, short beat at %0d, error state from %0d, phy_len_error %0d, %0d MPDUs",
-             cycle, r.tag, s, field_edge, fault_taken, fault_edge, flag_seen, flag_mpdus);
+             cycle, r.tag, s, field_edge, fault_taken[s], fault_edge, flag_seen[s], flag_mpdus[s]);
     fault_tag = -1;
-    fault_slot = -1;
-    fault_due = NEVER;
-    fault_taken = NEVER;
+    fault_delay[s] = -1;
+    fault_due[s] = NEVER;
+    fault_taken[s] = NEVER;
     expect_error_register(32'(1 << s) | 32'(1 << (16 + s)), expected_errors);
 
-    // the next request on the slot is flagged and empty, and the descriptor sent ahead of it is discarded
-    send_descriptor(s, 100);
-    r = new_request(1, 20);
-    set_user(r, 0, s, s, 3, 3, 1, 0);
-    flag_tag = r.tag;
-    flag_seen = -1;
-    send_request(r);
-    wait_reported(3000, "request after a late data length fault");
-    if (flag_seen != 1 || flag_mpdus != 0)
-      fail($sformatf("late data length fault: the next request on slot %0d was reported with phy_len_error %0d and %0d MPDUs",
-                     s, flag_seen, flag_mpdus));
-    flag_tag = -1;
+    slots.delete();
+    slots.push_back(s);
+    flagged_request(slots, "late data length fault");
     wait_slot_idle(s, 6000);
     flush_slot(s);
     dma_hold[s] = 1'b0;
+  endtask
+
+  // The next request on slots in their error state is flagged and empty, and the descriptor sent ahead of it is
+  // discarded
+  task automatic flagged_request(int slots[$], string what);
+    request_c r;
+    foreach (slots[i])
+      send_descriptor(slots[i], 100);
+    r = new_request(slots.size(), 20);
+    foreach (slots[i])
+      set_user(r, i, slots[i], slots[i], 3, 3, 1, 0);
+    flag_tag = r.tag;
+    foreach (slots[i])
+      flag_seen[slots[i]] = -1;
+    send_request(r);
+    wait_reported(3000, {what, ": request after the fault"});
+    foreach (slots[i])
+      if (flag_seen[slots[i]] != 1 || flag_mpdus[slots[i]] != 0)
+        fail($sformatf("%s: the next request on slot %0d was reported with phy_len_error %0d and %0d MPDUs", what,
+                       slots[i], flag_seen[slots[i]], flag_mpdus[slots[i]]));
+    flag_tag = -1;
   endtask
 
   // The fault moves one edge later in each round, starting at the edge after the decode, until the report no longer
   // shows it. That edge is where the user's pick starts. The pins cannot tell a fault before the decode from one after
   // it, so the rounds begin where the RTL decodes the field. Pass 1 takes one user a cycle, and the first user starts
   // at the edge after its decode, two edges after the header, so the last of eight starts at P+5.
-  task automatic late_fault_phase();
+  task automatic late_fault_phase(output int start);
     int s;
     longint field_edge;
     longint fault_edge;
     bit flagged;
     int first;
     int last;
-    int start;
     s = 5;
     first = -1;
     last = -1;
@@ -3169,8 +3236,144 @@ module ampdu_aggregator_tb;
     else if (start != 5)
       fail($sformatf("late data length fault: the pick of the last of eight users started at P+%0d, one user a cycle gives P+5",
                      start));
-    normal_use(s, 1);
-    final_checks("late data length fault drain");
+  endtask
+
+  // data length fault found by the packer
+
+  // Slots 2 and 5 each carry a PSDU of one MPDU of 300 octets whose data ends after 200, so its 13th beat is marked
+  // last where the descriptor gives 19 beats. An eight-user request then names slot 2 first and slot 5 last, and P is
+  // the edge that takes its fifth beat. The MAC holds slot 5's 13th beat back until P+1, the edge that decodes slot
+  // 5's field, so its packer waits in the middle of the PSDU. The packer checks a beat that passes straight through at
+  // the second edge after the port takes it, and the slot is in its error state from the third, P+4, one edge before
+  // the pick starts at P+5. Lane 2 is stalled from the start of its PSDU, so slot 2's data waits in the staging ring
+  // and the packer's few buffered beats hold it far short of the 13th. The lane is let go once the report is out, and
+  // the packer finds the marker on a beat that it reads back from the ring, long after slot 2's pick started at P-2.
+  task automatic marker_fault_phase(int pick_start);
+    request_c r;
+    int slots[$];
+    int faulted[$];
+    dma_beat_t held;
+    int first_tag;
+    longint errors;
+    longint field_edge;
+    longint reported;
+    longint released;
+    int early;
+    int late;
+    early = 2;
+    late = 5;
+    faulted.push_back(early);
+    faulted.push_back(late);
+    wait_quiet(20000, "before the data length faults found by the packer");
+    empty_queues();
+    errors = expected_errors;
+
+    // At T = 15 the capacity of 373 octets takes the first MPDU alone. Slot 2's next two descriptors go ahead of the
+    // request, because from its report on the bench cannot tell whether the packer has found the fault.
+    send_descriptor(early, 300, 200);
+    queue_descriptors(early, 2, 100, 100);
+    send_descriptor(late, 300, 200);
+    held = dma_queue[late].pop_back();
+    lane_block[early] = 1'b1;
+    r = new_request(2, 15);
+    set_user(r, 0, early, early, 3, 3, 1, 0);
+    set_user(r, 1, late, late, 3, 3, 1, 0);
+    first_tag = r.tag;
+    send_request(r);
+    wait_reported(3000, "PSDUs ahead of the data length faults");
+    wait_dma_empty(3000);
+    dma_hold[late] = 1'b1;
+    dma_queue[late].push_back(held);
+
+    // the request
+    /*verilator unroll_disable*/
+    for (int u = 0; u < 8; u++)
+      if (u != early)
+        queue_descriptors(u, 2, 100, 100);
+    wait_port_empty(2000);
+    wait_dma_empty(3000, 8'(1 << late));
+    wait_cycles(40);
+    slots.push_back(early);
+    for (int u = 0; u < 8; u++)
+      if (u != early && u != late)
+        slots.push_back(u);
+    slots.push_back(late);
+    r = new_request(8, 20);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, slots[i], slots[i], 3, 3, 1, 0);
+    fault_tag = r.tag;
+    fault_delay[late] = 5;
+    flag_tag = r.tag;
+    foreach (faulted[i]) begin
+      flag_seen[faulted[i]] = -1;
+      turn_offset.delete(first_tag * 8 + faulted[i]);
+      turn_offset.delete(r.tag * 8 + faulted[i]);
+    end
+    port_log_cycle.delete();
+    port_log_beat.delete();
+    port_log_on = 1'b1;
+    send_request(r);
+    wait_reported(3000, "request with data length faults found by the packer");
+    reported = report_done_log[report_done_log.size() - 1];
+    lane_block[early] = 1'b0;
+    released = cycle;
+    port_log_on = 1'b0;
+    flag_tag = -1;
+    wait_slot_idle(early, 6000);
+    wait_slot_idle(late, 6000);
+
+    if (port_log_cycle.size() != 5 || port_log_cycle[4] != port_log_cycle[0] + 4)
+      bench_error("packer data length fault: the five beats of the request did not cross the port back to back");
+    field_edge = port_log_cycle[4];
+    if (fault_taken[late] != field_edge + 1)
+      bench_error($sformatf("packer data length fault: slot %0d's held beat was due at P+1 and taken at P+%0d", late,
+                            fault_taken[late] - field_edge));
+    foreach (faulted[i])
+      if (turn_offset.exists(first_tag * 8 + faulted[i]))
+        $display("[%0d] tag %0d: the PSDU on lane %0d turned to EOF padding at octet %0d, edge P+%0d", cycle, first_tag,
+                 faulted[i], turn_offset[first_tag * 8 + faulted[i]], turn_edge[first_tag * 8 + faulted[i]] - field_edge);
+      else
+        fail($sformatf("packer data length fault: the PSDU of tag %0d on lane %0d did not turn to EOF padding after its data ended",
+                       first_tag, faulted[i]));
+    $display("[%0d] tag %0d: field of slot %0d taken at edge %0d (P), decoded at P+1, pick from P+%0d; held beat taken at P+%0d, faults at P+%0d; phy_len_error %0d, %0d MPDUs",
+             cycle, r.tag, late, field_edge, pick_start, fault_taken[late] - field_edge,
+             fault_taken[late] + 3 - field_edge, flag_seen[late], flag_mpdus[late]);
+    $display("[%0d] tag %0d: field of slot %0d taken with the header at P-4, pick from P-2, report out at P+%0d; lane %0d let go at P+%0d; phy_len_error %0d, %0d MPDUs, EOF padding from octet %0d",
+             cycle, r.tag, early, reported - field_edge, early, released - field_edge, flag_seen[early],
+             flag_mpdus[early], turn_offset.exists(r.tag * 8 + early) ? turn_offset[r.tag * 8 + early] : -1);
+
+    // found between the decode and the pick, and found after the report
+    if (flag_seen[late] != 1 || flag_mpdus[late] != 0)
+      fail($sformatf("packer data length fault: slot %0d faulted after the decode of its field and before its pick, but its report has phy_len_error %0d and %0d MPDUs",
+                     late, flag_seen[late], flag_mpdus[late]));
+    if (flag_seen[early] != 0 || flag_mpdus[early] != 2)
+      fail($sformatf("packer data length fault: slot %0d faulted after its report of two MPDUs, but the report has phy_len_error %0d and %0d MPDUs",
+                     early, flag_seen[early], flag_mpdus[early]));
+    if (!turn_offset.exists(r.tag * 8 + early) || turn_offset[r.tag * 8 + early] != 0)
+      fail($sformatf("packer data length fault: the PSDU of tag %0d on lane %0d, reported before the fault was found, was not EOF padding from its first octet",
+                     r.tag, early));
+    if (expected_errors != errors + 2)
+      bench_error("packer data length fault: the model did not count one entry into the error state for each slot");
+    expect_error_register(32'((1 << early) | (1 << late) | (1 << (16 + early)) | (1 << (16 + late))), errors + 2);
+    flagged_request(faulted, "packer data length fault");
+    fault_tag = -1;
+    fault_delay[late] = -1;
+    fault_due[late] = NEVER;
+    fault_taken[late] = NEVER;
+    foreach (faulted[i])
+      wait_slot_idle(faulted[i], 6000);
+    flush_slots(8'((1 << early) | (1 << late)));
+
+    // both slots start afresh
+    dma_hold[late] = 1'b0;
+    foreach (faulted[i])
+      queue_descriptors(faulted[i], 3, 20, 200);
+    r = new_request(2, 20);
+    set_user(r, 0, early, early, 3, 3, 1, 0);
+    set_user(r, 1, late, late, 3, 3, 1, 0);
+    send_request(r);
+    final_checks("data length faults found by the packer drain");
   endtask
 
   // Slot 3 is reported with three MPDUs of 1500 octets, and the data of the first ends at 1000 octets. The MAC then

@@ -147,19 +147,24 @@ Listed misses are in `signoff/pending`.
   -8.8 to +6.8 ps and slew misses from 123 to 8, and was stopped in its
   detailed routing (run eco-1). Its handling of the variant's final files
   after detailed routing has not run.
-- The `error_data` run puts a data length fault (a short DMA beat) on the
-  slot of the last user of an eight-user request at each edge from that
-  user's decode to the start of its pick, and one at the start (run
-  bench-5). Inside that window the report beat is flagged with an empty
-  pick and a PSDU of EOF padding, `ERROR` and `ERROR_COUNT` show one entry
-  with the data length cause, and the next request on the slot is flagged
-  until the flush. A fault at the start leaves the report alone. The pins
-  cannot tell a fault just before the decode from one just after it, so the
-  bench takes the decode edge from the RTL (the edge after the port takes
-  the field, confirmed once with a probe of the request intake). Not yet
-  tested in that window: a data length fault that the packer finds (data
-  ending off its descriptor's length). The reference model still has queue
-  faults only, and the bench predicts this case itself.
+- The `error_data` run puts a data length fault on the slot of the last user
+  of an eight-user request between that user's decode and the start of its
+  pick. A short DMA beat is placed at each edge of that window and at its
+  start (run bench-5), and an MPDU whose data ends before its descriptor's
+  length, which the packer finds while an earlier PSDU of the slot waits for
+  the beat, faults the slot at the window's last edge (run bench-6). Inside
+  the window the report beat is flagged with an empty pick, `ERROR` and
+  `ERROR_COUNT` show one entry with the data length cause, and the next
+  request on the slot is flagged until the flush. A fault at the start
+  leaves the report alone. A second slot finds the same fault on a beat read
+  back from its ring after its report, and the run checks that the PSDU
+  being packed ends in EOF padding at its exact length and that the reported
+  PSDU behind it is EOF padding throughout. The pins cannot tell a fault just
+  before the decode from one just after it, so the bench takes the decode
+  edge and the packer's three-edge latency from the RTL, each confirmed once
+  with a probe. Not yet tested: the packer's fault at the window's earlier
+  edges, data running past its descriptor in the window, and a packer fault
+  found between a pick and its report.
 - The `registers` run measures the crossing and refresh timings of the
   interface description at the pins, and every one lies within its stated
   bound (run bench-5). A status read, for example, shows the core 3.45 to
