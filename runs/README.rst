@@ -302,7 +302,7 @@ parentheses. A dash means that the stage was not reached.
      - `ci-3 <ci-3.rst>`_
    * - bench-6
      - 08a01c9
-     - bench with a data length fault found by the packer, in the window before the pick and after the report; 12 of 12 at FIT_DEPTH 12
+     - bench with a data length fault found by the packer, in the window before the pick and after the report; 12 of 12 at FIT_DEPTH 12, 16 and 24
      - --
      - --
      - --

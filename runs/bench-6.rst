@@ -116,9 +116,9 @@ taken one edge later leaves the report alone, as a short beat at the pick's
 start did in bench-5.
 
 The same bench at FIT_DEPTH 16 and 24, built as ``make bench-depths`` builds
-it but on one thread in a folder outside ``build/``, was not run with the
-final phase (an earlier form of it, with slot 2's beat held to P+2 instead of
-its lane, passed 12 of 12 runs at both depths).
+it but on one thread in a folder outside ``build/``, passed 12 of 12 runs at
+each depth (21.7 s and 21.3 s for all twelve), with the same edges in the new
+phase.
 
 Not tested
 ----------
