@@ -242,12 +242,12 @@ parentheses. A dash means that the stage was not reached.
      - `route-7 <route-7.rst>`_
    * - release-1
      - 08a01c9
-     - detailed route, second saved step; the third stopped with DRT-1231 (the run needs longer than a session here)
-     - +20.5 (global route)
+     - ECO's routing, third try (two stopped with DRT-1231); routing stopped at two saved steps
+     - -26.3 (routed, before the ECO); +1.7 after the ECO's repairs
+     - -110.1 (routed); 0.0 after the repairs
+     - +5.3 (routed)
      - 0
-     - +8.9 (global route)
-     - 0
-     - 5,268 after the first saved step, 38 after the second
+     - 38 router markers after the second step; sign-off's routing check: 16 and one short
      - 46,035 (30,315 at global route)
      - `release-1 <release-1.rst>`_
    * - drt-resume-1

@@ -288,7 +288,13 @@ The ECO's routing session stopped in its incremental pass, 66 min after it
 started, with DRT-1231 on the same scan-enable pin as the third step,
 ``g_slot[2].u_packer.g_list[3].length[0]$_DFF_P_/SE``. The retry destroyed
 the wires of its net (``net14879``) and routed again from the saved
-``eco_repaired.odb``, without repeating the repairs.
+``eco_repaired.odb``, without repeating the repairs. The second try stopped
+the same way on another packer scan-enable pin,
+``g_slot[0].u_packer.g_list[28].length[0]$_DFF_P_/SE`` (``net14896``),
+after passing the first pin's place. The third try, with both nets
+destroyed, had reached 60% of its incremental pass (1,594 markers, 1 h 12 min)
+when the session ended, so the ECO's routing, its final report and GDS,
+sign-off and the hand-off have not run.
 
 Own checks on the routed block
 ------------------------------

@@ -19,23 +19,22 @@ the placed database of the earlier run place-2 (`make placement-image`).
 
 The block is **not signed off**, and the RTL frozen at commit 08a01c9 (see
 "RTL freeze" below) has no complete routed database yet. Release-1, `make
-signoff` from a clean checkout of commit b4dc06a, reaches global route with
-no overflow, setup inside its 20 ps stage margin and hold 1.1 ps short of
-its 10 ps margin. On this machine the whole run takes longer than a session,
-whose end stops every run, so its detailed routing now runs in saved steps.
-The first step, the router's passes 0 to 2 from release-1's global route,
-left 5,268 markers, and the second, which continued from its wires with an
-incremental pass and two repair passes, left 38; both are saved in the release
-build, and the steps after them have not been saved yet (see "Open items"). No complete `signoff run` has been
-made on this RTL. The last complete one is route-5's, on the RTL of 733cf14
-(SIGNOFF FAIL, 23 checks passing, `runs/signoff.csv`), and its rows below
-are marked as such. Figures come from the runs named in the last column,
-made with the flow of the commit that the record names; the records are in
-`runs/`.
+signoff` from a clean checkout of commit b4dc06a, continued on its build with
+the flow of 03ea4ae (`ROUTE_STEP_PASSES=2 ROUTE_STEP_LIMIT=2`). It has two
+saved routing steps (38 router markers; sign-off's routing check on the
+second step found 16 markers at six places and one short), the finish stage,
+and the ECO's repairs (setup -26.3 to +1.7 ps, 114 slew pins to 0). The ECO's
+routing was stopped twice by DRT-1231 on scan-enable pins and was in its third
+try when the session ended, so no final database, complete `signoff run`,
+hand-off views or layout picture of this RTL exist yet (see "Open items").
+The last complete `signoff run` is route-5's, on the RTL of 733cf14 (SIGNOFF
+FAIL, 23 checks passing, `runs/signoff.csv`), and its rows below are marked
+as such. Figures come from the runs named in the last column, made with the
+flow of the commit that the record names; the records are in `runs/`.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) with the data length fault before the pick and the register timings added; 12 of 12 at FIT_DEPTH 16 and 24 (`make bench-depths`) | bench-5 (08a01c9) |
+| Bench runs | all pass | 12 of 12, with the packer's data length fault in the window before the pick; 12 of 12 at FIT_DEPTH 16 and 24; sign-off's bench, coverage and mutants pass (`make bench` on 65e9a38) | bench-6 (08a01c9) |
 | Bench on the netlists | every run on both | 24 of 24: every run on the synthesized netlist and on the global-route netlist with scan and repair buffers | route-6 `--only gatesim -D stage=5_1_grt` (08a01c9) |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | bench-5 (08a01c9) |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-5 (08a01c9) |
@@ -47,17 +46,17 @@ made with the flow of the commit that the record names; the records are in
 | Placed setup (slow, ideal clocks) | project target: no path worse than -25 ps | +3.7 ps worst, no negative slack (placement repair aims at a 30 ps margin); hold -14.6 ps before repair | route-6, `make timing-place` (08a01c9) |
 | Setup at global route | margin 20 ps | +20.5 ps worst after every repair (30 endpoints under the margin before the setup repair) | release-1 (08a01c9) |
 | Hold at global route | margin 10 ps | **+8.9 ps** once the repaired nets were routed again (the repair ended at +10.0 ps on its own estimate); 950 hold buffers at the tree and 158 at global route (route-5: 8,268 and 458) | release-1 (08a01c9) |
-| Setup and hold, extracted | 0 ps at both corners | route-5: **-20.5 ps** setup at 66 endpoints (lane crossbar, since restructured), **-12.6 ps** hold at `scan_in[8]` (scan ports now at their chain ends) | route-5 sign-off (733cf14) |
-| Slew | Liberty and SDC limits | none over the limit in the flow at global route; route-5 sign-off: **114 pins over 320 ps** on long scan port wires | route-6 (08a01c9); route-5 sign-off (733cf14) |
+| Setup and hold, extracted | 0 ps at both corners | release-1 routed block before the ECO: **-26.3 ps** setup (9 endpoints, TNS -110.1 ps), hold +5.3 ps; the ECO's repairs left +1.7 and +5.3 ps on wire-load estimates of the changed nets, not yet routed | release-1 finish and ECO (08a01c9) |
+| Slew | Liberty and SDC limits | release-1 routed block before the ECO: **114 pins over 320 ps** (worst 397 ps, loads of a 110-input net); 0 after the ECO's repairs, not yet routed | release-1 finish and ECO (08a01c9) |
 | Clock skew (own script, 125 ps) | | clk_core 78.7 ps slow, 49.6 fast; clk_reg 14.2 and 10.3 (placement estimate after the tree); route-5 extracted: 99.5 and 66.2 | route-6 tree (08a01c9); route-5 final (733cf14) |
 | SLVT share | at most 25% of cells | 0.0% placed | route-6 (08a01c9) |
-| Routing and DRC | no overflow, no DRC | 0 overflow at global route; first saved step: 50,672 / 6,776 / 5,268 router markers after passes 0 to 2; second step: 7,622 found by its incremental pass, 280 and 38 after two repair passes (release-1); route-5: 0 after six passes in 3 h 19 min | release-1 (08a01c9) |
+| Routing and DRC | no overflow, no DRC | 0 overflow at global route; two saved steps left 5,268 and 38 router markers; sign-off's routing check on the second step: **16 markers at six places and one short on M5**; the ECO's routing has not finished | release-1 (08a01c9) |
 | Final netlist against the RTL | proved | passes on route-6's placed database (equivalence to the synthesized netlist passes too); synthesis keeps every RTL register | route-6 `--only rtl,equiv -D stage=3_place` (08a01c9) |
 | Structure, crossings, grid, macros, placement, size | pass | pass on route-6's placed database | route-6 partial sign-off (08a01c9) |
 | IR drop | 3% per rail | 2.21% VDD, 2.12% VSS with the grid of M8 and M9 pairs centred on the bumps, on route-5's rebuilt database (sign-off's ir check); route-5 as built: **VSS 4.36%** | ir-1 (733cf14) |
 | Complete `signoff run` | SIGNOFF PASS | not run on 08a01c9 (release-1 stopped in detailed routing); route-5: SIGNOFF FAIL, 23 pass | route-5 (733cf14), `runs/signoff.csv` |
-| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 11.2% and 35.2%; cause found (scan-enable pin access, coupling), no layer table meets the limits | rc-1 on route-5 (733cf14) |
-| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | route-5: 93.3%; not yet measured with the margins in force | route-5 (733cf14) |
+| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 10.2% and 35.2% on the routed block; a refitted table gives at best 9.7% and 30.0%, exact routed lengths 7.5% and 26.5% | release-1 base `6_final` (08a01c9) |
+| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | **fails**: 83.7%; extraction loses 3.4 ps on median against the 20 ps margin | release-1 base `6_final` (08a01c9) |
 | Scan shift (own script) | every chain | passes: 80 chains of 271 to 379 flops after the tree's restitching | route-6 tree (08a01c9) |
 | Reset simulation (own script) | no control output unknown after reset | passes: 8 control outputs known 300 core and 75 register cycles after release | route-6 synthesis (08a01c9) |
 | Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | built by `make handoff` with a manifest from route-5's final database; from route-6 once it is routed | handoff-1 on route-5 (733cf14) |
@@ -99,23 +98,24 @@ The changes since 733cf14 each answer a failing test or report:
 
 Listed misses are in `signoff/pending`.
 
-- Run time. On the machine of release-1 (Xeon at 2.0 GHz, 15 cores, 47 GB)
-  the stages before detailed routing took 1 h 34 min, and the router's
-  passes 0, 1 and 2 took 1 h 33 min, 2 h 13 min and 1 h 41 min on fourteen threads
-  (peak 45.2 GB), so a complete `make signoff` takes longer than a session.
-  Detailed routing therefore runs in saved steps (`make signoff
-  ROUTE_STEP_PASSES=2`): the first step runs the router's passes 0 to 2 and
-  saves its database, each later step continues from the saved wires with
-  an incremental pass and two repair passes (run drt-resume-2), and an
-  antenna step of its own follows the last. On the block the second step
-  took 3 h 50 min (incremental pass 1 h 35 min, repair passes 1 h 46 min and
-  19 min) and left 38 markers (release-1). The third step stopped 46 min
-  into its incremental pass with DRT-1231, a scan flop's enable pin without
-  an access point in the router (release-1). The step driver now destroys
-  that net's wires and runs the step again, which has not yet run on the
-  block. The release build keeps its stamped databases, so the next
-  `make signoff` with the same settings goes on from the second step.
-- The RC correlation fails (11.2% and 35.2% on route-5, run rc-1). Global
+- Run time and the ECO's routing. On the machine of release-1 (Xeon at
+  2.0 GHz, 15 cores, 47 GB) the stages before detailed routing took
+  1 h 34 min, and the router's first three passes 5 h 27 min on fourteen
+  threads, so detailed routing runs in saved steps (`ROUTE_STEP_PASSES=2`).
+  Each reload of a routed database shows markers that its own session did
+  not count. On gcd they are all M1 spacing markers of the clock root, which
+  carries the tree's non-default rule, at the buffers that it drives, and
+  neither the router's checker nor sign-off's routing check reports them
+  (release-1, "Markers after a reload"), so release-1 stopped at two
+  routing steps (`ROUTE_STEP_LIMIT=2`) and leaves the rest to the ECO's
+  routing. That routing runs in a session of its own from the saved
+  repaired database (`eco_repaired.odb`). It stopped twice with DRT-1231 on
+  packer scan-enable pins (nets `net14879` and `net14896`), about an hour
+  into its incremental pass each time, and its third try, with both nets
+  destroyed, had reached 60% of that pass when the session ended. Why the
+  router finds no access point for these pins is not known.
+- The RC correlation fails (10.2% and 35.2% on release-1's routed block,
+  11.2% and 35.2% on route-5, run rc-1). Global
   route reaches the scan flops' enable pins through M2 and gives scan-enable
   nets 1.7 times their routed length, and coupling makes up 29% to 70% of a
   net's capacitance, which a per-layer table cannot follow. Three attempts
@@ -172,12 +172,14 @@ Listed misses are in `signoff/pending`.
   keep one phase to each other. Not measured are the extra edge that a
   synchronizer can take in silicon and the loss of a `FLUSH` write at a
   register reset within seven cycles of its acknowledge.
-- CI took 1,187 s on CI's machine at the landing of 18b4619, against an aim
-  of 1,200 s (1,924 s at the landing before). CI now stops at the skip-IO
+- CI took 1,080 s on CI's machine at the landing of 73980f8 and 1,187 s at
+  that of 18b4619, against an aim of 1,200 s (1,924 s at the landing before). CI now stops at the skip-IO
   global placement and stitches the chains there with the flow's stitch
   script (run ci-3), which took the 907 s timing- and routability-driven
-  global placement off its critical path. The margin is 13 s, so a longer
-  bench or a slower CI machine puts it over the aim again.
+  global placement off its critical path. The margin is 13 to 120 s
+  between landings, so a longer bench or a slower CI machine can put it over
+  the aim again; the `error_data` run grew by 0.8 us of simulated time since
+  (bench-6).
 
 ## Layout of the repository
 
