@@ -559,16 +559,23 @@ and runs its end iteration too). Each later step loads the last saved
 step and continues from its wires in the router's single-step mode
 (``flow/drt_continue.tcl``): one incremental pass routes any net without
 wires and finds the markers that the wires have, and then up to
-``ROUTE_STEP_PASSES`` repair passes rip up and route again only the nets at
-a marker (from the fifteenth repair pass on, also those near one), with the
+``ROUTE_STEP_REPAIRS`` repair passes (by default ``ROUTE_STEP_PASSES``) rip
+up and route again only the nets at a marker (from the fifteenth repair pass on, also those near one), with the
 clip grid moved by one gcell a pass and the marker cost doubled every seven
 passes. Routing steps go on until one leaves no marker or the limit is
 reached. An antenna step of its own then repairs antennas and routes the
 repaired nets in the same way, so that a stop in it keeps the routed wires,
 and routing steps follow again if it leaves markers (the limit counts only
 routing steps). A step is complete once its key file is written, and the key names the
-global route's stamp and the settings, so a later ``make route`` goes on
-from the last complete step and drops the steps of another global route.
+global route's stamp, ``ROUTE_STEP_PASSES`` and the thread count, so a later
+``make route`` goes on from the last complete step and drops the steps of
+another global route. ``ROUTE_STEP_REPAIRS`` may change between runs without
+dropping a step. Since a later step's incremental pass costs about as much
+as a full pass, later steps are best given more repair passes than the
+first step has passes: a session that can give the router about 3 h 30 min
+on this block runs passes 0 and 1 as the first step
+(``ROUTE_STEP_PASSES=1``), and the next one continues with
+``ROUTE_STEP_REPAIRS=3``.
 Each step repeats pin access (about 9 minutes on this block on the machine
 of release-1), and each later step an incremental pass over every clip. A
 step that stops with DRT-1231 (a pin without an access point in the router,
@@ -739,7 +746,7 @@ Stage          Margin     Read by
 placement      30 ps      ``place_repair.tcl``, setup repair after the resizer step,
                           ideal clocks
 clock tree     30 ps      ``cts_post.tcl``, setup repair and hold repair
-global route   20 ps      ``global_route.tcl``, setup repair and hold repair, and the
+global route   10 ps      ``global_route.tcl``, setup repair and hold repair, and the
                           stage-margin check
 ============== ========== ============================================================
 
@@ -751,8 +758,9 @@ take a path below it. In place-3 the tree's hold repair ran without it and
 took setup from +30.5 to +3.2 ps. In place-4, with it, the tree stage ended
 at +29.9 ps and global route at +20.1 ps. ``make stage-margins`` judges the
 global-route margin against the extraction of a routed database, by the
-rule that the specification gives under "Stage margins". No routed run has
-carried the margins yet.
+rule that the specification gives under "Stage margins". Release-1 carried
+a 20 ps global-route margin and failed that check with 83.7%; the 10 ps
+margin is derived from its data, and no routed run has carried it yet.
 
 The margins hold as far as route-5 reaches, from which they were derived:
 its netlist at 60% utilization at global route, 0.50 and 0.40 of capacity on

@@ -494,21 +494,33 @@ Stage margins
 
 Timing repair at placement, after the clock tree and after global route must
 keep a setup margin at the slow corner, so that what the later stages and
-extraction take does not end as a miss at sign-off. The margins come from
-route-5, whose repairs all aimed at zero slack.
+extraction take does not end as a miss at sign-off. The tree and placement
+margins come from route-5, whose repairs all aimed at zero slack; the
+global-route margin comes from release-1, the first routed run that carried
+the margins.
 
 ============ ====== ===========================================================
-Stage        Margin Derivation from route-5
+Stage        Margin Derivation
 ============ ====== ===========================================================
-global route 20 ps  Global route read 0.0 ps and sign-off -20.5 ps at the
-                    worst endpoints, and 85% of the 1,000 worst endpoints lost
-                    at most 24 ps between the two.
-clock tree   30 ps  The tree ended at +0.1 ps and global route read -56.9 ps
-                    before its repair, so global routing took up to 57 ps on a
-                    few endpoints. Its repair is also the slowest of the
-                    three, so the tree keeps 10 ps more than global route.
-placement    30 ps  The tree took only 8 ps from the placed worst path, so
-                    placement aims at the tree's margin.
+global route 10 ps  Release-1: over the 1,000 worst endpoints of its routed
+                    block before the ECO, global route's slack lay 3.4 ps
+                    above the extracted slack on median, where the 20 ps
+                    margin taken from route-5 expected about 20 ps, so only
+                    83.7% of the endpoints lay within the window below. On
+                    the same endpoints a margin of 0, 5, 10 and 15 ps puts
+                    95.6%, 97.3%, 95.9% and 90.6% within it. 10 ps is the
+                    largest of these with more than 95% within, so that the
+                    repair keeps the most in hand for the endpoints that lose
+                    more than the median (up to 54 ps, which the ECO
+                    repairs). Route-5 (20 ps): global route read 0.0 ps and
+                    sign-off -20.5 ps at the worst endpoints.
+clock tree   30 ps  Route-5: the tree ended at +0.1 ps and global route read
+                    -56.9 ps before its repair, so global routing took up to
+                    57 ps on a few endpoints. Its repair is also the slowest
+                    of the three, so the tree kept 10 ps more than the 20 ps
+                    global-route margin of that time, and keeps it.
+placement    30 ps  Route-5: the tree took only 8 ps from the placed worst
+                    path, so placement aims at the tree's margin.
 ============ ====== ===========================================================
 
 Each stage's setup repair aims at its margin, and the hold repairs of the
@@ -520,7 +532,7 @@ take, and it is checked against them. On at least 90% of the 1,000 endpoints
 with the worst setup slack at the slow corner after global route, the
 global-route slack less the margin must lie within 30 ps of the slack with
 extracted parasitics, both taken on the same routed database. For example,
-an endpoint that global route repairs to +20 ps and that extraction reads at
+an endpoint that global route repairs to +10 ps and that extraction reads at
 0 ps is exactly on target.
 
 ``make stage-margins`` runs ``scripts/stage_margins.tcl``. It reads the
@@ -532,7 +544,9 @@ window. Its negative case is a table whose global-route slack lies 50 to
 
 Route-5 passed the check with every margin at 0 (933 of 1,000 endpoints
 within 30 ps), and route-3, with the platform's layer RC, failed it (43 of
-1,000). No routed run has been made with the margins in force.
+1,000). Release-1, routed with a 20 ps global-route margin, failed it
+(837 of 1,000), which set the margin of 10 ps above. No routed run has been
+made with the 10 ps margin.
 
 Verification
 ------------

@@ -75,15 +75,17 @@ global-route: cts
 # and took 3 min 48 s from 20% to 30% of the pass against 3 min 12 s.
 DRT_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
-# With ROUTE_STEP_PASSES above 0, detailed routing runs in steps of that many passes (at most
-# ROUTE_STEP_LIMIT steps), each saved as results/.../route_step<N>.odb, so that a run stopped between
-# steps goes on from the last one. The first step runs the router's own passes 0 to N; each later
-# step continues from the saved wires with N repair passes, and an antenna step of its own follows
-# the last (flow/route_step.tcl, runs drt-resume-1 and drt-resume-2). 0 routes in one go.
+# With ROUTE_STEP_PASSES above 0, detailed routing runs in steps (at most ROUTE_STEP_LIMIT), each
+# saved as results/.../route_step<N>.odb, so that a run stopped between steps goes on from the last
+# one. The first step runs the router's own passes 0 to ROUTE_STEP_PASSES; each later step continues
+# from the saved wires with ROUTE_STEP_REPAIRS repair passes, and an antenna step of its own follows
+# the last (flow/route_step.tcl, runs drt-resume-1 and drt-resume-2). 0 routes in one go. A later
+# step's incremental pass costs about as much as a full pass, so later steps carry more passes.
 ROUTE_STEP_PASSES ?= 0
+ROUTE_STEP_REPAIRS ?= $(ROUTE_STEP_PASSES)
 ROUTE_STEP_LIMIT ?= 6
 STAMP_DRT = $(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) \
-	$(if $(filter-out 0,$(ROUTE_STEP_PASSES)),--setting ROUTE_STEP=$(ROUTE_STEP_PASSES)/$(ROUTE_STEP_LIMIT))
+	$(if $(filter-out 0,$(ROUTE_STEP_PASSES)),--setting ROUTE_STEP=$(ROUTE_STEP_PASSES)/$(ROUTE_STEP_REPAIRS)/$(ROUTE_STEP_LIMIT))
 
 route: global-route
 	test -f $(DRT_MALLOC) || { echo "route: $(DRT_MALLOC) missing (apt package libjemalloc2)"; exit 1; }
@@ -91,7 +93,7 @@ route: global-route
 	if [ $(ROUTE_STEP_PASSES) -gt 0 ]; then \
 	  LD_PRELOAD=$(DRT_MALLOC) flow/route_steps.sh $(RESULTS) \
 	    "$$(cat $(BUILD)/stamps/grt.sha256) $(ROUTE_STEP_PASSES) $(ROUTE_CORES) $(DRT_MALLOC)" \
-	    $(ROUTE_STEP_PASSES) $(ROUTE_STEP_LIMIT) -- $(ORFS_ROUTE); \
+	    $(ROUTE_STEP_PASSES) $(ROUTE_STEP_REPAIRS) $(ROUTE_STEP_LIMIT) -- $(ORFS_ROUTE); \
 	fi
 	LD_PRELOAD=$(DRT_MALLOC) $(ORFS_ROUTE) route
 	$(STAMP_DRT) record route

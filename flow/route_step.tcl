@@ -1,7 +1,7 @@
 # One step of detailed routing, saved as its own database with its marker count beside it.
 # The first step starts from the global route and runs the router's own passes 0 to
 # ROUTE_STEP_PASSES (the end iteration too). A later step continues from the saved wires
-# (flow/drt_continue.tcl): an incremental pass finds their markers, then up to ROUTE_STEP_PASSES
+# (flow/drt_continue.tcl): an incremental pass finds their markers, then up to ROUTE_STEP_REPAIRS
 # repair passes route again only the nets at or near a marker. An antenna step repairs antennas and
 # routes the repaired nets in the same way, saved on its own so that a stop in it keeps the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,6 +12,7 @@ set out_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze 
   -verbose 1]
 set step $::env(ROUTE_STEP)
 set passes $::env(ROUTE_STEP_PASSES)
+set repairs $::env(ROUTE_STEP_REPAIRS)
 
 source flow/drt_continue.tcl
 
@@ -24,7 +25,7 @@ if {$::env(ROUTE_STEP_ANTENNA)} {
   if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set repair_antennas_iters 0
     while {$repair_antennas_iters < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
-      set markers [drt_continue 0 $passes $out_args]
+      set markers [drt_continue 0 $repairs $out_args]
       incr repair_antennas_iters
     }
   }
@@ -33,7 +34,7 @@ if {$::env(ROUTE_STEP_ANTENNA)} {
   log_cmd detailed_route {*}$out_args -droute_end_iter $passes
   set markers [detailed_route_num_drvs]
 } else {
-  set markers [drt_continue [expr {($step - 2) * $passes}] $passes $out_args]
+  set markers [drt_continue [expr {($step - 2) * $repairs}] $repairs $out_args]
 }
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_STEP_TO)

@@ -3,13 +3,14 @@
 # stopped between steps goes on from the last complete one (flow/route_step.tcl runs one step).
 # Routing steps run until one leaves no marker or LIMIT of them are done; an antenna step then
 # follows, and routing steps again if it left markers.
-# usage: route_steps.sh RESULTS_DIR KEY PASSES LIMIT -- ORFS make command
+# usage: route_steps.sh RESULTS_DIR KEY PASSES REPAIRS LIMIT -- ORFS make command
 set -euo pipefail
 results=$1
 key=$2
 passes=$3
-limit=$4
-shift 5
+repairs=$4
+limit=$5
+shift 6
 orfs=("$@")
 logs=${results/\/results\//\/logs\/}
 
@@ -54,7 +55,7 @@ while :; do
   flow/drt_retry.sh "$logs/route_step$step.log" "$results/route_step$step.destroy" -- \
     "${orfs[@]}" run RUN_SCRIPT=flow/route_step.tcl RUN_LOG_NAME_STEM=route_step$step \
     ROUTE_STEP=$((routing_steps + 1)) ROUTE_STEP_FROM=$from ROUTE_STEP_TO=route_step$step.odb \
-    ROUTE_STEP_PASSES="$passes" ROUTE_STEP_ANTENNA=$antenna ROUTE_STEP_MARKERS="${markers:-0}" \
+    ROUTE_STEP_PASSES="$passes" ROUTE_STEP_REPAIRS="$repairs" ROUTE_STEP_ANTENNA=$antenna ROUTE_STEP_MARKERS="${markers:-0}" \
     ROUTE_STEP_DESTROY="$results/route_step$step.destroy"
   echo "$key" > "$results/route_step$step.key"
   read -r markers _ < "$results/route_step$step.markers"
