@@ -638,15 +638,32 @@ Setting (``flow/flow.mk``)  Default                Use
 The ECO reads the final SDC alone, because that already carries the port
 budgets counted from the built tree. Sourcing the flow's SDC on top of it
 gave each port a second input delay with another reference pin, and the
-timer crashed. It repairs slew and capacitance, then setup, then hold and
+timer crashed.
+
+It tries setup first with threshold-voltage swaps alone. The kit's
+threshold-voltage variants of a cell differ only in their implant layers,
+so a swapped cell keeps its pins and every routed wire stands. When the
+swaps leave no setup, hold, slew or capacitance miss, the ECO ends there:
+its routing session makes the swaps listed in ``eco_repaired.swaps`` on the
+routed database itself and skips detailed routing, which on this block
+would begin with an incremental pass over the whole die (1 h 35 min in
+release-1). The swaps are made in the routing session because the resizer
+destroys the wires of every net on a cell that it swaps, and closing the
+incremental global route does the same for every net that it marked. On
+``gcd`` with every cell set to the low threshold voltage and the clock set
+to 670 ps, the swaps took setup from -132.6 to +1.7 ps with 32 cells, and
+the final database had every net routed, no marker in the router's checker
+and +3.5 ps setup with the extracted parasitics (run eco-2).
+
+Otherwise it repairs slew and capacitance, then setup, then hold and
 then slew once more, locks every cell that it did not add or resize during
 legalization, routes again only the nets with a new, moved or resized pin
 (detailed routing runs only when there is such a net, and continues from
 the routed wires as a later routing step does, so that it touches only the
 nets without wires and the markers), and writes
 ``6_1_fill.odb`` for the variant's final report and GDS.
-``reports/.../eco/eco_changes.txt`` lists each cell that it added, resized
-or removed.
+``reports/.../eco/eco_changes.txt`` lists each cell that it added, resized,
+swapped to the same footprint or removed.
 
 The repairs (``flow/eco.tcl``) and the routing (``flow/eco_route.tcl``) run
 in two sessions. The repaired database, ``eco_repaired.odb``, is saved with

@@ -35,29 +35,75 @@ foreach net [$block getNets] {
   set nets_before([$net getName]) [llength [$net getITerms]]
 }
 
+# Two masters share a footprint when their outlines and every pin's shapes are the same, as the
+# kit's threshold-voltage variants of a cell are (only their implant layers differ). A cell swapped
+# to a master of the same footprint keeps its routed wires.
+proc eco_footprint {master_name} {
+  global eco_footprints
+  if {[info exists eco_footprints($master_name)]} {
+    return $eco_footprints($master_name)
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  set eco_footprints($master_name) $shapes
+  return $shapes
+}
+proc eco_same_footprint {a b} {
+  expr {$a eq $b || [eco_footprint $a] eq [eco_footprint $b]}
+}
+
+# The resizer's moves mark nets in the incremental global route, which must be open before any of
+# them (a swap with it closed crashed in GlobalRouter::addDirtyNet).
 remove_fillers
 global_route -start_incremental
 
-# slew and capacitance, then setup and hold. With extracted parasitics a small margin serves: on
-# route-5 a repair with none left loads at 320.1 to 320.4 ps against the 320 ps limit.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -skip_last_gasp
-# Sign-off's own parasitics leave little to allow for, so the hold margin is smaller than the flow's.
-set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
-set hold_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
-source flow/hold_repair.tcl
-# The hold buffers load their drivers, so slew is repaired once more (route-5: three pins at 327 ps
-# after the hold repair).
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-eco_report "after repair (extracted parasitics, estimates on the changed nets)"
+# First the repairs that keep every footprint: setup by threshold-voltage swaps alone. When they
+# leave no setup, hold, slew or capacitance miss, no wire changes and the ECO needs no routing,
+# which on this block takes a full incremental pass of the router over the die (about 1.5 h in
+# release-1) before it repairs anything.
+set setup_worst [sta::worst_slack_cmd max]
+if {$setup_worst < 0} {
+  repair_timing -setup -sequence vt_swap -skip_last_gasp
+}
+eco_report "after threshold-voltage swaps (extracted parasitics)"
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set eco_routed [expr {$setup_worst < 0 || $hold_worst < 0 || $electrical > 0}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses after the swaps: %s" \
+  [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}] $electrical \
+  [expr {$eco_routed ? "repairs that change wires follow" : "no wire changes"}]]
 
-# Only new and resized cells move. A moved neighbour lost its pins' access points in the router
-# (DRT-1231) on nets that were not routed again.
+if {$eco_routed} {
+  # slew and capacitance, then setup and hold. With extracted parasitics a small margin serves: on
+  # route-5 a repair with none left loads at 320.1 to 320.4 ps against the 320 ps limit.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -skip_last_gasp
+  # Sign-off's own parasitics leave little to allow for, so the hold margin is smaller than the flow's.
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+  set hold_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+  source flow/hold_repair.tcl
+  # The hold buffers load their drivers, so slew is repaired once more (route-5: three pins at 327 ps
+  # after the hold repair).
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  eco_report "after repair (extracted parasitics, estimates on the changed nets)"
+}
+
+# Only new and resized cells move; a cell swapped to the same footprint stays. A moved neighbour
+# lost its pins' access points in the router (DRT-1231) on nets that were not routed again.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![info exists before($name)]} continue
-  if {[lindex $before($name) 2] ne [[$inst getMaster] getName]} continue
+  if {![eco_same_footprint [lindex $before($name) 2] [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -72,6 +118,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   if {[info exists before($name)] && $before($name) eq $now} continue
+  if {[info exists before($name)] && [lrange $before($name) 0 1] eq [lrange $now 0 1]
+      && [eco_same_footprint [lindex $before($name) 2] [lindex $now 2]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -97,6 +145,7 @@ puts "eco: [dict size $touched] nets routed again"
 set changes [open $::env(REPORTS_DIR)/eco_changes.txt w]
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -104,8 +153,13 @@ foreach inst [$block getInsts] {
     puts $changes "added $name $master"
     incr added
   } elseif {[lindex $before($name) 2] ne $master} {
-    puts $changes "resized $name [lindex $before($name) 2] $master"
-    incr resized
+    if {[eco_same_footprint [lindex $before($name) 2] $master]} {
+      puts $changes "swapped $name [lindex $before($name) 2] $master"
+      incr swapped
+    } else {
+      puts $changes "resized $name [lindex $before($name) 2] $master"
+      incr resized
+    }
   }
 }
 set removed 0
@@ -116,14 +170,26 @@ foreach name [array names before] {
   }
 }
 close $changes
-puts "eco: $added cells added, $resized resized, $removed removed"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco: $added cells added, $resized resized, $swapped swapped to the same footprint, $removed removed"
 
 # The repaired database is saved before detailed routing, which flow/eco_route.tcl runs in a session
 # of its own, so that a routing run that stops is made again from here.
-orfs_write_db $::env(RESULTS_DIR)/eco_repaired.odb
 orfs_write_sdc $::env(RESULTS_DIR)/eco_repaired.sdc
-set nets_file [open $::env(RESULTS_DIR)/eco_repaired.nets w]
-puts $nets_file [join [dict keys $touched] "\n"]
-close $nets_file
+if {$eco_routed} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  orfs_write_db $::env(RESULTS_DIR)/eco_repaired.odb
+  set nets_file [open $::env(RESULTS_DIR)/eco_repaired.nets w]
+  puts $nets_file [join [dict keys $touched] "\n"]
+  close $nets_file
+} else {
+  # The resizer destroys the wires of every net on a cell that it swaps (80 nets for 32 swaps on
+  # gcd), so the swaps alone are saved, and the routing session makes them on the routed database.
+  set swaps_file [open $::env(RESULTS_DIR)/eco_repaired.swaps w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[info exists before([$inst getName])] && [lindex $before([$inst getName]) 2] ne $master} {
+      puts $swaps_file [list [$inst getName] $master]
+    }
+  }
+  close $swaps_file
+}

@@ -310,3 +310,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `bench-6 <bench-6.rst>`_
+   * - eco-2
+     - --
+     - ECO by threshold-voltage swaps alone on the installed ``gcd`` example (clock 670 ps in the ECO's SDC): no routing, every net wired, 0 router markers
+     - +3.5 (extracted)
+     - 0
+     - +9.2
+     - --
+     - 0
+     - --
+     - `eco-2 <eco-2.rst>`_
