@@ -41,17 +41,18 @@ routed database that it loads, where no global route is open.
 Result
 ------
 
-================================= ============ ============
-Clock in the ECO's SDC            660 ps       670 ps
-================================= ============ ============
-Setup before                      -142.6 ps    -132.6 ps
-Setup after the swaps             -6.7 ps      +1.7 ps
-Cells swapped                     38           32
-Path taken                        repairs that every net wired, 0
-                                  change wires markers, +3.5 ps
-                                  (stopped at  extracted
-                                  RSZ-0074)
-================================= ============ ============
+================================= =============== ===============
+Clock in the ECO's SDC            660 ps          670 ps
+================================= =============== ===============
+Setup before                      -142.6 ps       -132.6 ps
+Setup after the swaps             -6.7 ps         +1.7 ps
+Cells swapped                     38              32
+Repairs that change wires         ran, stopped    skipped
+                                  at RSZ-0074
+Nets without wires at the end     --              0
+Router's checker                  --              0 markers
+Setup, extracted, final database  --              +3.5 ps
+================================= =============== ===============
 
 At 660 ps the swaps left -6.7 ps, so the ECO went on to the repairs that
 change wires and stopped in ``repair_design`` with RSZ-0074, as it did on
