@@ -1,19 +1,23 @@
 Ports and registers
 ===================
 
-This is what the block shows at its pins. Every input is sampled at a rising
-edge of its clock and every output comes from a register, so each output
-changes only just after a rising edge. The one exception is the reset gating
-of the handshake outputs, described under `Resets`_. Bit 0 is the least
-significant bit of every field, and bytes travel little endian (byte 0 of a
-64-bit word is bits 7:0).
+This is what the block shows at its pins. Every input of the MAC, PHY and
+register ports is sampled at a rising edge of its clock and every output
+comes from a register, so each output changes only just after a rising edge.
+The one exception is the reset gating of the handshake outputs, described
+under `Resets`_. Bit 0 is the least significant bit of every field, and bytes
+travel little endian (byte 0 of a 64-bit word is bits 7:0). Each port name
+carries the prefix of its interface (``mac_req_``, ``mac_dma_``,
+``phy_lane_``, ``phy_len_`` or ``reg_``), and only the clocks, resets, scan
+and test pins go without one.
 
 In the port tables, Clock names the clock whose rising edge samples an input
 or launches an output. Reset gives an output's value while its domain is in
 reset. "0 at once" means that the output falls as soon as the reset pin falls,
 without waiting for an edge, "0" means that it is cleared at the first edge of
 its clock in reset, and "none" means that it keeps what it held and is unknown
-after power-on.
+after power-on. The inputs of the MAC, PHY and register ports are ignored
+while their domain is in reset, so they need no particular value then.
 
 Clocks, resets and test
 -----------------------
@@ -107,7 +111,8 @@ Request header (HEAD):
 ========= ================ =================================================
 Bits      Field            Meaning
 ========= ================ =================================================
-61:54     ``tag``          PPDU tag, returned on every report beat
+61:54     ``tag``          PPDU tag, returned on every report beat. The block
+                           does not interpret it, so tags need not be unique.
 53:51     ``user_count``   Number of users less one (1 to 8 users)
 50:42     ``txop_symbols`` TXOP limit as a count of data symbols (2 to 511)
 41:24     reserved         Must be zero; ignored
@@ -202,10 +207,12 @@ non-last beat with ``mac_dma_bytes`` other than 0 is discarded and puts the
 slot into its error state at once, two edges after it is taken. Both faults
 set the data length cause bit of ``ERROR``.
 
-``mac_dma_ready[u]`` is 0 while the core is in reset, while the ring and its
-fill buffer are full, and while a flush of slot u is in progress. It is
-a register output, so it never depends on the other DMA inputs in the same
-cycle. It can fall one edge after the fill buffer fills, and the block keeps
+``mac_dma_ready[u]`` is 0 while the core is in reset, while slot u's fill
+buffer is full, and while a flush of slot u is in progress. The fill buffer
+fills when the ring is full, and it can also fill for a while when the ring
+has room, for example while the packer's reads take the ring's single port
+(see `Where requests meet`_). It is a register output, so it never depends on
+the other DMA inputs in the same cycle. It can fall one edge after the fill buffer fills, and the block keeps
 room for the beat taken at that edge. Beats for a slot in its error state
 are taken and discarded. The MAC need not hold a beat that is not taken, and
 ``mac_dma_user``, ``mac_dma_data``, ``mac_dma_bytes`` and ``mac_dma_last``
@@ -213,6 +220,21 @@ need only be valid at an edge where ``mac_dma_valid`` is 1. At every edge
 the beat on the port is taken when the ready bit of its slot is 1, so the MAC
 may offer another slot's beat in the next cycle. The beats of one slot must
 still arrive in order.
+
+The packer takes each MPDU's length from its descriptor, and the
+``mac_dma_bytes`` of a last beat is not checked against it. A last beat must
+still carry ((mpdu_length - 1) mod 16) + 1 bytes. When it gives 1 to 8 bytes
+where the descriptor needs 9 to 16, bytes 8 to 15 of that beat are undefined
+in the PSDU, and no fault is raised.
+
+The DMA data of a slot does not wait for its descriptors. The MAC may send an
+MPDU's beats before or after the descriptor and the request that carry it,
+and the slot's fill buffer, ring and prefetch buffer hold them. The packer
+reads them only for MPDUs of committed picks, so ``mac_dma_ready[u]`` can
+stay 0 while slot u has no committed pick to serve, or while the PHY holds
+back the lane that serves it. A MAC that waits for a DMA beat to be taken before it
+sends the descriptors and requests of that slot can therefore stop the slot
+for good. No bound on how long ``mac_dma_ready[u]`` stays 0 is given.
 
 PHY user lanes (``phy_lane_``)
 ------------------------------
@@ -272,11 +294,15 @@ Port                    Dir Width Clock        Reset     Description
 ``phy_len_psdu_length`` out 24    ``clk_core`` none      PSDU length in octets
 ``phy_len_eof_pad``     out 24    ``clk_core`` none      EOF padding in octets (PSDU length less
                                                          A-MPDU length)
-``phy_len_mpdu_count``  out 5     ``clk_core`` none      MPDUs that the PSDU carries
+``phy_len_mpdu_count``  out 5     ``clk_core`` none      MPDUs that the PSDU carries (k, 0 to
+                                                         FIT_DEPTH)
 ``phy_len_error``       out 1     ``clk_core`` 0         The slot is in its error state, and the PSDU
                                                          is all EOF padding
-``phy_len_nsym``        out 9     ``clk_core`` none      Common N_SYM,init of the PPDU
-``phy_len_ainit``       out 3     ``clk_core`` none      Common a,init of the PPDU (1 to 4)
+``phy_len_nsym``        out 9     ``clk_core`` none      N of the PPDU's common point (N, a), which
+                                                         is ``txop_symbols`` when the TXOP limit cut
+                                                         a pick
+``phy_len_ainit``       out 3     ``clk_core`` none      a of the common point (1 to 4), which is 3
+                                                         when the TXOP limit cut a pick
 ======================= === ===== ============ ========= ============================================
 
 Every cycle in which ``phy_len_valid`` is 1 is one beat. A PPDU of U users
@@ -287,6 +313,42 @@ the next cycle. Between beats every other field holds the values of the last
 beat. From a reset until the first beat ``phy_len_last`` and
 ``phy_len_error`` are 0 and the other fields keep what they held, which is
 unknown after power-on.
+
+The values follow the length equations of the specification.
+``phy_len_nsym`` and ``phy_len_ainit`` are the same on every beat of a PPDU,
+``phy_len_psdu_length`` is the user's PSDU length at that common point, and
+``phy_len_eof_pad`` is that length less the A-MPDU length S(k). A beat with
+``phy_len_error`` at 1 has ``phy_len_mpdu_count`` of 0, and its lane carries
+EOF padding from the first octet. A beat with ``phy_len_error`` at 0 can
+still be finished with EOF padding on its lane, when a data length fault is
+found in its data or its slot enters the error state before all of its data
+has been taken (see "Error state and slot flush" in the specification).
+
+Latency
+-------
+
+The report of a PPDU has a bound in time. When the header of a request is
+taken at a request boundary at edge h, the last report beat of its PPDU is
+sampled at an edge no later than h + 40 of ``clk_core``. The cycles that a
+header waits at the port with ``mac_req_ready`` at 0 are not counted, and
+each cycle in which the MAC holds back a USERS beat that is due is added to
+the bound. The bound holds for every FIT_DEPTH from 12 to 24, on queues of
+any depth and while the lanes are stalled, because a header taken at a
+boundary already holds the credits and subframe-list room that its request
+needs. A header taken without the admission check, because it cuts a request
+short, has no bound.
+
+For example, an eight-user request on its own is reported 36 cycles after
+its header, and one whose header comes right after the last beat of another
+eight-user request within 40. Single-user requests sent one a cycle over the
+eight slots are reported 22 cycles after their headers.
+
+The lane data of a PSDU has no upper bound in time, because it waits for the
+MAC's DMA data and for ``phy_lane_ready``. The throughput targets (at least
+16 PSDU octets a cycle over all lanes, and headers at most 16 cycles apart)
+are defined on the workload of "Rates and latency" in the specification, with
+MAC and PHY never stalling, and hold only for traffic of that kind. A single
+slot carries at most 8 octets a cycle.
 
 Register port (``reg_``)
 ------------------------
@@ -348,9 +410,24 @@ Address Register          Bits  Field           Access Reset       Meaning
                           1     ``core_up``     RO     none        Core out of reset
 ======= ================= ===== =============== ====== =========== ========================================
 
-Bits that the table does not list read 0 and ignore writes, and writes to
-RO registers are ignored. ``CONFIG`` reads 0x0000_0100 after a register
-reset, and ``STATUS`` bit 1 has no reset value (see below).
+An RW field reads back what was last written. An RO field ignores writes.
+The RW1S field of ``FLUSH`` takes a 1 written to a bit as a request and
+ignores a 0, and a read shows which requests are still outstanding. Bits that
+the table does not list read 0 and ignore writes. The port has no byte
+enables, so a write reaches every field of its register. ``CONFIG`` reads
+0x0000_0100 after a register reset, and ``STATUS`` bit 1 has no reset value
+(see below).
+
+No read has a side effect, so no register clears on read. Only two writes
+act beyond their own register. A write to ``CONFIG`` and a write of 1 to a
+``FLUSH`` bit are both sent to the core by the next configuration transfer.
+The bits of ``ERROR`` are cleared only by the flush of their slot and by a
+core reset, and the three counters only by a core reset.
+
+The Reset column gives the value after a register reset. For ``ERROR``, the
+counters and the pending part of ``FLUSH`` that is the value of the copy held
+in the register domain, and the core's own state shows after the next status
+transfer, as described below.
 
 Each register lives either in the register domain or in the core, and a
 crossing sits between the two:
@@ -361,9 +438,11 @@ Register             Crossing                   Timing
 ``ID``, ``SCRATCH``, None, held in the register A write is read back by the next
 ``CONFIG`` read      domain                     access.
 ``CONFIG`` and       Configuration transfer to  Starts at most seven ``clk_reg`` cycles
-``FLUSH`` writes     the core                   after the acknowledging edge and lands
-                                                at the third ``clk_core`` edge after it
-                                                starts.
+``FLUSH`` writes     the core                   after the acknowledging edge while the
+                                                core is out of reset, and lands at the
+                                                third ``clk_core`` edge after it starts.
+                                                A write made during a core reset is sent
+                                                by the transfer after the release.
 ``ERROR``, the       Status transfer from the   Starts at the 18th ``clk_reg`` edge
 counters and the     core                       after ``rst_reg_n`` rises and at
 pending part of                                 every 16th edge after that, while the
