@@ -515,17 +515,17 @@ flush done. The pins cannot tell the two cases apart, because
 ``FLUSH`` reads 1 and ``mac_req_ready`` stays 0 at request boundaries in both,
 so the procedure under `Where requests meet`_ does not change.
 
-A cause bit of ``ERROR`` is set by a fault of its kind and cleared only by
-the slot's flush, like the error bit, and both cause bits of a slot can read
-1. Descriptors and DMA beats that arrive for a slot in its error state are
-discarded unchecked, so they set no cause bit. The packer still checks the
-data that it took before the error state began, for the MPDUs of users decoded
-before it. A data length fault found there sets the data length bit even
-though the slot is already in its error state. For example, when the MAC sends
-slot 0 a descriptor of 100 octets and DMA data that ends after two beats, then
-a one-user request on slot 0 followed at once by a descriptor of length 0,
-``ERROR`` reads 0x0001_0101 and ``ERROR_COUNT`` reads 1. ``ERROR_COUNT``
-counts entries into the error state, not faults.
+A cause bit of ``ERROR`` is set by a fault of its kind and cleared like the
+error bit, and both cause bits of a slot can read 1. Descriptors and DMA beats
+that arrive for a slot in its error state are discarded unchecked, so they set
+no cause bit. The packer still checks the data that it took before the error
+state began, for the MPDUs of users decoded before it. A data length fault
+found there sets the data length bit even though the slot is already in its
+error state. For example, when the MAC sends slot 0 a descriptor of 100 octets
+and DMA data that ends after two beats, then a one-user request on slot 0
+followed at once by a descriptor of length 0, ``ERROR`` reads 0x0001_0101 and
+``ERROR_COUNT`` reads 1. ``ERROR_COUNT`` counts entries into the error state,
+not faults.
 
 ``REQUEST_COUNT`` counts the requests that will be reported, once all their
 user fields have been decoded. ``MALFORMED`` counts dropped beats and dropped
