@@ -320,3 +320,13 @@ parentheses. A dash means that the stage was not reached.
      - 0
      - --
      - `eco-2 <eco-2.rst>`_
+   * - place-5
+     - 08a01c9
+     - global route, with one site of padding on each side of every cell (flow 868eb99 with padding, not committed); not routed
+     - +10.1
+     - 0
+     - +8.7
+     - 0
+     - --
+     - 46,035 (30,280)
+     - `place-5 <place-5.rst>`_
