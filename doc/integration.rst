@@ -312,13 +312,16 @@ deep queues         latency of 93 and 47 cycles against 40   With route-5's RTL 
 =================== ======================================== ===========================================
 
 Changes merged since route-5 address most of these, and none of them has a
-routed figure yet. Repair at global route now keeps a setup margin of 20 ps.
-The scan ports sit above their chains' ends, and slew is repaired to 80% of
-its limit. Synthesis keeps every register of the RTL under its own name. The
-M8 and M9 pairs are centred on the bumps. The fit windows hold every queued
-descriptor as a running sum and compare two picks' worth of entries, so the
-early start of a pick works on deep queues too. At global route the
-current RTL reads setup +20.5 ps and hold +8.9 ps at the slow corner with
-the flow's estimates, and the flow finds no slew miss (release-1); the timing
-ECO took route-5's own misses to +0.1 ps and +6.8 ps before its routing
-(eco-1).
+routed figure on a final database yet. The scan ports sit above their
+chains' ends, and slew is repaired to 80% of its limit. Synthesis keeps
+every register of the RTL under its own name. The M8 and M9 pairs are
+centred on the bumps. The fit windows hold every queued descriptor as a
+running sum and compare two picks' worth of entries, so the early start of a
+pick works on deep queues too. Release-1 routed the current RTL and read,
+before its ECO, setup -26.3 ps at nine endpoints and 114 pins over the slew
+limit at the loads of a few nets of high fanout. The worst of them, a net of
+110 loads, read 397 ps extracted, and the flow's estimate at release-2's
+global route, from the same placement, puts it at 194 ps. Release-1's ECO
+repairs were not routed. Repair at global route now
+keeps a setup margin of 10 ps, derived from release-1, and release-2 reads
+setup +10.9 ps and hold +10.0 ps at global route with the flow's estimates.
