@@ -364,6 +364,7 @@ module ampdu_aggregator_tb;
   int flag_tag = -1;
   int flag_seen[8];
   int flag_mpdus[8];
+  longint flag_edge[8];
 
   // edges that the register timing checks measure from
   real reg_ack_time = 0.0;
@@ -399,6 +400,7 @@ module ampdu_aggregator_tb;
       fault_taken[s] = NEVER;
       flag_seen[s] = -1;
       flag_mpdus[s] = -1;
+      flag_edge[s] = NEVER;
     end
     overlap_tags[0] = -1;
     overlap_tags[1] = -1;
@@ -981,6 +983,7 @@ module ampdu_aggregator_tb;
       for (int i = 0; i < r.users; i++) begin
         flag_seen[r.slot[i]] = beat_error[i];
         flag_mpdus[r.slot[i]] = beat_count[i];
+        flag_edge[r.slot[i]] = report_first + i;
       end
 
     if (mac_pending.size() > 0) begin
@@ -3079,6 +3082,7 @@ module ampdu_aggregator_tb;
     flush_push_phase();
     late_fault_phase(pick_start);
     marker_fault_phase(pick_start);
+    packer_fault_phase(pick_start);
   endtask
 
   // The data length fault of slot 0 on another slot, with the faulty MPDU starting 204 octets into its PSDU, in the
@@ -3374,6 +3378,188 @@ module ampdu_aggregator_tb;
     set_user(r, 1, late, late, 3, 3, 1, 0);
     send_request(r);
     final_checks("data length faults found by the packer drain");
+  endtask
+
+  // data length faults found by the packer before the pick and before the report
+
+  function automatic string edge_name(longint offset);
+    if (offset == 0)
+      return "P";
+    return $sformatf("P%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
+  // The request of marker_fault_phase again, slot 2 first and slot 5 last, with P the edge that takes its fifth beat.
+  // The PSDU ahead of it on each slot is one MPDU whose data ends after 200 of its 300 octets (short), or runs to 300
+  // octets past a descriptor of 200 (long), so that its 13th beat carries the wrong end-of-MPDU marker either way. The
+  // MAC holds that beat and every later one of the slot, and sends the held beat alone at edge P + fault - 3 while the
+  // packer waits for it with its ring empty. The slot then faults at P + fault, three edges after the port takes the
+  // beat. Slot 5 faults in the window from its decode at P+1 to its pick at P+5, and slot 2 after its pick at P-2 and
+  // before the edge that puts its report beat on the pins, P+24 for a request reported 36 cycles after its header. The
+  // packer's latency of three edges for a beat that passes straight through, the decode at P+1 and the first user's
+  // pick at P-2 are the RTL's, since the pins cannot show them.
+  task automatic packer_fault_round(int pick_start, bit late_long, int late_fault, bit early_long, int early_fault);
+    request_c r;
+    int slots[$];
+    int faulted[$];
+    dma_beat_t held_early[$];
+    dma_beat_t held_late[$];
+    int first_tag;
+    longint errors;
+    longint field_edge;
+    int early;
+    int late;
+    string kind[2];
+    early = 2;
+    late = 5;
+    kind[0] = "data ending after 200 of 300 octets";
+    kind[1] = "300 octets of data for 200";
+    faulted.push_back(early);
+    faulted.push_back(late);
+    if (late_fault < 1 || late_fault >= pick_start || early_fault <= pick_start - 7)
+      bench_error($sformatf("packer data length faults: slot %0d's fault at P+%0d or slot %0d's at P+%0d lies outside its window",
+                            late, late_fault, early, early_fault));
+    wait_quiet(20000, "before a round of packer data length faults");
+    empty_queues();
+    errors = expected_errors;
+
+    // the PSDUs ahead, one MPDU each at T = 15, with the beats from the 13th on held back
+    if (early_long)
+      send_descriptor(early, 200, 300);
+    else
+      send_descriptor(early, 300, 200);
+    while (dma_queue[early].size() > 12)
+      held_early.push_front(dma_queue[early].pop_back());
+    if (late_long)
+      send_descriptor(late, 200, 300);
+    else
+      send_descriptor(late, 300, 200);
+    while (dma_queue[late].size() > 12)
+      held_late.push_front(dma_queue[late].pop_back());
+    r = new_request(2, 15);
+    set_user(r, 0, early, early, 3, 3, 1, 0);
+    set_user(r, 1, late, late, 3, 3, 1, 0);
+    first_tag = r.tag;
+    send_request(r);
+    wait_reported(3000, "PSDUs ahead of the packer data length faults");
+    wait_dma_empty(3000);
+    dma_hold[early] = 1'b1;
+    dma_hold[late] = 1'b1;
+    foreach (held_early[j])
+      dma_queue[early].push_back(held_early[j]);
+    foreach (held_late[j])
+      dma_queue[late].push_back(held_late[j]);
+
+    // the request
+    /*verilator unroll_disable*/
+    for (int u = 0; u < 8; u++)
+      queue_descriptors(u, 2, 100, 100);
+    wait_port_empty(2000);
+    wait_dma_empty(3000, 8'((1 << early) | (1 << late)));
+    wait_cycles(40);
+    slots.push_back(early);
+    for (int u = 0; u < 8; u++)
+      if (u != early && u != late)
+        slots.push_back(u);
+    slots.push_back(late);
+    r = new_request(8, 20);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      set_user(r, i, slots[i], slots[i], 3, 3, 1, 0);
+    fault_tag = r.tag;
+    fault_delay[late] = late_fault + 1;
+    fault_delay[early] = early_fault + 1;
+    flag_tag = r.tag;
+    foreach (faulted[i]) begin
+      flag_seen[faulted[i]] = -1;
+      flag_edge[faulted[i]] = NEVER;
+      turn_offset.delete(first_tag * 8 + faulted[i]);
+      turn_offset.delete(r.tag * 8 + faulted[i]);
+    end
+    port_log_cycle.delete();
+    port_log_beat.delete();
+    port_log_on = 1'b1;
+    send_request(r);
+    wait_reported(3000, "request with packer data length faults");
+    port_log_on = 1'b0;
+    flag_tag = -1;
+
+    // the rest of both slots' data goes out, for the block to discard
+    dma_hold[early] = 1'b0;
+    dma_hold[late] = 1'b0;
+    wait_slot_idle(early, 6000);
+    wait_slot_idle(late, 6000);
+
+    if (port_log_cycle.size() != 5 || port_log_cycle[4] != port_log_cycle[0] + 4) begin
+      bench_error("packer data length faults: the five beats of the request did not cross the port back to back");
+      return;
+    end
+    field_edge = port_log_cycle[4];
+    foreach (faulted[i]) begin
+      int s;
+      s = faulted[i];
+      if (fault_taken[s] != fault_due[s])
+        bench_error($sformatf("packer data length faults: slot %0d's held beat was due at %s and taken at %s", s,
+                              edge_name(fault_due[s] - field_edge), edge_name(fault_taken[s] - field_edge)));
+      if (turn_offset.exists(first_tag * 8 + s))
+        $display("[%0d] tag %0d: the PSDU on lane %0d turned to EOF padding at octet %0d, edge %s", cycle, first_tag, s,
+                 turn_offset[first_tag * 8 + s], edge_name(turn_edge[first_tag * 8 + s] - field_edge));
+      else
+        fail($sformatf("packer data length faults: the PSDU of tag %0d on lane %0d did not turn to EOF padding after its faulty MPDU",
+                       first_tag, s));
+    end
+    if (field_edge + early_fault >= flag_edge[early] - 1)
+      bench_error($sformatf("packer data length faults: slot %0d faults at %s, but its report beat is on the pins from %s",
+                            early, edge_name(early_fault), edge_name(flag_edge[early] - 1 - field_edge)));
+    $display("[%0d] tag %0d: slot %0d, %s, held beat taken at %s, faults at %s, between its decode at P+1 and its pick at %s; phy_len_error %0d, %0d MPDUs",
+             cycle, r.tag, late, kind[late_long], edge_name(fault_taken[late] - field_edge), edge_name(late_fault),
+             edge_name(pick_start), flag_seen[late], flag_mpdus[late]);
+    $display("[%0d] tag %0d: slot %0d, %s, held beat taken at %s, faults at %s, between its pick at %s and its report beat at %s; phy_len_error %0d, %0d MPDUs, EOF padding from octet %0d",
+             cycle, r.tag, early, kind[early_long], edge_name(fault_taken[early] - field_edge), edge_name(early_fault),
+             edge_name(pick_start - 7), edge_name(flag_edge[early] - field_edge), flag_seen[early], flag_mpdus[early],
+             turn_offset.exists(r.tag * 8 + early) ? turn_offset[r.tag * 8 + early] : -1);
+
+    // in the window the report is flagged and empty; after the pick it stands, and its PSDU is EOF padding throughout
+    if (flag_seen[late] != 1 || flag_mpdus[late] != 0)
+      fail($sformatf("packer data length faults: slot %0d faulted at %s, after the decode of its field and before its pick, but its report has phy_len_error %0d and %0d MPDUs",
+                     late, edge_name(late_fault), flag_seen[late], flag_mpdus[late]));
+    if (flag_seen[early] != 0 || flag_mpdus[early] != 2)
+      fail($sformatf("packer data length faults: slot %0d faulted at %s, after its pick and before its report, but the report has phy_len_error %0d and %0d MPDUs, not 0 and 2",
+                     early, edge_name(early_fault), flag_seen[early], flag_mpdus[early]));
+    if (!turn_offset.exists(r.tag * 8 + early) || turn_offset[r.tag * 8 + early] != 0)
+      fail($sformatf("packer data length faults: the PSDU of tag %0d on lane %0d, picked before slot %0d faulted at %s, was not EOF padding from its first octet",
+                     r.tag, early, early, edge_name(early_fault)));
+    if (expected_errors != errors + 2)
+      bench_error("packer data length faults: the model did not count one entry into the error state for each slot");
+    expect_error_register(32'((1 << early) | (1 << late) | (1 << (16 + early)) | (1 << (16 + late))), errors + 2);
+    flagged_request(faulted, "packer data length faults");
+    foreach (faulted[i]) begin
+      fault_delay[faulted[i]] = -1;
+      fault_due[faulted[i]] = NEVER;
+      fault_taken[faulted[i]] = NEVER;
+    end
+    fault_tag = -1;
+    foreach (faulted[i])
+      wait_slot_idle(faulted[i], 6000);
+    flush_slots(8'((1 << early) | (1 << late)));
+  endtask
+
+  // Slot 5 faults at the window's earlier edges, P+1 to P+3, with data that runs past its descriptor at P+2. Slot 2
+  // faults two edges after its pick, the earliest that a held beat can follow the header, and at the last edge before
+  // its report beat is on the pins.
+  task automatic packer_fault_phase(int pick_start);
+    request_c r;
+    packer_fault_round(pick_start, 1'b0, 1, 1'b0, 23);
+    packer_fault_round(pick_start, 1'b1, 2, 1'b1, 0);
+    packer_fault_round(pick_start, 1'b0, 3, 1'b1, 23);
+
+    // both slots start afresh
+    queue_descriptors(2, 3, 20, 200);
+    queue_descriptors(5, 3, 20, 200);
+    r = new_request(2, 20);
+    set_user(r, 0, 2, 2, 3, 3, 1, 0);
+    set_user(r, 1, 5, 5, 3, 3, 1, 0);
+    send_request(r);
+    final_checks("packer data length faults drain");
   endtask
 
   // Slot 3 is reported with three MPDUs of 1500 octets, and the data of the first ends at 1000 octets. The MAC then
