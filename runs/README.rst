@@ -330,3 +330,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - 46,035 (30,280)
      - `place-5 <place-5.rst>`_
+   * - bench-7
+     - 08a01c9
+     - bench with the packer's data length fault at the earlier edges of the window before the pick, with data running past its descriptor, and between the pick and the report; 12 of 12 at FIT_DEPTH 12, 16 and 24; sign-off's bench, coverage and mutants pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-7 <bench-7.rst>`_
