@@ -427,8 +427,9 @@ for every 128-bit beat, and the packer checks it on every beat that it reads.
 The error flag of a report beat is the slot's state when the user field was
 decoded, including a fault caused by the descriptor just before it. A data
 length fault found on the slot after the decode but before the user's pick
-starts also sets the flag, and the pick is then empty (k = 0). A data
-length fault found later does not change a report already made, but the
+starts also sets the flag, and the pick is then empty (k = 0). The report
+is fixed once the pick has started. A data length fault found after that
+does not change it, even while its beat has not yet been sent, but the
 packer then sends that PSDU, and every later PSDU of the slot until the
 flush, as EOF padding after the octets it has already sent.
 
