@@ -297,8 +297,9 @@ Port                    Dir Width Clock        Reset     Description
 ``phy_len_mpdu_count``  out 5     ``clk_core`` none      MPDUs that the PSDU carries (k, 0 to
                                                          FIT_DEPTH)
 ``phy_len_error``       out 1     ``clk_core`` 0         The slot was in its error state when the
-                                                         user's pick started, and the PSDU is all
-                                                         EOF padding
+                                                         user field was decoded, or found a data
+                                                         length fault before the user's pick
+                                                         started, and the PSDU is all EOF padding
 ``phy_len_nsym``        out 9     ``clk_core`` none      N of the PPDU's common point (N, a), which
                                                          is ``txop_symbols`` when the TXOP limit cut
                                                          a pick
