@@ -320,8 +320,9 @@ running sum and compare two picks' worth of entries, so the early start of a
 pick works on deep queues too. Release-1 routed the current RTL and read,
 before its ECO, setup -26.3 ps at nine endpoints and 114 pins over the slew
 limit at the loads of a few nets of high fanout. The worst of them, a net of
-110 loads, read 397 ps extracted, and the flow's estimate at release-2's
-global route, from the same placement, puts it at 194 ps. Release-1's ECO
-repairs were not routed. Repair at global route now
+110 loads, read 397 ps extracted, where the flow's estimate at release-2's
+global route, from the same placement, puts it at 194 ps and the extraction
+of release-2's first routing step at 243 ps. Release-1's ECO repairs were
+not routed. Repair at global route now
 keeps a setup margin of 10 ps, derived from release-1, and release-2 reads
 setup +10.9 ps and hold +10.0 ps at global route with the flow's estimates.

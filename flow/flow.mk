@@ -22,7 +22,7 @@ STAMP = $(PYTHON) flow/stage_stamp.py --build $(BUILD) --design $(DESIGN_NAME) -
 STAMP_ROUTE = $(STAMP) --setting ROUTE_CORES=$(ROUTE_CORES)
 TECH_SETTINGS = $(BUILD)/tech/tech.mk
 
-.PHONY: setup synth floorplan place cts global-route route finish eco supply-bumps layout-image ci-place check-floorplan slvt-share timing-place
+.PHONY: setup synth floorplan place cts global-route route finish eco supply-bumps layout-image routed-image ci-place check-floorplan slvt-share timing-place
 
 # kit restrictions
 setup: $(TECH_SETTINGS)
@@ -149,6 +149,19 @@ supply-bumps:
 layout-image:
 	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		-rd out=$(BUILD)/$(DESIGN_NAME).png -r flow/layout_image.py
+
+# the same picture of a routed database without a GDS, such as a saved routing step (IMAGE_ODB)
+IMAGE_ODB ?= $(RESULTS)/5_route.odb
+IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(ADDITIONAL_LEFS_ALL)
+ADDITIONAL_LEFS_ALL = $(foreach macro,fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+routed-image:
+	mkdir -p $(BUILD)/picture
+	echo "read_db $(IMAGE_ODB); write_def $(abspath $(BUILD))/picture/routed.def" > $(BUILD)/picture/routed_def.tcl
+	$(OPENROAD) -no_splash -exit $(BUILD)/picture/routed_def.tcl
+	klayout -zz -rd def_file=$(BUILD)/picture/routed.def -rd lefs="$(IMAGE_LEFS)" \
+		-rd out=$(BUILD)/$(DESIGN_NAME)_routed.png -r flow/layout_image_def.py
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb

@@ -340,3 +340,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `bench-7 <bench-7.rst>`_
+   * - release-2
+     - 08a01c9
+     - first routing step saved (passes 0 and 1); stopped in the second step's pin access; own checks on the first step: stage margins 95.8%, RC correlation 10.4%/34.9%, 3 slew pins
+     - +10.9 at global route; -33.1 extracted on the first step
+     - 0 at global route
+     - +10.0 at global route
+     - 0
+     - 6,668 router markers
+     - 46,035 (30,311)
+     - `release-2 <release-2.rst>`_

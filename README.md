@@ -14,52 +14,59 @@ layers M2 (blue), M3 (red) and M4 (green) shown, made by `make layout-image`.
 The rings stand in two banks of four against the north and south edges and
 the descriptor SRAM in the north-west corner. `doc/images/placement.png` is
 the placed database of the earlier run place-2 (`make placement-image`).
+`doc/images/release-2-step1.png` is release-2's first routing step of the
+current RTL, drawn the same way from its database (`make routed-image`).
 
 ## Status
 
 The block is **not signed off**, and the RTL frozen at commit 08a01c9 (see
-"RTL freeze" below) has no complete routed database yet. Release-1, `make
-signoff` from a clean checkout of commit b4dc06a, continued on its build with
-the flow of 03ea4ae (`ROUTE_STEP_PASSES=2 ROUTE_STEP_LIMIT=2`). It has two
-saved routing steps (38 router markers; sign-off's routing check on the
-second step found 16 markers at six places and one short), the finish stage,
-and the ECO's repairs (setup -26.3 to +1.7 ps, 114 slew pins to 0). The ECO's
-routing was stopped twice by DRT-1231 on scan-enable pins and was in its third
-try when the session ended, so no final database, complete `signoff run`,
-hand-off views or layout picture of this RTL exist yet (see "Open items").
-The last complete `signoff run` is route-5's, on the RTL of 733cf14 (SIGNOFF
-FAIL, 23 checks passing, `runs/signoff.csv`), and its rows below are marked
-as such. Figures come from the runs named in the last column, made with the
-flow of the commit that the record names; the records are in `runs/`.
+"RTL freeze" below) has no complete routed database. The machine of
+release-1 was replaced between sessions, and release-1's build folder went
+with it: its two saved routing steps, its finish stage and its ECO's
+repaired database are gone, and none of them reached a final database.
+Release-2 is `make signoff` from a clean checkout of commit 868eb99 into an
+empty build folder on the new machine, with `ROUTE_STEP_PASSES=1
+ROUTE_STEP_REPAIRS=3 ROUTE_STEP_LIMIT=2`. It reached global route in 1 h 19 min
+(setup +10.9 ps against the new 10 ps margin, hold +10.0 ps, no overflow)
+and saved its first routing step (passes 0 and 1, 6,668 router markers) 2 h 47 min after pin access began.
+The second step could not end within the session, so the run was stopped
+after the first. What the first step's wires show about slew, the stage
+margins and the RC correlation is in run release-2. No final database,
+complete `signoff run`, hand-off views or layout picture of this RTL exist
+yet (see "Open items"). The last complete `signoff run` is route-5's, on the
+RTL of 733cf14 (SIGNOFF FAIL, 23 checks passing, `runs/signoff.csv`), and its
+rows below are marked as such. Figures come from the runs named in the last
+column, made with the flow of the commit that the record names; the records
+are in `runs/`.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12, with the packer's data length fault in the window before the pick; 12 of 12 at FIT_DEPTH 16 and 24; sign-off's bench, coverage and mutants pass (`make bench` on 65e9a38) | bench-6 (08a01c9) |
+| Bench runs | all pass | 12 of 12, with the packer's data length fault at every edge of the window before the pick and between a pick and its report; 12 of 12 at FIT_DEPTH 16 and 24; sign-off's bench, coverage and mutants pass (`make bench` on 36c36ca) | bench-7 (08a01c9) |
 | Bench on the netlists | every run on both | 24 of 24: every run on the synthesized netlist and on the global-route netlist with scan and repair buffers | route-6 `--only gatesim -D stage=5_1_grt` (08a01c9) |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | bench-5 (08a01c9) |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-5 (08a01c9) |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | bench-7 (08a01c9) |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-7 (08a01c9) |
 | Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-4 (08a01c9) |
 | Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-4 (08a01c9) |
 | Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues | bench-4 (08a01c9) |
 | Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,353 synthesized (route-6: 152,344; size check passes on route-6) | release-1 (08a01c9) |
 | Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 62% placed, 66% at global route | release-1 (08a01c9) |
 | Placed setup (slow, ideal clocks) | project target: no path worse than -25 ps | +3.7 ps worst, no negative slack (placement repair aims at a 30 ps margin); hold -14.6 ps before repair | route-6, `make timing-place` (08a01c9) |
-| Setup at global route | margin 20 ps | +20.5 ps worst after every repair (30 endpoints under the margin before the setup repair) | release-1 (08a01c9) |
-| Hold at global route | margin 10 ps | **+8.9 ps** once the repaired nets were routed again (the repair ended at +10.0 ps on its own estimate); 950 hold buffers at the tree and 158 at global route (route-5: 8,268 and 458) | release-1 (08a01c9) |
-| Setup and hold, extracted | 0 ps at both corners | release-1 routed block before the ECO: **-26.3 ps** setup (9 endpoints, TNS -110.1 ps), hold +5.3 ps; the ECO's repairs left +1.7 and +5.3 ps on wire-load estimates of the changed nets, not yet routed | release-1 finish and ECO (08a01c9) |
-| Slew | Liberty and SDC limits | release-1 routed block before the ECO: **114 pins over 320 ps** (worst 397 ps, loads of a 110-input net); 0 after the ECO's repairs, not yet routed | release-1 finish and ECO (08a01c9) |
+| Setup at global route | margin 10 ps (20 ps until 868eb99) | +10.9 ps worst after every repair; release-1 at the 20 ps margin: +20.5 ps | release-2 (08a01c9) |
+| Hold at global route | margin 10 ps | +10.0 ps after the repair and the routing of its buffers; 950 hold buffers at the tree and 140 at global route (route-5: 8,268 and 458) | release-2 (08a01c9) |
+| Setup and hold, extracted | 0 ps at both corners | release-1 routed block before the ECO: **-26.3 ps** setup (9 endpoints, TNS -110.1 ps), hold +5.3 ps; release-2's first routing step, not final: **-33.1 ps** setup at 13 of the 1,000 worst endpoints | release-1 finish (08a01c9); release-2 `route_step1` |
+| Slew | Liberty and SDC limits | release-1 routed block before the ECO: **114 pins over 320 ps** (worst 397 ps, loads of a 110-input net that the flow estimates at 194 ps); release-2's first routing step: **3 pins** on one net, worst 327.9 ps | release-1 finish (08a01c9); release-2 `route_step1` |
 | Clock skew (own script, 125 ps) | | clk_core 78.7 ps slow, 49.6 fast; clk_reg 14.2 and 10.3 (placement estimate after the tree); route-5 extracted: 99.5 and 66.2 | route-6 tree (08a01c9); route-5 final (733cf14) |
 | SLVT share | at most 25% of cells | 0.0% placed | route-6 (08a01c9) |
-| Routing and DRC | no overflow, no DRC | 0 overflow at global route; two saved steps left 5,268 and 38 router markers; sign-off's routing check on the second step: **16 markers at six places and one short on M5**; the ECO's routing has not finished | release-1 (08a01c9) |
+| Routing and DRC | no overflow, no DRC | 0 overflow at global route; release-2's first routing step (passes 0 and 1): 6,668 router markers; release-1's second step, now lost: 38 router markers, and sign-off's routing check found **16 markers at six places and one short on M5** | release-2, release-1 (08a01c9) |
 | Final netlist against the RTL | proved | passes on route-6's placed database (equivalence to the synthesized netlist passes too); synthesis keeps every RTL register | route-6 `--only rtl,equiv -D stage=3_place` (08a01c9) |
 | Structure, crossings, grid, macros, placement, size | pass | pass on route-6's placed database | route-6 partial sign-off (08a01c9) |
 | IR drop | 3% per rail | 2.21% VDD, 2.12% VSS with the grid of M8 and M9 pairs centred on the bumps, on route-5's rebuilt database (sign-off's ir check); route-5 as built: **VSS 4.36%** | ir-1 (733cf14) |
 | Complete `signoff run` | SIGNOFF PASS | not run on 08a01c9 (release-1 stopped in detailed routing); route-5: SIGNOFF FAIL, 23 pass | route-5 (733cf14), `runs/signoff.csv` |
-| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 10.2% and 35.2% on the routed block; a refitted table gives at best 9.7% and 30.0%, exact routed lengths 7.5% and 26.5% | release-1 base `6_final` (08a01c9) |
-| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps | **fails**: 83.7%; extraction loses 3.4 ps on median against the 20 ps margin | release-1 base `6_final` (08a01c9) |
+| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 10.2% and 35.2% on release-1's routed block, 10.4% and 34.9% on release-2's first routing step; a refitted table gives at best 9.7% and 30.0%, exact routed lengths 7.5% and 26.5% | release-1 base `6_final` (08a01c9) |
+| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps of global-route slack less its margin (10 ps since 868eb99) | **fails** on release-1's routed block at its 20 ps margin: 83.7%, extraction losing 3.4 ps on median; the same data put 95.9% within at 10 ps, from which the margin comes; release-2's first routing step, at the 10 ps margin: 95.8% (not a final database) | release-1 base `6_final`, release-2 `route_step1` (08a01c9) |
 | Scan shift (own script) | every chain | passes: 80 chains of 271 to 379 flops after the tree's restitching | route-6 tree (08a01c9) |
 | Reset simulation (own script) | no control output unknown after reset | passes: 8 control outputs known 300 core and 75 register cycles after release | route-6 synthesis (08a01c9) |
-| Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | built by `make handoff` with a manifest from route-5's final database; from route-6 once it is routed | handoff-1 on route-5 (733cf14) |
+| Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | none exist now: route-5's views (handoff-1) went with the replaced machine, and no final database of the current RTL exists | handoff-1 on route-5 (733cf14) |
 
 ## RTL freeze
 
@@ -98,22 +105,29 @@ The changes since 733cf14 each answer a failing test or report:
 
 Listed misses are in `signoff/pending`.
 
-- Run time and the ECO's routing. On the machine of release-1 (Xeon at
-  2.0 GHz, 15 cores, 47 GB) the stages before detailed routing took
-  1 h 34 min, and the router's first three passes 5 h 27 min on fourteen
-  threads, so detailed routing runs in saved steps (`ROUTE_STEP_PASSES=2`).
-  Each reload of a routed database shows markers that its own session did
-  not count. On gcd they are all M1 spacing markers of the clock root, which
-  carries the tree's non-default rule, at the buffers that it drives, and
-  neither the router's checker nor sign-off's routing check reports them
-  (release-1, "Markers after a reload"), so release-1 stopped at two
-  routing steps (`ROUTE_STEP_LIMIT=2`) and leaves the rest to the ECO's
-  routing. That routing runs in a session of its own from the saved
-  repaired database (`eco_repaired.odb`). It stopped twice with DRT-1231 on
-  packer scan-enable pins (nets `net14879` and `net14896`), about an hour
-  into its incremental pass each time, and its third try, with both nets
-  destroyed, had reached 60% of that pass when the session ended. Why the
-  router finds no access point for these pins is not known.
+- Run time. `make signoff` does not fit in one working session of eight
+  hours on this class of machine, and a run that spans sessions loses
+  everything when the machine is replaced, as happened after release-1. On
+  release-2's machine (AMD EPYC, 15 cores) the stages before detailed
+  routing took 1 h 19 min, pin access 8 min, the router's first pass
+  1 h 9 min (50,212 markers, 14 h 19 min of processor time, 45.2 GB peak) and
+  its second 1 h 38 min (6,668 markers, 46.2 GB peak). From release-1, a later routing step costs about
+  3 h 30 min (an incremental pass over the whole die, then repair passes),
+  and finish, ECO and `signoff run` about 2 h more. Padding every cell by a
+  site (run place-5) costs 3.8% more wire at global route; its effect on
+  detailed routing was not measured. The ECO now tries threshold-voltage
+  swaps first and routes only when they leave a miss (run eco-2 on gcd), so
+  a block that closes by swaps no longer pays the ECO's incremental routing
+  pass; release-1's ECO routing stopped twice with DRT-1231 on packer
+  scan-enable pins (`net14879`, `net14896`), whose cause is not known.
+- Slew. Release-1's routed block had 114 pins over the 320 ps limit at the
+  loads of a few nets of high fanout; the worst net, 110 loads in a box of
+  23 x 12 um, reads 194 ps on the flow's global-route estimate and read
+  397 ps extracted on release-1's finished block. On release-2's first
+  routing step the same net extracts at 243 ps and only 3 pins (one net)
+  exceed the limit, at up to 327.9 ps (run release-2, "Checks on the first
+  step"). What raised the slew between the first step and the finished
+  block is not known.
 - The RC correlation fails (10.2% and 35.2% on release-1's routed block,
   11.2% and 35.2% on route-5, run rc-1). Global
   route reaches the scan flops' enable pins through M2 and gives scan-enable
@@ -126,9 +140,10 @@ Listed misses are in `signoff/pending`.
 - The design is three times the 50,000 cells first planned and 14% over the
   corrected 133,000; the packers are about 60,000 cells and the fit windows
   about 36,000. The outline holds it at 66% at global route.
-- The hand-off views in `build/ampdu_aggregator/handoff` are route-5's. Their
-  Liberty models carry one arc an output, from the latest path, so hold at
-  the block's outputs must be checked flat at the top (integration notes).
+- No hand-off views exist: route-5's went with the replaced machine. Views
+  built by `make handoff` carry one Liberty arc an output, from the latest
+  path, so hold at the block's outputs must be checked flat at the top
+  (integration notes).
 - The lane pause bound (a lane may pause inside a PSDU only when all eight
   lanes burst on subframes shorter than 32 octets) is derived by hand.
 - The descriptor ring's occupancy bound of 64 is proved by induction on the
@@ -146,7 +161,9 @@ Listed misses are in `signoff/pending`.
   route-5's final database it took setup from -20.5 to +0.1 ps, hold from
   -8.8 to +6.8 ps and slew misses from 123 to 8, and was stopped in its
   detailed routing (run eco-1). Its handling of the variant's final files
-  after detailed routing has not run.
+  after detailed routing has not run on the block. Its path by
+  threshold-voltage swaps alone, which skips routing, ran to its final
+  database on gcd only (run eco-2).
 - The `error_data` run puts a data length fault on the slot of the last user
   of an eight-user request between that user's decode and the start of its
   pick. A short DMA beat is placed at each edge of that window and at its
@@ -162,9 +179,24 @@ Listed misses are in `signoff/pending`.
   PSDU behind it is EOF padding throughout. The pins cannot tell a fault just
   before the decode from one just after it, so the bench takes the decode
   edge and the packer's three-edge latency from the RTL, each confirmed once
-  with a probe. Not yet tested: the packer's fault at the window's earlier
-  edges, data running past its descriptor in the window, and a packer fault
-  found between a pick and its report.
+  with a probe. Bench-7 adds three rounds: the packer's fault at the
+  window's earlier edges, data running past its descriptor in the window,
+  and a fault found between the first user's pick and its report, which
+  leaves the report standing (the specification now says that a report is
+  fixed once its pick has started).
+- Bench-7 left these untested: a data length fault between the last user's
+  pick and its report, a fault one edge after the first user's pick (the
+  bench learns the edge only as the header arrives), both kinds of fault at
+  every edge of the window (each edge has one), and the new rounds on the
+  netlists. The reference model accepts either a flagged or a standing
+  report for a fault found between a header and its report, so only the
+  bench's own checks decide that case, and a model mismatch stalls the
+  bench at its next wait rather than failing at once.
+- A register reset that falls within a `clk_reg` cycle of the start of a
+  configuration transfer resets the values being sent while the core may be
+  capturing them. In simulation the core always captures them first; with a
+  synchronizer that takes one edge more, the core could take reset or mixed
+  `CONFIG` values. The RTL is unchanged.
 - The `registers` run measures the crossing and refresh timings of the
   interface description at the pins, and every one lies within its stated
   bound (run bench-5). A status read, for example, shows the core 3.45 to
@@ -217,6 +249,7 @@ detailed routing and the ECO preload in place of the C library's allocator
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, global and detailed routing, and the GDS; `ROUTE_CORES` sets the routing stages' thread count apart from `NUM_CORES`, and `ROUTE_STEP_PASSES` routes in saved steps (see `doc/flow.rst`) |
 | `make eco` | timing ECO on the routed block from the final stage's extraction, as the flow variant `eco`, whose files are the block's final files |
 | `make signoff` | the flow to GDS and the ECO from a clean checkout, a complete `signoff run` that records its figures in `runs/signoff.csv`, and every own check |
+| `make routed-image` | the same picture of a routed database that has no GDS yet, such as a saved routing step (`IMAGE_ODB`) |
 | `make handoff` | after `make finish`: GDS, abstract LEF, Liberty for each corner (one session each, from the final SDC without the input driving cell), netlist, SPEF and SDC in `build/ampdu_aggregator/handoff` |
 | `make store-proof` | induction proof of the fit window's store bounds; `make store-proof-bad` shows it failing on a refill that ignores its room |
 | `make ring-proof` | induction proof that no slot's descriptor ring holds more than 64 entries; `make ring-proof-bad` shows it failing on a list check that leaves out the header being taken |
