@@ -28,12 +28,13 @@ Release-2 is `make signoff` from a clean checkout of commit 868eb99 into an
 empty build folder on the new machine, with `ROUTE_STEP_PASSES=1
 ROUTE_STEP_REPAIRS=3 ROUTE_STEP_LIMIT=2`. It reached global route in 1 h 19 min
 (setup +10.9 ps against the new 10 ps margin, hold +10.0 ps, no overflow)
-and saved its first routing step (passes 0 and 1, 6,668 router markers) 2 h 47 min after pin access began.
+and saved its first routing step (passes 0 and 1, 6,668 router markers)
+2 h 47 min after pin access began.
 The second step could not end within the session, so the run was stopped
 after the first. What the first step's wires show about slew, the stage
 margins and the RC correlation is in run release-2. No final database,
-complete `signoff run`, hand-off views or layout picture of this RTL exist
-yet (see "Open items"). The last complete `signoff run` is route-5's, on the
+complete `signoff run`, hand-off views or picture of a finished layout of
+this RTL exist yet (see "Open items"). The last complete `signoff run` is route-5's, on the
 RTL of 733cf14 (SIGNOFF FAIL, 23 checks passing, `runs/signoff.csv`), and its
 rows below are marked as such. Figures come from the runs named in the last
 column, made with the flow of the commit that the record names; the records
