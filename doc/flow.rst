@@ -655,6 +655,16 @@ to 670 ps, the swaps took setup from -132.6 to +1.7 ps with 32 cells, and
 the final database had every net routed, no marker in the router's checker
 and +3.5 ps setup with the extracted parasitics (run eco-2).
 
+Slew and capacitance misses are tried by swaps too. The driver of each
+net with a miss is tried at every threshold voltage of its footprint (the
+kit's equivalent cells of the same outline and pin shapes, less the flow's
+don't-use list), and the one that leaves the fewest misses in the block
+stays; a stronger driver sharpens every load's edge without a wire changing.
+On ``gcd`` with a 55 ps slew limit in the ECO's SDC, two such swaps took the
+misses from 76 to 43, and at 60 ps from 43 to 21 (run eco-3). Setup and hold
+are judged after these swaps with the rest, so a swap that costs hold sends
+the ECO to the repairs that change wires.
+
 Otherwise it repairs slew and capacitance, then setup, then hold and
 then slew once more, locks every cell that it did not add or resize during
 legalization, routes again only the nets with a new, moved or resized pin

@@ -350,3 +350,13 @@ parentheses. A dash means that the stage was not reached.
      - 6,668 router markers
      - 46,035 (30,311)
      - `release-2 <release-2.rst>`_
+   * - eco-3
+     - --
+     - ECO's slew and capacitance swaps on the installed ``gcd`` example (slew limits of 55 to 68 ps in the ECO's SDC): misses 76 to 43 and 43 to 21 with two swaps each
+     - +1.7 (estimates)
+     - 0
+     - +9.2
+     - --
+     - --
+     - --
+     - `eco-3 <eco-3.rst>`_
