@@ -65,92 +65,107 @@ proc eco_same_footprint {a b} {
 remove_fillers
 global_route -start_incremental
 
-# First the repairs that keep every footprint: setup by threshold-voltage swaps alone. When they
-# leave no setup, hold, slew or capacitance miss, no wire changes and the ECO needs no routing,
-# which on this block takes a full incremental pass of the router over the die (about 1.5 h in
-# release-1) before it repairs anything.
-set setup_worst [sta::worst_slack_cmd max]
-if {$setup_worst < 0} {
-  repair_timing -setup -sequence vt_swap -skip_last_gasp
-}
+# The first session tries the repairs that keep every footprint: setup by threshold-voltage swaps
+# alone. When they leave no setup, hold, slew or capacitance miss, no wire changes and the ECO needs
+# no routing, which on this block takes a full incremental pass of the router over the die (about
+# 1.5 h in release-1) before it repairs anything. Otherwise a second session (ECO_PASS = wires)
+# makes the repairs that change wires from the unchanged database: after swaps in the same session,
+# repair_design stopped with RSZ-0074 on the swapped cells' nets (release-2, and gcd in run eco-4).
+set swap_pass [expr {$::env(ECO_PASS) eq "swaps"}]
+if {$swap_pass} {
+  set setup_worst [sta::worst_slack_cmd max]
+  if {$setup_worst < 0} {
+    repair_timing -setup -sequence vt_swap -skip_last_gasp
+  }
 
-# Slew and capacitance misses by swaps too: the driver of each net with a miss is tried at every
-# threshold voltage of its footprint, and the one that leaves the fewest misses in the block stays
-# (the original on a tie). A stronger driver sharpens every load's edge on its net without a wire
-# changing. Setup and hold are judged after it with the rest.
-proc eco_electrical_drivers {} {
-  set path $::env(REPORTS_DIR)/eco_electrical.txt
-  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $path
-  set report [open $path]
-  set lines [split [read $report] "\n"]
-  close $report
-  set drivers [dict create]
-  foreach line $lines {
-    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] != 1} {
-      puts "eco: pin $pin_name of the slew report not found"
-      continue
+  # Slew and capacitance misses by swaps too: the driver of each net with a miss is tried at every
+  # threshold voltage of its footprint, and the one that leaves the fewest misses in the block stays
+  # (the original on a tie). A stronger driver sharpens every load's edge on its net without a wire
+  # changing. Setup and hold are judged after it with the rest.
+  proc eco_electrical_drivers {} {
+    set path $::env(REPORTS_DIR)/eco_electrical.txt
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $path
+    set report [open $path]
+    set lines [split [read $report] "\n"]
+    close $report
+    set drivers [dict create]
+    foreach line $lines {
+      if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        puts "eco: pin $pin_name of the slew report not found"
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] 1
+        }
+      }
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] 1
+    return [dict keys $drivers]
+  }
+  proc eco_dont_use {cell_name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $cell_name]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc eco_electrical_count {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+  }
+  set electrical_before [eco_electrical_count]
+  if {$electrical_before > 0} {
+    set drivers [eco_electrical_drivers]
+    puts "eco: $electrical_before slew or capacitance misses on the nets of [llength $drivers] drivers"
+    # Each trial recounts the block's misses; a few hundred drivers bound the time.
+    set drivers [lrange $drivers 0 299]
+    foreach name $drivers {
+      set inst [get_cells $name]
+      set original_name [get_property $inst ref_name]
+      set best $original_name
+      set best_count [eco_electrical_count]
+      foreach candidate [sta::find_equiv_cells [$inst liberty_cell]] {
+        set candidate_name [get_name $candidate]
+        if {$candidate_name eq $original_name || [eco_dont_use $candidate_name]} continue
+        if {![eco_same_footprint $original_name $candidate_name]} continue
+        replace_cell $inst $candidate_name
+        set count [eco_electrical_count]
+        if {$count < $best_count} {
+          set best $candidate_name
+          set best_count $count
+        }
+      }
+      replace_cell $inst $best
+      if {$best ne $original_name} {
+        puts "eco: $name $original_name to $best, $best_count misses left"
       }
     }
   }
-  return [dict keys $drivers]
-}
-proc eco_dont_use {cell_name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $cell_name]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc eco_electrical_count {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
-}
-set electrical_before [eco_electrical_count]
-if {$electrical_before > 0} {
-  set drivers [eco_electrical_drivers]
-  puts "eco: $electrical_before slew or capacitance misses on the nets of [llength $drivers] drivers"
-  # Each trial recounts the block's misses; a few hundred drivers bound the time.
-  set drivers [lrange $drivers 0 299]
-  foreach name $drivers {
-    set inst [get_cells $name]
-    set original [get_full_name [get_property $inst liberty_cell]]
-    set original_name [get_property $inst ref_name]
-    set best $original_name
-    set best_count [eco_electrical_count]
-    foreach candidate [sta::find_equiv_cells [$inst liberty_cell]] {
-      set candidate_name [get_name $candidate]
-      if {$candidate_name eq $original_name || [eco_dont_use $candidate_name]} continue
-      if {![eco_same_footprint $original_name $candidate_name]} continue
-      replace_cell $inst $candidate_name
-      set count [eco_electrical_count]
-      if {$count < $best_count} {
-        set best $candidate_name
-        set best_count $count
-      }
-    }
-    replace_cell $inst $best
-    if {$best ne $original_name} {
-      puts "eco: $name $original_name to $best, $best_count misses left"
-    }
-  }
-}
 
-eco_report "after threshold-voltage swaps (extracted parasitics)"
-set setup_worst [sta::worst_slack_cmd max]
-set hold_worst [sta::worst_slack_cmd min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set eco_routed [expr {$setup_worst < 0 || $hold_worst < 0 || $electrical > 0}]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses after the swaps: %s" \
-  [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}] $electrical \
-  [expr {$eco_routed ? "repairs that change wires follow" : "no wire changes"}]]
+  eco_report "after threshold-voltage swaps (extracted parasitics)"
+  set setup_worst [sta::worst_slack_cmd max]
+  set hold_worst [sta::worst_slack_cmd min]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set misses [expr {$setup_worst < 0 || $hold_worst < 0 || $electrical > 0}]
+  if {$misses && $::env(ECO_WIRE_REPAIRS)} {
+    set outcome "repairs that change wires follow in a session of their own"
+  } elseif {$misses} {
+    set outcome "the misses stand, since ECO_WIRE_REPAIRS is 0"
+  } else {
+    set outcome "no wire changes"
+  }
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses after the swaps: %s" \
+    [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}] $electrical $outcome]
+  if {$misses && $::env(ECO_WIRE_REPAIRS)} {
+    close [open $::env(RESULTS_DIR)/eco_repaired.wires w]
+    exit
+  }
+}
+set eco_routed [expr {!$swap_pass}]
 
 if {$eco_routed} {
   # slew and capacitance, then setup and hold. With extracted parasitics a small margin serves: on

@@ -114,8 +114,14 @@ ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 ECO_HOLD_BUFFER_PERCENT ?= 1
 ECO_HOLD_SLACK_MARGIN ?= 3
 ECO_SLEW_MARGIN ?= 5
+ECO_WIRE_REPAIRS ?= 1
+ECO_SESSION = $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
+	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+	ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_WIRE_REPAIRS=$(ECO_WIRE_REPAIRS)
 STAMP_ECO = $(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) --setting ECO_SPEF=$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST) \
-	--setting ECO_HOLD=$(ECO_HOLD_BUFFER_PERCENT),$(ECO_HOLD_SLACK_MARGIN),$(ECO_SLEW_MARGIN)
+	--setting ECO_HOLD=$(ECO_HOLD_BUFFER_PERCENT),$(ECO_HOLD_SLACK_MARGIN),$(ECO_SLEW_MARGIN) \
+	--setting ECO_WIRE_REPAIRS=$(ECO_WIRE_REPAIRS)
 
 eco: finish
 	test -f $(DRT_MALLOC) || { echo "eco: $(DRT_MALLOC) missing (apt package libjemalloc2)"; exit 1; }
@@ -127,10 +133,10 @@ eco: finish
 	    rm -f $(ECO_RESULTS)/eco_repaired.* $(ECO_RESULTS)/eco_route.destroy && \
 	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
 	    cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
-	    $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_repair \
-	      ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
-	      ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
-	      ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) && \
+	    $(ECO_SESSION) ECO_PASS=swaps RUN_LOG_NAME_STEM=eco_repair && \
+	    if [ -f $(ECO_RESULTS)/eco_repaired.wires ]; then \
+	      $(ECO_SESSION) ECO_PASS=wires RUN_LOG_NAME_STEM=eco_repair_wires; \
+	    fi && \
 	    echo "$$key" > $(ECO_RESULTS)/eco_repaired.key; \
 	  fi && \
 	  LD_PRELOAD=$(DRT_MALLOC) flow/drt_retry.sh $(ECO_LOGS)/6_0_eco_route.log $(ECO_RESULTS)/eco_route.destroy -- \
