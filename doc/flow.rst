@@ -632,6 +632,8 @@ Setting (``flow/flow.mk``)  Default                Use
 ``ECO_HOLD_SLACK_MARGIN``   3 ps                   hold margin, smaller than the flow's 10 ps
                                                    because the parasitics are extracted
 ``ECO_HOLD_BUFFER_PERCENT`` 1                      cap on hold buffers, percent of instances
+``ECO_WIRE_REPAIRS``        1                      0 keeps the swaps and lets the misses that they
+                                                   leave stand, with no ECO routing
 ``DRT_MALLOC``              jemalloc               preloaded, as for detailed routing
 =========================== ====================== ================================================
 
@@ -665,7 +667,19 @@ misses from 76 to 43, and at 60 ps from 43 to 21 (run eco-3). Setup and hold
 are judged after these swaps with the rest, so a swap that costs hold sends
 the ECO to the repairs that change wires.
 
-Otherwise it repairs slew and capacitance, then setup, then hold and
+When a miss remains, a second session (``ECO_PASS=wires``) starts again
+from the unchanged database and makes the repairs that change wires. They
+were once made in the same session after the swaps, and on release-2's
+block the first ``repair_design`` then stopped with RSZ-0074 ("found route
+to 1 pins, expected 2") on a net that the swaps had marked in the
+incremental global route. On ``gcd`` the separate session passes that point
+but stops the same way at the second ``repair_design``, after the hold
+repair (run eco-4), so this path is not yet proven. With
+``ECO_WIRE_REPAIRS=0`` the ECO keeps the swaps even when misses remain and
+routes nothing; release-2 ran so, since the ECO's routing pass did not fit
+in its session.
+
+The wire-changing session repairs slew and capacitance, then setup, then hold and
 then slew once more, locks every cell that it did not add or resize during
 legalization, routes again only the nets with a new, moved or resized pin
 (detailed routing runs only when there is such a net, and continues from

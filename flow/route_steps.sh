@@ -69,4 +69,5 @@ while :; do
   step=$((step + 1))
 done
 
-cp "$results/$from" "$results/5_2_route.odb"
+# A kept routing stage keeps its dates: a new copy would make the flow redo fill and finish.
+cmp -s "$results/$from" "$results/5_2_route.odb" || cp "$results/$from" "$results/5_2_route.odb"

@@ -360,3 +360,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `eco-3 <eco-3.rst>`_
+   * - eco-4
+     - --
+     - RSZ-0074 in the ECO's wire-changing repairs after swaps (release-2's block, ``gcd``); repairs moved to a session of their own, which on ``gcd`` still stops after the hold repair
+     - -6.7 (``gcd``, after the swaps)
+     - --
+     - +9.2
+     - --
+     - --
+     - --
+     - `eco-4 <eco-4.rst>`_
