@@ -1,6 +1,6 @@
 """PPDUs through the fit windows, equalizer and packers, back to back."""
 
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 from . import equalizer, fit, length, packer
 from .window import DescriptorStore
@@ -31,6 +31,7 @@ class Report:
     eof_pad: int
     txop_cut: bool
     point: tuple
+    error: bool = False
 
 
 def check_request(request):
@@ -67,20 +68,45 @@ class Engine:
         self.store = DescriptorStore(fit_depth)
         self.max_mpdus = max_mpdus
         self.single_eof = single_eof
+        self.fault_edge = [None] * len(self.store.error)
 
-    def pass1(self, request):
+    def data_fault(self, slot, edge):
+        """A data length fault found on the slot at a core edge. The slot is in its error state from that edge."""
+        if not self.store.error[slot]:
+            self.store.error[slot] = True
+            self.fault_edge[slot] = edge
+
+    def flush(self, slot):
+        self.store.flush(slot)
+        self.fault_edge[slot] = None
+
+    def flagged(self, slot, pick_edge=None):
+        """phy_len_error of a user on the slot whose pick starts at pick_edge.
+
+        The flag is the slot's state at the decode, or a data length fault found
+        before the pick starts, since the report is fixed from then on. A queue
+        fault has no edge here, because its descriptor comes before the header.
+        A pick_edge of None starts after every fault so far.
+        """
+        if not self.store.error[slot]:
+            return False
+        edge = self.fault_edge[slot]
+        return edge is None or pick_edge is None or edge < pick_edge
+
+    def pass1(self, request, pick_edges=None):
         check_request(request)
         records = []
         subframes = []
-        for user in request.users:
+        for index, user in enumerate(request.users):
             self.store.settle(user.slot)
             rates = length.data_bits_per_symbol(user.ru, user.mcs, user.streams)
             lengths = [entry.mpdu_length for entry in self.store.window(user.slot)]
-            if self.store.error[user.slot]:
+            error = self.flagged(user.slot, None if pick_edges is None else pick_edges[index])
+            if error:
                 lengths = []
             record = fit.pick(lengths, rates, request.txop_symbols, user.ampdu_exp,
                               self.max_mpdus, self.store.fit_depth)
-            records.append(record)
+            records.append(replace(record, error=error))
             subframes.append(self.store.commit(user.slot, record.count))
         return records, subframes
 
@@ -88,13 +114,17 @@ class Engine:
         point, results = equalizer.equalize(records, request.txop_symbols)
         return [
             Report(user.slot, user.lane, result.count, result.psdu_length, result.eof_pad,
-                   record.txop_cut, point)
+                   record.txop_cut, point, record.error)
             for user, record, result in zip(request.users, records, results)
         ]
 
-    def run(self, request):
-        """Both passes and the packer streams. Return (reports, PSDU byte streams)."""
-        records, subframes = self.pass1(request)
+    def run(self, request, pick_edges=None):
+        """Both passes and the packer streams. Return (reports, PSDU byte streams).
+
+        A stream is the PSDU without faults. A standing report of a slot that
+        faults later is finished with packer.pad_after.
+        """
+        records, subframes = self.pass1(request, pick_edges)
         reports = self.pass2(request, records)
         streams = [
             packer.psdu_stream([mpdu_bytes(entry) for entry in entries], report.psdu_length,

@@ -34,6 +34,7 @@ class CommitRecord:
     next_length: Optional[int]
     txop_cut: bool
     rates: tuple
+    error: bool = False
 
     @property
     def point(self):

@@ -57,6 +57,18 @@ def psdu_stream(mpdus, psdu_length, single_eof=True):
     return bytes(stream)
 
 
+def pad_after(stream, sent):
+    """The PSDU as the packer finishes it after a data length fault, with the octets sent so far kept.
+
+    The rest is EOF padding delimiters while 4 or more octets remain, then 0 to 3 zero octets, so the PSDU keeps its
+    length. The packer sends whole lane beats, so sent is a multiple of 4.
+    """
+    if sent % 4 or not 0 <= sent <= len(stream):
+        raise ValueError(f"{sent} octets sent of a {len(stream)}-octet PSDU")
+    remaining = len(stream) - sent
+    return stream[:sent] + delimiter(0, True) * (remaining // 4) + bytes(remaining % 4)
+
+
 def split_psdu(stream):
     """Walk a PSDU and return (MPDU lengths, EOF padding delimiters).
 
