@@ -12,6 +12,15 @@ module ampdu_aggregator_tb;
   localparam int QUEUE_ENTRIES = 32;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
+  // Edges that the pins cannot show, taken from the RTL and each confirmed once with a probe build. Pass 1 takes a user
+  // two edges after the edge that takes its field and one edge after the user ahead of it, when nothing is in flight.
+  // A beat that passes straight through to a packer that waits for it faults the slot three edges after the port takes
+  // it. The two edges of a short beat are the interface description's.
+  localparam int PICK_EDGES = 2;
+  localparam int PACKER_FAULT_EDGES = 3;
+  localparam int SHORT_BEAT_FAULT_EDGES = 2;
+  localparam int IDLE_EDGES = 16;
+
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONFIG = 16'h0004;
   localparam logic [15:0] ADDR_FLUSH = 16'h0008;
@@ -191,11 +200,14 @@ module ampdu_aggregator_tb;
     int ldpc[8];
     int exponent[8];
     longint header_cycle;
+    longint field_edge[8];
+    bit alone;
     function new();
       tag = 0;
       users = 1;
       txop = 1;
       header_cycle = 0;
+      alone = 1'b0;
       for (int i = 0; i < 8; i++) begin
         slot[i] = i;
         lane[i] = i;
@@ -278,6 +290,11 @@ module ampdu_aggregator_tb;
   longint error_possible[8];
   longint error_certain[8];
   int error_cause[8];
+  longint data_fault_from[8];
+  longint data_fault_by[8];
+  int lane_wait[8];
+  longint dma_taken_edge[8];
+  longint port_beat_edge = -1000;
   bit depth_ok[DEPTH_MAX + 1];
   longint expected_requests = 0;
   longint expected_malformed = 0;
@@ -318,6 +335,8 @@ module ampdu_aggregator_tb;
   longint fit_psdu[8];
   bit fit_error[8];
   int fit_depths[8];
+  longint fit_pick_from[8];
+  longint fit_pick_by[8];
 
   // statistics
   longint lane_bytes_total = 0;
@@ -391,6 +410,10 @@ module ampdu_aggregator_tb;
       error_possible[s] = NEVER;
       error_certain[s] = NEVER;
       error_cause[s] = 0;
+      data_fault_from[s] = NEVER;
+      data_fault_by[s] = NEVER;
+      lane_wait[s] = 0;
+      dma_taken_edge[s] = -1000;
       dma_hold[s] = 1'b0;
       dma_wait_max[s] = 0;
       padding_turn[s] = NEVER;
@@ -413,6 +436,8 @@ module ampdu_aggregator_tb;
       fit_psdu[i] = 0;
       fit_error[i] = 1'b0;
       fit_depths[i] = 0;
+      fit_pick_from[i] = 0;
+      fit_pick_by[i] = 0;
     end
     config_max_mpdus.push_back(0);
     config_single_eof.push_back(1'b1);
@@ -431,6 +456,14 @@ module ampdu_aggregator_tb;
       error_possible[s] = possible;
     if (certain < error_certain[s])
       error_certain[s] = certain;
+  endfunction
+
+  // The first data length fault of a slot is found no sooner than edge from and no later than edge by
+  function automatic void note_data_fault(int s, longint from, longint by);
+    if (from < data_fault_from[s])
+      data_fault_from[s] = from;
+    if (by < data_fault_by[s])
+      data_fault_by[s] = by;
   endfunction
 
   function automatic logic [31:0] expected_error_register();
@@ -542,6 +575,8 @@ module ampdu_aggregator_tb;
         take_descriptor(beat);
       end
       2'b01: begin
+        bit alone;
+        alone = !decode_busy && inflight.size() == 0 && cycle - port_beat_edge >= IDLE_EDGES;
         if (decode_busy) begin
           decode_busy = 1'b0;
           expected_malformed++;
@@ -552,6 +587,8 @@ module ampdu_aggregator_tb;
         decode_req.users = int'(beat[53:51]) + 1;
         decode_req.txop = beat[50:42];
         decode_req.header_cycle = cycle;
+        decode_req.alone = alone;
+        decode_req.field_edge[0] = cycle;
         unpack_user(decode_req, 0, beat[23:0]);
         decode_have = 1;
         if (decode_req.users == 1)
@@ -564,9 +601,11 @@ module ampdu_aggregator_tb;
           expected_malformed++;
         else begin
           unpack_user(decode_req, decode_have, beat[23:0]);
+          decode_req.field_edge[decode_have] = cycle;
           decode_have++;
           if (decode_have < decode_req.users) begin
             unpack_user(decode_req, decode_have, beat[47:24]);
+            decode_req.field_edge[decode_have] = cycle;
             decode_have++;
           end
           if (decode_have == decode_req.users) begin
@@ -596,6 +635,28 @@ module ampdu_aggregator_tb;
 
   function automatic string point_text(longint point);
     return $sformatf("(%0d, %0d)", point / 8, point % 8);
+  endfunction
+
+  // The pick of user i starts no sooner than edge from and no later than edge by. Only a request taken with nothing in
+  // flight and an idle port has its picks at known edges; otherwise the bound is the user's report beat.
+  function automatic void pick_edges(request_c r, int i, output longint from, output longint by);
+    from = r.field_edge[0] + PICK_EDGES;
+    for (int j = 1; j <= i; j++)
+      if (r.field_edge[j] + PICK_EDGES > from + 1)
+        from = r.field_edge[j] + PICK_EDGES;
+      else
+        from++;
+    by = r.alone ? from : report_first + i - 1;
+  endfunction
+
+  function automatic string edges_text(longint from, longint by);
+    if (from == NEVER)
+      return "at no edge yet";
+    if (from == by)
+      return $sformatf("at edge %0d", from);
+    if (by == NEVER)
+      return $sformatf("at edge %0d or later", from);
+    return $sformatf("between edges %0d and %0d", from, by);
   endfunction
 
   function automatic bit match_ppdu(request_c r, int config_index);
@@ -632,6 +693,10 @@ module ampdu_aggregator_tb;
       bit cut_yes;
       bit cut_no;
       longint own;
+      longint pick_from;
+      longint pick_by;
+      bit flag_allowed;
+      bit stand_allowed;
       s = r.slot[i];
       nd = ndbps(r.ru[i], r.mcs[i], r.streams[i]);
       ns = ndbps_short(r.ru[i], r.mcs[i], r.streams[i]);
@@ -643,9 +708,26 @@ module ampdu_aggregator_tb;
         bench_error($sformatf("tag %0d slot %0d has a capacity below zero at T = %0d", r.tag, s, r.txop));
         return 1'b0;
       end
+
+      // The flag is the slot's state at the decode, or a data length fault found before the pick starts. The report is
+      // fixed once the pick has started.
+      pick_edges(r, i, pick_from, pick_by);
+      fit_pick_from[i] = pick_from;
+      fit_pick_by[i] = pick_by;
+      if (error_cause[s] == 2) begin
+        flag_allowed = data_fault_from[s] < pick_by;
+        stand_allowed = data_fault_by[s] >= pick_from;
+      end else begin
+        flag_allowed = error_possible[s] < r.header_cycle;
+        stand_allowed = error_certain[s] >= r.header_cycle;
+      end
       if (beat_error[i]) begin
-        if (error_possible[s] >= (error_cause[s] == 1 ? r.header_cycle : report_first)) begin
-          match_message = $sformatf("slot %0d reported with phy_len_error but it is not in its error state", s);
+        if (!flag_allowed) begin
+          if (error_cause[s] == 2)
+            match_message = $sformatf("slot %0d reported with phy_len_error, but its data length fault was found %s, no sooner than its pick started %s, and a report is fixed once its pick has started",
+                                      s, edges_text(data_fault_from[s], data_fault_by[s]), edges_text(pick_from, pick_by));
+          else
+            match_message = $sformatf("slot %0d reported with phy_len_error but it is not in its error state", s);
           return 1'b0;
         end
         if (beat_count[i] != 0) begin
@@ -665,9 +747,14 @@ module ampdu_aggregator_tb;
         string seen_counts;
         bit found;
         int hits;
-        if (error_certain[s] < r.header_cycle) begin
-          match_message = $sformatf("slot %0d is in its error state but was reported without phy_len_error (mpdu_count %0d)",
-                                    s, beat_count[i]);
+        if (!stand_allowed) begin
+          if (error_cause[s] == 2)
+            match_message = $sformatf("slot %0d reported without phy_len_error (mpdu_count %0d), but its data length fault was found %s, before its pick started %s",
+                                      s, beat_count[i], edges_text(data_fault_from[s], data_fault_by[s]),
+                                      edges_text(pick_from, pick_by));
+          else
+            match_message = $sformatf("slot %0d is in its error state but was reported without phy_len_error (mpdu_count %0d)",
+                                      s, beat_count[i]);
           return 1'b0;
         end
         sure = 0;
@@ -805,8 +892,14 @@ module ampdu_aggregator_tb;
         if (!marker_taken.exists(key)) begin
           if (marker_wait[s] < 0)
             marker_wait[s] = key;
-        end else
+        end else begin
+          longint found;
+          found = marker_taken[key] + PACKER_FAULT_EDGES;
+          if (found <= fit_pick_from[i])
+            found = fit_pick_from[i] + 1;
           enter_error(s, 2, marker_taken[key] > r.header_cycle ? marker_taken[key] : r.header_cycle, NEVER);
+          note_data_fault(s, found, NEVER);
+        end
       end
       word = delimiter(entry.length, single_eof && k == 1);
       if (k == 1 && alternative_config >= 0) begin
@@ -894,9 +987,11 @@ module ampdu_aggregator_tb;
         messages = {messages, $sformatf(" [with max_mpdus %0d single_eof %0d] ", config_max_mpdus[c], config_single_eof[c])};
       messages = {messages, match_message};
     end
+    // The request stays pending after a mismatch, so the run ends here rather than at the next wait
     if (chosen < 0) begin
-      fail($sformatf("report of tag %0d (%0d users, T %0d, header at cycle %0d): %s",
+      fail($sformatf("model: report of tag %0d (%0d users, T %0d, header at cycle %0d) does not match: %s",
                      r.tag, r.users, r.txop, r.header_cycle, messages));
+      run_ending = 1'b1;
       return;
     end
     config_floor = chosen;
@@ -961,7 +1056,10 @@ module ampdu_aggregator_tb;
       end
       if (fit_error[i] && error_certain[s] > report_first)
         error_certain[s] = report_first;
-      lenient = !fit_error[i] && error_possible[s] < report_first;
+      if (fit_error[i] && error_cause[s] == 2 && data_fault_by[s] > report_first)
+        data_fault_by[s] = report_first;
+      // a fault that may be found before this PSDU is listed, up to the PPDU's last report beat, lets it turn anywhere
+      lenient = !fit_error[i] && error_possible[s] <= cycle;
       build_psdu(r, i, config_single_eof[chosen], lenient, alternative);
     end
 
@@ -1101,6 +1199,8 @@ module ampdu_aggregator_tb;
       slot_open_psdus[p.slot]--;
       if (p.fault && error_certain[p.slot] > cycle)
         error_certain[p.slot] = cycle;
+      if (p.fault && data_fault_by[p.slot] > cycle)
+        data_fault_by[p.slot] = cycle;
       while (lane_expect[n].size() > 0 && lane_expect[n][0].length == 0) begin
         slot_open_psdus[lane_expect[n][0].slot]--;
         void'(lane_expect[n].pop_front());
@@ -1159,6 +1259,7 @@ module ampdu_aggregator_tb;
         if (fault_delay[s] >= 0)
           fault_due[s] = cycle + fault_delay[s];
     decode_beat(beat);
+    port_beat_edge = cycle;
   endfunction
 
   function automatic void monitor_dma_port();
@@ -1192,23 +1293,34 @@ module ampdu_aggregator_tb;
     dma_beats_taken++;
     if (fault_due[s] != NEVER && fault_taken[s] == NEVER)
       fault_taken[s] = cycle;
-    if (!beat.last && beat.bytes != 0)
+    if (!beat.last && beat.bytes != 0) begin
       enter_error(s, 2, cycle, cycle);
+      note_data_fault(s, cycle + SHORT_BEAT_FAULT_EDGES, cycle + SHORT_BEAT_FAULT_EDGES);
+    end
     if (beat.marker_bad)
       take_marker_beat(s, beat.seq);
+    dma_taken_edge[s] = cycle;
   endfunction
 
   // The packer can find a marker on the wrong beat only once the MAC has sent that beat, so an MPDU picked before it
   // waits for it here. From then on every PSDU that the slot still owes may turn to EOF padding after the octets
-  // already checked.
+  // already checked. When the PSDU of that MPDU has starved its lane with ready high, and the slot took no other beat
+  // meanwhile, the packer waits with its ring empty and the beat passes straight through.
   function automatic void take_marker_beat(int s, int seq);
     int key;
+    longint by;
     key = s * 1048576 + seq;
     marker_taken[key] = cycle;
     if (marker_wait[s] != key)
       return;
     marker_wait[s] = -1;
     enter_error(s, 2, cycle, NEVER);
+    by = NEVER;
+    for (int n = 0; n < 8; n++)
+      if (lane_expect[n].size() > 0 && lane_expect[n][0].slot == s && lane_expect[n][0].fault &&
+          lane_wait[n] >= IDLE_EDGES && cycle - dma_taken_edge[s] >= IDLE_EDGES)
+        by = cycle + PACKER_FAULT_EDGES;
+    note_data_fault(s, cycle + PACKER_FAULT_EDGES, by);
     /*verilator unroll_disable*/
     for (int n = 0; n < 8; n++)
       foreach (lane_expect[n][j])
@@ -1237,6 +1349,10 @@ module ampdu_aggregator_tb;
   function automatic void monitor_lanes();
     /*verilator unroll_disable*/
     for (int n = 0; n < 8; n++) begin
+      if (phy_lane_valid[n] !== 1'b0 || !phy_lane_ready[n] || lane_expect[n].size() == 0)
+        lane_wait[n] = 0;
+      else
+        lane_wait[n]++;
       if (lane_hold[n]) begin
         if (phy_lane_valid[n] !== 1'b1 || phy_lane_data[64 * n +: 64] !== lane_hold_data[n] ||
             phy_lane_last[n] !== lane_hold_last[n])
@@ -1365,10 +1481,18 @@ module ampdu_aggregator_tb;
     end
   end
 
-  // the slot whose held beat is due at the next edge
+  // The port takes the header of fault_tag at the next edge. The request driver offers it now, because it draws no idle
+  // cycles in the directed phases and mac_req_ready changes only at an edge.
+  function automatic bit fault_header_next();
+    return fault_tag >= 0 && request_idle_percent == 0 && !request_pause && request_beats.size() > 0 &&
+           request_beats[0][63:62] == 2'b01 && request_beats[0][61:54] == 8'(fault_tag) &&
+           cycle + 1 - last_header >= header_gap && mac_req_ready === 1'b1;
+  endfunction
+
+  // the slot whose held beat is due at the next edge, which for a delay of 0 is the header's
   function automatic int due_slot();
     for (int s = 0; s < 8; s++)
-      if (fault_due[s] != NEVER && cycle + 1 == fault_due[s] && dma_queue[s].size() > 0)
+      if (dma_queue[s].size() > 0 && (fault_due[s] != NEVER ? cycle + 1 == fault_due[s] : fault_delay[s] == 0 && fault_header_next()))
         return s;
     return -1;
   endfunction
@@ -2019,6 +2143,8 @@ module ampdu_aggregator_tb;
         error_possible[s] = NEVER;
         error_certain[s] = NEVER;
         error_cause[s] = 0;
+        data_fault_from[s] = NEVER;
+        data_fault_by[s] = NEVER;
         marker_wait[s] = -1;
         dma_hold[s] = held[s];
       end
@@ -2553,6 +2679,9 @@ module ampdu_aggregator_tb;
       error_possible[s] = NEVER;
       error_certain[s] = NEVER;
       error_cause[s] = 0;
+      data_fault_from[s] = NEVER;
+      data_fault_by[s] = NEVER;
+      lane_wait[s] = 0;
       marker_wait[s] = -1;
     end
     expected_requests = 0;
@@ -3382,175 +3511,237 @@ module ampdu_aggregator_tb;
 
   // data length faults found by the packer before the pick and before the report
 
+  localparam bit ENDS_EARLY = 1'b0;
+  localparam bit RUNS_PAST = 1'b1;
+
+  typedef struct {
+    int slot;
+    bit data_long;
+    int offset;
+  } fault_t;
+
+  function automatic fault_t fault_at(int s, bit data_long, int offset);
+    fault_t f;
+    f.slot = s;
+    f.data_long = data_long;
+    f.offset = offset;
+    return f;
+  endfunction
+
   function automatic string edge_name(longint offset);
     if (offset == 0)
       return "P";
     return $sformatf("P%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
   endfunction
 
-  // The request of marker_fault_phase again, slot 2 first and slot 5 last, with P the edge that takes its fifth beat.
-  // The PSDU ahead of it on each slot is one MPDU whose data ends after 200 of its 300 octets (short), or runs to 300
-  // octets past a descriptor of 200 (long), so that its 13th beat carries the wrong end-of-MPDU marker either way. The
-  // MAC holds that beat and every later one of the slot, and sends the held beat alone at edge P + fault - 3 while the
-  // packer waits for it with its ring empty. The slot then faults at P + fault, three edges after the port takes the
-  // beat. Slot 5 faults in the window from its decode at P+1 to its pick at P+5, and slot 2 after its pick at P-2 and
-  // before the edge that puts its report beat on the pins, P+24 for a request reported 36 cycles after its header. The
+  // The request of marker_fault_phase again, one slot first and another last, with P the edge that takes its fifth
+  // beat. faults holds the first and last user's fault of each request of the round, in order. The PSDU ahead of each
+  // faulted slot is one MPDU whose data ends after 200 of its 300 octets (ENDS_EARLY), or runs to 300 octets past a
+  // descriptor of 200 (RUNS_PAST), so that its 13th beat carries the wrong end-of-MPDU marker either way. The MAC holds
+  // that beat and every later one of the slot, and sends the held beat alone at edge P + offset - 3 while the packer
+  // waits for it with its ring empty. The slot then faults at P + offset, three edges after the port takes the beat. At
+  // edge P-1 the held beat goes with the header. The first user picks at P-2, and the last user is decoded at P+1 and
+  // picks at pick_start. A fault before the pick flags the report with an empty pick; one after it leaves the report
+  // standing, and the PSDU that it reports is EOF padding from its first octet. A second request comes once the first
+  // is reported, with the first request's faulted slots among its users, which shows them flagged and empty. The
   // packer's latency of three edges for a beat that passes straight through, the decode at P+1 and the first user's
   // pick at P-2 are the RTL's, since the pins cannot show them.
-  task automatic packer_fault_round(int pick_start, bit late_long, int late_fault, bit early_long, int early_fault);
+  task automatic packer_fault_round(int pick_start, fault_t faults[$]);
     request_c r;
-    int slots[$];
     int faulted[$];
-    dma_beat_t held_early[$];
-    dma_beat_t held_late[$];
-    int first_tag;
+    int earlier_tags[$];
+    dma_beat_t held[8][$];
+    int ahead_tag;
     longint errors;
-    longint field_edge;
-    int early;
-    int late;
+    logic [31:0] error_bits;
+    logic [7:0] mask;
     string kind[2];
-    early = 2;
-    late = 5;
     kind[0] = "data ending after 200 of 300 octets";
     kind[1] = "300 octets of data for 200";
-    faulted.push_back(early);
-    faulted.push_back(late);
-    if (late_fault < 1 || late_fault >= pick_start || early_fault <= pick_start - 7)
-      bench_error($sformatf("packer data length faults: slot %0d's fault at P+%0d or slot %0d's at P+%0d lies outside its window",
-                            late, late_fault, early, early_fault));
+    mask = '0;
+    error_bits = '0;
+    foreach (faults[j]) begin
+      faulted.push_back(faults[j].slot);
+      mask[faults[j].slot] = 1'b1;
+      error_bits[faults[j].slot] = 1'b1;
+      error_bits[16 + faults[j].slot] = 1'b1;
+      if (faults[j].offset < (j % 2 == 0 ? -1 : 1))
+        bench_error($sformatf("packer data length faults: slot %0d's fault at %s comes before its decode or its header",
+                              faults[j].slot, edge_name(faults[j].offset)));
+    end
     wait_quiet(20000, "before a round of packer data length faults");
     empty_queues();
     errors = expected_errors;
 
     // the PSDUs ahead, one MPDU each at T = 15, with the beats from the 13th on held back
-    if (early_long)
-      send_descriptor(early, 200, 300);
-    else
-      send_descriptor(early, 300, 200);
-    while (dma_queue[early].size() > 12)
-      held_early.push_front(dma_queue[early].pop_back());
-    if (late_long)
-      send_descriptor(late, 200, 300);
-    else
-      send_descriptor(late, 300, 200);
-    while (dma_queue[late].size() > 12)
-      held_late.push_front(dma_queue[late].pop_back());
-    r = new_request(2, 15);
-    set_user(r, 0, early, early, 3, 3, 1, 0);
-    set_user(r, 1, late, late, 3, 3, 1, 0);
-    first_tag = r.tag;
+    r = new_request(faults.size(), 15);
+    foreach (faults[j]) begin
+      int s;
+      s = faults[j].slot;
+      if (faults[j].data_long)
+        send_descriptor(s, 200, 300);
+      else
+        send_descriptor(s, 300, 200);
+      while (dma_queue[s].size() > 12)
+        held[s].push_front(dma_queue[s].pop_back());
+      set_user(r, j, s, s, 3, 3, 1, 0);
+    end
+    ahead_tag = r.tag;
     send_request(r);
     wait_reported(3000, "PSDUs ahead of the packer data length faults");
     wait_dma_empty(3000);
-    dma_hold[early] = 1'b1;
-    dma_hold[late] = 1'b1;
-    foreach (held_early[j])
-      dma_queue[early].push_back(held_early[j]);
-    foreach (held_late[j])
-      dma_queue[late].push_back(held_late[j]);
+    foreach (faulted[j]) begin
+      dma_hold[faulted[j]] = 1'b1;
+      foreach (held[faulted[j]][b])
+        dma_queue[faulted[j]].push_back(held[faulted[j]][b]);
+    end
 
-    // the request
     /*verilator unroll_disable*/
-    for (int u = 0; u < 8; u++)
-      queue_descriptors(u, 2, 100, 100);
-    wait_port_empty(2000);
-    wait_dma_empty(3000, 8'((1 << early) | (1 << late)));
-    wait_cycles(40);
-    slots.push_back(early);
-    for (int u = 0; u < 8; u++)
-      if (u != early && u != late)
-        slots.push_back(u);
-    slots.push_back(late);
-    r = new_request(8, 20);
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 8; i++)
-      set_user(r, i, slots[i], slots[i], 3, 3, 1, 0);
-    fault_tag = r.tag;
-    fault_delay[late] = late_fault + 1;
-    fault_delay[early] = early_fault + 1;
-    flag_tag = r.tag;
-    foreach (faulted[i]) begin
-      flag_seen[faulted[i]] = -1;
-      flag_edge[faulted[i]] = NEVER;
-      turn_offset.delete(first_tag * 8 + faulted[i]);
-      turn_offset.delete(r.tag * 8 + faulted[i]);
-    end
-    port_log_cycle.delete();
-    port_log_beat.delete();
-    port_log_on = 1'b1;
-    send_request(r);
-    wait_reported(3000, "request with packer data length faults");
-    port_log_on = 1'b0;
-    flag_tag = -1;
+    for (int k = 0; k < faults.size() / 2; k++) begin
+      int slots[$];
+      fault_t pair[2];
+      int pick[2];
+      logic [7:0] held_mask;
+      longint field_edge;
+      pair[0] = faults[2 * k];
+      pair[1] = faults[2 * k + 1];
+      pick[0] = pick_start - 7;
+      pick[1] = pick_start;
 
-    // the rest of both slots' data goes out, for the block to discard
-    dma_hold[early] = 1'b0;
-    dma_hold[late] = 1'b0;
-    wait_slot_idle(early, 6000);
-    wait_slot_idle(late, 6000);
+      // the request
+      /*verilator unroll_disable*/
+      for (int u = 0; u < 8; u++)
+        queue_descriptors(u, 2, 100, 100);
+      held_mask = '0;
+      foreach (faulted[j])
+        held_mask[faulted[j]] = dma_hold[faulted[j]];
+      wait_port_empty(2000);
+      wait_dma_empty(3000, held_mask);
+      wait_cycles(40);
+      slots.push_back(pair[0].slot);
+      for (int u = 0; u < 8; u++)
+        if (u != pair[0].slot && u != pair[1].slot)
+          slots.push_back(u);
+      slots.push_back(pair[1].slot);
+      r = new_request(8, 20);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++)
+        set_user(r, i, slots[i], slots[i], 3, 3, 1, 0);
+      fault_tag = r.tag;
+      flag_tag = r.tag;
+      foreach (pair[j]) begin
+        fault_delay[pair[j].slot] = pair[j].offset + 1;
+        flag_edge[pair[j].slot] = NEVER;
+      end
+      foreach (faulted[j]) begin
+        flag_seen[faulted[j]] = -1;
+        if (k == 0)
+          turn_offset.delete(ahead_tag * 8 + faulted[j]);
+        turn_offset.delete(r.tag * 8 + faulted[j]);
+      end
+      port_log_cycle.delete();
+      port_log_beat.delete();
+      port_log_on = 1'b1;
+      send_request(r);
+      wait_reported(3000, "request with packer data length faults");
+      port_log_on = 1'b0;
+      flag_tag = -1;
 
-    if (port_log_cycle.size() != 5 || port_log_cycle[4] != port_log_cycle[0] + 4) begin
-      bench_error("packer data length faults: the five beats of the request did not cross the port back to back");
-      return;
-    end
-    field_edge = port_log_cycle[4];
-    foreach (faulted[i]) begin
-      int s;
-      s = faulted[i];
-      if (fault_taken[s] != fault_due[s])
-        bench_error($sformatf("packer data length faults: slot %0d's held beat was due at %s and taken at %s", s,
-                              edge_name(fault_due[s] - field_edge), edge_name(fault_taken[s] - field_edge)));
-      if (turn_offset.exists(first_tag * 8 + s))
-        $display("[%0d] tag %0d: the PSDU on lane %0d turned to EOF padding at octet %0d, edge %s", cycle, first_tag, s,
-                 turn_offset[first_tag * 8 + s], edge_name(turn_edge[first_tag * 8 + s] - field_edge));
-      else
-        fail($sformatf("packer data length faults: the PSDU of tag %0d on lane %0d did not turn to EOF padding after its faulty MPDU",
-                       first_tag, s));
-    end
-    if (field_edge + early_fault >= flag_edge[early] - 1)
-      bench_error($sformatf("packer data length faults: slot %0d faults at %s, but its report beat is on the pins from %s",
-                            early, edge_name(early_fault), edge_name(flag_edge[early] - 1 - field_edge)));
-    $display("[%0d] tag %0d: slot %0d, %s, held beat taken at %s, faults at %s, between its decode at P+1 and its pick at %s; phy_len_error %0d, %0d MPDUs",
-             cycle, r.tag, late, kind[late_long], edge_name(fault_taken[late] - field_edge), edge_name(late_fault),
-             edge_name(pick_start), flag_seen[late], flag_mpdus[late]);
-    $display("[%0d] tag %0d: slot %0d, %s, held beat taken at %s, faults at %s, between its pick at %s and its report beat at %s; phy_len_error %0d, %0d MPDUs, EOF padding from octet %0d",
-             cycle, r.tag, early, kind[early_long], edge_name(fault_taken[early] - field_edge), edge_name(early_fault),
-             edge_name(pick_start - 7), edge_name(flag_edge[early] - field_edge), flag_seen[early], flag_mpdus[early],
-             turn_offset.exists(r.tag * 8 + early) ? turn_offset[r.tag * 8 + early] : -1);
+      // the rest of both slots' data goes out, for the block to discard
+      foreach (pair[j])
+        dma_hold[pair[j].slot] = 1'b0;
+      foreach (pair[j])
+        wait_slot_idle(pair[j].slot, 6000);
 
-    // in the window the report is flagged and empty; after the pick it stands, and its PSDU is EOF padding throughout
-    if (flag_seen[late] != 1 || flag_mpdus[late] != 0)
-      fail($sformatf("packer data length faults: slot %0d faulted at %s, after the decode of its field and before its pick, but its report has phy_len_error %0d and %0d MPDUs",
-                     late, edge_name(late_fault), flag_seen[late], flag_mpdus[late]));
-    if (flag_seen[early] != 0 || flag_mpdus[early] != 2)
-      fail($sformatf("packer data length faults: slot %0d faulted at %s, after its pick and before its report, but the report has phy_len_error %0d and %0d MPDUs, not 0 and 2",
-                     early, edge_name(early_fault), flag_seen[early], flag_mpdus[early]));
-    if (!turn_offset.exists(r.tag * 8 + early) || turn_offset[r.tag * 8 + early] != 0)
-      fail($sformatf("packer data length faults: the PSDU of tag %0d on lane %0d, picked before slot %0d faulted at %s, was not EOF padding from its first octet",
-                     r.tag, early, early, edge_name(early_fault)));
-    if (expected_errors != errors + 2)
+      if (port_log_cycle.size() != 5 || port_log_cycle[4] != port_log_cycle[0] + 4) begin
+        bench_error("packer data length faults: the five beats of the request did not cross the port back to back");
+        return;
+      end
+      field_edge = port_log_cycle[4];
+      foreach (pair[j]) begin
+        int s;
+        s = pair[j].slot;
+        if (fault_taken[s] != fault_due[s])
+          bench_error($sformatf("packer data length faults: slot %0d's held beat was due at %s and taken at %s", s,
+                                edge_name(fault_due[s] - field_edge), edge_name(fault_taken[s] - field_edge)));
+        if (turn_offset.exists(ahead_tag * 8 + s))
+          $display("[%0d] tag %0d: the PSDU on lane %0d turned to EOF padding at octet %0d, edge %s", cycle, ahead_tag, s,
+                   turn_offset[ahead_tag * 8 + s], edge_name(turn_edge[ahead_tag * 8 + s] - field_edge));
+        else
+          fail($sformatf("packer data length faults: the PSDU of tag %0d on lane %0d did not turn to EOF padding after its faulty MPDU",
+                         ahead_tag, s));
+        if (field_edge + pair[j].offset >= flag_edge[s] - 1)
+          bench_error($sformatf("packer data length faults: slot %0d faults at %s, but its report beat is on the pins from %s",
+                                s, edge_name(pair[j].offset), edge_name(flag_edge[s] - 1 - field_edge)));
+        if (pair[j].offset < pick[j])
+          $display("[%0d] tag %0d: slot %0d, %s, held beat taken at %s, faults at %s, between its decode at P+1 and its pick at %s; phy_len_error %0d, %0d MPDUs",
+                   cycle, r.tag, s, kind[pair[j].data_long], edge_name(fault_taken[s] - field_edge),
+                   edge_name(pair[j].offset), edge_name(pick[j]), flag_seen[s], flag_mpdus[s]);
+        else
+          $display("[%0d] tag %0d: slot %0d, %s, held beat taken at %s, faults at %s, between its pick at %s and its report beat at %s; phy_len_error %0d, %0d MPDUs, EOF padding from octet %0d",
+                   cycle, r.tag, s, kind[pair[j].data_long], edge_name(fault_taken[s] - field_edge),
+                   edge_name(pair[j].offset), edge_name(pick[j]), edge_name(flag_edge[s] - field_edge), flag_seen[s],
+                   flag_mpdus[s], turn_offset.exists(r.tag * 8 + s) ? turn_offset[r.tag * 8 + s] : -1);
+
+        // before the pick the report is flagged and empty; after it the report stands, and its PSDU is EOF padding
+        // throughout, as is the PSDU of every earlier request of the round on the slot
+        if (pair[j].offset < pick[j]) begin
+          if (flag_seen[s] != 1 || flag_mpdus[s] != 0)
+            fail($sformatf("packer data length faults: slot %0d faulted at %s, after the decode of its field and before its pick, but its report has phy_len_error %0d and %0d MPDUs",
+                           s, edge_name(pair[j].offset), flag_seen[s], flag_mpdus[s]));
+        end else begin
+          if (flag_seen[s] != 0 || flag_mpdus[s] != 2)
+            fail($sformatf("packer data length faults: slot %0d faulted at %s, after its pick and before its report, but the report has phy_len_error %0d and %0d MPDUs, not 0 and 2",
+                           s, edge_name(pair[j].offset), flag_seen[s], flag_mpdus[s]));
+          if (!turn_offset.exists(r.tag * 8 + s) || turn_offset[r.tag * 8 + s] != 0)
+            fail($sformatf("packer data length faults: the PSDU of tag %0d on lane %0d, picked before slot %0d faulted at %s, was not EOF padding from its first octet",
+                           r.tag, s, s, edge_name(pair[j].offset)));
+        end
+        foreach (earlier_tags[t])
+          if (!turn_offset.exists(earlier_tags[t] * 8 + s) || turn_offset[earlier_tags[t] * 8 + s] != 0)
+            fail($sformatf("packer data length faults: the PSDU of tag %0d on lane %0d, reported before slot %0d faulted at %s, was not EOF padding from its first octet",
+                           earlier_tags[t], s, s, edge_name(pair[j].offset)));
+      end
+
+      // the faulted slots of the earlier requests
+      for (int j = 0; j < 2 * k; j++)
+        if (flag_seen[faults[j].slot] != 1 || flag_mpdus[faults[j].slot] != 0)
+          fail($sformatf("packer data length faults: the next request on slot %0d was reported with phy_len_error %0d and %0d MPDUs",
+                         faults[j].slot, flag_seen[faults[j].slot], flag_mpdus[faults[j].slot]));
+      foreach (pair[j]) begin
+        fault_delay[pair[j].slot] = -1;
+        fault_due[pair[j].slot] = NEVER;
+        fault_taken[pair[j].slot] = NEVER;
+      end
+      fault_tag = -1;
+      earlier_tags.push_back(r.tag);
+    end
+
+    if (expected_errors != errors + faults.size())
       bench_error("packer data length faults: the model did not count one entry into the error state for each slot");
-    expect_error_register(32'((1 << early) | (1 << late) | (1 << (16 + early)) | (1 << (16 + late))), errors + 2);
+    expect_error_register(error_bits, errors + faults.size());
     flagged_request(faulted, "packer data length faults");
-    foreach (faulted[i]) begin
-      fault_delay[faulted[i]] = -1;
-      fault_due[faulted[i]] = NEVER;
-      fault_taken[faulted[i]] = NEVER;
-    end
-    fault_tag = -1;
-    foreach (faulted[i])
-      wait_slot_idle(faulted[i], 6000);
-    flush_slots(8'((1 << early) | (1 << late)));
+    foreach (faulted[j])
+      wait_slot_idle(faulted[j], 6000);
+    flush_slots(mask);
   endtask
 
-  // Slot 5 faults at the window's earlier edges, P+1 to P+3, with data that runs past its descriptor at P+2. Slot 2
-  // faults two edges after its pick, the earliest that a held beat can follow the header, and at the last edge before
-  // its report beat is on the pins.
+  // The last user faults at each edge of its window, P+1 to P+4, with both kinds of data (P+4 with data that ends early
+  // is the marker_fault_phase's), one edge after its pick and at the last edge before its report beat. The first user
+  // faults one edge after its pick, with the held beat taken with the header, two edges after it, and up to the last
+  // edge before its report beat. The rounds of two requests have slots 1 and 6 as the second request's first and last
+  // users.
   task automatic packer_fault_phase(int pick_start);
     request_c r;
-    packer_fault_round(pick_start, 1'b0, 1, 1'b0, 23);
-    packer_fault_round(pick_start, 1'b1, 2, 1'b1, 0);
-    packer_fault_round(pick_start, 1'b0, 3, 1'b1, 23);
+    packer_fault_round(pick_start, '{fault_at(2, ENDS_EARLY, 23), fault_at(5, ENDS_EARLY, 1)});
+    packer_fault_round(pick_start, '{fault_at(2, RUNS_PAST, 0), fault_at(5, RUNS_PAST, 2)});
+    packer_fault_round(pick_start, '{fault_at(2, RUNS_PAST, 23), fault_at(5, ENDS_EARLY, 3)});
+    packer_fault_round(pick_start, '{fault_at(2, ENDS_EARLY, -1), fault_at(5, RUNS_PAST, 1),
+                                     fault_at(1, RUNS_PAST, -1), fault_at(6, ENDS_EARLY, 2)});
+    packer_fault_round(pick_start, '{fault_at(2, ENDS_EARLY, 0), fault_at(5, RUNS_PAST, 3),
+                                     fault_at(1, RUNS_PAST, 12), fault_at(6, RUNS_PAST, 4)});
+    packer_fault_round(pick_start, '{fault_at(2, ENDS_EARLY, 12), fault_at(5, ENDS_EARLY, pick_start + 1),
+                                     fault_at(1, RUNS_PAST, 6), fault_at(6, RUNS_PAST, pick_start + 25)});
 
     // both slots start afresh
     queue_descriptors(2, 3, 20, 200);
