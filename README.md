@@ -42,10 +42,10 @@ are in `runs/`.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12, with the packer's data length fault at every edge of the window before the pick and between a pick and its report; 12 of 12 at FIT_DEPTH 16 and 24; sign-off's bench, coverage and mutants pass (`make bench` on 36c36ca) | bench-7 (08a01c9) |
+| Bench runs | all pass | 12 of 12, with the packer's data length fault of both kinds at every edge of the window before the last user's pick and from one edge after a pick to the last edge before its report beat; 12 of 12 at FIT_DEPTH 16 and 24; sign-off's bench, coverage and mutants pass (`make bench` on 32f7936) | bench-8 (08a01c9) |
 | Bench on the netlists | every run on both | 24 of 24: every run on the synthesized netlist and on the global-route netlist with scan and repair buffers | route-6 `--only gatesim -D stage=5_1_grt` (08a01c9) |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | bench-7 (08a01c9) |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-7 (08a01c9) |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | bench-8 (08a01c9) |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-8 (08a01c9) |
 | Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-4 (08a01c9) |
 | Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-4 (08a01c9) |
 | Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues | bench-4 (08a01c9) |
@@ -165,34 +165,36 @@ Listed misses are in `signoff/pending`.
   after detailed routing has not run on the block. Its path by
   threshold-voltage swaps alone, which skips routing, ran to its final
   database on gcd only (run eco-2).
-- The `error_data` run puts a data length fault on the slot of the last user
-  of an eight-user request between that user's decode and the start of its
-  pick. A short DMA beat is placed at each edge of that window and at its
-  start (run bench-5), and an MPDU whose data ends before its descriptor's
-  length, which the packer finds while an earlier PSDU of the slot waits for
-  the beat, faults the slot at the window's last edge (run bench-6). Inside
-  the window the report beat is flagged with an empty pick, `ERROR` and
-  `ERROR_COUNT` show one entry with the data length cause, and the next
-  request on the slot is flagged until the flush. A fault at the start
-  leaves the report alone. A second slot finds the same fault on a beat read
-  back from its ring after its report, and the run checks that the PSDU
-  being packed ends in EOF padding at its exact length and that the reported
-  PSDU behind it is EOF padding throughout. The pins cannot tell a fault just
-  before the decode from one just after it, so the bench takes the decode
-  edge and the packer's three-edge latency from the RTL, each confirmed once
-  with a probe. Bench-7 adds three rounds: the packer's fault at the
-  window's earlier edges, data running past its descriptor in the window,
-  and a fault found between the first user's pick and its report, which
-  leaves the report standing (the specification now says that a report is
-  fixed once its pick has started).
-- Bench-7 left these untested: a data length fault between the last user's
-  pick and its report, a fault one edge after the first user's pick (the
-  bench learns the edge only as the header arrives), both kinds of fault at
-  every edge of the window (each edge has one), and the new rounds on the
-  netlists. The reference model accepts either a flagged or a standing
-  report for a fault found between a header and its report, so only the
-  bench's own checks decide that case, and a model mismatch stalls the
-  bench at its next wait rather than failing at once.
+- The `error_data` run puts data length faults at known edges around the
+  picks of an eight-user request whose five beats cross the port back to
+  back. With P the edge that takes the fifth beat, the first user picks at
+  P-2, and the last user is decoded at P+1 and picks at P+5. A short DMA beat
+  faults the last user's slot at each edge of that window and at its start
+  (run bench-5). The packer's fault, on data that ends before its
+  descriptor's length or runs past it, is placed with both kinds at every
+  edge of the window (runs bench-6 to bench-8), at five edges from one edge
+  after the first user's pick (the faulty beat sent with the header) to the
+  last edge before its report beat, and one edge after the last user's pick
+  and at the last edge before its report beat (runs bench-7 and bench-8).
+  Inside the window the report beat is flagged with an empty pick.
+  From the pick on the report stands, and the PSDU that it reports is EOF
+  padding from its first octet. `ERROR` and `ERROR_COUNT` show every entry
+  with the data length cause, and the next request on the slot is flagged
+  until the flush. A second slot finds the fault on a beat read back from
+  its ring after its report. The pins cannot show the decode, the pick or
+  the packer's three-edge latency, so the bench takes them from the RTL,
+  each confirmed with a probe build. The bench's model decides the flag
+  from the edge of the fault and the edge of the pick, as the specification
+  states, and a mismatch ends the run at once.
+- Not tested in `error_data`: the rounds of bench-7 and bench-8 on the
+  netlists; the packer's fault at the edge on which the last user's pick
+  starts (only a short beat is placed there); faults between the decode and
+  the pick of users other than the last; and the exact outcome for a
+  request that follows others closely, where the pick can wait and the
+  model accepts either outcome while the fault lies between the earliest
+  and the latest edge at which the pick can start. The run takes 28.0 us of
+  the bench's 30 us watchdog (run bench-8), so further rounds need a run of
+  their own.
 - A register reset that falls within a `clk_reg` cycle of the start of a
   configuration transfer resets the values being sent while the core may be
   capturing them. In simulation the core always captures them first; with a
@@ -211,8 +213,8 @@ Listed misses are in `signoff/pending`.
   script (run ci-3), which took the 907 s timing- and routability-driven
   global placement off its critical path. The margin is 13 to 120 s
   between landings, so a longer bench or a slower CI machine can put it over
-  the aim again; the `error_data` run grew by 0.8 us of simulated time since
-  (bench-6).
+  the aim again; the `error_data` run grew by 0.8 us of simulated time in
+  bench-6, 2.7 us in bench-7 and 3.0 us in bench-8.
 
 ## Layout of the repository
 
@@ -220,7 +222,7 @@ Listed misses are in `signoff/pending`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ampdu_aggregator` is the top |
 | `tb/` | self-checking top-level testbench and corrected SRAM models |
-| `model/` | Python reference model of the length equations, fit, equalizer and packer |
+| `model/` | Python reference model of the length equations, fit, equalizer and packer, and of the report flag after a data length fault |
 | `doc/` | specification, ports and registers, design review |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration, Tcl hooks, technology set-up, floorplan generator, own-check targets |
