@@ -370,3 +370,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `eco-4 <eco-4.rst>`_
+   * - bench-8
+     - 08a01c9
+     - bench with the packer's data length fault of both kinds at every edge of the window before the last user's pick, one edge after the first user's pick and after the last user's pick; the bench's model decides each flag from the fault's edge and the pick's and ends the run at a mismatch; 12 of 12 at FIT_DEPTH 12, 16 and 24; sign-off's bench, coverage and mutants pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-8 <bench-8.rst>`_
