@@ -632,8 +632,9 @@ Setting (``flow/flow.mk``)  Default                Use
 ``ECO_HOLD_SLACK_MARGIN``   3 ps                   hold margin, smaller than the flow's 10 ps
                                                    because the parasitics are extracted
 ``ECO_HOLD_BUFFER_PERCENT`` 1                      cap on hold buffers, percent of instances
-``ECO_WIRE_REPAIRS``        1                      0 keeps the swaps and lets the misses that they
-                                                   leave stand, with no ECO routing
+``ECO_WIRE_REPAIRS``        0                      0 keeps the swaps and lets the misses that they
+                                                   leave stand, with no ECO routing; 1 makes the
+                                                   repairs that change wires (not yet proven)
 ``DRT_MALLOC``              jemalloc               preloaded, as for detailed routing
 =========================== ====================== ================================================
 
@@ -675,9 +676,10 @@ to 1 pins, expected 2") on a net that the swaps had marked in the
 incremental global route. On ``gcd`` the separate session passes that point
 but stops the same way at the second ``repair_design``, after the hold
 repair (run eco-4), so this path is not yet proven. With
-``ECO_WIRE_REPAIRS=0`` the ECO keeps the swaps even when misses remain and
-routes nothing; release-2 ran so, since the ECO's routing pass did not fit
-in its session.
+``ECO_WIRE_REPAIRS=0``, the default since release-2, the ECO keeps the
+swaps even when misses remain and routes nothing; release-2 ran so, since
+the ECO's routing pass did not fit in its session and the wire path stopped
+on its block.
 
 The wire-changing session repairs slew and capacitance, then setup, then hold and
 then slew once more, locks every cell that it did not add or resize during

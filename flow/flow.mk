@@ -114,7 +114,9 @@ ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 ECO_HOLD_BUFFER_PERCENT ?= 1
 ECO_HOLD_SLACK_MARGIN ?= 3
 ECO_SLEW_MARGIN ?= 5
-ECO_WIRE_REPAIRS ?= 1
+# The wire-changing repairs are not yet proven (RSZ-0074 in repair_design, run eco-4), so the
+# default keeps the threshold-voltage swaps and lets the misses that they leave stand.
+ECO_WIRE_REPAIRS ?= 0
 ECO_SESSION = $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
 	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \

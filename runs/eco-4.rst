@@ -33,10 +33,16 @@ swaps session, then the repairs session     the swaps session ends with the mark
                                             second ``repair_design``, after the hold repair
 the same, with ``est::set_parasitics_src``  the same stop; the setting was taken out again
 ``placement`` ahead of the repairs
+the same, with the incremental global route the same stop; the hold repair found no miss,
+closed and opened again after the hold      so the stop follows the setup repair's 78
+repair                                      swaps and 18 pin swaps, and that repair had
+                                            already warned RSZ-0075 (makeBufferedNet failed)
+                                            on the nets of the cells it changed
 =========================================== ================================================
 
 So the separate session removes the stop that the swaps caused, and on
-``gcd`` a later one remains after the hold repair, which release-1's block
-did not meet. The path that changes wires is not yet proven on the block
+``gcd`` a later one remains: ``repair_design`` cannot build a tree from the
+incremental global route for a net whose cells an earlier repair in the
+session changed, which release-1's block did not meet. The path that changes wires is not yet proven on the block
 with this flow. The release run therefore used ``ECO_WIRE_REPAIRS=0``,
 which keeps the swaps and lets the last misses stand without ECO routing.

@@ -91,6 +91,39 @@ the ECO and ``signoff run`` about 2 h more, so it could not end within the
 session. The run was stopped once the first step was saved, during the
 second step's pin access.
 
+Second step
+-----------
+
+In the next session, on the same machine and build, ``make signoff
+NUM_CORES=8 ROUTE_CORES=14 ROUTE_STEP_PASSES=1 ROUTE_STEP_REPAIRS=3
+ROUTE_STEP_LIMIT=2`` from commit 8c108a7 kept every stamped stage and the
+first step's key, and went on from ``route_step1.odb``. The commits after
+868eb99 changed only the ECO's scripts and documents, so no stage input
+through routing differs from the run's start. Pin access took 8 min 54 s,
+and ``route_step2.odb`` was saved 2 h 51 min after the step began::
+
+    incremental pass   8,745 markers   1 h 13 min 51 s   processor 16 h 12 min   peak 46.3 GB
+    repair pass 0        358 markers   1 h 13 min  7 s   processor 15 h 32 min
+    repair pass 1         19 markers       9 min 51 s    processor  1 h 44 min
+    repair pass 2          8 markers       2 min 52 s    processor     5 min
+
+As in release-1, the incremental pass found more markers than the step
+before had counted (8,745 against 6,668), and the repair passes took them to
+8, against release-1's 38 after its second step::
+
+    Viol/Layer          M3     M4     V5
+    CutSpcTbl            0      0      1
+    EOL                  0      1      0
+    Metal Spacing        1      2      0
+    eolKeepOut           0      3      0
+
+The routed block has 1,064,792 um of wire (M2 126,779, M3 309,919, M4
+323,080, M5 150,174, M6 141,615, M7 13,223) and 1,743,020 vias. The antenna
+step found no violation (the kit has no antenna rules) and left the 8
+markers. Fill, the final report with extraction at both corners, and the
+GDS took about 20 min. The flow's own drop analysis in the final report
+reads 2.27% on VDD and 2.51% on VSS.
+
 Checks on the first step
 ------------------------
 
@@ -132,3 +165,105 @@ will show whether it happens again.
 ``make routed-image IMAGE_ODB=.../route_step1.odb`` drew
 ``doc/images/release-2-step1.png`` from this step (M2 blue, M3 red, M4
 green).
+
+The ECO
+-------
+
+The ECO read the final stage's extraction at both corners (timing from the
+ECO's own session; signoff's figures follow below):
+
+================================ ============== ==========================
+                                 Before         After the swaps
+================================ ============== ==========================
+Setup WNS, slow                  -35.0 ps       +2.1 ps
+Setup TNS                        -218.8 ps      0.0 ps
+Setup endpoints under zero       12             0
+Hold WNS, fast                   +3.1 ps        +3.1 ps
+Slew pins over 320 ps            6 (worst       4 on two nets (worst
+                                 328.0 ps)      328.0 ps)
+Capacitance pins over the limit  1 (24.35 fF    1
+                                 against 23.04)
+================================ ============== ==========================
+
+The worst setup endpoint was a fit window's ``stage0_threshold`` register
+(``g_slot[7]``), as in release-1. Ten cells, nine gates and one packer scan
+flop, went to the super-low threshold voltage for setup, and one XOR2, the
+driver of two of the slew pins, for slew (``eco_changes.txt``). The slew
+misses that stay are the scan input of ``u_dma_intake.beat_data[14]``
+(328.0 ps) and the output of its driver ``u_dma_intake.beat_bytes[2]``
+(322.6 ps), and two gate inputs on another net at 322.7 ps; the capacitance
+miss is on ``_162295_``. None of their drivers has a variant that helps.
+
+Release-1's slew misses did not come back. Its finished block read 114
+pins over the limit, the worst at 397 ps on the loads of ``net13420``;
+here no pin of that net is over. The first step had put that net at 243 ps
+extracted, so the later steps did not raise it. What raised it in release-1
+is still not known.
+
+The first try ran the ECO of commit 36019b7, which went on to the repairs
+that change wires in the same session and stopped in the first
+``repair_design`` with RSZ-0074 (run eco-4). Routing those repairs would
+also have cost an incremental pass of the router over the die (1 h 14 min
+in the second step) with the risk of DRT-1231 that stopped release-1's ECO
+routing twice, and did not fit in the session. The second try, with the
+flow of 8dd4b2a and ``ECO_WIRE_REPAIRS=0``, kept the swaps, left the five
+electrical misses standing, and made the swaps on the routed database
+without routing. The ECO's repairs session took about 10 min, the routing
+session (swaps and fill) 2 min, and the final report and GDS 20 min.
+
+Sign-off, cut short
+-------------------
+
+``signoff run`` started on the ECO's final files and had not ended when
+the session stopped; the machine was then replaced, and the build folder,
+the final database and the partial sign-off output went with it. The
+verdict line was not reached and ``runs/signoff.csv`` was not written. Of
+the checks that had reported, read from the run's output before the stop:
+
+========================= ==================================================
+Check                     Result
+========================= ==================================================
+lock, size, design,       pass
+placement, structure,
+grid, bench, coverage,
+equiv, macros, crossings,
+lvs, power, parasitics,
+corners
+rtl                       pass, 6 of 6 (the final netlist against the RTL)
+gatesim                   pass, 24 of 24
+slack                     fail, 42 of 43, only because nothing failed under
+                          the pending row ``ampdu_aggregator:slack``: setup
+                          and hold were met in both modes at both corners
+electrical                open under its pending row: the 4 slew pins and
+                          the capacitance pin of the ECO's table
+drc, routing, ir,         had not reported
+mutants, clock and the
+rest
+========================= ==================================================
+
+The own checks on the final database, run beside it, had all reported:
+
+================= ==================================================== =======
+Check             Result                                               Verdict
+================= ==================================================== =======
+floorplan         the fixed outline, utilization held                  pass
+SLVT share        669 of 159,253 cells (0.4%)                          pass
+reset simulation  every control output known after reset               pass
+scan shift        80 chains of 271 to 379 flops                        pass
+clock skew        clk_core 403.9 to 493.0 ps (skew 89.1) slow, 248.3   pass
+                  to 298.8 (50.5) fast; clk_reg 83.3 to 99.0 (15.7)
+                  slow, 48.6 to 60.6 (11.9) fast
+RC correlation    10.4% median, 34.7% 95th percentile, 13,619 nets     fail
+stage margins     959 of 1,000 (95.9%) within 30 ps; median -5.0 ps,   pass
+                  from -40.8 to +45.2 ps
+checks-bad        every check failed on its bad input, as it must      pass
+================= ==================================================== =======
+
+Release-2 therefore showed the ECO's swaps closing setup on the routed
+block, the stage margins passing at the 10 ps margin on a final database,
+and the ``rtl`` check passing on the final netlist. The pending rows for
+slack, IR and stage margins were taken out after it (the IR row because
+the flow's own drop read 2.27% and 2.51%, and ir-1's grid read 2.21% and
+2.12% in sign-off's own check; sign-off's ir check itself did not report on
+release-2), and the ECO's default became ``ECO_WIRE_REPAIRS=0``. The release
+run that follows repeats the whole flow from a clean checkout.
