@@ -69,8 +69,7 @@ global_route -start_incremental
 # alone. When they leave no setup, hold, slew or capacitance miss, no wire changes and the ECO needs
 # no routing, which on this block takes a full incremental pass of the router over the die (about
 # 1.5 h in release-1) before it repairs anything. Otherwise a second session (ECO_PASS = wires)
-# makes the repairs that change wires from the unchanged database: after swaps in the same session,
-# repair_design stopped with RSZ-0074 on the swapped cells' nets (release-2, and gcd in run eco-4).
+# makes the repairs that change wires from the unchanged database.
 set swap_pass [expr {$::env(ECO_PASS) eq "swaps"}]
 if {$swap_pass} {
   set setup_worst [sta::worst_slack_cmd max]
@@ -168,6 +167,19 @@ if {$swap_pass} {
 set eco_routed [expr {!$swap_pass}]
 
 if {$eco_routed} {
+  # The repairs build each net's tree and estimate each net that they change from placement (Steiner
+  # trees with the flow's layer RC), and the unchanged nets keep their extracted parasitics. In a
+  # session that loads the routed database, the resizer finds no global route that reaches the pins
+  # of a routed net (37 of 37 nets tried on gcd), and repair_timing switches the source to detailed
+  # routing whenever every net is wired, after which each tree is built from those routes: RSZ-0074
+  # in repair_design, RSZ-0075 in the rebuffering (run eco-5). So the routed test that repair_timing
+  # makes is answered 0 while the repairs run.
+  est::set_parasitics_src placement
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+
   # slew and capacitance, then setup and hold. With extracted parasitics a small margin serves: on
   # route-5 a repair with none left loads at 320.1 to 320.4 ps against the 320 ps limit.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
@@ -179,6 +191,8 @@ if {$eco_routed} {
   # The hold buffers load their drivers, so slew is repaired once more (route-5: three pins at 327 ps
   # after the hold repair).
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  rename design_is_routed {}
+  rename eco_design_is_routed design_is_routed
   eco_report "after repair (extracted parasitics, estimates on the changed nets)"
 }
 
