@@ -35,6 +35,20 @@ foreach net [$block getNets] {
   set nets_before([$net getName]) [llength [$net getITerms]]
 }
 
+# one swap a line, as a Tcl list of the instance and its new master, since names carry backslashes
+proc eco_write_swaps {path} {
+  global before
+  set swaps_file [open $path w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[info exists before($name)] && [lindex $before($name) 2] ne $master} {
+      puts $swaps_file [list $name $master]
+    }
+  }
+  close $swaps_file
+}
+
 # Two masters share a footprint when their outlines and every pin's shapes are the same, as the
 # kit's threshold-voltage variants of a cell are (only their implant layers differ). A cell swapped
 # to a master of the same footprint keeps its routed wires.
@@ -69,7 +83,8 @@ global_route -start_incremental
 # alone. When they leave no setup, hold, slew or capacitance miss, no wire changes and the ECO needs
 # no routing, which on this block takes a full incremental pass of the router over the die (about
 # 1.5 h in release-1) before it repairs anything. Otherwise a second session (ECO_PASS = wires)
-# makes the repairs that change wires from the unchanged database.
+# loads the unchanged database again, makes the swaps of the first and then the repairs that change
+# wires.
 set swap_pass [expr {$::env(ECO_PASS) eq "swaps"}]
 if {$swap_pass} {
   set setup_worst [sta::worst_slack_cmd max]
@@ -160,7 +175,7 @@ if {$swap_pass} {
   puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses after the swaps: %s" \
     [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}] $electrical $outcome]
   if {$misses && $::env(ECO_WIRE_REPAIRS)} {
-    close [open $::env(RESULTS_DIR)/eco_repaired.wires w]
+    eco_write_swaps $::env(RESULTS_DIR)/eco_repaired.wires
     exit
   }
 }
@@ -179,6 +194,15 @@ if {$eco_routed} {
   proc design_is_routed {args} {
     return 0
   }
+
+  # the first session's swaps, so that the repairs start from them
+  set swaps_file [open $::env(RESULTS_DIR)/eco_repaired.wires]
+  foreach line [split [string trim [read $swaps_file]] "\n"] {
+    lassign $line name master
+    replace_cell [get_cells $name] $master
+  }
+  close $swaps_file
+  eco_report "after the first session's swaps"
 
   # slew and capacitance, then setup and hold. With extracted parasitics a small margin serves: on
   # route-5 a repair with none left loads at 320.1 to 320.4 ps against the 320 ps limit.
@@ -238,7 +262,6 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
 
 # what changed, for the run's record
 set changes [open $::env(REPORTS_DIR)/eco_changes.txt w]
@@ -276,6 +299,13 @@ puts "eco: $added cells added, $resized resized, $swapped swapped to the same fo
 orfs_write_sdc $::env(RESULTS_DIR)/eco_repaired.sdc
 if {$eco_routed} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # The resizer's swaps and the end of the incremental global route destroy the wires of nets on
+  # which no pin changed, so every net left without wires is routed again too.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set touched [$net getName] 1
+  }
   orfs_write_db $::env(RESULTS_DIR)/eco_repaired.odb
   set nets_file [open $::env(RESULTS_DIR)/eco_repaired.nets w]
   puts $nets_file [join [dict keys $touched] "\n"]
@@ -283,12 +313,6 @@ if {$eco_routed} {
 } else {
   # The resizer destroys the wires of every net on a cell that it swaps (80 nets for 32 swaps on
   # gcd), so the swaps alone are saved, and the routing session makes them on the routed database.
-  set swaps_file [open $::env(RESULTS_DIR)/eco_repaired.swaps w]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[info exists before([$inst getName])] && [lindex $before([$inst getName]) 2] ne $master} {
-      puts $swaps_file [list [$inst getName] $master]
-    }
-  }
-  close $swaps_file
+  eco_write_swaps $::env(RESULTS_DIR)/eco_repaired.swaps
 }
+puts "eco: [dict size $touched] nets routed again"
