@@ -230,9 +230,16 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+# A large new cell can find no gap among the locked ones (DPL-0036 on gcd for a BUFx16f of 22 sites,
+# run eco-5). Legalization then runs again with every cell free, and the nets of the cells that move
+# are routed again with the rest.
+set legalized [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {!$legalized} {
+  puts "eco: legalization around the locked cells failed ($message), so every cell may move"
+  detailed_placement
 }
 
 # A net is routed again when a pin on it is new, moved or resized.
