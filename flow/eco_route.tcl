@@ -33,6 +33,18 @@ if {$touched ne "" || [file exists $::env(ECO_ROUTE_DESTROY)]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# A signal net left without wires is an open, so it stops the ECO before fill.
+set open_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend open_nets [$net getName]
+}
+if {$open_nets ne ""} {
+  error "eco: [llength $open_nets] signal nets without wires, such as [lrange $open_nets 0 4]"
+}
+puts "eco: every signal net wired"
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 source flow/global_connect.tcl
