@@ -634,7 +634,7 @@ Setting (``flow/flow.mk``)  Default                Use
 ``ECO_HOLD_BUFFER_PERCENT`` 1                      cap on hold buffers, percent of instances
 ``ECO_WIRE_REPAIRS``        0                      0 keeps the swaps and lets the misses that they
                                                    leave stand, with no ECO routing; 1 makes the
-                                                   repairs that change wires (not yet proven)
+                                                   repairs that change wires and routes them
 ``DRT_MALLOC``              jemalloc               preloaded, as for detailed routing
 =========================== ====================== ================================================
 
@@ -668,28 +668,44 @@ misses from 76 to 43, and at 60 ps from 43 to 21 (run eco-3). Setup and hold
 are judged after these swaps with the rest, so a swap that costs hold sends
 the ECO to the repairs that change wires.
 
-When a miss remains, a second session (``ECO_PASS=wires``) starts again
-from the unchanged database and makes the repairs that change wires. They
-were once made in the same session after the swaps, and on release-2's
-block the first ``repair_design`` then stopped with RSZ-0074 ("found route
-to 1 pins, expected 2") on a net that the swaps had marked in the
-incremental global route. On ``gcd`` the separate session passes that point
-but stops the same way at the second ``repair_design``, after the hold
-repair (run eco-4), so this path is not yet proven. With
-``ECO_WIRE_REPAIRS=0``, the default since release-2, the ECO keeps the
-swaps even when misses remain and routes nothing; release-2 ran so, since
-the ECO's routing pass did not fit in its session and the wire path stopped
-on its block.
+When a miss remains and ``ECO_WIRE_REPAIRS`` is 1, a second session
+(``ECO_PASS=wires``) loads the unchanged database again, makes the swaps
+that the first session listed in ``eco_repaired.wires``, and then the
+repairs that change wires: slew and capacitance, setup, hold, and slew once
+more. The repairs build each net's tree and estimate every net that they
+change from placement, that is from Steiner trees with the flow's layer RC,
+while the unchanged nets keep their extracted parasitics. The session sets
+this source itself and answers 0 to the routed test that ``repair_timing``
+makes. Left to itself, ``repair_timing`` switches the source to detailed
+routing whenever every net is wired, and the resizer then builds each tree
+from the global routes, which in a session that loaded the routed database
+reach the pins of no routed net. That was the RSZ-0074 stop of release-2
+and run eco-4 ("found route to 1 pins, expected 2"). Before the first
+switch, the source was unset, and the changed nets were timed with no wire
+at all (EST-0027). On ``gcd`` with one setup endpoint, five hold endpoints,
+30 slew pins and three capacitance pins over their limits in the ECO's SDC,
+none of which the swaps cleared, the wire path left no miss in the final
+files (setup +0.1 ps and hold +2.7 ps with the extraction of the final
+stage), every net routed and no marker from the router (run eco-5).
 
-The wire-changing session repairs slew and capacitance, then setup, then hold and
-then slew once more, locks every cell that it did not add or resize during
-legalization, routes again only the nets with a new, moved or resized pin
-(detailed routing runs only when there is such a net, and continues from
-the routed wires as a later routing step does, so that it touches only the
-nets without wires and the markers), and writes
-``6_1_fill.odb`` for the variant's final report and GDS.
-``reports/.../eco/eco_changes.txt`` lists each cell that it added, resized,
-swapped to the same footprint or removed.
+With ``ECO_WIRE_REPAIRS=0``, the default since release-2, the ECO keeps the
+swaps even when misses remain and routes nothing. Release-2 ran so, since
+the ECO's routing pass did not fit in its session.
+
+The wire-changing session locks every cell that it did not add or resize
+during legalization. When a new cell finds no gap among the locked ones
+(DPL-0036 on ``gcd`` for a BUFx16f of 22 sites), legalization runs again
+with every cell free. The session then routes again the nets with a new,
+moved or resized pin and every net left without wires, since the resizer's
+swaps and the end of the incremental global route destroy the wires of nets
+whose pins did not change (101 nets for 41 swaps on ``gcd``).
+Detailed routing runs only when there is such a net, and continues from the
+routed wires as a later routing step does, so that it touches only the nets
+without wires and the markers. The routing session stops with an error if a
+signal net is still without wires, and otherwise writes ``6_1_fill.odb`` for
+the variant's final report and GDS. ``reports/.../eco/eco_changes.txt``
+lists each cell that the ECO added, resized, swapped to the same footprint
+or removed.
 
 The repairs (``flow/eco.tcl``) and the routing (``flow/eco_route.tcl``) run
 in two sessions. The repaired database, ``eco_repaired.odb``, is saved with

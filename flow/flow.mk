@@ -114,8 +114,7 @@ ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 ECO_HOLD_BUFFER_PERCENT ?= 1
 ECO_HOLD_SLACK_MARGIN ?= 3
 ECO_SLEW_MARGIN ?= 5
-# The wire-changing repairs are not yet proven (RSZ-0074 in repair_design, run eco-4), so the
-# default keeps the threshold-voltage swaps and lets the misses that they leave stand.
+# 0 keeps the threshold-voltage swaps and lets the misses that they leave stand, with no ECO routing.
 ECO_WIRE_REPAIRS ?= 0
 ECO_SESSION = $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
 	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \

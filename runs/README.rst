@@ -380,3 +380,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `bench-8 <bench-8.rst>`_
+   * - eco-5
+     - --
+     - ECO's repairs that change wires on the installed ``gcd`` example (setup, hold, slew and capacitance misses in the ECO's SDC that the swaps leave): RSZ-0074 traced to the parasitics source that ``repair_timing`` switches on a wired block; routed, every net wired, 0 router markers, no miss left in the final files
+     - +0.1 (final files, case F)
+     - 0
+     - +2.7 (final files, case F)
+     - --
+     - 0 router markers
+     - --
+     - `eco-5 <eco-5.rst>`_
