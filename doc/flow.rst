@@ -632,7 +632,7 @@ Setting (``flow/flow.mk``)  Default                Use
 ``ECO_HOLD_SLACK_MARGIN``   3 ps                   hold margin, smaller than the flow's 10 ps
                                                    because the parasitics are extracted
 ``ECO_HOLD_BUFFER_PERCENT`` 1                      cap on hold buffers, percent of instances
-``ECO_WIRE_REPAIRS``        0                      0 keeps the swaps and lets the misses that they
+``ECO_WIRE_REPAIRS``        1                      0 keeps the swaps and lets the misses that they
                                                    leave stand, with no ECO routing; 1 makes the
                                                    repairs that change wires and routes them
 ``DRT_MALLOC``              jemalloc               preloaded, as for detailed routing
@@ -688,9 +688,10 @@ none of which the swaps cleared, the wire path left no miss in the final
 files (setup +0.1 ps and hold +2.7 ps with the extraction of the final
 stage), every net routed and no marker from the router (run eco-5).
 
-With ``ECO_WIRE_REPAIRS=0``, the default since release-2, the ECO keeps the
-swaps even when misses remain and routes nothing. Release-2 ran so, since
-the ECO's routing pass did not fit in its session.
+With ``ECO_WIRE_REPAIRS=0``, as release-2 ran, the ECO keeps the swaps even
+when misses remain and routes nothing. That suits a session without room for
+the ECO's routing pass, which on this block begins with an incremental pass
+over the whole die.
 
 The wire-changing session locks every cell that it did not add or resize
 during legalization. When a new cell finds no gap among the locked ones
