@@ -26,26 +26,32 @@ exactly only at the same counts, so a run's record names both. A run from an
 empty build folder to the GDS is ``make finish``. ``make signoff`` adds the
 timing ECO, the complete ``signoff run`` and every own check.
 
-The whole flow is long. In release-1, on a 15-core Xeon at 2.0 GHz with
+The whole flow is long. In release-3, on a 15-core AMD EPYC with 47 GB,
 eight threads before routing and fourteen for it, the stages took:
 
 =================== ============ =============================================
 Stage               Time         Note
 =================== ============ =============================================
-synthesis           6 min
-floorplan           3 min
-placement           25 min       global placement alone 16 min
-clock tree          25 min
-global route        35 min       repairs included
-detailed route      over 5 h     pin access 9 min, first pass 1 h 57 min,
-                                 peak 45.8 GB; not run to its end there
+synthesis           2 min 23 s
+floorplan           1 min 14 s
+placement           10 min 51 s  global placement alone 6 min 47 s
+clock tree          10 min 19 s
+global route        11 min 22 s  repairs included
+detailed route      2 h 41 min   pin access 3 min 33 s, first pass 31 min,
+                                 eight passes to no marker, peak 47.9 GB
+finish              7 min        fill, final report, GDS
+ECO                 10 min       threshold-voltage swaps, no routing
+``signoff run``     1 h 5 min    six jobs, with the own checks beside it
 =================== ============ =============================================
 
-The same first pass took 55 minutes in route-7 on a faster machine of the
-same size. A complete ``make signoff`` takes about 11 to 12 hours on the
-slower one, so on such a machine it must be run in steps that each end with
-a saved database, since an interrupted stage leaves nothing behind (see
-``ROUTE_STEP_PASSES`` under detailed routing).
+So ``make signoff`` takes about 4 h 40 min there. Release-1's and
+release-2's machines of the same size needed about twice the processor time
+(release-1: first pass 1 h 57 min, detailed routing over 5 h), and on such a
+machine ``make signoff`` must be run in steps that each end with a saved
+database, since an interrupted stage leaves nothing behind (see
+``ROUTE_STEP_PASSES`` under detailed routing). Each later step begins with
+an incremental pass over the whole die, so steps cost time; release-3
+routed in one go.
 
 A stage is redone when the content of its inputs changes, not their dates. The
 flow's Makefile compares dates, so before each stage ``flow/stage_stamp.py``
@@ -632,7 +638,7 @@ Setting (``flow/flow.mk``)  Default                Use
 ``ECO_HOLD_SLACK_MARGIN``   3 ps                   hold margin, smaller than the flow's 10 ps
                                                    because the parasitics are extracted
 ``ECO_HOLD_BUFFER_PERCENT`` 1                      cap on hold buffers, percent of instances
-``ECO_WIRE_REPAIRS``        1                      0 keeps the swaps and lets the misses that they
+``ECO_WIRE_REPAIRS``        0                      0 keeps the swaps and lets the misses that they
                                                    leave stand, with no ECO routing; 1 makes the
                                                    repairs that change wires and routes them
 ``DRT_MALLOC``              jemalloc               preloaded, as for detailed routing
@@ -688,10 +694,13 @@ none of which the swaps cleared, the wire path left no miss in the final
 files (setup +0.1 ps and hold +2.7 ps with the extraction of the final
 stage), every net routed and no marker from the router (run eco-5).
 
-With ``ECO_WIRE_REPAIRS=0``, as release-2 ran, the ECO keeps the swaps even
-when misses remain and routes nothing. That suits a session without room for
-the ECO's routing pass, which on this block begins with an incremental pass
-over the whole die.
+With ``ECO_WIRE_REPAIRS=0``, the default, as release-2 and release-3 ran,
+the ECO keeps the swaps even when misses remain and routes nothing. On this
+block the wire path (run eco-6) left seven slew pins on a net that it did not
+change, on its own estimates, since it judges such a net by its placement
+estimate, and its
+routing began with an incremental pass over the whole die (39 min, 4,199
+markers), so the release keeps the swaps alone.
 
 The wire-changing session locks every cell that it did not add or resize
 during legalization. When a new cell finds no gap among the locked ones
@@ -1024,3 +1033,17 @@ because the release run was made with the flow as it stands.
   routability-driven global placement, the port buffers that it adds or the
   removal of the synthesized buffers ahead of it. Every ``make place`` and
   release run does.
+* Global route's repairs do not repeat exactly on another machine. From
+  the same clock-tree database, settings and thread count, release-3 ended
+  at setup +7.0 ps and release-2 at +10.9 ps, with 17 and 16 slew repairs.
+  Placement and the tree did repeat exactly.
+* The ECO's repairs that change wires judge a net that they did not change
+  by its placement estimate, which can lie under its extraction, so a slew
+  miss on an unchanged net can stay (run eco-6: the loads of one inverter at
+  322.6 ps). Their routing starts with an incremental pass over the whole
+  die (39 min on release-3's block, 4,199 markers), whatever the number of
+  nets changed.
+* The clock tree's root carries a chain of seven delay buffers
+  (``delaybuf_181`` to ``delaybuf_187``, about 120 ps at the slow corner)
+  ahead of the register tree, so every register's insertion delay carries
+  it. What it balances against has not been traced.

@@ -4,14 +4,10 @@ Integration notes
 ``ampdu_aggregator`` is hardened once and placed three times in the SoC, one
 instance for each radio. This note gives what chip integration needs beyond
 the ports and registers of the interface description. The block is not
-signed off yet. Each figure below names its run. Most come from route-5 (RTL
-733cf14, flow 9bd982f) and its sign-off run, and the grid's drop comes from
-run ir-1, which rebuilt the present grid on route-5's database. Route-5
-predates the present flow, grid and synthesis, the deep-queue RTL and the
-80 scan chains, so every route-5 figure will be replaced by the release
-run's. The current RTL (08a01c9) has been taken through global route
-(release-1) but not yet through detailed routing, so no view of it exists
-yet.
+signed off: its listed misses and their effect on integration are at the
+end. Each figure below names its run. They come from release-3 (RTL 08a01c9)
+and its sign-off run, and the views from run handoff-2 on release-3's final
+database.
 
 Outline and pins
 ----------------
@@ -31,8 +27,8 @@ south, west end M5    ``reg_*``, ``clk_reg``, ``rst_reg_n``                     
 north           M5    ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``   164
 =============== ===== ========================================================= =====
 
-The counts are those of the ports. In route-5 the register port's pins lay
-between x = 2.2 and 33.1 um. The flow places each scan chain's ``scan_in``
+The counts are those of the ports. In release-3 the south pins lie between
+x = 2.2 and 115.9 um. The flow places each scan chain's ``scan_in``
 and ``scan_out`` on the north edge right above the chain's two ends, after
 it restitches the chains in clock-tree order, so the scan pins move along
 that edge from run to run.
@@ -46,21 +42,22 @@ Clocks
 ``clk_core`` runs at 1.25 ns and ``clk_reg`` at 5.0 ns, asynchronous to each
 other. Each enters on its own pin and drives its own tree inside the block.
 The insertion delay below is the clock arrival at the registers' clock pins
-from sign-off's extracted parasitics, each the midpoint of its early and late
-arrival (route-5 sign-off). The SRAM clock pins are not counted.
+on the extracted clock wires of the final database, from the own clock-skew
+check (release-3). The SRAM clock pins are not counted.
 
-============ ====== =================== ============ =========
-Clock        Corner Insertion delay     Mean         Skew
-============ ====== =================== ============ =========
-``clk_core`` slow   360 to 437 ps       409 ps       77 ps
-``clk_core`` fast   223 to 279 ps       252 ps       56 ps
-``clk_reg``  slow   81 to 88 ps         85 ps        7.5 ps
-``clk_reg``  fast   47 to 55 ps         52 ps        7.3 ps
-============ ====== =================== ============ =========
+============ ====== =================== =========
+Clock        Corner Insertion delay     Skew
+============ ====== =================== =========
+``clk_core`` slow   404.7 to 489.8 ps   85.1 ps
+``clk_core`` fast   249.8 to 298.5 ps   48.7 ps
+``clk_reg``  slow   83.4 to 98.4 ps     15.0 ps
+``clk_reg``  fast   48.6 to 60.1 ps     11.5 ps
+============ ====== =================== =========
 
 The top gives each of the three instances its own branch and balances its
-own registers on the block's ports to the block's mean insertion delay at
-both corners. The timing views carry no source latency, so the top's tree
+own registers on the block's ports to the block's insertion delay at both
+corners. The mode SDC files of the hand-off name the reference register of
+each port budget, whose arrival is the one to balance to. The timing views carry no source latency, so the top's tree
 sees the block's insertion delay inside each arc.
 
 Port budgets
@@ -141,14 +138,12 @@ at the old positions of route-5's views.
 
 Sign-off's limit of 3% static drop is the block's own share, measured from
 ideal bumps. The SoC grid's drop from its supply to the bumps carries the
-same current and adds to it. Route-5's sign-off, on the grid
-before the pairs were centred on the bumps, found 2.44% on VDD and 4.36% on
-VSS. The present grid, rebuilt on route-5's database with route-5's power,
-drops 2.21% on VDD and 2.12% on VSS (run ir-1). With 2.2% in the block, a
-top grid that drops 2% at the bumps leaves the cells 4.2% from the supply.
-The top therefore budgets its own grid as its total static budget less the
-block's 3%. The workload power of route-5 is 74.1 mW for each instance, of
-which 54.6 mW is in the SRAMs.
+same current and adds to it. Release-3's sign-off finds 2.25% on VDD and
+2.12% on VSS with the 72 bump points of each net as the sources (route-5,
+on the grid before the pairs were centred on the bumps, found 2.44% and
+4.36%). With 2.25% in the block, a top grid that drops 2% at the bumps
+leaves the cells 4.25% from the supply. The top therefore budgets its own
+grid as its total static budget less the block's 3%.
 
 Test
 ----
@@ -161,9 +156,8 @@ each chain holds at most 400 flops. A chain inverts when it holds an odd
 number of flops, because the kit's scan flop has only an inverted output.
 ``make handoff`` traces every chain in the final database and writes its
 flops in shift order, with its length and parity, into ``scan_chains.txt``.
-Route-5 was stitched before the chain count went to 80. It had 72 chains
-(0 to 70 on ``clk_core``, 71 on ``clk_reg``) of 26,617 flops, from 271 to
-372 a chain, and 67 of them inverted.
+In release-3's final database the 80 chains hold 30,207 flops, from 271 to
+379 a chain, and 75 of them invert.
 
 ``scan_en`` selects shift and also holds every clock gate open.
 ``test_mode`` bypasses the two reset synchronizers. In shift mode both
@@ -192,9 +186,9 @@ written in a session with its corner alone, from the final SDC without
 would take the slow clock-to-output, and because ``write_timing_model`` adds
 the input driver's delay to every arc.
 
-The views of route-5 were written from a copy of its final database
-(``6_final.odb``, whose checksum equals the one that sign-off recorded), run
-route-5, RTL 733cf14, flow 9bd982f, stage ``6_final``.
+The views of release-3 were written by ``make handoff`` from its final
+database (run release-3, flow da61c5d, stage ``6_final`` of the flow variant
+``eco``), whose checksums the manifest records (run handoff-2).
 
 ================================ ============ ============================== ================================
 View                             Corner       SDC                            Content
@@ -219,43 +213,36 @@ View                             Corner       SDC                            Con
 ``scan_chains.txt``                                                          chains traced in the database
 ================================ ============ ============================== ================================
 
-What was checked on the views of route-5 (``make handoff-figures`` prints the
-figures):
+What was checked on the views of release-3 (``make handoff-figures`` prints
+the figures):
 
 ================== =================================================================================
 View               Checked
 ================== =================================================================================
-LEF                Size 267.030 x 179.550 um, the die of the final database. All 1,062 signal pins
-                   lie on their edge and layer as in the table above. It is byte for byte the LEF
-                   that the earlier target wrote from the same database.
+LEF                Size 267.030 x 179.550 um, the die of the final database. All 1,078 signal pins
+                   lie on their edge and layer as in the table above (west 211, east 618, south
+                   85, north 164). The supply pins are 12 VDD and 12 VSS straps on M9.
 Liberty            Clock-to-output at 5 fF of ``phy_lane_valid[0]``, ``phy_len_valid``,
                    ``mac_req_ready``, ``reg_ack`` and ``scan_out[0]``, against the latest and
-                   earliest arrival in the same session. That session's slack at those ports is
-                   within 5 ps of sign-off's at the same corner, from the same start points (the
-                   view SDC has no input drivers, and each session picks its own reference
-                   register).
-netlist            143,276 instances. Nine are the SRAMs, and the other 143,267 equal sign-off's
-                   count of placed cells.
-SPEF               142,200 nets in each file, the same file as sign-off's SS and FF extraction
-                   apart from its date line.
-mode SDC           The reference registers lie within 0.7 ps (func) and 4.8 ps (shift) of sign-off's
-                   mean arrival at both corners.
-scan chains        72 chains, 26,617 flops, 271 to 372 a chain, as the own scan check found.
+                   earliest arrival at those ports in the same session.
+netlist            159,279 instances, nine of them the SRAMs.
+SPEF               158,069 nets in each file, the final extraction.
+scan chains        80 chains, 30,207 flops, 271 to 379 a chain, as the own scan check found.
 ================== =================================================================================
 
-The Liberty comparison found three things that the top must allow for
-(route-5, arrivals at 5 fF with the block's derates):
+The Liberty comparison shows what the top must allow for (release-3,
+arrivals at 5 fF with the block's derates):
 
 ===================== ====== ============== ============== ================
 Port                  Corner View, rise and Latest arrival Earliest arrival
                              fall
 ===================== ====== ============== ============== ================
-``phy_lane_valid[0]`` slow   841 / 851 ps   906 ps         520 ps
-``phy_lane_valid[0]`` fast   514 / 507 ps   547 ps         312 ps
-``phy_len_valid``     slow   914 / 922 ps   958 ps         584 ps
-``mac_req_ready``     slow   779 / 791 ps   818 ps         519 ps
-``reg_ack``           slow   309 / 323 ps   327 ps         180 ps
-``scan_out[0]``       slow   643 / 635 ps   671 ps         574 ps
+``phy_lane_valid[0]`` slow   925 / 934 ps   970 ps         631 ps
+``phy_lane_valid[0]`` fast   529 / 530 ps   552 ps         365 ps
+``phy_len_valid``     slow   799 / 806 ps   870 ps         636 ps
+``mac_req_ready``     slow   881 / 891 ps   925 ps         558 ps
+``reg_ack``           slow   281 / 305 ps   309 ps         182 ps
+``scan_out[0]``       slow   613 / 610 ps   635 ps         546 ps
 ===================== ====== ============== ============== ================
 
 First, each view gives one clock-to-output, from the latest path, at both
@@ -263,66 +250,47 @@ corners. On the ready and valid outputs that path is the reset gating from
 the reset synchronizer, while the earliest comes from the port's own
 register. The top reads the same arc for hold, so hold on these outputs
 reads up to some 200 ps better there than it is (``phy_lane_valid[0]`` at
-the fast corner: 507 ps in the view, 312 ps at the earliest). Hold at the top
-on the block's outputs must therefore be checked flat, with the netlist and
-the SPEF of each instance, or against the earliest arrivals. Second, the
-arcs lie 1 to 6% below the latest arrival. A view written with the SDC's
-derates removed was byte for byte the same, so the views leave out the
-block's late derate of 5%, and the top must apply its own derate to the
-block's arcs. Third, ``write_timing_model`` depends on the session before
-it. With a timing report ahead of it the arcs came out 12 ps later on
-``phy_lane_valid[0]`` than without one, from the same database and SDC. The
-target now reports first, and the figures above are from that order.
+the fast corner: 529 ps in the view, 365 ps at the earliest). Hold at the
+top on the block's outputs must therefore be checked flat, with the netlist
+and the SPEF of each instance, or against the earliest arrivals. Second, the
+arcs lie 1 to 9% below the latest arrival. Route-5's views, written once
+with the derates removed, came out byte for byte the same, so the views
+leave out the block's late derate of 5%, and the top must apply its own
+derate to the block's arcs. The rest of the gap (``phy_len_valid``, 8%) was
+not analysed. Third, ``write_timing_model`` depends on the
+session before it (route-5: 12 ps on ``phy_lane_valid[0]`` with a timing
+report ahead of it), so the target reports first.
 
 Not checked: the input setup and hold arcs of the views against sign-off,
 the arcs from ``scan_en``, the LEF's obstructions against the GDS, antenna
 data (the abstract has none, so nets that cross the block's edge need their
 antenna check at the top), the netlist against the GDS beyond sign-off's LVS
-of the same database, and the SPEF's net count against the database.
+of the same database, the SPEF's net count against the database, and the
+mode SDC files' reference registers against sign-off's clock arrivals
+(route-5's lay within 5 ps).
 
 Listed misses
 -------------
 
-These stand in the open items of sign-off for route-5 and will be judged
-again at the release run.
+These stand in ``signoff/pending`` after release-3's sign-off.
 
 =================== ======================================== ===========================================
-Miss                Route-5                                  Effect on integration
+Miss                Release-3                                Effect on integration
 =================== ======================================== ===========================================
-setup               -20.5 ps at 66 endpoints, slow corner,   The block meets a period of 1.27 ns at the
-                    lane crossbar paths inside the block     slow corner, not 1.25 ns. The views assume
-                                                             the internal paths meet.
-hold                -12.6 ps at ``scan_in[8]`` into the      With route-5's netlist the top must hold
-                    first flop of its chain, slow corner     ``scan_in[8]`` at least 13 ps past the edge,
-                                                             or the ECO must fix it. The chains have been
-                                                             restitched since, so the port will differ.
-slew                114 pins over 320 ps at the slow         Shift timing on those pins is extrapolated
-                    corner, scan inputs of packers 0 and 1   beyond the Liberty limit, also at the
-                    and the inputs of two scan-out buffers   buffers of ``scan_out[13]`` and ``[48]``.
-final netlist       2 outputs (``phy_len_psdu_length[1:0]``) Simulation of the top with the block's RTL
-against the RTL     and 3,238 registers differ from the RTL  may not match the netlist. Gate-level runs
-                                                             of the top are needed until it passes.
-IR drop             VSS 4.36% against 3%                     The present grid drops 2.12% on VSS on
-                                                             route-5's database (run ir-1). The row stays
-                                                             until a routed run carries that grid.
-deep queues         latency of 93 and 47 cycles against 40   With route-5's RTL the PHY cannot count on
-                    after deep picks and back-to-back        40 cycles from a request to its report when
-                    requests on deep queues                  a slot queues more descriptors than its
-                                                             window holds.
+slew                5 pins over 320 ps at the slow corner    Shift timing at ``u_dma_intake``'s
+                    (worst 340.5 ps at the scan input of     ``beat_data[14]`` and functional timing at
+                    ``u_dma_intake.beat_data[14]``), 7 at    the inverter's loads are extrapolated
+                    the fast corner (worst 322.6 ps, the     beyond the Liberty tables by up to 6%.
+                    loads of one inverter)                   None of these pins is at a port.
+capacitance         ``_162314_/Y`` at 25.0 fF against        An internal net, 9% over; no port is
+                    23.04 fF                                 affected.
+RC correlation      10.3% median and 34.9% at the 95th       None at the views, which rest on the
+                    percentile against 5% and 15%            extraction. It bears on the flow's
+                                                             estimates for the next block.
 =================== ======================================== ===========================================
 
-Changes merged since route-5 address most of these, and none of them has a
-routed figure on a final database yet. The scan ports sit above their
-chains' ends, and slew is repaired to 80% of its limit. Synthesis keeps
-every register of the RTL under its own name. The M8 and M9 pairs are
-centred on the bumps. The fit windows hold every queued descriptor as a
-running sum and compare two picks' worth of entries, so the early start of a
-pick works on deep queues too. Release-1 routed the current RTL and read,
-before its ECO, setup -26.3 ps at nine endpoints and 114 pins over the slew
-limit at the loads of a few nets of high fanout. The worst of them, a net of
-110 loads, read 397 ps extracted, where the flow's estimate at release-2's
-global route, from the same placement, puts it at 194 ps and the extraction
-of release-2's first routing step at 243 ps. Release-1's ECO repairs were
-not routed. Repair at global route now
-keeps a setup margin of 10 ps, derived from release-1, and release-2 reads
-setup +10.9 ps and hold +10.0 ps at global route with the flow's estimates.
+Setup and hold are met in both modes at every corner (setup 0.0 ps at the
+slow corner, hold +4.1 ps at the fast corner), so the views assume internal
+paths that meet. Inside the block hold is 4.1 ps from its limit, and flat
+timing at a top has read hold 4 to 6 ps worse than a block alone, so the
+top's flat run must judge the block's hold as well.

@@ -115,7 +115,9 @@ ECO_HOLD_BUFFER_PERCENT ?= 1
 ECO_HOLD_SLACK_MARGIN ?= 3
 ECO_SLEW_MARGIN ?= 5
 # 0 keeps the threshold-voltage swaps and lets the misses that they leave stand, with no ECO routing.
-ECO_WIRE_REPAIRS ?= 1
+# On this block the repairs that change wires left seven slew pins on their own estimates and began
+# their routing with an incremental pass over the whole die (run eco-6), so the release runs without them.
+ECO_WIRE_REPAIRS ?= 0
 ECO_SESSION = $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
 	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \

@@ -390,3 +390,33 @@ parentheses. A dash means that the stage was not reached.
      - 0 router markers
      - --
      - `eco-5 <eco-5.rst>`_
+   * - release-3
+     - 08a01c9
+     - ``make signoff`` from a clean checkout, routed in one go to 0 router markers, ECO by threshold-voltage swaps alone; SIGNOFF OPEN, 27 checks pass; electrical open (5 slew pins slow, 7 fast, 1 capacitance pin); RC correlation 10.3%/34.9% (fails), stage margins 94.4%
+     - 0.0 (sign-off, slow); +7.0 at global route
+     - 0
+     - +4.1 (sign-off, fast)
+     - 0
+     - 0 router markers; sign-off's drc passes
+     - 46,035 (30,313 at global route)
+     - `release-3 <release-3.rst>`_
+   * - handoff-2
+     - 08a01c9
+     - hand-off views from release-3's final database, read back by ``make handoff-figures``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `handoff-2 <handoff-2.rst>`_
+   * - eco-6
+     - 08a01c9
+     - the ECO's repairs that change wires on release-3's routed block: 12 cells added, 1 resized, 14 swaps, 62 nets routed again; its routing's incremental pass found 4,199 markers (39 min); first repair pass 256 markers; not finished at the record
+     - +0.1 (the ECO's estimates)
+     - 0
+     - +4.1 (the ECO's estimates)
+     - --
+     - 256 router markers after the first repair pass
+     - --
+     - `eco-6 <eco-6.rst>`_

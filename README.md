@@ -7,67 +7,66 @@ the PHY, and streams each user's A-MPDU onto one of eight 64-bit PHY lanes.
 The block is hardened flat in ASAP7 with a core clock of 800 MHz and nine SRAM
 macros (one 256x32 descriptor SRAM and eight 256x64 staging rings).
 
-![Routed block, run route-5](doc/images/layout.png)
+![Routed block, run release-3](doc/images/layout.png)
 
-The picture is the GDS of run route-5 (RTL 733cf14) with only the signal
-layers M2 (blue), M3 (red) and M4 (green) shown, made by `make layout-image`.
-The rings stand in two banks of four against the north and south edges and
-the descriptor SRAM in the north-west corner. `doc/images/placement.png` is
-the placed database of the earlier run place-2 (`make placement-image`).
-`doc/images/release-2-step1.png` is release-2's first routing step of the
-current RTL, drawn the same way from its database (`make routed-image`).
+The picture is the final GDS of run release-3 (RTL 08a01c9) with only the
+signal layers M2 (blue), M3 (red) and M4 (green) shown, made by
+`make layout-image`. The rings stand in two banks of four against the north
+and south edges and the descriptor SRAM in the north-west corner.
 
 ## Status
 
-The block is **not signed off**, and the RTL frozen at commit 08a01c9 (see
-"RTL freeze" below) has no complete routed database. The machine of
-release-1 was replaced between sessions, and release-1's build folder went
-with it: its two saved routing steps, its finish stage and its ECO's
-repaired database are gone, and none of them reached a final database.
-Release-2 is `make signoff` from a clean checkout of commit 868eb99 into an
-empty build folder on the new machine, with `ROUTE_STEP_PASSES=1
-ROUTE_STEP_REPAIRS=3 ROUTE_STEP_LIMIT=2`. It reached global route in 1 h 19 min
-(setup +10.9 ps against the new 10 ps margin, hold +10.0 ps, no overflow)
-and saved its first routing step (passes 0 and 1, 6,668 router markers)
-2 h 47 min after pin access began.
-The second step could not end within the session, so the run was stopped
-after the first. What the first step's wires show about slew, the stage
-margins and the RC correlation is in run release-2. No final database,
-complete `signoff run`, hand-off views or picture of a finished layout of
-this RTL exist yet (see "Open items"). The last complete `signoff run` is route-5's, on the
-RTL of 733cf14 (SIGNOFF FAIL, 23 checks passing, `runs/signoff.csv`), and its
-rows below are marked as such. Figures come from the runs named in the last
-column, made with the flow of the commit that the record names; the records
-are in `runs/`.
+The block is **not signed off**. Release-3 is `make signoff NUM_CORES=8
+ROUTE_CORES=14` from a clean checkout into an empty build folder, which on
+its machine (AMD EPYC, 15 cores, 47 GB) reached the finished block in
+3 h 25 min and its final database after a 10 min ECO of threshold-voltage
+swaps (`ECO_WIRE_REPAIRS=0`, the default). It started at commit 11c7960 and
+went on from the finished block at da61c5d, whose changes touch only the
+ECO, with every earlier stage kept. Its `signoff run`
+ends in SIGNOFF OPEN with 27 checks passing and one open, electrical, and
+the misses are the ones listed in `signoff/pending`:
+
+- 5 pins over the 320 ps slew limit at the slow corner (worst 340.5 ps, a
+  scan input in the DMA intake), 7 pins over it at the fast corner (worst
+  322.6 ps, the loads of one inverter), and one output 2 fF over its
+  capacitance limit;
+- the RC correlation (own script): 10.3% at the median and 34.9% at the
+  95th percentile, against 5% and 15%.
+
+Setup and hold are met in both modes at every corner (setup 0.0 ps at the
+slow corner, hold +4.1 ps at the fast corner), detailed routing ended with
+no marker, and the stage margins pass (94.4%). Release 1.0 is the tag
+`v1.0`; it is not signed off, for the reasons above. Every figure below
+names its run, made with the flow of the commit that the record names; the
+records are in `runs/`, and `runs/signoff.csv` is release-3's.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12, with the packer's data length fault of both kinds at every edge of the window before the last user's pick and from one edge after a pick to the last edge before its report beat; 12 of 12 at FIT_DEPTH 16 and 24; sign-off's bench, coverage and mutants pass (`make bench` on 32f7936) | bench-8 (08a01c9) |
-| Bench on the netlists | every run on both | 24 of 24: every run on the synthesized netlist and on the global-route netlist with scan and repair buffers | route-6 `--only gatesim -D stage=5_1_grt` (08a01c9) |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | bench-8 (08a01c9) |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | bench-8 (08a01c9) |
+| Bench runs | all pass | 12 of 12, with the packer's data length fault of both kinds at every edge of the window before the last user's pick and from one edge after a pick to the last edge before its report beat; 12 of 12 at FIT_DEPTH 16 and 24; sign-off's bench passes 16 of 16 items | release-3; bench-8 for the depths (08a01c9) |
+| Bench on the netlists | every run on both | 24 of 24: every run on the synthesized and on the final netlist | release-3 (08a01c9) |
+| Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3 items); 99.2% of lines and 98.2% of branches in bench-8 | release-3 (08a01c9) |
+| Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants pass (2 of 2 items); 30 of 30 and 20 of 20 in bench-8 | release-3 (08a01c9) |
 | Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-4 (08a01c9) |
 | Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-4 (08a01c9) |
 | Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues | bench-4 (08a01c9) |
-| Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,353 synthesized (route-6: 152,344; size check passes on route-6) | release-1 (08a01c9) |
-| Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 62% placed, 66% at global route | release-1 (08a01c9) |
-| Placed setup (slow, ideal clocks) | project target: no path worse than -25 ps | +3.7 ps worst, no negative slack (placement repair aims at a 30 ps margin); hold -14.6 ps before repair | route-6, `make timing-place` (08a01c9) |
-| Setup at global route | margin 10 ps (20 ps until 868eb99) | +10.9 ps worst after every repair; release-1 at the 20 ps margin: +20.5 ps | release-2 (08a01c9) |
-| Hold at global route | margin 10 ps | +10.0 ps after the repair and the routing of its buffers; 950 hold buffers at the tree and 140 at global route (route-5: 8,268 and 458) | release-2 (08a01c9) |
-| Setup and hold, extracted | 0 ps at both corners | release-1 routed block before the ECO: **-26.3 ps** setup (9 endpoints, TNS -110.1 ps), hold +5.3 ps; release-2's first routing step, not final: **-33.1 ps** setup at 13 of the 1,000 worst endpoints | release-1 finish (08a01c9); release-2 `route_step1` |
-| Slew | Liberty and SDC limits | release-1 routed block before the ECO: **114 pins over 320 ps** (worst 397 ps, loads of a 110-input net that the flow estimates at 194 ps); release-2's first routing step: **3 pins** on one net, worst 327.9 ps | release-1 finish (08a01c9); release-2 `route_step1` |
-| Clock skew (own script, 125 ps) | | clk_core 78.7 ps slow, 49.6 fast; clk_reg 14.2 and 10.3 (placement estimate after the tree); route-5 extracted: 99.5 and 66.2 | route-6 tree (08a01c9); route-5 final (733cf14) |
-| SLVT share | at most 25% of cells | 0.0% placed | route-6 (08a01c9) |
-| Routing and DRC | no overflow, no DRC | 0 overflow at global route; release-2's first routing step (passes 0 and 1): 6,668 router markers; release-1's second step, now lost: 38 router markers, and sign-off's routing check found **16 markers at six places and one short on M5** | release-2, release-1 (08a01c9) |
-| Final netlist against the RTL | proved | passes on route-6's placed database (equivalence to the synthesized netlist passes too); synthesis keeps every RTL register | route-6 `--only rtl,equiv -D stage=3_place` (08a01c9) |
-| Structure, crossings, grid, macros, placement, size | pass | pass on route-6's placed database | route-6 partial sign-off (08a01c9) |
-| IR drop | 3% per rail | 2.21% VDD, 2.12% VSS with the grid of M8 and M9 pairs centred on the bumps, on route-5's rebuilt database (sign-off's ir check); route-5 as built: **VSS 4.36%** | ir-1 (733cf14) |
-| Complete `signoff run` | SIGNOFF PASS | not run on 08a01c9 (release-1 stopped in detailed routing); route-5: SIGNOFF FAIL, 23 pass | route-5 (733cf14), `runs/signoff.csv` |
-| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 10.2% and 35.2% on release-1's routed block, 10.4% and 34.9% on release-2's first routing step; a refitted table gives at best 9.7% and 30.0%, exact routed lengths 7.5% and 26.5% | release-1 base `6_final` (08a01c9) |
-| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps of global-route slack less its margin (10 ps since 868eb99) | **fails** on release-1's routed block at its 20 ps margin: 83.7%, extraction losing 3.4 ps on median; the same data put 95.9% within at 10 ps, from which the margin comes; release-2's first routing step, at the 10 ps margin: 95.8% (not a final database) | release-1 base `6_final`, release-2 `route_step1` (08a01c9) |
-| Scan shift (own script) | every chain | passes: 80 chains of 271 to 379 flops after the tree's restitching | route-6 tree (08a01c9) |
-| Reset simulation (own script) | no control output unknown after reset | passes: 8 control outputs known 300 core and 75 register cycles after release | route-6 synthesis (08a01c9) |
-| Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | none exist now: route-5's views (handoff-1) went with the replaced machine, and no final database of the current RTL exists | handoff-1 on route-5 (733cf14) |
+| Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,344 synthesized (sign-off's count), 159,270 cells in the final database without fill; size check passes | release-3 (08a01c9) |
+| Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 62% placed, 66% at global route | release-3 (08a01c9) |
+| Placed setup (slow) | project target: no path worse than -25 ps | +46.3 ps after the placement repair, which aims at a 30 ps margin | release-3 (08a01c9) |
+| Setup and hold at global route | margins of 10 ps | setup +7.0 ps, hold +7.9 ps after every repair, 0 overflow | release-3 (08a01c9) |
+| Setup and hold, extracted | 0 ps at every corner, both modes | setup **0.0 ps** (slow, func: `phy_lane_ready[1]` to the crossbar's `slot_done[4]`), hold +4.1 ps (fast); before the ECO -40.3 ps at 12 endpoints, taken to 0 by 14 threshold-voltage swaps | release-3 (08a01c9) |
+| Slew and capacitance | Liberty and SDC limits | **fails**: 5 pins over 320 ps at the slow corner (worst 340.5 ps), 7 at the fast corner (worst 322.6 ps), one output at 25.0 fF against 23.04 fF; 24 pins before the ECO | release-3 (08a01c9) |
+| Clock skew (own script, 125 ps) | | clk_core 85.1 ps slow (insertion 404.7 to 489.8 ps), 48.7 ps fast; clk_reg 15.0 and 11.5 ps, on the extracted tree | release-3 (08a01c9) |
+| SLVT share | at most 25% of cells | 0.4% (641 of 159,270 cells) | release-3 (08a01c9) |
+| Routing and DRC | no overflow, no DRC | 0 overflow; detailed routing converged to 0 markers in eight passes (2 h 41 min); sign-off's drc and routing: pass (drc 3 of 3 items, routing 6 of 6) | release-3 (08a01c9) |
+| Final netlist against the RTL | proved | passes (6 of 6), and the final netlist is equivalent to the synthesized one | release-3 (08a01c9) |
+| Structure, crossings, grid, macros, placement, LVS, power | pass | pass | release-3 (08a01c9) |
+| IR drop | 3% per rail | 2.25% VDD, 2.12% VSS (sign-off's ir check, bumps as the sources) | release-3 (08a01c9) |
+| Complete `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical open (listed), the rest not applicable | release-3 (08a01c9), `runs/signoff.csv` |
+| RC correlation (own script) | 5% median, 15% at the 95th percentile | **fails**: 10.3% and 34.9% (13,603 nets); a refitted table gives at best 9.7% and 30.0%, exact routed lengths 7.5% and 26.5% (release-1) | release-3 (08a01c9) |
+| Stage margins (own script) | 90% of 1,000 endpoints within 30 ps of global-route slack less its 10 ps margin | 944 of 1,000 (94.4%); median -2.9 ps | release-3 (08a01c9) |
+| Scan shift (own script) | every chain | passes: 80 chains of 271 to 379 flops in the final database | release-3 (08a01c9) |
+| Reset simulation (own script) | no control output unknown after reset | passes: 8 control outputs known 300 core and 75 register cycles after release | release-3 (08a01c9) |
+| Hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC | built from release-3's final database and read back (run handoff-2) | handoff-2 (08a01c9) |
 
 ## RTL freeze
 
@@ -106,44 +105,45 @@ The changes since 733cf14 each answer a failing test or report:
 
 Listed misses are in `signoff/pending`.
 
-- Run time. `make signoff` does not fit in one working session of eight
-  hours on this class of machine, and a run that spans sessions loses
-  everything when the machine is replaced, as happened after release-1. On
-  release-2's machine (AMD EPYC, 15 cores) the stages before detailed
-  routing took 1 h 19 min, pin access 8 min, the router's first pass
-  1 h 9 min (50,212 markers, 14 h 19 min of processor time, 45.2 GB peak) and
-  its second 1 h 38 min (6,668 markers, 46.2 GB peak). From release-1, a later routing step costs about
-  3 h 30 min (an incremental pass over the whole die, then repair passes),
-  and finish, ECO and `signoff run` about 2 h more. Padding every cell by a
-  site (run place-5) costs 3.8% more wire at global route; its effect on
-  detailed routing was not measured. The ECO now tries threshold-voltage
-  swaps first and routes only when they leave a miss (run eco-2 on gcd), so
-  a block that closes by swaps no longer pays the ECO's incremental routing
-  pass; release-1's ECO routing stopped twice with DRT-1231 on packer
-  scan-enable pins (`net14879`, `net14896`), whose cause is not known.
-- Slew. Release-1's routed block had 114 pins over the 320 ps limit at the
-  loads of a few nets of high fanout; the worst net, 110 loads in a box of
-  23 x 12 um, reads 194 ps on the flow's global-route estimate and read
-  397 ps extracted on release-1's finished block. On release-2's first
-  routing step the same net extracts at 243 ps and only 3 pins (one net)
-  exceed the limit, at up to 327.9 ps (run release-2, "Checks on the first
-  step"). What raised the slew between the first step and the finished
-  block is not known.
-- The RC correlation fails (10.2% and 35.2% on release-1's routed block,
-  11.2% and 35.2% on route-5, run rc-1). Global
-  route reaches the scan flops' enable pins through M2 and gives scan-enable
-  nets 1.7 times their routed length, and coupling makes up 29% to 70% of a
+- Slew and capacitance. Release-3's routed block had 23 slew pins and one
+  capacitance pin over their limits before the ECO. The ECO's
+  threshold-voltage swaps took them to 13, and the rest stand: the scan input
+  of `u_dma_intake.beat_data[14]` at 340.5 ps and three other loads of its
+  driver, the loads of one inverter (`_157717_`) at up to 322.6 ps at the
+  fast corner, and `_162314_/Y` at 25.0 fF against 23.04 fF. The ECO's
+  repairs that change wires now run on the block (run eco-6): they repaired
+  the DMA intake's net and the capacitance pin on the ECO's own estimates,
+  but not the inverter's loads, because the repairs judge an unchanged net
+  by its placement estimate, which lies under the extraction. That run's
+  routing takes an incremental pass over the whole die (39 min, 4,199
+  markers) and its repair passes; see its record for whether it reached a
+  final database.
+- The RC correlation fails: 10.3% and 34.9% on release-3 (10.2% and 35.2%
+  on release-1, 11.2% and 35.2% on route-5, run rc-1). Global route
+  reaches the scan flops' enable pins through M2 and gives scan-enable nets
+  1.7 times their routed length, and coupling makes up 29% to 70% of a
   net's capacitance, which a per-layer table cannot follow. Three attempts
   missed: a table fitted to route-3 and then to route-5, the best
   least-squares table for route-5's global route (11.3% and 34.9%), and
   global-route M2 adjustments of 0.75 and 0.90 (best 9.9% and 30.1%). Even
-  the exact routed lengths with the best table give 7.2% and 27.6%.
+  the exact routed lengths with the best table give 7.2% and 27.6%, so the
+  specification's limits lie below what a table per layer can give on this
+  block.
+- Run time. On release-3's machine the flow from a clean checkout to the
+  finished block took 3 h 25 min (detailed routing 2 h 41 min in one go, to
+  no marker), and the ECO and `signoff run` add about 1 h 15 min, so
+  `make signoff` fits in a working session there. Release-2's machine
+  needed about twice the processor time for the same work. A run that is
+  stopped loses its build folder when the machine is replaced, and the
+  routing steps (`ROUTE_STEP_PASSES`) cost an extra pass over the die each.
+- Global route does not repeat exactly across machines: from the same
+  clock-tree database, settings and thread count, release-3 ended at setup
+  +7.0 ps where release-2 ended at +10.9 ps (run release-3).
 - The design is three times the 50,000 cells first planned and 14% over the
   corrected 133,000; the packers are about 60,000 cells and the fit windows
   about 36,000. The outline holds it at 66% at global route.
-- No hand-off views exist: route-5's went with the replaced machine. Views
-  built by `make handoff` carry one Liberty arc an output, from the latest
-  path, so hold at the block's outputs must be checked flat at the top
+- The hand-off views carry one Liberty arc an output, from the latest path,
+  so hold at the block's outputs must be checked flat at the top
   (integration notes).
 - The lane pause bound (a lane may pause inside a PSDU only when all eight
   lanes burst on subframes shorter than 32 octets) is derived by hand.
@@ -158,13 +158,6 @@ Listed misses are in `signoff/pending`.
   (`FLUSH`, `ERROR` and the counters read 0 until the 22nd `clk_reg` edge).
   The interface description states both, with the waits and rewrites that
   software must make, and the RTL is unchanged.
-- The ECO stage (`make eco`) has not been run to its end: on a copy of
-  route-5's final database it took setup from -20.5 to +0.1 ps, hold from
-  -8.8 to +6.8 ps and slew misses from 123 to 8, and was stopped in its
-  detailed routing (run eco-1). Its handling of the variant's final files
-  after detailed routing has not run on the block. Its path by
-  threshold-voltage swaps alone, which skips routing, ran to its final
-  database on gcd only (run eco-2).
 - The `error_data` run puts data length faults at known edges around the
   picks of an eight-user request whose five beats cross the port back to
   back. With P the edge that takes the fifth beat, the first user picks at
