@@ -477,7 +477,11 @@ well ahead of the registers, so ``cts_pre.tcl`` takes their clock pins off.
    reach. In place-4 it added 1,196 buffers, and the core clock's skew at
    global route came to 89.5 ps at the slow corner (route-5: 94.5 ps). The
    pass judges each gate by one of its registers, so a gate whose net covers
-   a wide area keeps the spread within it.
+   a wide area keeps the spread within it. In release-3 the tree to the
+   gates has 949 sinks, exactly the block's 949 clock gates, and the
+   ungated registers' tree (5,291 sinks) starts with a chain of seven delay
+   buffers (``delaybuf_181`` to ``delaybuf_187``, about 120 ps at the slow
+   corner), which is that balance.
 2. The SRAM clocks. Each SRAM gets a buffer of its own next to its clock
    pin, hung on the tree net whose arrival comes closest to the mean arrival
    at the registers that write and read it. A late clock counts three times
@@ -1043,7 +1047,3 @@ because the release run was made with the flow as it stands.
   322.6 ps). Their routing starts with an incremental pass over the whole
   die (39 min on release-3's block, 4,199 markers), whatever the number of
   nets changed.
-* The clock tree's root carries a chain of seven delay buffers
-  (``delaybuf_181`` to ``delaybuf_187``, about 120 ps at the slow corner)
-  ahead of the register tree, so every register's insertion delay carries
-  it. What it balances against has not been traced.

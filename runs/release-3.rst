@@ -162,8 +162,13 @@ latency of 40 cycles.
 
 The worst setup path starts at an input port, whose budget the SDC counts
 from the register tree, and its capture clock passes the seven delay
-buffers at the clock root (``delaybuf_181`` to ``delaybuf_187``, 120 ps),
-which every register shares.
+buffers at the root of the ungated registers' tree (``delaybuf_181`` to
+``delaybuf_187``, 120 ps). The tree builder put them there to balance the
+5,291 ungated registers against the tree to the block's 949 clock gates,
+which the clock tree's log lists as the core clock's macro sinks::
+
+    [INFO CTS-0011]  Clock net "clk_core" for macros has 949 sinks.
+    [INFO CTS-0011]  Clock net "clk_core_regs" for registers has 5291 sinks.
 
 Own checks
 ----------
