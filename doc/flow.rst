@@ -700,11 +700,12 @@ stage), every net routed and no marker from the router (run eco-5).
 
 With ``ECO_WIRE_REPAIRS=0``, the default, as release-2 and release-3 ran,
 the ECO keeps the swaps even when misses remain and routes nothing. On this
-block the wire path (run eco-6) left seven slew pins on a net that it did not
-change, on its own estimates, since it judges such a net by its placement
-estimate, and its
-routing began with an incremental pass over the whole die (39 min, 4,199
-markers), so the release keeps the swaps alone.
+block the wire path (run eco-6) cleared every slew and capacitance miss in
+sign-off's extraction, but setup, which its estimate put at +0.1 ps, read
+-0.4 ps at one endpoint, since the setup repair aims at no margin. Its
+routing took 2 h 15 min from an incremental pass over the whole die
+(4,199 markers). The release therefore keeps the swaps alone, and the wire
+path needs a setup margin of its own before it becomes the default.
 
 The wire-changing session locks every cell that it did not add or resize
 during legalization. When a new cell finds no gap among the locked ones
@@ -1041,9 +1042,10 @@ because the release run was made with the flow as it stands.
   the same clock-tree database, settings and thread count, release-3 ended
   at setup +7.0 ps and release-2 at +10.9 ps, with 17 and 16 slew repairs.
   Placement and the tree did repeat exactly.
-* The ECO's repairs that change wires judge a net that they did not change
-  by its placement estimate, which can lie under its extraction, so a slew
-  miss on an unchanged net can stay (run eco-6: the loads of one inverter at
-  322.6 ps). Their routing starts with an incremental pass over the whole
+* The ECO's repairs that change wires aim at no setup margin, so the
+  routed result can miss by a fraction of a picosecond (run eco-6: -0.4 ps
+  at one endpoint where the estimate read +0.1 ps). They judge a net that
+  they did not change by its placement estimate, which can lie under its
+  extraction. Their routing starts with an incremental pass over the whole
   die (39 min on release-3's block, 4,199 markers), whatever the number of
   nets changed.

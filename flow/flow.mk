@@ -115,8 +115,9 @@ ECO_HOLD_BUFFER_PERCENT ?= 1
 ECO_HOLD_SLACK_MARGIN ?= 3
 ECO_SLEW_MARGIN ?= 5
 # 0 keeps the threshold-voltage swaps and lets the misses that they leave stand, with no ECO routing.
-# On this block the repairs that change wires left seven slew pins on their own estimates and began
-# their routing with an incremental pass over the whole die (run eco-6), so the release runs without them.
+# On this block the repairs that change wires cleared every slew and capacitance miss but left setup at
+# -0.4 ps, and their routing took 2 h 15 min from an incremental pass over the whole die (run eco-6),
+# so the release runs without them.
 ECO_WIRE_REPAIRS ?= 0
 ECO_SESSION = $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
 	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \

@@ -412,11 +412,21 @@ parentheses. A dash means that the stage was not reached.
      - `handoff-2 <handoff-2.rst>`_
    * - eco-6
      - 08a01c9
-     - the ECO's repairs that change wires on release-3's routed block: 12 cells added, 1 resized, 14 swaps, 62 nets routed again; its routing's incremental pass found 4,199 markers (39 min); first repair pass 256 markers; not finished at the record
-     - +0.1 (the ECO's estimates)
-     - 0
-     - +4.1 (the ECO's estimates)
+     - the ECO's repairs that change wires on release-3's routed block: 12 cells added, 1 resized, 14 swaps, 62 nets routed again; routing 2 h 15 min (incremental pass 4,199 markers, then 256, 13, 4, 4, 0); sign-off's electrical and slack checks: no slew or capacitance miss, setup -0.4 ps at one endpoint
+     - -0.4 (sign-off, slow)
+     - -0.4
+     - +3.7 (sign-off, fast)
      - --
-     - 256 router markers after the first repair pass
+     - 0 router markers
      - --
      - `eco-6 <eco-6.rst>`_
+   * - ci-4
+     - 08a01c9
+     - ``.ci/run`` on release-3's machine beside the ECO's router, passed in 721 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `ci-4 <ci-4.rst>`_

@@ -40,9 +40,45 @@ sign-off run beside it for most of that time::
     drt_continue: incremental pass, 4199 markers
     [INFO DRT-0199]   Number of violations = 256.
 
-The run was still in its second repair pass when this record was written,
-so its final files, their extraction and sign-off's electrical check on
-them were not reached. On the ECO's own estimates it would leave the seven
-fast-corner pins of the inverter's net, against the release's 12 slew pins
-and one capacitance pin, at the cost of at least 2 h of routing on this
-machine.
+The later repair passes took the markers to 13, 4, 4 and 0 in 8 min
+6 s, 2 min 37 s, 2 min 37 s and 4 min 51 s, the check that every signal net
+is wired passed, and the final report and GDS took 8 min. The ECO took
+2 h 33 min in all, 2 h 15 min of it in routing::
+
+    drt_continue: repair pass 4 (7 -4 8 8 32 8 0.95 0 0), 0 markers
+    eco: every signal net wired
+
+``signoff run --only electrical,slack`` then judged the ECO's final files
+with its own output folder (``build/signoff/eco6``, 24 min on eight jobs):
+
+=============================== ================= =========================
+Sign-off                        Release-3 (swaps  eco-6 (wire repairs)
+                                alone)
+=============================== ================= =========================
+Setup, slow, func               0.0 ps            **-0.4 ps**, one endpoint
+                                                  (``g_slot[7]``'s
+                                                  ``stage0_threshold[13]``)
+Hold, fast                      +4.1 ps           +3.7 ps
+Slew pins over 320 ps           5 slow, 7 fast    none (worst 297.1 ps)
+Capacitance pins over the limit 1                 none
+=============================== ================= =========================
+
+The electrical check failed only on the pending row, which no longer had
+a miss under it::
+
+    fail pending/*: nothing fails under the pending row ampdu_aggregator:electrical: remove the row
+    fail setup/func/SS: -0.000426 ns (at least 0), g_slot[7].u_fit_window.stage1_head[0]$_DFF_P_/QN to g_slot[7].u_fit_window.stage0_threshold[13]$_DFFE_PP_/D; 1 of 61974 endpoints miss, by 0.000426 ns in all
+
+So the wire path clears every slew and capacitance miss of the block. The
+loads of ``_157717_``, which the repairs did not change, extract at
+297.1 ps after their net was routed again (the swap of its driver destroys
+its wires), where the ECO's estimate put them at 322.6 ps. Setup, which
+the ECO's estimate put at +0.1 ps, lost 0.5 ps to extraction at one
+endpoint: the ECO's setup repair aims at no margin, so the last fraction of
+a picosecond depends on the rerouted wires. The repairs need a small setup
+margin of their own for the routed result to meet (not yet tried), and the
+2 h 15 min of ECO routing is more than the whole detailed route's last
+passes.
+
+Not run on these final files: the rest of ``signoff run``, the own checks
+and the hand-off. The release keeps the swaps alone (release-3).

@@ -107,17 +107,16 @@ Listed misses are in `signoff/pending`.
 
 - Slew and capacitance. Release-3's routed block had 23 slew pins and one
   capacitance pin over their limits before the ECO. The ECO's
-  threshold-voltage swaps took them to 13, and the rest stand: the scan input
-  of `u_dma_intake.beat_data[14]` at 340.5 ps and three other loads of its
-  driver, the loads of one inverter (`_157717_`) at up to 322.6 ps at the
-  fast corner, and `_162314_/Y` at 25.0 fF against 23.04 fF. The ECO's
-  repairs that change wires now run on the block (run eco-6): they repaired
-  the DMA intake's net and the capacitance pin on the ECO's own estimates,
-  but not the inverter's loads, because the repairs judge an unchanged net
-  by its placement estimate, which lies under the extraction. That run's
-  routing takes an incremental pass over the whole die (39 min, 4,199
-  markers) and its repair passes; see its record for whether it reached a
-  final database.
+  threshold-voltage swaps took them to 13, and the rest stand in the
+  release: the scan input of `u_dma_intake.beat_data[14]` at 340.5 ps and
+  three other loads of its driver, the loads of one inverter (`_157717_`)
+  at up to 322.6 ps at the fast corner, and `_162314_/Y` at 25.0 fF against
+  23.04 fF. The ECO's repairs that change wires, run on the same finished
+  block (run eco-6), cleared every one of them in sign-off's extraction
+  (worst slew 297.1 ps) but left setup at -0.4 ps at one endpoint, because
+  their setup repair aims at no margin, and their routing took 2 h 15 min
+  from an incremental pass over the whole die. With a small setup margin in
+  those repairs the block may close; that has not been run.
 - The RC correlation fails: 10.3% and 34.9% on release-3 (10.2% and 35.2%
   on release-1, 11.2% and 35.2% on route-5, run rc-1). Global route
   reaches the scan flops' enable pins through M2 and gives scan-enable nets
@@ -201,7 +200,9 @@ Listed misses are in `signoff/pending`.
   synchronizer can take in silicon and the loss of a `FLUSH` write at a
   register reset within seven cycles of its acknowledge.
 - CI took 1,080 s on CI's machine at the landing of 73980f8 and 1,187 s at
-  that of 18b4619, against an aim of 1,200 s (1,924 s at the landing before). CI now stops at the skip-IO
+  that of 18b4619, against an aim of 1,200 s (1,924 s at the landing before).
+  `.ci/run` took 721 s on release-3's machine for commit 153f1b9, beside the
+  ECO's router on fourteen threads (run ci-4). CI now stops at the skip-IO
   global placement and stitches the chains there with the flow's stitch
   script (run ci-3), which took the 907 s timing- and routability-driven
   global placement off its critical path. The margin is 13 to 120 s
