@@ -639,6 +639,9 @@ Setting (``flow/flow.mk``)  Default                Use
 ``ECO_SPEF_FAST``           the final stage
 ``ECO_SLEW_MARGIN``         5                      percent of the slew and capacitance limits kept
                                                    in hand
+``ECO_SETUP_MARGIN``        2 ps                   setup margin of the swaps and of the repairs,
+                                                   since rerouted wires extract a little apart
+                                                   from the ECO's estimate
 ``ECO_HOLD_SLACK_MARGIN``   3 ps                   hold margin, smaller than the flow's 10 ps
                                                    because the parasitics are extracted
 ``ECO_HOLD_BUFFER_PERCENT`` 1                      cap on hold buffers, percent of instances
@@ -704,8 +707,8 @@ block the wire path (run eco-6) cleared every slew and capacitance miss in
 sign-off's extraction, but setup, which its estimate put at +0.1 ps, read
 -0.4 ps at one endpoint, since the setup repair aims at no margin. Its
 routing took 2 h 15 min from an incremental pass over the whole die
-(4,199 markers). The release therefore keeps the swaps alone, and the wire
-path needs a setup margin of its own before it becomes the default.
+(4,199 markers). The release therefore keeps the swaps alone. Both repairs now aim at
+``ECO_SETUP_MARGIN``, which has run on ``gcd`` but not yet on the block.
 
 The wire-changing session locks every cell that it did not add or resize
 during legalization. When a new cell finds no gap among the locked ones
@@ -1042,9 +1045,10 @@ because the release run was made with the flow as it stands.
   the same clock-tree database, settings and thread count, release-3 ended
   at setup +7.0 ps and release-2 at +10.9 ps, with 17 and 16 slew repairs.
   Placement and the tree did repeat exactly.
-* The ECO's repairs that change wires aim at no setup margin, so the
-  routed result can miss by a fraction of a picosecond (run eco-6: -0.4 ps
-  at one endpoint where the estimate read +0.1 ps). They judge a net that
+* The ECO's repairs that change wires aimed at no setup margin in run
+  eco-6, whose routed result missed by -0.4 ps at one endpoint where the
+  estimate read +0.1 ps. ``ECO_SETUP_MARGIN`` (2 ps) now follows from it,
+  tried on ``gcd`` only. They judge a net that
   they did not change by its placement estimate, which can lie under its
   extraction. Their routing starts with an incremental pass over the whole
   die (39 min on release-3's block, 4,199 markers), whatever the number of

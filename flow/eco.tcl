@@ -88,8 +88,8 @@ global_route -start_incremental
 set swap_pass [expr {$::env(ECO_PASS) eq "swaps"}]
 if {$swap_pass} {
   set setup_worst [sta::worst_slack_cmd max]
-  if {$setup_worst < 0} {
-    repair_timing -setup -sequence vt_swap -skip_last_gasp
+  if {$setup_worst < $::env(ECO_SETUP_MARGIN) * 1e-12} {
+    repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN)
   }
 
   # Slew and capacitance misses by swaps too: the driver of each net with a miss is tried at every
@@ -207,7 +207,7 @@ if {$eco_routed} {
   # slew and capacitance, then setup and hold. With extracted parasitics a small margin serves: on
   # route-5 a repair with none left loads at 320.1 to 320.4 ps against the 320 ps limit.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN)
   # Sign-off's own parasitics leave little to allow for, so the hold margin is smaller than the flow's.
   set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
   set hold_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)

@@ -114,6 +114,9 @@ ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 ECO_HOLD_BUFFER_PERCENT ?= 1
 ECO_HOLD_SLACK_MARGIN ?= 3
 ECO_SLEW_MARGIN ?= 5
+# Setup is repaired to a margin because wires that the ECO routes again extract a little apart from its
+# estimate (run eco-6: +0.1 ps estimated, -0.4 ps at sign-off).
+ECO_SETUP_MARGIN ?= 2
 # 0 keeps the threshold-voltage swaps and lets the misses that they leave stand, with no ECO routing.
 # On this block the repairs that change wires cleared every slew and capacitance miss but left setup at
 # -0.4 ps, and their routing took 2 h 15 min from an incremental pass over the whole die (run eco-6),
@@ -122,9 +125,9 @@ ECO_WIRE_REPAIRS ?= 0
 ECO_SESSION = $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
 	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
-	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_WIRE_REPAIRS=$(ECO_WIRE_REPAIRS)
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WIRE_REPAIRS=$(ECO_WIRE_REPAIRS)
 STAMP_ECO = $(STAMP_ROUTE) --setting DRT_MALLOC=$(DRT_MALLOC) --setting ECO_SPEF=$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST) \
-	--setting ECO_HOLD=$(ECO_HOLD_BUFFER_PERCENT),$(ECO_HOLD_SLACK_MARGIN),$(ECO_SLEW_MARGIN) \
+	--setting ECO_HOLD=$(ECO_HOLD_BUFFER_PERCENT),$(ECO_HOLD_SLACK_MARGIN),$(ECO_SLEW_MARGIN),$(ECO_SETUP_MARGIN) \
 	--setting ECO_WIRE_REPAIRS=$(ECO_WIRE_REPAIRS)
 
 eco: finish

@@ -82,3 +82,19 @@ passes.
 
 Not run on these final files: the rest of ``signoff run``, the own checks
 and the hand-off. The release keeps the swaps alone (release-3).
+
+Follow-up: a setup margin
+-------------------------
+
+The swaps and the repairs now aim at ``ECO_SETUP_MARGIN`` (2 ps, four
+times the loss seen here). On ``gcd``, case F of run eco-5 (every miss
+class, 75 ps slew limit), the final files read back::
+
+    readback: setup 2.3 ps, tns 0.0 ps, hold 2.8 ps, slew misses 0, capacitance misses 0, signal nets 507, without wires 0, checker markers 12
+
+against +0.1 ps setup without the margin, with 0 router markers after one
+repair pass. The checker's 12 markers are of the kind that eco-5 found on
+the routed database before the ECO (6 there), which the router does not
+count. Case E (swaps alone) ran with the margin as before (-1.2 ps, which
+no swap reaches on ``gcd``). The margin has not run on the block, and the
+release (release-3) was made before it.

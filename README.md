@@ -115,8 +115,9 @@ Listed misses are in `signoff/pending`.
   block (run eco-6), cleared every one of them in sign-off's extraction
   (worst slew 297.1 ps) but left setup at -0.4 ps at one endpoint, because
   their setup repair aims at no margin, and their routing took 2 h 15 min
-  from an incremental pass over the whole die. With a small setup margin in
-  those repairs the block may close; that has not been run.
+  from an incremental pass over the whole die. The repairs now aim at a
+  setup margin of 2 ps (`ECO_SETUP_MARGIN`, tried on gcd only), with which
+  the block may close; that has not been run on the block.
 - The RC correlation fails: 10.3% and 34.9% on release-3 (10.2% and 35.2%
   on release-1, 11.2% and 35.2% on route-5, run rc-1). Global route
   reaches the scan flops' enable pins through M2 and gives scan-enable nets
