@@ -36,7 +36,9 @@ the misses are the ones listed in `signoff/pending`:
 Setup and hold are met in both modes at every corner (setup 0.0 ps at the
 slow corner, hold +4.1 ps at the fast corner), detailed routing ended with
 no marker, and the stage margins pass (94.4%). Release 1.0 is the tag
-`v1.0`; it is not signed off, for the reasons above. Every figure below
+`v1.0` on commit 360fb08; it is not signed off, for the reasons above. The
+commits after it change only the ECO's setup margin, which has not run on
+the block. Every figure below
 names its run, made with the flow of the commit that the record names; the
 records are in `runs/`, and `runs/signoff.csv` is release-3's.
 
