@@ -148,9 +148,11 @@ and then narrows them: one flavour for synthesis, more cells on the don't-use
 list, fixed buffer lists, and signals kept to M2 to M7, as the platform's own
 defaults have it. It stops when the platform's ``config.mk`` has no don't-use
 list, when a flavour has no slow-corner Liberty file, or when one of the
-buffers that it names is missing from those files in the first flavour, so a
-kit that renames a buffer is caught before the flow starts. The don't-use
-patterns are not checked against the kit. Note that make runs the script again
+buffers that it names is missing from those files in its flavour, so a kit
+that renames a buffer is caught before the flow starts. It also stops when
+the platform's don't-use list matches a clock buffer, hold buffer or port
+driver that it picks (``make tech-setup-bad`` shows that stop on a list that
+bars ``BUFx2``). Note that make runs the script again
 only when the script changes, so after a kit update
 ``build/ampdu_aggregator/tech`` must be removed for the check to run.
 
@@ -182,12 +184,12 @@ Setting                   Value                            Rule
                           ``BUFx4f`` (LVT)                 (``CTS_ARGS`` passes the list). ``cts_post.tcl``
                                                            takes the narrowest, ``BUFx4f``, for the delay pass
                                                            and the SRAM clock buffers.
-``HOLD_BUF_CELL``,        ``BUFx2``; ``BUFx2`` and         The platform bars the delay cells (``*xp*``), but
-``HOLD_BUF_CELLS``        ``HB1xp67`` to ``HB4xp67`` (LVT) each gives the hold delay of three or four ``BUFx2``,
-                                                           and each SRAM input needs some 50 ps.
-                                                           ``hold_repair.tcl`` bars every other buffer, frees
-                                                           these five, repairs hold and restores the don't-use
-                                                           list, so they serve hold repair alone.
+``HOLD_BUF_CELL``,        ``BUFx2`` in RVT, then in LVT    The platform bars the delay cells (``HB*xp67``, by
+``HOLD_BUF_CELLS``                                         ``*xp*``), so hold is repaired with plain buffers.
+                                                           The RVT buffer gives the more delay a cell and comes
+                                                           first. ``hold_repair.tcl`` bars every other buffer,
+                                                           frees these two, repairs hold and restores the
+                                                           don't-use list.
 ``PORT_DRIVER_CELL``      ``BUFx4`` (LVT)                  Input and output buffers that scan stitching places
                                                            at the scan ports, the same cell that the SDC gives
                                                            as each input's driver.

@@ -5,14 +5,23 @@ MACRO_MODELS = tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
 
 .PHONY: outline-check-bad slvt-share-bad reset-sim reset-sim-bad scan-sim scan-sim-bad \
 	clock-skew clock-skew-bad rc-fit rc-fit-bad rc-correlation rc-correlation-bad rc-breakdown \
-	stage-margins stage-margins-bad checks-bad
+	stage-margins stage-margins-bad tech-setup-bad checks-bad
 
 # every negative case
-checks-bad: outline-check-bad slvt-share-bad reset-sim-bad scan-sim-bad clock-skew-bad rc-fit-bad \
+checks-bad: tech-setup-bad outline-check-bad slvt-share-bad reset-sim-bad scan-sim-bad clock-skew-bad rc-fit-bad \
 	rc-correlation-bad stage-margins-bad
 
 $(CHECKS):
 	mkdir -p $@
+
+# technology set-up, on a platform whose list bars the hold buffers
+tech-setup-bad: | $(CHECKS)
+	rm -rf $(CHECKS)/bad_platform
+	mkdir -p $(CHECKS)/bad_platform
+	cp tests/cases/kit_bars_hold_buffer.mk $(CHECKS)/bad_platform/config.mk
+	ln -s $(FLOW_HOME)/platforms/asap7/lib $(CHECKS)/bad_platform/lib
+	$(PYTHON) flow/tech_setup.py --platform $(CHECKS)/bad_platform --out $(CHECKS)/tech_bad > $(CHECKS)/tech_setup_bad.log 2>&1; test $$? -ne 0
+	grep -q "the kit bars BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L" $(CHECKS)/tech_setup_bad.log
 
 # outline, measured by check-floorplan, against a core far larger than its cells
 outline-check-bad: setup | $(CHECKS)

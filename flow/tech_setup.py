@@ -2,6 +2,7 @@
 """Restrict the installed ASAP7 kit for this block and write the result into a build folder."""
 
 import argparse
+import fnmatch
 import gzip
 import os
 import re
@@ -23,9 +24,8 @@ EXTRA_DONT_USE = {
 }
 
 CLOCK_BUFFERS = ["BUFx12f", "BUFx8", "BUFx4f"]
-# The kit bars its delay cells (*xp*), but each gives the hold delay of three or four BUFx2, and
-# the SRAM inputs alone need some 50 ps each. They are freed for hold repair only.
-HOLD_BUFFERS = ["BUFx2", "HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67"]
+# The slower RVT twin gives more hold delay a cell, so it goes first.
+HOLD_BUFFERS = {"RVT": ["BUFx2"], "LVT": ["BUFx2"]}
 PORT_DRIVER = "BUFx4"
 
 # Synthesis maps to LVT alone, so SLVT only enters through timing repair, which the cap then bounds.
@@ -73,6 +73,12 @@ def checked(names, cells, vt):
     return full
 
 
+def barred(names, dont_use):
+    hits = [name for name in names if any(fnmatch.fnmatchcase(name, pattern) for pattern in dont_use)]
+    if hits:
+        sys.exit(f"tech_setup: the kit bars {' '.join(hits)}, which the set-up would use")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
@@ -86,10 +92,12 @@ def main():
     cells = kit_cells(platform_dir / "lib" / "NLDM", "SS")
     primary = VT_ORDER[0]
     clock_buffers = checked(CLOCK_BUFFERS, cells, primary)
-    hold_buffers = checked(HOLD_BUFFERS, cells, primary)
+    hold_buffers = [cell for vt, names in HOLD_BUFFERS.items() for cell in checked(names, cells, vt)]
     driver = checked([PORT_DRIVER], cells, primary)[0]
 
+    # the set-up may only narrow the kit's own list
     dont_use = kit_dont_use(platform_dir) + list(EXTRA_DONT_USE)
+    barred(clock_buffers + hold_buffers + [driver], dont_use)
     synth_dont_use = [f"*_ASAP7_75t_{VT_TAG[vt]}" for vt in VT_ORDER if vt != SYNTH_VT]
 
     # make settings
