@@ -251,7 +251,8 @@ Port               Dir Width Clock        Reset     Description
 Lane n transfers a beat at a rising edge where ``phy_lane_valid[n]`` and
 ``phy_lane_ready[n]`` are both 1. Lane n carries exactly the PSDUs whose
 report beats name it (``phy_len_lane`` of n), whole and in report order, and
-the first beat of a PSDU comes at least two cycles after its report beat.
+``phy_lane_valid`` rises for the first beat of a PSDU no earlier than two
+cycles after its report beat.
 Each beat carries eight PSDU bytes in order, so a PSDU takes
 ceil(psdu_length / 8) beats. The beat marked last carries
 ((psdu_length - 1) mod 8) + 1 bytes in its low end and zeros above. A PSDU of
@@ -275,8 +276,8 @@ lengths a cycle for subframes of S octets, so n lanes bursting at once can
 pause only for subframes shorter than 4n octets (8n while descriptors arrive
 on every cycle), for example shorter than 32 octets on all eight lanes. One
 slot gets at least four lengths in five cycles, so a lane on its own pauses
-only for subframes of 8 octets (MPDUs of 1 to 4 octets). The lanes are
-independent, and a stalled lane never stops another.
+only for subframes of 8 octets (MPDUs of 1 to 4 octets). A stalled lane
+stops another only for a slot whose earlier PSDU waits on the stalled lane.
 
 Length report (``phy_len_``)
 ----------------------------
@@ -287,23 +288,23 @@ There is no ready. The PHY takes every beat on which ``phy_len_valid`` is 1.
 Port                    Dir Width Clock        Reset     Description
 ======================= === ===== ============ ========= ============================================
 ``phy_len_valid``       out 1     ``clk_core`` 0 at once One report beat, for one user of one PPDU
-``phy_len_tag``         out 8     ``clk_core`` none      Tag of the request
+``phy_len_tag``         out 8     ``clk_core`` see text  Tag of the request
 ``phy_len_last``        out 1     ``clk_core`` 0         Last user of that PPDU
-``phy_len_slot``        out 3     ``clk_core`` none      User slot
-``phy_len_lane``        out 3     ``clk_core`` none      Lane that carries the PSDU
-``phy_len_psdu_length`` out 24    ``clk_core`` none      PSDU length in octets
-``phy_len_eof_pad``     out 24    ``clk_core`` none      EOF padding in octets (PSDU length less
+``phy_len_slot``        out 3     ``clk_core`` see text  User slot
+``phy_len_lane``        out 3     ``clk_core`` see text  Lane that carries the PSDU
+``phy_len_psdu_length`` out 24    ``clk_core`` see text  PSDU length in octets
+``phy_len_eof_pad``     out 24    ``clk_core`` see text  EOF padding in octets (PSDU length less
                                                          A-MPDU length)
-``phy_len_mpdu_count``  out 5     ``clk_core`` none      MPDUs that the PSDU carries (k, 0 to
+``phy_len_mpdu_count``  out 5     ``clk_core`` see text  MPDUs that the PSDU carries (k, 0 to
                                                          FIT_DEPTH)
 ``phy_len_error``       out 1     ``clk_core`` 0         The slot was in its error state when the
                                                          user field was decoded, or found a data
                                                          length fault before the user's pick
                                                          started, and the PSDU is all EOF padding
-``phy_len_nsym``        out 9     ``clk_core`` none      N of the PPDU's common point (N, a), which
+``phy_len_nsym``        out 9     ``clk_core`` see text  N of the PPDU's common point (N, a), which
                                                          is ``txop_symbols`` when the TXOP limit cut
                                                          a pick
-``phy_len_ainit``       out 3     ``clk_core`` none      a of the common point (1 to 4), which is 3
+``phy_len_ainit``       out 3     ``clk_core`` see text  a of the common point (1 to 4), which is 3
                                                          when the TXOP limit cut a pick
 ======================= === ===== ============ ========= ============================================
 
@@ -313,8 +314,9 @@ cycles. PPDUs are reported in the order in which their headers were accepted,
 and the first beat of a PPDU can follow the last beat of the one before it in
 the next cycle. Between beats every other field holds the values of the last
 beat. From a reset until the first beat ``phy_len_last`` and
-``phy_len_error`` are 0 and the other fields keep what they held, which is
-unknown after power-on.
+``phy_len_error`` are 0. The other fields keep what they held (unknown after
+power-on), except that a core reset during a PPDU's report can change them
+once.
 
 The values follow the length equations of the specification.
 ``phy_len_nsym`` and ``phy_len_ainit`` are the same on every beat of a PPDU,
@@ -576,8 +578,9 @@ Register                 Value read
 ``ID``                   0x4147_0001
 ``CONFIG``               0x0000_0100, the reset value
 ``FLUSH``                0 until the first status transfer after the release has
-                         landed, then 1 for every slot whose flush is still
-                         pending in the core
+                         landed, except bits written with 1 since the release,
+                         which read 1, then 1 for every slot whose flush is
+                         still pending in the core
 ``SCRATCH``              0
 ``STATUS``               0x0000_0002 until the resent configuration has landed,
                          then 0x0000_0003
@@ -588,7 +591,8 @@ Register                 Value read
 The first status transfer after a register reset lands at a fixed point. A
 read acknowledged at the 22nd rising edge of ``clk_reg`` after ``rst_reg_n``
 rises, or later, returns the core's values, and a read acknowledged earlier
-returns 0 from ``FLUSH``, ``ERROR`` and the counters. No status bit marks this
+returns 0 from ``ERROR``, the counters and the ``FLUSH`` bits not written
+since the release. No status bit marks this
 point, because ``STATUS`` bit 0 rises long before it (a read acknowledged at
 the sixth edge already sees it). Software must therefore wait for that edge,
 22 ``clk_reg`` cycles after raising ``rst_reg_n``, before it trusts a read of

@@ -352,7 +352,9 @@ taken only when every slot u satisfies::
 Term            Meaning
 =============== ==============================================================
 ``in_use``      Entries that the subframe list still holds, until both the
-                tracker and the engine of the packer have read them
+                tracker and the engine of the packer have read them. The pins
+                do not show these reads, so the cycle at which this check
+                holds the port is free within the rules above.
 ``unpushed``    Committed lengths not yet in the list, in the SRAM or the
                 push buffer
 ``queued``      Descriptors of the slot that no pick has committed, including
@@ -436,6 +438,7 @@ flush, as EOF padding after the octets it has already sent.
 In the error state the intake discards every descriptor for the slot, the
 slot's picks are empty (k = 0) and reported with ``phy_len_error``, its
 DMA beats are taken and discarded, and ``ERROR`` shows the slot and its cause.
+A queue fault after a user's decode leaves that user's pick as it is.
 A PSDU that is being packed when a data length fault is found is finished
 with EOF padding, so the lane still gets exactly its PSDU length. The state
 holds until software writes the slot's bit in ``FLUSH``. The flush waits
