@@ -457,6 +457,7 @@ module ampdu_aggregator #(
     .mac_dma_bytes (mac_dma_bytes),
     .mac_dma_last  (mac_dma_last),
     .slot_error    (slot_error),
+    .flush_pending (flush_pending),
     .flush         (flush),
     .fill_count    (fill_count),
     .beat_valid    (beat_valid),

@@ -1,7 +1,9 @@
 // DMA intake: port registers and routing of MAC DMA beats to the eight packers.
 // A non-last beat that does not carry 16 bytes is dropped and faults its slot. Beats for a slot in
-// its error state are taken and dropped, and the packer gets one fault beat after the last beat it
-// was given, so a PSDU that waits for the missing data is finished with EOF padding.
+// its error state or with a flush pending are taken and dropped, and the packer gets one fault beat
+// after the last beat it was given, so a PSDU that waits for the missing data is finished with EOF
+// padding. A pending flush counts as the error state here, because the MAC stops the slot's data
+// before it writes FLUSH and the flush waits for every PSDU of the slot to leave.
 module dma_intake (
   input  logic            clk,
   input  logic            rst_n,
@@ -15,6 +17,7 @@ module dma_intake (
   input  logic            mac_dma_last,
 
   input  logic [7:0]      slot_error,
+  input  logic [7:0]      flush_pending,
   input  logic [7:0]      flush,
   input  logic [7:0][1:0] fill_count,
 
@@ -40,6 +43,7 @@ module dma_intake (
   logic [7:0]   fault_seen;
   logic [7:0]   fault_sent;
   logic [7:0]   flush_seen;
+  logic [7:0]   halted;
   logic [7:0]   hit;
   logic [7:0]   discard;
   logic [7:0]   forward;
@@ -76,13 +80,15 @@ module dma_intake (
   assign short_beat = !port_last && port_bytes != 4'd0;
 
   // routing and fault beats
+  assign halted = slot_error | flush_pending;
+
   always_comb begin
     for (int u = 0; u < 8; u++) begin
       hit[u] = accepted && port_user == 3'(u);
-      discard[u] = slot_error[u] || fault_seen[u] || flush[u] || flush_seen[u];
+      discard[u] = halted[u] || fault_seen[u] || flush[u] || flush_seen[u];
       forward[u] = hit[u] && !discard[u] && !short_beat;
       new_fault[u] = hit[u] && !discard[u] && short_beat;
-      send_fault[u] = (slot_error[u] || fault_seen[u]) && !fault_sent[u] && !flush[u] && !flush_seen[u]
+      send_fault[u] = (halted[u] || fault_seen[u]) && !fault_sent[u] && !flush[u] && !flush_seen[u]
                       && fill_count[u] != 2'(FILL_DEPTH);
       beat_valid[u] = forward[u] || send_fault[u];
       beat_fault[u] = send_fault[u];
@@ -108,10 +114,10 @@ module dma_intake (
         fault_seen[u] <= !flush[u] && (fault_seen[u] || new_fault[u]);
         if (flush[u] || send_fault[u]) begin
           fault_sent[u] <= 1'b1;
-        end else if (!slot_error[u] && !fault_seen[u]) begin
+        end else if (!halted[u] && !fault_seen[u]) begin
           fault_sent[u] <= 1'b0;
         end
-        mac_dma_ready[u] <= !flush[u] && (slot_error[u] || fault_seen[u] || room[u]);
+        mac_dma_ready[u] <= !flush[u] && (halted[u] || fault_seen[u] || room[u]);
       end
       flush_seen <= flush;
       intake_fault <= new_fault;
