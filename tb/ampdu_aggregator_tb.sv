@@ -186,6 +186,7 @@ module ampdu_aggregator_tb;
     logic last;
     bit marker_bad;
     int seq;
+    int index;
   } dma_beat_t;
 
   class request_c;
@@ -231,6 +232,7 @@ module ampdu_aggregator_tb;
     int slot;
     int lane;
     int length;
+    longint serial;
     int exact_until;
     int position;
     bit fault;
@@ -241,6 +243,7 @@ module ampdu_aggregator_tb;
     logic [7:0] bytes[];
     int mpdu_start[$];
     int mpdu_length[$];
+    int mpdu_seq[$];
   endclass
 
   // golden figures typed in from the specification
@@ -281,6 +284,7 @@ module ampdu_aggregator_tb;
   request_c inflight[$];
   request_c mac_pending[$];
   psdu_c lane_expect[8][$];
+  longint psdu_serial = 0;
   logic [63:0] lane_early_data[8][$];
   bit lane_early_last[8][$];
   bit lane_hold[8];
@@ -865,6 +869,7 @@ module ampdu_aggregator_tb;
     p.slot = s;
     p.lane = r.lane[i];
     p.length = int'(fit_psdu[i]);
+    p.serial = psdu_serial++;
     p.exact_until = p.length;
     p.position = 0;
     p.fault = 1'b0;
@@ -882,6 +887,7 @@ module ampdu_aggregator_tb;
       picked_seq_high[s] = entry.seq;
       p.mpdu_start.push_back(position);
       p.mpdu_length.push_back(entry.length);
+      p.mpdu_seq.push_back(entry.seq);
       if (faulty_mpdu.exists(s * 1048576 + entry.seq) && !p.fault) begin
         int key;
         key = s * 1048576 + entry.seq;
@@ -1581,6 +1587,7 @@ module ampdu_aggregator_tb;
         dma.bytes = 4'd8;
       end
       dma.seq = seq;
+      dma.index = b;
       dma_queue[s].push_back(dma);
     end
   endfunction
@@ -2113,11 +2120,53 @@ module ampdu_aggregator_tb;
       @(posedge clk_core);
   endtask
 
+  // From the flush on, the packer of a healthy slot finishes its PSDUs as in the error state. The PSDU that waits for
+  // the first beat the MAC never sent turns to EOF padding where that beat's data would start, which is just after
+  // the delimiter when it is the first beat of its MPDU, and every later PSDU of the slot is EOF padding throughout.
+  // Returns the number of PSDUs changed.
+  function automatic int flush_cut(int s);
+    psdu_c open_psdus[$];
+    bit found;
+    int changed;
+    if (error_possible[s] != NEVER || dma_queue[s].size() == 0)
+      return 0;
+    for (int n = 0; n < 8; n++)
+      foreach (lane_expect[n][j])
+        if (lane_expect[n][j].slot == s)
+          open_psdus.push_back(lane_expect[n][j]);
+    open_psdus.sort(p) with (p.serial);
+    found = 1'b0;
+    changed = 0;
+    /*verilator unroll_disable*/
+    foreach (open_psdus[j]) begin
+      psdu_c p;
+      int cut;
+      p = open_psdus[j];
+      cut = -1;
+      if (found)
+        cut = 0;
+      else
+        foreach (p.mpdu_seq[m])
+          if (p.mpdu_seq[m] == dma_queue[s][0].seq && cut < 0)
+            cut = p.mpdu_start[m] + 4 + 16 * dma_queue[s][0].index;
+      if (cut < 0)
+        continue;
+      found = 1'b1;
+      if (cut < p.position)
+        bench_error($sformatf("flush of slot %0d: the lane already passed octet %0d of tag %0d, whose data was never sent",
+                              s, cut, p.tag));
+      for (int b = cut; b < p.length; b++)
+        p.bytes[b] = padding_octet(p.length, b);
+      p.exact_until = p.length;
+      changed++;
+    end
+    return changed;
+  endfunction
+
+  int flush_cuts = 0;
+
   // The MAC stops the slots' DMA two cycles ahead, so no beat is on the port when their data is dropped
-  task automatic flush_slots(logic [7:0] mask);
-    logic [31:0] value;
-    bit held[8];
-    int polls;
+  task automatic flush_start(logic [7:0] mask, output bit held[8]);
     for (int s = 0; s < 8; s++) begin
       held[s] = dma_hold[s];
       if (mask[s])
@@ -2125,9 +2174,16 @@ module ampdu_aggregator_tb;
     end
     repeat (2) @(negedge clk_core);
     for (int s = 0; s < 8; s++)
-      if (mask[s])
+      if (mask[s]) begin
+        flush_cuts += flush_cut(s);
         dma_queue[s].delete();
+      end
     reg_write32(ADDR_FLUSH, 32'(mask));
+  endtask
+
+  task automatic flush_finish(logic [7:0] mask, bit held[8]);
+    logic [31:0] value;
+    int polls;
     polls = 0;
     do begin
       reg_read32(ADDR_FLUSH, value);
@@ -2148,6 +2204,12 @@ module ampdu_aggregator_tb;
         marker_wait[s] = -1;
         dma_hold[s] = held[s];
       end
+  endtask
+
+  task automatic flush_slots(logic [7:0] mask);
+    bit held[8];
+    flush_start(mask, held);
+    flush_finish(mask, held);
   endtask
 
   task automatic flush_slot(int s);
@@ -3127,6 +3189,83 @@ module ampdu_aggregator_tb;
     normal_use(0, 2);
     stop_traffic();
     final_checks("error queue drain");
+    flush_busy_round(3, 5, 6, 1'b0);
+    flush_busy_round(4, 1, 2, 1'b1);
+    final_checks("flush of busy slots drain");
+  endtask
+
+  // Slot s is healthy and its one-user PPDU of three MPDUs is reported, but the MAC has sent none of their data. It
+  // writes FLUSH and at once offers a one-user request on slot other, which the port takes once the flush is done. The
+  // PSDU keeps its reported length, with the first MPDU's delimiter and EOF padding after it. With late_beats the lane
+  // is stalled and the MAC sends the three MPDUs' beats while the flush is pending, which the block must take and
+  // drop.
+  task automatic flush_busy_round(int s, int lane, int other, bit late_beats);
+    request_c r;
+    request_c next;
+    dma_beat_t beats[$];
+    bit held[8];
+    int cuts;
+    wait_quiet(20000, "before the flush of a busy slot");
+    empty_queues();
+    wait_dma_empty(3000);
+    dma_hold[s] = 1'b1;
+    queue_descriptors(s, 3, 40, 300);
+    queue_descriptors(other, 1, 40, 300);
+    wait_port_empty(2000);
+    wait_dma_empty(3000, 8'(1 << s));
+    r = new_request(1, 1);
+    set_user(r, 0, s, lane, 5, 4, 1, 7);
+    r.txop = longest_txop(r, 2000);
+    flag_tag = r.tag;
+    flag_seen[s] = -1;
+    send_request(r);
+    wait_reported(3000, "PPDU of the busy slot");
+    if (flag_seen[s] != 0 || flag_mpdus[s] != 3)
+      bench_error($sformatf("flush of a busy slot: slot %0d was reported with phy_len_error %0d and %0d MPDUs, not 3",
+                            s, flag_seen[s], flag_mpdus[s]));
+    lane_block[lane] = late_beats;
+    wait_cycles(40);
+    beats = dma_queue[s];
+    cuts = flush_cuts;
+
+    next = new_request(1, 1);
+    set_user(next, 0, other, other, 5, 4, 1, 7);
+    next.txop = longest_txop(next, 2000);
+    flush_start(8'(1 << s), held);
+    if (flush_cuts != cuts + 1)
+      bench_error($sformatf("flush of a busy slot: the model turned %0d PSDUs of slot %0d to EOF padding, not one",
+                            flush_cuts - cuts, s));
+    flag_tag = next.tag;
+    flag_seen[other] = -1;
+    send_request(next);
+
+    // the flush reaches the core within eight clk_reg cycles of the write
+    if (late_beats) begin
+      repeat (12) @(posedge clk_reg);
+      dma_queue[s] = beats;
+      dma_hold[s] = 1'b0;
+      /*verilator unroll_disable*/
+      for (int waited = 0; dma_queue[s].size() != 0; waited++) begin
+        @(posedge clk_core);
+        if (waited > 400) begin
+          fail($sformatf("flush of slot %0d pending: %0d of its DMA beats were not taken in 400 cycles (mac_dma_ready %b)",
+                         s, dma_queue[s].size(), mac_dma_ready));
+          break;
+        end
+      end
+      dma_queue[s].delete();
+      lane_block[lane] = 1'b0;
+    end
+    held[s] = 1'b0;
+    flush_finish(8'(1 << s), held);
+    wait_reported(3000, "request offered during the flush");
+    if (flag_seen[other] != 0 || flag_mpdus[other] != 1)
+      fail($sformatf("flush of a busy slot: the request on slot %0d was reported with phy_len_error %0d and %0d MPDUs, not 1",
+                     other, flag_seen[other], flag_mpdus[other]));
+    flag_tag = -1;
+    wait_quiet(6000, "after the flush of a busy slot");
+    expect_error_register(32'h0, expected_errors);
+    normal_use(s, 1);
   endtask
 
   task automatic test_error_data();
