@@ -214,9 +214,9 @@ has room, for example while the packer's reads take the ring's single port
 (see `Where requests meet`_). It is a register output, so it never depends on
 the other DMA inputs in the same cycle. It can fall one edge after the fill buffer fills, and the block keeps
 room for the beat taken at that edge. Beats for a slot in its error state
-are taken and discarded. The MAC need not hold a beat that is not taken, and
-``mac_dma_user``, ``mac_dma_data``, ``mac_dma_bytes`` and ``mac_dma_last``
-need only be valid at an edge where ``mac_dma_valid`` is 1. At every edge
+or with a flush pending are taken and discarded. The MAC need not hold a
+beat that is not taken, and ``mac_dma_user``, ``mac_dma_data``,
+``mac_dma_bytes`` and ``mac_dma_last`` need only be valid at an edge where ``mac_dma_valid`` is 1. At every edge
 the beat on the port is taken when the ready bit of its slot is 1, so the MAC
 may offer another slot's beat in the next cycle. The beats of one slot must
 still arrive in order.
@@ -324,7 +324,8 @@ The values follow the length equations of the specification.
 EOF padding from the first octet. A beat with ``phy_len_error`` at 0 can
 still be finished with EOF padding on its lane, when a data length fault is
 found in its data or its slot enters the error state before all of its data
-has been taken (see "Error state and slot flush" in the specification).
+has been taken, or when a flush of its slot is pending (see `Where requests
+meet`_ and "Error state and slot flush" in the specification).
 
 Latency
 -------
@@ -638,6 +639,16 @@ A slot flush against traffic on that slot        At request boundaries ``mac_req
                                                  arrives after the flush is taken as new data, so an MPDU
                                                  whose DMA straddles the flush puts the slot back into its
                                                  error state.
+Slot flush against PSDUs still owed by the slot  From the edge at which the flush reaches the core until it
+                                                 is done, the slot's DMA beats are taken and discarded, and
+                                                 every PSDU of the slot that is reported keeps its reported
+                                                 length. It carries the data taken before that edge and EOF
+                                                 padding from the first MPDU octet whose data was not taken.
+                                                 Delimiters and subframe padding ahead of that octet are sent
+                                                 as usual, so a PSDU that got none of its data carries its
+                                                 first delimiter and then EOF padding. Every later PSDU of
+                                                 the slot is EOF padding from its first octet. ``ERROR``
+                                                 does not change.
 Core reset against traffic                       See `Resets`_.
 ================================================ ============================================================
 

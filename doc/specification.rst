@@ -445,6 +445,12 @@ The MAC then starts the slot afresh, with new descriptors and the data of
 their MPDUs from each MPDU's first beat. ``ERROR_COUNT`` counts every entry
 into the error state.
 
+While a flush is pending, the DMA intake handles a healthy slot as one in its
+error state. It discards the slot's beats and sends the packer its fault beat,
+so the PSDUs still owed are finished with EOF padding and the flush does not
+wait for data that the MAC has stopped. The interface description gives the
+outcome on the lanes under "Where requests meet".
+
 Clocks, resets and modes
 ------------------------
 
