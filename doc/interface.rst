@@ -208,7 +208,8 @@ slot into its error state at once, two edges after it is taken. Both faults
 set the data length cause bit of ``ERROR``.
 
 ``mac_dma_ready[u]`` is 0 while the core is in reset, while slot u's fill
-buffer is full, and while a flush of slot u is in progress. The fill buffer
+buffer is full (unless the slot is in its error state or has a flush
+pending), and for two edges while a flush of slot u empties it. The fill buffer
 fills when the ring is full, and it can also fill for a while when the ring
 has room, for example while the packer's reads take the ring's single port
 (see `Where requests meet`_). It is a register output, so it never depends on
@@ -267,9 +268,9 @@ cycle. ``phy_lane_ready`` reaches only registers (the lane's output and skid
 registers and the counts of PSDUs taken), so it has no path to an output in
 the same cycle.
 
-Apart from waiting for the MAC's DMA data, a lane can pause inside a PSDU
-(``phy_lane_valid`` low before its last beat) only when the MPDU lengths of
-its subframes arrive too slowly. The descriptor SRAM returns two lengths a
+Apart from waiting for DMA data taken fewer than 4 cycles before, a lane
+can pause inside a PSDU (``phy_lane_valid`` low before its last beat) only
+when the MPDU lengths of its subframes arrive too slowly. The descriptor SRAM returns two lengths a
 cycle for all slots together, and at least one a cycle while descriptors
 arrive on every cycle. A lane that bursts at 8 octets a cycle needs 8 / S
 lengths a cycle for subframes of S octets, so n lanes bursting at once can
@@ -562,7 +563,9 @@ The RO counters, ``ERROR`` and the pending part of ``FLUSH`` are copies of
 core state that the status transfer refreshes. All fields of one read come
 from one transfer, but two reads can come from different transfers. During a
 core reset no transfer runs and the copies keep their earlier values, and
-they read 0 once the first transfer after the release lands. A flush that
+they read 0 once the first transfer after the release lands. After a core
+reset, a read acknowledged at the 24th rising edge of ``clk_reg`` after
+``rst_core_n`` rises, or later, returns the core's values. A flush that
 is pending when the core is reset is either dropped or carried out after the
 release, and either way the slot comes back empty.
 
