@@ -351,9 +351,10 @@ module register_file (
     .q     (cfg_req_sync)
   );
 
+  // Kept out of the core reset, so that the status handshake stays whole through it
   sync_cell u_sync_status_req (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (status_req),
     .q     (status_req_sync)
   );
@@ -415,17 +416,16 @@ module register_file (
     end
   end
 
-  // Status snapshot, held while status_ack is up
+  // Status snapshot, held while status_ack is up. The core takes no snapshot and raises no
+  // acknowledge while it is in reset, but it keeps an acknowledge that is up until the request
+  // falls. A transfer that landed before the reset then ends with its own snapshot, because a
+  // reload from the cleared counters could meet the register domain's copy edge.
   logic status_land;
 
-  assign status_land = status_req_sync && !status_ack;
+  assign status_land = status_req_sync && !status_ack && rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_ack <= 1'b0;
-    end else begin
-      status_ack <= status_req_sync;
-    end
+    status_ack <= status_req_sync && (status_ack || rst_n);
   end
 
   always_ff @(posedge clk) begin

@@ -2810,6 +2810,63 @@ module ampdu_aggregator_tb;
     wait_cycles(300);
     stop_traffic();
     final_checks("reset pulse drain");
+    status_reset_phase();
+  endtask
+
+  // A core reset asserted at each of the 64 core edges of the 16-edge status period, one round each. Four reserved
+  // beats make MALFORMED 4, and a read during the reset must still return the 4 of the last transfer before it,
+  // whatever state that transfer's handshake was in when the reset fell. Transfers start at clk_reg edge 18 + 16n
+  // after rst_reg_n rose.
+  task automatic status_reset_phase();
+    /*verilator unroll_disable*/
+    for (int point = 0; point < 64; point++) begin
+      logic [31:0] value;
+      int start_edge;
+
+      // four reserved beats, then one whole transfer after them
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++) begin
+        logic [63:0] beat;
+        beat = {$urandom, $urandom};
+        beat[63:62] = 2'b11;
+        request_beats.push_back(beat);
+      end
+      wait_port_empty(3000);
+      wait_cycles(4);
+      do
+        @(posedge clk_reg);
+      while ((reg_edge_index($realtime) + 14) % 16 != 0);
+      start_edge = reg_edge_index($realtime);
+
+      // reset at core edge point % 4 after clk_reg edge point / 4 of the next period
+      do
+        @(posedge clk_reg);
+      while (reg_edge_index($realtime) != start_edge + 16 + point / 4);
+      repeat (point % 4) @(posedge clk_core);
+      #(core_period * 0.3);
+      rst_core_n = 1'b0;
+      core_reset_model();
+      /*verilator unroll_disable*/
+      repeat (4) @(posedge clk_reg);
+      reg_read32(ADDR_MALFORMED, value);
+      if (value !== 32'd4)
+        fail($sformatf("MALFORMED reads 0x%08x during a core reset asserted at core edge %0d of clk_reg edge %0d of the status period, expected 4 from the last transfer before it",
+                       value, point % 4, point / 4));
+
+      @(posedge clk_core);
+      #(core_period * 0.3);
+      rst_core_n = 1'b1;
+      check_core_release("core reset in the status period");
+      /*verilator unroll_disable*/
+      for (int waited = 0; mac_req_ready !== 1'b1; waited++) begin
+        @(posedge clk_core);
+        if (waited > 4000) begin
+          fail("mac_req_ready did not rise after a core reset in the status period");
+          finish_run();
+        end
+      end
+    end
+    check_status_registers();
   endtask
 
   task automatic test_reset_reg();
