@@ -1,8 +1,9 @@
 // Register port and the transfers of configuration and status between clk_reg and the core.
-// The configuration crosses by a four-phase handshake: the register domain holds the bundle
-// stable while its request is up, and the core takes the bundle on the rising edge of the
-// synchronized request. Status crosses back the same way, with the core holding its snapshot
-// stable while its acknowledge is up. The whole configuration is sent again after either reset.
+// The configuration crosses by a four-phase handshake: the register domain loads the bundle when
+// a transfer starts and holds it until the next start, and the core takes the bundle on the rising
+// edge of the synchronized request. Status crosses back the same way, with the core holding its
+// snapshot from the landing until the request has fallen. Neither bundle changes because of a
+// reset, and the whole configuration is sent again after either reset.
 module register_file (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -204,13 +205,11 @@ module register_file (
     end
   end
 
-  // Bundle, held while cfg_req is up
+  // Bundle, loaded only at a start. It has no reset, because the core can still be taking it in the
+  // first cycles of a register reset. Nothing reads it before the first start: the core takes it
+  // only on a request, and the read data only while cfg_req is up.
   always_ff @(posedge clk_reg) begin
-    if (!rst_reg_n) begin
-      send_max_mpdus <= 5'd0;
-      send_single_eof <= 1'b1;
-      send_flush <= 8'd0;
-    end else if (cfg_start) begin
+    if (rst_reg_n && cfg_start) begin
       send_max_mpdus <= max_mpdus;
       send_single_eof <= single_eof;
       send_flush <= flush_waiting;
@@ -370,13 +369,15 @@ module register_file (
   logic cfg_land;
   logic register_down;
 
-  assign cfg_land = cfg_req_sync && !cfg_ack;
+  // A request is taken only while the register domain is out of reset, and only a taken request is
+  // acknowledged. The core therefore never takes a bundle that has not been loaded since power-on.
+  assign cfg_land = cfg_req_sync && !cfg_ack && register_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
     end else begin
-      cfg_ack <= cfg_req_sync;
+      cfg_ack <= cfg_land || (cfg_ack && cfg_req_sync);
     end
   end
 
@@ -391,6 +392,17 @@ module register_file (
       flush_request <= send_flush;
     end else begin
       flush_request <= 8'd0;
+    end
+  end
+
+  // Bundle check. The configuration that the core took must still be the one sent for as long as the core holds
+  // its acknowledge, because a synchronizer can take one edge more in silicon and capture the bundle later than
+  // the simulation does. The flush bits share the bundle's load enable, so the two fields stand for all three.
+  always_ff @(posedge clk) begin
+    if (rst_n && cfg_ack) begin
+      bundle_check : assert (send_max_mpdus == cfg_max_mpdus && send_single_eof == cfg_single_eof)
+        else $error("bundle changed while the core holds it: sent %0d and %0d, taken %0d and %0d", send_max_mpdus,
+                    send_single_eof, cfg_max_mpdus, cfg_single_eof);
     end
   end
 

@@ -2952,7 +2952,47 @@ module ampdu_aggregator_tb;
     final_checks("register reset drain");
     reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG");
     status_release_check();
+    config_reset_phase();
     reset_release_phase();
+  endtask
+
+  // A CONFIG write, then a register reset whose pin falls 0.7 ns before clk_reg edge delay + 1 after the write's
+  // acknowledging edge. The transfer starts one edge after the acknowledge, so the sweep puts the first edge of the
+  // reset before the start, across the whole handshake and after it. The register file's bundle check requires
+  // the bundle to hold while the core may still take it, and the resent reset values must land after the release.
+  task automatic config_reset_phase();
+    /*verilator unroll_disable*/
+    for (int delay = 0; delay <= 5; delay++) begin
+      logic [31:0] value;
+      value = '0;
+      value[4:0] = 5'd3;
+      value[8] = 1'b0;
+      push_config(3, 1'b0, cycle, NEVER);
+      @(negedge clk_reg);
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = ADDR_CONFIG;
+      reg_wdata = value;
+      repeat (2) @(posedge clk_reg);
+      #0.1;
+      if (reg_ack !== 1'b1)
+        fail("no reg_ack at the second edge of the CONFIG write before the register reset");
+      repeat (delay) @(posedge clk_reg);
+      #(reg_period - 0.7);
+      rst_reg_n = 1'b0;
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      /*verilator unroll_disable*/
+      repeat (3) @(posedge clk_reg);
+      #1.1;
+      rst_reg_n = 1'b1;
+      push_config(0, 1'b1, cycle, cycle + land_cycles);
+      reg_config = 32'h0000_0100;
+      wait_config_landed();
+      reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG after a register reset in a configuration transfer");
+      reg_expect(ADDR_STATUS, 32'h0000_0003, "STATUS after a register reset in a configuration transfer");
+    end
   endtask
 
   // A read of STATUS held across the release of a register reset alone is the first access after it. The core is up
