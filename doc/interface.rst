@@ -459,6 +459,12 @@ pending part of                                 every 16th edge after that, whil
 The transfers are four-phase handshakes through two-flop synchronizers, and
 the figures above assume that every synchronizer resolves at its first edge,
 as it does in simulation. In silicon each crossing can take one edge more.
+Each bundle (the configuration and flush bits, or the status snapshot)
+therefore stays as it is from the start of its transfer until the receiving
+side has acknowledged it, and a reset of either domain neither clears nor
+reloads it. The core takes a configuration only while it sees the register
+domain out of reset through a synchronizer, and it takes no status snapshot
+while it is itself in reset.
 
 The registers run of the bench measures these timings at the pins (run
 bench-5). A MAC that sends a reserved beat in every cycle makes ``MALFORMED``
@@ -558,10 +564,13 @@ cuts one short starts its own request.
 The RO counters, ``ERROR`` and the pending part of ``FLUSH`` are copies of
 core state that the status transfer refreshes. All fields of one read come
 from one transfer, but two reads can come from different transfers. During a
-core reset no transfer runs and the copies keep their earlier values, and
-they read 0 once the first transfer after the release lands. A flush that
-is pending when the core is reset is either dropped or carried out after the
-release, and either way the slot comes back empty.
+core reset the copies keep the values of the last transfer before it. The core
+takes no snapshot while it is in reset, and a transfer whose snapshot it took
+just before the reset can still land in the first cycles of the reset, with
+those earlier values. The copies read 0 once the first transfer after the
+release lands. A flush that is pending when the core is reset is either
+dropped or carried out after the release, and either way the slot comes back
+empty.
 
 ``STATUS`` bit 1 is the core's reset state seen through a synchronizer that
 the register reset does not clear, so it is right from the first access after
@@ -595,11 +604,13 @@ the sixth edge already sees it). Software must therefore wait for that edge,
 ``FLUSH``, ``ERROR`` or the counters.
 
 A ``FLUSH`` write waits in the register domain for the next configuration
-transfer. A register reset drops a flush that has not been sent yet, so a
+transfer. A register reset drops a flush that the core has not taken yet, so a
 ``FLUSH`` write can be lost when ``rst_reg_n`` falls within seven cycles of
-the edge that acknowledged it. Software that resets the register domain must
-write the bits of its outstanding flushes again after the release. This is
-harmless when the first write did reach the core, as described above.
+the edge that acknowledged it. A transfer that has started keeps its bundle
+through the reset, so the core takes its configuration and flush bits whole
+or not at all. Software that resets the register domain must write the bits
+of its outstanding flushes again after the release. This is harmless when the
+first write did reach the core, as described above.
 
 Where requests meet
 -------------------
@@ -658,8 +669,9 @@ Event                             Outcome
                                   ``mac_dma_ready`` rises at the first edge after the core leaves reset.
                                   The register port works throughout.
 ``rst_reg_n`` falls               ``reg_ack`` falls at once. Registers return to their reset values, and a
-                                  flush not yet sent to the core is lost. The core keeps its configuration
-                                  and keeps working.
+                                  flush that the core has not taken is lost. A configuration transfer in
+                                  progress keeps its bundle, so the core takes it whole or not at all. The
+                                  core keeps its configuration and keeps working.
 ``rst_reg_n`` rises               The register domain sends the reset configuration to the core, and
                                   ``mac_req_ready`` is 0 from the next request boundary until it has landed.
                                   The core's traffic in flight is not disturbed. An access may start in the
