@@ -2872,6 +2872,63 @@ module ampdu_aggregator_tb;
     wait_cycles(300);
     stop_traffic();
     final_checks("reset pulse drain");
+    status_reset_phase();
+  endtask
+
+  // A core reset asserted at each of the 64 core edges of the 16-edge status period, one round each. Four reserved
+  // beats make MALFORMED 4, and a read during the reset must still return the 4 of the last transfer before it,
+  // whatever state that transfer's handshake was in when the reset fell. Transfers start at clk_reg edge 18 + 16n
+  // after rst_reg_n rose.
+  task automatic status_reset_phase();
+    /*verilator unroll_disable*/
+    for (int point = 0; point < 64; point++) begin
+      logic [31:0] value;
+      int start_edge;
+
+      // four reserved beats, then one whole transfer after them
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++) begin
+        logic [63:0] beat;
+        beat = {$urandom, $urandom};
+        beat[63:62] = 2'b11;
+        request_beats.push_back(beat);
+      end
+      wait_port_empty(3000);
+      wait_cycles(4);
+      do
+        @(posedge clk_reg);
+      while ((reg_edge_index($realtime) + 14) % 16 != 0);
+      start_edge = reg_edge_index($realtime);
+
+      // reset at core edge point % 4 after clk_reg edge point / 4 of the next period
+      do
+        @(posedge clk_reg);
+      while (reg_edge_index($realtime) != start_edge + 16 + point / 4);
+      repeat (point % 4) @(posedge clk_core);
+      #(core_period * 0.3);
+      rst_core_n = 1'b0;
+      core_reset_model();
+      /*verilator unroll_disable*/
+      repeat (4) @(posedge clk_reg);
+      reg_read32(ADDR_MALFORMED, value);
+      if (value !== 32'd4)
+        fail($sformatf("MALFORMED reads 0x%08x during a core reset asserted at core edge %0d of clk_reg edge %0d of the status period, expected 4 from the last transfer before it",
+                       value, point % 4, point / 4));
+
+      @(posedge clk_core);
+      #(core_period * 0.3);
+      rst_core_n = 1'b1;
+      check_core_release("core reset in the status period");
+      /*verilator unroll_disable*/
+      for (int waited = 0; mac_req_ready !== 1'b1; waited++) begin
+        @(posedge clk_core);
+        if (waited > 4000) begin
+          fail("mac_req_ready did not rise after a core reset in the status period");
+          finish_run();
+        end
+      end
+    end
+    check_status_registers();
   endtask
 
   task automatic test_reset_reg();
@@ -2957,7 +3014,47 @@ module ampdu_aggregator_tb;
     final_checks("register reset drain");
     reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG");
     status_release_check();
+    config_reset_phase();
     reset_release_phase();
+  endtask
+
+  // A CONFIG write, then a register reset whose pin falls 0.7 ns before clk_reg edge delay + 1 after the write's
+  // acknowledging edge. The transfer starts one edge after the acknowledge, so the sweep puts the first edge of the
+  // reset before the start, across the whole handshake and after it. The register file's bundle check requires
+  // the bundle to hold while the core may still take it, and the resent reset values must land after the release.
+  task automatic config_reset_phase();
+    /*verilator unroll_disable*/
+    for (int delay = 0; delay <= 5; delay++) begin
+      logic [31:0] value;
+      value = '0;
+      value[4:0] = 5'd3;
+      value[8] = 1'b0;
+      push_config(3, 1'b0, cycle, NEVER);
+      @(negedge clk_reg);
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = ADDR_CONFIG;
+      reg_wdata = value;
+      repeat (2) @(posedge clk_reg);
+      #0.1;
+      if (reg_ack !== 1'b1)
+        fail("no reg_ack at the second edge of the CONFIG write before the register reset");
+      repeat (delay) @(posedge clk_reg);
+      #(reg_period - 0.7);
+      rst_reg_n = 1'b0;
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      /*verilator unroll_disable*/
+      repeat (3) @(posedge clk_reg);
+      #1.1;
+      rst_reg_n = 1'b1;
+      push_config(0, 1'b1, cycle, cycle + land_cycles);
+      reg_config = 32'h0000_0100;
+      wait_config_landed();
+      reg_expect(ADDR_CONFIG, 32'h0000_0100, "CONFIG after a register reset in a configuration transfer");
+      reg_expect(ADDR_STATUS, 32'h0000_0003, "STATUS after a register reset in a configuration transfer");
+    end
   endtask
 
   // A read of STATUS held across the release of a register reset alone is the first access after it. The core is up
