@@ -4313,12 +4313,42 @@ module ampdu_aggregator_tb;
     empty_queues();
   endtask
 
+  // Three single-user requests on one slot with headers one or two edges apart, on queues of 29 to 32 descriptors.
+  // At T = 200 each pick takes a whole window's worth or what is left, so at FIT_DEPTH 12 the third pick comes while
+  // the first two are uncommitted and must not enter before its own entries are in the window.
+  task automatic deep_triple_phase();
+    request_c r;
+    int gaps[4][2] = '{'{1, 0}, '{0, 0}, '{0, 1}, '{1, 1}};
+    header_gap = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 4; c++) begin
+      int s;
+      s = 2 * c + 1;
+      queue_descriptors(s, QUEUE_ENTRIES - c - outstanding(s), 1, 40);
+      wait_port_empty(3000);
+      wait_dma_empty(3000);
+      wait_cycles(40);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 3; p++) begin
+        r = new_request(1, 200);
+        set_user(r, 0, s, (s + p) % 8, 5, 4, 1, 0);
+        send_request(r);
+        if (p < 2 && gaps[c][p] != 0)
+          send_descriptor((s + 4) % 8, 40);
+      end
+      wait_quiet(6000, "three picks of one slot");
+    end
+    header_gap = 16;
+    empty_queues();
+  endtask
+
   task automatic test_burst();
     request_c r;
     int first_report;
     int burst_interval;
     init_block();
     deep_sustained_phase();
+    deep_triple_phase();
     write_config(8, 1'b1);
     /*verilator unroll_disable*/
     for (int s = 0; s < 8; s++)
@@ -4603,6 +4633,7 @@ module ampdu_aggregator_tb;
     if (expected_malformed != 11)
       bench_error($sformatf("model counted %0d malformed beats and requests, the sequence has 11", expected_malformed));
     empty_queues();
+    dropped_pick_phase();
     late_descriptor_case(7, 1'b0);
     late_descriptor_case(0, 1'b0);
     late_descriptor_case(7, 1'b1);
@@ -4610,6 +4641,39 @@ module ampdu_aggregator_tb;
     ring_backlog_phase();
     final_checks("malformed drain");
     short_mpdu_phase();
+  endtask
+
+  // Slot 2 holds six MPDUs of 300 octets. A request of one user on slot 2 that takes none is followed back to back by
+  // the header of a two-user request whose first user is on slot 2, and that request is cut short by the next header
+  // or by a descriptor. The slot's next pick must not start from the sum of the dropped pick, so the third request
+  // takes none either, at a capacity of 208 octets.
+  task automatic dropped_pick_phase();
+    request_c r;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 3; c++) begin
+      queue_descriptors(2, 6, 300, 300);
+      wait_port_empty(2000);
+      wait_dma_empty(3000);
+      wait_cycles(40);
+      header_gap = 0;
+      r = new_request(1, 2);
+      set_user(r, 0, 2, 0, 2, 2, 2, 3);
+      add_golden(r.tag, 0, 45, 45, 2, 3);
+      send_request(r);
+      r = new_request(2, 12);
+      set_user(r, 0, 2, 1, 1, 6, 3, 3);
+      set_user(r, 1, 5, 2, 3, 3, 1, 3);
+      request_beats.push_back(head_of(r));
+      if (c > 0)
+        send_descriptor((c == 1) ? 2 : 5, 300);
+      r = new_request(1, 9);
+      set_user(r, 0, 2, 3, 1, 1, 4, 3);
+      add_golden(r.tag, 0, 208, 208, 9, 3);
+      send_request(r);
+      wait_quiet(6000, "pick after a dropped pick");
+      header_gap = 16;
+      empty_queues();
+    end
   endtask
 
   // Slot 7's staging ring is filled four times with its lane stalled, and then slot 7 alone streams fifteen more rounds
