@@ -112,9 +112,10 @@ before its request's header, and none that arrive later, even if they reach
 the window first. A window is settled when it holds ``min(visible count,
 FIT_DEPTH)`` uncommitted entries. Pass 1 waits for a settled window and for
 the commit of the slot's previous pick, so a pick never depends on refill
-timing. When the window already holds every entry that the previous pick
-and this one may take together (``min(visible count, 2 x FIT_DEPTH)``
-entries), no refill can change the pick, and it does not wait for the commit. It enters
+timing. When the previous pick is the slot's only uncommitted one and the
+window already holds every entry that the two picks may take together
+(``min(visible count, 2 x FIT_DEPTH)`` entries), no refill can change the
+pick, and it does not wait for the commit. It enters
 two cycles behind the slot's previous pick, starts from the sum that pick has
 found and skips its entries. A pick of a request that is dropped cannot hand
 over its sum, so the next pick of its slot waits for the commit.
@@ -303,8 +304,9 @@ one pipeline slot per user, eight in sixteen.
 
 The port can bring two user fields a cycle, while pass 1 and the report take
 one, so a request that follows closely on another waits behind it. A pick
-starts two cycles after the previous pick of its slot (see "Subframes and the
-fit"), on shallow and deep queues alike (see "Deep queues" below). The equalizer keeps
+starts two cycles after the previous pick of its slot when that pick is the
+slot's only uncommitted one (see "Subframes and the fit"), on shallow and deep
+queues alike (see "Deep queues" below). The equalizer keeps
 the records of 16 users and 8 PPDUs, enough for two PPDUs of eight users or a
 run of single-user PPDUs in the divider. Pass 2 starts on the next complete
 PPDU in the cycle of the last user of the one before, so the report gives one

@@ -2,9 +2,9 @@
 // It gives N_DBPS and N_DBPS,short from the RU, MCS and stream tables, the capacity at the TXOP limit with a padding
 // factor of 3, and after the fit window's pick N_SYM,init and a,init by a radix-4 divider. A user enters the window
 // stages once its window is settled and no earlier pick of its slot is uncommitted, or two cycles behind that pick when
-// the window already holds every entry that both picks may take, else the front stages hold. The commit stage holds all
-// stages while its user's request is still arriving or the equalizer is full, and drops the users of a malformed
-// request.
+// it is the slot's only uncommitted pick, its request is kept and the window already holds every entry that both picks
+// may take, else the front stages hold. The commit stage holds all stages while its user's request is still arriving or
+// the equalizer is full, and drops the users of a malformed request.
 module length_calculator #(
   parameter int FIT_DEPTH = 16
 ) (
@@ -321,10 +321,10 @@ module length_calculator #(
   // check waits for the commit itself rather than use the state of the cycle in which it happens. When the window
   // already holds every entry that the previous pick and this one may take together (2 * FIT_DEPTH, or all that the
   // request may see), no refill can hold the pick, and the user may enter two cycles behind the previous pick of its
-  // slot, which then hands over its sum and count. A pick that will be dropped cannot hand over.
+  // slot, which then hands over its sum and count. The window has no room for the entries of a second pick ahead, and
+  // a pick that will be dropped cannot hand over, so the early entry needs exactly one kept pick of the slot in flight.
   localparam int REACH = (2 * FIT_DEPTH < 32) ? 2 * FIT_DEPTH : 32;
 
-  logic [7:0]      in_window;
   logic [7:0][5:0] committed;
   logic            entry_ready;
   logic            entering;
@@ -336,6 +336,10 @@ module length_calculator #(
   logic [5:0]      reach;
   logic            settled;
   logic            complete;
+  logic [3:0]      ahead;
+  logic [3:0]      ahead_bad;
+  logic            ahead_any;
+  logic            ahead_single;
   logic            dropped_ahead;
   logic            busy;
 
@@ -349,7 +353,7 @@ module length_calculator #(
   assign reach = visible > 6'(REACH) ? 6'(REACH) : visible;
   assign settled = next_error || window_count[next_slot] >= needed;
   assign complete = next_error || window_count[next_slot] >= reach;
-  assign busy = (in_window[next_slot] && !(complete && !dropped_ahead)) || (entering && stage4.slot == next_slot);
+  assign busy = (ahead_any && !(complete && ahead_single && !dropped_ahead)) || (entering && stage4.slot == next_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -424,14 +428,19 @@ module length_calculator #(
   assign commit_go = commit_valid && advance;
   assign keep = !request_bad[commit.request];
 
-  // Picks in flight on the slot of the next user that belong to a dropped request
+  // Picks in flight on the slot of the next user, from the window stages to the commit
   always_comb begin
-    dropped_ahead = commit_valid && commit.slot == next_slot && request_bad[commit.request];
     for (int i = 0; i < 3; i++) begin
-      dropped_ahead = dropped_ahead
-                      || (window_valid[i] && window_stage[i].slot == next_slot && request_bad[window_stage[i].request]);
+      ahead[i] = window_valid[i] && window_stage[i].slot == next_slot;
+      ahead_bad[i] = request_bad[window_stage[i].request];
     end
+    ahead[3] = commit_valid && commit.slot == next_slot;
+    ahead_bad[3] = request_bad[commit.request];
   end
+
+  assign ahead_any = ahead != 4'd0;
+  assign ahead_single = (ahead & (ahead - 4'd1)) == 4'd0;
+  assign dropped_ahead = (ahead & ahead_bad) != 4'd0;
 
   assign commit_fire = commit_go ? (8'd1 << commit.slot) : 8'd0;
   assign commit_keep = keep;
@@ -460,21 +469,13 @@ module length_calculator #(
 
   assign picked_next_fits = result_next_fits != 8'd0;
 
-  // Pick state of the slots
+  // Committed entries of the slots
   always_ff @(posedge clk) begin
     for (int u = 0; u < 8; u++) begin
       if (!rst_n || flush[u]) begin
-        in_window[u] <= 1'b0;
         committed[u] <= '0;
-      end else begin
-        if (entering && stage4.slot == 3'(u)) begin
-          in_window[u] <= 1'b1;
-        end else if (commit_fire[u]) begin
-          in_window[u] <= 1'b0;
-        end
-        if (commit_fire[u] && keep) begin
-          committed[u] <= committed[u] + 6'(picked_count);
-        end
+      end else if (commit_fire[u] && keep) begin
+        committed[u] <= committed[u] + 6'(picked_count);
       end
     end
   end
