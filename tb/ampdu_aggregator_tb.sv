@@ -308,6 +308,15 @@ module ampdu_aggregator_tb;
   int config_floor = 0;
   logic [31:0] reg_config = 32'h0000_0100;
 
+  // report backlog bounds of the admission rule, over every header taken
+  longint backlog_pass = -1000;
+  longint backlog_report = -1000;
+  longint backlog_pass_before = -1000;
+  longint backlog_report_before = -1000;
+  longint backlog_head = -1000;
+  int backlog_users = 1;
+  int field_slot_last = -1;
+
   // request decoder
   bit decode_busy = 1'b0;
   int decode_have = 0;
@@ -483,6 +492,7 @@ module ampdu_aggregator_tb;
   // request decoder
 
   function automatic void unpack_user(request_c r, int i, logic [23:0] field);
+    field_slot_last = field[2:0];
     r.slot[i] = field[2:0];
     r.lane[i] = field[5:3];
     r.ru[i] = field[9:6];
@@ -565,6 +575,44 @@ module ampdu_aggregator_tb;
     end
   endfunction
 
+  // A header taken at a boundary must leave an eight-user header room in the latency limit. A header taken at the
+  // edge before counts as sharing its slot, because the block decides before it sees that header's user count.
+  function automatic void check_backlog(logic [63:0] beat, bit boundary);
+    longint pass;
+    longint report;
+    int users;
+    pass = backlog_pass;
+    report = backlog_report;
+    if (backlog_head == cycle - 1) begin
+      pass = backlog_pass_before + backlog_users + 1;
+      if (backlog_head + 16 + backlog_users > pass)
+        pass = backlog_head + 16 + backlog_users;
+      report = backlog_report_before + backlog_users;
+      if (pass + 4 + backlog_users > report)
+        report = pass + 4 + backlog_users;
+    end
+    if (boundary && (pass > cycle + LATENCY_LIMIT - 21 || report > cycle + LATENCY_LIMIT - 8))
+      fail($sformatf("header of tag %0d taken at a request boundary with pass 1 due until edge %0d and the report until edge %0d (edge %0d, limits +%0d and +%0d)",
+                     beat[61:54], pass, report, cycle, LATENCY_LIMIT - 21, LATENCY_LIMIT - 8));
+
+    // the bounds with this header, capped 64 edges ahead as in the block
+    users = int'(beat[53:51]) + 1;
+    backlog_pass_before = backlog_pass;
+    backlog_report_before = backlog_report;
+    backlog_head = cycle;
+    backlog_users = users;
+    backlog_pass += users + ((field_slot_last == int'(beat[2:0])) ? 1 : 0);
+    if (cycle + 16 + users > backlog_pass)
+      backlog_pass = cycle + 16 + users;
+    backlog_report += users;
+    if (backlog_pass + 4 + users > backlog_report)
+      backlog_report = backlog_pass + 4 + users;
+    if (backlog_pass > cycle + 64)
+      backlog_pass = cycle + 64;
+    if (backlog_report > cycle + 64)
+      backlog_report = cycle + 64;
+  endfunction
+
   function automatic void decode_beat(logic [63:0] beat);
     case (beat[63:62])
       2'b00: begin
@@ -577,6 +625,7 @@ module ampdu_aggregator_tb;
       2'b01: begin
         bit alone;
         alone = !decode_busy && inflight.size() == 0 && cycle - port_beat_edge >= IDLE_EDGES;
+        check_backlog(beat, !decode_busy);
         if (decode_busy) begin
           decode_busy = 1'b0;
           expected_malformed++;
@@ -2667,6 +2716,10 @@ module ampdu_aggregator_tb;
     golden.delete();
     decode_busy = 1'b0;
     report_busy = 1'b0;
+    backlog_pass = -1000;
+    backlog_report = -1000;
+    backlog_head = -1000;
+    field_slot_last = -1;
     for (int s = 0; s < 8; s++) begin
       port_descriptors[s].delete();
       dma_queue[s].delete();
@@ -4359,6 +4412,7 @@ module ampdu_aggregator_tb;
     end
     list_edge_phase();
     field_burst_phase();
+    report_backlog_phase();
     final_checks("burst drain");
   endtask
 
@@ -4440,6 +4494,64 @@ module ampdu_aggregator_tb;
     $display("FIGURE field_burst_header_hold_cycles %0d", worst);
     check_label_latency("field_burst_latency_cycles");
   endtask
+
+  // Requests of five to eight users sent back to back bring up to 1.6 user fields a cycle, while pass 1 and the report
+  // take one, so users pile up ahead of the report. Three eight-user requests come first, then sixteen requests of each
+  // size from five to eight users on empty and on full queues. Every PPDU of the phase is held to the bare limit from the
+  // edge that took its header, and the second of two eight-user requests must be taken right after the first.
+  task automatic report_backlog_phase();
+    int heads;
+    wait_quiet(6000, "before the report backlog");
+    empty_queues();
+    wait_cycles(40);
+    header_gap = 0;
+    heads = header_log.size();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 3; p++)
+      send_request(backlog_request(8, 0));
+    wait_quiet(6000, "three eight-user requests");
+    if (header_log[heads + 1] - header_log[heads] != 5)
+      fail($sformatf("report backlog: the second of two eight-user requests was taken %0d cycles after the first, not 5",
+                     header_log[heads + 1] - header_log[heads]));
+
+    /*verilator unroll_disable*/
+    for (int full = 0; full < 2; full++) begin
+      /*verilator unroll_disable*/
+      for (int users = 5; users <= 8; users++) begin
+        if (full == 1) begin
+          /*verilator unroll_disable*/
+          for (int s = 0; s < 8; s++)
+            queue_descriptors(s, QUEUE_ENTRIES - outstanding(s), 1, 4);
+          wait_port_empty(2000);
+          wait_dma_empty(3000);
+          wait_cycles(40);
+        end
+        /*verilator unroll_disable*/
+        for (int p = 0; p < 16; p++)
+          send_request(backlog_request(users, p));
+        wait_quiet(6000, "sixteen requests back to back");
+        if (full == 1)
+          empty_queues();
+      end
+    end
+    header_gap = 16;
+    check_label_latency("backlog_latency_cycles");
+  endtask
+
+  // U users at T = 4 on slots from 3p on, lanes in any order
+  function automatic request_c backlog_request(int users, int p);
+    request_c r;
+    int lanes[$];
+    r = new_request(users, 4);
+    for (int n = 0; n < 8; n++)
+      lanes.push_back(n);
+    lanes.shuffle();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < users; i++)
+      set_user(r, i, (3 * p + i) % 8, lanes[i], 3, 0, 1, 0);
+    watch_latency(r.tag, "backlog_latency_cycles");
+    return r;
+  endfunction
 
   // Descriptors of one slot at a time wait undecoded in the port buffer behind a run of requests, and then every slot
   // is brought to the edge of the subframe-list rule. The MAC offers the descriptors right after the requests in the
@@ -4660,7 +4772,8 @@ module ampdu_aggregator_tb;
   // An eight-user request crosses the port in five cycles and a descriptor for late_slot follows in the sixth, while
   // late_slot holds three MPDUs and sets the common point. The pick must not see the new descriptor, which reaches a
   // window with room before the pick. When stalled is set, two earlier picks of twelve on slot 5 hold pass 1 on
-  // the window refill.
+  // the window refill. A pick on slot 4 between them takes the cycle that the second would wait for the first, so
+  // the report backlog check lets the descriptor follow at once.
   task automatic late_descriptor_case(int late_slot, bit stalled);
     request_c r;
     int start;
@@ -4671,14 +4784,14 @@ module ampdu_aggregator_tb;
       else if (s == late_slot)
         queue_descriptors(s, 3, 600, 600);
       else
-        queue_descriptors(s, 1, 100, 100);
+        queue_descriptors(s, (stalled && s == 4) ? 2 : 1, 100, 100);
     wait_port_empty(2000);
     wait_cycles(40);
     header_gap = stalled ? 0 : 16;
     if (stalled)
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < 3; p++) begin
         r = new_request(1, 162);
-        set_user(r, 0, 5, 5, 0, 0, 1, 0);
+        set_user(r, 0, (p == 1) ? 4 : 5, (p == 1) ? 4 : 5, 0, 0, 1, 0);
         send_request(r);
       end
     port_log_cycle.delete();
