@@ -177,9 +177,10 @@ has been taken, nothing else holds the port until the USERS beats that the
 header announces have been taken. At a request boundary, where no USERS beat
 is due, ``mac_req_ready`` is also 0 while the configuration sent after a reset
 release has not yet landed in the core, while a slot flush is pending, while
-some slot or lane is short of credits, and while some slot's subframe list is
-short of room. The specification gives the credit and list rules under
-"Admission and credits".
+some slot or lane is short of credits, while some slot's subframe list is
+short of room, and while the users already taken would leave an eight-user
+request too little time in the latency bound. The specification gives the
+credit, list and backlog rules under "Admission and credits".
 
 MAC DMA port (``mac_dma_``)
 ---------------------------

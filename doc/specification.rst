@@ -375,12 +375,36 @@ FIT_DEPTH 12, 16 queued descriptors on a slot and no pick pending there, a
 header is taken only while that slot's list and window hold at most 20
 lengths.
 
-Both checks are made from the counts of the cycle before, with the headers
-and descriptors taken since added, so a header can wait one cycle longer than
-the rules need. With these rules a request that has been taken never waits
-for a credit or for the list, and the latency limit holds for every PPDU, even
-while the lanes are backed up. When the PHY drains the lanes more slowly than
-the MAC requests PPDUs, ``mac_req_ready`` stays low at the boundary instead.
+Pass 1 and the report take one user a cycle, while the port brings up to 1.6
+user fields a cycle, so requests of five or more users sent back to back pile
+up ahead of the report. The port therefore keeps two bounds over every header
+that it has taken, the edge P by which pass 1 has passed the last user and the
+edge R of the last report beat. A header of U users taken at edge h updates
+them in turn::
+
+    P = max(h + 16 + U, P + U + s)
+    R = max(P + 4 + U, R + U)
+
+Here s is 1 when the header's own user is on the slot of the last user field
+taken before it, because a pick starts two cycles behind the one before it on
+its slot, and 0 otherwise. Both bounds are capped at h + 64, which only
+headers that cut requests short can reach. At a request boundary a header is
+taken at edge e only while the bounds of the headers taken before e meet
+``P <= e + 19`` and ``R <= e + 32``, with a header taken at e - 1 counted
+with s = 1. These are the limits at which a header of eight users taken at e
+with s = 1 is still reported by e + 40, because the port cannot see the user
+count before it takes the beat. For example, of three eight-user requests
+sent back to back to an idle block with the first header at edge h, the
+second is taken at h + 5, at the limit for P, and the third waits until
+h + 13 (P = h + 32, R = h + 44) and is reported at h + 52.
+
+The credit and list checks are made from the counts of the cycle before, with
+the headers and descriptors taken since added, so a header can wait one cycle
+longer than those rules need. With these rules a request that has been taken
+never waits for a credit or for the list, and the latency limit holds for
+every PPDU, even while the lanes are backed up. When the PHY drains the lanes
+more slowly than the MAC requests PPDUs, ``mac_req_ready`` stays low at the
+boundary instead.
 
 The configuration in force when a header is taken at the port is the one
 that its PPDU uses. A configuration that lands while the USERS beats of a

@@ -2,9 +2,9 @@
 // Beats are buffered and decoded in port order. Descriptors go to the descriptor queues, and user fields go to an
 // issue queue with the slot's queue tail at that point, which bounds the entries their pick may see. A user issues to
 // pass 1 as soon as its slot and lane have credit, possibly before its request has closed, so the request verdict is
-// exported to the commit stage. The port admits a header only when credits and subframe-list room are reserved for it,
-// and takes the USERS beats that a header announces with nothing but buffer room. Slot error state, counters and flushes
-// are kept here too.
+// exported to the commit stage. The port admits a header only when credits and subframe-list room are reserved for it
+// and the users ahead leave it time to be reported, and takes the USERS beats that a header announces with nothing but
+// buffer room. Slot error state, counters and flushes are kept here too.
 module request_intake #(
   parameter int FIT_DEPTH = 16,
   parameter int LIST_DEPTH = 32
@@ -631,6 +631,92 @@ module request_intake #(
     end
   end
 
+  // Report backlog check
+  // Pass 1 and the report take one user a cycle and the port brings up to 1.6, so users queue ahead of both. We count
+  // down two bounds, the edges to the last pass-1 user and to the last report beat of the requests taken so far. Alone,
+  // U users leave pass 1 PASS_EDGES + U edges after their header and are reported REPORT_EDGES + U edges later. Behind
+  // others they follow by U edges, and by one more in pass 1 when the first user shares the slot of the user ahead.
+  // The port cannot see the next user count, so a header is taken only when eight users with that extra edge would
+  // still be reported within LATENCY edges.
+  localparam int LATENCY = 40;
+  localparam int PASS_EDGES = 16;
+  localparam int REPORT_EDGES = 4;
+  localparam int USERS_MAX = 8;
+  localparam int PASS_ROOM = LATENCY - REPORT_EDGES - 2 * USERS_MAX;
+  localparam int REPORT_ROOM = LATENCY + 1 - USERS_MAX;
+
+  logic [2:0] fields_due;
+  logic [2:0] last_slot;
+  logic [2:0] users_before;
+  logic       shared_before;
+  logic [5:0] pass_left;
+  logic [5:0] report_left;
+  logic [6:0] pass_own;
+  logic [6:0] pass_due;
+  logic [6:0] report_due;
+  logic [6:0] pass_next;
+  logic [6:0] report_next;
+  logic [1:0] backlog_room_if;
+  logic       backlog_room;
+
+  // slot of the last user field taken, and the header taken at the last edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fields_due <= '0;
+      last_slot <= '0;
+    end else if (head_taken) begin
+      fields_due <= mac_req_data[53:51];
+      last_slot <= mac_req_data[2:0];
+    end else if (take_beat && mac_req_data[63:62] == KIND_USERS && fields_due != 3'd0) begin
+      fields_due <= fields_due - (fields_due >= 3'd2 ? 3'd2 : 3'd1);
+      last_slot <= fields_due >= 3'd2 ? mac_req_data[26:24] : mac_req_data[2:0];
+    end else if (take_beat) begin
+      fields_due <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_taken) begin
+      users_before <= mac_req_data[53:51];
+      shared_before <= mac_req_data[2:0] == last_slot;
+    end
+  end
+
+  // The header is added one edge late, from registers, so the bounds take no adder from the port
+  always_comb begin
+    pass_due = 7'(pass_left) - 7'(pass_left != 6'd0);
+    report_due = 7'(report_left) - 7'(report_left != 6'd0);
+    pass_own = '0;
+    if (head_before) begin
+      pass_own = 7'(PASS_EDGES) + 7'(users_before);
+      pass_due = pass_due + 7'(users_before) + 7'd1 + 7'(shared_before);
+      report_due = report_due + 7'(users_before) + 7'd1;
+    end
+    pass_next = pass_due > pass_own ? pass_due : pass_own;
+    report_next = report_due;
+    if (head_before && pass_next + 7'(REPORT_EDGES) + 7'(users_before) + 7'd1 > report_due) begin
+      report_next = pass_next + 7'(REPORT_EDGES) + 7'(users_before) + 7'd1;
+    end
+  end
+
+  // The bounds saturate above any backlog that the buffers and pass 1 can hold
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_left <= '0;
+      report_left <= '0;
+    end else begin
+      pass_left <= pass_next > 7'd63 ? 6'd63 : 6'(pass_next);
+      report_left <= report_next > 7'd63 ? 6'd63 : 6'(report_next);
+    end
+  end
+
+  // A one-user header taken now counts with the extra edge, and any other has USERS beats due. Within these limits
+  // the report term of the header ahead follows from its pass-1 term, so no maximum is compared.
+  assign backlog_room_if[0] = pass_due <= 7'(PASS_ROOM) && pass_own <= 7'(PASS_ROOM) && report_due <= 7'(REPORT_ROOM);
+  assign backlog_room_if[1] = pass_due <= 7'(PASS_ROOM - 2) && pass_own <= 7'(PASS_ROOM - 2)
+                              && report_due <= 7'(REPORT_ROOM - 1);
+  assign backlog_room = head_taken ? backlog_room_if[1] : backlog_room_if[0];
+
   // Flush sequencing
   logic       idle;
   logic [7:0] flush_fire;
@@ -655,7 +741,8 @@ module request_intake #(
       flush_pending <= flush_pending_next;
       flush <= flush_fire;
       mac_req_ready <= buffer_count_next < 3'(BUFFER_DEPTH)
-                       && (beats_due_next != 3'd0 || (cfg_landed && flush_pending_next == 8'd0 && credit_room && list_room));
+                       && (beats_due_next != 3'd0 || (cfg_landed && flush_pending_next == 8'd0 && credit_room && list_room
+                                                       && backlog_room));
     end
   end
 
