@@ -430,3 +430,23 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `ci-4 <ci-4.rst>`_
+   * - hold-1
+     - 08a01c9
+     - global route at f2b47ab, hold repaired with ``BUFx2`` in RVT and LVT in place of the barred ``HB*xp67`` cells: 1,014 hold buffers after the tree (950 before), 221 at global route; stopped there as planned
+     - +10.1 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - --
+     - 46,035 (30,342 at global route)
+     - `hold-1 <hold-1.rst>`_
+   * - bench-9
+     - 2eec5bc
+     - bench with tests of the report latency of back-to-back requests, picks of one slot in flight together, the flush of a healthy slot and the crossings at a reset, each failing on 08a01c9; 12 of 12 at FIT_DEPTH 12 and 24
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-9 <bench-9.rst>`_

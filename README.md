@@ -16,7 +16,13 @@ and south edges and the descriptor SRAM in the north-west corner.
 
 ## Status
 
-The block is **not signed off**. Release-3 is `make signoff NUM_CORES=8
+The block is **not signed off**. The RTL and the technology set-up changed
+at commit 2eec5bc (see RTL freeze), and run release-4 lays that commit out
+again from a clean checkout. Until its figures land, every layout figure
+below is release-3's, on the RTL of 08a01c9, and the bench figures are
+bench-9's, on the RTL of 2eec5bc.
+
+Release-3 is `make signoff NUM_CORES=8
 ROUTE_CORES=14` from a clean checkout into an empty build folder, which on
 its machine (AMD EPYC, 15 cores, 47 GB) reached the finished block in
 3 h 25 min and its final database after a 10 min ECO of threshold-voltage
@@ -44,13 +50,13 @@ records are in `runs/`, and `runs/signoff.csv` is release-3's.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12, with the packer's data length fault of both kinds at every edge of the window before the last user's pick and from one edge after a pick to the last edge before its report beat; 12 of 12 at FIT_DEPTH 16 and 24; sign-off's bench passes 16 of 16 items | release-3; bench-8 for the depths (08a01c9) |
+| Bench runs | all pass | 12 of 12 at FIT_DEPTH 12 and 24, with tests of the report latency of back-to-back requests, picks of one slot in flight together, the flush of a healthy slot and both crossings at a reset | bench-9 (2eec5bc) |
 | Bench on the netlists | every run on both | 24 of 24: every run on the synthesized and on the final netlist | release-3 (08a01c9) |
 | Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3 items); 99.2% of lines and 98.2% of branches in bench-8 | release-3 (08a01c9) |
 | Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants pass (2 of 2 items); 30 of 30 and 20 of 20 in bench-8 | release-3 (08a01c9) |
-| Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-4 (08a01c9) |
-| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-4 (08a01c9) |
-| Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues | bench-4 (08a01c9) |
+| Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-9 (2eec5bc) |
+| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-9 (2eec5bc) |
+| Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues; 39 for the third of three eight-user requests sent back to back | bench-9 (2eec5bc) |
 | Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,344 synthesized (sign-off's count), 159,270 cells in the final database without fill; size check passes | release-3 (08a01c9) |
 | Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 62% placed, 66% at global route | release-3 (08a01c9) |
 | Placed setup (slow) | project target: no path worse than -25 ps | +46.3 ps after the placement repair, which aims at a 30 ps margin | release-3 (08a01c9) |
@@ -72,36 +78,36 @@ records are in `runs/`, and `runs/signoff.csv` is release-3's.
 
 ## RTL freeze
 
-The RTL is frozen again at commit 08a01c9. The outline stays as it was fixed
-at the first freeze (90113bc): a 262.7 x 175.2 um core in a 267.0 x 179.6 um
-die, now fixed numbers in `flow/floorplan.toml` rather than derived from the
-netlist. Synthesis gives 152,344 cells (30,211 registers), which place at
-61.4% of the core and reach 66% at global route (route-6).
+The RTL is frozen at commit 2eec5bc. The outline stays as it was fixed at the
+first freeze (90113bc): a 262.7 x 175.2 um core in a 267.0 x 179.6 um die,
+fixed numbers in `flow/floorplan.toml`. The block has 80 scan chains (79 on
+`clk_core`, one on `clk_reg`).
 
-The changes since 733cf14 each answer a failing test or report:
+The changes since 08a01c9 each answer a test that failed on the old RTL
+(run bench-9), and none changes a stated figure:
 
-- Deep queues. After picks of 12 from eight full queues the next request
-  reported after 93 cycles, and two eight-user requests with no gap after 47,
-  because the windows refilled from the single-port descriptor SRAM. Every
-  queued descriptor of a slot is now held in flip-flops as a running sum (a
-  window ring and a backlog), a window refills four entries a cycle, and each
-  window compares 2 x FIT_DEPTH entries so that a pick two cycles behind its
-  slot's previous pick finds its own entries. The descriptor SRAM holds the
-  exact MPDU lengths that the packers' push buffers read. The change was
-  reviewed before its RTL (design review findings 18 to 22). It costs about
-  11,400 cells in the fit windows.
-- Long paths. The descriptor's slot is decoded to one-hot ahead of the intake
-  register, the lane crossbar keeps its queue heads in registers, the
-  equalizer keeps the head record's N_DBPS in a register, and the packer forms
-  its skip sums ahead of the start decision.
-- The `rtl` check. Synthesis merged equal registers without reset (the low
-  bits of `phy_len_psdu_length` and `phy_len_eof_pad`), removed constant ones
-  and widened small arrays, so the netlist's registers could not be paired
-  with the RTL's. `flow/synth.tcl` now maps arrays word by word and runs every
-  optimization with `-keepdc`.
-- Scan. The new registers bring the core clock's flops to 29,936, over 71
-  chains of 400, so the block has 80 chains (79 on `clk_core`, one on
-  `clk_reg`).
+- Report latency. Three eight-user requests sent back to back were admitted
+  at once, and the third was reported 42 cycles after its header.
+  `mac_req_ready` is now held at a request boundary while the users queued
+  ahead of pass 1 and the report would leave an eight-user header too little
+  of the 40-cycle bound. The third header now waits three edges and is
+  reported in 39 cycles.
+- Pass-1 early start. A pick entered ahead of its slot's commit while two
+  picks of the slot were uncommitted, or behind a pick of a dropped request,
+  and reported wrong lengths. A pick now starts early only while exactly one
+  pick of its slot, of a kept request, is in flight.
+- Flush of a healthy slot. The documented flush waited for DMA data that the
+  procedure stops, and hung the port. A slot with a flush pending is now
+  handled as a slot in its error state, so its reported PSDUs are finished
+  at their lengths with EOF padding and the flush completes.
+- Crossings at a reset. A core reset could reload the status snapshot while
+  the register domain copied it, and a register reset could change the
+  configuration bundle while the core captured it. Both bundles now hold
+  from the start of a transfer until its acknowledge.
+
+The technology set-up changed with it: hold repair uses `BUFx2` in RVT and
+LVT, since the platform bars the delay cells that it used before (run
+hold-1).
 
 ## Open items
 
@@ -156,10 +162,11 @@ Listed misses are in `signoff/pending`.
   (about 100 s on one thread, beside the flow; not yet timed in CI).
 - A register reset that falls within a few `clk_reg` edges of a `FLUSH`
   write's acknowledge can lose that flush, and no status bit tells software
-  when the first status transfer after a register reset has landed
-  (`FLUSH`, `ERROR` and the counters read 0 until the 22nd `clk_reg` edge).
-  The interface description states both, with the waits and rewrites that
-  software must make, and the RTL is unchanged.
+  when the first status transfer after a reset has landed (`ERROR`, the
+  counters and the `FLUSH` bits not written since a register reset read 0
+  until its 22nd `clk_reg` edge, and the core's values are read from the
+  24th edge after a core reset). The interface description states both,
+  with the waits and rewrites that software must make.
 - The `error_data` run puts data length faults at known edges around the
   picks of an eight-user request whose five beats cross the port back to
   back. With P the edge that takes the fifth beat, the first user picks at
@@ -190,11 +197,13 @@ Listed misses are in `signoff/pending`.
   and the latest edge at which the pick can start. The run takes 28.0 us of
   the bench's 30 us watchdog (run bench-8), so further rounds need a run of
   their own.
-- A register reset that falls within a `clk_reg` cycle of the start of a
-  configuration transfer resets the values being sent while the core may be
-  capturing them. In simulation the core always captures them first; with a
-  synchronizer that takes one edge more, the core could take reset or mixed
-  `CONFIG` values. The RTL is unchanged.
+- Not covered by a test: the admission bound allows one extra pass-1 edge
+  where a user shares its slot with the user before it, but no test drives a
+  pick that waits for a commit or a refill, or the pick after a dropped one,
+  against the bound; a request taken before a flush write and reported after
+  it, and a flush that cuts a PSDU after part of its data was taken; a core
+  reset too short for the register domain to see, during a status transfer
+  (run bench-9).
 - The `registers` run measures the crossing and refresh timings of the
   interface description at the pins, and every one lies within its stated
   bound (run bench-5). A status read, for example, shows the core 3.45 to
