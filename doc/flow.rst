@@ -763,7 +763,8 @@ Own checks and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/checks.mk`` holds the checks of targets that sign-off does not
-measure, each with a case that it must reject (``make checks-bad``): the
+measure, each with a case that it must reject (``make checks-bad``, which
+also holds the technology set-up's stop on a barred cell): the
 floorplan, the SLVT share, a four-state reset simulation, scan shift through
 every chain, clock skew at both corners, the layer RC fit and its
 correlation, and the stage margins. ``make signoff`` runs the flow to the
