@@ -115,6 +115,15 @@ deep-queue pairs. The new ``backlog_latency_cycles`` reads 39, because the
 third eight-user header now waits three edges at the port. Single-user
 requests sent one a cycle still report in 22 cycles.
 
+``make bench`` (``signoff run --only lock,design,bench,coverage,mutants`` on
+four jobs, 26 min) passed every check on 2eec5bc: the bench 16 of 16 items,
+99.2% of lines and 98.0% of branches covered, and 30 of 30 and 20 of 20
+mutants caught::
+
+    PASS  bench        16 of 16 items passed, 386 s
+    PASS  coverage     3 of 3 items passed, 390 s
+    PASS  mutants      2 of 2 items passed, 769 s
+
 What was not run or is not covered
 ----------------------------------
 
