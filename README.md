@@ -197,6 +197,17 @@ Listed misses are in `signoff/pending`.
   and the latest edge at which the pick can start. The run takes 28.0 us of
   the bench's 30 us watchdog (run bench-8), so further rounds need a run of
   their own.
+- Report latency on shared slots. A probe of 2eec5bc (a copy of the bench
+  with its model and checks, not committed) breaks the 40-cycle bound by up
+  to 8 cycles, with no assertion and no wrong report: on full queues, an
+  eight-user request ending on slot 0, a one-user request on slot 0 and an
+  eight-user request starting on slot 0, back to back, report the last in
+  44 cycles, and random traffic of the same kind reaches 48. The admission
+  bound charges one edge where a header's first user shares the slot of the
+  user before it, but not a pick that waits for its slot's commit (a third
+  pick of one slot in flight), nor same-slot picks further apart. The bench
+  passes, because its model applies the same bound. Before 2eec5bc the same
+  traffic reported wrong lengths or stopped on the fit window's assertion.
 - Not covered by a test: the admission bound allows one extra pass-1 edge
   where a user shares its slot with the user before it, but no test drives a
   pick that waits for a commit or a refill, or the pick after a dropped one,
