@@ -381,26 +381,61 @@ lengths.
 
 Pass 1 and the report take one user a cycle, while the port brings up to 1.6
 user fields a cycle, so requests of five or more users sent back to back pile
-up ahead of the report. The port therefore keeps two bounds over every header
-that it has taken, the edge P by which pass 1 has passed the last user and the
-edge R of the last report beat. A header of U users taken at edge h updates
-them in turn::
+up ahead of the report. A pick can also wait for the picks of its slot ahead
+of it (see "Deep queues" below). The port therefore keeps bounds over every
+user field that it has taken: Q, the edge at which the pick of the last field
+enters the window stages, N(u), the earliest edge at which the next pick of
+slot u can enter, L(u), the edge of the last pick of slot u, and R, the edge
+of the last report beat. A field of slot s taken at edge t, the second of its
+beat when p = 1 and else p = 0, updates them in turn::
 
-    P = max(h + 16 + U, P + U + s)
-    R = max(P + 4 + U, R + U)
+    q    = max(Q + 1, t + 6 + p, N(s))
+    N(s) = max(q + 2, L(s) + 8)      (q + 6 once its request is malformed)
+    L(s) = q
+    Q    = q
+    R    = max(R, q + 15 + U + k)
 
-Here s is 1 when the header's own user is on the slot of the last user field
-taken before it, because a pick starts two cycles behind the one before it on
-its slot, and 0 otherwise. Both bounds are capped at h + 64, which only
-headers that cut requests short can reach. At a request boundary a header is
-taken at edge e only while the bounds of the headers taken before e meet
-``P <= e + 19`` and ``R <= e + 32``, with a header taken at e - 1 counted
-with s = 1. These are the limits at which a header of eight users taken at e
-with s = 1 is still reported by e + 40, because the port cannot see the user
-count before it takes the beat. For example, of three eight-user requests
-sent back to back to an idle block with the first header at edge h, the
-second is taken at h + 5, at the limit for P, and the third waits until
-h + 13 (P = h + 32, R = h + 44) and is reported at h + 52.
+Here U is the user count of the field's request and k the number of its
+fields still to come. A header also sets R to max(R, t) + U before its own
+field. When the port finds a request malformed, N(u) is raised to at least
+L(u) + 6 for every slot u of its fields taken before. The port finds a
+request malformed by the rules of the decode: a user field with an MCS above
+13 or without LDPC, a header with a TXOP limit below 2, a slot or lane that
+repeats, or a beat other than USERS while user fields are due. The second of
+two fields of one beat on the same slot counts as q + 6 behind the first.
+Every bound is capped 64 edges ahead.
+
+The bounds hold because each term is a rule of pass 1. Users enter the
+window stages in order, one an edge, and the sixth edge after a field is
+taken is the first at which it can. A pick can enter two edges after the
+previous pick of its slot, but only while that pick is the only one of the
+slot in flight, so a third pick waits for the first to commit four edges
+after its entry and then for the window to refill, which takes up to two
+more edges at FIT_DEPTH 12 and none from FIT_DEPTH 16 on. A pick behind one
+that will be dropped waits for that commit, six edges after its entry. The
+report of a request ends at most 15 + U edges after its last pick, and its
+beats follow those of the request ahead.
+
+At a request boundary a header is taken at edge e only while the bounds over
+every beat taken before e meet::
+
+    Q <= e + 8,   N(u) <= e + 10 for every slot u,   R <= e + 32
+
+These are the limits at which a header of eight users taken at e is still
+reported by e + 40 whatever its slots, because the port cannot see the user
+count and the slots before it takes the beat. Its users are on eight
+different slots, so the last of them enters by max(Q + 8, e + 13, N(u) + 7)
+for the worst slot u, which is at most e + 17, and its report ends by the
+larger of e + 17 + 23 and R + 8. The limit on Q is one edge below the one
+that these give because the last field before the header leaves
+N = Q + 2 on its own slot. The block forms the check from registers one
+cycle behind the port, charging the fields of the last two beats through
+their slot bits, and it holds a header while the beat just taken repeats a
+slot of the beat before, so a header can wait a cycle longer than the rule
+needs. For example, of three eight-user requests on rotating slots sent back
+to back to an idle block with the first header at edge h, the second is
+taken at h + 5 (Q = h + 13), the third waits until h + 13 (Q = h + 21) and
+both are reported 39 cycles after their headers.
 
 The credit and list checks are made from the counts of the cycle before, with
 the headers and descriptors taken since added, so a header can wait one cycle

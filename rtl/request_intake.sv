@@ -632,90 +632,269 @@ module request_intake #(
   end
 
   // Report backlog check
-  // Pass 1 and the report take one user a cycle and the port brings up to 1.6, so users queue ahead of both. We count
-  // down two bounds, the edges to the last pass-1 user and to the last report beat of the requests taken so far. Alone,
-  // U users leave pass 1 PASS_EDGES + U edges after their header and are reported REPORT_EDGES + U edges later. Behind
-  // others they follow by U edges, and by one more in pass 1 when the first user shares the slot of the user ahead.
-  // The port cannot see the next user count, so a header is taken only when eight users with that extra edge would
-  // still be reported within LATENCY edges.
+  // Pass 1 and the report take one user a cycle and the port brings up to 1.6, so users queue ahead of both. We keep
+  // bounds, counted down, on the edge at which each user field taken so far enters the window stages, and on the
+  // last report beat. A field enters one edge after the field ahead, six edges after it was taken at the earliest, and
+  // never before its slot allows: two edges behind the slot's last pick and eight behind the one before that, or six
+  // behind a pick that will be dropped. So each slot keeps the edge its next pick may enter and the edge of its last
+  // pick plus eight. A header is taken at a boundary only while an unseen eight-user request would still be reported
+  // within LATENCY edges whatever its slots.
   localparam int LATENCY = 40;
-  localparam int PASS_EDGES = 16;
-  localparam int REPORT_EDGES = 4;
+  localparam int ENTRY_EDGES = 6;
+  localparam int REPORT_EDGES = 15;
   localparam int USERS_MAX = 8;
-  localparam int PASS_ROOM = LATENCY - REPORT_EDGES - 2 * USERS_MAX;
-  localparam int REPORT_ROOM = LATENCY + 1 - USERS_MAX;
+  localparam int ENTRY_ROOM = LATENCY - REPORT_EDGES - 2 * USERS_MAX + 1;
+  localparam int SLOT_ROOM = ENTRY_ROOM + 2;
+  localparam int THIRD_ROOM = ENTRY_ROOM + 2;
+  localparam int DROP_ROOM = ENTRY_ROOM - 4;
+  localparam int REPORT_ROOM = LATENCY - USERS_MAX + 2;
 
+  function automatic logic field_bad(input logic [19:0] field);
+    return field_illegal(field[13:10], field[16]);
+  endfunction
+
+  // Request state at the port, from the beats as they are taken
   logic [2:0] fields_due;
-  logic [2:0] last_slot;
-  logic [2:0] users_before;
-  logic       shared_before;
-  logic [5:0] pass_left;
-  logic [5:0] report_left;
-  logic [6:0] pass_own;
-  logic [6:0] pass_due;
-  logic [6:0] report_due;
-  logic [6:0] pass_next;
-  logic [6:0] report_next;
-  logic [1:0] backlog_room_if;
-  logic       backlog_room;
+  logic [3:0] port_users;
+  logic [7:0] port_slots;
+  logic [7:0] port_lanes;
+  logic       port_bad;
+  logic       users_taken;
+  logic       users_two;
+  logic [2:0] users_slot_first;
+  logic [2:0] users_slot_second;
+  logic       users_bad;
+  logic       head_bad;
+  logic       cut_taken;
+  logic       bad_now;
 
-  // slot of the last user field taken, and the header taken at the last edge
+  assign users_taken = take_beat && mac_req_data[63:62] == KIND_USERS && fields_due != 3'd0;
+  assign users_two = fields_due >= 3'd2;
+  assign users_slot_first = mac_req_data[2:0];
+  assign users_slot_second = mac_req_data[26:24];
+  assign cut_taken = take_beat && mac_req_data[63:62] != KIND_USERS && fields_due != 3'd0;
+  assign head_bad = field_bad(mac_req_data[19:0]) || mac_req_data[50:42] < 9'd2;
+
+  always_comb begin
+    users_bad = field_bad(mac_req_data[19:0]) || port_slots[users_slot_first] || port_lanes[mac_req_data[5:3]];
+    if (users_two) begin
+      users_bad = users_bad || field_bad(mac_req_data[43:24]) || port_slots[users_slot_second]
+                  || port_lanes[mac_req_data[29:27]] || users_slot_second == users_slot_first
+                  || mac_req_data[29:27] == mac_req_data[5:3];
+    end
+  end
+
+  assign bad_now = cut_taken || (users_taken && users_bad);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fields_due <= '0;
-      last_slot <= '0;
+      port_users <= 4'd1;
+      port_slots <= '0;
+      port_lanes <= '0;
+      port_bad <= 1'b0;
     end else if (head_taken) begin
       fields_due <= mac_req_data[53:51];
-      last_slot <= mac_req_data[2:0];
-    end else if (take_beat && mac_req_data[63:62] == KIND_USERS && fields_due != 3'd0) begin
-      fields_due <= fields_due - (fields_due >= 3'd2 ? 3'd2 : 3'd1);
-      last_slot <= fields_due >= 3'd2 ? mac_req_data[26:24] : mac_req_data[2:0];
+      port_users <= 4'(mac_req_data[53:51]) + 4'd1;
+      port_slots <= 8'd1 << mac_req_data[2:0];
+      port_lanes <= 8'd1 << mac_req_data[5:3];
+      port_bad <= head_bad;
+    end else if (users_taken) begin
+      fields_due <= fields_due - (users_two ? 3'd2 : 3'd1);
+      port_slots <= port_slots | (8'd1 << users_slot_first) | (users_two ? (8'd1 << users_slot_second) : 8'd0);
+      port_lanes <= port_lanes | (8'd1 << mac_req_data[5:3]) | (users_two ? (8'd1 << mac_req_data[29:27]) : 8'd0);
+      port_bad <= port_bad || users_bad;
     end else if (take_beat) begin
       fields_due <= '0;
+      port_bad <= port_bad || cut_taken;
+    end
+  end
+
+  // The beat taken at the last edge, as the bounds need it. A request found bad clears the hand-over of its slots.
+  logic [1:0] beat_fields;
+  logic [2:0] beat_slot_first;
+  logic [2:0] beat_slot_second;
+  logic [2:0] beat_left_first;
+  logic [2:0] beat_left_second;
+  logic [3:0] beat_users;
+  logic       beat_head;
+  logic       beat_bad;
+  logic [7:0] beat_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_fields <= '0;
+      beat_head <= 1'b0;
+      beat_clear <= '0;
+    end else begin
+      beat_fields <= head_taken ? 2'd1 : users_taken ? (users_two ? 2'd2 : 2'd1) : 2'd0;
+      beat_head <= head_taken;
+      beat_clear <= (cut_taken || (users_taken && (port_bad || users_bad))) ? port_slots : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_taken) begin
-      users_before <= mac_req_data[53:51];
-      shared_before <= mac_req_data[2:0] == last_slot;
+    if (take_beat) begin
+      beat_slot_first <= mac_req_data[2:0];
+      beat_slot_second <= users_slot_second;
+      beat_left_first <= head_taken ? mac_req_data[53:51] : fields_due - 3'd1;
+      beat_left_second <= fields_due - 3'd2;
+      beat_users <= head_taken ? 4'(mac_req_data[53:51]) + 4'd1 : port_users;
+      beat_bad <= head_taken ? head_bad : port_bad || users_bad;
     end
   end
 
-  // The header is added one edge late, from registers, so the bounds take no adder from the port
+  // Bounds, one edge behind the port so that they take no adder from it
+  logic [5:0]      entry_left;
+  logic [5:0]      report_left;
+  logic [7:0][5:0] slot_next;
+  logic [7:0][5:0] slot_third;
+
+  logic [5:0]      entry_due;
+  logic [5:0]      report_due;
+  logic [7:0][5:0] next_due;
+  logic [7:0][5:0] third_due;
+  logic [6:0]      entry_first;
+  logic [6:0]      entry_second;
+  logic [6:0]      term_second;
+  logic [6:0]      report_next;
+  logic [7:0][6:0] slot_next_new;
+  logic [7:0][6:0] slot_third_new;
+  logic            beat_picks;
+
+  function automatic logic [5:0] count_down(input logic [5:0] value);
+    return value - 6'(value != 6'd0);
+  endfunction
+
+  function automatic logic [6:0] larger(input logic [6:0] a, input logic [6:0] b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic logic [5:0] capped(input logic [6:0] value);
+    return value > 7'd63 ? 6'd63 : 6'(value);
+  endfunction
+
   always_comb begin
-    pass_due = 7'(pass_left) - 7'(pass_left != 6'd0);
-    report_due = 7'(report_left) - 7'(report_left != 6'd0);
-    pass_own = '0;
-    if (head_before) begin
-      pass_own = 7'(PASS_EDGES) + 7'(users_before);
-      pass_due = pass_due + 7'(users_before) + 7'd1 + 7'(shared_before);
-      report_due = report_due + 7'(users_before) + 7'd1;
+    entry_due = count_down(entry_left);
+    report_due = count_down(report_left);
+    for (int u = 0; u < 8; u++) begin
+      next_due[u] = count_down(slot_next[u]);
+      third_due[u] = count_down(slot_third[u]);
+      if (beat_clear[u] && third_due[u] - 6'd2 > next_due[u] && third_due[u] > 6'd2) begin
+        next_due[u] = third_due[u] - 6'd2;
+      end
     end
-    pass_next = pass_due > pass_own ? pass_due : pass_own;
-    report_next = report_due;
-    if (head_before && pass_next + 7'(REPORT_EDGES) + 7'(users_before) + 7'd1 > report_due) begin
-      report_next = pass_next + 7'(REPORT_EDGES) + 7'(users_before) + 7'd1;
+
+    entry_first = larger(larger(7'(entry_due) + 7'd1, 7'(ENTRY_EDGES - 1)), 7'(next_due[beat_slot_first]));
+    term_second = beat_slot_second == beat_slot_first ? entry_first + 7'd6 : 7'(next_due[beat_slot_second]);
+    entry_second = larger(larger(entry_first + 7'd1, 7'(ENTRY_EDGES)), term_second);
+
+    report_next = 7'(report_due) + (beat_head ? 7'(beat_users) : 7'd0);
+    if (beat_fields != 2'd0) begin
+      report_next = larger(report_next, entry_first + 7'(REPORT_EDGES) + 7'(beat_users) + 7'(beat_left_first));
+    end
+    if (beat_fields == 2'd2) begin
+      report_next = larger(report_next, entry_second + 7'(REPORT_EDGES) + 7'(beat_users) + 7'(beat_left_second));
+    end
+
+    // the fields of the beat that ends a malformed request are dropped before pass 1
+    beat_picks = !beat_bad || (beat_fields == 2'd2 ? beat_left_second : beat_left_first) != 3'd0;
+    for (int u = 0; u < 8; u++) begin
+      slot_next_new[u] = 7'(next_due[u]);
+      slot_third_new[u] = 7'(third_due[u]);
+      if (beat_picks && beat_fields != 2'd0 && beat_slot_first == 3'(u)) begin
+        slot_next_new[u] = beat_bad ? entry_first + 7'd6 : larger(entry_first + 7'd2, 7'(third_due[u]));
+        slot_third_new[u] = entry_first + 7'd8;
+      end
+      if (beat_picks && beat_fields == 2'd2 && beat_slot_second == 3'(u)) begin
+        slot_next_new[u] = beat_bad ? entry_second + 7'd6 : larger(entry_second + 7'd2, 7'(third_due[u]));
+        slot_third_new[u] = entry_second + 7'd8;
+      end
     end
   end
 
   // The bounds saturate above any backlog that the buffers and pass 1 can hold
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass_left <= '0;
+      entry_left <= '0;
       report_left <= '0;
+      slot_next <= '0;
+      slot_third <= '0;
     end else begin
-      pass_left <= pass_next > 7'd63 ? 6'd63 : 6'(pass_next);
-      report_left <= report_next > 7'd63 ? 6'd63 : 6'(report_next);
+      entry_left <= beat_fields == 2'd2 ? capped(entry_second) : beat_fields == 2'd1 ? capped(entry_first) : entry_due;
+      report_left <= capped(report_next);
+      for (int u = 0; u < 8; u++) begin
+        slot_next[u] <= capped(slot_next_new[u]);
+        slot_third[u] <= capped(slot_third_new[u]);
+      end
     end
   end
 
-  // A one-user header taken now counts with the extra edge, and any other has USERS beats due. Within these limits
-  // the report term of the header ahead follows from its pass-1 term, so no maximum is compared.
-  assign backlog_room_if[0] = pass_due <= 7'(PASS_ROOM) && pass_own <= 7'(PASS_ROOM) && report_due <= 7'(REPORT_ROOM);
-  assign backlog_room_if[1] = pass_due <= 7'(PASS_ROOM - 2) && pass_own <= 7'(PASS_ROOM - 2)
-                              && report_due <= 7'(REPORT_ROOM - 1);
-  assign backlog_room = head_taken ? backlog_room_if[1] : backlog_room_if[0];
+  // Admission. The fields of the last beat and of the beat taken now are not in the bounds yet. Each is charged by
+  // the slot it names (the one taken now through a select on its slot bits), and a header waits while the beat taken
+  // now repeats a slot of the last one. Every outcome is formed from registers and compared with constants.
+  logic [1:0]      fields_now;
+  logic [7:0][3:0] next_fits;
+  logic [7:0]      slot_clear;
+  logic [7:0]      slot_third_fits;
+  logic [7:0]      drop_fits;
+  logic [7:0]      clear_fits;
+  logic [2:0]      entry_fits;
+  logic [2:0]      beat_fits;
+  logic [1:0]      report_fits;
+  logic            drop_room;
+  logic            slots_room;
+  logic            now_fits;
+  logic            now_repeats;
+  logic            backlog_room;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      for (int k = 0; k < 4; k++) begin
+        next_fits[u][k] = 7'(slot_next[u]) + 7'(k) <= 7'(ENTRY_ROOM);
+      end
+      slot_clear[u] = slot_next[u] <= 6'(SLOT_ROOM);
+      slot_third_fits[u] = slot_third[u] <= 6'(THIRD_ROOM);
+      drop_fits[u] = !port_slots[u] || slot_third[u] <= 6'(THIRD_ROOM + 2);
+      clear_fits[u] = !beat_clear[u] || slot_third[u] <= 6'(ENTRY_ROOM - 1);
+    end
+    for (int w = 0; w < 3; w++) begin
+      entry_fits[w] = 7'(entry_left) + 7'(beat_fields) + 7'(w) <= 7'(ENTRY_ROOM);
+      beat_fits[w] = 1'b1;
+      if (beat_fields != 2'd0) begin
+        beat_fits[w] = beat_fits[w] && next_fits[beat_slot_first][2'(beat_fields) - 2'd1 + 2'(w)]
+                       && slot_third_fits[beat_slot_first];
+      end
+      if (beat_fields == 2'd2) begin
+        beat_fits[w] = beat_fits[w] && next_fits[beat_slot_second][2'(w)] && slot_third_fits[beat_slot_second];
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      report_fits[h] = 7'(report_left) + (beat_head ? 7'(beat_users) : 7'd0) + 7'(h) <= 7'(REPORT_ROOM);
+    end
+  end
+
+  assign drop_room = &drop_fits && 7'(entry_left) + 7'(beat_fields) <= 7'(DROP_ROOM);
+  assign slots_room = &slot_clear;
+  assign fields_now = head_taken ? 2'd1 : users_taken ? (users_two ? 2'd2 : 2'd1) : 2'd0;
+
+  always_comb begin
+    now_fits = 1'b1;
+    now_repeats = 1'b0;
+    if (fields_now != 2'd0) begin
+      now_fits = next_fits[users_slot_first][fields_now - 2'd1] && slot_third_fits[users_slot_first];
+      now_repeats = beat_fields != 2'd0 && (users_slot_first == beat_slot_first
+                                            || (beat_fields == 2'd2 && users_slot_first == beat_slot_second));
+    end
+    if (fields_now == 2'd2) begin
+      now_fits = now_fits && next_fits[users_slot_second][0] && slot_third_fits[users_slot_second];
+      now_repeats = now_repeats || (beat_fields != 2'd0 && (users_slot_second == beat_slot_first
+                                    || (beat_fields == 2'd2 && users_slot_second == beat_slot_second)));
+    end
+  end
+
+  assign backlog_room = entry_fits[fields_now] && beat_fits[fields_now] && report_fits[head_taken] && slots_room
+                        && now_fits && !now_repeats && (drop_room || !(port_bad || bad_now)) && &clear_fits;
 
   // Flush sequencing
   logic       idle;

@@ -270,6 +270,7 @@ module ampdu_aggregator_tb;
   int marker_wait[8];
   int request_idle_percent = 0;
   int header_gap = 16;
+  int header_idle[int];
   longint last_header = -1000;
   int dma_idle_percent = 0;
   int dma_force_slot = -1;
@@ -312,13 +313,16 @@ module ampdu_aggregator_tb;
   int config_floor = 0;
   logic [31:0] reg_config = 32'h0000_0100;
 
-  // report backlog bounds of the admission rule, over every header taken
-  longint backlog_pass = -1000;
+  // entry and report bounds of the admission rule, over every user field taken
+  longint backlog_entry = -1000;
   longint backlog_report = -1000;
-  longint backlog_pass_before = -1000;
-  longint backlog_report_before = -1000;
-  longint backlog_head = -1000;
+  longint backlog_next[8] = '{default: -1000};
+  longint backlog_third[8] = '{default: -1000};
+  int backlog_due = 0;
   int backlog_users = 1;
+  int backlog_slots = 0;
+  int backlog_lanes = 0;
+  bit backlog_bad = 1'b0;
   int field_slot_last = -1;
 
   // request decoder
@@ -579,45 +583,115 @@ module ampdu_aggregator_tb;
     end
   endfunction
 
-  // A header taken at a boundary must leave an eight-user header room in the latency limit. A header taken at the
-  // edge before counts as sharing its slot, because the block decides before it sees that header's user count.
-  function automatic void check_backlog(logic [63:0] beat, bit boundary);
-    longint pass;
-    longint report;
-    int users;
-    pass = backlog_pass;
-    report = backlog_report;
-    if (backlog_head == cycle - 1) begin
-      pass = backlog_pass_before + backlog_users + 1;
-      if (backlog_head + 16 + backlog_users > pass)
-        pass = backlog_head + 16 + backlog_users;
-      report = backlog_report_before + backlog_users;
-      if (pass + 4 + backlog_users > report)
-        report = pass + 4 + backlog_users;
-    end
-    if (boundary && (pass > cycle + LATENCY_LIMIT - 21 || report > cycle + LATENCY_LIMIT - 8))
-      fail($sformatf("header of tag %0d taken at a request boundary with pass 1 due until edge %0d and the report until edge %0d (edge %0d, limits +%0d and +%0d)",
-                     beat[61:54], pass, report, cycle, LATENCY_LIMIT - 21, LATENCY_LIMIT - 8));
+  // A header taken at a boundary must leave an unseen eight-user request room in the latency limit, whatever its
+  // slots. Every beat then updates the bounds as the specification states, the fields in port order.
+  function automatic bit backlog_field_bad(logic [19:0] field);
+    return field[13:10] > 4'd13 || !field[16];
+  endfunction
 
-    // the bounds with this header, capped 64 edges ahead as in the block
-    users = int'(beat[53:51]) + 1;
-    backlog_pass_before = backlog_pass;
-    backlog_report_before = backlog_report;
-    backlog_head = cycle;
-    backlog_users = users;
-    backlog_pass += users + ((field_slot_last == int'(beat[2:0])) ? 1 : 0);
-    if (cycle + 16 + users > backlog_pass)
-      backlog_pass = cycle + 16 + users;
-    backlog_report += users;
-    if (backlog_pass + 4 + users > backlog_report)
-      backlog_report = backlog_pass + 4 + users;
-    if (backlog_pass > cycle + 64)
-      backlog_pass = cycle + 64;
+  function automatic void backlog_field(logic [19:0] field, int place, int left, bit bad, bit repeated, bit pick);
+    longint entry;
+    int s;
+    s = int'(field[2:0]);
+    entry = backlog_entry + 1;
+    if (cycle + 6 + place > entry)
+      entry = cycle + 6 + place;
+    if (repeated) begin
+      if (backlog_entry + 6 > entry)
+        entry = backlog_entry + 6;
+    end else if (backlog_next[s] > entry)
+      entry = backlog_next[s];
+    if (!pick)
+      ;
+    else if (bad)
+      backlog_next[s] = entry + 6;
+    else
+      backlog_next[s] = (entry + 2 > backlog_third[s]) ? entry + 2 : backlog_third[s];
+    if (pick)
+      backlog_third[s] = entry + 8;
+    backlog_entry = entry;
+    if (entry + 15 + backlog_users + left > backlog_report)
+      backlog_report = entry + 15 + backlog_users + left;
+  endfunction
+
+  function automatic void backlog_clear(int slots);
+    for (int u = 0; u < 8; u++)
+      if (slots[u] && backlog_third[u] - 2 > backlog_next[u])
+        backlog_next[u] = backlog_third[u] - 2;
+  endfunction
+
+  function automatic void check_backlog(logic [63:0] beat);
+    bit bad;
+    bit two;
+    if (beat[63:62] == 2'b01 && backlog_due == 0) begin
+      longint slot_worst;
+      slot_worst = -1000;
+      for (int u = 0; u < 8; u++)
+        if (backlog_next[u] > slot_worst)
+          slot_worst = backlog_next[u];
+      if (backlog_entry > cycle + LATENCY_LIMIT - 32 || slot_worst > cycle + LATENCY_LIMIT - 30
+          || backlog_report > cycle + LATENCY_LIMIT - 8)
+        fail($sformatf("header of tag %0d taken at a request boundary with the last entry due at edge %0d, a slot free at edge %0d and the report until edge %0d (edge %0d, limits +%0d, +%0d and +%0d)",
+                       beat[61:54], backlog_entry, slot_worst, backlog_report, cycle, LATENCY_LIMIT - 32,
+                       LATENCY_LIMIT - 30, LATENCY_LIMIT - 8));
+    end
+
+    // a beat other than USERS ends the request in progress as malformed
+    if (beat[63:62] != 2'b10 && backlog_due != 0) begin
+      backlog_clear(backlog_slots);
+      backlog_due = 0;
+    end
+    case (beat[63:62])
+      2'b01: begin
+        backlog_due = int'(beat[53:51]);
+        backlog_users = backlog_due + 1;
+        backlog_slots = 1 << beat[2:0];
+        backlog_lanes = 1 << beat[5:3];
+        backlog_bad = backlog_field_bad(beat[19:0]) || beat[50:42] < 9'd2;
+        if (backlog_report < cycle)
+          backlog_report = cycle;
+        backlog_report += backlog_users;
+        backlog_field(beat[19:0], 0, backlog_due, backlog_bad, 1'b0, !backlog_bad || backlog_due != 0);
+      end
+      2'b10: begin
+        if (backlog_due != 0) begin
+          two = backlog_due >= 2;
+          bad = backlog_bad || backlog_field_bad(beat[19:0]) || backlog_slots[beat[2:0]] || backlog_lanes[beat[5:3]];
+          if (two)
+            bad = bad || backlog_field_bad(beat[43:24]) || backlog_slots[beat[26:24]] || backlog_lanes[beat[29:27]]
+                  || beat[26:24] == beat[2:0] || beat[29:27] == beat[5:3];
+          if (bad)
+            backlog_clear(backlog_slots);
+          backlog_bad = bad;
+          backlog_field(beat[19:0], 0, backlog_due - 1, bad, 1'b0, !bad || backlog_due > (two ? 2 : 1));
+          backlog_slots |= 1 << beat[2:0];
+          backlog_lanes |= 1 << beat[5:3];
+          if (two) begin
+            backlog_field(beat[43:24], 1, backlog_due - 2, bad, beat[26:24] == beat[2:0], !bad || backlog_due > 2);
+            backlog_slots |= 1 << beat[26:24];
+            backlog_lanes |= 1 << beat[29:27];
+          end
+          backlog_due -= two ? 2 : 1;
+        end
+      end
+      default: ;
+    endcase
+
+    // capped 64 edges ahead as in the block
+    if (backlog_entry > cycle + 64)
+      backlog_entry = cycle + 64;
     if (backlog_report > cycle + 64)
       backlog_report = cycle + 64;
+    for (int u = 0; u < 8; u++) begin
+      if (backlog_next[u] > cycle + 64)
+        backlog_next[u] = cycle + 64;
+      if (backlog_third[u] > cycle + 64)
+        backlog_third[u] = cycle + 64;
+    end
   endfunction
 
   function automatic void decode_beat(logic [63:0] beat);
+    check_backlog(beat);
     case (beat[63:62])
       2'b00: begin
         if (decode_busy) begin
@@ -629,7 +703,6 @@ module ampdu_aggregator_tb;
       2'b01: begin
         bit alone;
         alone = !decode_busy && inflight.size() == 0 && cycle - port_beat_edge >= IDLE_EDGES;
-        check_backlog(beat, !decode_busy);
         if (decode_busy) begin
           decode_busy = 1'b0;
           expected_malformed++;
@@ -1300,6 +1373,8 @@ module ampdu_aggregator_tb;
     if (beat !== mac_req_data)
       bench_error("request beat on the port differs from the queue head");
     request_taken = 1'b1;
+    if (beat[63:62] == 2'b01 && header_idle.exists(int'(beat[61:54])))
+      header_idle.delete(int'(beat[61:54]));
     request_beats_taken++;
     if (stray_log_on && beat[63:62] == 2'b11)
       stray_times.push_back($realtime);
@@ -1527,6 +1602,9 @@ module ampdu_aggregator_tb;
     if (request_beats.size() == 0 || request_pause)
       mac_req_valid <= 1'b0;
     else if (request_beats[0][63:62] == 2'b01 && cycle + 1 - last_header < header_gap)
+      mac_req_valid <= 1'b0;
+    else if (request_beats[0][63:62] == 2'b01 && header_idle.exists(int'(request_beats[0][61:54]))
+             && cycle - port_beat_edge < header_idle[int'(request_beats[0][61:54])])
       mac_req_valid <= 1'b0;
     else if ((!mac_req_valid || request_taken) && request_idle_percent > 0 && $urandom_range(0, 99) < request_idle_percent)
       mac_req_valid <= 1'b0;
@@ -2778,11 +2856,16 @@ module ampdu_aggregator_tb;
     golden.delete();
     decode_busy = 1'b0;
     report_busy = 1'b0;
-    backlog_pass = -1000;
+    backlog_entry = -1000;
     backlog_report = -1000;
-    backlog_head = -1000;
+    backlog_due = 0;
+    backlog_bad = 1'b0;
+    backlog_slots = 0;
+    backlog_lanes = 0;
     field_slot_last = -1;
     for (int s = 0; s < 8; s++) begin
+      backlog_next[s] = -1000;
+      backlog_third[s] = -1000;
       port_descriptors[s].delete();
       dma_queue[s].delete();
       queue_model[s].delete();
@@ -4679,6 +4762,7 @@ module ampdu_aggregator_tb;
     list_edge_phase();
     field_burst_phase();
     report_backlog_phase();
+    same_slot_phase();
     final_checks("burst drain");
   endtask
 
@@ -4803,6 +4887,109 @@ module ampdu_aggregator_tb;
     header_gap = 16;
     check_label_latency("backlog_latency_cycles");
   endtask
+
+  // Requests whose users meet on a slot while the slot's earlier picks are still in flight, on full queues of short
+  // MPDUs: a pick that waits for the commit two picks ahead, picks of one slot two apart, and picks behind the dropped
+  // users of a malformed request. Each case runs with the requests back to back and with one idle cycle before each
+  // header after the first. Every PPDU is held to the bare limit.
+  task automatic same_slot_phase();
+    request_c r;
+    wait_quiet(6000, "before the same-slot cases");
+    header_gap = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 8; c++) begin
+      /*verilator unroll_disable*/
+      for (int idle = 0; idle < 2; idle++) begin
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 8; s++)
+          queue_descriptors(s, QUEUE_ENTRIES - outstanding(s), 1, 40);
+        wait_port_empty(3000);
+        wait_dma_empty(3000);
+        wait_cycles(40);
+        case (c)
+          0: begin
+            same_slot_send(same_slot_request(8, 1, 0, 0), 0);
+            same_slot_send(same_slot_request(1, 0, 0, 3), idle);
+            same_slot_send(same_slot_request(8, 0, 0, 4), idle);
+          end
+          1: begin
+            same_slot_send(same_slot_request(8, 1, 0, 0), 0);
+            same_slot_send(same_slot_request(1, 0, 0, 3), idle);
+            same_slot_send(same_slot_request(8, 0, 1, 4), idle);
+            same_slot_send(same_slot_request(1, 1, 0, 5), idle);
+            same_slot_send(same_slot_request(8, 1, 0, 6), idle);
+          end
+          2: begin
+            same_slot_send(same_slot_request(8, 1, 0, 0), 0);
+            same_slot_send(same_slot_request(8, 0, 1, 2), idle);
+            same_slot_send(same_slot_request(1, 1, 0, 5), idle);
+            same_slot_send(same_slot_request(8, 1, 0, 6), idle);
+          end
+          3: begin
+            /*verilator unroll_disable*/
+            for (int p = 0; p < 10; p++)
+              same_slot_send(same_slot_request(1, p % 2, 0, p), p == 0 ? 0 : idle);
+            same_slot_send(same_slot_request(8, 0, 0, 3), idle);
+            same_slot_send(same_slot_request(8, 7, 1, 1), idle);
+          end
+          4: begin
+            same_slot_send(same_slot_request(8, 1, 0, 0), 0);
+            same_slot_send(same_slot_request(2, 0, 0, 1), idle);
+            same_slot_send(same_slot_request(2, 1, 1, 3), idle);
+            same_slot_send(same_slot_request(8, 0, 0, 5), idle);
+            same_slot_send(same_slot_request(8, 7, 1, 2), idle);
+          end
+          5: begin
+            // a repeated lane makes the first request malformed at its last user
+            r = same_slot_request(3, 0, 0, 0);
+            r.lane[2] = r.lane[0];
+            same_slot_send(r, 0, 1'b0);
+            same_slot_send(same_slot_request(8, 1, 1, 3), idle);
+            same_slot_send(same_slot_request(1, 2, 0, 4), idle);
+            same_slot_send(same_slot_request(8, 2, 0, 5), idle);
+            same_slot_send(same_slot_request(8, 1, 1, 1), idle);
+          end
+          6: begin
+            /*verilator unroll_disable*/
+            for (int p = 0; p < 5; p++)
+              same_slot_send(same_slot_request(1, 0, 0, p), p == 0 ? 0 : idle);
+            same_slot_send(same_slot_request(8, 0, 0, 5), idle);
+            same_slot_send(same_slot_request(8, 0, 1, 2), idle);
+          end
+          7: begin
+            // slots 7 and 6, then 6, then 6 down to 3, then 3, then eight users from slot 3 on
+            r = same_slot_request(2, 7, 1, 2, 48);
+            same_slot_send(r, 0);
+            same_slot_send(same_slot_request(1, 6, 0, 4, 54), 0);
+            same_slot_send(same_slot_request(4, 6, 1, 4, 18), 0);
+            same_slot_send(same_slot_request(1, 3, 0, 2), 0);
+            same_slot_send(same_slot_request(8, 3, 0, 6), idle);
+          end
+        endcase
+        wait_quiet(8000, "same-slot case");
+      end
+    end
+    empty_queues();
+    header_gap = 16;
+    check_label_latency("same_slot_latency_cycles");
+  endtask
+
+  // U users at RU 5 and MCS 4 on slots from s on, up or down, and on lanes from n on
+  function automatic request_c same_slot_request(int users, int s, bit down, int n, int txop = 200);
+    request_c r;
+    r = new_request(users, txop);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < users; i++)
+      set_user(r, i, down ? (s - i + 8) % 8 : (s + i) % 8, (n + i) % 8, 5, 4, 1, 0);
+    return r;
+  endfunction
+
+  function automatic void same_slot_send(request_c r, int idle, bit good = 1'b1);
+    header_idle[r.tag] = idle;
+    if (good)
+      watch_latency(r.tag, "same_slot_latency_cycles");
+    send_request(r, good);
+  endfunction
 
   // U users at T = 4 on slots from 3p on, lanes in any order
   function automatic request_c backlog_request(int users, int p);
