@@ -384,32 +384,40 @@ user fields a cycle, so requests of five or more users sent back to back pile
 up ahead of the report. A pick can also wait for the picks of its slot ahead
 of it (see "Deep queues" below). The port therefore keeps bounds over every
 user field that it has taken: Q, the edge at which the pick of the last field
-enters the window stages, N(u), the earliest edge at which the next pick of
-slot u can enter, L(u), the edge of the last pick of slot u, and R, the edge
-of the last report beat. A field of slot s taken at edge t, the second of its
-beat when p = 1 and else p = 0, updates them in turn::
+enters the window stages, V, the same edge if no pick had waited for its
+slot, N(u), the earliest edge at which the next pick of slot u can enter,
+L(u), the edge of the last pick of slot u, and R, the edge of the last report
+beat. A field of slot s taken at edge t, the second of its beat when p = 1
+and else p = 0, updates them in turn::
 
-    q    = max(Q + 1, t + 6 + p, N(s))
+    f    = t + 6 + p
+    b    = min(max(f - V - 1, 0), 4)
+    q    = max(Q + 1 + b, f, N(s))
     N(s) = max(q + 2, L(s) + 8)      (q + 6 once its request is malformed)
     L(s) = q
     Q    = q
+    V    = max(V + 1, f)
     R    = max(R, q + 15 + U + k)
 
 Here U is the user count of the field's request and k the number of its
 fields still to come. A header also sets R to max(R, t) + U before its own
 field. When the port finds a request malformed, N(u) is raised to at least
-L(u) + 6 for every slot u of its fields taken before. The port finds a
-request malformed by the rules of the decode: a user field with an MCS above
-13 or without LDPC, a header with a TXOP limit below 2, a slot or lane that
-repeats, or a beat other than USERS while user fields are due. The second of
+L(u) + 6 for every slot u of its fields taken before. The fields of the beat
+that ends a malformed request are dropped before pass 1, so they update Q, V
+and R but leave N and L alone. The port finds a request malformed by the
+rules of the decode: a user field with an MCS above 13 or without LDPC, a
+header with a TXOP limit below 2, a slot or lane that repeats, or a beat
+other than USERS while user fields are due. The second of
 two fields of one beat on the same slot counts as q + 6 behind the first.
 Every bound is capped 64 edges ahead.
 
 The bounds hold because each term is a rule of pass 1. Users enter the
 window stages in order, one an edge, and the sixth edge after a field is
-taken is the first at which it can. A pick can enter two edges after the
-previous pick of its slot, but only while that pick is the only one of the
-slot in flight, so a third pick waits for the first to commit four edges
+taken is the first at which it can. A pick that waits at the entry holds the
+five stages in front of it, so the users behind it keep the gaps b that they
+had between them, up to four edges, where a user still in the issue queue
+would close its gap. A pick can enter two edges after the previous pick of
+its slot, but only while that pick is the only one of the slot in flight, so a third pick waits for the first to commit four edges
 after its entry and then for the window to refill, which takes up to two
 more edges at FIT_DEPTH 12 and none from FIT_DEPTH 16 on. A pick behind one
 that will be dropped waits for that commit, six edges after its entry. The
@@ -419,14 +427,16 @@ beats follow those of the request ahead.
 At a request boundary a header is taken at edge e only while the bounds over
 every beat taken before e meet::
 
-    Q <= e + 8,   N(u) <= e + 10 for every slot u,   R <= e + 32
+    Q <= e + 8,   Q + 1 + min(max(e + 5 - V, 0), 4) <= e + 10,
+    N(u) <= e + 10 for every slot u,   R <= e + 32
 
 These are the limits at which a header of eight users taken at e is still
 reported by e + 40 whatever its slots, because the port cannot see the user
 count and the slots before it takes the beat. Its users are on eight
-different slots, so the last of them enters by max(Q + 8, e + 13, N(u) + 7)
-for the worst slot u, which is at most e + 17, and its report ends by the
-larger of e + 17 + 23 and R + 8. The limit on Q is one edge below the one
+different slots, so the last of them enters by
+max(Q + 8 + b, e + 13, N(u) + 7) for the worst slot u, with b the gap of its
+first field, which is at most e + 17, and its report ends by the larger of
+e + 17 + 23 and R + 8. The limit on Q is one edge below the one
 that these give because the last field before the header leaves
 N = Q + 2 on its own slot. The block forms the check from registers one
 cycle behind the port, charging the fields of the last two beats through

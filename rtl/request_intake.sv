@@ -637,8 +637,10 @@ module request_intake #(
   // last report beat. A field enters one edge after the field ahead, six edges after it was taken at the earliest, and
   // never before its slot allows: two edges behind the slot's last pick and eight behind the one before that, or six
   // behind a pick that will be dropped. So each slot keeps the edge its next pick may enter and the edge of its last
-  // pick plus eight. A header is taken at a boundary only while an unseen eight-user request would still be reported
-  // within LATENCY edges whatever its slots.
+  // pick plus eight. A pick held at the entry holds the front stages with it, so a field keeps the gap of up to four
+  // edges that it would have had to the field ahead with no pick held (even_left counts that schedule). A header is
+  // taken at a boundary only while an unseen eight-user request would still be reported within LATENCY edges
+  // whatever its slots.
   localparam int LATENCY = 40;
   localparam int ENTRY_EDGES = 6;
   localparam int REPORT_EDGES = 15;
@@ -746,11 +748,15 @@ module request_intake #(
 
   // Bounds, one edge behind the port so that they take no adder from it
   logic [5:0]      entry_left;
+  logic [5:0]      even_left;
   logic [5:0]      report_left;
   logic [7:0][5:0] slot_next;
   logic [7:0][5:0] slot_third;
 
   logic [5:0]      entry_due;
+  logic [5:0]      even_due;
+  logic [5:0]      bubble;
+  logic [6:0]      even_first;
   logic [5:0]      report_due;
   logic [7:0][5:0] next_due;
   logic [7:0][5:0] third_due;
@@ -776,6 +782,7 @@ module request_intake #(
 
   always_comb begin
     entry_due = count_down(entry_left);
+    even_due = count_down(even_left);
     report_due = count_down(report_left);
     for (int u = 0; u < 8; u++) begin
       next_due[u] = count_down(slot_next[u]);
@@ -785,7 +792,9 @@ module request_intake #(
       end
     end
 
-    entry_first = larger(larger(7'(entry_due) + 7'd1, 7'(ENTRY_EDGES - 1)), 7'(next_due[beat_slot_first]));
+    even_first = larger(7'(even_due) + 7'd1, 7'(ENTRY_EDGES - 1));
+    bubble = even_due >= 6'(ENTRY_EDGES - 2) ? 6'd0 : 6'(ENTRY_EDGES - 2) - even_due;
+    entry_first = larger(larger(7'(entry_due) + 7'd1 + 7'(bubble), 7'(ENTRY_EDGES - 1)), 7'(next_due[beat_slot_first]));
     term_second = beat_slot_second == beat_slot_first ? entry_first + 7'd6 : 7'(next_due[beat_slot_second]);
     entry_second = larger(larger(entry_first + 7'd1, 7'(ENTRY_EDGES)), term_second);
 
@@ -817,11 +826,13 @@ module request_intake #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_left <= '0;
+      even_left <= '0;
       report_left <= '0;
       slot_next <= '0;
       slot_third <= '0;
     end else begin
       entry_left <= beat_fields == 2'd2 ? capped(entry_second) : beat_fields == 2'd1 ? capped(entry_first) : entry_due;
+      even_left <= beat_fields == 2'd2 ? capped(even_first + 7'd1) : beat_fields == 2'd1 ? capped(even_first) : even_due;
       report_left <= capped(report_next);
       for (int u = 0; u < 8; u++) begin
         slot_next[u] <= capped(slot_next_new[u]);
@@ -847,6 +858,7 @@ module request_intake #(
   logic            now_fits;
   logic            now_repeats;
   logic            backlog_room;
+  logic            delay_fits;
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
@@ -874,6 +886,8 @@ module request_intake #(
     end
   end
 
+  // With no field in flight at the port, the header's own field keeps its distance from the last one
+  assign delay_fits = entry_left <= 6'(ENTRY_ROOM - 3) || 7'(entry_left) <= 7'(even_left) + 7'(ENTRY_EDGES - 2);
   assign drop_room = &drop_fits && 7'(entry_left) + 7'(beat_fields) <= 7'(DROP_ROOM);
   assign slots_room = &slot_clear;
   assign fields_now = head_taken ? 2'd1 : users_taken ? (users_two ? 2'd2 : 2'd1) : 2'd0;
@@ -894,7 +908,7 @@ module request_intake #(
   end
 
   assign backlog_room = entry_fits[fields_now] && beat_fits[fields_now] && report_fits[head_taken] && slots_room
-                        && now_fits && !now_repeats && (drop_room || !(port_bad || bad_now)) && &clear_fits;
+                        && (delay_fits || beat_fields != 2'd0 || fields_now != 2'd0) && now_fits && !now_repeats && (drop_room || !(port_bad || bad_now)) && &clear_fits;
 
   // Flush sequencing
   logic       idle;

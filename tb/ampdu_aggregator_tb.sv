@@ -315,6 +315,7 @@ module ampdu_aggregator_tb;
 
   // entry and report bounds of the admission rule, over every user field taken
   longint backlog_entry = -1000;
+  longint backlog_even = -1000;
   longint backlog_report = -1000;
   longint backlog_next[8] = '{default: -1000};
   longint backlog_third[8] = '{default: -1000};
@@ -591,9 +592,16 @@ module ampdu_aggregator_tb;
 
   function automatic void backlog_field(logic [19:0] field, int place, int left, bit bad, bit repeated, bit pick);
     longint entry;
+    longint bubble;
     int s;
     s = int'(field[2:0]);
-    entry = backlog_entry + 1;
+    bubble = cycle + 6 + place - backlog_even - 1;
+    if (bubble < 0)
+      bubble = 0;
+    if (bubble > 4)
+      bubble = 4;
+    backlog_even = (backlog_even + 1 > cycle + 6 + place) ? backlog_even + 1 : cycle + 6 + place;
+    entry = backlog_entry + 1 + bubble;
     if (cycle + 6 + place > entry)
       entry = cycle + 6 + place;
     if (repeated) begin
@@ -625,11 +633,18 @@ module ampdu_aggregator_tb;
     bit two;
     if (beat[63:62] == 2'b01 && backlog_due == 0) begin
       longint slot_worst;
+      longint gap;
       slot_worst = -1000;
+      gap = cycle + 5 - backlog_even;
+      if (gap < 0)
+        gap = 0;
+      if (gap > 4)
+        gap = 4;
       for (int u = 0; u < 8; u++)
         if (backlog_next[u] > slot_worst)
           slot_worst = backlog_next[u];
-      if (backlog_entry > cycle + LATENCY_LIMIT - 32 || slot_worst > cycle + LATENCY_LIMIT - 30
+      if (backlog_entry > cycle + LATENCY_LIMIT - 32 || backlog_entry + 1 + gap > cycle + LATENCY_LIMIT - 30
+          || slot_worst > cycle + LATENCY_LIMIT - 30
           || backlog_report > cycle + LATENCY_LIMIT - 8)
         fail($sformatf("header of tag %0d taken at a request boundary with the last entry due at edge %0d, a slot free at edge %0d and the report until edge %0d (edge %0d, limits +%0d, +%0d and +%0d)",
                        beat[61:54], backlog_entry, slot_worst, backlog_report, cycle, LATENCY_LIMIT - 32,
@@ -2857,6 +2872,7 @@ module ampdu_aggregator_tb;
     decode_busy = 1'b0;
     report_busy = 1'b0;
     backlog_entry = -1000;
+    backlog_even = -1000;
     backlog_report = -1000;
     backlog_due = 0;
     backlog_bad = 1'b0;
