@@ -858,7 +858,7 @@ module request_intake #(
   logic            now_fits;
   logic            now_repeats;
   logic            backlog_room;
-  logic            delay_fits;
+  logic [2:0]      gap_fits;
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
@@ -886,8 +886,21 @@ module request_intake #(
     end
   end
 
-  // With no field in flight at the port, the header's own field keeps its distance from the last one
-  assign delay_fits = entry_left <= 6'(ENTRY_ROOM - 3) || 7'(entry_left) <= 7'(even_left) + 7'(ENTRY_EDGES - 2);
+  // The first field not yet in the bounds, or the header's own with none, keeps its gap to the field ahead
+  always_comb begin
+    for (int w = 0; w < 3; w++) begin
+      logic [6:0] entry_last;
+      entry_last = 7'(entry_left) + 7'(beat_fields) + 7'(w);
+      if (beat_fields != 2'd0) begin
+        gap_fits[w] = entry_last <= 7'(ENTRY_ROOM - 4) || entry_last <= 7'(even_left) + 7'(ENTRY_EDGES - 1);
+      end else if (w != 0) begin
+        gap_fits[w] = entry_last <= 7'(ENTRY_ROOM - 4) || entry_last <= 7'(even_left) + 7'(ENTRY_EDGES - 2);
+      end else begin
+        gap_fits[w] = entry_last <= 7'(ENTRY_ROOM - 3) || entry_last <= 7'(even_left) + 7'(ENTRY_EDGES - 2);
+      end
+    end
+  end
+
   assign drop_room = &drop_fits && 7'(entry_left) + 7'(beat_fields) <= 7'(DROP_ROOM);
   assign slots_room = &slot_clear;
   assign fields_now = head_taken ? 2'd1 : users_taken ? (users_two ? 2'd2 : 2'd1) : 2'd0;
@@ -908,7 +921,7 @@ module request_intake #(
   end
 
   assign backlog_room = entry_fits[fields_now] && beat_fits[fields_now] && report_fits[head_taken] && slots_room
-                        && (delay_fits || beat_fields != 2'd0 || fields_now != 2'd0) && now_fits && !now_repeats && (drop_room || !(port_bad || bad_now)) && &clear_fits;
+                        && gap_fits[fields_now] && now_fits && !now_repeats && (drop_room || !(port_bad || bad_now)) && &clear_fits;
 
   // Flush sequencing
   logic       idle;
