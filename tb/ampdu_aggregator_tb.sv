@@ -4907,13 +4907,14 @@ module ampdu_aggregator_tb;
   // Requests whose users meet on a slot while the slot's earlier picks are still in flight, on full queues of short
   // MPDUs: a pick that waits for the commit two picks ahead, picks of one slot two apart, and picks behind the dropped
   // users of a malformed request. Each case runs with the requests back to back and with one idle cycle before each
-  // header after the first. Every PPDU is held to the bare limit.
+  // header after the first, the last case with idle cycles before its second and third single-user request only.
+  // Every PPDU is held to the bare limit.
   task automatic same_slot_phase();
     request_c r;
     wait_quiet(6000, "before the same-slot cases");
     header_gap = 0;
     /*verilator unroll_disable*/
-    for (int c = 0; c < 8; c++) begin
+    for (int c = 0; c < 9; c++) begin
       /*verilator unroll_disable*/
       for (int idle = 0; idle < 2; idle++) begin
         /*verilator unroll_disable*/
@@ -4980,6 +4981,16 @@ module ampdu_aggregator_tb;
             same_slot_send(same_slot_request(4, 6, 1, 4, 18), 0);
             same_slot_send(same_slot_request(1, 3, 0, 2), 0);
             same_slot_send(same_slot_request(8, 3, 0, 6), idle);
+          end
+          8: begin
+            // The second single on slot 1 is held at the entry until eight edges after the first request's pick of
+            // that slot. It holds the front stages with it, so the users behind keep gaps of up to four edges.
+            same_slot_send(same_slot_request(8, 0, 1, 7), 0);
+            same_slot_send(same_slot_request(1, 1, 0, 3), 0);
+            same_slot_send(same_slot_request(1, 1, 0, 2), idle);
+            same_slot_send(same_slot_request(1, 0, 0, 1), idle);
+            same_slot_send(same_slot_request(8, 0, 1, 6), 0);
+            same_slot_send(same_slot_request(8, 1, 1, 6), 0);
           end
         endcase
         wait_quiet(8000, "same-slot case");
