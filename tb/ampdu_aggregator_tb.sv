@@ -137,7 +137,7 @@ module ampdu_aggregator_tb;
   longint cycle = 0;
   bit checks_armed = 1'b0;
   longint land_cycles = 256;
-  int watchdog_us = 30;
+  int watchdog_us = 40;
   bit verbose = 1'b0;
 
   // fail() only queues its message, and one process reports it and stops the run in the same time step. A function

@@ -195,8 +195,8 @@ Listed misses are in `signoff/pending`.
   request that follows others closely, where the pick can wait and the
   model accepts either outcome while the fault lies between the earliest
   and the latest edge at which the pick can start. The run takes 28.0 us of
-  the bench's 30 us watchdog (run bench-8), so further rounds need a run of
-  their own.
+  simulated time (run bench-8), and the burst run 30.3 us at FIT_DEPTH 24,
+  against the bench's watchdog of 40 us (run bench-10).
 - Report latency on shared slots. A probe of 2eec5bc (a copy of the bench
   with its model and checks, not committed) breaks the 40-cycle bound by up
   to 8 cycles, with no assertion and no wrong report: on full queues, an
