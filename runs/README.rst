@@ -450,3 +450,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `bench-9 <bench-9.rst>`_
+   * - bench-10
+     - f6b5e5e
+     - bench with the same-slot cases on full queues that a probe of 2eec5bc reported up to 8 cycles late (44 to 48 cycles), each held to 40, and the held pick's gap case; 12 of 12 at FIT_DEPTH 12 and 24 at 4124c4e, watchdog 40 us
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-10 <bench-10.rst>`_

@@ -18,9 +18,12 @@ and south edges and the descriptor SRAM in the north-west corner.
 
 The block is **not signed off**. The RTL and the technology set-up changed
 at commit 2eec5bc (see RTL freeze), and run release-4 lays that commit out
-again from a clean checkout. Until its figures land, every layout figure
-below is release-3's, on the RTL of 08a01c9, and the bench figures are
-bench-9's, on the RTL of 2eec5bc.
+again from a clean checkout. The RTL changed once more after it, at
+f6b5e5e, where the request intake's admission bound was mended for
+requests that share slots (run bench-10). That RTL has not been laid out.
+Until release-4's figures land, every layout figure below is release-3's,
+on the RTL of 08a01c9, and the bench figures are bench-10's, on the RTL of
+f6b5e5e with the bench of 4124c4e.
 
 Release-3 is `make signoff NUM_CORES=8
 ROUTE_CORES=14` from a clean checkout into an empty build folder, which on
@@ -50,13 +53,13 @@ records are in `runs/`, and `runs/signoff.csv` is release-3's.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 at FIT_DEPTH 12 and 24, with tests of the report latency of back-to-back requests, picks of one slot in flight together, the flush of a healthy slot and both crossings at a reset | bench-9 (2eec5bc) |
+| Bench runs | all pass | 12 of 12 at FIT_DEPTH 12 and 24, with tests of the report latency of back-to-back requests, picks of one slot in flight together, requests that share slots, the flush of a healthy slot and both crossings at a reset | bench-10 (f6b5e5e) |
 | Bench on the netlists | every run on both | 24 of 24: every run on the synthesized and on the final netlist | release-3 (08a01c9) |
 | Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3 items): 99.2% of lines and 98.0% of branches | bench-9 (2eec5bc) |
 | Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants pass (2 of 2 items): 30 of 30 and 20 of 20 | bench-9 (2eec5bc) |
-| Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-9 (2eec5bc) |
-| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-9 (2eec5bc) |
-| Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues; 39 for the third of three eight-user requests sent back to back; **a probe reaches 48** on shared slots over full queues (open items) | bench-9 (2eec5bc) |
+| Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-10 (f6b5e5e) |
+| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-10 (f6b5e5e) |
+| Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues; 39 for the third of three eight-user requests sent back to back; at most 40 for requests that share slots on full queues, where 2eec5bc reached 48 | bench-10 (f6b5e5e) |
 | Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,344 synthesized (sign-off's count), 159,270 cells in the final database without fill; size check passes | release-3 (08a01c9) |
 | Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 62% placed, 66% at global route | release-3 (08a01c9) |
 | Placed setup (slow) | project target: no path worse than -25 ps | +46.3 ps after the placement repair, which aims at a 30 ps margin | release-3 (08a01c9) |
@@ -78,20 +81,24 @@ records are in `runs/`, and `runs/signoff.csv` is release-3's.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2eec5bc. The outline stays as it was fixed at the
+The RTL is frozen at commit f6b5e5e. The outline stays as it was fixed at the
 first freeze (90113bc): a 262.7 x 175.2 um core in a 267.0 x 179.6 um die,
 fixed numbers in `flow/floorplan.toml`. The block has 80 scan chains (79 on
 `clk_core`, one on `clk_reg`).
 
 The changes since 08a01c9 each answer a test that failed on the old RTL
-(run bench-9), and none changes a stated figure:
+(runs bench-9 and bench-10), and none changes a stated figure:
 
 - Report latency. Three eight-user requests sent back to back were admitted
   at once, and the third was reported 42 cycles after its header.
   `mac_req_ready` is now held at a request boundary while the users queued
   ahead of pass 1 and the report would leave an eight-user header too little
   of the 40-cycle bound. The third header now waits three edges and is
-  reported in 39 cycles.
+  reported in 39 cycles. The bound first charged only a shared slot where
+  two requests meet, and a probe still found reports up to 48 cycles late
+  on full queues. From f6b5e5e it follows each user field's slot, the
+  picks that wait for their slot's commit and the gaps behind a held pick
+  (run bench-10).
 - Pass-1 early start. A pick entered ahead of its slot's commit while two
   picks of the slot were uncommitted, or behind a pick of a dropped request,
   and reported wrong lengths. A pick now starts early only while exactly one
@@ -197,24 +204,15 @@ Listed misses are in `signoff/pending`.
   and the latest edge at which the pick can start. The run takes 28.0 us of
   simulated time (run bench-8), and the burst run 30.3 us at FIT_DEPTH 24,
   against the bench's watchdog of 40 us (run bench-10).
-- Report latency on shared slots. A probe of 2eec5bc (a copy of the bench
-  with its model and checks, not committed) breaks the 40-cycle bound by up
-  to 8 cycles, with no assertion and no wrong report: on full queues, an
-  eight-user request ending on slot 0, a one-user request on slot 0 and an
-  eight-user request starting on slot 0, back to back, report the last in
-  44 cycles, and random traffic of the same kind reaches 48. The admission
-  bound charges one edge where a header's first user shares the slot of the
-  user before it, but not a pick that waits for its slot's commit (a third
-  pick of one slot in flight), nor same-slot picks further apart. The bench
-  passes, because its model applies the same bound. Before 2eec5bc the same
-  traffic reported wrong lengths or stopped on the fit window's assertion.
-- Not covered by a test: the admission bound allows one extra pass-1 edge
-  where a user shares its slot with the user before it, but no test drives a
-  pick that waits for a commit or a refill, or the pick after a dropped one,
-  against the bound; a request taken before a flush write and reported after
-  it, and a flush that cuts a PSDU after part of its data was taken; a core
-  reset too short for the register domain to see, during a status transfer
-  (run bench-9).
+- The admission bound of f6b5e5e has not been synthesized or timed (run
+  bench-10). Its charges for a third pick of one slot and for a pick behind
+  a dropped one are what FIT_DEPTH 12 needs, and are conservative from 16
+  up. Its random search of same-slot traffic ran on a probe, not in the
+  bench.
+- Not covered by a test: a request taken before a flush write and reported
+  after it, a flush that cuts a PSDU after part of its data was taken, and
+  a core reset too short for the register domain to see during a status
+  transfer (run bench-9).
 - The `registers` run measures the crossing and refresh timings of the
   interface description at the pins, and every one lies within its stated
   bound (run bench-5). A status read, for example, shows the core 3.45 to
