@@ -89,10 +89,15 @@ single-user requests one a cycle in 22). ``make ring-proof`` passes and
 Not run or not covered
 ----------------------
 
-* The new bound's logic was not synthesized or timed. Its update is a chain
-  of two fields between registers, and a decode of the malformed rules
-  joins the ``mac_req_ready`` register. Release-4 lays out 2eec5bc, not
-  this RTL.
+* The new bound is too deep for the clock. ``make floorplan`` on
+  f6b5e5e (two threads, no wires yet) starts its repair at -132.6 ps, at
+  ``u_request_intake.report_left[0]``, where 2eec5bc had nothing to repair,
+  and sizing and pin swaps bring it to +0.05 ps. The worst path after that
+  repair runs from ``slot_third[8]`` to ``slot_next[42]`` through 48 cells
+  in 1,209 ps at the slow corner, so with placed wires it will miss by far
+  more than placement's repair can take back. The update must be split over
+  more register stages before this RTL is laid out. Release-4 lays out
+  2eec5bc, not this RTL.
 * The 8-edge charge of a third pick and the 6-edge charge behind a dropped
   pick are what FIT_DEPTH 12 needs. From 16 up they are conservative, so a
   header can wait a few cycles more than it must.

@@ -204,8 +204,11 @@ Listed misses are in `signoff/pending`.
   and the latest edge at which the pick can start. The run takes 28.0 us of
   simulated time (run bench-8), and the burst run 30.3 us at FIT_DEPTH 24,
   against the bench's watchdog of 40 us (run bench-10).
-- The admission bound of f6b5e5e has not been synthesized or timed (run
-  bench-10). Its charges for a third pick of one slot and for a pick behind
+- The admission bound of f6b5e5e is too deep for 800 MHz. At the
+  floorplan, before any wire, its worst path runs through 48 cells in
+  1,209 ps at the slow corner (`slot_third[8]` to `slot_next[42]`), and the
+  repair there starts at -132.6 ps (run bench-10). Its update must be split
+  over more register stages before the RTL is laid out. Its charges for a third pick of one slot and for a pick behind
   a dropped one are what FIT_DEPTH 12 needs, and are conservative from 16
   up. Its random search of same-slot traffic ran on a probe, not in the
   bench.
