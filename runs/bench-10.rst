@@ -86,6 +86,14 @@ worst 40), and so are the burst run's (``backlog_latency_cycles`` 39,
 single-user requests one a cycle in 22). ``make ring-proof`` passes and
 ``make ring-proof-bad`` fails as it must.
 
+``make bench`` on 4124c4e (three jobs, 26 min, beside detailed routing)
+passed every check: the bench 16 of 16 items, 99.3% of lines and 98.1% of
+branches covered, and 30 of 30 and 20 of 20 mutants caught::
+
+    PASS  bench        16 of 16 items passed, 581 s
+    PASS  coverage     3 of 3 items passed, 587 s
+    PASS  mutants      2 of 2 items passed, 940 s
+
 Not run or not covered
 ----------------------
 

@@ -55,8 +55,8 @@ records are in `runs/`, and `runs/signoff.csv` is release-3's.
 |---|---|---|---|
 | Bench runs | all pass | 12 of 12 at FIT_DEPTH 12 and 24, with tests of the report latency of back-to-back requests, picks of one slot in flight together, requests that share slots, the flush of a healthy slot and both crossings at a reset | bench-10 (f6b5e5e) |
 | Bench on the netlists | every run on both | 24 of 24: every run on the synthesized and on the final netlist | release-3 (08a01c9) |
-| Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3 items): 99.2% of lines and 98.0% of branches | bench-9 (2eec5bc) |
-| Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants pass (2 of 2 items): 30 of 30 and 20 of 20 | bench-9 (2eec5bc) |
+| Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3 items): 99.3% of lines and 98.1% of branches | bench-10 (f6b5e5e, bench 4124c4e) |
+| Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants pass (2 of 2 items): 30 of 30 and 20 of 20 | bench-10 (f6b5e5e, bench 4124c4e) |
 | Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-10 (f6b5e5e) |
 | Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-10 (f6b5e5e) |
 | Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues; 39 for the third of three eight-user requests sent back to back; at most 40 for requests that share slots on full queues, where 2eec5bc reached 48 | bench-10 (f6b5e5e) |
