@@ -460,3 +460,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `bench-10 <bench-10.rst>`_
+   * - release-4
+     - 2eec5bc
+     - ``make eco`` from a clean checkout, hold repaired with ``BUFx2`` in RVT and LVT: routed in one go to 0 markers in 3 h 0 min, ECO by 64 threshold-voltage swaps; 47 slew or capacitance pins left; ``signoff run`` not started
+     - +2.1 (ECO's extraction, slow); +12.3 at global route
+     - 0
+     - +1.5 (ECO's extraction, fast)
+     - 0
+     - 0 router markers
+     - 46,035 (30,341 at global route)
+     - `release-4 <release-4.rst>`_

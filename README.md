@@ -20,10 +20,13 @@ The block is **not signed off**. The RTL and the technology set-up changed
 at commit 2eec5bc (see RTL freeze), and run release-4 lays that commit out
 again from a clean checkout. The RTL changed once more after it, at
 f6b5e5e, where the request intake's admission bound was mended for
-requests that share slots (run bench-10). That RTL has not been laid out.
-Until release-4's figures land, every layout figure below is release-3's,
-on the RTL of 08a01c9, and the bench figures are bench-10's, on the RTL of
-f6b5e5e with the bench of 4124c4e.
+requests that share slots (run bench-10). That RTL has not been laid out,
+and its admission bound is too deep for the clock (see open items).
+Release-4 routed 2eec5bc to no marker and reached setup +2.1 ps and hold
++1.5 ps after its ECO, with 47 slew or capacitance pins over their limits,
+but `signoff run` was not started on it. Every layout figure below is
+therefore release-3's, on the RTL of 08a01c9, and the bench figures are
+bench-10's, on the RTL of f6b5e5e with the bench of 4124c4e.
 
 Release-3 is `make signoff NUM_CORES=8
 ROUTE_CORES=14` from a clean checkout into an empty build folder, which on
