@@ -758,66 +758,157 @@ module request_intake #(
   logic [5:0]      bubble;
   logic [6:0]      even_first;
   logic [5:0]      report_due;
-  logic [7:0][5:0] next_due;
   logic [7:0][5:0] third_due;
   logic [6:0]      entry_first;
   logic [6:0]      entry_second;
-  logic [6:0]      term_second;
   logic [6:0]      report_next;
   logic [7:0][6:0] slot_next_new;
   logic [7:0][6:0] slot_third_new;
   logic            beat_picks;
+  logic            beat_same;
+  logic [5:0]      report_offset;
+  logic [5:0]      report_offset_next;
+  logic [6:0]      report_sum;
+  logic [6:0]      report_added;
+  logic [6:0]      report_fold;
 
   function automatic logic [5:0] count_down(input logic [5:0] value);
     return value - 6'(value != 6'd0);
-  endfunction
-
-  function automatic logic [6:0] larger(input logic [6:0] a, input logic [6:0] b);
-    return a > b ? a : b;
   endfunction
 
   function automatic logic [5:0] capped(input logic [6:0] value);
     return value > 7'd63 ? 6'd63 : 6'(value);
   endfunction
 
+  // The largest of eight, from all pairwise compares at once. Ties go to the lower index.
+  function automatic logic [6:0] largest(input logic [7:0][6:0] values);
+    logic [7:0] wins;
+    logic [6:0] result;
+    result = '0;
+    for (int i = 0; i < 8; i++) begin
+      wins[i] = 1'b1;
+      for (int j = 0; j < 8; j++) begin
+        if (j < i) begin
+          wins[i] = wins[i] && values[i] > values[j];
+        end else if (j > i) begin
+          wins[i] = wins[i] && values[i] >= values[j];
+        end
+      end
+      result = result | (wins[i] ? values[i] : 7'd0);
+    end
+    return result;
+  endfunction
+
+  // The edge a slot's next pick may enter, plus an offset, straight from its registers. A slot handed over by a bad
+  // request may enter two edges behind its last pick instead, which is a term of its own in each bound.
+  function automatic logic [6:0] next_plus(input logic [5:0] next, input logic [6:0] offset);
+    return next == 6'd0 ? offset : 7'(next) - 7'd1 + offset;
+  endfunction
+
+  function automatic logic [6:0] hand_plus(input logic [5:0] third, input logic clear, input logic [6:0] offset);
+    return clear && third >= 6'd4 ? 7'(third) - 7'd3 + offset : 7'd0;
+  endfunction
+
+  // The bounds of the beat's fields are each the largest of a few terms, all formed in parallel from registers and
+  // compared at once rather than one after another. The first field enters at entry_base or behind its slot, and the
+  // second one edge later or behind its own slot (six edges after the first on the same slot).
+  logic [6:0] entry_base;
+  logic [6:0] base_plus [15];
+  logic [7:0][6:0] due_plus [15];
+  logic [7:0][6:0] hand_plus_slot [15];
+  logic [6:0] first_plus [10];
+  logic [6:0] first_hand [10];
+
   always_comb begin
     entry_due = count_down(entry_left);
     even_due = count_down(even_left);
     report_due = count_down(report_left);
+    even_first = 7'(even_due) + 7'd1 > 7'(ENTRY_EDGES - 1) ? 7'(even_due) + 7'd1 : 7'(ENTRY_EDGES - 1);
+    bubble = even_due >= 6'(ENTRY_EDGES - 2) ? 6'd0 : 6'(ENTRY_EDGES - 2) - even_due;
+    beat_same = beat_slot_second == beat_slot_first;
+    entry_base = 7'(entry_due) + 7'd1 + 7'(bubble);
+
     for (int u = 0; u < 8; u++) begin
-      next_due[u] = count_down(slot_next[u]);
       third_due[u] = count_down(slot_third[u]);
-      if (beat_clear[u] && third_due[u] - 6'd2 > next_due[u] && third_due[u] > 6'd2) begin
-        next_due[u] = third_due[u] - 6'd2;
+    end
+    for (int c = 0; c < 15; c++) begin
+      base_plus[c] = entry_base + 7'(c);
+      for (int u = 0; u < 8; u++) begin
+        due_plus[c][u] = next_plus(slot_next[u], 7'(c));
+        hand_plus_slot[c][u] = hand_plus(slot_third[u], beat_clear[u], 7'(c));
       end
     end
-
-    even_first = larger(7'(even_due) + 7'd1, 7'(ENTRY_EDGES - 1));
-    bubble = even_due >= 6'(ENTRY_EDGES - 2) ? 6'd0 : 6'(ENTRY_EDGES - 2) - even_due;
-    entry_first = larger(larger(7'(entry_due) + 7'd1 + 7'(bubble), 7'(ENTRY_EDGES - 1)), 7'(next_due[beat_slot_first]));
-    term_second = beat_slot_second == beat_slot_first ? entry_first + 7'd6 : 7'(next_due[beat_slot_second]);
-    entry_second = larger(larger(entry_first + 7'd1, 7'(ENTRY_EDGES)), term_second);
-
-    report_next = 7'(report_due) + (beat_head ? 7'(beat_users) : 7'd0);
-    if (beat_fields != 2'd0) begin
-      report_next = larger(report_next, entry_first + 7'(REPORT_EDGES) + 7'(beat_users) + 7'(beat_left_first));
+    for (int c = 0; c < 10; c++) begin
+      first_plus[c] = due_plus[c][beat_slot_first];
+      first_hand[c] = hand_plus_slot[c][beat_slot_first];
     end
+
+    entry_first = largest({7'd0, 7'd0, 7'd0, 7'd0, first_plus[0], first_hand[0], base_plus[0],
+                           7'(ENTRY_EDGES - 1)});
+    if (beat_same) begin
+      entry_second = largest({7'd0, 7'd0, 7'd0, 7'd0, first_plus[6], first_hand[6], base_plus[6],
+                              7'(ENTRY_EDGES - 1 + 6)});
+    end else begin
+      entry_second = largest({7'd0, 7'd0, due_plus[0][beat_slot_second], hand_plus_slot[0][beat_slot_second],
+                              first_plus[1], first_hand[1], base_plus[1], 7'(ENTRY_EDGES)});
+    end
+
+    // The last report beat is bounded by the larger of report_left and entry_left + report_offset, so a field taken
+    // into the bounds needs no adder ahead of its compares. Of two fields in a beat only the second counts, because it
+    // enters at least an edge after the first and has one user fewer behind it. The older pair is folded into
+    // report_left.
+    report_sum = 7'(entry_left) + 7'(report_offset);
+    report_added = beat_head ? 7'(beat_users) : 7'd0;
+    report_fold = report_sum - 7'(report_sum != 7'd0) + report_added;
+    report_next = 7'(report_due) + report_added > report_fold ? 7'(report_due) + report_added : report_fold;
+    report_offset_next = 6'(REPORT_EDGES) + 6'(beat_users) + 6'(beat_left_first);
     if (beat_fields == 2'd2) begin
-      report_next = larger(report_next, entry_second + 7'(REPORT_EDGES) + 7'(beat_users) + 7'(beat_left_second));
+      report_offset_next = 6'(REPORT_EDGES) + 6'(beat_users) + 6'(beat_left_second);
+    end else if (beat_fields == 2'd0) begin
+      report_offset_next = entry_left == 6'd0 ? count_down(report_offset) : report_offset;
     end
 
     // the fields of the beat that ends a malformed request are dropped before pass 1
     beat_picks = !beat_bad || (beat_fields == 2'd2 ? beat_left_second : beat_left_first) != 3'd0;
-    for (int u = 0; u < 8; u++) begin
-      slot_next_new[u] = 7'(next_due[u]);
+  end
+
+  // Slot bounds
+  for (genvar u = 0; u < 8; u++) begin : slot_bound
+    always_comb begin
+      slot_next_new[u] = hand_plus_slot[0][u] > due_plus[0][u] ? hand_plus_slot[0][u] : due_plus[0][u];
       slot_third_new[u] = 7'(third_due[u]);
       if (beat_picks && beat_fields != 2'd0 && beat_slot_first == 3'(u)) begin
-        slot_next_new[u] = beat_bad ? entry_first + 7'd6 : larger(entry_first + 7'd2, 7'(third_due[u]));
-        slot_third_new[u] = entry_first + 7'd8;
+        if (beat_bad) begin
+          slot_next_new[u] = largest({7'd0, 7'd0, 7'd0, 7'd0, due_plus[6][u], hand_plus_slot[6][u], base_plus[6],
+                                      7'(ENTRY_EDGES - 1 + 6)});
+        end else begin
+          slot_next_new[u] = largest({7'd0, 7'd0, 7'd0, 7'(third_due[u]), due_plus[2][u], hand_plus_slot[2][u],
+                                      base_plus[2], 7'(ENTRY_EDGES - 1 + 2)});
+        end
+        slot_third_new[u] = largest({7'd0, 7'd0, 7'd0, 7'd0, due_plus[8][u], hand_plus_slot[8][u], base_plus[8],
+                                     7'(ENTRY_EDGES - 1 + 8)});
       end
       if (beat_picks && beat_fields == 2'd2 && beat_slot_second == 3'(u)) begin
-        slot_next_new[u] = beat_bad ? entry_second + 7'd6 : larger(entry_second + 7'd2, 7'(third_due[u]));
-        slot_third_new[u] = entry_second + 7'd8;
+        if (beat_same && beat_bad) begin
+          slot_next_new[u] = largest({7'd0, 7'd0, 7'd0, 7'd0, due_plus[12][u], hand_plus_slot[12][u], base_plus[12],
+                                      7'(ENTRY_EDGES - 1 + 12)});
+        end else if (beat_same) begin
+          slot_next_new[u] = largest({7'd0, 7'd0, 7'd0, 7'(third_due[u]), due_plus[8][u], hand_plus_slot[8][u],
+                                      base_plus[8], 7'(ENTRY_EDGES - 1 + 8)});
+        end else if (beat_bad) begin
+          slot_next_new[u] = largest({7'd0, 7'd0, due_plus[6][u], hand_plus_slot[6][u], first_plus[7], first_hand[7],
+                                      base_plus[7], 7'(ENTRY_EDGES - 1 + 7)});
+        end else begin
+          slot_next_new[u] = largest({7'd0, 7'(third_due[u]), due_plus[2][u], hand_plus_slot[2][u], first_plus[3],
+                                      first_hand[3], base_plus[3], 7'(ENTRY_EDGES - 1 + 3)});
+        end
+        if (beat_same) begin
+          slot_third_new[u] = largest({7'd0, 7'd0, 7'd0, 7'd0, due_plus[14][u], hand_plus_slot[14][u], base_plus[14],
+                                       7'(ENTRY_EDGES - 1 + 14)});
+        end else begin
+          slot_third_new[u] = largest({7'd0, 7'd0, due_plus[8][u], hand_plus_slot[8][u], first_plus[9],
+                                       first_hand[9], base_plus[9], 7'(ENTRY_EDGES - 1 + 9)});
+        end
       end
     end
   end
@@ -828,12 +919,14 @@ module request_intake #(
       entry_left <= '0;
       even_left <= '0;
       report_left <= '0;
+      report_offset <= '0;
       slot_next <= '0;
       slot_third <= '0;
     end else begin
       entry_left <= beat_fields == 2'd2 ? capped(entry_second) : beat_fields == 2'd1 ? capped(entry_first) : entry_due;
       even_left <= beat_fields == 2'd2 ? capped(even_first + 7'd1) : beat_fields == 2'd1 ? capped(even_first) : even_due;
       report_left <= capped(report_next);
+      report_offset <= report_offset_next;
       for (int u = 0; u < 8; u++) begin
         slot_next[u] <= capped(slot_next_new[u]);
         slot_third[u] <= capped(slot_third_new[u]);
@@ -882,7 +975,9 @@ module request_intake #(
       end
     end
     for (int h = 0; h < 2; h++) begin
-      report_fits[h] = 7'(report_left) + (beat_head ? 7'(beat_users) : 7'd0) + 7'(h) <= 7'(REPORT_ROOM);
+      report_fits[h] = 7'(report_left) + (beat_head ? 7'(beat_users) : 7'd0) + 7'(h) <= 7'(REPORT_ROOM)
+                       && 7'(entry_left) + 7'(report_offset) + (beat_head ? 7'(beat_users) : 7'd0) + 7'(h)
+                          <= 7'(REPORT_ROOM);
     end
   end
 
