@@ -409,7 +409,10 @@ rules of the decode: a user field with an MCS above 13 or without LDPC, a
 header with a TXOP limit below 2, a slot or lane that repeats, or a beat
 other than USERS while user fields are due. The second of
 two fields of one beat on the same slot counts as q + 6 behind the first.
-Every bound is capped 64 edges ahead.
+Every bound is capped 64 edges ahead. The block keeps R as the larger of
+its own count and the last entry's count plus an offset, which can stand
+up to 93 edges ahead after headers that cut requests short, and so only
+holds the port longer.
 
 The bounds hold because each term is a rule of pass 1. Users enter the
 window stages in order, one an edge, and the sixth edge after a field is

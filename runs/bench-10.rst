@@ -106,6 +106,14 @@ Not run or not covered
   more than placement's repair can take back. The update must be split over
   more register stages before this RTL is laid out. Release-4 lays out
   2eec5bc, not this RTL.
+* Commit d4ce847 rewrites each bound as the largest of up to eight terms
+  taken straight from registers, with a new register that holds the report
+  bound's offset from the last entry. A comparison of the old and the new
+  bounds in every cycle of the twelve runs at FIT_DEPTH 12 (a temporary
+  check, not committed) found them equal. ``make floorplan`` on it reports
+  no setup violation for the repair (``RSZ-0098``), the twelve runs pass at
+  FIT_DEPTH 12 and 24 with the same figures, ``make ring-proof`` passes and
+  ``make ring-proof-bad`` fails. It has not been placed or routed.
 * The 8-edge charge of a third pick and the 6-edge charge behind a dropped
   pick are what FIT_DEPTH 12 needs. From 16 up they are conservative, so a
   header can wait a few cycles more than it must.

@@ -20,8 +20,8 @@ The block is **not signed off**. The RTL and the technology set-up changed
 at commit 2eec5bc (see RTL freeze), and run release-4 lays that commit out
 again from a clean checkout. The RTL changed once more after it, at
 f6b5e5e, where the request intake's admission bound was mended for
-requests that share slots (run bench-10). That RTL has not been laid out,
-and its admission bound is too deep for the clock (see open items).
+requests that share slots (run bench-10), and at d4ce847, where the same
+bound was rewritten for the clock. That RTL has not been laid out.
 Release-4 routed 2eec5bc to no marker and reached setup +2.1 ps and hold
 +1.5 ps after its ECO, with 47 slew or capacitance pins over their limits,
 but `signoff run` was not started on it. Every layout figure below is
@@ -84,7 +84,7 @@ records are in `runs/`, and `runs/signoff.csv` is release-3's.
 
 ## RTL freeze
 
-The RTL is frozen at commit f6b5e5e. The outline stays as it was fixed at the
+The RTL is frozen at commit d4ce847. The outline stays as it was fixed at the
 first freeze (90113bc): a 262.7 x 175.2 um core in a 267.0 x 179.6 um die,
 fixed numbers in `flow/floorplan.toml`. The block has 80 scan chains (79 on
 `clk_core`, one on `clk_reg`).
@@ -101,7 +101,9 @@ The changes since 08a01c9 each answer a test that failed on the old RTL
   two requests meet, and a probe still found reports up to 48 cycles late
   on full queues. From f6b5e5e it follows each user field's slot, the
   picks that wait for their slot's commit and the gaps behind a held pick
-  (run bench-10).
+  (run bench-10), and from d4ce847 each bound is the largest of terms taken
+  straight from registers, with the same values in every cycle of the
+  bench, so that the floorplan's repair finds no setup miss.
 - Pass-1 early start. A pick entered ahead of its slot's commit while two
   picks of the slot were uncommitted, or behind a pick of a dropped request,
   and reported wrong lengths. A pick now starts early only while exactly one
@@ -207,11 +209,11 @@ Listed misses are in `signoff/pending`.
   and the latest edge at which the pick can start. The run takes 28.0 us of
   simulated time (run bench-8), and the burst run 30.3 us at FIT_DEPTH 24,
   against the bench's watchdog of 40 us (run bench-10).
-- The admission bound of f6b5e5e is too deep for 800 MHz. At the
-  floorplan, before any wire, its worst path runs through 48 cells in
-  1,209 ps at the slow corner (`slot_third[8]` to `slot_next[42]`), and the
-  repair there starts at -132.6 ps (run bench-10). Its update must be split
-  over more register stages before the RTL is laid out. Its charges for a third pick of one slot and for a pick behind
+- The admission bound of f6b5e5e was too deep for 800 MHz: at the
+  floorplan, before any wire, its worst path ran through 48 cells in
+  1,209 ps (`slot_third[8]` to `slot_next[42]`) and the repair there
+  started at -132.6 ps (run bench-10). At d4ce847 the floorplan's repair
+  finds no setup miss, but the new form has not been placed or routed. Its charges for a third pick of one slot and for a pick behind
   a dropped one are what FIT_DEPTH 12 needs, and are conservative from 16
   up. Its random search of same-slot traffic ran on a probe, not in the
   bench.
