@@ -114,6 +114,9 @@ Not run or not covered
   no setup violation for the repair (``RSZ-0098``), the twelve runs pass at
   FIT_DEPTH 12 and 24 with the same figures, ``make ring-proof`` passes and
   ``make ring-proof-bad`` fails. It has not been placed or routed.
+  ``make bench`` on it (twelve jobs, 9 min) passed every check: the bench
+  16 of 16 items, 98.7% of lines and 97.8% of branches covered, and 30 of
+  30 and 20 of 20 mutants caught.
 * The 8-edge charge of a third pick and the 6-edge charge behind a dropped
   pick are what FIT_DEPTH 12 needs. From 16 up they are conservative, so a
   header can wait a few cycles more than it must.

@@ -26,7 +26,7 @@ Release-4 routed 2eec5bc to no marker and reached setup +2.1 ps and hold
 +1.5 ps after its ECO, with 47 slew or capacitance pins over their limits,
 but `signoff run` was not started on it. Every layout figure below is
 therefore release-3's, on the RTL of 08a01c9, and the bench figures are
-bench-10's, on the RTL of f6b5e5e with the bench of 4124c4e.
+bench-10's, on the RTL of d4ce847.
 
 Release-3 is `make signoff NUM_CORES=8
 ROUTE_CORES=14` from a clean checkout into an empty build folder, which on
@@ -56,13 +56,13 @@ records are in `runs/`, and `runs/signoff.csv` is release-3's.
 
 | Target | Specification | Measured | Run (RTL commit) |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 at FIT_DEPTH 12 and 24, with tests of the report latency of back-to-back requests, picks of one slot in flight together, requests that share slots, the flush of a healthy slot and both crossings at a reset | bench-10 (f6b5e5e) |
+| Bench runs | all pass | 12 of 12 at FIT_DEPTH 12 and 24, with tests of the report latency of back-to-back requests, picks of one slot in flight together, requests that share slots, the flush of a healthy slot and both crossings at a reset | bench-10 (d4ce847) |
 | Bench on the netlists | every run on both | 24 of 24: every run on the synthesized and on the final netlist | release-3 (08a01c9) |
-| Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3 items): 99.3% of lines and 98.1% of branches | bench-10 (f6b5e5e, bench 4124c4e) |
-| Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants pass (2 of 2 items): 30 of 30 and 20 of 20 | bench-10 (f6b5e5e, bench 4124c4e) |
-| Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-10 (f6b5e5e) |
-| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-10 (f6b5e5e) |
-| Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues; 39 for the third of three eight-user requests sent back to back; at most 40 for requests that share slots on full queues, where 2eec5bc reached 48 | bench-10 (f6b5e5e) |
+| Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3 items): 98.7% of lines and 97.8% of branches | bench-10 (d4ce847) |
+| Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants pass (2 of 2 items): 30 of 30 and 20 of 20 | bench-10 (d4ce847) |
+| Lane throughput | at least 16 bytes per cycle | 22.54 in the workload; 16.00 for two users of 12-octet MPDUs | bench-10 (d4ce847) |
+| Request interval | at most 16 cycles | 13; 16 with queues deeper than the windows | bench-10 (d4ce847) |
+| Request-to-report latency | at most 40 cycles | 36 in the workload; worst over every run 40 (no-gap pairs on full queues); 36 after picks of 12 from eight full queues; 39 for the third of three eight-user requests sent back to back; at most 40 for requests that share slots on full queues, where 2eec5bc reached 48 | bench-10 (d4ce847) |
 | Size | planned about 133,000 cells; sign-off's size check allows 202,500 | 152,344 synthesized (sign-off's count), 159,270 cells in the final database without fill; size check passes | release-3 (08a01c9) |
 | Outline | fixed: die at most 47,950 um2 | 262.7 x 175.2 um core, 267.0 x 179.6 um die (47,945 um2); 62% placed, 66% at global route | release-3 (08a01c9) |
 | Placed setup (slow) | project target: no path worse than -25 ps | +46.3 ps after the placement repair, which aims at a 30 ps margin | release-3 (08a01c9) |
