@@ -389,6 +389,11 @@ module ampdu_aggregator_tb;
   int dma_wait_max[8];
   int dma_wait_after_turn = 0;
   longint padding_turn[8];
+  bit flush_open[8];
+  int flush_seq[8];
+  int flush_index[8];
+  bit flush_turned[8];
+  int flush_cuts = 0;
   int turn_offset[int];
   longint turn_edge[int];
   int overlap_lanes[2];
@@ -442,6 +447,7 @@ module ampdu_aggregator_tb;
       flag_seen[s] = -1;
       flag_mpdus[s] = -1;
       flag_edge[s] = NEVER;
+      flush_open[s] = 1'b0;
     end
     overlap_tags[0] = -1;
     overlap_tags[1] = -1;
@@ -1073,6 +1079,8 @@ module ampdu_aggregator_tb;
     end
     if (lenient)
       p.exact_until = 0;
+    if (flush_open[s])
+      flush_cuts += flush_turn(p);
 
     // A PSDU of length 0 keeps its credits until the crossbar passes over it, which is no sooner than the PHY takes
     // the last beat of the PSDU ahead of it on the lane.
@@ -2265,47 +2273,51 @@ module ampdu_aggregator_tb;
   // From the flush on, the packer of a healthy slot finishes its PSDUs as in the error state. The PSDU that waits for
   // the first beat the MAC never sent turns to EOF padding where that beat's data would start, which is just after
   // the delimiter when it is the first beat of its MPDU, and every later PSDU of the slot is EOF padding throughout.
-  // Returns the number of PSDUs changed.
+  // A PSDU reported while the flush is pending turns the same way when it is built.
+  function automatic int flush_turn(psdu_c p);
+    int s;
+    int cut;
+    s = p.slot;
+    cut = -1;
+    if (flush_turned[s])
+      cut = 0;
+    else
+      foreach (p.mpdu_seq[m])
+        if (p.mpdu_seq[m] == flush_seq[s] && cut < 0)
+          cut = p.mpdu_start[m] + 4 + 16 * flush_index[s];
+    if (cut < 0)
+      return 0;
+    flush_turned[s] = 1'b1;
+    if (cut < p.position)
+      bench_error($sformatf("flush of slot %0d: the lane already passed octet %0d of tag %0d, whose data was never sent",
+                            s, cut, p.tag));
+    for (int b = cut; b < p.length; b++)
+      p.bytes[b] = padding_octet(p.length, b);
+    p.exact_until = p.length;
+    return 1;
+  endfunction
+
+  // marks the MAC's first unsent beat of slot s and returns the number of open PSDUs changed
   function automatic int flush_cut(int s);
     psdu_c open_psdus[$];
-    bit found;
     int changed;
     if (error_possible[s] != NEVER || dma_queue[s].size() == 0)
       return 0;
+    flush_open[s] = 1'b1;
+    flush_seq[s] = dma_queue[s][0].seq;
+    flush_index[s] = dma_queue[s][0].index;
+    flush_turned[s] = 1'b0;
     for (int n = 0; n < 8; n++)
       foreach (lane_expect[n][j])
         if (lane_expect[n][j].slot == s)
           open_psdus.push_back(lane_expect[n][j]);
     open_psdus.sort(p) with (p.serial);
-    found = 1'b0;
     changed = 0;
     /*verilator unroll_disable*/
-    foreach (open_psdus[j]) begin
-      psdu_c p;
-      int cut;
-      p = open_psdus[j];
-      cut = -1;
-      if (found)
-        cut = 0;
-      else
-        foreach (p.mpdu_seq[m])
-          if (p.mpdu_seq[m] == dma_queue[s][0].seq && cut < 0)
-            cut = p.mpdu_start[m] + 4 + 16 * dma_queue[s][0].index;
-      if (cut < 0)
-        continue;
-      found = 1'b1;
-      if (cut < p.position)
-        bench_error($sformatf("flush of slot %0d: the lane already passed octet %0d of tag %0d, whose data was never sent",
-                              s, cut, p.tag));
-      for (int b = cut; b < p.length; b++)
-        p.bytes[b] = padding_octet(p.length, b);
-      p.exact_until = p.length;
-      changed++;
-    end
+    foreach (open_psdus[j])
+      changed += flush_turn(open_psdus[j]);
     return changed;
   endfunction
-
-  int flush_cuts = 0;
 
   // The MAC stops the slots' DMA two cycles ahead, so no beat is on the port when their data is dropped
   task automatic flush_start(logic [7:0] mask, output bit held[8]);
@@ -2344,6 +2356,7 @@ module ampdu_aggregator_tb;
         data_fault_from[s] = NEVER;
         data_fault_by[s] = NEVER;
         marker_wait[s] = -1;
+        flush_open[s] = 1'b0;
         dma_hold[s] = held[s];
       end
   endtask
@@ -2897,6 +2910,7 @@ module ampdu_aggregator_tb;
       data_fault_by[s] = NEVER;
       lane_wait[s] = 0;
       marker_wait[s] = -1;
+      flush_open[s] = 1'b0;
     end
     expected_requests = 0;
     expected_malformed = 0;
@@ -3025,6 +3039,7 @@ module ampdu_aggregator_tb;
     stop_traffic();
     final_checks("reset pulse drain");
     status_reset_phase();
+    status_pulse_phase();
   endtask
 
   // A core reset asserted at each of the 64 core edges of the 16-edge status period, one round each. Four reserved
@@ -3081,6 +3096,120 @@ module ampdu_aggregator_tb;
       end
     end
     check_status_registers();
+  endtask
+
+  // Core reset pulses of one or two clk_core cycles, far shorter than a clk_reg cycle, at points of the 16-edge status
+  // period: every core edge of its first four clk_reg edges, where the transfer is in flight, and one point on each of
+  // four later edges. Six reserved beats make MALFORMED 6 before each pulse, and MALFORMED is read every three clk_reg
+  // cycles from just before the pulse to the 24th edge after it. A read gives 6 from the transfers before the reset or
+  // 0 from those after it, and nothing else. It gives 6 until a snapshot taken after the core left reset can be three
+  // cycles old, 0 from the 24th edge on, and never 6 after a 0. A request sent during the pulse is served afterwards.
+  task automatic status_pulse_phase();
+    int points[$];
+    for (int p = 0; p < 16; p++)
+      points.push_back(p);
+    points.push_back(5 * 4 + 1);
+    points.push_back(8 * 4 + 2);
+    points.push_back(11 * 4 + 3);
+    points.push_back(14 * 4);
+    /*verilator unroll_disable*/
+    foreach (points[j])
+      status_pulse_round(points[j], 1 + (points[j] + points[j] / 4) % 2, j);
+    check_status_registers();
+  endtask
+
+  task automatic status_pulse_round(int point, int width, int round);
+    int start_edge;
+    int rise_edge;
+    int read_edge;
+    real leave_time;
+    bit cleared;
+    int last_old;
+    int first_new;
+    string length;
+    string where;
+    if (width == 1)
+      length = "one clk_core cycle";
+    else
+      length = "two clk_core cycles";
+    where = $sformatf("a core reset of %s at core edge %0d of clk_reg edge %0d of the status period", length, point % 4,
+                      point / 4);
+
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 6; b++) begin
+      logic [63:0] beat;
+      beat = {$urandom, $urandom};
+      beat[63:62] = 2'b11;
+      request_beats.push_back(beat);
+    end
+    wait_port_empty(3000);
+    wait_cycles(4);
+    do
+      @(posedge clk_reg);
+    while ((reg_edge_index($realtime) + 14) % 16 != 0);
+    start_edge = reg_edge_index($realtime) + 16;
+    rise_edge = 0;
+    read_edge = 0;
+    leave_time = 0.0;
+    cleared = 1'b0;
+    last_old = 0;
+    first_new = 0;
+
+    fork
+      begin
+        request_c r;
+        do
+          @(posedge clk_reg);
+        while (reg_edge_index($realtime) != start_edge + point / 4);
+        repeat (point % 4) @(posedge clk_core);
+        #(core_period * 0.3);
+        rst_core_n = 1'b0;
+        core_reset_model();
+        repeat (width) @(posedge clk_core);
+        #(core_period * 0.3);
+        rst_core_n = 1'b1;
+        rise_edge = $rtoi(($realtime - reg_first_edge) / reg_period) + 2;
+        send_descriptor(round % 8, $urandom_range(40, 200));
+        r = new_request(1, 1);
+        set_user(r, 0, round % 8, (round + 3) % 8, 5, 4, 1, 7);
+        r.txop = longest_txop(r, 2000);
+        send_request(r);
+        check_core_release(where);
+        leave_time = $realtime - core_period * 1.2;
+      end
+      begin
+        do
+          @(posedge clk_reg);
+        while (reg_edge_index($realtime) != start_edge + point / 4 - 2 - round % 3);
+        /*verilator unroll_disable*/
+        do begin
+          logic [31:0] value;
+          real ack;
+          fast_access(1'b0, ADDR_MALFORMED, 32'h0, value, ack);
+          read_edge = reg_edge_index(ack);
+          if (value !== 32'd6 && value !== 32'd0)
+            fail($sformatf("MALFORMED reads 0x%08x at clk_reg edge %0d around %s, expected 6 from before the reset or 0 after it",
+                           value, read_edge - start_edge, where));
+          else if (value === 32'd6 && cleared)
+            fail($sformatf("MALFORMED reads 6 at clk_reg edge %0d around %s after it read 0", read_edge - start_edge, where));
+          else if (value === 32'd0 && (rise_edge == 0 || leave_time == 0.0 || ack < leave_time + 3.0 * reg_period))
+            fail($sformatf("MALFORMED reads 0 at clk_reg edge %0d around %s, less than three cycles after the core left reset, expected 6 from the transfer before the reset",
+                           read_edge - start_edge, where));
+          else if (value === 32'd6 && rise_edge != 0 && read_edge >= rise_edge + 23)
+            fail($sformatf("MALFORMED reads 6 at clk_reg edge %0d after the rise of %s, expected the core's 0 from edge 24",
+                           read_edge - rise_edge + 1, where));
+          if (value === 32'd0 && !cleared)
+            first_new = read_edge - rise_edge + 1;
+          if (value === 32'd6)
+            last_old = read_edge - rise_edge + 1;
+          if (value === 32'd0)
+            cleared = 1'b1;
+        end while (rise_edge == 0 || read_edge < rise_edge + 23);
+      end
+    join
+    $display("core reset of %s at core edge %0d of clk_reg edge %0d: MALFORMED 6 up to clk_reg edge %0d after the rise, 0 from edge %0d",
+             length, point % 4, point / 4, last_old, first_new);
+    wait_quiet(3000, $sformatf("request after %s", where));
   endtask
 
   task automatic test_reset_reg();
@@ -3440,6 +3569,8 @@ module ampdu_aggregator_tb;
     final_checks("error queue drain");
     flush_busy_round(3, 5, 6, 1'b0);
     flush_busy_round(4, 1, 2, 1'b1);
+    flush_part_phase();
+    flush_early_phase();
     final_checks("flush of busy slots drain");
   endtask
 
@@ -3515,6 +3646,195 @@ module ampdu_aggregator_tb;
     wait_quiet(6000, "after the flush of a busy slot");
     expect_error_register(32'h0, expected_errors);
     normal_use(s, 1);
+  endtask
+
+  // A one-user request on slot s, taken whole and served with every MPDU it may find
+  task automatic serve_single(int s, int lane, int mpdus, string what);
+    request_c r;
+    r = new_request(1, 1);
+    set_user(r, 0, s, lane, 5, 4, 1, 7);
+    r.txop = longest_txop(r, 2000);
+    flag_tag = r.tag;
+    flag_seen[s] = -1;
+    send_request(r);
+    wait_reported(3000, what);
+    if (flag_seen[s] != 0 || flag_mpdus[s] != mpdus)
+      fail($sformatf("%s: slot %0d was reported with phy_len_error %0d and %0d MPDUs, not %0d", what, s, flag_seen[s],
+                     flag_mpdus[s], mpdus));
+    flag_tag = -1;
+  endtask
+
+  // The MAC has sent the first beats of a reported three-MPDU PSDU when it stops and flushes the slot. MPDU 0 takes
+  // seven beats (102 octets, two pad octets after it) and MPDU 1 six, so 3 and 10 beats cut inside an MPDU and 7 at
+  // the boundary, where the lane still carries the pad octets and MPDU 1's delimiter.
+  task automatic flush_part_phase();
+    int sent[3] = '{3, 7, 10};
+    wait_quiet(20000, "before the partial flushes");
+    empty_queues();
+    wait_dma_empty(3000);
+    /*verilator unroll_disable*/
+    foreach (sent[j])
+      flush_part_round(5, 6, sent[j]);
+    expect_error_register(32'h0, expected_errors);
+  endtask
+
+  task automatic flush_part_round(int s, int lane, int sent);
+    dma_beat_t beats[$];
+    bit held[8];
+    int cuts;
+    dma_hold[s] = 1'b1;
+    send_descriptor(s, 102);
+    send_descriptor(s, 90);
+    send_descriptor(s, 70);
+    wait_port_empty(2000);
+    serve_single(s, lane, 3, $sformatf("flush after %0d beats", sent));
+
+    // only the first beats go out
+    beats = dma_queue[s];
+    dma_queue[s] = beats[0:sent - 1];
+    dma_hold[s] = 1'b0;
+    /*verilator unroll_disable*/
+    for (int waited = 0; dma_queue[s].size() != 0; waited++) begin
+      @(posedge clk_core);
+      if (waited > 400) begin
+        fail($sformatf("flush after %0d beats: slot %0d took only %0d of them in 400 cycles", sent, s,
+                       sent - dma_queue[s].size()));
+        finish_run();
+      end
+    end
+    dma_hold[s] = 1'b1;
+    dma_queue[s] = beats[sent:$];
+    wait_cycles(20);
+
+    cuts = flush_cuts;
+    flush_start(8'(1 << s), held);
+    if (flush_cuts != cuts + 1)
+      bench_error($sformatf("flush after %0d beats: the model cut %0d PSDUs of slot %0d, not one", sent,
+                            flush_cuts - cuts, s));
+    held[s] = 1'b0;
+    flush_finish(8'(1 << s), held);
+    wait_quiet(6000, $sformatf("flush after %0d beats", sent));
+    queue_descriptors(s, 2, 40, 300);
+    serve_single(s, lane, 2, $sformatf("request after the flush after %0d beats", sent));
+    wait_quiet(6000, "after a partial flush");
+  endtask
+
+  // FLUSH written between a request's header and its report. The port takes the header of a one-user request on slot
+  // s, and the write is acknowledged a chosen number of core edges later, before the report beat. In odd rounds the
+  // MAC offers the data of MPDU 0 with the descriptors, and it stops the slot's DMA well ahead of the write. The
+  // report is not flagged and keeps its three MPDUs, the PSDU ends in EOF padding at its reported length, and the
+  // flush completes. A request on slot other, offered after the report, is taken once the flush is done, and a new
+  // request on slot s is served normally.
+  task automatic flush_early_phase();
+    int offsets[11] = '{0, 2, 4, 6, 8, 10, 12, 14, 16, 18, 20};
+    wait_quiet(20000, "before the flushes ahead of a report");
+    empty_queues();
+    wait_dma_empty(3000);
+    /*verilator unroll_disable*/
+    foreach (offsets[j])
+      flush_early_round(j % 2 ? 6 : 1, j % 2 ? 0 : 3, j % 2 ? 2 : 7, offsets[j], j % 2);
+    expect_error_register(32'h0, expected_errors);
+  endtask
+
+  task automatic flush_early_round(int s, int lane, int other, int offset, bit first_sent);
+    request_c r;
+    request_c next;
+    bit held[8];
+    int cuts;
+    int sent;
+    longint header_edge;
+    longint ack_edge;
+    string what;
+    what = $sformatf("FLUSH planned %0d edges after the header", offset);
+    dma_hold[s] = 1'b1;
+    queue_descriptors(s, 3, 40, 300);
+    queue_descriptors(other, 1, 40, 300);
+    sent = dma_queue[s].size();
+
+    // MPDU 0 is offered at once, and the MAC does not wait for it
+    if (first_sent) begin
+      dma_beat_t beats[$];
+      int first_beats;
+      beats = dma_queue[s];
+      first_beats = 1;
+      while (!beats[first_beats - 1].last)
+        first_beats++;
+      dma_queue[s] = beats[0:first_beats - 1];
+      dma_hold[s] = 1'b0;
+      wait_port_empty(2000);
+      wait_cycles(30);
+      dma_hold[s] = 1'b1;
+      wait_cycles(2);
+      dma_queue[s] = {dma_queue[s], beats[first_beats:$]};
+    end
+    wait_port_empty(2000);
+    wait_dma_empty(3000, 8'(1 << s));
+    sent -= dma_queue[s].size();
+
+    r = new_request(1, 1);
+    set_user(r, 0, s, lane, 5, 4, 1, 7);
+    r.txop = longest_txop(r, 2000);
+    flag_tag = r.tag;
+    flag_seen[s] = -1;
+    flag_edge[s] = NEVER;
+    request_pause = 1'b1;
+    send_request(r);
+    for (int b = 0; b < 8; b++)
+      held[b] = dma_hold[b];
+
+    // The write starts at the fourth clk_reg edge and is acknowledged two edges later, 24 core edges in. The header is
+    // released so that the port takes it about offset edges before that.
+    @(posedge clk_reg);
+    fork
+      begin
+        repeat (23 - offset) @(posedge clk_core);
+        request_pause = 1'b0;
+      end
+      begin
+        repeat (4) @(posedge clk_reg);
+        cuts = flush_cuts;
+        void'(flush_cut(s));
+        dma_queue[s].delete();
+        reg_write32(ADDR_FLUSH, 32'(1 << s));
+        ack_edge = reg_ack_cycle;
+      end
+    join
+    /*verilator unroll_disable*/
+    for (int waited = 0; flag_edge[s] == NEVER; waited++) begin
+      @(posedge clk_core);
+      if (waited > 3000) begin
+        fail($sformatf("%s: slot %0d was not reported", what, s));
+        finish_run();
+      end
+    end
+    header_edge = last_header;
+    $display("FLUSH between header and report: slot %0d, header at edge %0d, write acknowledged %0d edges later, report beat %0d edges after the header, %0d beats of data taken",
+             s, header_edge, ack_edge - header_edge, flag_edge[s] - header_edge, sent);
+    if (ack_edge < header_edge || ack_edge >= flag_edge[s])
+      bench_error($sformatf("%s: the write was acknowledged after edge %0d, outside the header at edge %0d and the report at edge %0d",
+                            what, ack_edge, header_edge, flag_edge[s]));
+    if (flag_seen[s] != 0 || flag_mpdus[s] != 3)
+      fail($sformatf("FLUSH acknowledged %0d edges after the header: slot %0d was reported with phy_len_error %0d and %0d MPDUs, not 3",
+                     ack_edge - header_edge, s, flag_seen[s], flag_mpdus[s]));
+
+    // the port holds the next request until the flush is done
+    next = new_request(1, 1);
+    set_user(next, 0, other, other, 5, 4, 1, 7);
+    next.txop = longest_txop(next, 2000);
+    flag_tag = next.tag;
+    flag_seen[other] = -1;
+    send_request(next);
+    held[s] = 1'b0;
+    flush_finish(8'(1 << s), held);
+    if (flush_cuts != cuts + 1)
+      bench_error($sformatf("%s: the model cut %0d PSDUs of slot %0d, not one", what, flush_cuts - cuts, s));
+    wait_reported(3000, {what, ", request on another slot"});
+    if (flag_seen[other] != 0 || flag_mpdus[other] != 1)
+      fail($sformatf("FLUSH acknowledged %0d edges after the header: the request on slot %0d was reported with phy_len_error %0d and %0d MPDUs, not 1",
+                     ack_edge - header_edge, other, flag_seen[other], flag_mpdus[other]));
+    wait_quiet(6000, what);
+    queue_descriptors(s, 2, 40, 300);
+    serve_single(s, lane, 2, {what, ", next request on the slot"});
   endtask
 
   task automatic test_error_data();

@@ -217,10 +217,17 @@ Listed misses are in `signoff/pending`.
   a dropped one are what FIT_DEPTH 12 needs, and are conservative from 16
   up. Its random search of same-slot traffic ran on a probe, not in the
   bench.
-- Not covered by a test: a request taken before a flush write and reported
-  after it, a flush that cuts a PSDU after part of its data was taken, and
-  a core reset too short for the register domain to see during a status
-  transfer (run bench-9).
+- The three cases that bench-9 left without a test are now in the bench.
+  The `error_queue` run flushes a slot after the MAC sent 3, 7 or 10 beats
+  of a reported PSDU of three MPDUs (102, 90 and 70 octets), which cuts
+  inside an MPDU and on a boundary, and writes `FLUSH` between a request's
+  header and its report, acknowledged 0 to 20 edges after the header in
+  steps of two (the report beat comes at 22). The `reset_core` run pulls
+  `rst_core_n` low for one or two `clk_core` cycles at 20 points of the
+  status period and reads `MALFORMED` from just before each pulse to the
+  24th `clk_reg` edge after it. The runs now take 12.3 us and 25.6 us of
+  simulated time. The documents give no outcome for `STATUS` bit 1 during
+  a core reset too short for its synchronizer, so it is not checked there.
 - The `registers` run measures the crossing and refresh timings of the
   interface description at the pins, and every one lies within its stated
   bound (run bench-5). A status read, for example, shows the core 3.45 to
