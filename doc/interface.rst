@@ -580,7 +580,8 @@ release, and either way the slot comes back empty.
 
 ``STATUS`` bit 1 is the core's reset state seen through a synchronizer that
 the register reset does not clear, so it is right from the first access after
-a register reset. Bit 0 reads 0 from a reset of either domain until the configuration sent after
+a register reset. A core reset shorter than a ``clk_reg`` cycle may not show
+in bit 1 at all, while bit 0 falls after every core reset. Bit 0 reads 0 from a reset of either domain until the configuration sent after
 the release has landed in the core.
 
 A read after a register reset alone, with the core running, returns:
@@ -680,10 +681,11 @@ Event                             Outcome
                                   ``phy_len_valid`` fall at once, without waiting for an edge, so no
                                   transfer completes on any core port. Queues, windows, rings, packers,
                                   reports and counters are cleared, and PPDUs in flight are lost.
-``rst_core_n`` rises              Two edges later the core leaves reset. The register domain sees this and
-                                  sends the whole configuration again. ``mac_req_ready`` rises once it has
-                                  landed, 4 to 4.75 ``clk_reg`` cycles after the core left reset in the
-                                  registers run of the bench (run bench-5).
+``rst_core_n`` rises              Two edges later the core leaves reset. The reset cleared the core's
+                                  landed flag, so the register domain sends the whole configuration again,
+                                  also after a reset too short for its synchronizers to see.
+                                  ``mac_req_ready`` rises once it has landed, 4 to 4.75 ``clk_reg`` cycles
+                                  after the core left reset in the registers run of the bench (run bench-5).
                                   ``mac_dma_ready`` rises at the first edge after the core leaves reset.
                                   The register port works throughout.
 ``rst_reg_n`` falls               ``reg_ack`` falls at once. Registers return to their reset values, and a

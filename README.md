@@ -217,17 +217,15 @@ Listed misses are in `signoff/pending`.
   a dropped one are what FIT_DEPTH 12 needs, and are conservative from 16
   up. Its random search of same-slot traffic ran on a probe, not in the
   bench.
-- The three cases that bench-9 left without a test are now in the bench.
-  The `error_queue` run flushes a slot after the MAC sent 3, 7 or 10 beats
-  of a reported PSDU of three MPDUs (102, 90 and 70 octets), which cuts
-  inside an MPDU and on a boundary, and writes `FLUSH` between a request's
-  header and its report, acknowledged 0 to 20 edges after the header in
-  steps of two (the report beat comes at 22). The `reset_core` run pulls
-  `rst_core_n` low for one or two `clk_core` cycles at 20 points of the
-  status period and reads `MALFORMED` from just before each pulse to the
-  24th `clk_reg` edge after it. The runs now take 12.3 us and 25.6 us of
-  simulated time. The documents give no outcome for `STATUS` bit 1 during
-  a core reset too short for its synchronizer, so it is not checked there.
+- Flushes that meet a PSDU still owed and short core resets are tested at
+  a few points each (run bench-11). The `error_queue` run cuts a reported
+  PSDU after 3, 7 or 10 of its DMA beats and writes `FLUSH` at 11 edges
+  between a request's header and its report. The `reset_core` run pulls
+  `rst_core_n` low for one or two `clk_core` cycles at 20 of the 128 points
+  and widths of the status period. A flush reaches the core about six edges
+  after its acknowledge, so no test lands one before the pick of a request
+  already taken, and `STATUS` bit 1 is not checked during such short resets,
+  since the interface description states only that it may miss them.
 - The `registers` run measures the crossing and refresh timings of the
   interface description at the pins, and every one lies within its stated
   bound (run bench-5). A status read, for example, shows the core 3.45 to
