@@ -470,3 +470,23 @@ parentheses. A dash means that the stage was not reached.
      - 0 router markers
      - 46,035 (30,341 at global route)
      - `release-4 <release-4.rst>`_
+   * - ci-5
+     - d4ce847
+     - ``.ci/run`` on a new machine beside release-5's placement, passed in 585 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `ci-5 <ci-5.rst>`_
+   * - bench-11
+     - d4ce847
+     - bench with flushes that cut a reported PSDU after part of its data, flushes written between a header and its report, and core reset pulses of one or two cycles in the status period, each failing on a broken copy; 12 of 12 at FIT_DEPTH 12 and 24, sign-off's bench 16 of 16
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-11 <bench-11.rst>`_
