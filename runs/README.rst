@@ -490,3 +490,13 @@ parentheses. A dash means that the stage was not reached.
      - --
      - --
      - `bench-11 <bench-11.rst>`_
+   * - release-5
+     - d4ce847
+     - ``make signoff`` from a clean checkout: routed in one go to 0 markers in 3 h 14 min, ECO by 29 threshold-voltage swaps; 2 slew pins left; ``signoff run`` running
+     - +2.4 (ECO's extraction, slow); +10.2 at global route
+     - 0
+     - +1.0 (ECO's extraction, fast)
+     - 0
+     - 0 router markers
+     - 46,035 (31,375 at global route)
+     - `release-5 <release-5.rst>`_

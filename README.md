@@ -7,26 +7,22 @@ the PHY, and streams each user's A-MPDU onto one of eight 64-bit PHY lanes.
 The block is hardened flat in ASAP7 with a core clock of 800 MHz and nine SRAM
 macros (one 256x32 descriptor SRAM and eight 256x64 staging rings).
 
-![Routed block, run release-3](doc/images/layout.png)
+![Routed block, run release-5](doc/images/layout.png)
 
-The picture is the final GDS of run release-3 (RTL 08a01c9) with only the
+The picture is the final GDS of run release-5 (RTL d4ce847) with only the
 signal layers M2 (blue), M3 (red) and M4 (green) shown, made by
 `make layout-image`. The rings stand in two banks of four against the north
 and south edges and the descriptor SRAM in the north-west corner.
 
 ## Status
 
-The block is **not signed off**. The RTL and the technology set-up changed
-at commit 2eec5bc (see RTL freeze), and run release-4 lays that commit out
-again from a clean checkout. The RTL changed once more after it, at
-f6b5e5e, where the request intake's admission bound was mended for
-requests that share slots (run bench-10), and at d4ce847, where the same
-bound was rewritten for the clock. That RTL has not been laid out.
-Release-4 routed 2eec5bc to no marker and reached setup +2.1 ps and hold
-+1.5 ps after its ECO, with 47 slew or capacitance pins over their limits,
-but `signoff run` was not started on it. Every layout figure below is
-therefore release-3's, on the RTL of 08a01c9, and the bench figures are
-bench-10's, on the RTL of d4ce847.
+The block is **not signed off**. Run release-5 lays out the frozen RTL of
+d4ce847 from a clean checkout: detailed routing converged to no marker, and
+after its ECO of 29 threshold-voltage swaps the ECO's extraction reads setup
++2.4 ps, hold +1.0 ps and two slew pins over the limit (`signoff/pending`).
+Its `signoff run` had not ended at this commit, so the layout figures of the
+table below are still release-3's, on the RTL of 08a01c9, and the bench
+figures bench-10's, on the RTL of d4ce847.
 
 Release-3 is `make signoff NUM_CORES=8
 ROUTE_CORES=14` from a clean checkout into an empty build folder, which on
