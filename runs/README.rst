@@ -492,11 +492,21 @@ parentheses. A dash means that the stage was not reached.
      - `bench-11 <bench-11.rst>`_
    * - release-5
      - d4ce847
-     - ``make signoff`` from a clean checkout: routed in one go to 0 markers in 3 h 14 min, ECO by 29 threshold-voltage swaps; 2 slew pins left; ``signoff run`` running
-     - +2.4 (ECO's extraction, slow); +10.2 at global route
+     - ``make signoff`` from a clean checkout: routed in one go to 0 markers in 3 h 14 min, ECO by 29 threshold-voltage swaps; SIGNOFF OPEN, 27 checks pass, electrical open (2 slew pins, 1 capacitance pin); RC correlation fails (listed)
+     - +2.4 (sign-off, slow); +10.2 at global route
      - 0
-     - +1.0 (ECO's extraction, fast)
+     - +1.3 (sign-off, fast)
      - 0
-     - 0 router markers
+     - 0 (sign-off's drc and routing)
      - 46,035 (31,375 at global route)
      - `release-5 <release-5.rst>`_
+   * - handoff-3
+     - d4ce847
+     - hand-off views from release-5's final database, read back by ``make handoff-figures``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `handoff-3 <handoff-3.rst>`_

@@ -66,7 +66,8 @@ routing)::
     PASS  bench        16 of 16 items passed, 771 s
 
 Its coverage and mutants were stopped to leave memory to the router, and
-ran in release-5's ``signoff run`` instead.
+ran in release-5's ``signoff run`` instead, on the same bench: coverage
+98.7% of lines and 97.8% of branches, mutants 30 of 30 and 20 of 20.
 
 ================ ====================== ======================
 Run              Before                 Now

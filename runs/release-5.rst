@@ -7,7 +7,7 @@ installed machine of the same kind as release-3's and release-4's (AMD EPYC,
 15 cores, 47 GB, with a 24 GB swap file). It is the first layout of the
 admission bound of d4ce847 and the layout that the RTL repairs since
 08a01c9 answer to. The flow ran as ``make eco``, and ``signoff run`` and
-the own checks followed on its final files at commit @SIGNOFF_COMMIT@,
+the own checks followed on its final files at commit 9a56404,
 whose changes after 08f06d5 touch only the bench, the documents and
 ``signoff/pending``, so no stage was made again.
 
@@ -112,5 +112,76 @@ The final netlist holds 5,970 hold buffers (``BUFx2`` in LVT and RVT) and
 Sign-off
 --------
 
-``signoff run`` started on the ECO's final files at 07:29 with eight jobs,
-beside the own checks and the hand-off views.
+``signoff run`` read the ECO's final files with eight jobs, beside the own
+checks and the hand-off views (run handoff-3), and took 43 min, of which
+the routing check took 40. It ends::
+
+    SIGNOFF OPEN ampdu_aggregator (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================== ====================================================
+Check                       Result
+=========================== ====================================================
+lock, size, design,         pass
+structure, placement, grid,
+equiv, lvs, crossings,
+parasitics, corners,
+macros,
+power, exceptions, clocks,
+constrained, sdc, goals
+bench                       pass, 16 of 16 items, with the tests of bench-11
+rtl                         pass, 6 of 6 (the final netlist against the RTL)
+gatesim                     pass, 24 of 24
+coverage                    pass: 98.7% of lines, 97.8% of branches
+mutants                     pass: 30 of 30 and 20 of 20
+slack                       pass, 42 of 42: setup +2.4 ps at the slow corner
+                            (a fit window's ``stage1_head[0]`` to
+                            ``stage0_threshold[13]``, ``g_slot[6]``,
+                            ``excerpts/release-5-worst-setup.txt``), hold
+                            +1.3 ps at the fast corner (a packer's fill
+                            register to its ring's write data,
+                            ``excerpts/release-5-worst-hold.txt``), in both
+                            modes
+ir                          pass: 2.22% on VDD, 2.12% on VSS
+drc                         pass, on the die's 98 windows
+routing                     pass, 6 of 6: no open, short or rule violation
+electrical                  open (listed): 5 of 13 items pass
+=========================== ====================================================
+
+The electrical items that fail are the two slew pins of the ECO's count at
+the slow corner, in both modes, and one capacitance pin at every corner,
+``_173037_/Y`` (an ``AOI21x1``) at 23.25, 23.55 and 24.02 fF against
+23.04 fF, which the ECO's own count of misses did not show. The size check
+counts 162,159 synthesized cells, 150,685 of them logic, and 30,375
+registers. The workload's power is 79.9 mW, 54.6 mW of it in the macros.
+
+The own checks on the same files:
+
+=========================== ====================================================
+Check                       Result
+=========================== ====================================================
+floorplan, SLVT share       pass; 806 SLVT of 171,312 cells (0.5%)
+clock skew                  pass: ``clk_core`` 82.1 ps slow (insertion 408.2 to
+                            490.3 ps), 51.4 ps fast; ``clk_reg`` 28.1 and
+                            18.7 ps
+scan shift                  pass: 80 chains of 271 to 382 flops
+reset simulation            pass
+stage margins               pass: 950 of 1,000 (95.0%) within 30 ps, median
+                            -3.8 ps
+RC correlation              **fails** (listed): 11.2% at the median and 34.5%
+                            at the 95th percentile over 13,919 nets
+every bad case              fails as it must
+=========================== ====================================================
+
+What this run decided
+---------------------
+
+* The frozen RTL routes to no marker in the fixed outline, and its
+  admission bound closes timing at sign-off after 29 threshold-voltage
+  swaps.
+* Hold repair from ``BUFx2`` alone meets hold at every corner in both
+  modes, with 1.3 ps to spare at the fast corner.
+* Slew and capacitance are left at three pins, which the ECO's swaps cannot
+  clear, so the block stays open on electrical.
+
+Not run: the ECO's repairs that change wires, which add about 2 h 15 min of
+routing.
