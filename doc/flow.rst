@@ -26,32 +26,32 @@ exactly only at the same counts, so a run's record names both. A run from an
 empty build folder to the GDS is ``make finish``. ``make signoff`` adds the
 timing ECO, the complete ``signoff run`` and every own check.
 
-The whole flow is long. In release-3, on a 15-core AMD EPYC with 47 GB,
+The whole flow is long. In release-5, on a 15-core AMD EPYC with 47 GB,
 eight threads before routing and fourteen for it, the stages took:
 
 =================== ============ =============================================
 Stage               Time         Note
 =================== ============ =============================================
-synthesis           2 min 23 s
-floorplan           1 min 14 s
-placement           10 min 51 s  global placement alone 6 min 47 s
-clock tree          10 min 19 s
-global route        11 min 22 s  repairs included
-detailed route      2 h 41 min   pin access 3 min 33 s, first pass 31 min,
-                                 eight passes to no marker, peak 47.9 GB
+synthesis           2 min 53 s
+floorplan           1 min 11 s
+placement           11 min 37 s  global placement alone 7 min 7 s
+clock tree          12 min 29 s
+global route        18 min 22 s  repairs included
+detailed route      3 h 14 min   eight passes to no marker, peak 48.5 GB
 finish              7 min        fill, final report, GDS
 ECO                 10 min       threshold-voltage swaps, no routing
-``signoff run``     1 h 5 min    six jobs, with the own checks beside it
+``signoff run``     43 min       eight jobs, with the own checks and the
+                                 hand-off views beside it
 =================== ============ =============================================
 
-So ``make signoff`` takes about 4 h 40 min there. Release-1's and
+So ``make signoff`` takes about 5 h there. Release-1's and
 release-2's machines of the same size needed about twice the processor time
 (release-1: first pass 1 h 57 min, detailed routing over 5 h), and on such a
 machine ``make signoff`` must be run in steps that each end with a saved
 database, since an interrupted stage leaves nothing behind (see
 ``ROUTE_STEP_PASSES`` under detailed routing). Each later step begins with
-an incremental pass over the whole die, so steps cost time; release-3
-routed in one go.
+an incremental pass over the whole die, so steps cost time; release-3 and
+release-5 routed in one go.
 
 A stage is redone when the content of its inputs changes, not their dates. The
 flow's Makefile compares dates, so before each stage ``flow/stage_stamp.py``

@@ -5,8 +5,8 @@ Integration notes
 instance for each radio. This note gives what chip integration needs beyond
 the ports and registers of the interface description. The block is not
 signed off: its listed misses and their effect on integration are at the
-end. Each figure below names its run. They come from release-3 (RTL 08a01c9)
-and its sign-off run, and the views from run handoff-2 on release-3's final
+end. Each figure below names its run. They come from release-5 (RTL d4ce847)
+and its sign-off run, and the views from run handoff-3 on release-5's final
 database.
 
 Outline and pins
@@ -27,8 +27,8 @@ south, west end M5    ``reg_*``, ``clk_reg``, ``rst_reg_n``                     
 north           M5    ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``   164
 =============== ===== ========================================================= =====
 
-The counts are those of the ports. In release-3 the south pins lie between
-x = 2.2 and 115.9 um. The flow places each scan chain's ``scan_in``
+The counts are those of the ports. In release-5 the south pins lie between
+x = 2.2 and 41.8 um. The flow places each scan chain's ``scan_in``
 and ``scan_out`` on the north edge right above the chain's two ends, after
 it restitches the chains in clock-tree order, so the scan pins move along
 that edge from run to run.
@@ -43,15 +43,15 @@ Clocks
 other. Each enters on its own pin and drives its own tree inside the block.
 The insertion delay below is the clock arrival at the registers' clock pins
 on the extracted clock wires of the final database, from the own clock-skew
-check (release-3). The SRAM clock pins are not counted.
+check (release-5). The SRAM clock pins are not counted.
 
 ============ ====== =================== =========
 Clock        Corner Insertion delay     Skew
 ============ ====== =================== =========
-``clk_core`` slow   404.7 to 489.8 ps   85.1 ps
-``clk_core`` fast   249.8 to 298.5 ps   48.7 ps
-``clk_reg``  slow   83.4 to 98.4 ps     15.0 ps
-``clk_reg``  fast   48.6 to 60.1 ps     11.5 ps
+``clk_core`` slow   408.2 to 490.3 ps   82.1 ps
+``clk_core`` fast   248.9 to 300.2 ps   51.4 ps
+``clk_reg``  slow   120.7 to 148.8 ps   28.1 ps
+``clk_reg``  fast   72.8 to 91.5 ps     18.7 ps
 ============ ====== =================== =========
 
 The top gives each of the three instances its own branch and balances its
@@ -138,11 +138,11 @@ at the old positions of route-5's views.
 
 Sign-off's limit of 3% static drop is the block's own share, measured from
 ideal bumps. The SoC grid's drop from its supply to the bumps carries the
-same current and adds to it. Release-3's sign-off finds 2.25% on VDD and
+same current and adds to it. Release-5's sign-off finds 2.22% on VDD and
 2.12% on VSS with the 72 bump points of each net as the sources (route-5,
 on the grid before the pairs were centred on the bumps, found 2.44% and
-4.36%). With 2.25% in the block, a top grid that drops 2% at the bumps
-leaves the cells 4.25% from the supply. The top therefore budgets its own
+4.36%). With 2.22% in the block, a top grid that drops 2% at the bumps
+leaves the cells 4.22% from the supply. The top therefore budgets its own
 grid as its total static budget less the block's 3%.
 
 Test
@@ -156,8 +156,8 @@ each chain holds at most 400 flops. A chain inverts when it holds an odd
 number of flops, because the kit's scan flop has only an inverted output.
 ``make handoff`` traces every chain in the final database and writes its
 flops in shift order, with its length and parity, into ``scan_chains.txt``.
-In release-3's final database the 80 chains hold 30,207 flops, from 271 to
-379 a chain, and 75 of them invert.
+In release-5's final database the 80 chains hold 30,371 flops, from 271 to
+382 a chain, and 79 of them invert.
 
 ``scan_en`` selects shift and also holds every clock gate open.
 ``test_mode`` bypasses the two reset synchronizers. In shift mode both
@@ -186,9 +186,9 @@ written in a session with its corner alone, from the final SDC without
 would take the slow clock-to-output, and because ``write_timing_model`` adds
 the input driver's delay to every arc.
 
-The views of release-3 were written by ``make handoff`` from its final
-database (run release-3, flow da61c5d, stage ``6_final`` of the flow variant
-``eco``), whose checksums the manifest records (run handoff-2).
+The views of release-5 were written by ``make handoff`` from its final
+database (run release-5, stage ``6_final`` of the flow variant ``eco``),
+whose checksums the manifest records (run handoff-3).
 
 ================================ ============ ============================== ================================
 View                             Corner       SDC                            Content
@@ -213,7 +213,7 @@ View                             Corner       SDC                            Con
 ``scan_chains.txt``                                                          chains traced in the database
 ================================ ============ ============================== ================================
 
-What was checked on the views of release-3 (``make handoff-figures`` prints
+What was checked on the views of release-5 (``make handoff-figures`` prints
 the figures):
 
 ================== =================================================================================
@@ -223,15 +223,18 @@ LEF                Size 267.030 x 179.550 um, the die of the final database. All
                    lie on their edge and layer as in the table above (west 211, east 618, south
                    85, north 164). The supply pins are 12 VDD and 12 VSS straps on M9.
 Liberty            Clock-to-output at 5 fF of ``phy_lane_valid[0]``, ``phy_len_valid``,
-                   ``mac_req_ready``, ``reg_ack`` and ``scan_out[0]``, against the latest and
-                   earliest arrival at those ports in the same session.
-netlist            159,279 instances, nine of them the SRAMs.
-SPEF               158,069 nets in each file, the final extraction.
-scan chains        80 chains, 30,207 flops, 271 to 379 a chain, as the own scan check found.
+                   ``mac_req_ready``, ``reg_ack`` and ``scan_out[0]`` at both corners
+                   (run handoff-3).
+netlist            171,321 instances, nine of them the SRAMs.
+SPEF               170,059 nets in each file, the final extraction.
+scan chains        80 chains, 30,371 flops, 271 to 382 a chain, as the own scan check found.
 ================== =================================================================================
 
-The Liberty comparison shows what the top must allow for (release-3,
-arrivals at 5 fF with the block's derates):
+The comparison of the views' arcs with the latest and earliest arrivals in
+the same session was made on release-3's views (run handoff-2), and shows
+what the top must allow for (arrivals at 5 fF with the block's derates).
+Release-5's views give arcs of the same kind (``phy_lane_valid[0]`` 919 and
+942 ps slow, 555 and 556 ps fast), but their arrivals were not compared:
 
 ===================== ====== ============== ============== ================
 Port                  Corner View, rise and Latest arrival Earliest arrival
@@ -272,25 +275,27 @@ mode SDC files' reference registers against sign-off's clock arrivals
 Listed misses
 -------------
 
-These stand in ``signoff/pending`` after release-3's sign-off.
+These stand in ``signoff/pending`` after release-5's sign-off.
 
 =================== ======================================== ===========================================
-Miss                Release-3                                Effect on integration
+Miss                Release-5                                Effect on integration
 =================== ======================================== ===========================================
-slew                5 pins over 320 ps at the slow corner    Shift timing at ``u_dma_intake``'s
-                    (worst 340.5 ps at the scan input of     ``beat_data[14]`` and functional timing at
-                    ``u_dma_intake.beat_data[14]``), 7 at    the inverter's loads are extrapolated
-                    the fast corner (worst 322.6 ps, the     beyond the Liberty tables by up to 6%.
-                    loads of one inverter)                   None of these pins is at a port.
-capacitance         ``_162314_/Y`` at 25.0 fF against        An internal net, 9% over; no port is
-                    23.04 fF                                 affected.
-RC correlation      10.3% median and 34.9% at the 95th       None at the views, which rest on the
+slew                2 pins over 320 ps at the slow corner,   The inputs of the output buffers of
+                    the inputs of the output buffers of      ``scan_out[57]`` and ``scan_out[50]``,
+                    ``scan_out[57]`` (326.5 ps) and          2% over; the arcs of those two scan
+                    ``scan_out[50]`` (325.0 ps)              outputs are extrapolated beyond the
+                                                             Liberty tables. Shift runs at 10 ns with
+                                                             about 7 ns of setup to spare.
+capacitance         ``_173037_/Y`` at 23.25 to 24.02 fF      An internal net, up to 4% over; no port is
+                    against 23.04 fF                         affected.
+RC correlation      11.2% median and 34.5% at the 95th       None at the views, which rest on the
                     percentile against 5% and 15%            extraction. It bears on the flow's
                                                              estimates for the next block.
 =================== ======================================== ===========================================
 
-Setup and hold are met in both modes at every corner (setup 0.0 ps at the
-slow corner, hold +4.1 ps at the fast corner), so the views assume internal
-paths that meet. Inside the block hold is 4.1 ps from its limit, and flat
-timing at a top has read hold 4 to 6 ps worse than a block alone, so the
-top's flat run must judge the block's hold as well.
+Setup and hold are met in both modes at every corner (setup +2.4 ps at the
+slow corner, hold +1.3 ps at the fast corner), so the views assume internal
+paths that meet. Inside the block hold is only 1.3 ps from its limit, and
+flat timing at a top has read hold 4 to 6 ps worse than a block alone, so
+the top's flat run must judge the block's hold as well and may find misses
+there.

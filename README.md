@@ -21,8 +21,9 @@ NUM_CORES=8 ROUTE_CORES=14` from a clean checkout of the frozen RTL
 (d4ce847) into an empty build folder, on a 15-core, 47 GB machine. Its flow
 reached the finished block in 4 h 11 min (detailed routing 3 h 14 min in
 one go, to no marker), its ECO of 29 threshold-voltage swaps took 10 min,
-and its `signoff run` on the ECO's final files ends in SIGNOFF OPEN, with 27 checks passing and one open, electrical. The
-misses are the ones listed in `signoff/pending`:
+and its `signoff run` on the ECO's final files ends in SIGNOFF OPEN, with
+27 checks passing and one open, electrical. The misses are the ones listed
+in `signoff/pending`:
 
 - two pins over the 320 ps slew limit at the slow corner, the inputs of
   the output buffers of `scan_out[57]` (326.5 ps) and `scan_out[50]`
