@@ -106,7 +106,7 @@ over the long net to the buffer at the die's edge, and ``SDFHx1`` has no
 variant of its footprint that clears them. Release-4's ECO left 47 such
 pins and release-3's 13.
 
-The final netlist holds 5,970 hold buffers (``BUFx2`` in LVT and RVT) and
+The final netlist holds 5,970 hold buffers (``BUFx2``, all RVT) and
 806 SLVT cells of 171,312.
 
 Sign-off

@@ -101,12 +101,13 @@ Listed misses are in `signoff/pending`.
   320 ps slew limit, the inputs of the output buffers of `scan_out[57]` and
   `scan_out[50]` (326.5 and 325.0 ps at the slow corner), and one AOI21x1
   output, `_173037_/Y`, at 23.25 to 24.02 fF against 23.04 fF, which the
-  ECO's own count did not show. Each is driven by the inverted output of the last scan flop of
-  its chain, a packer flop that also drives its own logic, over a long net
-  to the die's edge. Repair at placement and global route aims at 80% of
-  the limit, but the estimate of such nets falls short of extraction (see
-  the RC correlation), and `SDFHx1` has no variant of its footprint that the
-  ECO's swaps could use, nor the AOI21x1. The ECO's repairs that change wires
+  ECO's own count did not show. The two slew pins are each driven by the
+  inverted output of the last scan flop of its chain, a packer flop that
+  also drives its own logic, over a long net to the die's edge. Repair at
+  placement and global route aims at 80% of the limit, but the estimate of
+  such nets falls short of extraction (see the RC correlation), and neither
+  `SDFHx1` nor the AOI21x1 has a variant of its footprint that the ECO's
+  swaps could use. The ECO's repairs that change wires
   (`ECO_WIRE_REPAIRS=1`) cleared every such miss on release-3's block (run
   eco-6) but left setup at -0.4 ps and took 2 h 15 min of routing; they now
   aim at a setup margin of 2 ps and have not run on this block.
@@ -120,13 +121,15 @@ Listed misses are in `signoff/pending`.
   and 30.1%). Even the exact routed lengths with the best table give 7.2%
   and 27.6%.
 - Hold is met with little margin: +1.3 ps at the fast corner in sign-off,
-  with 5,970 `BUFx2` hold buffers in the final netlist.
+  with 5,970 hold buffers (`BUFx2`, all RVT) in the final netlist.
 - Size. Synthesis gives 162,168 cells at d4ce847, three times the 50,000
   first planned and 22% over the corrected 133,000; the admission bound's
   parallel terms added 9,900 over 2eec5bc. The outline holds it at 68% at
   global route.
-- Run time. `make signoff` from a clean checkout took 5 h 4 min (4 h 11 min to the finished block, 10 min of ECO and 43 min of `signoff run` beside the own checks) on
-  release-5's machine, of which detailed routing took 3 h 14 min in one go.
+- Run time. `make signoff` from a clean checkout took 5 h 4 min on
+  release-5's machine: 4 h 11 min to the finished block, of which detailed
+  routing took 3 h 14 min in one go, 10 min of ECO and 43 min of
+  `signoff run` beside the own checks.
   Global route does not repeat exactly across machines from the same
   database and thread count (run release-3).
 - The hand-off views carry one Liberty arc an output, from the latest path,
