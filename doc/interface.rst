@@ -269,7 +269,7 @@ cycle. ``phy_lane_ready`` reaches only registers (the lane's output and skid
 registers and the counts of PSDUs taken), so it has no path to an output in
 the same cycle.
 
-Apart from waiting for DMA data taken fewer than 4 cycles before, a lane
+Apart from waiting for DMA data taken at most 4 cycles before, a lane
 can pause inside a PSDU (``phy_lane_valid`` low before its last beat) only
 when the MPDU lengths of its subframes arrive too slowly. The descriptor SRAM returns two lengths a
 cycle for all slots together, and at least one a cycle while descriptors
@@ -317,8 +317,7 @@ and the first beat of a PPDU can follow the last beat of the one before it in
 the next cycle. Between beats every other field holds the values of the last
 beat. From a reset until the first beat ``phy_len_last`` and
 ``phy_len_error`` are 0. The other fields keep what they held (unknown after
-power-on), except that a core reset during a PPDU's report can change them
-once.
+power-on), except that a core reset can change them once.
 
 The values follow the length equations of the specification.
 ``phy_len_nsym`` and ``phy_len_ainit`` are the same on every beat of a PPDU,

@@ -69,29 +69,12 @@ flow of the commit that the record names; the records are in `runs/`, and
 
 ## RTL freeze
 
-The RTL is frozen at commit d4ce847. The outline stays as it was fixed at the
-first freeze (90113bc): a 262.7 x 175.2 um core in a 267.0 x 179.6 um die,
-fixed numbers in `flow/floorplan.toml`. The block has 80 scan chains (79 on
-`clk_core`, one on `clk_reg`).
-
-The changes since 08a01c9 each come with a test that fails on the old RTL
-(runs bench-9 to bench-11), and none changes a stated figure. They were laid
-out by the new run release-5, so no ECO patch or metal change was made for
-them.
-
-- `mac_req_ready` is held at a request boundary while the users ahead of
-  pass 1 and the report would leave an eight-user header less than the
-  40-cycle bound (specification, "Admission and credits"). Each bound is the
-  largest of terms taken from registers.
-- A pick starts pass 1 ahead of its slot's commit only while exactly one
-  pick of its slot, of a kept request, is in flight.
-- A slot with a flush pending is handled as a slot in its error state, so
-  its reported PSDUs are finished at their lengths with EOF padding and the
-  flush completes.
-- The configuration and status bundles hold from the start of a transfer
-  until its acknowledge, and the core takes no status snapshot in reset.
-- Hold repair uses `BUFx2` in RVT and LVT, since the platform bars the
-  delay cells (run hold-1).
+The RTL is frozen at commit d4ce847, and release-5 is its layout. The outline
+is the one fixed at the first freeze (90113bc): a 262.7 x 175.2 um core in a
+267.0 x 179.6 um die, fixed numbers in `flow/floorplan.toml`. The block has
+80 scan chains (79 on `clk_core`, one on `clk_reg`). It behaves as the
+specification ("A-MPDU aggregation engine") and the interface description
+("Ports and registers") state, with the figures of the table above.
 
 ## Open items
 
